@@ -1,0 +1,203 @@
+.. =============================================================================
+.. interface.rst
+.. Packets, registers and port behaviour
+.. =============================================================================
+
+==============================
+Psyllid-ACQ interface
+==============================
+
+1. Packet ports
+===============
+
+The block has one input and one output packet port of 16-bit words, both on
+clk_io. A word is transferred at a clk_io rising edge with valid and ready
+both high, and ``last`` marks the final word of a packet. Once a sender raises
+valid it holds valid, data and last until the transfer. The block follows the
+same rule on the output port, and its in_ready does not depend on in_valid in
+the same cycle.
+
+The first word of every packet is a header, whose bits 15:12 give the type.
+
+2. Input packets
+================
+
+The input packet types are listed below.
+
+======  =========  ===============================================  =======================================
+Type    Name       Header bits 11:0                                  Words after the header
+======  =========  ===============================================  =======================================
+0x1     WRITE      7:0 first register address                        One data word a register, address +1 each
+0x2     READ       7:0 first address, 11:8 count - 1                 None
+0x3     SAMPLES    10:0 first sample word index k                    Sample words k, k + 1, ... (modulo 2,048)
+0x4     START      Zero                                              None
+0x5     ABORT      Zero                                              None
+0x6     REPORT     Zero                                              None
+======  =========  ===============================================  =======================================
+
+Sample word k carries samples 8k to 8k + 7, sample 8k + q in bits 2q+1:2q
+with I in the lower bit. A sign bit of 0 is +1. The 2,048 sample words hold
+the whole 16,384-sample snapshot.
+
+2.1 Commands
+------------
+
+START begins a run with the configuration held at that moment. The run uses
+that copy to its end, so register writes during a run take effect at the next
+START. START is rejected, and ``start_rejected`` is set, while a run is in
+progress, while ``snapshot_valid`` is 0, and while the engine is not ready.
+
+ABORT stops a run within 16 clk_core cycles and sends the ERROR report
+``aborted``. ABORT with no run in progress has no effect.
+
+REPORT sends the candidate list of the last completed run again, or the ERROR
+report ``no_list`` when ``list_valid`` is 0.
+
+3. Output packets
+=================
+
+The output packet types are listed below.
+
+======  ===========  ============================================  =====================================
+Type    Name         Header bits 11:0                               Words after the header
+======  ===========  ============================================  =====================================
+0x2     READ reply   Copy of the READ header's bits 11:0            One data word a register
+0x8     CANDIDATES   5:0 PRN of the run                             Three words for each of 8 candidates
+0x9     ERROR        Error code                                     None
+======  ===========  ============================================  =====================================
+
+Each candidate of the list takes three words, best first.
+
+=======  ===========================================================
+Word     Bits
+=======  ===========================================================
+0        15:13 coarse shift index m, 12:10 acceleration index ai, 9:0 code phase
+1        Metric bits 15:0
+2        15:12 fine frequency index fi, 11:6 zero, 5:0 metric bits 21:16
+=======  ===========================================================
+
+The error codes are listed below.
+
+======  ==============  ========================================================
+Code    Name            Cause
+======  ==============  ========================================================
+1       aborted         ABORT during a run
+2       realigned       A disagreeing div_sync pulse during a run
+3       engine_reset    Engine reset while a CANDIDATES packet was being sent
+4       no_list         REPORT with no valid candidate list
+======  ==============  ========================================================
+
+An ERROR packet is one word with ``last``, except for ``engine_reset``. That
+word closes the CANDIDATES packet that was open, so that packet ends with it.
+
+A completed run sends its CANDIDATES packet unasked. Output packets never
+interleave. When a READ reply and a report both wait at a packet boundary, the
+READ reply goes first.
+
+4. Registers
+============
+
+Every register is 16 bits wide. Unmapped addresses read as zero, and writes to
+them or to read-only registers are ignored. Configuration registers are reset
+by the port reset, and the engine flags and counters by the engine reset.
+
+========  =================  ======  ========  ==============================================
+Address   Name               Access  Reset     Contents
+========  =================  ======  ========  ==============================================
+0x00      ID                 RO      0xAC01    Block identifier
+0x01      STATUS             RO/W1C  0x0000    Flags, below
+0x02      PRN                RW      0x0001    5:0 satellite PRN, 1 to 32
+0x03      GRID               RW      0x00F7    2:0 accel_count - 1, 7:4 freq_count - 1
+0x04      SHIFT_START        RW      0x03FE    9:0 first coarse shift, two's complement
+0x05      CODE_SHIFT         RW      0x0000    3:0 code store quantization shift
+0x06      FWD_SCALE          RW      0x0155    9:0 forward schedule, bit k for the stage on bit k
+0x07      INV_SCALE          RW      0x0155    9:0 inverse schedule
+0x08      CODE_SCALE         RW      0x03FF    9:0 code forward schedule
+0x10      FREQ_START_0       RW      0x0000    freq_start bits 15:0
+0x11      FREQ_START_1       RW      0x0000    freq_start bits 31:16
+0x12      FREQ_START_2       RW      0x0000    freq_start bits 47:32
+0x14      FREQ_STEP_0..2     RW      0x0000    freq_step bits 15:0, 31:16, 47:32 (0x14 to 0x16)
+0x18      ACCEL_START_0..2   RW      0x0000    accel_start bits 15:0, 31:16, 47:32 (0x18 to 0x1A)
+0x1C      ACCEL_STEP_0..2    RW      0x0000    accel_step bits 15:0, 31:16, 47:32 (0x1C to 0x1E)
+0x20      RUN_CYCLES_0       RO      0x0000    run_cycles bits 15:0
+0x21      RUN_CYCLES_1       RO      0x0000    run_cycles bits 31:16
+0x22      TRANSFORM_CYCLES   RO      0x0000    Longest transform of the last run
+0x23      HYPOTHESIS_CYCLES  RO      0x0000    Longest hypothesis of the last run
+0x24      RUN_HYPOTHESES     RO      0x0000    Hypotheses completed in the last run
+========  =================  ======  ========  ==============================================
+
+The STATUS bits are listed below. Writing 1 to a W1C bit clears it, and
+writing 0 leaves it.
+
+=====  =================  ======  ==========================================================
+Bit    Name               Access  Meaning
+=====  =================  ======  ==========================================================
+0      busy               RO      A run is in progress
+1      engine_ready       RO      The engine is out of reset
+2      snapshot_valid     RO      A sample burst has completed since the last engine reset or realignment
+3      list_valid         RO      The candidate list of the last run is complete
+8      div_realigned      W1C     A div_sync pulse disagreed with the running phase
+9      start_rejected     W1C     A START was rejected
+10     samples_dropped    W1C     Sample words arrived during a run and were discarded
+11     malformed          W1C     A malformed packet was received
+=====  =================  ======  ==========================================================
+
+Bits 8 to 10 are engine flags and bit 11 is a port flag.
+
+The counters count clk_core cycles and saturate. run_cycles runs from the
+cycle in which the engine takes START to the cycle in which the candidate
+list is ready. TRANSFORM_CYCLES is the longest FORWARD or INVERSE pass of the
+run, from its start to its last write. HYPOTHESIS_CYCLES is the longest
+hypothesis, from its fold start to the next fold start or, for the last, to
+the end of the final search. The counters keep their values until the next
+START.
+
+5. Ordering and conflicts
+=========================
+
+Packets take effect in the order in which they arrive, each after every
+earlier one. The outcome where requests meet on one resource is given below.
+
+=====================================================  =====================================================
+Case                                                   Outcome
+=====================================================  =====================================================
+WRITE during a run                                     Written; the run keeps its own copy
+START during a run                                     Rejected, ``start_rejected`` set
+START with ``snapshot_valid`` 0                        Rejected, ``start_rejected`` set
+SAMPLES during a run (the fold reads the snapshot)     Words accepted and discarded, ``samples_dropped`` set
+SAMPLES then START                                     Every word is written before the run starts
+ABORT with no run                                      No effect
+READ reply and report waiting together                 READ reply first, packets never interleave
+READ while an earlier reply waits for the port         in_ready low until the earlier reply starts
+out_ready low                                          Output word held; the engine goes on
+Unknown type                                           Words discarded up to ``last``, ``malformed`` set
+WRITE or SAMPLES with a header only                    Nothing written, ``malformed`` set
+READ, START, ABORT or REPORT with extra words          Header acts, extra words discarded, ``malformed`` set
+=====================================================  =====================================================
+
+Sample words are accepted at up to one every two clk_io cycles, and other
+words at one a cycle.
+
+6. Resets
+=========
+
+The minimum length of each reset is four clk_io cycles with clk_core running.
+The behaviour of each reset alone is given below.
+
+===========  ====================================================  ====================================================
+Reset        Port side                                             Engine
+===========  ====================================================  ====================================================
+rst_io_n     in_ready and out_valid low; parser, formatter and      A run goes on with its own configuration copy, and
+             registers return to their reset values; a packet in    its report is sent after the reset ends
+             flight on either port is abandoned, and the sender
+             restarts with a header
+rst_core_n   in_ready low; an open CANDIDATES packet is closed      A run stops and sends nothing more; snapshot_valid,
+             with the ERROR word ``engine_reset``; registers keep   list_valid, engine flags and counters clear; memory
+             their values                                           contents survive
+===========  ====================================================  ====================================================
+
+Sample words accepted before an engine reset may be lost, which is why the
+reset clears ``snapshot_valid``. After either reset ends, the first word
+offered is taken as a header. After the engine reset ends, in_ready rises
+only when ``engine_ready`` is 1, and a START in the first cycle after that is
+taken.

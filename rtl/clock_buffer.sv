@@ -1,0 +1,16 @@
+// =============================================================================
+// clock_buffer.sv
+// Clock buffer cell wrapper for generated clocks
+// =============================================================================
+
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__clkbuf_4 u_cell (
+    .A (clk_in),
+    .X (clk_out)
+  );
+
+endmodule

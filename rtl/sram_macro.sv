@@ -1,0 +1,34 @@
+// =============================================================================
+// sram_macro.sv
+// Wrapper of the 512 x 32 two-port SRAM macro
+// =============================================================================
+
+module sram_macro (
+  input  logic        clk,
+  input  logic        csb0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  // Port 0 only writes, so its read data is left open
+  logic [31:0] dout0_unused;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (csb0),
+    .web0   (1'b0),
+    .wmask0 (wmask0),
+    .addr0  (addr0),
+    .din0   (din0),
+    .dout0  (dout0_unused),
+    .clk1   (clk),
+    .csb1   (csb1),
+    .addr1  (addr1),
+    .dout1  (dout1)
+  );
+
+endmodule
