@@ -1,0 +1,170 @@
+.. =============================================================================
+.. design_review.rst
+.. Findings against the plan and their cover
+.. =============================================================================
+
+======================
+Psyllid-ACQ design review
+======================
+
+1. Findings
+===========
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and who worked concrete cases through it. A second reading of the
+plan raised five more cases (S1 to S5). The table below gives each failing
+case, its severity, the fix in the specification and what covers it. The
+status of each cover is given in section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - The divider flop, its buffer and its multiplexer add about 1.4 ns that
+       clk_core sinks do not carry. With the divider inside the clk_core skew
+       budget the divided clocks reach the far west sinks at about 4.75 ns
+       against 4.0 ns.
+     - Divider flops at the tree root, left out of the clk_core skew figure.
+       Planned lag of 0.5 to 0.6 ns for the divided clocks with hold repair.
+       An insertion budget per segment (specification, section 9). Every
+       divided-clock sink within 3.8 mm of the clk_core pin.
+     - Floorplan check (sink distances) at every placement. Insertion and
+       skew measurement on the routed layout at both corners.
+   * - R2
+     - Serious
+     - An asynchronous reset assertion clears a core word between clk_io
+       edges, so a clk_io register captures a mixed word, and a chip select
+       can change inside its setup window.
+     - Raw resets enter only plain two-stage synchronizers, and every
+       register takes its reset synchronously (specification, section 3.4).
+     - Testbench runs reset_io, reset_core and reset_both, which sweep the
+       assertion over every clk_core cycle of a sample hand-off and of an
+       output word. Sign-off crossings with the reset scheme.
+   * - R3
+     - Serious
+     - Separate synchronizers on clk_core and clk_mem release the engine up
+       to four core cycles before its memory interfaces, so a request made at
+       once after reset is lost.
+     - One engine synchronizer. The engine reset and the clk_mem copy in each
+       memory interface change at the same clk_mem rising edge, and
+       engine_ready follows it.
+     - Testbench: an access in the first cycle after each reset ends.
+   * - R4
+     - Serious
+     - Loading count 0 from state 2 makes one clk_io period 33.3 ns.
+     - Load only while both resets are in effect, otherwise hold the count
+       for one to three cycles and set a sticky bit (specification, section
+       3.2).
+     - Testbench run divsync, with div_sync in each phase in and out of
+       reset. RTL assertions in the clock and reset unit on the minimum
+       clk_io high and low time and on clk_io rising only with clk_mem.
+   * - R5
+     - Minor
+     - With rows i[9:2] for both blocks, X[0] and Y[2] share bank 0, row 0.
+     - Y rows are 256 + i[9:2].
+     - Model against RTL on full searches with five coarse shifts (workload
+       and satellites runs). Model self-check of the mapping.
+   * - R6
+     - Minor
+     - Memories survive resets, so a report can list the previous satellite's
+       peak, and the first pass of a run searches stale data.
+     - The first pass of a run searches nothing, and its first search writes
+       without comparing.
+     - Testbench runs satellites (two satellites in a row) and abort (a search
+       after an aborted run), checked against the model.
+   * - R7
+     - Minor
+     - A clk_mem register in front of the macro makes the read to write-back
+       path exactly 12 cycles with no slack.
+     - Every macro latches its inputs straight from clk_core registers.
+     - RTL assertion in the transform unit on the latency of every butterfly,
+       active in every testbench run.
+   * - R8
+     - Minor
+     - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
+       meets at the slow corner.
+     - Run-time copy of the view without the limit, an SDC maximum transition
+       on those pins, and sign-off entries with the reason.
+     - Sign-off electrical check.
+   * - R9
+     - Minor
+     - Taps add about 0.06 mm2, so the planned outline reads 47%.
+     - Utilization counts cells, taps and macros over the core less the
+       keep-out, and the outline is fixed from the measured area at RTL
+       freeze.
+     - Floorplan check, which reports utilization at the floorplan.
+   * - R10
+     - Minor
+     - Divider and synchronizer flops hold shifted data after a scan session,
+       and resets held low during shift clear flops in the chains.
+     - Raw resets held high in shift. A session ends with both resets and a
+       div_sync pulse.
+     - Scan shift simulation, which ends with that sequence and checks a
+       clean start.
+   * - S1
+     - Serious
+     - A sample burst or a register write during a run changes the data or
+       the grid being searched, and the list mixes two snapshots.
+     - The run uses its own copy of the configuration, taken at START.
+       Sample words during a run are accepted and discarded, and
+       samples_dropped is set (interface specification, section 5).
+     - Testbench run malformed (SAMPLES and WRITE during a run, then a run
+       checked against the model).
+   * - S2
+     - Serious
+     - The plan does not say which clk_core edge after div_sync is the common
+       rising edge of clk_mem and clk_io, so the block's clk_io can lag the
+       fabric's by 22.2 ns.
+     - The common rising edge is edge n + 1 after the edge n that samples
+       div_sync (specification, section 3.2).
+     - Every testbench run drives the ports from an independent fabric
+       divider built to that rule.
+   * - S3
+     - Serious
+     - Synchronous resets do not reach registers behind closed clock gates,
+       so a stale flag survives the reset.
+     - Every engine clock gate is forced open while the engine reset is in
+       effect, and the minimum reset length includes those clocks.
+     - Gate-level runs from random start states in sign-off.
+   * - S4
+     - Serious
+     - A disagreeing div_sync during a run moves clk_mem edges against the
+       engine's phase copy, loses memory accesses, and the run still reports
+       candidates.
+     - The run is aborted with the ERROR report realigned, and snapshot_valid
+       is cleared (specification, section 3.5).
+     - Testbench run divsync.
+   * - S5
+     - Serious
+     - A reset of one side in mid-packet loses packet framing on either
+       port.
+     - On rst_io_n the sender restarts with a header. On rst_core_n an open
+       CANDIDATES packet is closed with the ERROR word engine_reset and
+       ``last`` (interface specification, sections 3 and 6).
+     - Testbench runs reset_io and reset_core.
+   * - D1
+     - Minor
+     - A report triggered while the port side is in reset is lost, and the
+       host never learns that the run ended.
+     - The engine holds report_pending until the port side takes it, so the
+       report goes out after the port reset ends.
+     - Testbench run reset_io (port reset during a run).
+   * - D2
+     - Minor
+     - A new run's candidate scan can change the list while a slow host still
+       holds back the previous CANDIDATES packet.
+     - The sequencer starts the scan only when no report is open.
+     - Testbench run backpressure.
+
+2. Status
+=========
+
+The specification carries every fix in the table. The covers are listed with
+the runs that hold them in the testbench description and in the run records.
