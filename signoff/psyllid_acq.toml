@@ -1,0 +1,94 @@
+# ==============================================================================
+# psyllid_acq.toml
+# Sign-off configuration of Psyllid-ACQ
+# ==============================================================================
+
+include = "signoff/psyllid_acq.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/psyllid_acq.v"
+def   = "build/psyllid_acq/final.def"
+gds   = "build/psyllid_acq/final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psyllid_acq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psyllid_acq.shift.sdc"]
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# Design review finding R8
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns of slew, which no kit cell meets at the slow corner; they are held to the SDC limit of 0.75 ns"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_io_n"]
+modes  = ["func"]
+reason = "raw resets from outside the block, each entering only plain two-stage synchronizers (u_core_sync, u_io_sync and u_io_root_sync)"
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains in the layout, after the first global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that the chain stitching puts where a chain passes from one clock tree to another"
+
+# ==============================================================================
+# Port budgets beside the specification's
+# ==============================================================================
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Scan ports in functional mode, where they carry no data
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+# Every port in shift mode, on scan_clk
+[[timing.port]]
+name      = ["scan_in*", "in_valid", "in_data*", "in_last", "out_ready", "div_sync"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out*", "in_ready", "out_valid", "out_data*", "out_last"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
