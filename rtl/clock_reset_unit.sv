@@ -87,12 +87,19 @@ module clock_reset_unit (
     end
   end
 
-  // Divider flops and phase copy; no reset, loaded by div_sync
+  // Phase copy; no reset, loaded by div_sync
   always_ff @(posedge clk_root) begin
-    phase_q   <= phase_next;
-    hold_q    <= hold_next;
-    mem_div_q <= ~phase_next[0];
-    io_div_q  <= ~phase_next[1];
+    phase_q <= phase_next;
+    hold_q  <= hold_next;
+  end
+
+  // Divider flops; no reset
+  // Blocking assignments make the divided clocks rise in the same simulation
+  // step as clk_core, before any register of that edge updates, so clk_mem
+  // and clk_io sinks sample the old values as they do on the chip.
+  always_ff @(posedge clk_root) begin
+    mem_div_q = ~phase_next[0];
+    io_div_q  = ~phase_next[1];
   end
 
   assign core_phase = phase_q;
