@@ -54,7 +54,7 @@ set_dont_use {
 # can pair them. Constant and equal registers stay for the same reason.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -keep_macros -keep_cells
+set_design_rules -same_polarity -keep_macros -keep_cells -drop_unread_keeps
 
 # =============================================================================
 # Sources and constraints

@@ -11,6 +11,7 @@
 #   make synth      builds SYNTH_NETLIST
 #   make eqcheck    proves NETLIST (default SYNTH_NETLIST) equal to the RTL
 #   make sram-lib   builds SRAM_LIB
+#   LAYOUT_TOOL     command that runs the layout scripts
 
 # =============================================================================
 # Tools and threads
@@ -20,6 +21,9 @@ GATESYN := gatesyn
 LAYPNR  := laypnr
 POPPY   := poppy
 EQCHECK := eqcheck
+
+# Tool-neutral name used by the layout rules of the top Makefile
+LAYOUT_TOOL := $(LAYPNR)
 
 # Pinned, so that runs repeat exactly
 SYNTH_THREADS   := 4
