@@ -148,19 +148,20 @@ module clock_reset_unit (
   end
 
   // Divided periods only lengthen: clk_io stays high and low for at least
-  // two cycles and rises only with clk_mem, except at a load in reset
+  // two cycles and rises only with clk_mem. The divider may load while the
+  // engine reset is in effect, so the checks rest then.
   property io_high_kept;
-    @(posedge clk_root) disable iff (load_allowed)
+    @(posedge clk_root) disable iff (!rst_core_n || core_rst_sync)
       $fell(io_div_q) |-> $past(io_div_q, 2);
   endproperty
 
   property io_low_kept;
-    @(posedge clk_root) disable iff (load_allowed)
+    @(posedge clk_root) disable iff (!rst_core_n || core_rst_sync)
       $rose(io_div_q) |-> !$past(io_div_q, 2);
   endproperty
 
   property io_rises_with_mem;
-    @(posedge clk_root) disable iff (load_allowed)
+    @(posedge clk_root) disable iff (!rst_core_n || core_rst_sync)
       $rose(io_div_q) |-> $rose(mem_div_q);
   endproperty
 

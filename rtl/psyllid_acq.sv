@@ -306,6 +306,7 @@ module psyllid_acq
     .rst             (core_rst),
     .core_phase      (core_phase),
     .busy            (busy),
+    .div_realign     (div_realign),
     .sample_request  (sample_request),
     .sample_index    (sample_index),
     .sample_word     (sample_word),

@@ -8,6 +8,7 @@ module snapshot_interface (
   input  logic                 rst,
   input  logic [1:0]           core_phase,
   input  logic                 busy,
+  input  logic                 div_realign,
 
   // Sample words from the port side
   input  logic                 sample_request,
@@ -51,6 +52,9 @@ module snapshot_interface (
   slot_t            slot_now;
   logic             slot_start;
   logic             burst_open;
+  logic             burst_damaged;
+  logic             word_in_flight;
+  logic             last_written;
   logic             take;
   logic             primed;
   logic             prefetch_read;
@@ -215,6 +219,21 @@ module snapshot_interface (
 
   // Set in the cycle with core_phase 2, so each pulse is high only in the
   // cycle with core_phase 3 that the port side samples.
+  // A realignment during a burst can lose writes, so that burst never
+  // completes the snapshot
+  assign word_in_flight = slot != SLOT_IDLE && slot != SLOT_PREFETCH;
+  assign last_written   = core_phase == 2'd2 && slot == SLOT_HIGH && sample_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_damaged <= 1'b0;
+    end else if (div_realign && (burst_open || word_in_flight)) begin
+      burst_damaged <= 1'b1;
+    end else if (last_written) begin
+      burst_damaged <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sample_ack      <= 1'b0;
@@ -222,7 +241,7 @@ module snapshot_interface (
       samples_dropped <= 1'b0;
     end else begin
       sample_ack      <= core_phase == 2'd2 && (slot == SLOT_HIGH || slot == SLOT_DROP);
-      burst_done      <= core_phase == 2'd2 && slot == SLOT_HIGH && sample_last;
+      burst_done      <= last_written && !burst_damaged && !div_realign;
       samples_dropped <= core_phase == 2'd2 && slot == SLOT_DROP;
     end
   end
@@ -234,9 +253,19 @@ module snapshot_interface (
   assign fold_word0 = s_rdata1[0];
   assign fold_word1 = s_rdata1[1];
 
+  // Checks start after the first reset, because registers power up at
+  // random; this register feeds only the assertions
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(core_phase[0] && !csb0_q && !csb1_q && addr0_q == addr1_q));
       assert (!(fold_read && core_phase[0]));
     end

@@ -755,28 +755,38 @@ module xform_unit
     end
   end
 
+  // Checks start after the first reset, because registers power up at
+  // random; this register feeds only the assertions
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property read_to_write_latency;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
       check_write |-> (check_latency <= 8'd12) && (t_addr0 == check_read_row_q[check_head_q]);
   endproperty
 
   property no_read_in_flight;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
       check_read |-> !check_in_flight;
   endproperty
 
   property no_read_write_collision;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
       core_phase[0] |-> !check_collision;
   endproperty
 
   property start_when_idle;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
       pass_start |-> !active_q;
   endproperty
 
   property one_pair_per_mem_cycle;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
       stream_hit && core_phase[0] |-> !capture_valid_q;
   endproperty
 

@@ -1,0 +1,2172 @@
+// =============================================================================
+// psyllid_acq_tb.sv
+// Self-checking top-level testbench of Psyllid-ACQ
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module psyllid_acq_tb;
+
+  // ===========================================================================
+  // Packets, registers and limits
+  // ===========================================================================
+
+  // Input packet headers
+  localparam logic [15:0] HEADER_WRITE   = 16'h1000;
+  localparam logic [15:0] HEADER_READ    = 16'h2000;
+  localparam logic [15:0] HEADER_SAMPLES = 16'h3000;
+  localparam logic [15:0] HEADER_START   = 16'h4000;
+  localparam logic [15:0] HEADER_ABORT   = 16'h5000;
+  localparam logic [15:0] HEADER_REPORT  = 16'h6000;
+
+  // Output packet types and error words
+  localparam logic [3:0]  TYPE_REPLY         = 4'h2;
+  localparam logic [3:0]  TYPE_CANDIDATES    = 4'h8;
+  localparam logic [15:0] ERROR_ABORTED      = 16'h9001;
+  localparam logic [15:0] ERROR_REALIGNED    = 16'h9002;
+  localparam logic [15:0] ERROR_ENGINE_RESET = 16'h9003;
+  localparam logic [15:0] ERROR_NO_LIST      = 16'h9004;
+
+  // Register addresses
+  localparam logic [7:0]  ADDR_ID                = 8'h00;
+  localparam logic [7:0]  ADDR_STATUS            = 8'h01;
+  localparam logic [7:0]  ADDR_PRN               = 8'h02;
+  localparam logic [7:0]  ADDR_GRID              = 8'h03;
+  localparam logic [7:0]  ADDR_FREQ_START_0      = 8'h10;
+  localparam logic [7:0]  ADDR_RUN_CYCLES_0      = 8'h20;
+  localparam logic [7:0]  ADDR_UNUSED            = 8'hFF;
+
+  // STATUS bits
+  localparam logic [15:0] STATUS_BUSY            = 16'h0001;
+  localparam logic [15:0] STATUS_ENGINE_READY    = 16'h0002;
+  localparam logic [15:0] STATUS_SNAPSHOT_VALID  = 16'h0004;
+  localparam logic [15:0] STATUS_LIST_VALID      = 16'h0008;
+  localparam logic [15:0] STATUS_DIV_REALIGNED   = 16'h0100;
+  localparam logic [15:0] STATUS_START_REJECTED  = 16'h0200;
+  localparam logic [15:0] STATUS_SAMPLES_DROPPED = 16'h0400;
+  localparam logic [15:0] STATUS_MALFORMED       = 16'h0800;
+  localparam logic [15:0] STATUS_ALL             = 16'hFFFF;
+
+  localparam logic [15:0] ID_VALUE = 16'hAC01;
+
+  // Case files
+  localparam int CASE_WORKLOAD  = 0;
+  localparam int CASE_SECOND    = 1;
+  localparam int CASE_QUICK     = 2;
+  localparam int CASES          = 3;
+  localparam int SAMPLE_WORDS   = 2048;
+  localparam int CONFIG_ENTRIES = 32;
+  localparam int REPORT_WORDS   = 25;
+
+  // Limits in clk_core cycles unless named as clk_io edges
+  localparam int TRANSFORM_LIMIT      = 5400;
+  localparam int TRANSFORM_FLOOR      = 5120;
+  localparam int RESET_CYCLES         = 16;
+  localparam int FIRST_ACCESS_EDGES   = 8;
+  localparam int ABORT_REPORT_CYCLES  = 100;
+  localparam int REPORT_LAG_CYCLES    = 256;
+  localparam int REPLY_TIMEOUT        = 8000;
+  localparam int INPUT_TIMEOUT_EDGES  = 2000;
+  localparam int SATELLITE_CYCLES     = 12000;
+  localparam int HYPOTHESIS_BUDGET    = 48000;
+
+  // Host operations
+  localparam int OPERATION_READ              = 1;
+  localparam int OPERATION_CHECK_REGISTER    = 2;
+  localparam int OPERATION_WRITE             = 3;
+  localparam int OPERATION_WRITE_BLOCK       = 4;
+  localparam int OPERATION_CHECK_CONFIG      = 5;
+  localparam int OPERATION_COUNTERS_CLEAR    = 6;
+  localparam int OPERATION_LOAD_CONFIG       = 7;
+  localparam int OPERATION_COMPARE_REPORT    = 8;
+  localparam int OPERATION_CHECK_CANDIDATES  = 9;
+  localparam int OPERATION_EXPECT_CANDIDATES = 10;
+  localparam int OPERATION_EXPECT_ERROR      = 11;
+
+  // Output log
+  localparam int LOG_WORDS   = 65536;
+  localparam int MAX_PACKETS = 4096;
+
+  // Packet kinds for the readers
+  localparam int KIND_REPLY     = 0;
+  localparam int KIND_REPORT    = 1;
+  localparam int KIND_ABANDONED = 2;
+  localparam int KIND_ANY       = 3;
+
+  // Runs
+  localparam int RUN_NONE         = 0;
+  localparam int RUN_WORKLOAD     = 1;
+  localparam int RUN_SATELLITES   = 2;
+  localparam int RUN_ABORT        = 3;
+  localparam int RUN_RESET_IO     = 4;
+  localparam int RUN_RESET_CORE   = 5;
+  localparam int RUN_RESET_BOTH   = 6;
+  localparam int RUN_DIVSYNC      = 7;
+  localparam int RUN_BACKPRESSURE = 8;
+  localparam int RUN_MALFORMED    = 9;
+  localparam int RUN_REGISTERS    = 10;
+
+  // out_ready modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HELD   = 2;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic        clk_core   = 1'b0;
+  logic        div_sync   = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_io_n   = 1'b0;
+  logic        in_valid   = 1'b0;
+  logic [15:0] in_data    = 16'h0000;
+  logic        in_last    = 1'b0;
+  logic        out_ready  = 1'b1;
+  wire         in_ready;
+  wire         out_valid;
+  wire  [15:0] out_data;
+  wire         out_last;
+  wire  [7:0]  scan_out;
+
+  psyllid_acq dut (
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .in_last    (in_last),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .out_last   (out_last),
+    .rst_core_n (rst_core_n),
+    .rst_io_n   (rst_io_n),
+    .clk_core   (clk_core),
+    .div_sync   (div_sync),
+    .scan_clk   (1'b0),
+    .scan_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  // Run settings
+  real         period_ns     = 11.111;
+  real         drive_delay   = 2.2;
+  string       test_name     = "";
+  int          selected_run  = RUN_NONE;
+  int unsigned input_seed    = 32'h1234_5678;
+  int unsigned output_seed   = 32'h8765_4321;
+  int          watchdog_cycles = 400000;
+  int          error_count   = 0;
+
+  // Fabric divider
+  int          core_cycle        = 0;
+  int          io_edges          = 0;
+  int          fabric_count      = 0;
+  int          fabric_hold       = 0;
+  logic        fabric_clk_io     = 1'b0;
+  int          both_reset_cycles = 0;
+
+  // Samples taken just before each fabric clk_io rising edge
+  bit          sample_valid        = 1'b0;
+  int          sample_count        = 0;
+  bit          rise_since_negedge  = 1'b0;
+  logic        sampled_in_valid    = 1'b0;
+  logic        sampled_in_ready    = 1'b0;
+  logic        sampled_out_valid   = 1'b0;
+  logic        sampled_out_ready   = 1'b0;
+  logic [15:0] sampled_out_data    = 16'h0000;
+  logic        sampled_out_last    = 1'b0;
+  logic [18:0] stable_outputs      = '0;
+  bit          monitor_on          = 1'b0;
+
+  // Input side
+  logic [15:0] tx_words [0:SAMPLE_WORDS + 15];
+  bit          input_taken        = 1'b0;
+  int          input_transfers    = 0;
+  int          packet_take_edge   = 0;
+  int          packet_take_cycle  = 0;
+  bit          input_abandon      = 1'b0;
+  bit          driver_request     = 1'b0;
+  int          driver_length      = 0;
+  realtime     drive_time         = -1.0;
+  int          input_gap_percent  = 0;
+  int          input_gap_limit    = 1;
+
+  // Output side
+  int          ready_mode         = READY_ALWAYS;
+  int          ready_percent      = 100;
+  bit          output_held        = 1'b0;
+  logic [15:0] held_data          = 16'h0000;
+  logic        held_last          = 1'b0;
+  bit          port_reset_seen    = 1'b0;
+  int          output_transfers   = 0;
+
+  // Output packet log
+  logic [15:0] log_words [0:LOG_WORDS - 1];
+  int          log_count = 0;
+  int          packet_count = 0;
+  int          packet_first       [0:MAX_PACKETS - 1];
+  int          packet_length      [0:MAX_PACKETS - 1];
+  int          packet_start_cycle [0:MAX_PACKETS - 1];
+  int          packet_present_edge [0:MAX_PACKETS - 1];
+  bit          packet_abandoned   [0:MAX_PACKETS - 1];
+  bit          packet_used        [0:MAX_PACKETS - 1];
+  int          packet_cursor      [0:3];
+  int          open_first  = 0;
+  int          open_length = 0;
+  logic [15:0] open_header = 16'h0000;
+  int          open_start_cycle = 0;
+  int          open_present_edge = 0;
+  int          word_present_edge = 0;
+
+  // Host requests
+  bit          host_request   = 1'b0;
+  int          host_operation = 0;
+  int          host_values [0:2];
+  string       host_text      = "";
+  int          host_index     = 0;
+
+  // Register shadow and read data
+  logic [15:0] shadow    [0:255];
+  logic [15:0] read_data [0:15];
+  int          release_edge = 0;
+  int          start_take_cycle = 0;
+
+  // Case files, with bit 16 or 24 as a marker for words the file did not fill
+  logic [16:0] case_samples [0:CASES * SAMPLE_WORDS - 1];
+  logic [24:0] case_config  [0:CASES * CONFIG_ENTRIES - 1];
+  logic [16:0] case_report  [0:CASES * REPORT_WORDS - 1];
+  bit          case_read    [0:CASES - 1];
+  bit          case_loaded  [0:CASES - 1];
+
+  // ===========================================================================
+  // Messages and random numbers
+  // ===========================================================================
+
+  task automatic report_error(input string message);
+    error_count++;
+    if (error_count <= 60) begin
+      $display("[%0d] ERROR: %s", core_cycle, message);
+    end
+    if (error_count == 60) begin
+      $display("[%0d] further errors are counted but not printed", core_cycle);
+    end
+  endtask
+
+  task automatic fail_now(input string message);
+    report_error(message);
+    $display("[%0d] %0d error(s)", core_cycle, error_count);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0d] %s", core_cycle, message);
+  endtask
+
+  function automatic int input_random(input int limit);
+    input_seed = input_seed ^ (input_seed << 13);
+    input_seed = input_seed ^ (input_seed >> 17);
+    input_seed = input_seed ^ (input_seed << 5);
+    return int'(input_seed % limit);
+  endfunction
+
+  function automatic int output_random(input int limit);
+    output_seed = output_seed ^ (output_seed << 13);
+    output_seed = output_seed ^ (output_seed >> 17);
+    output_seed = output_seed ^ (output_seed << 5);
+    return int'(output_seed % limit);
+  endfunction
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+
+  function automatic logic [15:0] register_mask(input logic [7:0] address);
+    case (address)
+      8'h02:                      return 16'h003F;
+      8'h03:                      return 16'h00F7;
+      8'h04, 8'h06, 8'h07, 8'h08: return 16'h03FF;
+      8'h05:                      return 16'h000F;
+      8'h10, 8'h11, 8'h12,
+      8'h14, 8'h15, 8'h16,
+      8'h18, 8'h19, 8'h1A,
+      8'h1C, 8'h1D, 8'h1E:        return 16'hFFFF;
+      default:                    return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] register_default(input logic [7:0] address);
+    case (address)
+      8'h02:        return 16'h0001;
+      8'h03:        return 16'h00F7;
+      8'h04:        return 16'h03FE;
+      8'h06, 8'h07: return 16'h0155;
+      8'h08:        return 16'h03FF;
+      default:      return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic reset_shadow();
+    for (int address = 0; address < 256; address++) begin
+      shadow[address] = register_default(address[7:0]);
+    end
+  endtask
+
+  // ===========================================================================
+  // Clock, fabric divider and port sampling
+  // ===========================================================================
+
+  // The fabric keeps its own divide-by-4 and follows the rule of the chip
+  // clock controller. A pulse outside reset holds the count like the block
+  // does, so the fabric never sees an edge that the block does not have.
+  always @(posedge clk_core) begin
+    logic next_clk_io;
+
+    core_cycle++;
+
+    if (!rst_core_n && !rst_io_n) begin
+      both_reset_cycles++;
+    end else begin
+      both_reset_cycles = 0;
+    end
+
+    if (div_sync === 1'b1 && both_reset_cycles > 4) begin
+      fabric_count = 3;
+      fabric_hold  = 0;
+    end else begin
+      if (div_sync === 1'b1) begin
+        fabric_hold = (fabric_count + 2) % 4;
+      end
+      if (fabric_hold > 0) begin
+        fabric_hold--;
+      end else begin
+        fabric_count = (fabric_count + 1) % 4;
+      end
+    end
+
+    next_clk_io = (fabric_count <= 1);
+    if (next_clk_io && !fabric_clk_io) begin
+      io_edges++;
+      rise_since_negedge = 1'b1;
+      commit_edge();
+    end
+    fabric_clk_io = next_clk_io;
+
+    if (core_cycle > watchdog_cycles) begin
+      fail_now($sformatf("watchdog: run %s passed %0d clk_core cycles", test_name, watchdog_cycles));
+    end
+  end
+
+  // Every output must hold between fabric edges, which is how a clk_io phase
+  // error shows up in a zero-delay simulation.
+  always @(negedge clk_core) begin
+    logic [18:0] outputs;
+
+    outputs = {in_ready, out_valid, out_last, out_data};
+    if (monitor_on && outputs !== stable_outputs && !rise_since_negedge) begin
+      report_error($sformatf("port outputs changed between fabric clk_io edges: in_ready %b out_valid %b out_last %b out_data 0x%04h, were %b %b %b 0x%04h",
+                             outputs[18], outputs[17], outputs[16], outputs[15:0],
+                             stable_outputs[18], stable_outputs[17], stable_outputs[16], stable_outputs[15:0]));
+    end
+    stable_outputs     = outputs;
+    rise_since_negedge = 1'b0;
+
+    if (fabric_count == 3 && fabric_hold == 0) begin
+      sampled_in_valid  = in_valid;
+      sampled_in_ready  = in_ready;
+      sampled_out_valid = out_valid;
+      sampled_out_ready = out_ready;
+      sampled_out_data  = out_data;
+      sampled_out_last  = out_last;
+      sample_valid      = 1'b1;
+      sample_count++;
+    end
+  end
+
+  always @(negedge rst_io_n) begin
+    port_reset_seen = 1'b1;
+  end
+
+  // out_ready changes a little after each fabric edge, like the other inputs
+  always @(posedge fabric_clk_io) begin
+    #(drive_delay);
+    case (ready_mode)
+      READY_ALWAYS: out_ready = 1'b1;
+      READY_RANDOM: out_ready = (output_random(100) < ready_percent);
+      default:      out_ready = 1'b0;
+    endcase
+  end
+
+  // ===========================================================================
+  // Transfers at each fabric clk_io rising edge
+  // ===========================================================================
+
+  task automatic commit_edge();
+    input_taken = 1'b0;
+    if (!sample_valid) begin
+      return;
+    end
+    sample_valid = 1'b0;
+
+    // Port reset abandons a partial output packet
+    if (port_reset_seen && rst_io_n) begin
+      if (open_length > 0) begin
+        close_packet(1'b1);
+      end
+      output_held     = 1'b0;
+      port_reset_seen = 1'b0;
+    end
+
+    if (!monitor_on) begin
+      return;
+    end
+
+    // Unknown levels
+    if ($isunknown(sampled_in_ready) || $isunknown(sampled_out_valid)) begin
+      report_error($sformatf("in_ready %b or out_valid %b unknown at a clk_io edge", sampled_in_ready, sampled_out_valid));
+    end else if (sampled_out_valid && $isunknown({sampled_out_data, sampled_out_last})) begin
+      report_error($sformatf("out_data 0x%04h or out_last %b unknown with out_valid high", sampled_out_data, sampled_out_last));
+    end
+
+    // Input word
+    if (sampled_in_valid && sampled_in_ready === 1'b1) begin
+      input_taken = 1'b1;
+      input_transfers++;
+    end
+
+    // Output word
+    if (sampled_out_valid === 1'b1) begin
+      if (!output_held) begin
+        word_present_edge = io_edges;
+      end
+      if (output_held && (sampled_out_data !== held_data || sampled_out_last !== held_last)) begin
+        report_error($sformatf("output word changed from 0x%04h to 0x%04h before its transfer", held_data, sampled_out_data));
+      end
+      if (sampled_out_ready) begin
+        append_word(sampled_out_data, sampled_out_last);
+        output_held = 1'b0;
+      end else begin
+        output_held = 1'b1;
+        held_data   = sampled_out_data;
+        held_last   = sampled_out_last;
+      end
+    end else begin
+      if (output_held && !port_reset_seen) begin
+        report_error($sformatf("out_valid dropped before word 0x%04h was taken", held_data));
+      end
+      output_held = 1'b0;
+    end
+  endtask
+
+  task automatic append_word(input logic [15:0] data, input logic last);
+    if (log_count >= LOG_WORDS) begin
+      fail_now("output log full");
+    end
+    if (open_length == 0) begin
+      open_first       = log_count;
+      open_header      = data;
+      open_start_cycle = core_cycle;
+      open_present_edge = word_present_edge;
+    end
+    log_words[log_count] = data;
+    log_count++;
+    open_length++;
+    output_transfers++;
+    if (last) begin
+      close_packet(1'b0);
+    end
+  endtask
+
+  task automatic close_packet(input bit abandoned);
+    if (packet_count >= MAX_PACKETS) begin
+      fail_now("output packet log full");
+    end
+    packet_first[packet_count]       = open_first;
+    packet_length[packet_count]      = open_length;
+    packet_start_cycle[packet_count] = open_start_cycle;
+    packet_present_edge[packet_count] = open_present_edge;
+    packet_abandoned[packet_count]   = abandoned;
+    packet_used[packet_count]        = 1'b0;
+    packet_count++;
+    open_length = 0;
+    open_header = 16'h0000;
+  endtask
+
+  // ===========================================================================
+  // Timing helpers
+  // ===========================================================================
+
+  task automatic io_step();
+    @(posedge fabric_clk_io);
+    #(drive_delay);
+    drive_time = $realtime;
+  endtask
+
+  task automatic io_wait(input int edges);
+    repeat (edges) begin
+      io_step();
+    end
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_sample();
+    int mark;
+    mark = sample_count;
+    wait (sample_count != mark);
+  endtask
+
+  task automatic set_watchdog(input int cycles);
+    watchdog_cycles = core_cycle + cycles;
+  endtask
+
+  // ===========================================================================
+  // Input driver
+  // ===========================================================================
+
+  task automatic idle_input();
+    in_valid = 1'b0;
+    in_last  = 1'b0;
+    in_data  = 16'(input_random(65536));
+  endtask
+
+  // Sends tx_words[0:length-1] as one packet. A reset raises input_abandon,
+  // and the packet is then dropped at the next drive point.
+  task automatic drive_packet(input int length);
+    int  waited;
+    bit  taken;
+    int  gap;
+
+    if ($realtime != drive_time) begin
+      io_step();
+    end
+
+    for (int position = 0; position < length; position++) begin
+      // Idle gap
+      if (input_gap_percent > 0 && input_random(100) < input_gap_percent) begin
+        idle_input();
+        gap = 1 + input_random(input_gap_limit);
+        repeat (gap) begin
+          io_step();
+          if (input_abandon) begin
+            idle_input();
+            return;
+          end
+        end
+      end
+
+      // Word and handshake
+      in_valid = 1'b1;
+      in_data  = tx_words[position];
+      in_last  = (position == length - 1);
+      waited   = 0;
+      do begin
+        @(posedge fabric_clk_io);
+        taken = input_taken;
+        if (taken && position == 0) begin
+          packet_take_edge  = io_edges;
+          packet_take_cycle = core_cycle;
+        end
+        #(drive_delay);
+        drive_time = $realtime;
+        if (input_abandon) begin
+          idle_input();
+          return;
+        end
+        waited++;
+        if (!taken && waited > INPUT_TIMEOUT_EDGES) begin
+          fail_now($sformatf("word %0d (0x%04h) of the packet with header 0x%04h not taken in %0d clk_io cycles",
+                             position, tx_words[position], tx_words[0], INPUT_TIMEOUT_EDGES));
+        end
+      end while (!taken);
+    end
+
+    idle_input();
+  endtask
+
+  // Packets are driven by one process. Verilator copies a task into every
+  // caller, so the callers only post a request and wait.
+  always begin
+    wait (driver_request);
+    drive_packet(driver_length);
+    driver_request = 1'b0;
+  end
+
+  task automatic send_packet(input int length);
+    if (driver_request) begin
+      fail_now("two packets offered at once");
+    end
+    driver_length  = length;
+    driver_request = 1'b1;
+    wait (!driver_request);
+  endtask
+
+  task automatic send_word(input logic [15:0] word);
+    tx_words[0] = word;
+    send_packet(1);
+  endtask
+
+  // ===========================================================================
+  // Output packet readers
+  // ===========================================================================
+
+  function automatic logic [15:0] packet_word(input int index, input int position);
+    return log_words[packet_first[index] + position];
+  endfunction
+
+  function automatic int packet_kind(input int index);
+    logic [15:0] header;
+    header = packet_word(index, 0);
+    if (packet_abandoned[index]) begin
+      return KIND_ABANDONED;
+    end
+    if (header[15:12] == TYPE_REPLY) begin
+      return KIND_REPLY;
+    end
+    return KIND_REPORT;
+  endfunction
+
+  task automatic next_packet(input int kind, input int timeout_cycles, input string what, output int index);
+    int deadline;
+    deadline = core_cycle + timeout_cycles;
+    index = -1;
+    while (index < 0) begin
+      while (packet_cursor[kind] < packet_count && index < 0) begin
+        if (!packet_used[packet_cursor[kind]] &&
+            (kind == KIND_ANY || packet_kind(packet_cursor[kind]) == kind)) begin
+          index = packet_cursor[kind];
+          packet_used[index] = 1'b1;
+        end
+        packet_cursor[kind]++;
+      end
+      if (index < 0) begin
+        if (core_cycle > deadline) begin
+          fail_now($sformatf("no %s within %0d clk_core cycles", what, timeout_cycles));
+        end
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  function automatic string packet_text(input int index);
+    string text;
+    text = $sformatf("packet of %0d word(s)", packet_length[index]);
+    if (packet_abandoned[index]) begin
+      text = {text, ", abandoned"};
+    end
+    text = {text, ":"};
+    for (int position = 0; position < packet_length[index] && position < 8; position++) begin
+      text = {text, $sformatf(" %04h", packet_word(index, position))};
+    end
+    if (packet_length[index] > 8) begin
+      text = {text, " ..."};
+    end
+    return text;
+  endfunction
+
+  task automatic expect_quiet(input int cycles, input string what);
+    int transfers;
+    int packets;
+    transfers = output_transfers;
+    packets   = packet_count;
+    core_wait(cycles);
+    if (output_transfers != transfers) begin
+      report_error($sformatf("%s: %0d unexpected output word(s)", what, output_transfers - transfers));
+      for (int index = packets; index < packet_count; index++) begin
+        note($sformatf("  unexpected %s", packet_text(index)));
+        packet_used[index] = 1'b1;
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
+
+  task automatic host_read_registers(input logic [7:0] address, input int count);
+    logic [15:0] header;
+    int          index;
+
+    header = HEADER_READ | 16'((count - 1) << 8) | {8'h00, address};
+    send_word(header);
+    next_packet(KIND_REPLY, REPLY_TIMEOUT, $sformatf("READ reply to 0x%04h", header), index);
+
+    if (packet_word(index, 0) !== header) begin
+      report_error($sformatf("READ reply header 0x%04h, expected 0x%04h", packet_word(index, 0), header));
+    end
+    if (packet_length[index] != count + 1) begin
+      report_error($sformatf("READ reply to 0x%04h has %0d words, expected %0d", header, packet_length[index], count + 1));
+    end
+    for (int position = 0; position < 16; position++) begin
+      read_data[position] = (position + 1 < packet_length[index]) ? packet_word(index, position + 1) : 16'hxxxx;
+    end
+  endtask
+
+  task automatic host_check_register(input logic [7:0] address, input logic [15:0] expected,
+                                input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    host_read_registers(address, 1);
+    value = read_data[0];
+    if ((value & mask) !== (expected & mask)) begin
+      report_error($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h (mask 0x%04h)",
+                             what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic host_write_register(input logic [7:0] address, input logic [15:0] value);
+    tx_words[0] = HEADER_WRITE | {8'h00, address};
+    tx_words[1] = value;
+    send_packet(2);
+    shadow[address] = value & register_mask(address);
+  endtask
+
+  // Writes tx_words[1:count] from the given address
+  task automatic host_write_registers(input logic [7:0] address, input int count);
+    tx_words[0] = HEADER_WRITE | {8'h00, address};
+    send_packet(count + 1);
+    for (int position = 0; position < count; position++) begin
+      shadow[8'(address + position)] = tx_words[position + 1] & register_mask(8'(address + position));
+    end
+  endtask
+
+  task automatic host_check_config_registers(input string what);
+    host_read_registers(8'h02, 7);
+    for (int position = 0; position < 7; position++) begin
+      if (read_data[position] !== shadow[2 + position]) begin
+        report_error($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h",
+                               what, 8'(2 + position), read_data[position], shadow[2 + position]));
+      end
+    end
+    host_read_registers(8'h10, 15);
+    for (int position = 0; position < 15; position++) begin
+      if (read_data[position] !== shadow[16 + position]) begin
+        report_error($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h",
+                               what, 8'(16 + position), read_data[position], shadow[16 + position]));
+      end
+    end
+  endtask
+
+  task automatic host_check_counters_clear(input string what);
+    host_read_registers(ADDR_RUN_CYCLES_0, 5);
+    for (int position = 0; position < 5; position++) begin
+      if (read_data[position] !== 16'h0000) begin
+        report_error($sformatf("%s: counter 0x%02h reads 0x%04h, expected 0", what, 8'(32 + position), read_data[position]));
+      end
+    end
+  endtask
+
+  task automatic set_malformed();
+    tx_words[0] = 16'h7000;
+    send_packet(1);
+  endtask
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+
+  function automatic string case_name(input int index);
+    case (index)
+      CASE_WORKLOAD: return "workload";
+      CASE_SECOND:   return "second";
+      default:       return "quick";
+    endcase
+  endfunction
+
+  task automatic require_case(input int index);
+    string stem;
+    if (case_read[index]) begin
+      if (!case_loaded[index]) begin
+        fail_now($sformatf("case %s is missing or short", case_name(index)));
+      end
+      return;
+    end
+    case_read[index] = 1'b1;
+
+    for (int word = 0; word < SAMPLE_WORDS; word++) begin
+      case_samples[index * SAMPLE_WORDS + word] = 17'h10000;
+    end
+    for (int entry = 0; entry < CONFIG_ENTRIES; entry++) begin
+      case_config[index * CONFIG_ENTRIES + entry] = 25'h1000000;
+    end
+    for (int word = 0; word < REPORT_WORDS; word++) begin
+      case_report[index * REPORT_WORDS + word] = 17'h10000;
+    end
+
+    stem = {"tests/cases/", case_name(index)};
+    $readmemh({stem, ".samples.hex"}, case_samples, index * SAMPLE_WORDS, (index + 1) * SAMPLE_WORDS - 1);
+    $readmemh({stem, ".config.hex"}, case_config, index * CONFIG_ENTRIES, (index + 1) * CONFIG_ENTRIES - 1);
+    $readmemh({stem, ".report.hex"}, case_report, index * REPORT_WORDS, (index + 1) * REPORT_WORDS - 1);
+
+    case_loaded[index] = 1'b1;
+    for (int word = 0; word < SAMPLE_WORDS; word++) begin
+      if (case_samples[index * SAMPLE_WORDS + word][16] !== 1'b0) begin
+        case_loaded[index] = 1'b0;
+      end
+    end
+    for (int entry = 0; entry < CONFIG_ENTRIES; entry++) begin
+      if (case_config[index * CONFIG_ENTRIES + entry][24] !== 1'b0) begin
+        case_loaded[index] = 1'b0;
+      end
+    end
+    for (int word = 0; word < REPORT_WORDS; word++) begin
+      if (case_report[index * REPORT_WORDS + word][16] !== 1'b0) begin
+        case_loaded[index] = 1'b0;
+      end
+    end
+    if (!case_loaded[index]) begin
+      fail_now($sformatf("case files %s.samples.hex, .config.hex or .report.hex are missing or short", stem));
+    end
+  endtask
+
+  function automatic logic [15:0] case_sample(input int index, input int word);
+    return case_samples[index * SAMPLE_WORDS + (word % SAMPLE_WORDS)][15:0];
+  endfunction
+
+  function automatic logic [15:0] case_report_word(input int index, input int word);
+    return case_report[index * REPORT_WORDS + word][15:0];
+  endfunction
+
+  function automatic logic [15:0] case_register(input int index, input logic [7:0] address);
+    logic [15:0] value;
+    logic [24:0] entry;
+    value = register_default(address);
+    for (int position = 0; position < CONFIG_ENTRIES; position++) begin
+      entry = case_config[index * CONFIG_ENTRIES + position];
+      if (entry[23:16] == address) begin
+        value = entry[15:0];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int case_hypotheses(input int index);
+    logic [15:0] grid;
+    grid = case_register(index, ADDR_GRID);
+    return (int'(grid[2:0]) + 1) * (int'(grid[7:4]) + 1);
+  endfunction
+
+  function automatic int run_budget(input int index);
+    return SATELLITE_CYCLES + case_hypotheses(index) * HYPOTHESIS_BUDGET;
+  endfunction
+
+  // Every configuration register goes back to its reset value first, so a
+  // case only depends on its own entries.
+  task automatic host_load_config(input int index);
+    logic [24:0] entry;
+
+    for (int position = 0; position < 7; position++) begin
+      tx_words[position + 1] = register_default(8'(2 + position));
+    end
+    host_write_registers(8'h02, 7);
+    for (int position = 0; position < 15; position++) begin
+      tx_words[position + 1] = register_default(8'(16 + position));
+    end
+    host_write_registers(8'h10, 15);
+
+    for (int position = 0; position < CONFIG_ENTRIES; position++) begin
+      entry = case_config[index * CONFIG_ENTRIES + position];
+      if (entry[23:16] != ADDR_UNUSED) begin
+        host_write_register(entry[23:16], entry[15:0]);
+      end
+    end
+    host_check_config_registers($sformatf("configuration of case %s", case_name(index)));
+  endtask
+
+  task automatic send_samples(input int index, input int first, input int count, input bit invert);
+    tx_words[0] = HEADER_SAMPLES | 16'(first % SAMPLE_WORDS);
+    for (int position = 0; position < count; position++) begin
+      tx_words[position + 1] = case_sample(index, first + position) ^ {16{invert}};
+    end
+    send_packet(count + 1);
+  endtask
+
+  task automatic load_samples(input int index);
+    send_samples(index, 0, SAMPLE_WORDS, 1'b0);
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_BUSY,
+                 $sformatf("STATUS after the snapshot of case %s", case_name(index)));
+  endtask
+
+  // ===========================================================================
+  // Runs and reports
+  // ===========================================================================
+
+  task automatic start_run();
+    send_word(HEADER_START);
+    start_take_cycle = packet_take_cycle;
+  endtask
+
+  task automatic start_and_check(input string what);
+    start_run();
+    check_status(STATUS_BUSY | STATUS_ENGINE_READY, STATUS_BUSY | STATUS_ENGINE_READY | STATUS_START_REJECTED,
+                 $sformatf("STATUS after START (%s)", what));
+  endtask
+
+  // Compares the first words of a packet with a case report. The closing
+  // word of an engine reset is checked by the caller.
+  task automatic host_compare_report_words(input int index, input int case_index, input int words, input string what);
+    int mismatches;
+    mismatches = 0;
+    for (int position = 0; position < words && position < REPORT_WORDS; position++) begin
+      if (packet_word(index, position) !== case_report_word(case_index, position)) begin
+        mismatches++;
+        if (mismatches <= 8) begin
+          report_error($sformatf("%s: word %0d is 0x%04h, expected 0x%04h", what, position,
+                                 packet_word(index, position), case_report_word(case_index, position)));
+        end
+      end
+    end
+    if (mismatches > 8) begin
+      report_error($sformatf("%s: %0d words differ in all", what, mismatches));
+    end
+  endtask
+
+  task automatic host_check_candidates(input int index, input int case_index, input string what);
+    if (packet_length[index] != REPORT_WORDS || packet_word(index, 0) !== case_report_word(case_index, 0)) begin
+      report_error($sformatf("%s: expected a CANDIDATES packet of %0d words with header 0x%04h, got %s",
+                             what, REPORT_WORDS, case_report_word(case_index, 0), packet_text(index)));
+    end
+    host_compare_report_words(index, case_index, packet_length[index], what);
+  endtask
+
+  task automatic host_expect_candidates(input int case_index, input int timeout_cycles, input string what, output int index);
+    next_packet(KIND_REPORT, timeout_cycles, $sformatf("CANDIDATES packet (%s)", what), index);
+    host_check_candidates(index, case_index, what);
+    note($sformatf("%s: CANDIDATES packet checked against case %s", what, case_name(case_index)));
+  endtask
+
+  task automatic host_expect_error(input logic [15:0] code, input int timeout_cycles, input string what, output int index);
+    next_packet(KIND_REPORT, timeout_cycles, $sformatf("ERROR 0x%04h (%s)", code, what), index);
+    if (packet_length[index] != 1 || packet_word(index, 0) !== code) begin
+      report_error($sformatf("%s: expected ERROR 0x%04h, got %s", what, code, packet_text(index)));
+    end
+  endtask
+
+  task automatic send_report_command();
+    send_word(HEADER_REPORT);
+  endtask
+
+  task automatic send_abort();
+    send_word(HEADER_ABORT);
+  endtask
+
+  // ===========================================================================
+  // Host operations
+  // ===========================================================================
+
+  // Register and report operations run in one process for the same reason
+  // as the driver. Results come back in read_data and host_index.
+  always begin
+    wait (host_request);
+    case (host_operation)
+      OPERATION_READ:              host_read_registers(8'(host_values[0]), host_values[1]);
+      OPERATION_CHECK_REGISTER:    host_check_register(8'(host_values[0]), 16'(host_values[1]), 16'(host_values[2]), host_text);
+      OPERATION_WRITE:             host_write_register(8'(host_values[0]), 16'(host_values[1]));
+      OPERATION_WRITE_BLOCK:       host_write_registers(8'(host_values[0]), host_values[1]);
+      OPERATION_CHECK_CONFIG:      host_check_config_registers(host_text);
+      OPERATION_COUNTERS_CLEAR:    host_check_counters_clear(host_text);
+      OPERATION_LOAD_CONFIG:       host_load_config(host_values[0]);
+      OPERATION_COMPARE_REPORT:    host_compare_report_words(host_values[0], host_values[1], host_values[2], host_text);
+      OPERATION_CHECK_CANDIDATES:  host_check_candidates(host_values[0], host_values[1], host_text);
+      OPERATION_EXPECT_CANDIDATES: host_expect_candidates(host_values[0], host_values[1], host_text, host_index);
+      OPERATION_EXPECT_ERROR:      host_expect_error(16'(host_values[0]), host_values[1], host_text, host_index);
+      default:                     fail_now($sformatf("unknown host operation %0d", host_operation));
+    endcase
+    host_request = 1'b0;
+  end
+
+  task automatic host_call(input int operation, input int value0, input int value1, input int value2, input string text);
+    if (host_request) begin
+      fail_now("two host operations at once");
+    end
+    host_operation = operation;
+    host_values[0] = value0;
+    host_values[1] = value1;
+    host_values[2] = value2;
+    host_text      = text;
+    host_request   = 1'b1;
+    wait (!host_request);
+  endtask
+
+  task automatic read_registers(input logic [7:0] address, input int count);
+    host_call(OPERATION_READ, int'(address), count, 0, "");
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [15:0] value);
+    read_registers(address, 1);
+    value = read_data[0];
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [15:0] expected,
+                                input logic [15:0] mask, input string what);
+    host_call(OPERATION_CHECK_REGISTER, int'(address), int'(expected), int'(mask), what);
+  endtask
+
+  task automatic check_status(input logic [15:0] expected, input logic [15:0] mask, input string what);
+    check_register(ADDR_STATUS, expected, mask, what);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [15:0] value);
+    host_call(OPERATION_WRITE, int'(address), int'(value), 0, "");
+  endtask
+
+  task automatic write_registers(input logic [7:0] address, input int count);
+    host_call(OPERATION_WRITE_BLOCK, int'(address), count, 0, "");
+  endtask
+
+  task automatic clear_status(input logic [15:0] bits);
+    write_register(ADDR_STATUS, bits);
+  endtask
+
+  task automatic check_config_registers(input string what);
+    host_call(OPERATION_CHECK_CONFIG, 0, 0, 0, what);
+  endtask
+
+  task automatic check_counters_clear(input string what);
+    host_call(OPERATION_COUNTERS_CLEAR, 0, 0, 0, what);
+  endtask
+
+  task automatic load_config(input int index);
+    host_call(OPERATION_LOAD_CONFIG, index, 0, 0, "");
+  endtask
+
+  task automatic compare_report_words(input int index, input int case_index, input int words, input string what);
+    host_call(OPERATION_COMPARE_REPORT, index, case_index, words, what);
+  endtask
+
+  task automatic check_candidates(input int index, input int case_index, input string what);
+    host_call(OPERATION_CHECK_CANDIDATES, index, case_index, 0, what);
+  endtask
+
+  task automatic expect_candidates(input int case_index, input int timeout_cycles, input string what, output int index);
+    host_call(OPERATION_EXPECT_CANDIDATES, case_index, timeout_cycles, 0, what);
+    index = host_index;
+  endtask
+
+  task automatic expect_error(input logic [15:0] code, input int timeout_cycles, input string what, output int index);
+    host_call(OPERATION_EXPECT_ERROR, int'(code), timeout_cycles, 0, what);
+    index = host_index;
+  endtask
+
+  // ===========================================================================
+  // Power-up and resets
+  // ===========================================================================
+
+  task automatic pulse_div_sync();
+    @(posedge clk_core);
+    #(drive_delay);
+    div_sync = 1'b1;
+    @(posedge clk_core);
+    #(drive_delay);
+    div_sync = 1'b0;
+  endtask
+
+  // Pulses div_sync so that it is sampled at the edge that would otherwise
+  // give the fabric count natural_count (3 agrees with the running phase).
+  task automatic pulse_div_sync_at(input int natural_count);
+    do begin
+      @(negedge clk_core);
+    end while (!(fabric_hold == 0 && fabric_count == (natural_count + 2) % 4));
+    pulse_div_sync();
+  endtask
+
+  task automatic check_outputs_in_reset(input bit port, input string what);
+    wait_sample();
+    if (sampled_in_ready !== 1'b0) begin
+      report_error($sformatf("%s: in_ready is %b during reset", what, sampled_in_ready));
+    end
+    if (port && sampled_out_valid !== 1'b0) begin
+      report_error($sformatf("%s: out_valid is %b during the port reset", what, sampled_out_valid));
+    end
+  endtask
+
+  task automatic release_resets();
+    rst_core_n   = 1'b1;
+    rst_io_n     = 1'b1;
+    release_edge = io_edges;
+  endtask
+
+  task automatic power_up();
+    reset_shadow();
+    idle_input();
+    rst_core_n = 1'b0;
+    rst_io_n   = 1'b0;
+    core_wait(6);
+    pulse_div_sync();
+
+    // Outputs are judged only once the reset has reached them
+    repeat (4) @(posedge fabric_clk_io);
+    monitor_on = 1'b1;
+    check_outputs_in_reset(1'b1, "power-up");
+    io_step();
+    release_resets();
+
+    read_register(ADDR_ID, read_data[0]);
+    if (read_data[0] !== ID_VALUE) begin
+      report_error($sformatf("ID reads 0x%04h after power-up, expected 0x%04h", read_data[0], ID_VALUE));
+    end
+    check_first_access("READ of ID after power-up");
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS after power-up");
+  endtask
+
+  // Asserts the chosen resets for the given number of clk_core cycles
+  task automatic reset_pulse(input bit port, input bit engine, input int cycles, input string what);
+    realtime release_time;
+    int      mark;
+
+    release_time = $realtime + cycles * period_ns;
+    if (port) begin
+      rst_io_n = 1'b0;
+    end
+    if (engine) begin
+      rst_core_n = 1'b0;
+    end
+    input_abandon = 1'b1;
+
+    mark = io_edges;
+    wait (io_edges == mark + 3);
+    check_outputs_in_reset(port, what);
+
+    #(release_time - $realtime);
+    release_resets();
+    if (port) begin
+      reset_shadow();
+    end
+  endtask
+
+  task automatic reset_at_input(input bit port, input bit engine, input int transfers, input int delay, input string what);
+    wait (input_transfers == transfers);
+    core_wait(delay);
+    #(0.25 * period_ns);
+    reset_pulse(port, engine, RESET_CYCLES, what);
+  endtask
+
+  task automatic reset_at_output(input bit port, input bit engine, input int transfers, input int delay, input string what);
+    wait (output_transfers == transfers);
+    core_wait(delay);
+    #(0.25 * period_ns);
+    reset_pulse(port, engine, RESET_CYCLES, what);
+  endtask
+
+  task automatic reset_at_report_word(input bit port, input bit engine, input int word, input int delay, input string what);
+    wait (open_length == word && open_header[15:12] == TYPE_CANDIDATES);
+    core_wait(delay);
+    #(0.25 * period_ns);
+    reset_pulse(port, engine, RESET_CYCLES, what);
+  endtask
+
+  // The header of the last packet sent must be taken at the first edges
+  // after release.
+  task automatic check_first_access(input string what);
+    if (packet_take_edge - release_edge > FIRST_ACCESS_EDGES) begin
+      report_error($sformatf("%s: header taken %0d clk_io edges after the reset ended, limit %0d",
+                             what, packet_take_edge - release_edge, FIRST_ACCESS_EDGES));
+    end
+  endtask
+
+  function automatic string reset_name(input bit port, input bit engine);
+    if (port && engine) begin
+      return "both resets";
+    end
+    if (port) begin
+      return "port reset";
+    end
+    return "engine reset";
+  endfunction
+
+  // ===========================================================================
+  // Checks after a reset
+  // ===========================================================================
+
+  // Prepares visible state on both sides, so that the reset shows what it
+  // clears and what it keeps.
+  task automatic prepare_reset_state();
+    write_register(ADDR_PRN, 16'h0015);
+    set_malformed();
+  endtask
+
+  // First access is a READ of STATUS or a START, offered at the first drive
+  // point after release. Then STATUS and the registers are checked.
+  task automatic check_after_reset(input bit port, input bit engine, input bit use_start, input bit check_latency,
+                                   input string what);
+    logic [15:0] status;
+    logic [15:0] expected;
+    logic [15:0] mask;
+    int          index;
+
+    if (use_start) begin
+      start_run();
+      if (check_latency) begin
+        check_first_access($sformatf("START after %s", what));
+      end
+      read_register(ADDR_STATUS, status);
+      if (engine) begin
+        if (status[0] !== 1'b0 || status[9] !== 1'b1) begin
+          report_error($sformatf("%s: START in the first cycle gives STATUS 0x%04h, expected start_rejected", what, status));
+        end
+        clear_status(STATUS_START_REJECTED);
+      end else if (status[0] === 1'b1) begin
+        send_abort();
+        expect_error(ERROR_ABORTED, 4000, $sformatf("ABORT of the run started after %s", what), index);
+      end else if (status[9] === 1'b1) begin
+        clear_status(STATUS_START_REJECTED);
+      end else begin
+        report_error($sformatf("%s: START in the first cycle had no effect, STATUS 0x%04h", what, status));
+      end
+    end else begin
+      read_register(ADDR_STATUS, status);
+      if (check_latency) begin
+        check_first_access($sformatf("READ of STATUS after %s", what));
+      end
+    end
+
+    if (port && engine) begin
+      expected = STATUS_ENGINE_READY;
+      mask     = STATUS_ALL;
+    end else if (engine) begin
+      expected = STATUS_ENGINE_READY | STATUS_MALFORMED;
+      mask     = STATUS_ALL;
+    end else begin
+      expected = STATUS_ENGINE_READY;
+      mask     = STATUS_ENGINE_READY | STATUS_MALFORMED | STATUS_BUSY;
+    end
+    check_status(expected, mask, $sformatf("STATUS after %s", what));
+    check_config_registers($sformatf("registers after %s", what));
+    if (engine && !port) begin
+      clear_status(STATUS_MALFORMED);
+    end
+  endtask
+
+  // ===========================================================================
+  // Reset sweeps
+  // ===========================================================================
+
+  // Reset during a sample burst, delay clk_core cycles after the edge that
+  // takes the fourth sample word. Words are the case's own, so the snapshot
+  // keeps its content.
+  task automatic sweep_sample_handoff(input bit port, input bit engine, input int delay, input int case_index);
+    int    first_transfer;
+    string what;
+
+    what = $sformatf("%s %0d cycles after a sample word", reset_name(port, engine), delay);
+    prepare_reset_state();
+    first_transfer = input_transfers;
+    fork
+      send_samples(case_index, 256 + 16 * delay, 12, 1'b0);
+      reset_at_input(port, engine, first_transfer + 5, delay, what);
+    join
+    input_abandon = 1'b0;
+    check_after_reset(port, engine, delay % 2 == 1, 1'b1, what);
+  endtask
+
+  // Reset during a READ reply of 0x00 to 0x0F, delay cycles after its sixth word
+  task automatic sweep_reply_word(input bit port, input bit engine, input int delay);
+    int          first_transfer;
+    int          index;
+    string       what;
+    logic [15:0] expected [0:15];
+
+    what = $sformatf("%s %0d cycles after a READ reply word", reset_name(port, engine), delay);
+    prepare_reset_state();
+    for (int address = 0; address < 16; address++) begin
+      expected[address] = shadow[address];
+    end
+    expected[0] = ID_VALUE;
+
+    first_transfer = output_transfers;
+    fork
+      send_word(HEADER_READ | 16'h0F00);
+      reset_at_output(port, engine, first_transfer + 6, delay, what);
+    join
+    input_abandon = 1'b0;
+
+    if (port) begin
+      next_packet(KIND_ABANDONED, 400, $sformatf("abandoned READ reply (%s)", what), index);
+    end else begin
+      next_packet(KIND_REPLY, 400, $sformatf("READ reply (%s)", what), index);
+      if (packet_length[index] != 17) begin
+        report_error($sformatf("%s: the READ reply should complete, got %s", what, packet_text(index)));
+      end
+    end
+    if (packet_word(index, 0) !== (HEADER_READ | 16'h0F00)) begin
+      report_error($sformatf("%s: reply header 0x%04h, expected 0x%04h", what, packet_word(index, 0), HEADER_READ | 16'h0F00));
+    end
+    if (port && packet_length[index] >= 17) begin
+      report_error($sformatf("%s: the reply should be abandoned, got %s", what, packet_text(index)));
+    end
+    for (int position = 1; position < packet_length[index] && position <= 16; position++) begin
+      if (position != 2 && packet_word(index, position) !== expected[position - 1]) begin
+        report_error($sformatf("%s: reply word for register 0x%02h is 0x%04h, expected 0x%04h",
+                               what, 8'(position - 1), packet_word(index, position), expected[position - 1]));
+      end
+    end
+    // After an engine reset alone the reply is still going out, and the port
+    // may hold in_ready low until it ends, so the first access is not timed.
+    check_after_reset(port, engine, delay % 2 == 1, port, what);
+  endtask
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+
+  task automatic test_workload();
+    int          index;
+    int          measured;
+    int          run_cycles;
+    int          transform_cycles;
+    int          hypothesis_cycles;
+    int          run_hypotheses;
+
+    require_case(CASE_WORKLOAD);
+    set_watchdog(60000 + run_budget(CASE_WORKLOAD));
+    power_up();
+    load_config(CASE_WORKLOAD);
+    load_samples(CASE_WORKLOAD);
+    start_and_check("workload");
+    expect_candidates(CASE_WORKLOAD, run_budget(CASE_WORKLOAD), "workload", index);
+    measured = packet_start_cycle[index] - start_take_cycle;
+
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the workload run");
+
+    // Counters
+    read_registers(ADDR_RUN_CYCLES_0, 5);
+    run_cycles        = int'({read_data[1], read_data[0]});
+    transform_cycles  = int'(read_data[2]);
+    hypothesis_cycles = int'(read_data[3]);
+    run_hypotheses    = int'(read_data[4]);
+    $display("FIGURE transform_cycles %0d", transform_cycles);
+    $display("FIGURE hypothesis_cycles %0d", hypothesis_cycles);
+    $display("FIGURE run_cycles %0d", run_cycles);
+    $display("FIGURE run_hypotheses %0d", run_hypotheses);
+
+    if (transform_cycles > TRANSFORM_LIMIT || transform_cycles < TRANSFORM_FLOOR) begin
+      report_error($sformatf("transform_cycles %0d outside %0d to %0d", transform_cycles, TRANSFORM_FLOOR, TRANSFORM_LIMIT));
+    end
+    if (run_hypotheses != case_hypotheses(CASE_WORKLOAD)) begin
+      report_error($sformatf("run_hypotheses %0d, the grid has %0d", run_hypotheses, case_hypotheses(CASE_WORKLOAD)));
+    end
+    if (hypothesis_cycles <= transform_cycles) begin
+      report_error($sformatf("hypothesis_cycles %0d is not above transform_cycles %0d", hypothesis_cycles, transform_cycles));
+    end
+    if (run_cycles > measured || run_cycles < measured - REPORT_LAG_CYCLES) begin
+      report_error($sformatf("run_cycles %0d against %0d cycles from START to the CANDIDATES header", run_cycles, measured));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: satellites
+  // ===========================================================================
+
+  task automatic test_satellites();
+    int index;
+
+    require_case(CASE_SECOND);
+    require_case(CASE_QUICK);
+    set_watchdog(150000 + run_budget(CASE_SECOND) + run_budget(CASE_QUICK));
+    power_up();
+
+    load_config(CASE_SECOND);
+    load_samples(CASE_SECOND);
+    start_and_check("first satellite");
+    expect_candidates(CASE_SECOND, run_budget(CASE_SECOND), "first satellite", index);
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the first satellite");
+
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    start_and_check("second satellite");
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "second satellite", index);
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the second satellite");
+  endtask
+
+  // ===========================================================================
+  // Run: abort
+  // ===========================================================================
+
+  task automatic test_abort();
+    int index;
+    int abort_cycle;
+
+    require_case(CASE_WORKLOAD);
+    require_case(CASE_QUICK);
+    set_watchdog(200000 + run_budget(CASE_QUICK));
+    power_up();
+    load_config(CASE_WORKLOAD);
+    load_samples(CASE_WORKLOAD);
+
+    // ABORT without a run
+    send_abort();
+    expect_quiet(400, "ABORT with no run");
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ALL, "STATUS after ABORT with no run");
+
+    // ABORT after the first searches have written the surface
+    start_and_check("run to be aborted");
+    core_wait(30000);
+    check_status(STATUS_BUSY, STATUS_BUSY, "STATUS before ABORT");
+    send_abort();
+    abort_cycle = packet_take_cycle;
+    expect_error(ERROR_ABORTED, 4000, "ABORT during a run", index);
+    if (packet_start_cycle[index] - abort_cycle > ABORT_REPORT_CYCLES) begin
+      report_error($sformatf("ERROR aborted came %0d clk_core cycles after ABORT, limit %0d",
+                             packet_start_cycle[index] - abort_cycle, ABORT_REPORT_CYCLES));
+    end
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ALL, "STATUS after the aborted run");
+    send_report_command();
+    expect_error(ERROR_NO_LIST, 4000, "REPORT after an aborted run", index);
+
+    // Search after the aborted run
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    start_and_check("run after the aborted run");
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the aborted run", index);
+    send_report_command();
+    expect_candidates(CASE_QUICK, 4000, "REPORT after the run", index);
+  endtask
+
+  // ===========================================================================
+  // Run: reset_io
+  // ===========================================================================
+
+  task automatic test_reset_io();
+    int index;
+    int run_length;
+
+    require_case(CASE_QUICK);
+    set_watchdog(150000 + 2 * run_budget(CASE_QUICK));
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+
+    // Sample hand-off and READ reply word
+    for (int delay = 0; delay < 8; delay++) begin
+      sweep_sample_handoff(1'b1, 1'b0, delay, CASE_QUICK);
+    end
+    for (int delay = 0; delay < 8; delay++) begin
+      sweep_reply_word(1'b1, 1'b0, delay);
+    end
+
+    // Port reset in the middle of a run
+    load_config(CASE_QUICK);
+    start_and_check("run over a port reset");
+    core_wait(20000);
+    reset_pulse(1'b1, 1'b0, RESET_CYCLES, "port reset during a run");
+    input_abandon = 1'b0;
+    check_status(STATUS_BUSY | STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ALL, "STATUS after a port reset during a run");
+    check_first_access("READ of STATUS after a port reset during a run");
+    check_config_registers("registers after a port reset during a run");
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run over a port reset", index);
+    run_length = packet_start_cycle[index] - start_take_cycle;
+
+    // Port reset over the end of the same run. It is placed from the first
+    // run's length and held for eight clk_io cycles, so the list becomes
+    // ready while the port side is in reset.
+    load_config(CASE_QUICK);
+    start_run();
+    core_wait(run_length - 28 - (core_cycle - start_take_cycle));
+    reset_pulse(1'b1, 1'b0, 2 * RESET_CYCLES, "port reset at the end of a run");
+    input_abandon = 1'b0;
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID,
+                 "STATUS after a port reset at the end of a run");
+    check_first_access("READ of STATUS after a port reset at the end of a run");
+    expect_candidates(CASE_QUICK, 20000, "report held over a port reset", index);
+
+    // CANDIDATES word
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        send_report_command();
+        reset_at_report_word(1'b1, 1'b0, 8, delay, $sformatf("port reset %0d cycles after a CANDIDATES word", delay));
+      join
+      input_abandon = 1'b0;
+      next_packet(KIND_ABANDONED, 400, "abandoned CANDIDATES packet", index);
+      if (packet_length[index] >= REPORT_WORDS) begin
+        report_error($sformatf("port reset during CANDIDATES: packet not abandoned, %s", packet_text(index)));
+      end
+      compare_report_words(index, CASE_QUICK, packet_length[index], "abandoned CANDIDATES packet");
+      check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL,
+                   $sformatf("STATUS after a port reset %0d cycles after a CANDIDATES word", delay));
+      check_first_access("READ of STATUS after a port reset during CANDIDATES");
+    end
+    send_report_command();
+    expect_candidates(CASE_QUICK, 4000, "REPORT after port resets", index);
+  endtask
+
+  // ===========================================================================
+  // Run: reset_core
+  // ===========================================================================
+
+  task automatic test_reset_core();
+    int index;
+    int length;
+
+    require_case(CASE_QUICK);
+    set_watchdog(150000 + run_budget(CASE_QUICK));
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+
+    for (int delay = 0; delay < 8; delay++) begin
+      sweep_sample_handoff(1'b0, 1'b1, delay, CASE_QUICK);
+    end
+    for (int delay = 0; delay < 8; delay++) begin
+      sweep_reply_word(1'b0, 1'b1, delay);
+    end
+
+    // Engine reset in the middle of a run, with the head of the snapshot inverted
+    load_config(CASE_QUICK);
+    send_samples(CASE_QUICK, 0, 256, 1'b1);
+    start_and_check("run stopped by an engine reset");
+    core_wait(8000);
+    reset_pulse(1'b0, 1'b1, RESET_CYCLES, "engine reset during a run");
+    input_abandon = 1'b0;
+
+    // The true head of the snapshot in the first cycle, then START at once
+    send_samples(CASE_QUICK, 0, 256, 1'b0);
+    check_first_access("SAMPLES after an engine reset");
+    start_and_check("run after an engine reset");
+
+    // Engine reset during the CANDIDATES packet
+    reset_at_report_word(1'b0, 1'b1, 12, 2, "engine reset during CANDIDATES");
+    input_abandon = 1'b0;
+    read_register(ADDR_STATUS, read_data[0]);
+    check_first_access("READ of STATUS after an engine reset during CANDIDATES");
+    if (read_data[0] !== STATUS_ENGINE_READY) begin
+      report_error($sformatf("STATUS 0x%04h after an engine reset during CANDIDATES, expected 0x%04h", read_data[0], STATUS_ENGINE_READY));
+    end
+
+    next_packet(KIND_REPORT, 4000, "CANDIDATES packet closed by the engine reset", index);
+    length = packet_length[index];
+    if (packet_word(index, length - 1) !== ERROR_ENGINE_RESET || length < 13 || length > REPORT_WORDS) begin
+      report_error($sformatf("engine reset during CANDIDATES: expected the packet closed by 0x%04h, got %s",
+                             ERROR_ENGINE_RESET, packet_text(index)));
+    end
+    compare_report_words(index, CASE_QUICK, length - 1, "CANDIDATES packet closed by the engine reset");
+
+    check_counters_clear("counters after an engine reset");
+    check_config_registers("registers after an engine reset");
+    send_report_command();
+    expect_error(ERROR_NO_LIST, 4000, "REPORT after an engine reset", index);
+    expect_quiet(2000, "after the engine reset of a report");
+  endtask
+
+  // ===========================================================================
+  // Run: reset_both
+  // ===========================================================================
+
+  task automatic test_reset_both();
+    int index;
+    int length;
+
+    require_case(CASE_QUICK);
+    set_watchdog(150000 + run_budget(CASE_QUICK));
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+
+    for (int delay = 0; delay < 8; delay++) begin
+      sweep_sample_handoff(1'b1, 1'b1, delay, CASE_QUICK);
+    end
+    for (int delay = 0; delay < 8; delay++) begin
+      sweep_reply_word(1'b1, 1'b1, delay);
+    end
+
+    // Both resets in the middle of a run
+    send_samples(CASE_QUICK, 0, 256, 1'b1);
+    load_config(CASE_QUICK);
+    start_and_check("run stopped by both resets");
+    core_wait(8000);
+    reset_pulse(1'b1, 1'b1, RESET_CYCLES, "both resets during a run");
+    input_abandon = 1'b0;
+
+    send_samples(CASE_QUICK, 0, 256, 1'b0);
+    check_first_access("SAMPLES after both resets");
+    load_config(CASE_QUICK);
+    start_and_check("run after both resets");
+
+    // Both resets during the CANDIDATES packet. The engine side may close it
+    // before the port side resets, so either ending is taken.
+    reset_at_report_word(1'b1, 1'b1, 12, 2, "both resets during CANDIDATES");
+    input_abandon = 1'b0;
+    read_register(ADDR_STATUS, read_data[0]);
+    check_first_access("READ of STATUS after both resets during CANDIDATES");
+    if (read_data[0] !== STATUS_ENGINE_READY) begin
+      report_error($sformatf("STATUS 0x%04h after both resets during CANDIDATES, expected 0x%04h", read_data[0], STATUS_ENGINE_READY));
+    end
+
+    next_packet(KIND_ANY, 4000, "CANDIDATES packet cut by both resets", index);
+    length = packet_length[index];
+    if (packet_abandoned[index]) begin
+      compare_report_words(index, CASE_QUICK, length, "CANDIDATES packet cut by both resets");
+    end else if (packet_word(index, length - 1) === ERROR_ENGINE_RESET && length < REPORT_WORDS + 1) begin
+      compare_report_words(index, CASE_QUICK, length - 1, "CANDIDATES packet cut by both resets");
+    end else begin
+      report_error($sformatf("both resets during CANDIDATES: got %s", packet_text(index)));
+    end
+
+    check_counters_clear("counters after both resets");
+    check_config_registers("registers after both resets");
+    send_report_command();
+    expect_error(ERROR_NO_LIST, 4000, "REPORT after both resets", index);
+    expect_quiet(2000, "after both resets during a report");
+  endtask
+
+  // ===========================================================================
+  // Run: divsync
+  // ===========================================================================
+
+  task automatic check_port_access(input string what);
+    logic [15:0] pattern;
+
+    read_register(ADDR_ID, read_data[0]);
+    if (read_data[0] !== ID_VALUE) begin
+      report_error($sformatf("%s: ID reads 0x%04h", what, read_data[0]));
+    end
+    pattern = 16'(16'hA5C3 ^ core_cycle);
+    write_register(ADDR_FREQ_START_0, pattern);
+    check_register(ADDR_FREQ_START_0, pattern, 16'hFFFF, what);
+  endtask
+
+  task automatic test_divsync();
+    int          index;
+    logic [15:0] expected;
+    string       what;
+
+    set_watchdog(120000);
+    power_up();
+
+    // Alignment in each phase while both resets are in effect
+    for (int phase = 0; phase < 4; phase++) begin
+      what = $sformatf("div_sync in reset at phase %0d", phase);
+      io_step();
+      rst_core_n = 1'b0;
+      rst_io_n   = 1'b0;
+      core_wait(6);
+      pulse_div_sync_at(phase);
+      repeat (5) @(posedge fabric_clk_io);
+      check_outputs_in_reset(1'b1, what);
+      io_step();
+      release_resets();
+      reset_shadow();
+      read_register(ADDR_STATUS, read_data[0]);
+      check_first_access(what);
+      if (read_data[0] !== STATUS_ENGINE_READY) begin
+        report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, read_data[0], STATUS_ENGINE_READY));
+      end
+      check_port_access(what);
+    end
+
+    // Pulses outside reset, with a READ reply in flight across each
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    for (int phase = 0; phase < 4; phase++) begin
+      what = $sformatf("div_sync outside reset at phase %0d", phase);
+      tx_words[0] = HEADER_SAMPLES;
+      tx_words[1] = 16'h0000;
+      send_packet(2);
+      check_status(STATUS_SNAPSHOT_VALID, STATUS_SNAPSHOT_VALID | STATUS_DIV_REALIGNED, $sformatf("STATUS before %s", what));
+
+      fork
+        read_registers(8'h10, 16);
+        begin
+          wait (open_length == 4);
+          pulse_div_sync_at(phase);
+        end
+      join
+      for (int position = 0; position < 16; position++) begin
+        if (read_data[position] !== shadow[16 + position]) begin
+          report_error($sformatf("%s: reply word for register 0x%02h is 0x%04h, expected 0x%04h",
+                                 what, 8'(16 + position), read_data[position], shadow[16 + position]));
+        end
+      end
+
+      expected = (phase == 3) ? (STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID) : (STATUS_ENGINE_READY | STATUS_DIV_REALIGNED);
+      check_status(expected, STATUS_ALL, $sformatf("STATUS after %s", what));
+      clear_status(STATUS_DIV_REALIGNED);
+      check_status(STATUS_ENGINE_READY, STATUS_DIV_REALIGNED | STATUS_ENGINE_READY, $sformatf("STATUS after clearing div_realigned, %s", what));
+      check_port_access(what);
+    end
+    ready_mode = READY_ALWAYS;
+
+    // A disagreeing pulse during a run
+    tx_words[0] = HEADER_SAMPLES;
+    tx_words[1] = 16'h0000;
+    send_packet(2);
+    start_and_check("run stopped by div_sync");
+    core_wait(5000);
+    pulse_div_sync_at(1);
+    expect_error(ERROR_REALIGNED, 4000, "div_sync during a run", index);
+    check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED, STATUS_ALL, "STATUS after div_sync during a run");
+    start_run();
+    check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED | STATUS_START_REJECTED, STATUS_ALL,
+                 "STATUS after START with the snapshot cleared by div_sync");
+    check_port_access("after div_sync during a run");
+  endtask
+
+  // ===========================================================================
+  // Run: backpressure
+  // ===========================================================================
+
+  task automatic random_traffic(input int rounds);
+    logic [7:0]  address;
+    logic [15:0] value;
+    int          count;
+
+    for (int round = 0; round < rounds; round++) begin
+      case (input_random(3))
+        0: begin
+          address = 8'(2 + input_random(7));
+          value   = 16'(input_random(65536));
+          write_register(address, value);
+        end
+        1: begin
+          address = 8'(16 + input_random(15));
+          value   = 16'(input_random(65536));
+          write_register(address, value);
+        end
+        default: begin
+          address = (input_random(2) == 0) ? 8'h02 : 8'h10;
+          count   = 1 + input_random(address == 8'h02 ? 7 : 15);
+          read_registers(address, count);
+          for (int position = 0; position < count; position++) begin
+            if (read_data[position] !== shadow[8'(int'(address) + position)]) begin
+              report_error($sformatf("READ during a run: register 0x%02h reads 0x%04h, expected 0x%04h",
+                                     8'(int'(address) + position), read_data[position], shadow[8'(int'(address) + position)]));
+            end
+          end
+        end
+      endcase
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int          index;
+    int          order [0:3];
+    int          run_length;
+    int          read_take_edge;
+    logic [15:0] other_prn;
+
+    require_case(CASE_QUICK);
+    set_watchdog(150000 + 3 * run_budget(CASE_QUICK));
+    power_up();
+    input_gap_percent = 30;
+    input_gap_limit   = 3;
+    ready_mode        = READY_RANDOM;
+    ready_percent     = 60;
+
+    // Run with traffic
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    start_and_check("run under back-pressure");
+    random_traffic(40);
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run under back-pressure", index);
+    run_length = packet_start_cycle[index] - start_take_cycle;
+
+    // A READ reply and a report waiting at the end of a held packet
+    ready_mode = READY_HELD;
+    send_report_command();
+    io_wait(20);
+    fork
+      begin
+        send_word(HEADER_READ | 16'h0F10);
+        send_report_command();
+        send_word(HEADER_READ | 16'h0602);
+        read_take_edge = packet_take_edge;
+      end
+      begin
+        io_wait(40);
+        ready_mode = READY_RANDOM;
+      end
+    join
+    for (int position = 0; position < 4; position++) begin
+      next_packet(KIND_ANY, 4000, "packet of the order check", order[position]);
+    end
+    check_candidates(order[0], CASE_QUICK, "held REPORT");
+    if (packet_word(order[1], 0) !== (HEADER_READ | 16'h0F10) || packet_length[order[1]] != 17) begin
+      report_error($sformatf("second packet should be the first READ reply, got %s", packet_text(order[1])));
+    end
+    if (packet_word(order[2], 0) !== (HEADER_READ | 16'h0602) || packet_length[order[2]] != 8) begin
+      report_error($sformatf("third packet should be the second READ reply, got %s", packet_text(order[2])));
+    end
+    check_candidates(order[3], CASE_QUICK, "REPORT that waited behind the READ replies");
+    if (read_take_edge < packet_present_edge[order[1]]) begin
+      report_error($sformatf("second READ taken at clk_io edge %0d, before the first reply was offered at edge %0d",
+                             read_take_edge, packet_present_edge[order[1]]));
+    end
+
+    // The held list must not change while the next run scans
+    load_config(CASE_QUICK);
+    ready_mode = READY_HELD;
+    send_report_command();
+    io_wait(20);
+    other_prn = 16'((int'(case_register(CASE_QUICK, ADDR_PRN)) % 32) + 1);
+    write_register(ADDR_PRN, other_prn);
+    start_run();
+    core_wait(run_length + 10000);
+    ready_mode = READY_RANDOM;
+    next_packet(KIND_REPORT, 4000, "CANDIDATES packet held during the next run", index);
+    check_candidates(index, CASE_QUICK, "CANDIDATES packet held during the next run");
+    next_packet(KIND_REPORT, run_budget(CASE_QUICK), "CANDIDATES packet of the run with another PRN", index);
+    if (packet_length[index] != REPORT_WORDS || packet_word(index, 0) !== (16'h8000 | other_prn)) begin
+      report_error($sformatf("run with PRN %0d: expected a CANDIDATES packet with header 0x%04h, got %s",
+                             other_prn, 16'h8000 | other_prn, packet_text(index)));
+    end
+    ready_mode        = READY_ALWAYS;
+    input_gap_percent = 0;
+  endtask
+
+  // ===========================================================================
+  // Run: malformed
+  // ===========================================================================
+
+  task automatic expect_malformed(input string what);
+    check_status(STATUS_MALFORMED, STATUS_MALFORMED, what);
+    clear_status(STATUS_MALFORMED);
+    check_status(16'h0000, STATUS_MALFORMED, {what, ", after clearing"});
+  endtask
+
+  task automatic test_malformed();
+    int          index;
+    logic [15:0] value;
+
+    require_case(CASE_QUICK);
+    set_watchdog(150000 + run_budget(CASE_QUICK));
+    power_up();
+
+    // Unknown types, with a WRITE of PRN hidden inside
+    for (int kind = 0; kind < 16; kind++) begin
+      if (kind >= 1 && kind <= 6) begin
+        continue;
+      end
+      tx_words[0] = 16'(kind << 12) | 16'h0123;
+      tx_words[1] = HEADER_WRITE | {8'h00, ADDR_PRN};
+      tx_words[2] = 16'h0009;
+      tx_words[3] = HEADER_START;
+      send_packet(4);
+      expect_malformed($sformatf("unknown type 0x%0h", kind));
+    end
+    send_word(16'hF000);
+    expect_malformed("unknown type, header only");
+    check_register(ADDR_PRN, 16'h0001, 16'hFFFF, "PRN after unknown packets");
+
+    // Header only
+    send_word(HEADER_WRITE | {8'h00, ADDR_PRN});
+    expect_malformed("WRITE with a header only");
+    check_register(ADDR_PRN, 16'h0001, 16'hFFFF, "PRN after a WRITE with a header only");
+    send_word(HEADER_SAMPLES);
+    expect_malformed("SAMPLES with a header only");
+    check_status(16'h0000, STATUS_SNAPSHOT_VALID, "snapshot_valid after SAMPLES with a header only");
+
+    // Extra words
+    tx_words[0] = HEADER_READ | {8'h00, ADDR_PRN};
+    tx_words[1] = HEADER_WRITE | {8'h00, ADDR_PRN};
+    tx_words[2] = 16'h0009;
+    send_packet(3);
+    next_packet(KIND_REPLY, REPLY_TIMEOUT, "READ reply with extra words", index);
+    if (packet_length[index] != 2 || packet_word(index, 0) !== (HEADER_READ | {8'h00, ADDR_PRN}) || packet_word(index, 1) !== 16'h0001) begin
+      report_error($sformatf("READ with extra words: got %s", packet_text(index)));
+    end
+    expect_malformed("READ with extra words");
+    check_register(ADDR_PRN, 16'h0001, 16'hFFFF, "PRN after a READ with extra words");
+
+    tx_words[0] = HEADER_START;
+    tx_words[1] = 16'h1234;
+    send_packet(2);
+    check_status(STATUS_START_REJECTED, STATUS_START_REJECTED | STATUS_BUSY, "START with extra words and no snapshot");
+    clear_status(STATUS_START_REJECTED);
+    expect_malformed("START with extra words");
+
+    tx_words[0] = HEADER_REPORT;
+    tx_words[1] = 16'h0000;
+    send_packet(2);
+    expect_error(ERROR_NO_LIST, 4000, "REPORT with extra words and no list", index);
+    expect_malformed("REPORT with extra words");
+
+    tx_words[0] = HEADER_ABORT;
+    tx_words[1] = 16'hFFFF;
+    send_packet(2);
+    expect_quiet(400, "ABORT with extra words and no run");
+    expect_malformed("ABORT with extra words");
+
+    // In order, back to back
+    tx_words[0] = HEADER_WRITE | {8'h00, ADDR_PRN};
+    tx_words[1] = 16'h0011;
+    send_packet(2);
+    read_register(ADDR_PRN, value);
+    if (value !== 16'h0011) begin
+      report_error($sformatf("READ right after WRITE gives PRN 0x%04h, expected 0x0011", value));
+    end
+    shadow[ADDR_PRN] = 16'h0011;
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS after the malformed packets");
+
+    // Commands during a run, which keeps its own configuration and snapshot
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    start_and_check("run with traffic");
+    tx_words[0] = HEADER_SAMPLES;
+    for (int position = 1; position <= 64; position++) begin
+      tx_words[position] = 16'(input_random(65536));
+    end
+    send_packet(65);
+    check_status(STATUS_SAMPLES_DROPPED | STATUS_BUSY, STATUS_SAMPLES_DROPPED | STATUS_BUSY, "SAMPLES during a run");
+    clear_status(STATUS_SAMPLES_DROPPED);
+    check_status(STATUS_BUSY, STATUS_SAMPLES_DROPPED | STATUS_BUSY, "samples_dropped after clearing");
+
+    start_run();
+    check_status(STATUS_START_REJECTED | STATUS_BUSY, STATUS_START_REJECTED | STATUS_BUSY, "START during a run");
+    clear_status(STATUS_START_REJECTED);
+
+    write_register(ADDR_PRN, 16'h001F);
+    write_register(ADDR_GRID, 16'h0033);
+    write_register(8'h12, 16'h8001);
+    check_config_registers("WRITE during a run");
+    check_status(STATUS_BUSY, STATUS_BUSY, "STATUS after WRITE during a run");
+
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run with traffic", index);
+    send_report_command();
+    expect_candidates(CASE_QUICK, 4000, "REPORT with a valid list", index);
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the run with traffic");
+  endtask
+
+  // ===========================================================================
+  // Run: registers
+  // ===========================================================================
+
+  task automatic test_registers();
+    logic [15:0] expected;
+    logic [15:0] pattern;
+
+    set_watchdog(120000);
+    power_up();
+
+    // Reset values and unmapped addresses
+    for (int block = 0; block < 16; block++) begin
+      read_registers(8'(16 * block), 16);
+      for (int position = 0; position < 16; position++) begin
+        logic [7:0] address;
+        address = 8'(16 * block + position);
+        if (address == ADDR_ID) begin
+          expected = ID_VALUE;
+        end else if (address == ADDR_STATUS) begin
+          expected = STATUS_ENGINE_READY;
+        end else begin
+          expected = register_default(address);
+        end
+        if (read_data[position] !== expected) begin
+          report_error($sformatf("register 0x%02h reads 0x%04h after reset, expected 0x%04h",
+                                 address, read_data[position], expected));
+        end
+      end
+    end
+
+    // Read and write with three patterns
+    for (int round = 0; round < 3; round++) begin
+      pattern = (round == 0) ? 16'hFFFF : (round == 1) ? 16'h5AA5 : 16'h0000;
+      for (int position = 0; position < 7; position++) begin
+        tx_words[position + 1] = pattern ^ 16'(position);
+      end
+      write_registers(8'h02, 7);
+      for (int position = 0; position < 15; position++) begin
+        tx_words[position + 1] = pattern ^ 16'(position << 4);
+      end
+      write_registers(8'h10, 15);
+      check_config_registers($sformatf("read and write with pattern 0x%04h", pattern));
+    end
+
+    // Read-only and unmapped addresses ignore writes
+    for (int address = 0; address < 256; address++) begin
+      if (register_mask(address[7:0]) == 16'h0000 && address != int'(ADDR_STATUS)) begin
+        write_register(address[7:0], 16'hFFFF);
+      end
+    end
+    for (int block = 0; block < 16; block++) begin
+      read_registers(8'(16 * block), 16);
+      for (int position = 0; position < 16; position++) begin
+        logic [7:0] address;
+        address = 8'(16 * block + position);
+        if (address == ADDR_ID) begin
+          expected = ID_VALUE;
+        end else if (address == ADDR_STATUS) begin
+          expected = STATUS_ENGINE_READY;
+        end else begin
+          expected = shadow[address];
+        end
+        if (read_data[position] !== expected) begin
+          report_error($sformatf("register 0x%02h reads 0x%04h after writes to read-only and unmapped addresses, expected 0x%04h",
+                                 address, read_data[position], expected));
+        end
+      end
+    end
+
+    // STATUS read-only bits and W1C flags
+    clear_status(16'h00FF);
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS after writing its read-only bits");
+    start_run();
+    set_malformed();
+    check_status(STATUS_ENGINE_READY | STATUS_START_REJECTED | STATUS_MALFORMED, STATUS_ALL,
+                 "STATUS after START without a snapshot and a malformed packet");
+    clear_status(16'h0000);
+    check_status(STATUS_ENGINE_READY | STATUS_START_REJECTED | STATUS_MALFORMED, STATUS_ALL, "STATUS after writing zero");
+    clear_status(STATUS_START_REJECTED);
+    check_status(STATUS_ENGINE_READY | STATUS_MALFORMED, STATUS_ALL, "STATUS after clearing start_rejected");
+    clear_status(STATUS_MALFORMED);
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS after clearing malformed");
+
+    // Commands with nothing to act on
+    begin
+      int index;
+      send_report_command();
+      expect_error(ERROR_NO_LIST, 4000, "REPORT with no list", index);
+      send_abort();
+      expect_quiet(400, "ABORT with no run");
+    end
+    check_counters_clear("counters after power-up");
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS at the end");
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  task automatic finish_bench();
+    io_wait(64);
+    if (open_length > 0) begin
+      report_error($sformatf("output packet with header 0x%04h left open after %0d words", open_header, open_length));
+    end
+    for (int index = 0; index < packet_count; index++) begin
+      if (!packet_used[index]) begin
+        report_error($sformatf("unexpected %s", packet_text(index)));
+      end
+    end
+    note($sformatf("run %s done, %0d input and %0d output words, %0d error(s)",
+                   test_name, input_transfers, output_transfers, error_count));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      input_seed  = input_seed ^ seed;
+      output_seed = output_seed ^ (seed * 7919);
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 11.111;
+    end
+    drive_delay = 0.2 * period_ns;
+    for (int kind = 0; kind < 4; kind++) begin
+      packet_cursor[kind] = 0;
+    end
+    for (int index = 0; index < CASES; index++) begin
+      case_read[index]   = 1'b0;
+      case_loaded[index] = 1'b0;
+    end
+    reset_shadow();
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+    join_none
+
+    note($sformatf("run %s, clk_core period %0.3f ns", test_name, period_ns));
+    if (test_name == "workload") begin
+      selected_run = RUN_WORKLOAD;
+    end else if (test_name == "satellites") begin
+      selected_run = RUN_SATELLITES;
+    end else if (test_name == "abort") begin
+      selected_run = RUN_ABORT;
+    end else if (test_name == "reset_io") begin
+      selected_run = RUN_RESET_IO;
+    end else if (test_name == "reset_core") begin
+      selected_run = RUN_RESET_CORE;
+    end else if (test_name == "reset_both") begin
+      selected_run = RUN_RESET_BOTH;
+    end else if (test_name == "divsync") begin
+      selected_run = RUN_DIVSYNC;
+    end else if (test_name == "backpressure") begin
+      selected_run = RUN_BACKPRESSURE;
+    end else if (test_name == "malformed") begin
+      selected_run = RUN_MALFORMED;
+    end else if (test_name == "registers") begin
+      selected_run = RUN_REGISTERS;
+    end else begin
+      fail_now({"unknown run ", test_name});
+    end
+  end
+
+  // Each run has its own process, which keeps the generated code of each
+  // one small enough to compile quickly.
+  always begin
+    wait (selected_run == RUN_WORKLOAD);
+    test_workload();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_SATELLITES);
+    test_satellites();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_ABORT);
+    test_abort();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_RESET_IO);
+    test_reset_io();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_RESET_CORE);
+    test_reset_core();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_RESET_BOTH);
+    test_reset_both();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_DIVSYNC);
+    test_divsync();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_BACKPRESSURE);
+    test_backpressure();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_MALFORMED);
+    test_malformed();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_REGISTERS);
+    test_registers();
+    finish_bench();
+  end
+
+endmodule
