@@ -60,6 +60,11 @@ set_design_rules -same_polarity -keep_macros -keep_cells -drop_unread_keeps
 # Sources and constraints
 # =============================================================================
 
+# Build for 9.5 ns against the SDC's 11.111 ns: scan flops, 5% derates and
+# placed wires cost the rest, and without the margin the lanes' 48-bit sums
+# were built as slow chains that missed by 2 ns after placement
+set_free_period -least 9.5
+
 read_rtl -top psyllid_acq {*}$rtl_files
 link_design psyllid_acq
 
