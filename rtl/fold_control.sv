@@ -50,7 +50,7 @@ module fold_control
   logic [47:0] phase_step;
   logic [8:0]  read_pair;
   logic [8:0]  valid_pair;
-  logic [8:0]  read_delay;
+  logic [9:0]  read_delay;
 
   // ===========================================================================
   // Lane start values
@@ -145,16 +145,17 @@ module fold_control
   // ===========================================================================
 
   // Read request in cycle e, word pair in the capture registers in e + 4 and
-  // e + 5. Table phase of sample j registered in e + 4, sample j at the lanes
-  // in e + 5, rotated in e + 6, summed in e + 8, pair registered for e + 10.
+  // e + 5. Carry of the low phase bits of sample j registered in e + 4,
+  // table phase in e + 5, sample j at the table in e + 6, rotated in e + 7,
+  // summed in e + 9, pair registered for e + 11.
   always_ff @(posedge clk) begin
     if (rst || abort || fold_start) begin
-      read_delay <= 9'd0;
+      read_delay <= 10'd0;
       fold_valid <= 1'b0;
       fold_done  <= 1'b0;
     end else begin
-      read_delay <= {read_delay[7:0], fold_read};
-      fold_valid <= read_delay[8];
+      read_delay <= {read_delay[8:0], fold_read};
+      fold_valid <= read_delay[9];
       fold_done  <= fold_valid && valid_pair == 9'd511;
     end
   end
@@ -162,14 +163,14 @@ module fold_control
   always_ff @(posedge clk) begin
     if (fold_start) begin
       valid_pair <= 9'd511;
-    end else if (read_delay[8]) begin
+    end else if (read_delay[9]) begin
       valid_pair <= valid_pair + 9'd1;
     end
   end
 
   assign fold_index  = {valid_pair, 1'b0};
   assign take_word0  = read_delay[3];
-  assign lane_enable = rst | shift | (|read_delay[8:3]);
+  assign lane_enable = rst | shift | (|read_delay[9:3]);
   assign load_enable = rst | shift;
 
 endmodule

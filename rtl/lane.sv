@@ -17,7 +17,11 @@ module lane (
   output logic [6:0]  rotated_q
 );
 
-  logic [47:0]       total_phase;
+  logic [42:0]       low_sum;
+  logic              low_carry;
+  logic [5:0]        common_top;
+  logic [5:0]        phase_top;
+  logic [1:0]        sample_delay;
   logic [5:0]        table_phase;
   logic [1:0]        quadrant;
   logic [5:0]        table_index;
@@ -43,21 +47,23 @@ module lane (
     end
   end
 
-  assign total_phase = common_phase + phase;
+  // The table needs only the top six bits of the sum, so the low 42 bits
+  // are added one cycle ahead and only their carry goes on, to keep the
+  // 48-bit carry chain out of one clk_core cycle
+  assign low_sum = {1'b0, common_phase[41:0]} + {1'b0, phase[41:0]};
 
   always_ff @(posedge clk) begin
-    table_phase <= total_phase[47:42];
+    low_carry    <= low_sum[42];
+    common_top   <= common_phase[47:42];
+    phase_top    <= phase[47:42];
+    sample_delay <= sample;
   end
 
-  // ===========================================================================
-  // Sample rotation
-  // ===========================================================================
+  always_ff @(posedge clk) begin
+    table_phase <= common_top + phase_top + {5'd0, low_carry};
+  end
 
-  // A sample (sI, sQ) is (1 + j) turned by a whole number of quarter turns,
-  // and the table is exact under quarter turns, because its angles sit at
-  // half steps and rounding is symmetric. The quarter turns are therefore
-  // taken off the table index, and the product reduces to C + S and C - S.
-  assign quadrant    = {sample[1], sample[1] ^ sample[0]};
+  assign quadrant    = {sample_delay[1], sample_delay[1] ^ sample_delay[0]};
   assign table_index = table_phase - {quadrant, 4'd0};
 
   sine_table u_table (
