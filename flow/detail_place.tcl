@@ -31,6 +31,7 @@ global_placement \
 estimate_parasitics -placement
 set_dont_touch [get_cells {*.u_cell *.u_macro}]
 repair_design
+repair_timing -setup -setup_margin 0.0
 
 detailed_placement
 check_placement -verbose

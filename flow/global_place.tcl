@@ -18,6 +18,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Placement
 # =============================================================================
 
+# Port-side region
+# Every clk_io sink must lie within the divided clocks' reach of the clk_core
+# pin, but the port logic is pulled toward the packet pins on the west edge.
+# An inclusive region keeps it in the band under the north edge that the
+# reach allows, so the south-west holds only clk_core logic.
+set block      [ord::get_db_block]
+set dbu        [$block getDefUnits]
+set clock_pin  [lindex [[$block findBTerm clk_core] getBPins] 0]
+set clock_box  [$clock_pin getBBox]
+set clock_x    [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set core_area  [$block getCoreArea]
+set band_depth [expr {int(($clock_reach_limit - $clock_reach_margin) * $dbu) - ($clock_x - [$core_area xMin])}]
+
+set port_region [odb::dbRegion_create $block port_side]
+$port_region setRegionType INCLUSIVE
+odb::dbBox_create $port_region [$core_area xMin] [expr {[$core_area yMax] - $band_depth}] \
+  $clock_x [$core_area yMax]
+set port_group [odb::dbGroup_create $port_region port_side]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_ports.* $name] || [string match u_clocks.u_io_sync.* $name]} {
+    $port_group addInst $inst
+  }
+}
+puts "port_side region: [llength [$port_group getInsts]] cells, band [expr {$band_depth / $dbu}] um deep"
+
 # Tie cells beside some cells break npc.2 unless a site is kept free
 set_placement_padding -masters $tie_master -left 1 -right 1
 

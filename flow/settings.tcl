@@ -60,6 +60,8 @@ set pin_layer_horizontal met3
 set pin_layer_vertical   met2
 set clock_pin_offset     15.0
 set port_logic_reach     200.0
+set clock_reach_limit    3800.0
+set clock_reach_margin   250.0
 
 # =============================================================================
 # Power grid

@@ -437,7 +437,7 @@ if {$check_stage eq "place"} {
   }
 
   # Scan data pins, lockup latches and the scan_out port that a net reaches,
-  # through the buffers that repair puts on long nets
+  # through the buffers and inverters that repair puts on long nets
   proc chain_loads {net} {
     global lockup_master
     set loads {}
@@ -457,10 +457,12 @@ if {$check_stage eq "place"} {
         set master_name [[$load getMaster] getName]
         if {$pin_name eq "SCD"} {
           lappend loads [list flop $load]
-        } elseif {$master_name eq $lockup_master && $pin_name eq "D"} {
+        } elseif {[string match [regsub {_[0-9]+$} $lockup_master {}]_* $master_name] && $pin_name eq "D"} {
           lappend loads [list latch $load]
         } elseif {[regexp {__(clk)?buf_} $master_name]} {
           lappend pending [[$load findITerm X] getNet]
+        } elseif {[regexp {__(clk)?inv_} $master_name]} {
+          lappend pending [[$load findITerm Y] getNet]
         }
       }
     }
