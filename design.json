@@ -3,6 +3,7 @@
   "files": [
     "rtl/psyllid_pkg.sv",
     "rtl/adder_tree.sv",
+    "rtl/boundary_latch.sv",
     "rtl/butterfly.sv",
     "rtl/candidate_list.sv",
     "rtl/clock_buffer.sv",

@@ -94,12 +94,9 @@ module clock_reset_unit (
   end
 
   // Divider flops; no reset
-  // Blocking assignments make the divided clocks rise in the same simulation
-  // step as clk_core, before any register of that edge updates, so clk_mem
-  // and clk_io sinks sample the old values as they do on the chip.
   always_ff @(posedge clk_root) begin
-    mem_div_q = ~phase_next[0];
-    io_div_q  = ~phase_next[1];
+    mem_div_q <= ~phase_next[0];
+    io_div_q  <= ~phase_next[1];
   end
 
   assign core_phase = phase_q;

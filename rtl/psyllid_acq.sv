@@ -177,6 +177,39 @@ module psyllid_acq
   localparam int MEM_U = 7;
 
   // ===========================================================================
+  // Engine outputs to the port side
+  // ===========================================================================
+
+  // clk_io rises with clk_core, so the port side would see engine registers
+  // change on the very edge that samples them. These latches close on that
+  // edge and hold the values of the cycle before it, as the crossing rules
+  // of the specification assume.
+  logic             engine_ready_held;
+  logic             busy_held;
+  logic             snapshot_valid_held;
+  logic             list_valid_held;
+  logic             div_realigned_flag_held;
+  logic             start_rejected_flag_held;
+  logic             samples_dropped_flag_held;
+  logic [31:0]      run_cycles_held;
+  logic [15:0]      transform_cycles_held;
+  logic [15:0]      hypothesis_cycles_held;
+  logic [15:0]      run_hypotheses_held;
+  logic             sample_ack_held;
+  logic             report_pending_held;
+  logic [11:0]      report_code_held;
+  logic [5:0]       report_prn_held;
+  candidate_t [7:0] candidates_held;
+
+  boundary_latch #(
+    .WIDTH (443)
+  ) u_port_boundary (
+    .clk      (clk_root),
+    .data_in  ({engine_ready, busy, snapshot_valid, list_valid, div_realigned_flag, start_rejected_flag, samples_dropped_flag, run_cycles, transform_cycles, hypothesis_cycles, run_hypotheses, sample_ack, report_pending, report_code, report_prn, candidates}),
+    .data_out ({engine_ready_held, busy_held, snapshot_valid_held, list_valid_held, div_realigned_flag_held, start_rejected_flag_held, samples_dropped_flag_held, run_cycles_held, transform_cycles_held, hypothesis_cycles_held, run_hypotheses_held, sample_ack_held, report_pending_held, report_code_held, report_prn_held, candidates_held})
+  );
+
+  // ===========================================================================
   // Port side on clk_io
   // ===========================================================================
 
@@ -191,17 +224,17 @@ module psyllid_acq
     .out_ready             (out_ready),
     .out_data              (out_data),
     .out_last              (out_last),
-    .engine_ready          (engine_ready),
-    .busy                  (busy),
-    .snapshot_valid        (snapshot_valid),
-    .list_valid            (list_valid),
-    .div_realigned_flag    (div_realigned_flag),
-    .start_rejected_flag   (start_rejected_flag),
-    .samples_dropped_flag  (samples_dropped_flag),
-    .run_cycles            (run_cycles),
-    .transform_cycles      (transform_cycles),
-    .hypothesis_cycles     (hypothesis_cycles),
-    .run_hypotheses        (run_hypotheses),
+    .engine_ready          (engine_ready_held),
+    .busy                  (busy_held),
+    .snapshot_valid        (snapshot_valid_held),
+    .list_valid            (list_valid_held),
+    .div_realigned_flag    (div_realigned_flag_held),
+    .start_rejected_flag   (start_rejected_flag_held),
+    .samples_dropped_flag  (samples_dropped_flag_held),
+    .run_cycles            (run_cycles_held),
+    .transform_cycles      (transform_cycles_held),
+    .hypothesis_cycles     (hypothesis_cycles_held),
+    .run_hypotheses        (run_hypotheses_held),
     .clear_div_realigned   (clear_div_realigned),
     .clear_start_rejected  (clear_start_rejected),
     .clear_samples_dropped (clear_samples_dropped),
@@ -223,11 +256,11 @@ module psyllid_acq
     .sample_index          (sample_index),
     .sample_word           (sample_word),
     .sample_last           (sample_last),
-    .sample_ack            (sample_ack),
-    .report_pending        (report_pending),
-    .report_code           (report_code),
-    .report_prn            (report_prn),
-    .candidates            (candidates),
+    .sample_ack            (sample_ack_held),
+    .report_pending        (report_pending_held),
+    .report_code           (report_code_held),
+    .report_prn            (report_prn_held),
+    .candidates            (candidates_held),
     .report_taken          (report_taken),
     .report_busy           (report_busy)
   );
@@ -433,14 +466,14 @@ module psyllid_acq
   // Memory interfaces
   // ===========================================================================
 
-  memory_interface u_mem_s0 (
+  memory_interface #(.MASKED (1'b1)) u_mem_s0 (
     .clk_core (clk_root), .clk_mem (clk_mem), .scan_mode (scan_mode),
     .core_rst_early (core_rst_early), .core_phase (core_phase),
     .csb0 (mem_csb0[0]), .wmask0 (mem_wmask0[0]), .addr0 (mem_addr0[0]), .din0 (mem_din0[0]),
     .csb1 (mem_csb1[0]), .addr1 (mem_addr1[0]), .rdata1 (mem_rdata1[0])
   );
 
-  memory_interface u_mem_s1 (
+  memory_interface #(.MASKED (1'b1)) u_mem_s1 (
     .clk_core (clk_root), .clk_mem (clk_mem), .scan_mode (scan_mode),
     .core_rst_early (core_rst_early), .core_phase (core_phase),
     .csb0 (mem_csb0[1]), .wmask0 (mem_wmask0[1]), .addr0 (mem_addr0[1]), .din0 (mem_din0[1]),
