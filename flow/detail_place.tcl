@@ -62,3 +62,4 @@ report_tns -max
 write_db  $results_dir/6_detail_place.odb
 write_def $results_dir/6_detail_place.def
 write_def $results_dir/placed.def
+write_verilog $results_dir/placed.v

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh
+# Landing checks: bench, mutants, flow, equivalence, early sign-off
+# =============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+# A sign-off run passes here when it ends PARTIAL or OPEN, never FAIL or ERROR
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/psyllid_acq.toml "$@" > "$log" 2>&1
+  local status=$?
+  cut -c1-400 "$log" | grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures|  +(fail|note|error))' | head -60
+  [ $status -eq 0 ] && tail -n 1 "$log" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'
+}
+
+mkdir -p build/ci
+
+# Python packages of the model's self-checks
+python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet pytest
+
+step model       python3 -m pytest -q -p no:cacheprovider model
+step bench       signoff_step build/ci/bench.log --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
+step flow        make ci-flow
+step floorplan   make test-floorplan-check
+step equivalence make eqcheck NETLIST=build/psyllid_acq/placed.v
+step early       signoff_step build/ci/early.log --early build/psyllid_acq/placed.def -j 8 --out build/signoff/ci_early
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
