@@ -6,6 +6,7 @@
     "rtl/boundary_latch.sv",
     "rtl/butterfly.sv",
     "rtl/candidate_list.sv",
+    "rtl/candidate_reader.sv",
     "rtl/clock_buffer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

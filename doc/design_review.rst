@@ -3,16 +3,18 @@
 .. Findings against the plan and their cover
 .. =============================================================================
 
-======================
+=========================
 Psyllid-ACQ design review
-======================
+=========================
 
 1. Findings
 ===========
 
 The architecture plan was reviewed before design work by reviewers who had no
 part in it and who worked concrete cases through it. A second reading of the
-plan raised five more cases (S1 to S5). The table below gives each failing
+plan raised five more cases (S1 to S5), the project's own review added D1
+to D3, and a review of the specification against the plan after the first
+integration added V1 to V8. The table below gives each failing
 case, its severity, the fix in the specification and what covers it. The
 status of each cover is given in section 2.
 
@@ -162,6 +164,73 @@ status of each cover is given in section 2.
        holds back the previous CANDIDATES packet.
      - The sequencer starts the scan only when no report is open.
      - Testbench run backpressure.
+   * - D3
+     - Serious
+     - clk_mem and clk_io rise on clk_core edges, so a macro or port register
+       sampled engine registers on the edge that changed them. In zero-delay
+       simulation of the synthesized RTL a sample acknowledge was lost and a
+       burst hung, and on the chip every such path needed hold buffers.
+     - Low-transparent boundary latches on clk_core in front of every macro
+       input and every engine output to the port side (specification, section
+       3.3). The candidate word is selected on the engine side, so only 16
+       bits of the list cross.
+     - Mutant runs and gate-level runs of sign-off, which simulate the
+       synthesized logic without delays. Placed timing through the latches.
+   * - V1
+     - Serious
+     - An engine reset during an input packet: the parser drops its packet,
+       so the word the host still holds after the reset is read as a header
+       (a WRITE data word 0x1006 becomes a WRITE to address 0x06).
+     - Open. The parser must keep its framing through an engine reset and
+       discard only the words that need the engine.
+     - Testbench run reset_core with the assertion swept over a multi-word
+       WRITE, to be added.
+   * - V2
+     - Serious
+     - The boundary latches have no scan twin and stopped the scan swap.
+     - They are left out of the chains by name, and the floorplan check finds
+       lockup latches by name.
+     - CI flow through placement and the floorplan check.
+   * - V3
+     - Minor
+     - An engine reset when the 25th CANDIDATES word is due: the closing word
+       0x9003 is also a valid candidate word.
+     - Open. The closing word needs a value that no candidate word can take.
+     - Testbench run reset_core at every word of a report, to be added.
+   * - V4
+     - Minor
+     - A SAMPLES burst that spans the end of a run wrote its later words over
+       the old snapshot and set snapshot_valid.
+     - Once a word of a burst is dropped, the rest of that burst is dropped
+       as well (interface specification, section 5).
+     - Testbench run malformed, to be extended with a burst across the end of
+       a run.
+   * - V5
+     - Minor
+     - A div_sync pulse of two cycles loads or holds twice.
+     - div_sync is specified as a single-cycle pulse, with an RTL assertion.
+     - Every testbench run (assertion in the clock and reset unit).
+   * - V6
+     - Minor
+     - A div_sync pulse four cycles after the resets can load the divider
+       before the port registers are in reset and shorten one clk_io period
+       on live port logic.
+     - The pulse must come at least 12 clk_core cycles after both resets are
+       asserted (specification, section 3.2).
+     - Testbench power-up sequence, to be aligned with the rule.
+   * - V7
+     - Minor
+     - The cycle budget and the goal formula disagree, and at 8 lanes with
+       every transform at 5,400 cycles the goal exceeds 5.1 million.
+     - Section 7 now derives the goal from the measured figures and states
+       the condition for 8 lanes.
+     - Workload figures in every sign-off run.
+   * - V8
+     - Minor
+     - The specification described drains between stages that the transform
+       unit does not need.
+     - Section 5 states the read-after-write distance instead.
+     - Transform assertions on in-flight reads.
 
 2. Status
 =========

@@ -164,7 +164,7 @@ Case                                                   Outcome
 WRITE during a run                                     Written; the run keeps its own copy
 START during a run                                     Rejected, ``start_rejected`` set
 START with ``snapshot_valid`` 0                        Rejected, ``start_rejected`` set
-SAMPLES during a run (the fold reads the snapshot)     Words accepted and discarded, ``samples_dropped`` set
+SAMPLES during a run (the fold reads the snapshot)     Words accepted and discarded to ``last``, ``samples_dropped`` set
 SAMPLES then START                                     Every word is written before the run starts
 ABORT with no run                                      No effect
 READ reply and report waiting together                 READ reply first, packets never interleave

@@ -88,11 +88,13 @@ A copy of the count is kept in ordinary clk_core flip-flops with the same next
 state, and is given to the engine as ``core_phase``. In a clk_core cycle
 ``core_phase`` equals c, so engine logic knows which edges coincide.
 
-div_sync is captured only by the divider and its status flop. Let clk_core
-edge n sample div_sync high.
+div_sync is captured only by the divider and its status flop. It is a pulse
+of exactly one clk_core cycle. Let clk_core edge n sample div_sync high.
 
-* While both resets are in effect (each asserted for at least four clk_core
-  cycles), the divider loads c = 3 at edge n. The
+* While both resets are in effect, the divider loads c = 3 at edge n. The
+  pulse must come at least 12 clk_core cycles (three clk_io cycles) after
+  both resets are asserted, so that the port registers are already in reset
+  when the divided clocks move. The
   common rising edge of clk_mem and clk_io is edge n + 1, and every fourth
   edge after it. The chip clock controller aligns its own divide-by-4 to the
   same edge.
@@ -127,6 +129,16 @@ these rules.
   by a clk_core register at the end of the next odd cycle, half a clk_mem
   cycle after that edge. An address presented in cycle t (odd phase) gives
   its word in the capture register in cycles t + 3 and t + 4.
+
+clk_mem and clk_io rise on clk_core edges, so a macro or clk_io register
+samples engine registers on the edge at which they change. Every engine
+output toward a macro or toward the port side therefore passes a
+low-transparent latch on clk_core (``boundary_latch``), which closes on that
+edge and holds the value of the cycle before it. The latch gives those paths
+their hold time without delay cells, and it makes zero-delay simulation of RTL
+and netlists take the same values as the chip. Signals from clk_io and clk_mem
+registers into the engine need no latch, because the engine samples them
+before the divided clocks rise.
 
 3.4 Resets
 ----------
@@ -350,8 +362,9 @@ words lie in the other two.
 
 The path from bank read to write-back is at most 12 clk_core cycles, counted
 from the cycle that presents the read address to the clk_mem edge at which
-the macro latches the write. Stages are separated by a drain of at most 12
-cycles, so no stage reads a word that is still in flight.
+the macro latches the write. Every stage visits the groups of four elements in
+the same order, so a word is read in the next stage at least 64 clk_mem cycles
+after its write, and stages follow each other without a drain.
 
 6. Units
 ========
@@ -381,15 +394,15 @@ Memory interfaces (9)                   clk_mem   Chip-select deselect, read cap
 LANES is 16 or 8, because it must divide the 16 periods. Every macro latches
 its inputs straight from clk_core registers of the unit that owns it, which
 keeps the transform path within its 12 cycles. The memory interface holds the
-clk_mem reset copy that deselects the macro, the shift-mode deselect and the
-clk_core read capture register.
+boundary latches of the macro inputs, the clk_mem reset copy that deselects
+the macro, the shift-mode deselect and the clk_core read capture register.
 
 6.2 Passes
 ----------
 
 The sequencer runs a satellite as a series of passes. A pass over block X or
 Y takes 512 clk_mem cycles, and a transform takes ten stages of 256 clk_mem
-cycles with a drain after each.
+cycles.
 
 ==============  ==========================================================  ==============
 Pass            Action                                                      Streams
@@ -448,21 +461,28 @@ same way. An engine abort returns every unit to idle within 16 cycles.
 
 The budget below counts clk_core cycles for the worst transform time allowed.
 
-=================================================  ==========  ===========  ==========
-Step                                               Per         LANES = 16   LANES = 8
-=================================================  ==========  ===========  ==========
-Code generation, code transform, code store        satellite   7,500        7,500
+==================================================  ==========  ===========  ==========
+Step                                                Per         LANES = 16   LANES = 8
+==================================================  ==========  ===========  ==========
+Code generation, code transform, code store         satellite   7,500        7,500
 Fold into X, overlapping the last search            hypothesis  1,024        2,048
 Forward transform of X                              hypothesis  5,400        5,400
-Code multiply into Y with the previous search, x5  hypothesis  5,120        5,120
+Code multiply into Y with the previous search, x5   hypothesis  5,120        5,120
 Inverse transform of Y, x5                          hypothesis  27,000       27,000
 Last search and candidate scan                      satellite   2,100        2,100
 Total for 128 hypotheses                            satellite   4,943,232    5,074,304
-=================================================  ==========  ===========  ==========
+==================================================  ==========  ===========  ==========
 
-The limit is 5.1 million cycles. A transform of 10 stages of 512 butterflies
-with 10 drains of at most 12 cycles takes about 5,250 cycles, which leaves 5%
-margin at 16 lanes and 3% at 8.
+The limit is 5.1 million cycles. The table gives the bound with every
+transform at its limit of 5,400 cycles. A transform of 10 stages of 512
+butterflies takes 5,120 cycles plus the pipeline, and the RTL measures 5,133.
+The sign-off goal counts run_cycles + (128 - run_hypotheses) x
+hypothesis_cycles, where hypothesis_cycles is the longest hypothesis, which is
+the last one with the final search. With the measured figures at 16 lanes the
+goal is 4,884,787 cycles, 4.2% under the limit. At 8 lanes with the measured
+transform time it is about 5,018,000 (1.6% under), while at 8 lanes with every
+transform at 5,400 cycles the goal as computed would pass the limit, so LANES
+= 8 relies on the measured transform time.
 
 8. Floorplan
 ============
@@ -493,8 +513,9 @@ of at least 100 um. Every clk_mem and clk_io sink lies within 3.8 mm
 clk_core enters at the north edge beside the keep-out. A trunk of strong
 clock buffers takes it to the clock and reset unit at the die centre, from
 which the core, mem and io trees are built. The divided clocks lag clk_core by
-a planned 0.5 to 0.6 ns at the slow corner, and hold repair covers the
-same-edge clk_core to clk_mem and clk_io paths. Insertion delay is at most
+a planned 0.5 to 0.6 ns at the slow corner. The boundary latches of section
+3.3 hold the same-edge clk_core to clk_mem and clk_io paths, so those paths
+need no hold repair. Insertion delay is at most
 3.5 ns for clk_core and 4.0 ns through either divider, and skew is at most
 0.6 ns within each domain.
 

@@ -162,6 +162,12 @@ module clock_reset_unit (
       $rose(io_div_q) |-> $rose(mem_div_q);
   endproperty
 
+  // div_sync is a single-cycle pulse; a longer one would load or hold twice
+  property sync_single_cycle;
+    @(posedge clk_root) div_sync |=> !div_sync;
+  endproperty
+
+  assert property (sync_single_cycle);
   assert property (io_high_kept);
   assert property (io_low_kept);
   assert property (io_rises_with_mem);

@@ -68,7 +68,8 @@ module port_unit
   input  logic                 report_pending,
   input  logic [11:0]          report_code,
   input  logic [5:0]           report_prn,
-  input  candidate_t [7:0]     candidates,
+  output logic [4:0]           candidate_select,
+  input  logic [15:0]          candidate_word,
   output logic                 report_taken,
   output logic                 report_busy
 );
@@ -94,6 +95,19 @@ module port_unit
   // Packet parser
   // ===========================================================================
 
+  // Engine state seen from clk_io
+  // engine_ready reaches clk_io through a boundary latch that opens at
+  // mid-cycle, so it is registered once here before it fans out.
+  logic engine_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_ready_q <= 1'b0;
+    end else begin
+      engine_ready_q <= engine_ready;
+    end
+  end
+
   packet_parser u_parser (
     .clk              (clk),
     .rst              (rst),
@@ -101,7 +115,7 @@ module port_unit
     .in_ready         (in_ready),
     .in_data          (in_data),
     .in_last          (in_last),
-    .engine_ready     (engine_ready),
+    .engine_ready     (engine_ready_q),
     .cmd_start        (cmd_start),
     .cmd_abort        (cmd_abort),
     .sample_request   (sample_request),
@@ -134,7 +148,7 @@ module port_unit
     .malformed_set         (malformed_set),
     .read_address          (read_address),
     .read_data             (read_data),
-    .engine_ready          (engine_ready),
+    .engine_ready          (engine_ready_q),
     .busy                  (busy),
     .snapshot_valid        (snapshot_valid),
     .list_valid            (list_valid),
@@ -181,12 +195,13 @@ module port_unit
     .report_waiting   (report_waiting),
     .read_address     (read_address),
     .read_data        (read_data),
-    .engine_ready     (engine_ready),
+    .engine_ready     (engine_ready_q),
     .list_valid       (list_valid),
     .report_pending   (report_pending),
     .report_code      (report_code),
     .report_prn       (report_prn),
-    .candidates       (candidates),
+    .candidate_select (candidate_select),
+    .candidate_word   (candidate_word),
     .report_taken     (report_taken),
     .report_busy      (report_busy)
   );

@@ -199,14 +199,23 @@ module psyllid_acq
   logic             report_pending_held;
   logic [11:0]      report_code_held;
   logic [5:0]       report_prn_held;
-  candidate_t [7:0] candidates_held;
+  logic [4:0]       candidate_select;
+  logic [15:0]      candidate_word;
+  logic [15:0]      candidate_word_held;
+
+  // Candidate word for the formatter, selected on the engine side
+  candidate_reader u_candidate_reader (
+    .candidates       (candidates),
+    .candidate_select (candidate_select),
+    .candidate_word   (candidate_word)
+  );
 
   boundary_latch #(
-    .WIDTH (443)
+    .WIDTH (123)
   ) u_port_boundary (
     .clk      (clk_root),
-    .data_in  ({engine_ready, busy, snapshot_valid, list_valid, div_realigned_flag, start_rejected_flag, samples_dropped_flag, run_cycles, transform_cycles, hypothesis_cycles, run_hypotheses, sample_ack, report_pending, report_code, report_prn, candidates}),
-    .data_out ({engine_ready_held, busy_held, snapshot_valid_held, list_valid_held, div_realigned_flag_held, start_rejected_flag_held, samples_dropped_flag_held, run_cycles_held, transform_cycles_held, hypothesis_cycles_held, run_hypotheses_held, sample_ack_held, report_pending_held, report_code_held, report_prn_held, candidates_held})
+    .data_in  ({engine_ready, busy, snapshot_valid, list_valid, div_realigned_flag, start_rejected_flag, samples_dropped_flag, run_cycles, transform_cycles, hypothesis_cycles, run_hypotheses, sample_ack, report_pending, report_code, report_prn, candidate_word}),
+    .data_out ({engine_ready_held, busy_held, snapshot_valid_held, list_valid_held, div_realigned_flag_held, start_rejected_flag_held, samples_dropped_flag_held, run_cycles_held, transform_cycles_held, hypothesis_cycles_held, run_hypotheses_held, sample_ack_held, report_pending_held, report_code_held, report_prn_held, candidate_word_held})
   );
 
   // ===========================================================================
@@ -260,7 +269,8 @@ module psyllid_acq
     .report_pending        (report_pending_held),
     .report_code           (report_code_held),
     .report_prn            (report_prn_held),
-    .candidates            (candidates_held),
+    .candidate_select      (candidate_select),
+    .candidate_word        (candidate_word_held),
     .report_taken          (report_taken),
     .report_busy           (report_busy)
   );

@@ -33,7 +33,8 @@ module report_formatter
   input  logic             report_pending,
   input  logic [11:0]      report_code,
   input  logic [5:0]       report_prn,
-  input  candidate_t [7:0] candidates,
+  output logic [4:0]       candidate_select,
+  input  logic [15:0]      candidate_word,
   output logic             report_taken,
   output logic             report_busy
 );
@@ -76,19 +77,10 @@ module report_formatter
   // Candidate words
   // ===========================================================================
 
-  candidate_t  entry;
-  logic [15:0] candidate_word;
   logic        final_part;
 
-  assign entry = candidates[entry_q];
-
-  always_comb begin
-    case (part_q)
-      2'd0:    candidate_word = {entry.shift_index, entry.accel_index, entry.code_phase};
-      2'd1:    candidate_word = entry.metric[15:0];
-      default: candidate_word = {entry.freq_index, 6'd0, entry.metric[21:16]};
-    endcase
-  end
+  // The engine side selects the word, so only 16 bits cross to clk_io
+  assign candidate_select = {entry_q, part_q};
 
   assign final_part = entry_q == 3'd7 && part_q == 2'd2;
 

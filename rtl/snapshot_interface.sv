@@ -53,6 +53,7 @@ module snapshot_interface (
   logic             slot_start;
   logic             burst_open;
   logic             burst_damaged;
+  logic             dropping;
   logic             word_in_flight;
   logic             last_written;
   logic             take;
@@ -94,7 +95,7 @@ module snapshot_interface (
         SLOT_MISS: slot_now = SLOT_LOW;
         SLOT_LOW:  slot_now = SLOT_HIGH;
         default: begin
-          if (sample_request && busy) begin
+          if (sample_request && (busy || dropping)) begin
             slot_now = SLOT_DROP;
           end else if (sample_request && hit) begin
             slot_now = SLOT_LOW;
@@ -121,6 +122,16 @@ module snapshot_interface (
       end else if (take) begin
         burst_open <= ~sample_last;
       end
+    end
+  end
+
+  // Once a word of a burst is dropped during a run, the rest of that burst is
+  // dropped too, so the old snapshot is never partly overwritten
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropping <= 1'b0;
+    end else if (slot_start && slot_now == SLOT_DROP) begin
+      dropping <= ~sample_last;
     end
   end
 
