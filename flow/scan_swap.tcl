@@ -31,10 +31,25 @@ set tie_net  [odb::dbNet_create $block scan_tie_low]
 # Swap
 # =============================================================================
 
+# Boundary latches toward clk_mem and clk_io stay out of the chains: they are
+# transparent while scan_clk is low and hold no state of their own
+proc boundary_latch {name} {
+  global boundary_latch_patterns
+  foreach pattern $boundary_latch_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $scan_map $master_name]} {
+    if {[boundary_latch [$inst getName]]} {
+      continue
+    }
     if {[regexp {__(e?df|dl[xr])} $master_name]} {
       error "Scan swap: [$inst getName] ($master_name) has no scan twin"
     }

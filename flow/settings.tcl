@@ -88,6 +88,8 @@ set supply_pin_length 2.0
 set place_density  0.30
 set scan_chains    8
 set lockup_master  sky130_fd_sc_hd__dlxtn_1
+set lockup_prefix  scan_lockup_
+set boundary_latch_patterns {u_port_boundary.* u_mem_*.u_boundary.* u_mem_*.masked.u_mask.*}
 set tie_master     sky130_fd_sc_hd__conb_1
 
 # Flops and their scan twins
@@ -114,11 +116,73 @@ set sync_first_stages {
 }
 
 # =============================================================================
+# Corners
+# =============================================================================
+
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set fast_lib    [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+
+# Extraction rules of the kit, maximum RC for the slow corner and minimum RC
+# for the fast one
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set slow_rc_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Root cells of the clock unit, placed at the crossing of the central
+# channels before the tree is built
+set clock_unit_cells {
+  u_clocks.u_core_mux.u_cell
+  u_clocks.mem_div_q*
+  u_clocks.u_mem_buffer.u_cell
+  u_clocks.u_mem_mux.u_cell
+  u_clocks.io_div_q*
+  u_clocks.u_io_buffer.u_cell
+  u_clocks.u_io_mux.u_cell
+}
+set divider_flops {u_clocks.mem_div_q* u_clocks.io_div_q*}
+set centre_banks  {u_mem_t0 u_mem_t1 u_mem_t2 u_mem_t3}
+
+set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set scan_tap_buffer    sky130_fd_sc_hd__buf_1
+set trunk_rule         clock_trunk
+
+# Hold slack kept in hand after the tree, for the difference between the
+# placement estimate and extraction
+set hold_margin  0.05
+
+# =============================================================================
 # Routing
 # =============================================================================
 
 set signal_layers met1-met4
 set clock_layers  met3-met4
+
+# Global route capacity held back on each layer, so that the detailed router
+# finds room at pins on met1 and met2
+set layer_adjustments {
+  met1 0.45
+  met2 0.35
+  met3 0.10
+  met4 0.10
+}
+
+# Antenna repair
+set diode_master  sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Fill
+set filler_masters {
+  sky130_fd_sc_hd__fill_1
+  sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_8
+}
 
 # =============================================================================
 # Floorplan check

@@ -445,6 +445,9 @@ if {$check_stage eq "place"} {
     while {[llength $pending] > 0} {
       set net [lindex $pending 0]
       set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
       foreach bterm [$net getBTerms] {
         lappend loads [list port [$bterm getName]]
       }
@@ -457,12 +460,12 @@ if {$check_stage eq "place"} {
         set master_name [[$load getMaster] getName]
         if {$pin_name eq "SCD"} {
           lappend loads [list flop $load]
-        } elseif {[string match [regsub {_[0-9]+$} $lockup_master {}]_* $master_name] && $pin_name eq "D"} {
+        } elseif {[string match scan_lockup_* [$load getName]] && $pin_name eq "D"} {
           lappend loads [list latch $load]
-        } elseif {[regexp {__(clk)?buf_} $master_name]} {
-          lappend pending [[$load findITerm X] getNet]
-        } elseif {[regexp {__(clk)?inv_} $master_name]} {
+        } elseif {[regexp {__(clk|buf)?inv(lp)?_[0-9]+$} $master_name]} {
           lappend pending [[$load findITerm Y] getNet]
+        } elseif {[regexp {__((clk)?buf|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_[0-9]+$} $master_name]} {
+          lappend pending [[$load findITerm X] getNet]
         }
       }
     }
