@@ -7,6 +7,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Kit and flow locations of this machine, where the environment lacks them
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export PDK=${PDK:-sky130A}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
 passed=0
 failed=0
 failures=""
