@@ -186,6 +186,7 @@ module report_formatter
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q      <= 1'b0;
+      out_last_q       <= 1'b0;
       read_waiting_q   <= 1'b0;
       report_waiting_q <= 1'b0;
       packet_q         <= PACKET_NONE;
@@ -195,6 +196,9 @@ module report_formatter
     end else begin
       if (out_free) begin
         out_valid_q <= word_load;
+      end
+      if (word_load) begin
+        out_last_q <= word_last;
       end
       read_waiting_q   <= read_push || (read_waiting_q && !read_pop);
       report_waiting_q <= report_push || (report_waiting_q && !report_pop);
@@ -214,7 +218,6 @@ module report_formatter
   always_ff @(posedge clk) begin
     if (word_load) begin
       out_data_q <= word;
-      out_last_q <= word_last;
     end
 
     if (read_push) begin
