@@ -12,6 +12,7 @@
 #   make eqcheck    proves NETLIST (default SYNTH_NETLIST) equal to the RTL
 #   make sram-lib   builds SRAM_LIB
 #   LAYOUT_TOOL     command that runs the layout scripts
+#   simulate        runs a bench in four states with the kit cell models
 
 # =============================================================================
 # Tools and threads
@@ -90,3 +91,27 @@ eqcheck: $(NETLIST) $(SRAM_LIB)
 	  --lib $(KIT_SLOW_LIB) --lib $(SRAM_LIB) --stages $(SYNTH_STAGES) \
 	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) \
 	  --gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(RTL_FILES)
+
+# =============================================================================
+# Gate-level and four-state simulation
+# =============================================================================
+
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS  := -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+               sim/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_TIMEOUT := 900
+
+# $(call simulate,TOP,LOG,SOURCES AND PLUSARGS)
+# Four states from an unknown start, with the kit cells as zero-delay
+# functional models and a fixed seed
+simulate = timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --seed 1 \
+  --top $(1) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify -Itb \
+  $(SIM_MODELS) $(3) > $(2) 2>&1
+
+# =============================================================================
+# Clock tree options
+# =============================================================================
+
+# Options of the tree builder beside OpenROAD's own, taken by flow/cts.tcl.
+# laypnr spends skew on timing unless -max_skew bounds it.
+CTS_OPTIONS := -max_skew 0.3
