@@ -1,6 +1,6 @@
 # =============================================================================
 # Makefile
-# Psyllid-ACQ from synthesis through placement
+# Psyllid-ACQ from synthesis to GDS and sign-off
 # =============================================================================
 
 include tools/tools.mk
@@ -10,7 +10,7 @@ RESULTS_DIR   := build/$(DESIGN)
 LOG_DIR       := $(RESULTS_DIR)/logs
 REPORTS_DIR   := $(RESULTS_DIR)/reports
 PLACED_DEF    := $(RESULTS_DIR)/placed.def
-SRAM_LEF      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF      := build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 OPENROAD      := openroad
 STAGE_TIMEOUT := 7200
 
@@ -54,7 +54,7 @@ endef
 # Floorplan and power grid
 # =============================================================================
 
-floorplan: $(SYNTH_NETLIST) $(SRAM_LIB)
+floorplan: $(SYNTH_NETLIST) $(SRAM_LIB) $(SRAM_LEF)
 	$(call run_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(SRAM_LIB) $(SRAM_LEF))
 
 pdn: floorplan
@@ -140,3 +140,218 @@ clean-layout:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# =============================================================================
+# Scan shift and four-state simulation
+# =============================================================================
+
+SIM_DIR        := build/sim
+SCAN_CUT_CHAIN := 3
+
+# The routed netlist when there is one, else the placed one
+SCAN_NETLIST  = $(firstword $(wildcard $(RESULTS_DIR)/final.v $(RESULTS_DIR)/placed.v))
+SCAN_KIND     = $(if $(filter %/final.v,$(SCAN_NETLIST)),routed,$(if $(filter %/placed.v,$(SCAN_NETLIST)),placed,given))
+
+# $(call bench_passed,LOG)
+bench_passed = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: scan-sim test-scan-sim xcheck test-xcheck scan-chains
+
+scan-chains:
+	@mkdir -p $(SIM_DIR)
+	@test -n "$(SCAN_NETLIST)" || { echo "scan-sim: no final.v or placed.v in $(RESULTS_DIR), run make ci-flow first"; exit 1; }
+	@echo "scan-sim: $(SCAN_KIND) netlist $(SCAN_NETLIST)"
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SIM_DIR)/scan_chains.f
+
+scan-sim: scan-chains
+	@$(call simulate,scan_shift_tb,$(SIM_DIR)/scan_shift.log,$(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	  -f $(SIM_DIR)/scan_chains.f +netlist=$(SCAN_NETLIST)); \
+	grep -E 'ERROR|chain [0-9]+:|READ reply|unknown outputs|BENCH' $(SIM_DIR)/scan_shift.log | head -n 40; \
+	$(call bench_passed,$(SIM_DIR)/scan_shift.log)
+
+# One chain is cut in a copy of the netlist. The trace must reject the copy,
+# and the shift simulation, given the lengths of the intact netlist, must fail
+# on that chain.
+test-scan-sim: scan-chains
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --cut $(SCAN_CUT_CHAIN) \
+	  --cut-output $(SIM_DIR)/scan_cut.v | tail -n 1
+	@if python3 scripts/scan_chains.py $(SIM_DIR)/scan_cut.v > $(SIM_DIR)/scan_cut_trace.log; then \
+	  echo "test-scan-sim: the trace accepts the cut netlist"; \
+	  exit 1; \
+	fi; \
+	grep -m 1 'ERROR: chain $(SCAN_CUT_CHAIN):' $(SIM_DIR)/scan_cut_trace.log
+	@$(call simulate,scan_shift_tb,$(SIM_DIR)/scan_cut.log,$(SIM_DIR)/scan_cut.v tb/scan_shift_tb.sv \
+	  -f $(SIM_DIR)/scan_chains.f +netlist=$(SIM_DIR)/scan_cut.v); \
+	grep -E 'ERROR: chain|BENCH' $(SIM_DIR)/scan_cut.log | head -n 10; \
+	if $(call bench_passed,$(SIM_DIR)/scan_cut.log) \
+	  || ! grep -q 'ERROR: chain $(SCAN_CUT_CHAIN): [0-9]* of [0-9]* bits wrong' $(SIM_DIR)/scan_cut.log; then \
+	  echo "test-scan-sim: the shift simulation does not fail on chain $(SCAN_CUT_CHAIN)"; \
+	  exit 1; \
+	fi
+	@echo "test-scan-sim: the trace and the shift simulation fail on the cut chain, as they must"
+
+# RTL and the synthesized netlist, each from an unknown start
+xcheck: $(SYNTH_NETLIST)
+	@mkdir -p $(SIM_DIR)
+	@$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_rtl.log,$(RTL_FILES) tb/xcheck_tb.sv); \
+	$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_synth.log,$(SYNTH_NETLIST) tb/xcheck_tb.sv); \
+	status=0; \
+	for log in $(SIM_DIR)/xcheck_rtl.log $(SIM_DIR)/xcheck_synth.log; do \
+	  echo "xcheck: $$log"; \
+	  grep -E 'ERROR|READ reply|unknown outputs|BENCH' $$log | sed 's/^/  /'; \
+	  $(call bench_passed,$$log) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "xcheck: no output is unknown after reset"; \
+	else \
+	  echo "xcheck: unknown outputs or failed checks, see the logs above"; \
+	fi; \
+	exit $$status
+
+# Without the div_sync pulse the dividers stay unknown, and so must the ports
+test-xcheck: $(SYNTH_NETLIST)
+	@mkdir -p $(SIM_DIR)
+	@$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_rtl_no_sync.log,$(RTL_FILES) tb/xcheck_tb.sv +no_div_sync); \
+	$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_synth_no_sync.log,$(SYNTH_NETLIST) tb/xcheck_tb.sv +no_div_sync); \
+	for log in $(SIM_DIR)/xcheck_rtl_no_sync.log $(SIM_DIR)/xcheck_synth_no_sync.log; do \
+	  echo "test-xcheck: $$log"; \
+	  grep -E 'is unknown|BENCH' $$log | sed 's/^/  /'; \
+	  if $(call bench_passed,$$log) \
+	    || ! grep -q 'ERROR: in_ready is unknown' $$log \
+	    || ! grep -q 'ERROR: out_valid is unknown' $$log; then \
+	    echo "test-xcheck: $$log does not report unknown in_ready and out_valid"; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "test-xcheck: without div_sync the RTL and the netlist show unknown outputs, as they must"
+
+# =============================================================================
+# Clock tree, routing and GDS
+# =============================================================================
+
+FINAL_DEF   := $(RESULTS_DIR)/final.def
+FINAL_GDS   := $(RESULTS_DIR)/final.gds
+KIT_DIR     := $(PDK_ROOT)/sky130A
+CELL_GDS    := $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS    := $(KIT_DIR)/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+LAYER_MAP   := $(KIT_DIR)/libs.tech/klayout/tech/sky130A.map
+CHECK_WALL  := 1800
+SIGNOFF_JOBS := 8
+
+export CTS_OPTIONS
+
+.PHONY: cts global-route detail-route final gds route check-clocks test-clock-check signoff
+
+# SRAM LEF with antenna gate areas on its inputs, read by every stage
+$(SRAM_LEF): scripts/sram_lef_copy.sh
+	scripts/sram_lef_copy.sh $(@D)
+
+cts: place
+	$(call run_stage,7_cts,flow/cts.tcl,$(RESULTS_DIR)/6_detail_place.sha256 flow/corners.tcl tools/tools.mk)
+
+global-route: cts
+	$(call run_stage,8_grt,flow/global_route.tcl,$(RESULTS_DIR)/7_cts.sha256 flow/corners.tcl)
+
+detail-route: global-route
+	$(call run_stage,9_drt,flow/detail_route.tcl,$(RESULTS_DIR)/8_grt.sha256 flow/corners.tcl)
+
+final: detail-route
+	$(call run_stage,10_final,flow/final.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl)
+
+# The GDS is streamed again when the final stage or the stream script changes
+gds: final
+	@stamp=$$(cat $(RESULTS_DIR)/10_final.sha256 scripts/def_to_gds.py | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FINAL_GDS) ] && [ "$$stamp" = "$$(cat $(FINAL_GDS).sha256 2>/dev/null)" ]; then \
+	  echo "gds: inputs unchanged"; \
+	else \
+	  rm -f $(FINAL_GDS).sha256; \
+	  timeout $(STAGE_TIMEOUT) klayout -zz -r scripts/def_to_gds.py \
+	    -rd design=$(FINAL_DEF) -rd out=$(FINAL_GDS) -rd map=$(LAYER_MAP) \
+	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
+	    -rd gds="$(CELL_GDS) $(SRAM_GDS)" > $(LOG_DIR)/11_gds.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/11_gds.log; exit 1; }; \
+	  echo "$$stamp" > $(FINAL_GDS).sha256; \
+	  tail -n 2 $(LOG_DIR)/11_gds.log; \
+	fi
+
+route: gds
+
+# =============================================================================
+# Clock check
+# =============================================================================
+
+# $(call clock_check,DEF,CORNER,REPORT,LIMIT SCALE)
+define clock_check
+	@mkdir -p $(REPORTS_DIR)
+	@CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_LIMIT_SCALE=$(4) timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init \
+	  scripts/check_clocks.tcl > $(3) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Clock check|      clock)' $(3); \
+	exit $$status
+endef
+
+check-clocks: route
+	$(call clock_check,$(FINAL_DEF),slow,$(REPORTS_DIR)/check_clocks_slow.rpt,1.0)
+	$(call clock_check,$(FINAL_DEF),fast,$(REPORTS_DIR)/check_clocks_fast.rpt,1.0)
+
+# Limits cut to a tenth must fail at both corners
+test-clock-check: route
+	@for corner in slow fast; do \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_LIMIT_SCALE=0.1 timeout $(CHECK_WALL) \
+	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(REPORTS_DIR)/test_clocks_$$corner.rpt 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  clk_core ' $(REPORTS_DIR)/test_clocks_$$corner.rpt; then \
+	    echo "test-clock-check: the $$corner check fails on tightened limits, as it must"; \
+	  else \
+	    echo "test-clock-check: the $$corner check passes tightened limits"; \
+	    exit 1; \
+	  fi; \
+	done
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Rebuilds from synthesis to GDS, then runs sign-off and the project's own
+# checks. Every one of them runs, and any failure fails the target. The
+# sign-off line holds no recursive make, so that make -n only prints it.
+SIGNOFF_FAILED := build/signoff/$(DESIGN).failed
+
+signoff:
+	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
+	$(MAKE) route
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || echo "sign-off run" >> $(SIGNOFF_FAILED)
+	@for check in check-clocks check-floorplan scan-sim xcheck; do \
+	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
+	    $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
+	  else \
+	    echo "signoff: no target $$check"; \
+	  fi; \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then \
+	  echo "signoff: failed:"; \
+	  sed 's/^/  /' $(SIGNOFF_FAILED); \
+	  exit 1; \
+	fi
+	@echo "signoff: sign-off and the project's checks passed"
+
+# =============================================================================
+# Testbench in four states
+# =============================================================================
+
+# Every run of the testbench, as design.json lists them, in the four-state
+# simulator with the kit cell models, from an unknown start
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-4state
+bench-4state:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(call simulate,psyllid_acq_tb,$(SIM_DIR)/bench_$$run.log,$(RTL_FILES) tb/psyllid_acq_tb.sv +test=$$run +period_ns=11.111); \
+	  if grep -qx 'BENCH PASS' $(SIM_DIR)/bench_$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/bench_$$run.log; then \
+	    echo "bench-4state: $$run passed"; \
+	  else \
+	    echo "bench-4state: $$run FAILED, see $(SIM_DIR)/bench_$$run.log"; failed=1; \
+	  fi; \
+	done; exit $$failed

@@ -48,6 +48,7 @@ python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet p
 
 step model       python3 -m pytest -q -p no:cacheprovider model
 step bench       signoff_step build/ci/bench.log --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
+step four-state  make bench-4state
 step flow        make ci-flow
 step floorplan   make test-floorplan-check
 step equivalence make eqcheck NETLIST=build/psyllid_acq/placed.v
