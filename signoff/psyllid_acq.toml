@@ -27,9 +27,12 @@ sdc  = ["constraints/psyllid_acq.shift.sdc"]
 # Macros
 # ==============================================================================
 
+# The layout reads a run-time copy of the LEF with antenna gate areas on the
+# inputs, written by scripts/sram_lef_copy.sh
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef   = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Design review finding R8
 [[timing.macro_pin]]

@@ -1,0 +1,81 @@
+# =============================================================================
+# global_route.tcl
+# Global route, antenna repair and timing repair on routes
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+source flow/corners.tcl
+read_db $results_dir/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file mkdir $reports_dir
+global_route \
+  -guide_file $results_dir/route.guide \
+  -congestion_report_file $reports_dir/congestion.rpt \
+  -verbose
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports_dir/grt_antenna.rpt
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -global_routing
+
+report_checks -path_delay max -scenes $slow_corner -group_path_count 10 \
+  -fields {slew capacitance fanout} > $reports_dir/grt_setup.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 10 \
+  -fields {slew capacitance fanout} > $reports_dir/grt_hold.rpt
+report_checks -path_delay max -scenes $slow_corner -format slack_only >  $reports_dir/grt_summary.rpt
+report_checks -path_delay min -scenes $slow_corner -format slack_only >> $reports_dir/grt_summary.rpt
+report_checks -path_delay min -scenes $fast_corner -format slack_only >> $reports_dir/grt_summary.rpt
+foreach corner [list $slow_corner $fast_corner] {
+  report_clock_latency -scenes $corner >  $reports_dir/grt_latency_$corner.rpt
+  report_clock_skew    -scenes $corner >> $reports_dir/grt_latency_$corner.rpt
+}
+report_design_area
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+
+# =============================================================================
+# Results
+# =============================================================================
+
+write_db  $results_dir/8_grt.odb
+write_def $results_dir/8_grt.def
