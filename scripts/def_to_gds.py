@@ -31,6 +31,21 @@ config.macro_resolution_mode = 0
 layout = pya.Layout()
 layout.read(design, options)
 
+# Macros take their full layout from their own GDS. The reader keeps only
+# their LEF abstract where a GDS holds a whole hierarchy (the SRAM), so every
+# placed master found in a GDS is cleared and copied again with its children.
+placed = {cell.name: cell for cell in layout.each_cell()}
+for path in gds_files:
+    source = pya.Layout()
+    source.read(path)
+    for source_cell in source.top_cells():
+        target = placed.get(source_cell.name)
+        if target is None or source_cell.child_cells() == 0:
+            continue
+        target.clear()
+        target.copy_tree(source_cell)
+        print(f"def_to_gds: {source_cell.name} copied from {path}")
+
 top_cells = layout.top_cells()
 if len(top_cells) != 1:
     sys.exit(f"def_to_gds: {len(top_cells)} top cells")
