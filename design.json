@@ -79,7 +79,8 @@
       "+test=divsync",
       "+test=backpressure",
       "+test=malformed",
-      "+test=registers"
+      "+test=registers",
+      "+test=grid"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,9 +26,17 @@ DEFAULT_OUT   = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # bins near 22 rms per part and under 90 at most, inside sat8 with CODE_SHIFT
 # 0. The code multiply divides by 128, so INV_SCALE scales four stages and the
 # correlation peak ends between 7,000 and 11,000 against a noise floor near
-# 1,200. No word of the three cases saturates in any stage. The quick case
-# scales one stage less in the code transform and makes it up with CODE_SHIFT
-# 1, so that a nonzero code shift is covered.
+# 1,200. No word of the first four cases saturates in any stage. The quick
+# case scales one stage less in the code transform and makes it up with
+# CODE_SHIFT 1, so that a nonzero code shift is covered. The saturate case
+# scales no stage of the code and inverse transforms, so the code transform,
+# the code store (CODE_SHIFT 3), the inverse transform and the metric all
+# clip, and 129 code phases end at the largest metric. Its list is then
+# decided by the tie rules and by which search reached the limit first.
+# The last case puts a near-noiseless peak at code phase 1023, close to the
+# top of the metric range and 14 times above its next entry, and the first
+# case puts its peak at code phase 0. Run in that order, the second scan
+# starts from a list whose only large entry is the last one scanned.
 FWD_SCALE     = 0x104
 INV_SCALE     = 0x0AA
 CODE_SCALE    = 0x3FF
@@ -50,6 +58,7 @@ class Case:
     name:    str
     signal:  Signal
     config:  model.Config
+    clear:   bool = True
 
 
 def hertz(value):
@@ -116,6 +125,24 @@ CASES = [
          Signal(prn=3, code_phase=1001.8, doppler=1255.0, rate=0.0, cn0=46.0, seed=301),
          schedule(prn=3, accel_count=1, freq_count=1, shift_start=-1,
                   code_scale=0x1FF, code_shift=1, freq_start=hertz(250.0))),
+    Case("grid",
+         Signal(prn=12, code_phase=700.4, doppler=-1240.0, rate=3000.0, cn0=46.0, seed=1201),
+         schedule(prn=12, accel_count=2, freq_count=2, shift_start=-2,
+                  freq_start=hertz(-2750.0), freq_step=hertz(500.0),
+                  accel_start=hertz_per_second(0.0), accel_step=hertz_per_second(3000.0))),
+    Case("saturate",
+         Signal(prn=30, code_phase=3.3, doppler=-3400.0, rate=0.0, cn0=50.0, seed=3001),
+         schedule(prn=30, accel_count=1, freq_count=1, shift_start=-5,
+                  code_scale=0x000, code_shift=3, inv_scale=0x000, freq_start=hertz(-375.0)),
+         clear=False),
+    Case("last",
+         Signal(prn=9, code_phase=1022.0, doppler=1255.0, rate=0.0, cn0=62.0, seed=902),
+         schedule(prn=9, accel_count=1, freq_count=1, shift_start=-1,
+                  inv_scale=0x007, freq_start=hertz(250.0))),
+    Case("first",
+         Signal(prn=17, code_phase=0.0, doppler=1250.0, rate=0.0, cn0=46.0, seed=1001),
+         schedule(prn=17, accel_count=1, freq_count=1, shift_start=-1,
+                  freq_start=hertz(250.0))),
 ]
 
 
@@ -181,7 +208,8 @@ def main(argv=None):
               f"  next {runner_up.metric:7d} at {runner_up.code_phase:4d}"
               f"  ai {best.accel_index} fi {best.freq_index} m {best.shift_index}"
               f"  hypotheses {result.run_hypotheses}")
-        for problem in check_result(case, result):
+        problems = check_result(case, result) if case.clear else []
+        for problem in problems:
             print(f"{case.name}: {problem}")
             status = 1
     return status

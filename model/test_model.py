@@ -277,7 +277,7 @@ def test_config_lines_round_trip():
     assert model.Config.from_registers(writes) == config
 
 
-@pytest.mark.parametrize("case", ["workload", "second", "quick"])
+@pytest.mark.parametrize("case", ["workload", "second", "quick", "grid", "saturate", "last", "first"])
 def test_case_files_match_model(case):
     config = model.read_config(CASES / f"{case}.config.hex")
     sample_words = model.read_hex(CASES / f"{case}.samples.hex")

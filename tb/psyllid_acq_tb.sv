@@ -53,7 +53,11 @@ module psyllid_acq_tb;
   localparam int CASE_WORKLOAD  = 0;
   localparam int CASE_SECOND    = 1;
   localparam int CASE_QUICK     = 2;
-  localparam int CASES          = 3;
+  localparam int CASE_GRID      = 3;
+  localparam int CASE_SATURATE  = 4;
+  localparam int CASE_LAST      = 5;
+  localparam int CASE_FIRST     = 6;
+  localparam int CASES          = 7;
   localparam int SAMPLE_WORDS   = 2048;
   localparam int CONFIG_ENTRIES = 32;
   localparam int REPORT_WORDS   = 25;
@@ -64,7 +68,10 @@ module psyllid_acq_tb;
   localparam int RESET_CYCLES         = 16;
   localparam int FIRST_ACCESS_EDGES   = 8;
   localparam int ABORT_REPORT_CYCLES  = 100;
-  localparam int REPORT_LAG_CYCLES    = 256;
+  localparam int REPORT_LAG_CYCLES    = 32;
+  localparam int COMMAND_SKEW_CYCLES  = 16;
+  localparam int PASS_CYCLES          = 1024;
+  localparam int PASS_GAP_CYCLES      = 16;
   localparam int REPLY_TIMEOUT        = 8000;
   localparam int INPUT_TIMEOUT_EDGES  = 2000;
   localparam int SATELLITE_CYCLES     = 12000;
@@ -105,6 +112,7 @@ module psyllid_acq_tb;
   localparam int RUN_BACKPRESSURE = 8;
   localparam int RUN_MALFORMED    = 9;
   localparam int RUN_REGISTERS    = 10;
+  localparam int RUN_GRID         = 11;
 
   // out_ready modes
   localparam int READY_ALWAYS = 0;
@@ -778,7 +786,11 @@ module psyllid_acq_tb;
     case (index)
       CASE_WORKLOAD: return "workload";
       CASE_SECOND:   return "second";
-      default:       return "quick";
+      CASE_QUICK:    return "quick";
+      CASE_GRID:     return "grid";
+      CASE_SATURATE: return "saturate";
+      CASE_LAST:     return "last";
+      default:       return "first";
     endcase
   endfunction
 
@@ -1315,6 +1327,45 @@ module psyllid_acq_tb;
   endtask
 
   // ===========================================================================
+  // Cycle counters
+  // ===========================================================================
+
+  task automatic read_counters(output int run_cycles, output int transform_cycles,
+                               output int hypothesis_cycles, output int run_hypotheses);
+    read_registers(ADDR_RUN_CYCLES_0, 5);
+    run_cycles        = int'({read_data[1], read_data[0]});
+    transform_cycles  = int'(read_data[2]);
+    hypothesis_cycles = int'(read_data[3]);
+    run_hypotheses    = int'(read_data[4]);
+  endtask
+
+  // Every transform has the same length, and the longest hypothesis is the
+  // last, which holds a fold, six transforms, five multiplies and the final
+  // search. Each of its 13 passes may run up to PASS_GAP_CYCLES over.
+  task automatic check_run_counters(input int case_index, input int measured, input string what,
+                                    output int run_cycles, output int transform_cycles,
+                                    output int hypothesis_cycles, output int run_hypotheses);
+    int hypothesis_floor;
+
+    read_counters(run_cycles, transform_cycles, hypothesis_cycles, run_hypotheses);
+    hypothesis_floor = 6 * transform_cycles + 7 * PASS_CYCLES;
+
+    if (transform_cycles > TRANSFORM_LIMIT || transform_cycles < TRANSFORM_FLOOR) begin
+      report_error($sformatf("%s: transform_cycles %0d outside %0d to %0d", what, transform_cycles, TRANSFORM_FLOOR, TRANSFORM_LIMIT));
+    end
+    if (run_hypotheses != case_hypotheses(case_index)) begin
+      report_error($sformatf("%s: run_hypotheses %0d, the grid has %0d", what, run_hypotheses, case_hypotheses(case_index)));
+    end
+    if (hypothesis_cycles < hypothesis_floor || hypothesis_cycles > hypothesis_floor + 13 * PASS_GAP_CYCLES) begin
+      report_error($sformatf("%s: hypothesis_cycles %0d outside %0d to %0d for transform_cycles %0d", what, hypothesis_cycles,
+                             hypothesis_floor, hypothesis_floor + 13 * PASS_GAP_CYCLES, transform_cycles));
+    end
+    if (run_cycles > measured || run_cycles < measured - REPORT_LAG_CYCLES) begin
+      report_error($sformatf("%s: run_cycles %0d against %0d cycles from START to the CANDIDATES header", what, run_cycles, measured));
+    end
+  endtask
+
+  // ===========================================================================
   // Run: workload
   // ===========================================================================
 
@@ -1338,28 +1389,11 @@ module psyllid_acq_tb;
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the workload run");
 
     // Counters
-    read_registers(ADDR_RUN_CYCLES_0, 5);
-    run_cycles        = int'({read_data[1], read_data[0]});
-    transform_cycles  = int'(read_data[2]);
-    hypothesis_cycles = int'(read_data[3]);
-    run_hypotheses    = int'(read_data[4]);
+    check_run_counters(CASE_WORKLOAD, measured, "workload", run_cycles, transform_cycles, hypothesis_cycles, run_hypotheses);
     $display("FIGURE transform_cycles %0d", transform_cycles);
     $display("FIGURE hypothesis_cycles %0d", hypothesis_cycles);
     $display("FIGURE run_cycles %0d", run_cycles);
     $display("FIGURE run_hypotheses %0d", run_hypotheses);
-
-    if (transform_cycles > TRANSFORM_LIMIT || transform_cycles < TRANSFORM_FLOOR) begin
-      report_error($sformatf("transform_cycles %0d outside %0d to %0d", transform_cycles, TRANSFORM_FLOOR, TRANSFORM_LIMIT));
-    end
-    if (run_hypotheses != case_hypotheses(CASE_WORKLOAD)) begin
-      report_error($sformatf("run_hypotheses %0d, the grid has %0d", run_hypotheses, case_hypotheses(CASE_WORKLOAD)));
-    end
-    if (hypothesis_cycles <= transform_cycles) begin
-      report_error($sformatf("hypothesis_cycles %0d is not above transform_cycles %0d", hypothesis_cycles, transform_cycles));
-    end
-    if (run_cycles > measured || run_cycles < measured - REPORT_LAG_CYCLES) begin
-      report_error($sformatf("run_cycles %0d against %0d cycles from START to the CANDIDATES header", run_cycles, measured));
-    end
   endtask
 
   // ===========================================================================
@@ -1371,7 +1405,11 @@ module psyllid_acq_tb;
 
     require_case(CASE_SECOND);
     require_case(CASE_QUICK);
-    set_watchdog(150000 + run_budget(CASE_SECOND) + run_budget(CASE_QUICK));
+    require_case(CASE_SATURATE);
+    require_case(CASE_LAST);
+    require_case(CASE_FIRST);
+    set_watchdog(300000 + run_budget(CASE_SECOND) + run_budget(CASE_QUICK) + run_budget(CASE_SATURATE)
+                 + run_budget(CASE_LAST) + run_budget(CASE_FIRST));
     power_up();
 
     load_config(CASE_SECOND);
@@ -1385,6 +1423,21 @@ module psyllid_acq_tb;
     start_and_check("second satellite");
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "second satellite", index);
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the second satellite");
+
+    // Every stage clips, and the list is a row of equal metrics
+    load_config(CASE_SATURATE);
+    load_samples(CASE_SATURATE);
+    start_and_check("saturated satellite");
+    expect_candidates(CASE_SATURATE, run_budget(CASE_SATURATE), "saturated satellite", index);
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the saturated satellite");
+
+    // Peak at code phase 1023, then a run whose peak is at code phase 0
+    for (int case_index = CASE_LAST; case_index <= CASE_FIRST; case_index++) begin
+      load_config(case_index);
+      load_samples(case_index);
+      start_and_check(case_name(case_index));
+      expect_candidates(case_index, run_budget(case_index), $sformatf("satellite of case %s", case_name(case_index)), index);
+    end
   endtask
 
   // ===========================================================================
@@ -1615,6 +1668,30 @@ module psyllid_acq_tb;
     send_report_command();
     expect_error(ERROR_NO_LIST, 4000, "REPORT after both resets", index);
     expect_quiet(2000, "after both resets during a report");
+
+    // Port side released first, so in_ready must wait for the engine
+    io_step();
+    rst_core_n = 1'b0;
+    rst_io_n   = 1'b0;
+    io_wait(6);
+    rst_io_n = 1'b1;
+    reset_shadow();
+    for (int edge_count = 0; edge_count < 12; edge_count++) begin
+      wait_sample();
+      if (sampled_in_ready !== 1'b0) begin
+        report_error($sformatf("in_ready is %b %0d clk_io edges after the port reset ended, with the engine still in reset",
+                               sampled_in_ready, edge_count));
+      end
+    end
+    io_step();
+    rst_core_n   = 1'b1;
+    release_edge = io_edges;
+    read_register(ADDR_STATUS, read_data[0]);
+    check_first_access("READ of STATUS after the engine reset that outlasted the port reset");
+    if (read_data[0] !== STATUS_ENGINE_READY) begin
+      report_error($sformatf("STATUS 0x%04h after the engine reset that outlasted the port reset, expected 0x%04h",
+                             read_data[0], STATUS_ENGINE_READY));
+    end
   endtask
 
   // ===========================================================================
@@ -1635,6 +1712,7 @@ module psyllid_acq_tb;
 
   task automatic test_divsync();
     int          index;
+    int          first_transfer;
     logic [15:0] expected;
     string       what;
 
@@ -1694,6 +1772,25 @@ module psyllid_acq_tb;
     end
     ready_mode = READY_ALWAYS;
 
+    // A disagreeing pulse during a sample burst leaves the snapshot invalid
+    tx_words[0] = HEADER_SAMPLES | 16'h0100;
+    for (int position = 1; position <= 128; position++) begin
+      tx_words[position] = 16'(input_random(65536));
+    end
+    first_transfer = input_transfers;
+    fork
+      send_packet(129);
+      begin
+        wait (input_transfers == first_transfer + 40);
+        pulse_div_sync_at(1);
+      end
+    join
+    check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED, STATUS_ALL, "STATUS after div_sync during a sample burst");
+    start_run();
+    check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED | STATUS_START_REJECTED, STATUS_ALL,
+                 "STATUS after START with the snapshot of a damaged burst");
+    clear_status(STATUS_DIV_REALIGNED | STATUS_START_REJECTED);
+
     // A disagreeing pulse during a run
     tx_words[0] = HEADER_SAMPLES;
     tx_words[1] = 16'h0000;
@@ -1750,6 +1847,7 @@ module psyllid_acq_tb;
     int          order [0:3];
     int          run_length;
     int          read_take_edge;
+    int          listed;
     logic [15:0] other_prn;
 
     require_case(CASE_QUICK);
@@ -1817,6 +1915,31 @@ module psyllid_acq_tb;
       report_error($sformatf("run with PRN %0d: expected a CANDIDATES packet with header 0x%04h, got %s",
                              other_prn, 16'h8000 | other_prn, packet_text(index)));
     end
+
+    // Two runs aborted behind a held REPORT, so the second ERROR report
+    // waits for the first
+    listed = index;
+    ready_mode = READY_HELD;
+    send_report_command();
+    io_wait(20);
+    for (int round = 0; round < 2; round++) begin
+      start_run();
+      core_wait(2000);
+      send_abort();
+      core_wait(400);
+    end
+    ready_mode = READY_RANDOM;
+    next_packet(KIND_REPORT, 4000, "REPORT held over two aborted runs", index);
+    for (int position = 0; position < REPORT_WORDS; position++) begin
+      if (packet_length[index] != REPORT_WORDS || packet_word(index, position) !== packet_word(listed, position)) begin
+        report_error($sformatf("REPORT held over two aborted runs: got %s", packet_text(index)));
+        break;
+      end
+    end
+    expect_error(ERROR_ABORTED, 4000, "first ABORT behind a held REPORT", index);
+    expect_error(ERROR_ABORTED, 4000, "second ABORT behind a held REPORT", index);
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ALL, "STATUS after the aborted runs");
+
     ready_mode        = READY_ALWAYS;
     input_gap_percent = 0;
   endtask
@@ -2031,6 +2154,71 @@ module psyllid_acq_tb;
   endtask
 
   // ===========================================================================
+  // Run: grid
+  // ===========================================================================
+
+  task automatic compare_counters(input int expected [0:3], input string what);
+    int value [0:3];
+
+    read_counters(value[0], value[1], value[2], value[3]);
+    for (int position = 0; position < 4; position++) begin
+      if (value[position] != expected[position]) begin
+        report_error($sformatf("%s: counter %0d reads %0d, held value %0d", what, position, value[position], expected[position]));
+      end
+    end
+  endtask
+
+  task automatic test_grid();
+    int index;
+    int measured;
+    int counters [0:3];
+    int restarted [0:3];
+    int elapsed;
+    int span;
+
+    require_case(CASE_GRID);
+    set_watchdog(80000 + run_budget(CASE_GRID));
+    power_up();
+    load_config(CASE_GRID);
+    load_samples(CASE_GRID);
+    start_and_check("grid");
+    expect_candidates(CASE_GRID, run_budget(CASE_GRID), "grid", index);
+    measured = packet_start_cycle[index] - start_take_cycle;
+    check_run_counters(CASE_GRID, measured, "grid", counters[0], counters[1], counters[2], counters[3]);
+
+    // Held after the run and over a REPORT
+    core_wait(3000);
+    send_report_command();
+    expect_candidates(CASE_GRID, 4000, "REPORT of the grid", index);
+    compare_counters(counters, "counters after REPORT");
+
+    // Restarted by the next START
+    start_run();
+    read_counters(restarted[0], restarted[1], restarted[2], restarted[3]);
+    elapsed = core_cycle - start_take_cycle;
+    if (restarted[0] > elapsed || restarted[1] != 0 || restarted[2] != 0 || restarted[3] != 0) begin
+      report_error($sformatf("counters %0d cycles after START: run %0d, transform %0d, hypothesis %0d, hypotheses %0d, expected a restart",
+                             elapsed, restarted[0], restarted[1], restarted[2], restarted[3]));
+    end
+
+    // Stopped by ABORT after the code transform and held afterwards
+    core_wait(12000 - (core_cycle - start_take_cycle));
+    send_abort();
+    span = packet_take_cycle - start_take_cycle;
+    expect_error(ERROR_ABORTED, 4000, "ABORT of the second grid run", index);
+    read_counters(restarted[0], restarted[1], restarted[2], restarted[3]);
+    if (restarted[0] < span - COMMAND_SKEW_CYCLES || restarted[0] > span + COMMAND_SKEW_CYCLES) begin
+      report_error($sformatf("run_cycles %0d after an ABORT taken %0d cycles after START", restarted[0], span));
+    end
+    if (restarted[1] != counters[1] || restarted[2] != 0 || restarted[3] != 0) begin
+      report_error($sformatf("after ABORT: transform %0d, hypothesis %0d, hypotheses %0d, expected %0d, 0 and 0",
+                             restarted[1], restarted[2], restarted[3], counters[1]));
+    end
+    core_wait(2000);
+    compare_counters(restarted, "counters after the aborted run");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2102,6 +2290,8 @@ module psyllid_acq_tb;
       selected_run = RUN_MALFORMED;
     end else if (test_name == "registers") begin
       selected_run = RUN_REGISTERS;
+    end else if (test_name == "grid") begin
+      selected_run = RUN_GRID;
     end else begin
       fail_now({"unknown run ", test_name});
     end
@@ -2166,6 +2356,12 @@ module psyllid_acq_tb;
   always begin
     wait (selected_run == RUN_REGISTERS);
     test_registers();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_GRID);
+    test_grid();
     finish_bench();
   end
 
