@@ -83,12 +83,14 @@ Code    Name            Cause
 ======  ==============  ========================================================
 1       aborted         ABORT during a run
 2       realigned       A disagreeing div_sync pulse during a run
-3       engine_reset    Engine reset while a CANDIDATES packet was being sent
+0xFC3   engine_reset    Engine reset while a CANDIDATES packet was being sent
 4       no_list         REPORT with no valid candidate list
 ======  ==============  ========================================================
 
 An ERROR packet is one word with ``last``, except for ``engine_reset``. That
-word closes the CANDIDATES packet that was open, so that packet ends with it.
+word (0x9FC3) closes the CANDIDATES packet that was open, so that packet ends
+with it. Its bits 11:6 are set, which no candidate word has, so the host can
+tell it from the last candidate word even when it takes that word's place.
 
 A completed run sends its CANDIDATES packet unasked. Output packets never
 interleave. When a READ reply and a report both wait at a packet boundary, the
@@ -184,20 +186,23 @@ words at one a cycle.
 The minimum length of each reset is four clk_io cycles with clk_core running.
 The behaviour of each reset alone is given below.
 
-===========  ====================================================  ====================================================
-Reset        Port side                                             Engine
-===========  ====================================================  ====================================================
-rst_io_n     in_ready and out_valid low; parser, formatter and      A run goes on with its own configuration copy, and
-             registers return to their reset values; a packet in    its report is sent after the reset ends
+===========  ======================================================  ====================================================
+Reset        Port side                                               Engine
+===========  ======================================================  ====================================================
+rst_io_n     in_ready and out_valid low; parser, formatter and       A run goes on with its own configuration copy, and
+             registers return to their reset values; a packet in     its report is sent after the reset ends
              flight on either port is abandoned, and the sender
              restarts with a header
-rst_core_n   in_ready low; an open CANDIDATES packet is closed      A run stops and sends nothing more; snapshot_valid,
-             with the ERROR word ``engine_reset``; registers keep   list_valid, engine flags and counters clear; memory
-             their values                                           contents survive
-===========  ====================================================  ====================================================
+rst_core_n   in_ready low; an input packet keeps its framing, the    A run stops and sends nothing more; snapshot_valid,
+             rest of a SAMPLES packet and a START or ABORT are       list_valid, engine flags and counters clear; memory
+             discarded; an open CANDIDATES packet is closed with     contents survive
+             the ERROR word ``engine_reset``; registers keep their
+             values
+===========  ======================================================  ====================================================
 
 Sample words accepted before an engine reset may be lost, which is why the
-reset clears ``snapshot_valid``. After either reset ends, the first word
-offered is taken as a header. After the engine reset ends, in_ready rises
+reset clears ``snapshot_valid``. After a port reset the first word offered is
+taken as a header. An engine reset alone leaves the input framing as it was,
+so the host finishes the packet it had started. After the engine reset ends, in_ready rises
 only when ``engine_ready`` is 1, and a START in the first cycle after that is
 taken.

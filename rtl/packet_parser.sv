@@ -163,7 +163,6 @@ module packet_parser (
   assign sample_busy = sample_request_q && !sample_ack;
   assign needs       = word_needs(state_q, hold_data_q[15:12], hold_last_q);
   assign consume     = hold_valid_q
-                    && engine_ready
                     && needs_met(needs, read_waiting, report_waiting, sample_busy, read_outstanding);
   assign is_header   = consume && state_q == EXPECT_HEADER;
   assign header_type = hold_data_q[15:12];
@@ -237,13 +236,18 @@ module packet_parser (
   logic         sample_request_next;
   needs_t       needs_next;
   logic         ready_next;
+  parse_state_t state_kept;
 
-  assign hold_valid_next     = engine_ready && (accept || (hold_valid_q && !consume));
+  // An engine reset keeps the packet framing, so the host goes on with its
+  // packet. The rest of a SAMPLES packet is discarded, because the snapshot
+  // interface has lost the words in flight.
+  assign state_kept = (!engine_ready && state_next == SAMPLE_BODY) ? DISCARD : state_next;
+
+  assign hold_valid_next     = accept || (hold_valid_q && !consume);
   assign hold_data_next      = accept ? in_data : hold_data_q;
   assign hold_last_next      = accept ? in_last : hold_last_q;
   assign sample_request_next = engine_ready && (sample_load || sample_busy);
-  assign needs_next          = word_needs(engine_ready ? state_next : EXPECT_HEADER,
-                                          hold_data_next[15:12], hold_last_next);
+  assign needs_next          = word_needs(state_kept, hold_data_next[15:12], hold_last_next);
 
   // The port takes nothing while a READ reply waits to start, so a second
   // READ is never taken ahead of it
@@ -271,9 +275,9 @@ module packet_parser (
     end else begin
       in_ready_q       <= ready_next;
       hold_valid_q     <= hold_valid_next;
-      state_q          <= engine_ready ? state_next : EXPECT_HEADER;
-      cmd_start_q      <= start_pulse;
-      cmd_abort_q      <= abort_pulse;
+      state_q          <= state_kept;
+      cmd_start_q      <= start_pulse && engine_ready;
+      cmd_abort_q      <= abort_pulse && engine_ready;
       sample_request_q <= sample_request_next;
     end
   end

@@ -26,7 +26,7 @@ package psyllid_pkg;
   // Error codes of the ERROR report
   localparam logic [11:0] ERROR_ABORTED      = 12'd1;
   localparam logic [11:0] ERROR_REALIGNED    = 12'd2;
-  localparam logic [11:0] ERROR_ENGINE_RESET = 12'd3;
+  localparam logic [11:0] ERROR_ENGINE_RESET = 12'hfc3;
   localparam logic [11:0] ERROR_NO_LIST      = 12'd4;
 
   // Candidate entry: code phase, metric, acceleration, frequency, shift
