@@ -240,6 +240,9 @@ SIGNOFF_JOBS := 8
 
 export CTS_OPTIONS
 
+# Repair after the tree times func and shift together
+FLOW_SDC := constraints/psyllid_acq.flow.sdc $(FUNC_SDC)
+
 .PHONY: cts global-route detail-route final gds route check-clocks test-clock-check signoff
 
 # SRAM LEF with antenna gate areas on its inputs, read by every stage
@@ -247,10 +250,10 @@ $(SRAM_LEF): scripts/sram_lef_copy.sh
 	scripts/sram_lef_copy.sh $(@D)
 
 cts: place
-	$(call run_stage,7_cts,flow/cts.tcl,$(RESULTS_DIR)/6_detail_place.sha256 flow/corners.tcl tools/tools.mk)
+	$(call run_stage,7_cts,flow/cts.tcl,$(RESULTS_DIR)/6_detail_place.sha256 flow/corners.tcl tools/tools.mk $(FLOW_SDC))
 
 global-route: cts
-	$(call run_stage,8_grt,flow/global_route.tcl,$(RESULTS_DIR)/7_cts.sha256 flow/corners.tcl)
+	$(call run_stage,8_grt,flow/global_route.tcl,$(RESULTS_DIR)/7_cts.sha256 flow/corners.tcl $(FLOW_SDC))
 
 detail-route: global-route
 	$(call run_stage,9_drt,flow/detail_route.tcl,$(RESULTS_DIR)/8_grt.sha256 flow/corners.tcl)

@@ -55,6 +55,43 @@ foreach inst $root_cells {
   incr x [[$inst getMaster] getWidth]
 }
 
+# Repair buffers between each divider flop and its clock buffer
+# Repair at placement buffered these nets where the flops first stood, so the
+# buffers would now lie far off the clock unit.
+foreach pattern $divider_flops {
+  set flop  [$block findInst [get_full_name [get_cells $pattern]]]
+  set stray {}
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match *.u_cell [$load getName]]
+        || ![regexp {__(clk)?buf_} [[$load getMaster] getName]]} {
+      continue
+    }
+    foreach next [[[$load findITerm X] getNet] getITerms] {
+      if {[string match *_buffer.u_cell [[$next getInst] getName]]} {
+        lappend stray [$load getName]
+      }
+    }
+  }
+  if {[llength $stray] > 0} {
+    remove_buffers {*}$stray
+    puts "Clock unit: removed [llength $stray] repair buffer(s) after [$flop getName]"
+  }
+}
+
+# Clock gates beside the clock unit
+# Each gate then starts its branch at the root, and its own delay is the only
+# time that its registers wait beyond the ungated ones.
+set gate_x [expr {$centre_x - $row_width / 2}]
+set gate_y [expr {$centre_y + 2 * [[[lindex $root_cells 0] getMaster] getHeight]}]
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_master [[$inst getMaster] getName]]} {
+    $inst setLocation $gate_x $gate_y
+    $inst setPlacementStatus PLACED
+    incr gate_x [[$inst getMaster] getWidth]
+  }
+}
+
 # Scan taps on the divider outputs
 # A divider flop also drives the scan input of the next flop of its chain,
 # which was stitched before the flop came here. That wire would load the
@@ -72,9 +109,10 @@ foreach pattern $divider_flops {
     continue
   }
   lassign [$flop getLocation] flop_x flop_y
-  insert_buffer -buffer_cell $scan_tap_buffer -load_pins $loads \
+  set tap [insert_buffer -buffer_cell $scan_tap_buffer -load_pins $loads \
     -location [list [expr {double($flop_x) / $dbu}] [expr {double($flop_y) / $dbu}]] \
-    -buffer_name scan_tap -net_name scan_tap
+    -buffer_name scan_tap -net_name scan_tap]
+  set_dont_touch $tap
   puts "Clock unit: scan tap on [$flop getName] for [llength $loads] load(s)"
 }
 
@@ -93,22 +131,59 @@ foreach inst $root_cells {
 
 set_dont_touch [get_cells {*.u_cell *.u_macro}]
 
+# Divider flops off the tree while it is built
+# The tree builder takes a divider flop for a gate on the way to the divided
+# trees and balances clk_core against them, which padded every clk_core sink
+# by the divider delay and the divided tree. The flops go back on the root net
+# after the tree, which is where they belong.
+set core_root [[$block findInst [dict get $clock_roots core]] findITerm X]
+set divider_clocks {}
+foreach pattern $divider_flops {
+  set iterm [[$block findInst [get_full_name [get_cells $pattern]]] findITerm CLK]
+  $iterm disconnect
+  lappend divider_clocks $iterm
+}
+
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size \
   {*}$::env(CTS_OPTIONS)
+
+foreach iterm $divider_clocks {
+  $iterm connect [$core_root getNet]
+}
+
+# Shift-mode delay into the divided trees
+# In shift mode scan_clk enters the clk_mem and clk_io trees at their own
+# multiplexers and skips the divider path, so their registers were clocked
+# 1.3 ns ahead of the mean scan_clk register. A delay cell on each scan_clk
+# input brings them back within the port skew limit. It is outside the
+# functional clock paths.
+foreach root {mem io} {
+  set mux [dict get $clock_roots $root]
+  lassign [[$block findInst $mux] getLocation] mux_x mux_y
+  unset_dont_touch [get_cells $mux]
+  set delay [insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins $mux/A1] \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu - 2.72}]] \
+    -buffer_name scan_delay -net_name scan_delay]
+  set_dont_touch [get_cells $mux]
+  set_dont_touch $delay
+}
+detailed_placement
 
 # Trunk
 # The nets from the clk_core pin to the core multiplexer reach no register,
 # so they route on the clock layers, here at double width and spacing.
 create_ndr -name $trunk_rule \
-  -width   [list $clock_layers *2] \
-  -spacing [list $clock_layers *2]
+  -width   [list [string map {- :} $clock_layers] *2] \
+  -spacing [list [string map {- :} $clock_layers] *2]
 
 set trunk_net [$block findNet clk_core]
 set trunk_cells {}
 while {1} {
   assign_ndr -ndr $trunk_rule -net [$trunk_net getName]
+  set_net_routing -layers $clock_layers [get_nets [$trunk_net getName]]
   set loads {}
   foreach iterm [$trunk_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -136,10 +211,40 @@ foreach inst $trunk_cells {
 # Timing repair
 # =============================================================================
 
-# Port budgets follow the tree once it is built
+# Port budgets follow the tree once it is built. Repair reads the flow
+# constraints, which time func and shift together.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+
+# Port buffers
+# Every input that switches meets a buffer first. Repair had taken away those
+# of the packet inputs, so they are put in here and kept. They come after the
+# tree, which they would otherwise move. clk_core has its tree.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT"
+      || [$bterm getName] eq "clk_core"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set pin_box  [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location $location -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "Port buffers: $port_buffers ports"
 
 estimate_parasitics -placement
 repair_design

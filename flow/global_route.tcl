@@ -9,9 +9,11 @@ set_thread_count $thread_count
 source flow/corners.tcl
 read_db $results_dir/7_cts.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
 
 # =============================================================================
 # Global route
@@ -34,8 +36,10 @@ global_route \
 
 estimate_parasitics -global_routing
 
+# Slew and load keep a margin here for the difference between the route
+# estimate and extraction, which left four pins over the slew limit
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -46,7 +50,18 @@ global_route -end_incremental
 # Antennas
 # =============================================================================
 
-repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
+# Clock nets are kept out of antenna repair. A diode on a clock tree net
+# loaded it with a slew of 2 ns at the slow corner, which is worse than the
+# antenna risk of wires driven by clock buffers.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+puts "Antennas: $clock_nets clock nets left out"
+repair_antennas $diode_master -diode_only -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports_dir/grt_antenna.rpt
 

@@ -22,6 +22,7 @@ set sram_master  sky130_sram_2kbyte_1rw1r_32x512_8
 
 set netlist      $::env(SYNTH_NETLIST)
 set func_sdc     $::env(FUNC_SDC)
+set flow_sdc     constraints/psyllid_acq.flow.sdc
 
 # =============================================================================
 # Floorplan
@@ -86,11 +87,15 @@ set supply_pin_length 2.0
 # them so that the route estimate of global placement in its worst 5% of
 # tiles falls from about 1.15 of capacity at 0.6 to between 0.9 and 1.1.
 set place_density  0.30
+
+# Channels between macros narrower than this get a soft placement blockage
+set channel_blockage_width 160.0
 set scan_chains    8
 set lockup_master  sky130_fd_sc_hd__dlxtn_1
 set lockup_prefix  scan_lockup_
 set boundary_latch_patterns {u_port_boundary.* u_mem_*.u_boundary.* u_mem_*.masked.u_mask.*}
 set tie_master     sky130_fd_sc_hd__conb_1
+set port_buffer    sky130_fd_sc_hd__buf_4
 
 # Flops and their scan twins
 set scan_map {
@@ -148,8 +153,11 @@ set divider_flops {u_clocks.mem_div_q* u_clocks.io_div_q*}
 set centre_banks  {u_mem_t0 u_mem_t1 u_mem_t2 u_mem_t3}
 
 set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
-set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 24
+set clock_gate_master  sky130_fd_sc_hd__sdlclkp_*
 set scan_tap_buffer    sky130_fd_sc_hd__buf_1
+set scan_delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
 set trunk_rule         clock_trunk
 
 # Hold slack kept in hand after the tree, for the difference between the
@@ -171,6 +179,10 @@ set layer_adjustments {
   met3 0.10
   met4 0.10
 }
+
+# Margins of electrical repair on global routes, in percent
+set route_slew_margin 10
+set route_cap_margin  10
 
 # Antenna repair
 set diode_master  sky130_fd_sc_hd__diode_2
