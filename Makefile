@@ -33,11 +33,12 @@ ci-flow: check-floorplan
 # reaches that stage and every later one, and dates play no part.
 STAMP_VARS = $(SYNTH_NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(KIT_SLOW_LIB) $(FUNC_SDC) $(LAYOUT_THREADS)
 
-# $(call run_stage,NAME,SCRIPT,INPUT FILES)
+# $(call run_stage,NAME,SCRIPT,INPUT FILES[,DATABASE])
+# DATABASE is the file that shows the stage has run, NAME.odb by default.
 define run_stage
 	@mkdir -p $(LOG_DIR)
 	@stamp=$$({ cat $(2) flow/settings.tcl $(3); echo "$(STAMP_VARS)"; } | sha256sum | cut -d' ' -f1); \
-	if [ -f $(RESULTS_DIR)/$(1).odb ] && [ "$$stamp" = "$$(cat $(RESULTS_DIR)/$(1).sha256 2>/dev/null)" ]; then \
+	if [ -f $(RESULTS_DIR)/$(or $(4),$(1).odb) ] && [ "$$stamp" = "$$(cat $(RESULTS_DIR)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(RESULTS_DIR)/$(1).sha256; \
@@ -259,7 +260,7 @@ detail-route: global-route
 	$(call run_stage,9_drt,flow/detail_route.tcl,$(RESULTS_DIR)/8_grt.sha256 flow/corners.tcl)
 
 final: detail-route
-	$(call run_stage,10_final,flow/final.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl)
+	$(call run_stage,10_final,flow/final.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl,final.odb)
 
 # The GDS is streamed again when the final stage or the stream script changes
 gds: final
@@ -326,11 +327,7 @@ signoff:
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || echo "sign-off run" >> $(SIGNOFF_FAILED)
 	@for check in check-clocks check-floorplan scan-sim xcheck; do \
-	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
-	    $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
-	  else \
-	    echo "signoff: no target $$check"; \
-	  fi; \
+	  $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	  echo "signoff: failed:"; \

@@ -89,6 +89,17 @@ set core_height [expr {ceil(($die_height - $margin_y) / $row_height) * $row_heig
 set core_width  [expr {ceil(($aspect_ratio * ($core_height + $margin_y) - $margin_x) / $site_width) * $site_width}]
 set die_width   [expr {$core_width + $margin_x}]
 set die_height  [expr {$core_height + $margin_y}]
+puts [format "Floorplan: die %.2f x %.2f um from the utilization" $die_width $die_height]
+
+# Frozen outline
+lassign $frozen_die frozen_width frozen_height
+set core_width  [expr {round(($frozen_width - $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($frozen_height - $margin_y) / $row_height) * $row_height}]
+set die_width   [expr {$core_width + $margin_x}]
+set die_height  [expr {$core_height + $margin_y}]
+if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+  error "Floorplan: the frozen die $frozen_die is off the row and site grids"
+}
 
 set core_x0 $margin_left
 set core_y0 $margin_bottom

@@ -29,8 +29,11 @@ set flow_sdc     constraints/psyllid_acq.flow.sdc
 # =============================================================================
 
 # Outline
+# The die is fixed at RTL freeze to what 46% gave on the frozen netlist. The
+# floorplan still derives it from the utilization and reports both.
 set utilization   0.46
 set aspect_ratio  1.6
+set frozen_die    {3246.68 2029.12}
 set site_name     unithd
 
 # Core margins in um (bottom top left right), on the row and site grids.

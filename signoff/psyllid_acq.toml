@@ -72,6 +72,15 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches that the chain stitching puts where a chain passes from one clock tree to another"
 
+# Every engine output toward a macro or toward the port side passes a
+# low-transparent latch on clk_core, which gives the same-edge paths into
+# clk_mem and clk_io their hold time (specification, section 3.3). The latches
+# have no scan twin and stay out of the chains.
+[[allow]]
+what   = "latch"
+names  = ["u_port_boundary.*", "u_mem_*.u_boundary.*", "u_mem_*.masked.u_mask.*"]
+reason = "boundary latches on the engine outputs toward the macros and the port side, which close on the clk_core edge at which clk_mem and clk_io rise and so hold those paths without delay cells"
+
 # ==============================================================================
 # Port budgets beside the specification's
 # ==============================================================================
