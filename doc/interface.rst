@@ -200,6 +200,12 @@ rst_core_n   in_ready low; an input packet keeps its framing, the    A run stops
              values
 ===========  ======================================================  ====================================================
 
+rst_io_n reaches the port registers through a two-stage synchronizer on
+clk_io, so out_valid and in_ready can keep their last values for up to three
+clk_io edges after the reset is asserted. The fabric takes no word and offers
+none while it holds rst_io_n. After a scan session these outputs show the state
+that the chains left until the reset has reached them.
+
 Sample words accepted before an engine reset may be lost, which is why the
 reset clears ``snapshot_valid``. After a port reset the first word offered is
 taken as a header. An engine reset alone leaves the input framing as it was,

@@ -7,12 +7,12 @@
   // Settings
   // ===========================================================================
 
-  localparam real         CORE_PERIOD  = 11.111;
-  localparam real         DRIVE_DELAY  = 2.2;
-  localparam int          RESET_CYCLES = 6;
-  localparam int          READY_EDGES  = 16;
-  localparam int          REPLY_EDGES  = 64;
-  localparam int          QUIET_CYCLES = 300;
+  localparam real         CORE_PERIOD          = 11.111;
+  localparam real         DRIVE_DELAY          = 2.2;
+  localparam int          DIV_SYNC_AFTER_RESET = 12;
+  localparam int          READY_EDGES          = 16;
+  localparam int          REPLY_EDGES          = 64;
+  localparam int          QUIET_CYCLES         = 300;
 
   localparam logic [15:0] HEADER_READ_ID_STATUS = 16'h2100;
   localparam logic [15:0] ID_VALUE              = 16'hAC01;
@@ -36,6 +36,8 @@
   int          core_cycle        = 0;
   int          fabric_count      = 0;
   int          both_reset_cycles = 0;
+  bit          both_reset_low    = 1'b0;
+  realtime     both_reset_time   = 0.0;
   bit          monitor_on        = 1'b0;
   int          error_count       = 0;
   int          unknown_count [OUTPUTS];
@@ -86,6 +88,12 @@
     end else begin
       both_reset_cycles = 0;
     end
+
+    // The port registers must be in reset before the divided clocks move
+    if (div_sync === 1'b1 && both_reset_low && $realtime - both_reset_time < DIV_SYNC_AFTER_RESET * CORE_PERIOD) begin
+      report_error($sformatf("bench: div_sync sampled %0.1f clk_core cycles after both resets were asserted, at least %0d needed",
+                             ($realtime - both_reset_time) / CORE_PERIOD, DIV_SYNC_AFTER_RESET));
+    end
     if (div_sync === 1'b1 && both_reset_cycles > 4) begin
       fabric_count = 3;
     end else begin
@@ -94,6 +102,13 @@
     if (fabric_count == 0) begin
       -> io_edge;
     end
+  end
+
+  always @(rst_core_n or rst_io_n) begin
+    if (!rst_core_n && !rst_io_n && !both_reset_low) begin
+      both_reset_time = $realtime;
+    end
+    both_reset_low = !rst_core_n && !rst_io_n;
   end
 
   // Unknown levels at every clk_core falling edge, port words at the one just
@@ -114,7 +129,10 @@
       sampled_out_valid = out_valid;
       sampled_out_data  = out_data;
       sampled_out_last  = out_last;
-      if (monitor_on && sampled_out_valid === 1'b1) begin
+      // The fabric takes no word while it holds the port reset. Until the
+      // reset has passed the synchronizer, the outputs still show the state
+      // that scan left.
+      if (monitor_on && rst_io_n === 1'b1 && sampled_out_valid === 1'b1) begin
         received_words.push_back(sampled_out_data);
         if (sampled_out_last === 1'b1) begin
           received_packets++;
@@ -146,7 +164,7 @@
     rst_core_n   = 1'b0;
     rst_io_n     = 1'b0;
     core_running = 1'b1;
-    repeat (RESET_CYCLES) @(posedge clk_core);
+    repeat (DIV_SYNC_AFTER_RESET) @(posedge clk_core);
     #(DRIVE_DELAY);
 
     if (pulse_div_sync) begin
