@@ -56,6 +56,7 @@ module snapshot_interface (
   logic             dropping;
   logic             word_in_flight;
   logic             last_written;
+  logic             burst_end;
   logic             take;
   logic             primed;
   logic             prefetch_read;
@@ -235,13 +236,17 @@ module snapshot_interface (
   assign word_in_flight = slot != SLOT_IDLE && slot != SLOT_PREFETCH;
   assign last_written   = core_phase == 2'd2 && slot == SLOT_HIGH && sample_last;
 
+  // The flag ends with its burst, whether the last word was written or
+  // dropped, so that the next burst can complete the snapshot
+  assign burst_end = core_phase == 2'd2 && (slot == SLOT_HIGH || slot == SLOT_DROP) && sample_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       burst_damaged <= 1'b0;
+    end else if (burst_end) begin
+      burst_damaged <= 1'b0;
     end else if (div_realign && (burst_open || word_in_flight)) begin
       burst_damaged <= 1'b1;
-    end else if (last_written) begin
-      burst_damaged <= 1'b0;
     end
   end
 
