@@ -181,10 +181,11 @@ status of each cover is given in section 2.
      - An engine reset during an input packet: the parser drops its packet,
        so the word the host still holds after the reset is read as a header
        (a WRITE data word 0x1006 becomes a WRITE to address 0x06).
-     - Open. The parser must keep its framing through an engine reset and
-       discard only the words that need the engine.
-     - Testbench run reset_core with the assertion swept over a multi-word
-       WRITE, to be added.
+     - The parser keeps its framing through an engine reset, and discards
+       only the rest of a SAMPLES packet and any START or ABORT (interface
+       specification, section 6).
+     - Testbench run reset_core, with the assertion swept over every word of
+       a WRITE of 15 registers and around a READ header.
    * - V2
      - Serious
      - The boundary latches have no scan twin and stopped the scan swap.
@@ -195,16 +196,20 @@ status of each cover is given in section 2.
      - Minor
      - An engine reset when the 25th CANDIDATES word is due: the closing word
        0x9003 is also a valid candidate word.
-     - Open. The closing word needs a value that no candidate word can take.
-     - Testbench run reset_core at every word of a report, to be added.
+     - The closing word is 0x9FC3, whose bits 11:6 no candidate word has.
+     - Testbench: an engine reset during a report at eleven points from the
+       header to a complete packet, the closing word in place of the last
+       word among them (runs reset_core, workload, satellites, abort,
+       reset_io and malformed).
    * - V4
      - Minor
      - A SAMPLES burst that spans the end of a run wrote its later words over
        the old snapshot and set snapshot_valid.
      - Once a word of a burst is dropped, the rest of that burst is dropped
        as well (interface specification, section 5).
-     - Testbench run malformed, to be extended with a burst across the end of
-       a run.
+     - Testbench runs malformed (a burst across the end of a run, then a run
+       against the model) and divsync (a realignment during a burst that is
+       being dropped in a run).
    * - V5
      - Minor
      - A div_sync pulse of two cycles loads or holds twice.
@@ -217,7 +222,8 @@ status of each cover is given in section 2.
        on live port logic.
      - The pulse must come at least 12 clk_core cycles after both resets are
        asserted (specification, section 3.2).
-     - Testbench power-up sequence, to be aligned with the rule.
+     - Testbench power-up sequence in every run, with a bench check on the
+       pulse.
    * - V7
      - Minor
      - The cycle budget and the goal formula disagree, and at 8 lanes with
@@ -231,6 +237,23 @@ status of each cover is given in section 2.
        unit does not need.
      - Section 5 states the read-after-write distance instead.
      - Transform assertions on in-flight reads.
+   * - V9
+     - Minor
+     - A realignment during a SAMPLES burst that a run was dropping marked
+       the burst as damaged, and the mark outlived the burst. The next burst
+       then left snapshot_valid clear, so START was refused after a reload.
+     - The mark ends with its burst, whether the last word is written or
+       dropped.
+     - Testbench run divsync (STATUS after a burst that follows the dropped
+       one).
+   * - V10
+     - Minor
+     - After a scan session the port outputs show the chains' state until
+       rst_io_n has passed its synchronizer, and the shift simulation counted
+       two such words as a packet.
+     - The interface specification states that the fabric takes no word while
+       it holds rst_io_n (section 6).
+     - Scan shift simulation on the routed netlist.
 
 2. Status
 =========

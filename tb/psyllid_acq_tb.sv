@@ -24,7 +24,7 @@ module psyllid_acq_tb;
   localparam logic [3:0]  TYPE_CANDIDATES    = 4'h8;
   localparam logic [15:0] ERROR_ABORTED      = 16'h9001;
   localparam logic [15:0] ERROR_REALIGNED    = 16'h9002;
-  localparam logic [15:0] ERROR_ENGINE_RESET = 16'h9003;
+  localparam logic [15:0] ERROR_ENGINE_RESET = 16'h9FC3;
   localparam logic [15:0] ERROR_NO_LIST      = 16'h9004;
 
   // Register addresses
@@ -66,6 +66,8 @@ module psyllid_acq_tb;
   localparam int TRANSFORM_LIMIT      = 5400;
   localparam int TRANSFORM_FLOOR      = 5120;
   localparam int RESET_CYCLES         = 16;
+  localparam int DIV_SYNC_AFTER_RESET = 12;
+  localparam int RESET_SEEN_EDGES     = 4;
   localparam int FIRST_ACCESS_EDGES   = 8;
   localparam int ABORT_REPORT_CYCLES  = 100;
   localparam int REPORT_LAG_CYCLES    = 32;
@@ -76,6 +78,7 @@ module psyllid_acq_tb;
   localparam int INPUT_TIMEOUT_EDGES  = 2000;
   localparam int SATELLITE_CYCLES     = 12000;
   localparam int HYPOTHESIS_BUDGET    = 48000;
+  localparam int SPAN_LEAD_CYCLES     = 38000;
 
   // Host operations
   localparam int OPERATION_READ              = 1;
@@ -89,6 +92,7 @@ module psyllid_acq_tb;
   localparam int OPERATION_CHECK_CANDIDATES  = 9;
   localparam int OPERATION_EXPECT_CANDIDATES = 10;
   localparam int OPERATION_EXPECT_ERROR      = 11;
+  localparam int OPERATION_CUT_REPORT        = 12;
 
   // Output log
   localparam int LOG_WORDS   = 65536;
@@ -178,6 +182,8 @@ module psyllid_acq_tb;
   int          fabric_hold       = 0;
   logic        fabric_clk_io     = 1'b0;
   int          both_reset_cycles = 0;
+  bit          both_reset_low    = 1'b1;
+  realtime     both_reset_time   = 0.0;
 
   // Samples taken just before each fabric clk_io rising edge
   bit          sample_valid        = 1'b0;
@@ -194,16 +200,18 @@ module psyllid_acq_tb;
 
   // Input side
   logic [15:0] tx_words [0:SAMPLE_WORDS + 15];
-  bit          input_taken        = 1'b0;
-  int          input_transfers    = 0;
-  int          packet_take_edge   = 0;
-  int          packet_take_cycle  = 0;
-  bit          input_abandon      = 1'b0;
-  bit          driver_request     = 1'b0;
-  int          driver_length      = 0;
-  realtime     drive_time         = -1.0;
-  int          input_gap_percent  = 0;
-  int          input_gap_limit    = 1;
+  bit          input_taken         = 1'b0;
+  int          input_transfers     = 0;
+  int          packet_take_edge    = 0;
+  int          packet_take_cycle   = 0;
+  int          first_take_edge     = 0;
+  bit          taken_since_release = 1'b0;
+  bit          input_abandon       = 1'b0;
+  bit          driver_request      = 1'b0;
+  int          driver_length       = 0;
+  realtime     drive_time          = -1.0;
+  int          input_gap_percent   = 0;
+  int          input_gap_limit     = 1;
 
   // Output side
   int          ready_mode         = READY_ALWAYS;
@@ -344,6 +352,12 @@ module psyllid_acq_tb;
       both_reset_cycles = 0;
     end
 
+    // The port registers must be in reset before the divided clocks move
+    if (div_sync === 1'b1 && both_reset_low && $realtime - both_reset_time < DIV_SYNC_AFTER_RESET * period_ns) begin
+      report_error($sformatf("bench: div_sync sampled %0.1f clk_core cycles after both resets were asserted, at least %0d needed",
+                             ($realtime - both_reset_time) / period_ns, DIV_SYNC_AFTER_RESET));
+    end
+
     if (div_sync === 1'b1 && both_reset_cycles > 4) begin
       fabric_count = 3;
       fabric_hold  = 0;
@@ -401,6 +415,13 @@ module psyllid_acq_tb;
     port_reset_seen = 1'b1;
   end
 
+  always @(rst_core_n or rst_io_n) begin
+    if (!rst_core_n && !rst_io_n && !both_reset_low) begin
+      both_reset_time = $realtime;
+    end
+    both_reset_low = !rst_core_n && !rst_io_n;
+  end
+
   // out_ready changes a little after each fabric edge, like the other inputs
   always @(posedge fabric_clk_io) begin
     #(drive_delay);
@@ -446,6 +467,10 @@ module psyllid_acq_tb;
     if (sampled_in_valid && sampled_in_ready === 1'b1) begin
       input_taken = 1'b1;
       input_transfers++;
+      if (!taken_since_release) begin
+        first_take_edge     = io_edges;
+        taken_since_release = 1'b1;
+      end
     end
 
     // Output word
@@ -991,6 +1016,7 @@ module psyllid_acq_tb;
       OPERATION_CHECK_CANDIDATES:  host_check_candidates(host_values[0], host_values[1], host_text);
       OPERATION_EXPECT_CANDIDATES: host_expect_candidates(host_values[0], host_values[1], host_text, host_index);
       OPERATION_EXPECT_ERROR:      host_expect_error(16'(host_values[0]), host_values[1], host_text, host_index);
+      OPERATION_CUT_REPORT:        host_cut_report(host_values[0], host_values[1], host_values[2][0], host_values[2][1], host_text);
       default:                     fail_now($sformatf("unknown host operation %0d", host_operation));
     endcase
     host_request = 1'b0;
@@ -1069,6 +1095,10 @@ module psyllid_acq_tb;
     index = host_index;
   endtask
 
+  task automatic cut_report(input int case_index, input int word, input bit hold, input bit replay, input string what);
+    host_call(OPERATION_CUT_REPORT, case_index, word, int'({replay, hold}), what);
+  endtask
+
   // ===========================================================================
   // Power-up and resets
   // ===========================================================================
@@ -1101,10 +1131,15 @@ module psyllid_acq_tb;
     end
   endtask
 
+  task automatic mark_release();
+    release_edge        = io_edges;
+    taken_since_release = 1'b0;
+  endtask
+
   task automatic release_resets();
-    rst_core_n   = 1'b1;
-    rst_io_n     = 1'b1;
-    release_edge = io_edges;
+    rst_core_n = 1'b1;
+    rst_io_n   = 1'b1;
+    mark_release();
   endtask
 
   task automatic power_up();
@@ -1112,7 +1147,7 @@ module psyllid_acq_tb;
     idle_input();
     rst_core_n = 1'b0;
     rst_io_n   = 1'b0;
-    core_wait(6);
+    core_wait(DIV_SYNC_AFTER_RESET);
     pulse_div_sync();
 
     // Outputs are judged only once the reset has reached them
@@ -1142,7 +1177,10 @@ module psyllid_acq_tb;
     if (engine) begin
       rst_core_n = 1'b0;
     end
-    input_abandon = 1'b1;
+
+    // Only the port reset drops the input packet. After an engine reset
+    // alone the host finishes the packet it had started.
+    input_abandon = port;
 
     mark = io_edges;
     wait (io_edges == mark + 3);
@@ -1176,12 +1214,14 @@ module psyllid_acq_tb;
     reset_pulse(port, engine, RESET_CYCLES, what);
   endtask
 
-  // The header of the last packet sent must be taken at the first edges
-  // after release.
+  // The first word offered after the release, a header or the rest of a
+  // packet kept through an engine reset, must be taken at the first edges.
   task automatic check_first_access(input string what);
-    if (packet_take_edge - release_edge > FIRST_ACCESS_EDGES) begin
-      report_error($sformatf("%s: header taken %0d clk_io edges after the reset ended, limit %0d",
-                             what, packet_take_edge - release_edge, FIRST_ACCESS_EDGES));
+    if (!taken_since_release) begin
+      report_error($sformatf("%s: no input word taken since the reset ended", what));
+    end else if (first_take_edge - release_edge > FIRST_ACCESS_EDGES) begin
+      report_error($sformatf("%s: first word taken %0d clk_io edges after the reset ended, limit %0d",
+                             what, first_take_edge - release_edge, FIRST_ACCESS_EDGES));
     end
   endtask
 
@@ -1327,6 +1367,168 @@ module psyllid_acq_tb;
   endtask
 
   // ===========================================================================
+  // Input framing through an engine reset
+  // ===========================================================================
+
+  // Data words of every header type, so that a data word read as a header
+  // shows up as a register change, a reply, a flag or a run. The first one
+  // is the WRITE to FWD_SCALE of the failing case in the design review.
+  function automatic logic [15:0] framing_word(input int position, input int round);
+    logic [27:0] types;
+    types = 28'h1274356;
+    if (position == 0) begin
+      return 16'h1006 | 16'((round % 16) << 8);
+    end
+    return {types[4 * (position % 7) +: 4], 12'(round * 16'h0A5 + position * 16'h111)};
+  endfunction
+
+  // Engine reset delay cycles after the edge that takes the first `word`
+  // words of a WRITE of 0x10 to 0x1E, from before its header (0) to after
+  // its last data word (16). The host finishes the packet, and every data
+  // word must be written.
+  task automatic sweep_write_word(input int word, input int delay, input int round);
+    int    first_transfer;
+    string what;
+
+    what = $sformatf("engine reset %0d cycles after WRITE word %0d", delay, word);
+    tx_words[0] = HEADER_WRITE | {8'h00, ADDR_FREQ_START_0};
+    for (int position = 1; position <= 15; position++) begin
+      tx_words[position] = framing_word(position - 1, round);
+    end
+    first_transfer = input_transfers;
+    fork
+      send_packet(16);
+      reset_at_input(1'b0, 1'b1, first_transfer + word, delay, what);
+    join
+    for (int position = 0; position < 15; position++) begin
+      shadow[8'(16 + position)] = tx_words[position + 1] & register_mask(8'(16 + position));
+    end
+
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, $sformatf("STATUS after %s", what));
+    check_first_access(what);
+    check_config_registers($sformatf("registers after %s", what));
+  endtask
+
+  // READ header offered `lead` cycles after the engine reset is asserted,
+  // or before it when lead is negative. The reset reaches the port a few
+  // clk_io cycles late, so the sweep puts the header in the port ahead of
+  // the reset, in the parser while in_ready falls, and in the wait for the
+  // release. The reply must come once and complete.
+  task automatic sweep_read_header(input int lead);
+    string what;
+
+    what = $sformatf("READ header offered %0d cycles after the engine reset is asserted", lead);
+    io_step();
+    fork
+      begin
+        core_wait(lead < 0 ? -lead : 0);
+        #(0.25 * period_ns);
+        reset_pulse(1'b0, 1'b1, RESET_CYCLES, what);
+      end
+      begin
+        core_wait(lead > 0 ? lead : 0);
+        read_registers(ADDR_FREQ_START_0, 16);
+      end
+    join
+    for (int position = 0; position < 16; position++) begin
+      if (read_data[position] !== shadow[16 + position]) begin
+        report_error($sformatf("%s: reply word for register 0x%02h is 0x%04h, expected 0x%04h",
+                               what, 8'(16 + position), read_data[position], shadow[16 + position]));
+      end
+    end
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, $sformatf("STATUS after %s", what));
+  endtask
+
+  // ===========================================================================
+  // Candidate report cut by an engine reset
+  // ===========================================================================
+
+  // Checks a CANDIDATES packet that an engine reset cut after words first to
+  // last, or that was sent complete because the reset came too late
+  task automatic host_check_cut_report(input int index, input int case_index, input int first, input int last,
+                                       input string what);
+    int length;
+    int cut;
+
+    length = packet_length[index];
+    if (length >= 2 && packet_word(index, length - 1) === ERROR_ENGINE_RESET) begin
+      cut = length - 1;
+      if (cut < first || cut > last || cut >= REPORT_WORDS) begin
+        report_error($sformatf("%s: closing word after %0d word(s), expected after %0d to %0d, %s",
+                               what, cut, first, last, packet_text(index)));
+      end
+      host_compare_report_words(index, case_index, cut, what);
+      note($sformatf("%s: closed by 0x%04h after %0d word(s)", what, ERROR_ENGINE_RESET, cut));
+    end else if (last >= REPORT_WORDS) begin
+      host_check_candidates(index, case_index, what);
+      note($sformatf("%s: complete", what));
+    end else begin
+      report_error($sformatf("%s: expected the packet closed by 0x%04h after %0d to %0d word(s), got %s",
+                             what, ERROR_ENGINE_RESET, first, last, packet_text(index)));
+      host_compare_report_words(index, case_index, length, what);
+    end
+  endtask
+
+  // Engine reset during a CANDIDATES packet of case_index, sent by REPORT
+  // when replay is set, else the one the run sends. With hold set, out_ready
+  // is held low once `word` words are taken, and the reset comes while word
+  // `word` waits on the port, so that word goes out and the closing word
+  // follows it unless it was the last. Otherwise the reset comes just after
+  // the edge that takes word `word` - 1, and the port side must close the
+  // packet within RESET_SEEN_EDGES words.
+  task automatic host_cut_report(input int case_index, input int word, input bit hold, input bit replay, input string what);
+    int deadline;
+    int index;
+    int first;
+    int last;
+
+    if (hold && word == 0) begin
+      ready_mode = READY_HELD;
+    end
+    if (replay) begin
+      send_report_command();
+    end
+    wait (open_length == word && (word == 0 || open_header[15:12] == TYPE_CANDIDATES));
+
+    if (hold) begin
+      ready_mode = READY_HELD;
+      deadline   = core_cycle + 400;
+      while (!output_held) begin
+        if (core_cycle > deadline) begin
+          fail_now($sformatf("%s: no word offered after %0d words of the report", what, word));
+        end
+        @(posedge clk_core);
+      end
+      if (open_length != word || held_data !== case_report_word(case_index, word)) begin
+        report_error($sformatf("%s: word %0d offered as 0x%04h with %0d words taken, expected 0x%04h",
+                               what, word, held_data, open_length, case_report_word(case_index, word)));
+      end
+      first = word + 1;
+      last  = word + 1;
+    end else begin
+      first = word;
+      last  = word + RESET_SEEN_EDGES;
+    end
+
+    #(0.25 * period_ns);
+    reset_pulse(1'b0, 1'b1, RESET_CYCLES, what);
+    ready_mode = READY_ALWAYS;
+
+    next_packet(KIND_REPORT, 4000, $sformatf("CANDIDATES packet (%s)", what), index);
+    host_check_cut_report(index, case_index, first, last, what);
+
+    host_read_registers(ADDR_STATUS, 1);
+    if (read_data[0] !== STATUS_ENGINE_READY) begin
+      report_error($sformatf("%s: STATUS 0x%04h after the reset, expected 0x%04h", what, read_data[0], STATUS_ENGINE_READY));
+    end
+    send_report_command();
+    next_packet(KIND_REPORT, 4000, $sformatf("ERROR 0x%04h after %s", ERROR_NO_LIST, what), index);
+    if (packet_length[index] != 1 || packet_word(index, 0) !== ERROR_NO_LIST) begin
+      report_error($sformatf("%s: REPORT after the reset gives %s, expected ERROR 0x%04h", what, packet_text(index), ERROR_NO_LIST));
+    end
+  endtask
+
+  // ===========================================================================
   // Cycle counters
   // ===========================================================================
 
@@ -1394,6 +1596,8 @@ module psyllid_acq_tb;
     $display("FIGURE hypothesis_cycles %0d", hypothesis_cycles);
     $display("FIGURE run_cycles %0d", run_cycles);
     $display("FIGURE run_hypotheses %0d", run_hypotheses);
+
+    cut_report(CASE_WORKLOAD, 0, 1'b1, 1'b1, "engine reset with the REPORT header on the port");
   endtask
 
   // ===========================================================================
@@ -1417,12 +1621,14 @@ module psyllid_acq_tb;
     start_and_check("first satellite");
     expect_candidates(CASE_SECOND, run_budget(CASE_SECOND), "first satellite", index);
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the first satellite");
+    cut_report(CASE_SECOND, 1, 1'b1, 1'b1, "engine reset with REPORT word 1 on the port");
 
     load_config(CASE_QUICK);
     load_samples(CASE_QUICK);
     start_and_check("second satellite");
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "second satellite", index);
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the second satellite");
+    cut_report(CASE_QUICK, 2, 1'b1, 1'b1, "engine reset with REPORT word 2 on the port");
 
     // Every stage clips, and the list is a row of equal metrics
     load_config(CASE_SATURATE);
@@ -1430,14 +1636,17 @@ module psyllid_acq_tb;
     start_and_check("saturated satellite");
     expect_candidates(CASE_SATURATE, run_budget(CASE_SATURATE), "saturated satellite", index);
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the saturated satellite");
+    cut_report(CASE_SATURATE, 3, 1'b1, 1'b1, "engine reset with REPORT word 3 on the port");
 
-    // Peak at code phase 1023, then a run whose peak is at code phase 0
+    // Peak at code phase 1023, then a run whose peak is at code phase 0,
+    // with no reset between them
     for (int case_index = CASE_LAST; case_index <= CASE_FIRST; case_index++) begin
       load_config(case_index);
       load_samples(case_index);
       start_and_check(case_name(case_index));
       expect_candidates(case_index, run_budget(case_index), $sformatf("satellite of case %s", case_name(case_index)), index);
     end
+    cut_report(CASE_FIRST, 21, 1'b0, 1'b1, "engine reset after REPORT word 20");
   endtask
 
   // ===========================================================================
@@ -1482,6 +1691,7 @@ module psyllid_acq_tb;
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the aborted run", index);
     send_report_command();
     expect_candidates(CASE_QUICK, 4000, "REPORT after the run", index);
+    cut_report(CASE_QUICK, 12, 1'b1, 1'b1, "engine reset with REPORT word 12 on the port");
   endtask
 
   // ===========================================================================
@@ -1549,6 +1759,7 @@ module psyllid_acq_tb;
     end
     send_report_command();
     expect_candidates(CASE_QUICK, 4000, "REPORT after port resets", index);
+    cut_report(CASE_QUICK, 16, 1'b0, 1'b1, "engine reset after REPORT word 15");
   endtask
 
   // ===========================================================================
@@ -1557,14 +1768,15 @@ module psyllid_acq_tb;
 
   task automatic test_reset_core();
     int index;
-    int length;
+    int held_words [2] = '{23, 24};
 
     require_case(CASE_QUICK);
-    set_watchdog(150000 + run_budget(CASE_QUICK));
+    set_watchdog(200000 + 3 * run_budget(CASE_QUICK));
     power_up();
     load_config(CASE_QUICK);
     load_samples(CASE_QUICK);
 
+    // Sample hand-off and READ reply word
     for (int delay = 0; delay < 8; delay++) begin
       sweep_sample_handoff(1'b0, 1'b1, delay, CASE_QUICK);
     end
@@ -1572,41 +1784,46 @@ module psyllid_acq_tb;
       sweep_reply_word(1'b0, 1'b1, delay);
     end
 
+    // Input framing over every word of a WRITE and around a READ header
+    clear_status(STATUS_ALL);
+    for (int word = 0; word <= 16; word++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        sweep_write_word(word, delay, 4 * word + delay);
+      end
+    end
+    for (int lead = -8; lead <= 20; lead++) begin
+      sweep_read_header(lead);
+    end
+    expect_quiet(400, "after the WRITE and READ sweeps");
+
     // Engine reset in the middle of a run, with the head of the snapshot inverted
     load_config(CASE_QUICK);
     send_samples(CASE_QUICK, 0, 256, 1'b1);
     start_and_check("run stopped by an engine reset");
     core_wait(8000);
     reset_pulse(1'b0, 1'b1, RESET_CYCLES, "engine reset during a run");
-    input_abandon = 1'b0;
 
     // The true head of the snapshot in the first cycle, then START at once
     send_samples(CASE_QUICK, 0, 256, 1'b0);
     check_first_access("SAMPLES after an engine reset");
     start_and_check("run after an engine reset");
 
-    // Engine reset during the CANDIDATES packet
-    reset_at_report_word(1'b0, 1'b1, 12, 2, "engine reset during CANDIDATES");
-    input_abandon = 1'b0;
-    read_register(ADDR_STATUS, read_data[0]);
-    check_first_access("READ of STATUS after an engine reset during CANDIDATES");
-    if (read_data[0] !== STATUS_ENGINE_READY) begin
-      report_error($sformatf("STATUS 0x%04h after an engine reset during CANDIDATES, expected 0x%04h", read_data[0], STATUS_ENGINE_READY));
-    end
-
-    next_packet(KIND_REPORT, 4000, "CANDIDATES packet closed by the engine reset", index);
-    length = packet_length[index];
-    if (packet_word(index, length - 1) !== ERROR_ENGINE_RESET || length < 13 || length > REPORT_WORDS) begin
-      report_error($sformatf("engine reset during CANDIDATES: expected the packet closed by 0x%04h, got %s",
-                             ERROR_ENGINE_RESET, packet_text(index)));
-    end
-    compare_report_words(index, CASE_QUICK, length - 1, "CANDIDATES packet closed by the engine reset");
-
+    // The report of that run cut while it flows
+    cut_report(CASE_QUICK, 12, 1'b0, 1'b0, "engine reset during the CANDIDATES packet of a run");
     check_counters_clear("counters after an engine reset");
     check_config_registers("registers after an engine reset");
-    send_report_command();
-    expect_error(ERROR_NO_LIST, 4000, "REPORT after an engine reset", index);
-    expect_quiet(2000, "after the engine reset of a report");
+
+    // REPORT cut with the word before the last and with the last waiting on
+    // the port. Memories survive the reset, so one sample word makes the
+    // snapshot valid again.
+    foreach (held_words[position]) begin
+      send_samples(CASE_QUICK, 0, 1, 1'b0);
+      start_and_check($sformatf("run for a REPORT cut at word %0d", held_words[position]));
+      expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), $sformatf("run for a REPORT cut at word %0d", held_words[position]), index);
+      cut_report(CASE_QUICK, held_words[position], 1'b1, 1'b1,
+                 $sformatf("engine reset with REPORT word %0d on the port", held_words[position]));
+    end
+    expect_quiet(2000, "after the engine resets of reports");
   endtask
 
   // ===========================================================================
@@ -1684,8 +1901,8 @@ module psyllid_acq_tb;
       end
     end
     io_step();
-    rst_core_n   = 1'b1;
-    release_edge = io_edges;
+    rst_core_n = 1'b1;
+    mark_release();
     read_register(ADDR_STATUS, read_data[0]);
     check_first_access("READ of STATUS after the engine reset that outlasted the port reset");
     if (read_data[0] !== STATUS_ENGINE_READY) begin
@@ -1725,7 +1942,7 @@ module psyllid_acq_tb;
       io_step();
       rst_core_n = 1'b0;
       rst_io_n   = 1'b0;
-      core_wait(6);
+      core_wait(DIV_SYNC_AFTER_RESET);
       pulse_div_sync_at(phase);
       repeat (5) @(posedge fabric_clk_io);
       check_outputs_in_reset(1'b1, what);
@@ -1790,6 +2007,35 @@ module psyllid_acq_tb;
     check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED | STATUS_START_REJECTED, STATUS_ALL,
                  "STATUS after START with the snapshot of a damaged burst");
     clear_status(STATUS_DIV_REALIGNED | STATUS_START_REJECTED);
+
+    // A burst that starts in a run and outlasts the realignment that aborts
+    // the run is dropped to its last word, so the snapshot stays invalid
+    tx_words[0] = HEADER_SAMPLES;
+    tx_words[1] = 16'h0000;
+    send_packet(2);
+    start_and_check("run ended by div_sync during a burst");
+    tx_words[0] = HEADER_SAMPLES | 16'h0200;
+    for (int position = 1; position <= 128; position++) begin
+      tx_words[position] = 16'(input_random(65536));
+    end
+    first_transfer = input_transfers;
+    fork
+      send_packet(129);
+      begin
+        wait (input_transfers == first_transfer + 40);
+        pulse_div_sync_at(1);
+      end
+    join
+    expect_error(ERROR_REALIGNED, 4000, "div_sync during a burst in a run", index);
+    check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED | STATUS_SAMPLES_DROPPED, STATUS_ALL,
+                 "STATUS after div_sync during a burst in a run");
+    clear_status(STATUS_DIV_REALIGNED | STATUS_SAMPLES_DROPPED);
+
+    // The next burst is a new one and completes the snapshot
+    tx_words[0] = HEADER_SAMPLES;
+    tx_words[1] = 16'h0000;
+    send_packet(2);
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ALL, "STATUS after a burst that follows the dropped one");
 
     // A disagreeing pulse during a run
     tx_words[0] = HEADER_SAMPLES;
@@ -1956,10 +2202,12 @@ module psyllid_acq_tb;
 
   task automatic test_malformed();
     int          index;
+    int          span_first;
+    int          span_last;
     logic [15:0] value;
 
     require_case(CASE_QUICK);
-    set_watchdog(150000 + run_budget(CASE_QUICK));
+    set_watchdog(150000 + 2 * run_budget(CASE_QUICK));
     power_up();
 
     // Unknown types, with a WRITE of PRN hidden inside
@@ -2051,10 +2299,30 @@ module psyllid_acq_tb;
     check_config_registers("WRITE during a run");
     check_status(STATUS_BUSY, STATUS_BUSY, "STATUS after WRITE during a run");
 
+    // The whole snapshot inverted in a burst that spans the end of the run.
+    // Every word must be dropped, so the next run still sees the case's own.
+    core_wait(SPAN_LEAD_CYCLES - (core_cycle - start_take_cycle));
+    send_samples(CASE_QUICK, 0, SAMPLE_WORDS, 1'b1);
+    span_first = packet_take_cycle;
+    span_last  = core_cycle;
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run with traffic", index);
+    if (span_first > packet_start_cycle[index] || span_last < packet_start_cycle[index] + 1000) begin
+      report_error($sformatf("burst from cycle %0d to %0d does not span the end of the run, report at %0d",
+                             span_first, span_last, packet_start_cycle[index]));
+    end
+    note($sformatf("burst from cycle %0d to %0d, report of the run at %0d", span_first, span_last, packet_start_cycle[index]));
+    check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID | STATUS_SAMPLES_DROPPED, STATUS_ALL,
+                 "STATUS after a burst across the end of the run");
+    clear_status(STATUS_SAMPLES_DROPPED);
+
     send_report_command();
     expect_candidates(CASE_QUICK, 4000, "REPORT with a valid list", index);
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the run with traffic");
+
+    load_config(CASE_QUICK);
+    start_and_check("run after the burst across the end of a run");
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the burst across the end of a run", index);
+    cut_report(CASE_QUICK, 22, 1'b1, 1'b1, "engine reset with REPORT word 22 on the port");
   endtask
 
   // ===========================================================================
