@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # ci.sh
-# Landing checks: bench, mutants, flow, equivalence, early sign-off
+# Landing checks: bench, coverage, mutants, flow, equivalence, early sign-off
 # =============================================================================
 
 set -u
@@ -47,7 +47,7 @@ mkdir -p build/ci
 python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet pytest
 
 step model       python3 -m pytest -q -p no:cacheprovider model
-step bench       signoff_step build/ci/bench.log --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
+step bench       signoff_step build/ci/bench.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
 step four-state  make bench-4state
 step flow        make ci-flow
 step floorplan   make test-floorplan-check
