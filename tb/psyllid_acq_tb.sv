@@ -1930,10 +1930,14 @@ module psyllid_acq_tb;
   task automatic test_divsync();
     int          index;
     int          first_transfer;
+    int          run_length;
+    int          late_leads [3]  = '{7700, 1500, 500};
+    int          late_counts [3] = '{2, 1, 0};
     logic [15:0] expected;
     string       what;
 
-    set_watchdog(120000);
+    require_case(CASE_QUICK);
+    set_watchdog(120000 + 5 * run_budget(CASE_QUICK));
     power_up();
 
     // Alignment in each phase while both resets are in effect
@@ -2050,6 +2054,38 @@ module psyllid_acq_tb;
     check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED | STATUS_START_REJECTED, STATUS_ALL,
                  "STATUS after START with the snapshot cleared by div_sync");
     check_port_access("after div_sync during a run");
+    clear_status(STATUS_DIV_REALIGNED | STATUS_START_REJECTED);
+
+    // Pulses late in a run of case quick, in the last multiply, the final
+    // search and the candidate scan, each at its own phase. The pulsed runs
+    // see the head of the snapshot inverted, so anything they leave in the
+    // engine would show in the run after them. The pulses are placed at the
+    // natural counts 2, 1 and 0, which hold the count at 1, 0 and 3.
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    start_and_check("run that places the late pulses");
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run that places the late pulses", index);
+    run_length = packet_start_cycle[index] - start_take_cycle;
+
+    send_samples(CASE_QUICK, 0, 256, 1'b1);
+    foreach (late_leads[position]) begin
+      what = $sformatf("div_sync %0d cycles before the end of a run", late_leads[position]);
+      if (position > 0) begin
+        send_samples(CASE_QUICK, 0, 1, 1'b1);
+      end
+      start_and_check(what);
+      core_wait(run_length - late_leads[position] - (core_cycle - start_take_cycle));
+      pulse_div_sync_at(late_counts[position]);
+      expect_error(ERROR_REALIGNED, 4000, what, index);
+      check_status(STATUS_ENGINE_READY | STATUS_DIV_REALIGNED, STATUS_ALL, $sformatf("STATUS after %s", what));
+      clear_status(STATUS_DIV_REALIGNED);
+      send_report_command();
+      expect_error(ERROR_NO_LIST, 4000, $sformatf("REPORT after %s", what), index);
+    end
+
+    load_samples(CASE_QUICK);
+    start_and_check("run after the late pulses");
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the late pulses", index);
   endtask
 
   // ===========================================================================
