@@ -492,6 +492,24 @@ area of standard cells, taps and macros over the core area less the PLL
 keep-out, measured by the floorplan check at the floorplan. It starts at 46%.
 The macros follow the data flow from west to east.
 
+The RTL is frozen, and the outline is fixed from the frozen netlist. Its
+areas at the floorplan are listed below. Later RTL changes need a reason from
+a report, a review or a failing test, and they leave the outline as it is.
+
+==================================  =====================
+Quantity                            Value
+==================================  =====================
+Cells after synthesis               32,491
+Standard cell area                  307,872 um2
+Macro area, nine SRAMs              2,560,846 um2
+Taps                                1.64% of the free rows
+Core less the keep-out              6,383,477 um2
+Utilization                         45.90%
+Die, width x height                 3,246.68 x 2,029.12 um
+Die area                            6.588 mm2
+Core, width x height                3,206.20 x 2,007.36 um
+==================================  =====================
+
 =============  ==================================================================
 Region         Contents
 =============  ==================================================================
