@@ -280,6 +280,11 @@ gds: final
 
 route: gds
 
+# Picture of the routed layout for the README
+.PHONY: picture
+picture: gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_GDS) -rd png=doc/layout.png
+
 # =============================================================================
 # Clock check
 # =============================================================================
@@ -320,12 +325,15 @@ test-clock-check: route
 # sign-off line holds no recursive make, so that make -n only prints it.
 SIGNOFF_FAILED := build/signoff/$(DESIGN).failed
 
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS  ?=
+
 signoff:
 	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
 	$(MAKE) route
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || echo "sign-off run" >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off run" >> $(SIGNOFF_FAILED)
 	@for check in check-clocks check-floorplan scan-sim xcheck; do \
 	  $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
 	done
