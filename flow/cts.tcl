@@ -129,14 +129,299 @@ foreach inst $root_cells {
 # Clock tree
 # =============================================================================
 
-set_dont_touch [get_cells {*.u_cell *.u_macro}]
+# The tree is built by script from the core multiplexer down, because the
+# tree builder padded every gated branch to the ungated one and built up to
+# 13 levels of buffers. Each branch is a tree of inverters over median
+# splits of its registers.
 
-# Divider flops off the tree while it is built
-# The tree builder takes a divider flop for a gate on the way to the divided
-# trees and balances clk_core against them, which padded every clk_core sink
-# by the divider delay and the divided tree. The flops go back on the root net
-# after the tree, which is where they belong.
-set core_root [[$block findInst [dict get $clock_roots core]] findITerm X]
+set db_units [expr {double($dbu)}]
+set tree_cells {}
+set tree_nets  {}
+set tree_count 0
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc tree_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::db_units)}] [expr {round($y * $::db_units)}]
+  $inst setPlacementStatus PLACED
+  lappend ::tree_cells $inst
+  return $inst
+}
+
+proc tree_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  lappend ::tree_nets $net
+  return $net
+}
+
+# Cell after a net, its output on a new net, which it returns
+proc drive {net master name x y} {
+  set inst [tree_cell $master $name $x $y]
+  [input_of $inst] connect $net
+  set out [tree_net ${name}_net]
+  [output_of $inst] connect $out
+  return $out
+}
+
+proc cell_at {inst} {
+  lassign [$inst getLocation] x y
+  list [expr {$x / $::db_units}] [expr {$y / $::db_units}]
+}
+
+# Sinks as {iterm x y}, at the pin for macros
+proc sink_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $iterm [expr {$x / $::db_units}] [expr {$y / $::db_units}]
+}
+
+proc extent {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc middle {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+# Index at which sorted sinks are cut: the widest gap within window of the
+# median, else the median
+proc cut_at {sorted axis window} {
+  set count [llength $sorted]
+  set cut [expr {$count / 2}]
+  set widest -1.0
+  set first [expr {max(1, int($count * (0.5 - $window)))}]
+  set last  [expr {min($count - 1, int($count * (0.5 + $window)))}]
+  for {set i $first} {$i <= $last} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return $cut
+}
+
+# Halves along the longer side
+proc halves {sinks window} {
+  lassign [extent $sinks] dx dy
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set cut [cut_at $sorted $axis $window]
+  list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+}
+
+# Groups of sinks after depth halvings
+proc groups {sinks depth} {
+  if {$depth == 0 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set found {}
+  foreach half [halves $sinks $::split_window] {
+    lappend found {*}[groups $half [expr {$depth - 1}]]
+  }
+  return $found
+}
+
+# Leaf clusters within leaf_span and leaf_sinks, cut at the widest gap
+proc clusters {sinks} {
+  lassign [extent $sinks] dx dy
+  if {[llength $sinks] < 2
+      || ($dx + $dy <= $::leaf_span && [llength $sinks] <= $::leaf_sinks)} {
+    return [list $sinks]
+  }
+  set found {}
+  foreach half [halves $sinks 0.25] {
+    lappend found {*}[clusters $half]
+  }
+  return $found
+}
+
+proc leaf_cell {kind sinks} {
+  lassign [extent $sinks] dx dy
+  set count [llength $sinks]
+  set load [expr {1.8 * $count + 0.25 * ($dx + $dy) * (1 + $count / 8.0)}]
+  set size [expr {$load > $::leaf_large_load ? 1 : 0}]
+  switch -- $kind {
+    leaf    { return [lindex $::leaf_inverters $size] }
+    bufleaf { return [lindex $::leaf_buffers $size] }
+    inv     { return $::tree_inverter }
+    default { return $kind }
+  }
+}
+
+# Levels below a group; returns the cells of the first level, whose inputs
+# the caller connects. The first level stands at at_xy when given.
+proc levels {sinks depths cells prefix level {at_xy {}}} {
+  set made {}
+  if {[llength $depths] == 0} {
+    foreach cluster [clusters $sinks] {
+      lassign [middle $cluster] x y
+      if {[llength $at_xy]} { lassign $at_xy x y }
+      set inst [tree_cell [leaf_cell [lindex $cells 0] $cluster] ${prefix}_[incr ::tree_count] $x $y]
+      set net [tree_net [$inst getName]_net]
+      [output_of $inst] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend made $inst
+      lappend ::tree_levels($prefix,$level) $inst
+    }
+    return $made
+  }
+  lassign [middle $sinks] x y
+  if {[llength $at_xy]} { lassign $at_xy x y }
+  set inst [tree_cell [leaf_cell [lindex $cells 0] $sinks] ${prefix}_[incr ::tree_count] $x $y]
+  set net [tree_net [$inst getName]_net]
+  [output_of $inst] connect $net
+  lappend ::tree_levels($prefix,$level) $inst
+  foreach group [groups $sinks [lindex $depths 0]] {
+    foreach child [levels $group [lrange $depths 1 end] [lrange $cells 1 end] $prefix [expr {$level + 1}]] {
+      [input_of $child] connect $net
+    }
+  }
+  return [list $inst]
+}
+
+# Each cell below the first level takes the nearest cell of the level above
+# as its parent, up to 1.5 times the mean fanout. Median splits leave a few
+# registers in a group whose middle lies far from them.
+proc nearest_parents {prefix} {
+  for {set level 2} {[info exists ::tree_levels($prefix,$level)]} {incr level} {
+    set parents  $::tree_levels($prefix,[expr {$level - 1}])
+    set children $::tree_levels($prefix,$level)
+    set limit [expr {int(ceil(1.5 * [llength $children] / double([llength $parents])))}]
+    foreach parent $parents {
+      set fanout($parent) 0
+    }
+    foreach child $children {
+      lassign [cell_at $child] cx cy
+      set ranked {}
+      foreach parent $parents {
+        lassign [cell_at $parent] px py
+        lappend ranked [list [expr {abs($px - $cx) + abs($py - $cy)}] $parent]
+      }
+      foreach entry [lsort -real -index 0 $ranked] {
+        set parent [lindex $entry 1]
+        if {$fanout($parent) < $limit} { break }
+      }
+      incr fanout($parent)
+      set net [[output_of $parent] getNet]
+      if {[[input_of $child] getNet] ne $net} {
+        [input_of $child] disconnect
+        [input_of $child] connect $net
+      }
+    }
+    array unset fanout
+  }
+}
+
+proc branch {name driver_net driver_xy sink_iterms} {
+  set spec [dict get $::clock_branches $name]
+  set cells  [dict get $spec cells]
+  set depths [dict get $spec depths]
+  set inverters 0
+  foreach kind $cells {
+    if {$kind in {inv leaf} || [string match *clkinv* $kind]} { incr inverters }
+  }
+  if {$inverters % 2} {
+    error "Clock tree: branch $name has an odd number of inverters"
+  }
+  set prefix ct_[string map {. _} $name]
+  set net $driver_net
+  if {[dict exists $spec pad]} {
+    set net [drive $net [dict get $spec pad] ${prefix}_pad {*}$driver_xy]
+  }
+  set sinks [lmap iterm $sink_iterms {sink_of $iterm}]
+  switch -- [dict get $spec start] {
+    root {
+      set net [drive $net [leaf_cell [lindex $cells 0] $sinks] ${prefix}_root {*}$driver_xy]
+      set firsts [levels $sinks $depths [lrange $cells 1 end] $prefix 1]
+    }
+    top {
+      set firsts [levels $sinks $depths $cells $prefix 1 $driver_xy]
+    }
+    fan {
+      set firsts {}
+      foreach group [groups $sinks [lindex $depths 0]] {
+        lappend firsts {*}[levels $group [lrange $depths 1 end] $cells $prefix 1 $driver_xy]
+      }
+    }
+  }
+  foreach inst $firsts {
+    [input_of $inst] connect $net
+  }
+  nearest_parents $prefix
+}
+
+# Shares the loads of a cell with a copy beside it
+proc split_cell {inst} {
+  set net [[output_of $inst] getNet]
+  set loads [lmap iterm [loads_of $net] {sink_of $iterm}]
+  if {[llength $loads] < 2} { return 0 }
+  set moved [lindex [halves $loads 0.0] 1]
+  set copy [tree_cell [[$inst getMaster] getName] [$inst getName]_s[incr ::tree_count] {*}[cell_at $inst]]
+  [input_of $copy] connect [[input_of $inst] getNet]
+  set copy_net [tree_net [$copy getName]_net]
+  [output_of $copy] connect $copy_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  return 1
+}
+
+# Multiplexer sizes
+# The wrapper cells and macros are dont_touch from placement on. The tree
+# resizes the multiplexers and moves macro clock pins, and marks them again
+# once it stands.
+unset_dont_touch [get_cells {*.u_cell *.u_macro}]
+foreach root {core mem io} {
+  replace_cell [get_cells [dict get $clock_roots $root]] $clock_mux_cell
+}
+
+# Divider flops off the root net while the tree is built
+# They go back on it once the branches stand, so that they are no sinks of
+# the ungated branch.
+set core_mux [$block findInst [dict get $clock_roots core]]
+set root_net [[output_of $core_mux] getNet]
 set divider_clocks {}
 foreach pattern $divider_flops {
   set iterm [[$block findInst [get_full_name [get_cells $pattern]]] findITerm CLK]
@@ -144,15 +429,85 @@ foreach pattern $divider_flops {
   lappend divider_clocks $iterm
 }
 
-clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size \
-  {*}$::env(CTS_OPTIONS)
+# Trunk
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set pin_x [expr {min([$pin_box xMin], [$core_box xMax]) / $db_units - 6.0}]
+set pin_y [expr {min([$pin_box yMin], [$core_box yMax]) / $db_units - 13.0}]
+set mux_a0 [$core_mux findITerm A0]
+$mux_a0 disconnect
+set net [drive [$block findNet clk_core] $trunk_inverter trunk_0 $pin_x $pin_y]
+set net [drive $net $trunk_inverter trunk_1 {*}$trunk_midpoint]
+$mux_a0 connect $net
 
-foreach iterm $divider_clocks {
-  $iterm connect [$core_root getNet]
+# Branches
+set ungated {}
+set gates {}
+foreach iterm [loads_of $root_net] {
+  set inst [$iterm getInst]
+  if {[string match $clock_gate_master [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend ungated $iterm
+  }
 }
+branch ungated $root_net [cell_at $core_mux] $ungated
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  branch [string range [$gate getName] 0 end-7] $net [cell_at $gate] [loads_of $net]
+}
+foreach root {mem io} {
+  set mux [$block findInst [dict get $clock_roots $root]]
+  set net [[output_of $mux] getNet]
+  branch $root $net [cell_at $mux] [loads_of $net]
+}
+
+# Heavy nets shared
+foreach iterm $divider_clocks {
+  $iterm connect $root_net
+}
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set shared 0
+  foreach inst [lrange $tree_cells 2 end] {
+    set parent [[[input_of $inst] getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match ct_* [[$parent getInst] getName]]
+        || [string match *_pad* [[$parent getInst] getName]]
+        || [string match *_pad* [$inst getName]]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/[[[output_of $inst] getMTerm] getName]]
+    if {[get_property $output slew_max_rise] > $split_slew} {
+      incr shared [split_cell $inst]
+    }
+  }
+  puts "Clock tree: round $round shared the loads of $shared cells"
+}
+
+global_connect
+detailed_placement
+
+# Upper nets on the clock layers
+foreach net $tree_nets {
+  set upper 1
+  foreach iterm [loads_of $net] {
+    if {![string match ct_* [[$iterm getInst] getName]] && ![string match trunk_* [[$iterm getInst] getName]]
+        && [[$iterm getInst] getName] ne [$core_mux getName]} {
+      set upper 0
+      break
+    }
+  }
+  if {$upper} {
+    set_net_routing -layers $clock_layers [get_nets [$net getName]]
+  }
+}
+
+set_dont_touch [get_cells {*.u_cell *.u_macro}]
+foreach inst $tree_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "Clock tree: [llength $tree_cells] cells"
 
 # Shift-mode delay into the divided trees
 # In shift mode scan_clk enters the clk_mem and clk_io trees at their own
@@ -198,9 +553,9 @@ while {1} {
     break
   }
   lappend trunk_cells $load
-  set trunk_net [[$load findITerm X] getNet]
+  set trunk_net [[output_of $load] getNet]
 }
-puts "Clock tree: trunk of [llength $trunk_cells] buffers"
+puts "Clock tree: trunk of [llength $trunk_cells] cells"
 foreach inst $trunk_cells {
   lassign [$inst getLocation] x y
   puts [format "Clock tree: trunk %-24s %-28s at %9.3f %9.3f" [$inst getName] \

@@ -152,13 +152,56 @@ set clock_unit_cells {
 set divider_flops {u_clocks.mem_div_q* u_clocks.io_div_q*}
 set centre_banks  {u_mem_t0 u_mem_t1 u_mem_t2 u_mem_t3}
 
-set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
-set clock_buffers      {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 24
 set clock_gate_master  sky130_fd_sc_hd__sdlclkp_*
 set scan_tap_buffer    sky130_fd_sc_hd__buf_1
 set scan_delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
 set trunk_rule         clock_trunk
+
+# Multiplexers of the clock unit, sized up from the mux2_4 of the netlist
+set clock_mux_cell     sky130_fd_sc_hd__mux2_8
+
+# Trunk of two inverters, one beside the clk_core pin and one in the channel
+# east of the t1 bank, half way to the clock unit
+set trunk_inverter     sky130_fd_sc_hd__clkinv_16
+set trunk_midpoint     {2480.0 1364.0}
+
+# Tree cells
+set tree_inverter      sky130_fd_sc_hd__clkinv_16
+set leaf_inverters     {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set leaf_buffers       {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Leaf clusters: largest span (x + y, um) and sink count of a leaf, and the
+# estimated load (fF) above which a leaf takes the larger cell
+set leaf_span          250.0
+set leaf_sinks         32
+set leaf_large_load    80.0
+
+# A group is split at the widest gap between sinks within this share of the
+# median, so that clusters stop at macro edges
+set split_window       0.1
+
+# Tree cells whose output slew by the placement estimate exceeds this (ns)
+# share their loads with a copy, except those at a gate or multiplexer
+set split_slew         0.35
+
+# Branches of the tree, by clock gate, the ungated clk_core registers and the
+# divided clocks. Each level halves its group as many times as its entry in
+# depths says, and cells lists the cell of every level, leaf last. start
+# tells where the first level stands: root puts one cell at the driver and
+# the first level at the middle of the group, top puts the first level at
+# the driver, and fan puts one first-level cell for each part at the driver.
+# Every branch has an even number of inverters.
+set clock_branches {
+  ungated              {start top  depths {1 1 1 1 2} cells {inv inv inv inv inv leaf}}
+  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf}}
+  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf}}
+  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf}}
+  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf}}
+  u_code.u_code_gate   {start root depths {}          cells {sky130_fd_sc_hd__clkinv_8 leaf}
+                        pad sky130_fd_sc_hd__clkdlybuf4s25_2}
+  io                   {start root depths {2 2}       cells {inv inv inv leaf}}
+  mem                  {start fan  depths {3 0}       cells {sky130_fd_sc_hd__clkbuf_16 bufleaf}}
+}
 
 # Hold slack kept in hand after the tree, for the difference between the
 # placement estimate and extraction
