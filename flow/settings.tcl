@@ -200,7 +200,7 @@ set clock_branches {
   u_code.u_code_gate   {start root depths {}          cells {sky130_fd_sc_hd__clkinv_8 leaf}
                         pad sky130_fd_sc_hd__clkdlybuf4s25_2}
   io                   {start root depths {2 2}       cells {inv inv inv leaf}}
-  mem                  {start fan  depths {3 0}       cells {sky130_fd_sc_hd__clkbuf_16 bufleaf}}
+  mem                  {start fan  depths {3 0}       cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}}
 }
 
 # Hold slack kept in hand after the tree, for the difference between the
