@@ -321,7 +321,8 @@ proc levels {sinks depths cells prefix level {at_xy {}}} {
 
 # Each cell below the first level takes the nearest cell of the level above
 # as its parent, up to 1.5 times the mean fanout. Median splits leave a few
-# registers in a group whose middle lies far from them.
+# registers in a group whose middle lies far from them. A fan keeps its
+# parts, since all its first cells stand at the driver.
 proc nearest_parents {prefix} {
   for {set level 2} {[info exists ::tree_levels($prefix,$level)]} {incr level} {
     set parents  $::tree_levels($prefix,[expr {$level - 1}])
@@ -387,7 +388,9 @@ proc branch {name driver_net driver_xy sink_iterms} {
   foreach inst $firsts {
     [input_of $inst] connect $net
   }
-  nearest_parents $prefix
+  if {[dict get $spec start] ne "fan"} {
+    nearest_parents $prefix
+  }
 }
 
 # Shares the loads of a cell with a copy beside it
@@ -483,6 +486,54 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   puts "Clock tree: round $round shared the loads of $shared cells"
+}
+
+# Early leaves delayed
+# Where a branch gives a window, a leaf whose registers are all earlier than
+# the latest of the branch by more than it gets a delay cell at its input,
+# the largest that keeps it at or below that latest.
+dict for {name spec} $clock_branches {
+  if {![dict exists $spec balance]} continue
+  set prefix ct_[string map {. _} $name]
+  estimate_parasitics -placement
+  set leaves {}
+  set latest 0.0
+  foreach inst $tree_cells {
+    if {![string match ${prefix}_* [$inst getName]]} continue
+    set arrivals {}
+    foreach iterm [loads_of [[output_of $inst] getNet]] {
+      if {[string match ct_* [[$iterm getInst] getName]]} {
+        set arrivals {}
+        break
+      }
+      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} continue
+    set leaf_latest [tcl::mathfunc::max {*}$arrivals]
+    set latest [expr {max($latest, $leaf_latest)}]
+    lappend leaves [list $inst $leaf_latest]
+  }
+  set delayed 0
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_latest
+    set room [expr {$latest - $leaf_latest}]
+    if {$room <= [dict get $spec balance]} continue
+    set chosen {}
+    foreach {master delay} $delay_cells {
+      if {$delay <= $room} { set chosen $master }
+    }
+    if {$chosen eq ""} continue
+    set cell [tree_cell $chosen [$inst getName]_d[incr tree_count] {*}[cell_at $inst]]
+    set input [input_of $inst]
+    set net [$input getNet]
+    $input disconnect
+    [input_of $cell] connect $net
+    set delay_net [tree_net [$cell getName]_net]
+    [output_of $cell] connect $delay_net
+    $input connect $delay_net
+    incr delayed
+  }
+  puts [format "Clock tree: %s latest %.3f ns, %d leaves delayed" $name $latest $delayed]
 }
 
 global_connect

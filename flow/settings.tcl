@@ -184,13 +184,22 @@ set split_window       0.1
 # share their loads with a copy, except those at a gate or multiplexer
 set split_slew         0.35
 
+# Delay cells for early leaves, with their delay (ns) at ss_100C_1v60 into
+# a clkbuf_16
+set delay_cells {
+  sky130_fd_sc_hd__clkbuf_2        0.30
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.48
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.62
+}
+
 # Branches of the tree, by clock gate, the ungated clk_core registers and the
 # divided clocks. Each level halves its group as many times as its entry in
 # depths says, and cells lists the cell of every level, leaf last. start
 # tells where the first level stands: root puts one cell at the driver and
 # the first level at the middle of the group, top puts the first level at
 # the driver, and fan puts one first-level cell for each part at the driver.
-# Every branch has an even number of inverters.
+# Every branch has an even number of inverters. balance gives the window of
+# the early leaves that get a delay cell.
 set clock_branches {
   ungated              {start top  depths {1 1 1 1 2} cells {inv inv inv inv inv leaf}}
   u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf}}
@@ -200,7 +209,8 @@ set clock_branches {
   u_code.u_code_gate   {start root depths {}          cells {sky130_fd_sc_hd__clkinv_8 leaf}
                         pad sky130_fd_sc_hd__clkdlybuf4s25_2}
   io                   {start root depths {2 2}       cells {inv inv inv leaf}}
-  mem                  {start fan  depths {3 0}       cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}}
+  mem                  {start fan  depths {3 0}       cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
+                        balance 0.3}
 }
 
 # Hold slack kept in hand after the tree, for the difference between the
