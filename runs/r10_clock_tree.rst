@@ -1,0 +1,232 @@
+.. =============================================================================
+.. r10_clock_tree.rst
+.. Clock tree built by script below the core multiplexer
+.. =============================================================================
+
+==============================
+r10: clock tree by script
+==============================
+
+1. Cause
+========
+
+The flow of r08 was run again on the current placement as r10a. Its routed
+clock check at ss_100C_1v60 gave a clk_core latency of 5.25 to 5.71 ns
+against the limit of 3.5 ns. The latest clk_core path ran through the
+builder's trunk of two clkbuf_16 cells, the mux2_4 core multiplexer, two
+root buffers, the clock gate of u_search and seven further levels of
+clkbuf_16 and clkbuf_8, two pairs of them side by side as padding::
+
+  u_clocks.u_core_mux.u_cell/X    mux2_4      1664.3  1017.3   1.617
+  u_search.u_gate.u_cell/GCLK     sdlclkp_4   1691.9  1022.7   2.866
+  clkbuf_2_0_0__00579_/X          clkbuf_16   1777.0   465.1   3.575
+  clkbuf_leaf_65__00579_/X        clkbuf_8    1708.0   965.6   5.704
+
+The path goes from the centre down to y = 465 um and back up to its
+register. The tree builder balances every gated branch against the rest of
+the tree and pads it, and clk_mem, with 28 sinks, was built with 13 levels.
+Each buffer level costs 0.3 to 0.6 ns at this corner, while a clkinv_16
+stage into the same load costs about half of that.
+
+2. Tree
+=======
+
+The clock tree is now built by ``flow/cts.tcl`` itself, and the tree
+builder is no longer called. The trunk is two clkinv_16 cells, one beside
+the clk_core pin and one in the channel east of the t1 bank. The three
+clock multiplexers are sized up to mux2_8. Below the core multiplexer every
+clock gate, the ungated clk_core registers and each divided clock get their
+own branch. A branch halves its registers along the longer side of their
+box, at the widest gap near the median, so that parts stop at macro edges.
+A cell stands at the middle of each part, and each leaf drives at most 32
+registers within a span of 250 um, x and y added. The clock gates stay beside the clock unit, so
+that each gate drives one inverter only.
+
+The branches are listed below. Levels count the cells from the driver to the
+register, the leaf included.
+
+======================  =========  ======  =============================================
+Branch                  Registers  Levels  Cells
+======================  =========  ======  =============================================
+Ungated clk_core        1,833      6       clkinv_16, leaves clkinv_8 or clkinv_16
+u_fold.u_lane_gate      1,563      4       as above
+u_fold.u_load_gate      768        4       as above
+u_xform.u_clock_gate    1,410      4       as above
+u_search.u_gate         948        4       as above
+u_code.u_code_gate      21         3       clkdlybuf4s25_2, clkinv_8, leaf
+clk_io                  382        4       clkinv_16, leaves clkinv_8 or clkinv_16
+clk_mem                 28         2 or 3  eight clkbuf_16 at the multiplexer, clkbuf_16
+======================  =========  ======  =============================================
+
+Three passes follow the split. Each cell below the first level takes the
+nearest cell of the level above as its parent, with a cap on fanout. A tree
+cell whose output slew by the placement estimate exceeds 0.35 ns shares its
+loads with a copy beside it, except a cell at a gate or multiplexer, whose
+driver the copy would slow. Leaves of clk_mem that come more than
+0.3 ns ahead of the latest clk_mem register get a delay cell at their
+input. Nets between tree cells are held to met3 and met4. Every branch has
+an even number of inverters, which the script checks.
+
+3. Attempts
+===========
+
+Every attempt below was built on the same placed database, routed, and read
+by the clock check of the project. Values are late arrivals in ns at
+ss_100C_1v60 from the clk_core pin.
+
+======  ===================================================  ===================  =====  ==============  ==============
+Run     Change                                               clk_core             Skew   clk_mem         clk_io
+                                                             earliest/mean/last          mean/latest     mean/latest
+======  ===================================================  ===================  =====  ==============  ==============
+r10a    r08 flow                                             5.250/5.434/5.705    0.455  7.180/7.307     5.683/5.732
+r10b    Builder per net, inverters, own trunk, mux2_8        2.343/3.772/4.122    1.779  4.688/4.783     3.886/3.911
+r10c    Own tree, first form                                 3.124/3.409/3.777    0.652  4.440/4.606     4.020/4.086
+r10d    clk_mem as a fan of clkbuf_16, faster code pad       3.124/3.430/3.758    0.634  4.076/4.303     4.049/4.106
+r10e    Loads shared on slow upper nets                      3.153/3.443/3.722    0.569  4.101/4.294     4.075/4.129
+r10f    Builder keeps the tree, rule on root nets            3.142/3.429/3.706    0.565  4.082/4.276     4.020/4.073
+r10g    Builder keeps the tree, rule on all upper nets       3.128/3.389/3.673    0.546  4.049/4.232     3.973/4.028
+r10h    r10e written into the flow                           3.122/3.390/3.645    0.524  4.065/4.297     4.046/4.104
+r10i    r10h, builder keeps the tree                         3.154/3.411/3.674    0.520  4.039/4.270     4.065/4.118
+r10j    r10h, clk_mem fan keeps its parts                    3.144/3.410/3.686    0.543  3.899/4.148     4.101/4.161
+r10k    r10j, clk_mem fan of clkinv_16, inverter leaves      3.132/3.422/3.696    0.564  4.024/4.195     4.093/4.144
+r10l    r10h, clkbuf_16 leaves on clk_mem                    3.118/3.388/3.671    0.553  4.070/4.223     4.054/4.112
+r10m    r10l, double spacing on upper nets                   3.085/3.373/3.657    0.572  4.058/4.256     4.014/4.071
+r10n    r10l, loads shared also at multiplexers              3.152/3.409/3.677    0.525  4.091/4.426     4.178/4.233
+r10o    r10l, clk_mem fan of sixteen                         3.138/3.407/3.675    0.536  4.193/4.491     4.066/4.132
+r10p    r10l, fan keeps its parts, early leaves delayed      3.138/3.413/3.692    0.554  4.065/4.190     4.079/4.133
+r10q    r10p, loads shared also at multiplexers              3.130/3.408/3.697    0.567  4.301/4.463     4.084/4.140
+======  ===================================================  ===================  =====  ==============  ==============
+
+The same attempts gave the figures below at ff_n40C_1v95, with the setup
+and hold slack of the final timing report and the global route overflow
+(tracks over the adjusted capacity, none over the real one in any run).
+
+======  ===================  =====  ===============  ===========  ===========  ========
+Run     clk_core latest      Skew   Check at         Setup WNS    Hold WNS     Overflow
+        ff_n40C_1v95                ff_n40C_1v95     ns           ns
+======  ===================  =====  ===============  ===========  ===========  ========
+r10a    2.084                0.183  pass             0.85         -0.04        2,017
+r10b    1.553                0.666  fail             0.66         0.09         3,050
+r10c    1.449                0.267  pass             0.20         -0.03        1,314
+r10d    1.458                0.326  pass             0.18         0.08         1,206
+r10e    1.425                0.280  pass             0.08         0.14         1,457
+r10f    1.419                0.278  pass             0.05         0.14         1,487
+r10g    1.410                0.276  pass             0.05         0.14         2,871
+r10h    1.401                0.269  pass             0.15         0.14         1,161
+r10i    1.419                0.272  pass             0.13         0.14         1,401
+r10j    1.412                0.266  pass             0.20         0.14         1,387
+r10k    1.421                0.286  pass             0.02         0.14         4,562
+r10l    1.403                0.271  pass             0.15         0.14         1,336
+r10m    1.401                0.278  pass             0.16         0.14         2,266
+r10n    1.413                0.266  pass             0.10         0.14         1,808
+r10o    1.407                0.271  pass             0.25         0.14         1,376
+r10p    1.412                0.273  pass             0.16         0.14         1,437
+r10q    1.410                0.274  pass             0.17         0.14         1,090
+======  ===================  =====  ===============  ===========  ===========  ========
+
+In r10b the builder got one net per branch and clkinv cells in its list.
+The code gate branch, with 21 registers, was 1.4 ns early, and clk_io led
+clk_core by 0.028 ns on the mean at ff_n40C_1v95. The builder still
+needed 1.7 to 2.2 ns below each gate by the placement estimate, against
+1.5 to 1.7 ns for the branches of r10c.
+
+Rules from the builder (r10f, r10i) moved the figures by less than the
+spread between runs of the same tree. Double spacing on every upper net
+(r10g, r10m) took 0.01 to 0.05 ns off the latest clk_core register, but
+raised the overflow over the 2,017 tracks of r10a. r10k raised it to 4,562
+tracks as well. In r10h and r10l the nearest-parent pass also ran on the
+clk_mem fan, whose first cells all stand at the multiplexer, so leaves went
+to fan cells by list order and their nets crossed the die. In r10l this put
+three clk_mem leaf inputs at 0.754 to 0.757 ns, over the slew limit of
+0.75 ns in the constraints, and in r10h a clkbuf_8 leaf that was legalized
+440 um from the u_mem_s0 clk0 pin gave 0.211 ns at tt_025C_1v80. In r10j the
+fan kept its parts and clk_mem skew rose to 0.743 ns, from the leaves beside
+the multiplexer. r10p delays those leaves. Sharing the loads of the fan
+cells (r10n, r10q) loaded the clk_mem multiplexer and made clk_mem later.
+
+Other changes were judged at the tree step only, by the placement estimate,
+which read 0.0 to 0.12 ns under the routed figures for this tree. A trunk of
+four inverters reached the core multiplexer output 0.14 ns later than two.
+Two or four first cells at a clock gate slowed the gate by 0.15 ns and more
+than they gained. A first level that halves a gated group, in place of
+quartering it, lowered the clk_core mean by 0.10 ns but its latest register
+by 0.02 ns only, and widened the skew to 0.63 ns. Moving the first cell of a
+gated branch 30% or 50% of the way to the middle of its registers made the
+latest clk_core register 0.21 and 0.36 ns later, because the gate then
+drives that wire. A divider flop of sdfxtp_4 in place of sdfxtp_1 was
+0.04 ns slower. Cells placed at the register nearest the middle of a part,
+in place of the middle itself, made clk_io 0.05 ns earlier on the mean and
+widened its skew from 0.09 to 0.24 ns.
+
+4. Results
+==========
+
+The flow keeps r10p. Its routed clock check gives the figures below against
+r10a, in ns at ss_100C_1v60.
+
+===========  ===========  ===========  ===========  ===========  =======
+Clock        r10a mean    r10p mean    r10p latest  r10p skew    Limit
+===========  ===========  ===========  ===========  ===========  =======
+clk_core     5.434        3.413        3.692        0.554        3.5
+clk_mem      7.180        4.065        4.190        0.260        4.0
+clk_io       5.683        4.079        4.133        0.093        4.0
+===========  ===========  ===========  ===========  ===========  =======
+
+clk_mem lags clk_core by 0.65 ns on the mean and clk_io by 0.67 ns. At
+ff_n40C_1v95 every clock passes, with clk_core at 1.41 ns latest and a skew
+of 0.27 ns. The worst slew at a register clock pin at tt_025C_1v80 is
+0.146 ns (u_clocks.io_div_q), on extraction with the nominal rules.
+
+The timing group of the sign-off check, run on r10a and r10p, gave the
+items below.
+
+==========================================  ====================  ====================
+Item                                        r10a                  r10p
+==========================================  ====================  ====================
+Setup, func, ss_100C_1v60 (ns)              -0.331 (2 ends)       0.000 (met)
+Hold, worst of modes and corners (ns)       0.053                 0.098
+Port skew, shift, scan_clk (ns)             1.548 (limit 1.2)     pass
+Slew, ss_100C_1v60                          pass                  3 pins over
+==========================================  ====================  ====================
+
+The three pins of r10p lie on a constant net, from a tie cell through a
+buf_6 at (2328, 446) and 970 um of wire to a buf_8 and a diode before the
+wmask0 pins of u_mem_t2, at 0.823 ns against 0.75 ns. That net passed in
+r10l, where the three pins over were the clk_mem leaf inputs.
+
+The latest clk_core register of r10p is reached as below, where each
+arrival is that of the edge which rises at the register::
+
+  trunk_0/Y                           clkinv_16   2975.3  2004.6   0.416
+  trunk_1/Y                           clkinv_16   2479.9  1362.7   0.722
+  u_clocks.u_core_mux.u_cell/X        mux2_8      1661.5  1020.0   1.279
+  u_xform.u_clock_gate.u_cell/GCLK    sdlclkp_4   1695.1  1017.3   1.792
+  ct_u_xform_u_clock_gate_157/Y       clkinv_16   1703.4  1017.3   2.277
+  ct_u_xform_u_clock_gate_215/Y       clkinv_16   2113.7   225.8   2.964
+  ct_u_xform_u_clock_gate_237/Y       clkinv_16   2045.6   413.4   3.422
+  ct_u_xform_u_clock_gate_253/Y       clkinv_16   2009.3   497.8   3.686
+
+The trunk takes 0.72 ns, the multiplexer with its input wire 0.56 ns, the
+gate 0.51 ns and the four inverter levels 1.89 ns. The first of these drives
+the four long wires of its branch from the clock unit, at a slew of 0.56 ns.
+
+5. Open points
+==============
+
+clk_core, clk_mem and clk_io still miss their insertion limits at
+ss_100C_1v60, by 0.19, 0.19 and 0.13 ns. Between the core multiplexer and
+a divided multiplexer the divider flop, the clock buffer and the
+multiplexer take 1.5 ns, against the planned 1.1 ns, and each
+divided branch needs a further 1.3 to 1.4 ns to cross the die. No branch
+form tried here brought the latest clk_core register under 3.65 ns, and
+runs that differ only in the clk_mem branch spread over 0.05 ns.
+
+The final timing report of the flow reads no parasitics, because the
+extraction is written to SPEF and not read back, so its setup and hold
+figures above are without wires. The slew of the constant wmask0 net of
+u_mem_t2 is set by repair and antenna diodes on global routes, outside the
+clock tree, and is left open. Only the timing group of the sign-off check
+was run.
+
+CTS_OPTIONS is no longer read by ``flow/cts.tcl``, while the tools notes
+still describe it as the options of the tree builder.
