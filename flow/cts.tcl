@@ -285,8 +285,10 @@ proc leaf_cell {kind sinks} {
 }
 
 # Levels below a group; returns the cells of the first level, whose inputs
-# the caller connects. The first level stands at at_xy when given.
-proc levels {sinks depths cells prefix level {at_xy {}}} {
+# the caller connects. The first level stands at at_xy when given, and a
+# cell below it parent_pull of the way from the middle of its part to its
+# parent.
+proc levels {sinks depths cells prefix level {at_xy {}} {parent_xy {}}} {
   set made {}
   if {[llength $depths] == 0} {
     foreach cluster [clusters $sinks] {
@@ -306,13 +308,18 @@ proc levels {sinks depths cells prefix level {at_xy {}}} {
     return $made
   }
   lassign [middle $sinks] x y
+  if {[llength $parent_xy]} {
+    lassign $parent_xy px py
+    set x [expr {$x + $::parent_pull * ($px - $x)}]
+    set y [expr {$y + $::parent_pull * ($py - $y)}]
+  }
   if {[llength $at_xy]} { lassign $at_xy x y }
   set inst [tree_cell [leaf_cell [lindex $cells 0] $sinks] ${prefix}_[incr ::tree_count] $x $y]
   set net [tree_net [$inst getName]_net]
   [output_of $inst] connect $net
   lappend ::tree_levels($prefix,$level) $inst
   foreach group [groups $sinks [lindex $depths 0]] {
-    foreach child [levels $group [lrange $depths 1 end] [lrange $cells 1 end] $prefix [expr {$level + 1}]] {
+    foreach child [levels $group [lrange $depths 1 end] [lrange $cells 1 end] $prefix [expr {$level + 1}] {} [list $x $y]] {
       [input_of $child] connect $net
     }
   }

@@ -180,6 +180,11 @@ set leaf_large_load    80.0
 # median, so that clusters stop at macro edges
 set split_window       0.1
 
+# Share of the way from the middle of a part to the parent cell at which a
+# tree cell below the first level stands. At the middle, registers at the
+# near side of a part went out to it and back.
+set parent_pull        0.4
+
 # Tree cells whose output slew by the placement estimate exceeds this (ns)
 # share their loads with a copy, except those at a gate or multiplexer
 set split_slew         0.35
@@ -201,11 +206,11 @@ set delay_cells {
 # Every branch has an even number of inverters. balance gives the window of
 # the early leaves that get a delay cell.
 set clock_branches {
-  ungated              {start top  depths {1 1 1 1 2} cells {inv inv inv inv inv leaf}}
-  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf}}
-  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf}}
-  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf}}
-  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf}}
+  ungated              {start top  depths {1 1 1 1 2} cells {inv inv inv inv inv leaf} balance 0.3}
+  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
+  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
+  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
+  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
   u_code.u_code_gate   {start root depths {}          cells {sky130_fd_sc_hd__clkinv_8 leaf}
                         pad sky130_fd_sc_hd__clkdlybuf4s25_2}
   io                   {start root depths {2 2}       cells {inv inv inv leaf}}
