@@ -38,12 +38,14 @@ clock multiplexers are sized up to mux2_8. Below the core multiplexer every
 clock gate, the ungated clk_core registers and each divided clock get their
 own branch. A branch halves its registers along the longer side of their
 box, at the widest gap near the median, so that parts stop at macro edges.
-A cell stands at the middle of each part, and each leaf drives at most 32
-registers within a span of 250 um, x and y added. The clock gates stay beside the clock unit, so
+A cell of the first level stands at the middle of its part, or at the
+driver, and each cell below it 40% of the way from the middle of its part
+to its parent. Each leaf drives at most 32 registers within a span of
+250 um, x and y added. The clock gates stay beside the clock unit, so
 that each gate drives one inverter only.
 
 The branches are listed below. Levels count the cells from the driver to the
-register, the leaf included.
+register, the leaf included and delay cells left out.
 
 ======================  =========  ======  =============================================
 Branch                  Registers  Levels  Cells
@@ -55,17 +57,18 @@ u_xform.u_clock_gate    1,410      4       as above
 u_search.u_gate         948        4       as above
 u_code.u_code_gate      21         3       clkdlybuf4s25_2, clkinv_8, leaf
 clk_io                  382        4       clkinv_16, leaves clkinv_8 or clkinv_16
-clk_mem                 28         2 or 3  eight clkbuf_16 at the multiplexer, clkbuf_16
+clk_mem                 28         2       eight clkbuf_16 at the multiplexer, clkbuf_16
 ======================  =========  ======  =============================================
 
 Three passes follow the split. Each cell below the first level takes the
 nearest cell of the level above as its parent, with a cap on fanout. A tree
 cell whose output slew by the placement estimate exceeds 0.35 ns shares its
 loads with a copy beside it, except a cell at a gate or multiplexer, whose
-driver the copy would slow. Leaves of clk_mem that come more than
-0.3 ns ahead of the latest clk_mem register get a delay cell at their
-input. Nets between tree cells are held to met3 and met4. Every branch has
-an even number of inverters, which the script checks.
+driver the copy would slow. In every branch but those of u_code and clk_io,
+a leaf whose registers all come more than 0.3 ns ahead of the latest
+register of the branch gets a delay cell at its input. Nets between tree
+cells are held to met3 and met4. Every branch has an even number of
+inverters, which the script checks.
 
 3. Attempts
 ===========
@@ -95,6 +98,9 @@ r10n    r10l, loads shared also at multiplexers              3.152/3.409/3.677  
 r10o    r10l, clk_mem fan of sixteen                         3.138/3.407/3.675    0.536  4.193/4.491     4.066/4.132
 r10p    r10l, fan keeps its parts, early leaves delayed      3.138/3.413/3.692    0.554  4.065/4.190     4.079/4.133
 r10q    r10p, loads shared also at multiplexers              3.130/3.408/3.697    0.567  4.301/4.463     4.084/4.140
+r10r    r10p, cells pulled to parents, clk_core leaves       2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
+        delayed
+r10s    r10r, overshooting delay cells stepped down          2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
 ======  ===================================================  ===================  =====  ==============  ==============
 
 The same attempts gave the figures below at ff_n40C_1v95, with the setup
@@ -122,6 +128,8 @@ r10n    1.413                0.266  pass             0.10         0.14         1
 r10o    1.407                0.271  pass             0.25         0.14         1,376
 r10p    1.412                0.273  pass             0.16         0.14         1,437
 r10q    1.410                0.274  pass             0.17         0.14         1,090
+r10r    1.328                0.237  pass             0.08         0.07         1,358
+r10s    1.328                0.237  pass             0.08         0.07         1,358
 ======  ===================  =====  ===============  ===========  ===========  ========
 
 In r10b the builder got one net per branch and clkinv cells in its list.
@@ -144,6 +152,18 @@ fan kept its parts and clk_mem skew rose to 0.743 ns, from the leaves beside
 the multiplexer. r10p delays those leaves. Sharing the loads of the fan
 cells (r10n, r10q) loaded the clk_mem multiplexer and made clk_mem later.
 
+In r10p the latest clk_core register (u_xform.t_din0[27] at about
+(2000, 500)) was reached through a cell at the middle of its part, at
+y = 226 um, so registers at the near side of a part went out and back. In
+r10r each cell below the first level stands 40% of the way from that middle
+to its parent, which took 0.12 ns off the latest clk_core register and
+0.17 ns off the mean by the estimate, and lowered the earliest by more. The
+delay cells on early clk_core leaves then held the skew at 0.58 ns. In r10s
+a delay cell that overshoots the latest register of its branch by the
+estimate is stepped down one size, and none did, while three delayed clk_mem
+leaves are the latest clk_mem registers routed (4.10 to 4.14 ns, against
+4.09 ns for the latest leaf without one).
+
 Other changes were judged at the tree step only, by the placement estimate,
 which read 0.0 to 0.12 ns under the routed figures for this tree. A trunk of
 four inverters reached the core multiplexer output 0.14 ns later than two.
@@ -156,77 +176,90 @@ latest clk_core register 0.21 and 0.36 ns later, because the gate then
 drives that wire. A divider flop of sdfxtp_4 in place of sdfxtp_1 was
 0.04 ns slower. Cells placed at the register nearest the middle of a part,
 in place of the middle itself, made clk_io 0.05 ns earlier on the mean and
-widened its skew from 0.09 to 0.24 ns.
+widened its skew from 0.09 to 0.24 ns. Delaying clk_core leaves against
+the latest register of the whole clock, rather than of their branch, left a
+skew of 0.62 ns, because a delay cell loads its parent less than the leaf
+did and hastens the other loads of that parent. Pulling the first cell of
+clk_io toward its root left its latest register as it was.
 
 4. Results
 ==========
 
-The flow keeps r10p. Its routed clock check gives the figures below against
+The flow keeps r10r. Its routed clock check gives the figures below against
 r10a, in ns at ss_100C_1v60.
 
 ===========  ===========  ===========  ===========  ===========  =======
-Clock        r10a mean    r10p mean    r10p latest  r10p skew    Limit
+Clock        r10a mean    r10r mean    r10r latest  r10r skew    Limit
 ===========  ===========  ===========  ===========  ===========  =======
-clk_core     5.434        3.413        3.692        0.554        3.5
-clk_mem      7.180        4.065        4.190        0.260        4.0
-clk_io       5.683        4.079        4.133        0.093        4.0
+clk_core     5.434        3.219        3.457        0.580        3.5
+clk_mem      7.180        3.985        4.137        0.324        4.0
+clk_io       5.683        3.986        4.030        0.381        4.0
 ===========  ===========  ===========  ===========  ===========  =======
 
-clk_mem lags clk_core by 0.65 ns on the mean and clk_io by 0.67 ns. At
-ff_n40C_1v95 every clock passes, with clk_core at 1.41 ns latest and a skew
-of 0.27 ns. The worst slew at a register clock pin at tt_025C_1v80 is
-0.146 ns (u_clocks.io_div_q), on extraction with the nominal rules.
+clk_mem lags clk_core by 0.77 ns on the mean and clk_io by 0.77 ns. At
+ff_n40C_1v95 every clock passes, with clk_core at 1.33 ns latest and a skew
+of 0.24 ns. The worst slew at a register clock pin at tt_025C_1v80 is
+0.145 ns (u_clocks.io_div_q), on extraction with the nominal rules, and the
+worst at the input of a tree cell at ss_100C_1v60 is 0.728 ns.
 
-The timing group of the sign-off check, run on r10a and r10p, gave the
-items below.
+The timing group of the sign-off check, run on r10a, r10p and r10r, gave
+the items below.
 
-==========================================  ====================  ====================
-Item                                        r10a                  r10p
-==========================================  ====================  ====================
-Setup, func, ss_100C_1v60 (ns)              -0.331 (2 ends)       0.000 (met)
-Hold, worst of modes and corners (ns)       0.053                 0.098
-Port skew, shift, scan_clk (ns)             1.548 (limit 1.2)     pass
-Slew, ss_100C_1v60                          pass                  3 pins over
-==========================================  ====================  ====================
+=====================================  ==================  ==================  ==================
+Item                                   r10a                r10p                r10r
+=====================================  ==================  ==================  ==================
+Setup, func, ss_100C_1v60 (ns)         -0.331 (2 ends)     0.000 (met)         0.000 (met)
+Hold, worst of modes and corners (ns)  0.053               0.098               0.066
+Port skew, shift, scan_clk (ns)        1.548 (limit 1.2)   pass                pass
+Slew, ss_100C_1v60                     pass                3 pins over         2 pins over
+=====================================  ==================  ==================  ==================
 
-The three pins of r10p lie on a constant net, from a tie cell through a
-buf_6 at (2328, 446) and 970 um of wire to a buf_8 and a diode before the
-wmask0 pins of u_mem_t2, at 0.823 ns against 0.75 ns. That net passed in
-r10l, where the three pins over were the clk_mem leaf inputs.
+None of these slews is on a clock net. In r10p the three pins lie on a
+constant net, from a tie cell through a buf_6 at (2328, 446) and 970 um of
+wire to a buf_8 and a diode before the wmask0 pins of u_mem_t2, at 0.823 ns
+against 0.75 ns. In r10r the two pins are the A2 input of _32980_ at
+(1584, 335) and the diode beside it, at 0.895 ns, 650 um from the max_cap
+buffer that drives them. Both nets passed in r10l, where the three pins
+over were the clk_mem leaf inputs.
 
-The latest clk_core register of r10p is reached as below, where each
+The latest clk_core register of r10r is reached as below, where each
 arrival is that of the edge which rises at the register::
 
-  trunk_0/Y                           clkinv_16   2975.3  2004.6   0.416
-  trunk_1/Y                           clkinv_16   2479.9  1362.7   0.722
-  u_clocks.u_core_mux.u_cell/X        mux2_8      1661.5  1020.0   1.279
-  u_xform.u_clock_gate.u_cell/GCLK    sdlclkp_4   1695.1  1017.3   1.792
-  ct_u_xform_u_clock_gate_157/Y       clkinv_16   1703.4  1017.3   2.277
-  ct_u_xform_u_clock_gate_215/Y       clkinv_16   2113.7   225.8   2.964
-  ct_u_xform_u_clock_gate_237/Y       clkinv_16   2045.6   413.4   3.422
-  ct_u_xform_u_clock_gate_253/Y       clkinv_16   2009.3   497.8   3.686
+  trunk_0/Y                                clkinv_16   2975.3  2004.6   0.416
+  trunk_1/Y                                clkinv_16   2479.9  1362.7   0.702
+  u_clocks.u_core_mux.u_cell/X             mux2_8      1655.5  1014.6   1.227
+  u_xform.u_clock_gate.u_cell/GCLK         sdlclkp_4   1705.7  1014.6   1.747
+  ct_u_xform_u_clock_gate_157/Y            clkinv_16   1695.6  1017.3   2.270
+  ct_u_xform_u_clock_gate_180_s627/Y       clkinv_16   1623.3   652.8   2.825
+  ct_u_xform_u_clock_gate_200_s610_s634/Y  clkinv_16   1544.7   514.1   3.196
+  ct_u_xform_u_clock_gate_214/Y            clkinv_8    1658.8  1515.0   3.455
 
-The trunk takes 0.72 ns, the multiplexer with its input wire 0.56 ns, the
-gate 0.51 ns and the four inverter levels 1.89 ns. The first of these drives
-the four long wires of its branch from the clock unit, at a slew of 0.56 ns.
+The trunk takes 0.70 ns, the multiplexer with its input wire 0.53 ns, the
+gate 0.52 ns and the four inverter levels 1.71 ns. The last level serves a
+few u_xform registers in the north, 1,000 um from the cell that drives it,
+since the median splits put them with the southern mass of their gate.
 
 5. Open points
 ==============
 
-clk_core, clk_mem and clk_io still miss their insertion limits at
-ss_100C_1v60, by 0.19, 0.19 and 0.13 ns. Between the core multiplexer and
-a divided multiplexer the divider flop, the clock buffer and the
-multiplexer take 1.5 ns, against the planned 1.1 ns, and each
-divided branch needs a further 1.3 to 1.4 ns to cross the die. No branch
-form tried here brought the latest clk_core register under 3.65 ns, and
-runs that differ only in the clk_mem branch spread over 0.05 ns.
+clk_mem and clk_io still miss their insertion limit of 4.0 ns at
+ss_100C_1v60, by 0.14 and 0.03 ns, and clk_core meets its limit with
+0.04 ns to spare and its skew limit with 0.02 ns. Between the core
+multiplexer and a divided multiplexer the divider flop, the clock buffer
+and the multiplexer take 1.5 ns, against the planned 1.1 ns, and each
+divided branch needs a further 1.3 to 1.4 ns to cross the die. Runs that
+differ only in the clk_mem branch spread over 0.05 ns, so the margins of
+clk_core are within that spread.
 
-The final timing report of the flow reads no parasitics, because the
-extraction is written to SPEF and not read back, so its setup and hold
-figures above are without wires. The slew of the constant wmask0 net of
-u_mem_t2 is set by repair and antenna diodes on global routes, outside the
-clock tree, and is left open. Only the timing group of the sign-off check
-was run.
+The two data pins over the slew limit in r10r come from repair and antenna
+diodes on global routes, outside the clock tree, and differ from run to
+run. They are left open. The final timing report of the flow reads no
+parasitics, because the extraction is written to SPEF and not read back,
+so its setup and hold figures above are without wires. Only the timing
+group of the sign-off check was run.
 
-CTS_OPTIONS is no longer read by ``flow/cts.tcl``, while the tools notes
-still describe it as the options of the tree builder.
+The divided clocks lag clk_core by 0.77 ns on the mean, more than the
+planned 0.5 to 0.6 ns, and hold passes in both modes at every corner by
+the sign-off check. CTS_OPTIONS is no longer read by ``flow/cts.tcl``,
+while the tools notes still describe it as the options of the tree
+builder.
