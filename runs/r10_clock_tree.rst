@@ -101,6 +101,9 @@ r10q    r10p, loads shared also at multiplexers              3.130/3.408/3.697  
 r10r    r10p, cells pulled to parents, clk_core leaves       2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
         delayed
 r10s    r10r, overshooting delay cells stepped down          2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
+r10t    r10r, clk_io loads shared above 0.25 ns              2.868/3.243/3.482    0.614  3.987/4.133     3.848/3.893
+r10u    r10t, clkinv_8 first cell at u_fold.u_load_gate      2.999/3.321/3.727    0.728  3.999/4.149     3.949/3.995
+r10v    r10r, clk_io loads shared above 0.30 ns              2.853/3.236/3.480    0.627  4.005/4.147     3.970/4.147
 ======  ===================================================  ===================  =====  ==============  ==============
 
 The same attempts gave the figures below at ff_n40C_1v95, with the setup
@@ -130,6 +133,9 @@ r10p    1.412                0.273  pass             0.16         0.14         1
 r10q    1.410                0.274  pass             0.17         0.14         1,090
 r10r    1.328                0.237  pass             0.08         0.07         1,358
 r10s    1.328                0.237  pass             0.08         0.07         1,358
+r10t    1.340                0.253  pass             0.38         0.07         1,731
+r10u    1.390                0.253  pass             0.32         0.06         1,620
+r10v    1.347                0.264  pass             0.21         0.07         1,039
 ======  ===================  =====  ===============  ===========  ===========  ========
 
 In r10b the builder got one net per branch and clkinv cells in its list.
@@ -163,6 +169,15 @@ a delay cell that overshoots the latest register of its branch by the
 estimate is stepped down one size, and none did, while three delayed clk_mem
 leaves are the latest clk_mem registers routed (4.10 to 4.14 ns, against
 4.09 ns for the latest leaf without one).
+
+r10t shares the loads of clk_io cells from 0.25 ns of slew, in place of
+0.35 ns, and brought clk_io to 3.89 ns, but the clk_core skew of the same
+run rose to 0.614 ns, although no clk_core cell changed. A clkinv_8 first
+cell on the early u_fold.u_load_gate branch (r10u) made that branch
+0.46 ns later instead of the 0.15 ns sought. With a threshold of 0.30 ns
+(r10v) clk_io came out at 4.15 ns. Changes in one branch move the
+legalized cells and routes of the others, so figures of other branches
+shift by up to 0.07 ns between such runs.
 
 Other changes were judged at the tree step only, by the placement estimate,
 which read 0.0 to 0.12 ns under the routed figures for this tree. A trunk of
@@ -248,8 +263,9 @@ ss_100C_1v60, by 0.14 and 0.03 ns, and clk_core meets its limit with
 multiplexer and a divided multiplexer the divider flop, the clock buffer
 and the multiplexer take 1.5 ns, against the planned 1.1 ns, and each
 divided branch needs a further 1.3 to 1.4 ns to cross the die. Runs that
-differ only in the clk_mem branch spread over 0.05 ns, so the margins of
-clk_core are within that spread.
+differ in one branch only moved the others by up to 0.07 ns, so the margins
+of clk_core are within that spread, and r10t met clk_io but lost the
+clk_core skew.
 
 The two data pins over the slew limit in r10r come from repair and antenna
 diodes on global routes, outside the clock tree, and differ from run to
