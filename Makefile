@@ -239,7 +239,6 @@ LAYER_MAP   := $(KIT_DIR)/libs.tech/klayout/tech/sky130A.map
 CHECK_WALL  := 1800
 SIGNOFF_JOBS := 8
 
-export CTS_OPTIONS
 
 # Repair after the tree times func and shift together
 FLOW_SDC := constraints/psyllid_acq.flow.sdc $(FUNC_SDC)

@@ -427,6 +427,16 @@ foreach root {core mem io} {
   replace_cell [get_cells [dict get $clock_roots $root]] $clock_mux_cell
 }
 
+# Divider sizes
+# A divider flop of the smallest drive took 0.8 ns from clock to output at
+# the slow corner, against 1.1 ns planned for flop, buffer and multiplexer.
+foreach pattern $divider_flops {
+  replace_cell [get_cells $pattern] $divider_flop_cell
+}
+foreach buffer {u_clocks.u_mem_buffer.u_cell u_clocks.u_io_buffer.u_cell} {
+  replace_cell [get_cells $buffer] $divider_buffer_cell
+}
+
 # Divider flops off the root net while the tree is built
 # They go back on it once the branches stand, so that they are no sinks of
 # the ungated branch.
@@ -496,15 +506,20 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # Early leaves delayed
-# Where a branch gives a window, a leaf whose registers are all earlier than
-# the latest of the branch by more than it gets a delay cell at its input,
-# the largest that keeps it at or below that latest.
+# A leaf whose registers are all earlier than the latest of their clock by
+# more than the branch's balance window gets the smallest delay cell that
+# brings it inside the window, or the largest that keeps it clock_pad_gap
+# below that latest.
+# Padding only up to the window leaves room for the difference between the
+# placement estimate and the routed tree, which made padded leaves the
+# latest of their clock when they were padded up to the latest.
+estimate_parasitics -placement
+set domain_leaves {}
+set domain_latest {}
 dict for {name spec} $clock_branches {
   if {![dict exists $spec balance]} continue
+  set domain [expr {$name in {mem io} ? $name : "core"}]
   set prefix ct_[string map {. _} $name]
-  estimate_parasitics -placement
-  set leaves {}
-  set latest 0.0
   foreach inst $tree_cells {
     if {![string match ${prefix}_* [$inst getName]]} continue
     set arrivals {}
@@ -517,17 +532,26 @@ dict for {name spec} $clock_branches {
     }
     if {[llength $arrivals] == 0} continue
     set leaf_latest [tcl::mathfunc::max {*}$arrivals]
-    set latest [expr {max($latest, $leaf_latest)}]
-    lappend leaves [list $inst $leaf_latest]
+    dict lappend domain_leaves $domain [list $inst $leaf_latest [dict get $spec balance]]
+    if {![dict exists $domain_latest $domain] || $leaf_latest > [dict get $domain_latest $domain]} {
+      dict set domain_latest $domain $leaf_latest
+    }
   }
+}
+
+dict for {domain leaves} $domain_leaves {
+  set latest  [dict get $domain_latest $domain]
   set delayed 0
   foreach leaf $leaves {
-    lassign $leaf inst leaf_latest
-    set room [expr {$latest - $leaf_latest}]
-    if {$room <= [dict get $spec balance]} continue
+    lassign $leaf inst leaf_latest window
+    set deficit [expr {$latest - $window - $leaf_latest}]
+    set ceiling [expr {$latest - $clock_pad_gap - $leaf_latest}]
+    if {$deficit <= 0} continue
     set chosen {}
     foreach {master delay} $delay_cells {
-      if {$delay <= $room} { set chosen $master }
+      if {$delay > $ceiling} break
+      set chosen $master
+      if {$delay >= $deficit} break
     }
     if {$chosen eq ""} continue
     set cell [tree_cell $chosen [$inst getName]_d[incr tree_count] {*}[cell_at $inst]]
@@ -540,7 +564,7 @@ dict for {name spec} $clock_branches {
     $input connect $delay_net
     incr delayed
   }
-  puts [format "Clock tree: %s latest %.3f ns, %d leaves delayed" $name $latest $delayed]
+  puts [format "Clock tree: %s latest %.3f ns, %d leaves delayed" $domain $latest $delayed]
 }
 
 global_connect

@@ -29,6 +29,15 @@ global_placement \
 # Electrical repair on the placed wires, with the kit cells and macros that
 # the RTL instantiates left as they are
 estimate_parasitics -placement
+
+# Tie cells beside their loads
+# One tie cell held the write enables of five macros across the die, and
+# the buffers that repair put on that net broke the slew limit after
+# extraction. The macros are no dont_touch until the ties are split.
+unset_dont_touch [get_cells {*.u_macro}]
+repair_tie_fanout -separation 5 $tie_master/LO
+repair_tie_fanout -separation 5 $tie_master/HI
+
 set_dont_touch [get_cells {*.u_cell *.u_macro}]
 repair_design
 repair_timing -setup -setup_margin 0.0

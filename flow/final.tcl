@@ -29,6 +29,7 @@ file mkdir $reports_dir
 define_process_corner -ext_model_index 0 $slow_rc_rules
 extract_parasitics -ext_model_file $slow_rc_rules
 write_spef $results_dir/final.spef
+read_spef  $results_dir/final.spef
 
 report_checks -path_delay max -scenes $slow_corner -group_path_count 10 \
   -fields {slew capacitance fanout} > $reports_dir/final_setup.rpt

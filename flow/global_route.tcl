@@ -42,6 +42,10 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+
+# Timing repair strings buffers that it does not size for slew, which left
+# ten of them over the slew limit after extraction
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 global_route -end_incremental
@@ -62,6 +66,15 @@ foreach net [$block getNets] {
 }
 puts "Antennas: $clock_nets clock nets left out"
 repair_antennas $diode_master -diode_only -iterations 5 -ratio_margin $antenna_margin
+
+# Slews after the diodes
+# Nets that took diodes were among those over the slew limit after
+# extraction, so electrical repair runs once more on the routes with them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $reports_dir/grt_antenna.rpt
 

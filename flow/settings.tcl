@@ -162,6 +162,8 @@ set trunk_rule         clock_trunk
 
 # Multiplexers of the clock unit, sized up from the mux2_4 of the netlist
 set clock_mux_cell     sky130_fd_sc_hd__mux2_8
+set divider_flop_cell  sky130_fd_sc_hd__sdfxtp_4
+set divider_buffer_cell sky130_fd_sc_hd__clkbuf_8
 
 # Trunk of two inverters, one beside the clk_core pin and one in the channel
 # east of the t1 bank, half way to the clock unit
@@ -200,25 +202,28 @@ set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.62
 }
 
+# Least distance (ns) that a padded leaf keeps from the latest of its clock
+set clock_pad_gap  0.15
+
 # Branches of the tree, by clock gate, the ungated clk_core registers and the
 # divided clocks. Each level halves its group as many times as its entry in
 # depths says, and cells lists the cell of every level, leaf last. start
 # tells where the first level stands: root puts one cell at the driver and
 # the first level at the middle of the group, top puts the first level at
 # the driver, and fan puts one first-level cell for each part at the driver.
-# Every branch has an even number of inverters. balance gives the window of
-# the early leaves that get a delay cell.
+# Every branch has an even number of inverters. balance gives the window
+# (ns) below the latest of the clock within which its leaves are padded.
 set clock_branches {
-  ungated              {start top  depths {1 1 1 1 2} cells {inv inv inv inv inv leaf} balance 0.3}
-  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
-  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
-  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
-  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.3}
+  ungated              {start top  depths {1 1 1 1 2} cells {inv inv inv inv inv leaf} balance 0.4}
+  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
+  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
+  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
+  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
   u_code.u_code_gate   {start root depths {}          cells {sky130_fd_sc_hd__clkinv_8 leaf}
                         pad sky130_fd_sc_hd__clkdlybuf4s25_2}
   io                   {start root depths {2 2}       cells {inv inv inv leaf}}
   mem                  {start fan  depths {3 0}       cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
-                        balance 0.3}
+                        balance 0.4}
 }
 
 # Hold slack kept in hand after the tree, for the difference between the
@@ -242,7 +247,7 @@ set layer_adjustments {
 }
 
 # Margins of electrical repair on global routes, in percent
-set route_slew_margin 10
+set route_slew_margin 30
 set route_cap_margin  10
 
 # Antenna repair

@@ -1,16 +1,16 @@
 .. =============================================================================
-.. r10_clock_tree.rst
+.. r11_clock_tree.rst
 .. Clock tree built by script below the core multiplexer
 .. =============================================================================
 
 ==============================
-r10: clock tree by script
+r11: clock tree by script
 ==============================
 
 1. Cause
 ========
 
-The flow of r08 was run again on the current placement as r10a. Its routed
+The flow of r08 was run again on the current placement as r11a. Its routed
 clock check at ss_100C_1v60 gave a clk_core latency of 5.25 to 5.71 ns
 against the limit of 3.5 ns. The latest clk_core path ran through the
 builder's trunk of two clkbuf_16 cells, the mux2_4 core multiplexer, two
@@ -81,29 +81,29 @@ ss_100C_1v60 from the clk_core pin.
 Run     Change                                               clk_core             Skew   clk_mem         clk_io
                                                              earliest/mean/last          mean/latest     mean/latest
 ======  ===================================================  ===================  =====  ==============  ==============
-r10a    r08 flow                                             5.250/5.434/5.705    0.455  7.180/7.307     5.683/5.732
-r10b    Builder per net, inverters, own trunk, mux2_8        2.343/3.772/4.122    1.779  4.688/4.783     3.886/3.911
-r10c    Own tree, first form                                 3.124/3.409/3.777    0.652  4.440/4.606     4.020/4.086
-r10d    clk_mem as a fan of clkbuf_16, faster code pad       3.124/3.430/3.758    0.634  4.076/4.303     4.049/4.106
-r10e    Loads shared on slow upper nets                      3.153/3.443/3.722    0.569  4.101/4.294     4.075/4.129
-r10f    Builder keeps the tree, rule on root nets            3.142/3.429/3.706    0.565  4.082/4.276     4.020/4.073
-r10g    Builder keeps the tree, rule on all upper nets       3.128/3.389/3.673    0.546  4.049/4.232     3.973/4.028
-r10h    r10e written into the flow                           3.122/3.390/3.645    0.524  4.065/4.297     4.046/4.104
-r10i    r10h, builder keeps the tree                         3.154/3.411/3.674    0.520  4.039/4.270     4.065/4.118
-r10j    r10h, clk_mem fan keeps its parts                    3.144/3.410/3.686    0.543  3.899/4.148     4.101/4.161
-r10k    r10j, clk_mem fan of clkinv_16, inverter leaves      3.132/3.422/3.696    0.564  4.024/4.195     4.093/4.144
-r10l    r10h, clkbuf_16 leaves on clk_mem                    3.118/3.388/3.671    0.553  4.070/4.223     4.054/4.112
-r10m    r10l, double spacing on upper nets                   3.085/3.373/3.657    0.572  4.058/4.256     4.014/4.071
-r10n    r10l, loads shared also at multiplexers              3.152/3.409/3.677    0.525  4.091/4.426     4.178/4.233
-r10o    r10l, clk_mem fan of sixteen                         3.138/3.407/3.675    0.536  4.193/4.491     4.066/4.132
-r10p    r10l, fan keeps its parts, early leaves delayed      3.138/3.413/3.692    0.554  4.065/4.190     4.079/4.133
-r10q    r10p, loads shared also at multiplexers              3.130/3.408/3.697    0.567  4.301/4.463     4.084/4.140
-r10r    r10p, cells pulled to parents, clk_core leaves       2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
+r11a    r08 flow                                             5.250/5.434/5.705    0.455  7.180/7.307     5.683/5.732
+r11b    Builder per net, inverters, own trunk, mux2_8        2.343/3.772/4.122    1.779  4.688/4.783     3.886/3.911
+r11c    Own tree, first form                                 3.124/3.409/3.777    0.652  4.440/4.606     4.020/4.086
+r11d    clk_mem as a fan of clkbuf_16, faster code pad       3.124/3.430/3.758    0.634  4.076/4.303     4.049/4.106
+r11e    Loads shared on slow upper nets                      3.153/3.443/3.722    0.569  4.101/4.294     4.075/4.129
+r11f    Builder keeps the tree, rule on root nets            3.142/3.429/3.706    0.565  4.082/4.276     4.020/4.073
+r11g    Builder keeps the tree, rule on all upper nets       3.128/3.389/3.673    0.546  4.049/4.232     3.973/4.028
+r11h    r11e written into the flow                           3.122/3.390/3.645    0.524  4.065/4.297     4.046/4.104
+r11i    r11h, builder keeps the tree                         3.154/3.411/3.674    0.520  4.039/4.270     4.065/4.118
+r11j    r11h, clk_mem fan keeps its parts                    3.144/3.410/3.686    0.543  3.899/4.148     4.101/4.161
+r11k    r11j, clk_mem fan of clkinv_16, inverter leaves      3.132/3.422/3.696    0.564  4.024/4.195     4.093/4.144
+r11l    r11h, clkbuf_16 leaves on clk_mem                    3.118/3.388/3.671    0.553  4.070/4.223     4.054/4.112
+r11m    r11l, double spacing on upper nets                   3.085/3.373/3.657    0.572  4.058/4.256     4.014/4.071
+r11n    r11l, loads shared also at multiplexers              3.152/3.409/3.677    0.525  4.091/4.426     4.178/4.233
+r11o    r11l, clk_mem fan of sixteen                         3.138/3.407/3.675    0.536  4.193/4.491     4.066/4.132
+r11p    r11l, fan keeps its parts, early leaves delayed      3.138/3.413/3.692    0.554  4.065/4.190     4.079/4.133
+r11q    r11p, loads shared also at multiplexers              3.130/3.408/3.697    0.567  4.301/4.463     4.084/4.140
+r11r    r11p, cells pulled to parents, clk_core leaves       2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
         delayed
-r10s    r10r, overshooting delay cells stepped down          2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
-r10t    r10r, clk_io loads shared above 0.25 ns              2.868/3.243/3.482    0.614  3.987/4.133     3.848/3.893
-r10u    r10t, clkinv_8 first cell at u_fold.u_load_gate      2.999/3.321/3.727    0.728  3.999/4.149     3.949/3.995
-r10v    r10r, clk_io loads shared above 0.30 ns              2.853/3.236/3.480    0.627  4.005/4.147     3.970/4.147
+r11s    r11r, overshooting delay cells stepped down          2.877/3.219/3.457    0.580  3.985/4.137     3.986/4.030
+r11t    r11r, clk_io loads shared above 0.25 ns              2.868/3.243/3.482    0.614  3.987/4.133     3.848/3.893
+r11u    r11t, clkinv_8 first cell at u_fold.u_load_gate      2.999/3.321/3.727    0.728  3.999/4.149     3.949/3.995
+r11v    r11r, clk_io loads shared above 0.30 ns              2.853/3.236/3.480    0.627  4.005/4.147     3.970/4.147
 ======  ===================================================  ===================  =====  ==============  ==============
 
 The same attempts gave the figures below at ff_n40C_1v95, with the setup
@@ -114,68 +114,68 @@ and hold slack of the final timing report and the global route overflow
 Run     clk_core latest      Skew   Check at         Setup WNS    Hold WNS     Overflow
         ff_n40C_1v95                ff_n40C_1v95     ns           ns
 ======  ===================  =====  ===============  ===========  ===========  ========
-r10a    2.084                0.183  pass             0.85         -0.04        2,017
-r10b    1.553                0.666  fail             0.66         0.09         3,050
-r10c    1.449                0.267  pass             0.20         -0.03        1,314
-r10d    1.458                0.326  pass             0.18         0.08         1,206
-r10e    1.425                0.280  pass             0.08         0.14         1,457
-r10f    1.419                0.278  pass             0.05         0.14         1,487
-r10g    1.410                0.276  pass             0.05         0.14         2,871
-r10h    1.401                0.269  pass             0.15         0.14         1,161
-r10i    1.419                0.272  pass             0.13         0.14         1,401
-r10j    1.412                0.266  pass             0.20         0.14         1,387
-r10k    1.421                0.286  pass             0.02         0.14         4,562
-r10l    1.403                0.271  pass             0.15         0.14         1,336
-r10m    1.401                0.278  pass             0.16         0.14         2,266
-r10n    1.413                0.266  pass             0.10         0.14         1,808
-r10o    1.407                0.271  pass             0.25         0.14         1,376
-r10p    1.412                0.273  pass             0.16         0.14         1,437
-r10q    1.410                0.274  pass             0.17         0.14         1,090
-r10r    1.328                0.237  pass             0.08         0.07         1,358
-r10s    1.328                0.237  pass             0.08         0.07         1,358
-r10t    1.340                0.253  pass             0.38         0.07         1,731
-r10u    1.390                0.253  pass             0.32         0.06         1,620
-r10v    1.347                0.264  pass             0.21         0.07         1,039
+r11a    2.084                0.183  pass             0.85         -0.04        2,017
+r11b    1.553                0.666  fail             0.66         0.09         3,050
+r11c    1.449                0.267  pass             0.20         -0.03        1,314
+r11d    1.458                0.326  pass             0.18         0.08         1,206
+r11e    1.425                0.280  pass             0.08         0.14         1,457
+r11f    1.419                0.278  pass             0.05         0.14         1,487
+r11g    1.410                0.276  pass             0.05         0.14         2,871
+r11h    1.401                0.269  pass             0.15         0.14         1,161
+r11i    1.419                0.272  pass             0.13         0.14         1,401
+r11j    1.412                0.266  pass             0.20         0.14         1,387
+r11k    1.421                0.286  pass             0.02         0.14         4,562
+r11l    1.403                0.271  pass             0.15         0.14         1,336
+r11m    1.401                0.278  pass             0.16         0.14         2,266
+r11n    1.413                0.266  pass             0.10         0.14         1,808
+r11o    1.407                0.271  pass             0.25         0.14         1,376
+r11p    1.412                0.273  pass             0.16         0.14         1,437
+r11q    1.410                0.274  pass             0.17         0.14         1,090
+r11r    1.328                0.237  pass             0.08         0.07         1,358
+r11s    1.328                0.237  pass             0.08         0.07         1,358
+r11t    1.340                0.253  pass             0.38         0.07         1,731
+r11u    1.390                0.253  pass             0.32         0.06         1,620
+r11v    1.347                0.264  pass             0.21         0.07         1,039
 ======  ===================  =====  ===============  ===========  ===========  ========
 
-In r10b the builder got one net per branch and clkinv cells in its list.
+In r11b the builder got one net per branch and clkinv cells in its list.
 The code gate branch, with 21 registers, was 1.4 ns early, and clk_io led
 clk_core by 0.028 ns on the mean at ff_n40C_1v95. The builder still
 needed 1.7 to 2.2 ns below each gate by the placement estimate, against
-1.5 to 1.7 ns for the branches of r10c.
+1.5 to 1.7 ns for the branches of r11c.
 
-Rules from the builder (r10f, r10i) moved the figures by less than the
+Rules from the builder (r11f, r11i) moved the figures by less than the
 spread between runs of the same tree. Double spacing on every upper net
-(r10g, r10m) took 0.01 to 0.05 ns off the latest clk_core register, but
-raised the overflow over the 2,017 tracks of r10a. r10k raised it to 4,562
-tracks as well. In r10h and r10l the nearest-parent pass also ran on the
+(r11g, r11m) took 0.01 to 0.05 ns off the latest clk_core register, but
+raised the overflow over the 2,017 tracks of r11a. r11k raised it to 4,562
+tracks as well. In r11h and r11l the nearest-parent pass also ran on the
 clk_mem fan, whose first cells all stand at the multiplexer, so leaves went
-to fan cells by list order and their nets crossed the die. In r10l this put
+to fan cells by list order and their nets crossed the die. In r11l this put
 three clk_mem leaf inputs at 0.754 to 0.757 ns, over the slew limit of
-0.75 ns in the constraints, and in r10h a clkbuf_8 leaf that was legalized
-440 um from the u_mem_s0 clk0 pin gave 0.211 ns at tt_025C_1v80. In r10j the
+0.75 ns in the constraints, and in r11h a clkbuf_8 leaf that was legalized
+440 um from the u_mem_s0 clk0 pin gave 0.211 ns at tt_025C_1v80. In r11j the
 fan kept its parts and clk_mem skew rose to 0.743 ns, from the leaves beside
-the multiplexer. r10p delays those leaves. Sharing the loads of the fan
-cells (r10n, r10q) loaded the clk_mem multiplexer and made clk_mem later.
+the multiplexer. r11p delays those leaves. Sharing the loads of the fan
+cells (r11n, r11q) loaded the clk_mem multiplexer and made clk_mem later.
 
-In r10p the latest clk_core register (u_xform.t_din0[27] at about
+In r11p the latest clk_core register (u_xform.t_din0[27] at about
 (2000, 500)) was reached through a cell at the middle of its part, at
 y = 226 um, so registers at the near side of a part went out and back. In
-r10r each cell below the first level stands 40% of the way from that middle
+r11r each cell below the first level stands 40% of the way from that middle
 to its parent, which took 0.12 ns off the latest clk_core register and
 0.17 ns off the mean by the estimate, and lowered the earliest by more. The
-delay cells on early clk_core leaves then held the skew at 0.58 ns. In r10s
+delay cells on early clk_core leaves then held the skew at 0.58 ns. In r11s
 a delay cell that overshoots the latest register of its branch by the
 estimate is stepped down one size, and none did, while three delayed clk_mem
 leaves are the latest clk_mem registers routed (4.10 to 4.14 ns, against
 4.09 ns for the latest leaf without one).
 
-r10t shares the loads of clk_io cells from 0.25 ns of slew, in place of
+r11t shares the loads of clk_io cells from 0.25 ns of slew, in place of
 0.35 ns, and brought clk_io to 3.89 ns, but the clk_core skew of the same
 run rose to 0.614 ns, although no clk_core cell changed. A clkinv_8 first
-cell on the early u_fold.u_load_gate branch (r10u) made that branch
+cell on the early u_fold.u_load_gate branch (r11u) made that branch
 0.46 ns later instead of the 0.15 ns sought. With a threshold of 0.30 ns
-(r10v) clk_io came out at 4.15 ns. Changes in one branch move the
+(r11v) clk_io came out at 4.15 ns. Changes in one branch move the
 legalized cells and routes of the others, so figures of other branches
 shift by up to 0.07 ns between such runs.
 
@@ -200,11 +200,11 @@ clk_io toward its root left its latest register as it was.
 4. Results
 ==========
 
-The flow keeps r10r. Its routed clock check gives the figures below against
-r10a, in ns at ss_100C_1v60.
+The flow keeps r11r. Its routed clock check gives the figures below against
+r11a, in ns at ss_100C_1v60.
 
 ===========  ===========  ===========  ===========  ===========  =======
-Clock        r10a mean    r10r mean    r10r latest  r10r skew    Limit
+Clock        r11a mean    r11r mean    r11r latest  r11r skew    Limit
 ===========  ===========  ===========  ===========  ===========  =======
 clk_core     5.434        3.219        3.457        0.580        3.5
 clk_mem      7.180        3.985        4.137        0.324        4.0
@@ -217,11 +217,11 @@ of 0.24 ns. The worst slew at a register clock pin at tt_025C_1v80 is
 0.145 ns (u_clocks.io_div_q), on extraction with the nominal rules, and the
 worst at the input of a tree cell at ss_100C_1v60 is 0.728 ns.
 
-The timing group of the sign-off check, run on r10a, r10p and r10r, gave
+The timing group of the sign-off check, run on r11a, r11p and r11r, gave
 the items below.
 
 =====================================  ==================  ==================  ==================
-Item                                   r10a                r10p                r10r
+Item                                   r11a                r11p                r11r
 =====================================  ==================  ==================  ==================
 Setup, func, ss_100C_1v60 (ns)         -0.331 (2 ends)     0.000 (met)         0.000 (met)
 Hold, worst of modes and corners (ns)  0.053               0.098               0.066
@@ -229,15 +229,15 @@ Port skew, shift, scan_clk (ns)        1.548 (limit 1.2)   pass                p
 Slew, ss_100C_1v60                     pass                3 pins over         2 pins over
 =====================================  ==================  ==================  ==================
 
-None of these slews is on a clock net. In r10p the three pins lie on a
+None of these slews is on a clock net. In r11p the three pins lie on a
 constant net, from a tie cell through a buf_6 at (2328, 446) and 970 um of
 wire to a buf_8 and a diode before the wmask0 pins of u_mem_t2, at 0.823 ns
-against 0.75 ns. In r10r the two pins are the A2 input of _32980_ at
+against 0.75 ns. In r11r the two pins are the A2 input of _32980_ at
 (1584, 335) and the diode beside it, at 0.895 ns, 650 um from the max_cap
-buffer that drives them. Both nets passed in r10l, where the three pins
+buffer that drives them. Both nets passed in r11l, where the three pins
 over were the clk_mem leaf inputs.
 
-The latest clk_core register of r10r is reached as below, where each
+The latest clk_core register of r11r is reached as below, where each
 arrival is that of the edge which rises at the register::
 
   trunk_0/Y                                clkinv_16   2975.3  2004.6   0.416
@@ -264,10 +264,10 @@ multiplexer and a divided multiplexer the divider flop, the clock buffer
 and the multiplexer take 1.5 ns, against the planned 1.1 ns, and each
 divided branch needs a further 1.3 to 1.4 ns to cross the die. Runs that
 differ in one branch only moved the others by up to 0.07 ns, so the margins
-of clk_core are within that spread, and r10t met clk_io but lost the
+of clk_core are within that spread, and r11t met clk_io but lost the
 clk_core skew.
 
-The two data pins over the slew limit in r10r come from repair and antenna
+The two data pins over the slew limit in r11r come from repair and antenna
 diodes on global routes, outside the clock tree, and differ from run to
 run. They are left open. The final timing report of the flow reads no
 parasitics, because the extraction is written to SPEF and not read back,
