@@ -107,13 +107,3 @@ SIM_TIMEOUT := 900
 simulate = timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --seed 1 \
   --top $(1) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify -Itb \
   $(SIM_MODELS) $(3) > $(2) 2>&1
-
-# =============================================================================
-# Clock tree options
-# =============================================================================
-
-# Options of the tree builder beside OpenROAD's own, taken by flow/cts.tcl.
-# laypnr spends skew on timing unless -max_skew bounds it. Without
-# -no_tree_balance it delays a tree to match a later one (CTS-0957), which
-# added about 0.5 ns to clk_core and the divided trees alike.
-CTS_OPTIONS := -max_skew 0.3 -no_tree_balance
