@@ -483,6 +483,9 @@ foreach root {mem io} {
 }
 
 # Heavy nets shared
+# Cells at the clk_mem multiplexer share too. Each first cell of the
+# clk_mem fan drove up to three far leaves at 0.80 ns of slew after
+# extraction, and a copy adds one clkbuf_16 input to the multiplexer.
 foreach iterm $divider_clocks {
   $iterm connect $root_net
 }
@@ -492,7 +495,7 @@ for {set round 0} {$round < 2} {incr round} {
   set shared 0
   foreach inst [lrange $tree_cells 2 end] {
     set parent [[[input_of $inst] getNet] getFirstOutput]
-    if {$parent eq "NULL" || ![string match ct_* [[$parent getInst] getName]]
+    if {$parent eq "NULL" || !([string match ct_* [[$parent getInst] getName]] || [[$parent getInst] getName] eq [dict get $clock_roots mem])
         || [string match *_pad* [[$parent getInst] getName]]
         || [string match *_pad* [$inst getName]]} {
       continue

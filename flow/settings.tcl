@@ -205,6 +205,10 @@ set delay_cells {
 # Least distance (ns) that a padded leaf keeps from the latest of its clock
 set clock_pad_gap  0.15
 
+# The first cells of the ungated branch are clkinv_8, so that the root net
+# at the divider flops stays within the clock slew limit at the typical
+# corner (152 ps with clkinv_16, limit 150).
+
 # Branches of the tree, by clock gate, the ungated clk_core registers and the
 # divided clocks. Each level halves its group as many times as its entry in
 # depths says, and cells lists the cell of every level, leaf last. start
@@ -214,7 +218,7 @@ set clock_pad_gap  0.15
 # Every branch has an even number of inverters. balance gives the window
 # (ns) below the latest of the clock within which its leaves are padded.
 set clock_branches {
-  ungated              {start top  depths {1 1 1 1 2} cells {inv inv inv inv inv leaf} balance 0.4}
+  ungated              {start top  depths {1 1 1 1 2} cells {sky130_fd_sc_hd__clkinv_8 inv inv inv inv leaf} balance 0.4}
   u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
   u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
   u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
