@@ -46,7 +46,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Timing repair strings buffers that it does not size for slew, which left
 # ten of them over the slew limit after extraction
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 

@@ -98,6 +98,10 @@ set lockup_master  sky130_fd_sc_hd__dlxtn_1
 set lockup_prefix  scan_lockup_
 set boundary_latch_patterns {u_port_boundary.* u_mem_*.u_boundary.* u_mem_*.masked.u_mask.*}
 set tie_master     sky130_fd_sc_hd__conb_1
+
+# and2_0 abutting o21ai_0 broke npc.2 in sign-off DRC, like the tie cells,
+# so the last legalization keeps a site free beside it too
+set npc_padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set port_buffer    sky130_fd_sc_hd__buf_4
 
 # Flops and their scan twins
