@@ -38,7 +38,9 @@ status of each cover is given in section 2.
        An insertion budget per segment (specification, section 9). Every
        divided-clock sink within 3.8 mm of the clk_core pin.
      - Floorplan check (sink distances) at every placement. Insertion and
-       skew measurement on the routed layout at both corners.
+       skew measurement on the routed layout at both corners. Still open
+       through the dividers: run r12 gave clk_mem 4.231 ns and clk_io
+       4.001 ns at ss_100C_1v60, with clk_core within its limits.
    * - R2
      - Serious
      - An asynchronous reset assertion clears a core word between clk_io

@@ -23,6 +23,22 @@ r02    placement        -1.99     -98.83    0.00                                
 r03    placement        0.00      0.00      0.00                                     r03_placement_closure.rst
 r04    placement        -4.90               0.00                                     r04_boundary_latches.rst
 r05    placement        0.00      0.00      0.00                       3,026,055     r04_boundary_latches.rst
+r06    GDS              -2.63               -1.97               0      3,071,053     route.rst
+r07    detailed route                                 9,063                          r07_port_region.rst
+r08    GDS              -0.21               0.07      4,724     0                    r08_clock_tree.rst
+r09    GDS              -0.04               0.10      4,568     0                    r09_modes_and_ports.rst
+r10    sign-off         -0.33     -0.62     0.05      2,017     0      3,055,703     r10_first_signoff.rst
+r11    GDS              0.00                0.07      1,358                          r11_clock_tree.rst
+r12    sign-off         0.00      0.00      0.06      1,924     0      3,048,479     r12_signoff.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
-Overflow and DRC counts start with global and detailed routing.
+Overflow and DRC counts start with global and detailed routing. From r06 on,
+timing is sign-off's on extracted wires, hold is the worst of both modes and
+all corners, overflow is the global-route excess over the adjusted capacity
+(none over the real one from r08 on), and DRC counts the router's violations
+or, in a sign-off run, those of the sign-off deck. r06 and r07 ran on earlier
+netlists; r08 to r11 on 32,652 cells; r12 on the frozen netlist of 32,491.
+
+``runs/signoff.csv`` holds the main figures of the last complete sign-off.
+It is written by sign-off itself, through ``make signoff SIGNOFF_FLAGS=--record``,
+and sign-off's record check holds later runs to it.

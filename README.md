@@ -16,17 +16,19 @@ candidates on a second packet port. It is hardened flat in sky130hd at
 clocks (clk_core, and clk_mem and clk_io divided on the block) and a scan
 shift mode.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed layout of the run in section 2 (`make ci-flow`):
-snapshot store in the north-west, the four transform banks in the centre, code
-store and surface in the east column, and the PLL keep-out in the north-east
+The picture shows the routed layout of run r12 (`make picture`): snapshot
+store in the north-west, the four transform banks in the centre, code store
+and surface in the east column, and the PLL keep-out in the north-east
 corner.
 
-**The block is not signed off.** The design is placed at full size with
-placed timing met at the slow corner; clock tree, routing, GDS and the full
-sign-off run are the current work, and every open item stands in
-`signoff/pending`.
+The RTL is frozen, and the frozen netlist is routed to GDS. Sign-off of run
+r12 ends with SIGNOFF PASS. Two targets of the requirements that sign-off
+does not measure are still missed: insertion delay through either divider,
+which the project's clock check measures, is 4.231 ns (clk_mem) and
+4.001 ns (clk_io) against 4.0 ns. They stand in `signoff/pending`, and
+`make signoff` fails on them.
 
 ## 1. Targets and results
 
@@ -35,29 +37,38 @@ so far and the run that gave each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Placed WNS 0.00 ns, TNS 0.00 ns (estimated wires) | runs/r05, placement |
+| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Setup met in both modes at every corner, on extracted wires | runs/r12, sign-off |
+| Hold | met at ss and ff | Met, worst 0.055 ns | runs/r12, sign-off |
 | Transform time | at most 5,400 cycles | 5,133 cycles | testbench workload |
 | Satellite time | at most 5,100,000 cycles | 4,884,787 cycles | testbench workload |
-| Cells | about 39,000 placed (16 lanes planned) | 33,223 after synthesis at 16 lanes, 27,054 at 8 | runs/r01 |
-| Utilization at the floorplan | 46% | 45.9% | runs/r05 |
-| Die | 1.6:1, long side east-west | 3,246.7 x 2,029.1 um | runs/r05 |
-| Divided-clock sinks from the clk_core pin | at most 3.8 mm | 3.71 mm | runs/r05 |
-| Insertion delay, skew | 3.5 ns, 4.0 ns, 0.6 ns | not measured yet | |
-| Hold at ss and ff | met | not measured yet | |
-| Static IR drop | at most 3% per rail | not measured yet | |
+| Cells | about 39,000 placed (16 lanes planned) | 32,491 after synthesis of the frozen RTL at 16 lanes (27,054 at 8), 40,901 routed without taps and fill | runs/r01, r12 |
+| Utilization at the floorplan | 46% | 45.9% | runs/r12 |
+| Die | 1.6:1, long side east-west | 3,246.68 x 2,029.12 um, 6.588 mm2 | runs/r12 |
+| Divided-clock sinks from the clk_core pin | at most 3.8 mm | 3.52 mm | runs/r12, floorplan check |
+| clk_core insertion delay | at most 3.5 ns | 3.477 ns latest at ss | runs/r12, clock check |
+| Insertion through a divider | at most 4.0 ns | clk_mem 4.231 ns, clk_io 4.001 ns at ss (open) | runs/r12, clock check |
+| Skew within each domain | at most 0.6 ns | clk_core 0.577 ns, clk_mem 0.426, clk_io 0.354 at ss | runs/r12, clock check |
+| Static IR drop | at most 3% per rail | passed | runs/r12, sign-off |
+| Power | | 111.8 mW at the sign-off workload | runs/r12, sign-off |
+| DRC, LVS | clean | passed | runs/r12, sign-off |
 
 ## 2. Test command
 
 `make ci` runs what continuous integration runs: the model's self-checks, the
-testbench and its mutants (`signoff run signoff/psyllid_acq.toml --only
-lock,design,bench,mutants`), synthesis through placement with the floorplan
-check and its failure test, equivalence of the placed netlist with the RTL,
-and `signoff run --early` on the placed layout. It ends with a line `N passed,
-N failed`.
+testbench with its coverage and mutants (`signoff run
+signoff/psyllid_acq.toml --only lock,design,bench,coverage,mutants`), the
+testbench in the four-state simulator, synthesis through placement with the
+floorplan check and its failure test, equivalence of the placed netlist with
+the RTL, and `signoff run --early` on the placed layout. It ends with a line
+`N passed, N failed`.
 
-Other targets: `make place`, `make check-floorplan`, `make scan-sim` (scan
-shift through every chain), `make xcheck` (four-state start check),
-`make signoff` (the whole build and sign-off, outside CI).
+`make signoff` rebuilds the level from synthesis to GDS and runs the whole
+sign-off (`signoff run signoff/psyllid_acq.toml`, every mode and corner) and
+the project's own checks: the clock check at both corners
+(`make check-clocks`), the floorplan check, the scan shift simulation through
+every chain on the routed netlist (`make scan-sim`) and the four-state start
+check (`make xcheck`). The level is flat, so sign-off's timing is the flat
+timing. Other targets: `make place`, `make route`, `make picture`.
 
 ## 3. Tools
 
@@ -79,10 +90,17 @@ sky130 SRAM macros in `$PDK_ROOT`. Tool commands live in `tools/tools.mk`.
 
 ## 5. Status
 
-Closed: full RTL with the reference model and the self-checking testbench
-(10 runs pass), mutants over the bars, the flow through placement with scan
-stitched into eight chains, the floorplan check, scan shift and four-state
-simulations.
+The RTL is frozen. Later changes need a reason from a report, a review or a
+failing test.
 
-Open: clock tree, routing and GDS, the first full sign-off run, coverage,
-surviving mutants, review items V1 and V3, RTL freeze and the outline.
+Closed: full RTL with the reference model and the self-checking testbench
+(eleven runs pass, coverage and mutants over their bars, the five surviving
+mutants argued equivalent in the testbench description), the flow from
+synthesis to GDS with the clock tree built by script, and in run r12 every
+sign-off check, DRC and LVS among them (SIGNOFF PASS, 29 checks). The scan shift
+simulation and the four-state start check pass.
+
+Open, in `signoff/pending`: insertion delay through the dividers (clk_mem
+4.231 ns, clk_io 4.001 ns against 4.0 at the slow corner). The divider flop, its buffer and the divided multiplexer take
+1.5 ns where the plan allows 1.1 ns. The clock check is the project's own,
+since sign-off does not measure insertion delay against these limits.
