@@ -85,7 +85,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB)
 # Equivalence
 # =============================================================================
 
-.PHONY: eqcheck
+# equivalence is the tool-neutral name that the top level uses
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
+
 eqcheck: $(NETLIST) $(SRAM_LIB)
 	python3 tools/eqcheck.py --netlist $(NETLIST) --work $(EQCHECK_DIR) \
 	  --lib $(KIT_SLOW_LIB) --lib $(SRAM_LIB) --stages $(SYNTH_STAGES) \
