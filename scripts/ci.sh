@@ -51,7 +51,7 @@ step bench       signoff_step build/ci/bench.log --only lock,design,bench,covera
 step four-state  make bench-4state
 step flow        make ci-flow
 step floorplan   make test-floorplan-check
-step equivalence make eqcheck NETLIST=build/psyllid_acq/placed.v
+step equivalence make equivalence NETLIST=build/psyllid_acq/placed.v
 step early       signoff_step build/ci/early.log --early build/psyllid_acq/placed.def -j 8 --out build/signoff/ci_early
 
 echo "failed steps:${failures:- none}"
