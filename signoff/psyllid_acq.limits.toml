@@ -99,3 +99,12 @@ max    = 5100000
 [[goal]]
 figure = "bench_transform_cycles"
 max    = 5400
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# Fixed at RTL freeze: 3,246.68 x 2,029.12 um, 1.6:1, long side east-west
+[[goal]]
+figure = "die_area_um2"
+max    = 6587904
