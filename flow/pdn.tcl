@@ -43,7 +43,40 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $sram_maste
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid macro_grid -layers {met4 met5}
 
+# =============================================================================
+# Keep-out gap
+# =============================================================================
+
+# The grid cuts straps only where they overlap an obstruction. The router
+# takes the keep-out obstruction at its full width (USEMINSPACING OBS OFF)
+# and holds wires to the wide-shape spacing from it, met4 0.4 um and met5
+# 1.6 um, which straps ending 0.36 um short of it broke. The grid is built
+# around copies of the obstruction grown by that spacing and a margin, and
+# the copies are removed after the grid is built, so the obstruction stays the keep-out.
+set die_box [$block getDieArea]
+set grid_obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box   [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {[lsearch -exact {met4 met5} [$layer getName]] < 0} {
+    continue
+  }
+  set gap [expr {[$layer getSpacing [$box getDX] 0] + round($keepout_grid_margin * [$block getDbUnitsPerMicron])}]
+  lappend grid_obstructions [odb::dbObstruction_create $block $layer \
+    [expr {max([$box xMin] - $gap, [$die_box xMin])}] [expr {max([$box yMin] - $gap, [$die_box yMin])}] \
+    [expr {min([$box xMax] + $gap, [$die_box xMax])}] [expr {min([$box yMax] + $gap, [$die_box yMax])}]]
+  puts [format "Power grid: %s kept %.2f um or more from the keep-out" \
+    [$layer getName] [expr {double($gap) / [$block getDbUnitsPerMicron]}]]
+}
+if {[llength $grid_obstructions] == 0} {
+  error "Power grid: no keep-out obstruction on met4 or met5"
+}
+
 pdngen
+
+foreach obstruction $grid_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # =============================================================================
 # Block supply pins

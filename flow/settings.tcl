@@ -82,6 +82,10 @@ set met5_pitch    27.2
 set met5_offset   13.6
 set supply_pin_length 2.0
 
+# Least distance (um) beyond the router's spacing at which the straps end
+# short of the keep-out
+set keepout_grid_margin 1.0
+
 # =============================================================================
 # Placement and scan
 # =============================================================================
