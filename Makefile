@@ -285,6 +285,34 @@ picture: gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_GDS) -rd png=doc/layout.png
 
 # =============================================================================
+# Cell pairs for npc.2
+# =============================================================================
+
+# Masters whose npc shapes break npc.2 beside another cell, from the kit's
+# cell layouts, the padding rule that settings.tcl holds against them, and
+# the abutting pairs of the routed layout. Sign-off DRC judges the layout;
+# this sets the placement rule.
+.PHONY: npc-pairs test-npc-pairs
+npc-pairs: route
+	@mkdir -p $(REPORTS_DIR)
+	klayout -zz -r scripts/npc_pairs.py -rd args="--def $(FINAL_DEF)" > $(REPORTS_DIR)/npc_pairs.rpt \
+	  || { tail -n 20 $(REPORTS_DIR)/npc_pairs.rpt; exit 1; }
+	@tail -n 3 $(REPORTS_DIR)/npc_pairs.rpt
+
+# At 0.15 um the pairs known from earlier DRC runs drop out, and the script
+# must fail on that
+test-npc-pairs: route
+	@mkdir -p $(REPORTS_DIR)
+	@klayout -zz -r scripts/npc_pairs.py -rd args="--def $(FINAL_DEF) --space 0.15" \
+	  > $(REPORTS_DIR)/test_npc_pairs.rpt 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^npc_pairs: FAIL known pairs not reported' $(REPORTS_DIR)/test_npc_pairs.rpt; then \
+	  echo "test-npc-pairs: without the known pairs the script fails, as it must"; \
+	else \
+	  echo "test-npc-pairs: the script passes without the known pairs"; exit 1; \
+	fi
+
+# =============================================================================
 # Clock check
 # =============================================================================
 

@@ -103,8 +103,12 @@ set lockup_prefix  scan_lockup_
 set boundary_latch_patterns {u_port_boundary.* u_mem_*.u_boundary.* u_mem_*.masked.u_mask.*}
 set tie_master     sky130_fd_sc_hd__conb_1
 
-# and2_0 abutting o21ai_0 broke npc.2 in sign-off DRC, like the tie cells,
-# so the last legalization keeps a site free beside it too
+# npc.2 padding
+# and2_0 (npc notch 0.16 um inside its left edge) and conb_1 (npc 0.255 um
+# inside both edges) take part in every cell pair of the library whose npc
+# shapes can come closer than 0.27 um, as scripts/npc_pairs.py finds from
+# the cell layouts. Both sides are padded, because the placer pads in its
+# own frame and mirrors cells in x.
 set npc_padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set port_buffer    sky130_fd_sc_hd__buf_4
 
