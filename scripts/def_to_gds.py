@@ -11,6 +11,13 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 and prints nothing on sys.exit with a message
+def fail(message):
+    print(message)
+    sys.exit(1)
+
+
 lef_files = lefs.split()
 gds_files = gds.split()
 
@@ -18,7 +25,7 @@ gds_files = gds.split()
 # folder of the DEF and drops the vias of any it misses with a warning only
 for path in [design, map] + lef_files + gds_files:
     if not os.path.isfile(path):
-        sys.exit(f"def_to_gds: no file {path}")
+        fail(f"def_to_gds: no file {path}")
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -48,7 +55,7 @@ for path in gds_files:
 
 top_cells = layout.top_cells()
 if len(top_cells) != 1:
-    sys.exit(f"def_to_gds: {len(top_cells)} top cells")
+    fail(f"def_to_gds: {len(top_cells)} top cells")
 top = top_cells[0]
 
 # Every placed master must have come from a GDS, not from its LEF outline
@@ -61,7 +68,7 @@ for cell in layout.each_cell():
 allowed = [name for name in missing if name.startswith("sky130_fd_sc_hd__fill_")]
 missing = [name for name in missing if name not in allowed]
 if missing:
-    sys.exit(f"def_to_gds: no layout for {len(missing)} cells, such as {missing[:5]}")
+    fail(f"def_to_gds: no layout for {len(missing)} cells, such as {missing[:5]}")
 
 layout.write(out)
 print(f"def_to_gds: {top.name} with {top.child_instances()} instances written to {out}")
