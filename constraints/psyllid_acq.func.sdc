@@ -15,8 +15,9 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 # clk_mem
 # Created on the clock buffer after the divider flop, not on the flop output,
 # because the tree builder fails on a generated clock at a register output.
+# The divider flops take clk_core ahead of the core multiplexer.
 create_generated_clock -name clk_mem \
-  -source [get_pins u_clocks.u_core_mux.u_cell/X] \
+  -source [get_ports clk_core] \
   -master_clock clk_core -divide_by 2 \
   [get_pins u_clocks.u_mem_buffer.u_cell/X]
 set_clock_uncertainty -setup 0.667 [get_clocks clk_mem]
@@ -25,7 +26,7 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_mem]
 # clk_io
 # Created on the clock buffer after the divider flop, as for clk_mem.
 create_generated_clock -name clk_io \
-  -source [get_pins u_clocks.u_core_mux.u_cell/X] \
+  -source [get_ports clk_core] \
   -master_clock clk_core -divide_by 4 \
   [get_pins u_clocks.u_io_buffer.u_cell/X]
 set_clock_uncertainty -setup 1.333 [get_clocks clk_io]

@@ -12,6 +12,15 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 
+# clk_core
+# The PLL keeps running in this mode. Its clock reaches only the two divider
+# flops, whose next state is their own output while scan_mode is high. The
+# case analysis on scan_mode below takes the phase logic off their inputs,
+# so no path joins clk_core to scan_clk.
+create_clock -name clk_core -period 11.111 [get_ports clk_core]
+set_clock_uncertainty -setup 0.333 [get_clocks clk_core]
+set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
+
 # =============================================================================
 # Mode
 # =============================================================================

@@ -14,7 +14,10 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and who worked concrete cases through it. A second reading of the
 plan raised five more cases (S1 to S5), the project's own review added D1
 to D3, and a review of the specification against the plan after the first
-integration added V1 to V8. The table below gives each failing
+integration added V1 to V8. The divider flops moved ahead of the core
+multiplexer after the RTL freeze, and a reviewer with no part in that change
+read sections 3.2, 3.6 and 9 of the specification against the requirements
+(C1 to C9). The table below gives each failing
 case, its severity, the fix in the specification and what covers it. The
 status of each cover is given in section 2.
 
@@ -256,6 +259,76 @@ status of each cover is given in section 2.
      - The interface specification states that the fabric takes no word while
        it holds rst_io_n (section 6).
      - Scan shift simulation on the routed netlist.
+   * - C1
+     - Serious
+     - The path from the phase copy to the divider flops has about 2 ns of
+       clock skew, because the divider flops take clk_core at the end of the
+       trunk and the phase copy sits on the core tree. Counted in the
+       clk_core skew figure, the 0.6 ns limit and the 4.0 ns divider limit
+       cannot both be met.
+     - The divider flops are the sources of the divided trees: their arrival
+       counts toward the divider insertion delay, and the clk_core skew
+       figure covers the sinks of the core tree (section 3.2). The path is
+       timed with that skew in every mode and corner.
+     - Clock check; sign-off timing (the flops are listed as clocked apart).
+   * - C2
+     - Major
+     - With the lag cut by the multiplexer delay, a clk_io or clk_mem register
+       can be clocked before the clk_core register that samples it on the
+       same edge, most of all at the fast corner, so a short path into the
+       engine can miss hold.
+     - These paths are timed for hold like any other and repaired by the
+       layout (section 3.3).
+     - Sign-off hold in every mode at ss and ff; crossing report; gate-level
+       runs of the testbench on the routed netlist.
+   * - C3
+     - Major
+     - In shift mode clk_core is defined, and an enable flop from synthesis
+       would keep a scan_clk path into the divider flops, timed as if the two
+       clocks were related.
+     - Synthesis uses no enable flop, the hold loop is a gate that the case
+       analysis on scan_mode cuts, and the constraint comment says so.
+     - Shift-mode timing on the layout: no path from scan_clk to clk_core.
+   * - C4
+     - Major
+     - The two divider flops are on no chain, so a stuck fault in them or in
+       their hold gates passes every scan pattern.
+     - Section 3.2 names their test: every packet transfer needs clk_io and
+       every macro access needs clk_mem.
+     - Testbench runs on the synthesized and routed netlists.
+   * - C5
+     - Major
+     - A div_sync pulse during the hold that the pulse before it started
+       leaves the count one edge off, since the hold length assumes no hold
+       in progress.
+     - Pulses come at least four clk_core cycles apart (section 3.2).
+     - Assertion in the clock unit, seen to fail on pulses two cycles apart.
+   * - C6
+     - Minor
+     - The planned lag of 0.1 to 0.3 ns was not derived.
+     - Section 9 gives the lag measured on the routed layout at both corners.
+     - Clock check at ss and ff.
+   * - C7
+     - Minor
+     - A load outside reset can shorten a clk_io period to 22.2 ns, not the
+       33.3 ns given, and the phase copy was not named as a div_sync
+       endpoint.
+     - Section 3.2 corrected.
+     - Port budget check of div_sync in sign-off.
+   * - C8
+     - Minor
+     - Section 3.6 called scan_mode static while clocks run, but clk_core runs
+       in shift, and it did not say that the divider loses the held count
+       at the first functional edge.
+     - Section 3.6 rewritten: scan_mode changes only under both resets, and
+       the session ends with a div_sync pulse that loads the divider.
+     - Scan shift simulation on the routed netlist.
+   * - C9
+     - Minor
+     - "Every register a scan flop" left out the latches.
+     - Section 9 says every flip-flop but the two divider flops, and that
+       latches are on no chain.
+     - Scan chain trace of the routed netlist.
 
 2. Status
 =========

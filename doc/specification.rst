@@ -70,26 +70,39 @@ Clock       Source                  Period      Drives
 clk_core    port                    11.111 ns   Engine units, read capture, phase copy
 clk_mem     clk_core / 2, on block  22.222 ns   The nine macros and their reset copy registers
 clk_io      clk_core / 4, on block  44.444 ns   Packet parser, register file, report formatter
-scan_clk    port                    40.0 ns     Every register in mode ``shift``
+scan_clk    port                    40.0 ns     Every scan flop in mode ``shift``
 ==========  ======================  ==========  ==============================================
 
 3.2 Dividers
 ------------
 
-The divider is a pair of flip-flops clocked at the root of the clk_core tree,
-right after its multiplexer. Its state is the phase count c (0 to 3). clk_mem
-is high for c = 0 and c = 2, and clk_io is high for c = 0 and c = 1, so both
-rise together at the clk_core edge that starts c = 0, and clk_mem rises again
-at the edge that starts c = 2. No divided pulse is shorter than one clk_core
+The divider is a pair of flip-flops clocked by clk_core at the end of the
+clock trunk, ahead of the core multiplexer, so that the divided clocks do not
+pass that multiplexer. Its state is the phase count c (0 to 3). clk_mem is
+high for c = 0 and c = 2, and clk_io is high for c = 0 and c = 1, so both rise
+together at the clk_core edge that starts c = 0, and clk_mem rises again at
+the edge that starts c = 2. No divided pulse is shorter than one clk_core
 period. The SDC defines clk_mem and clk_io as generated clocks on a buffer
 after each divider flop.
+
+The divider flops are the sources of the divided trees, so their clock
+arrival counts toward the insertion delay through the dividers, and they are
+left out of the clk_core skew figure, which covers the sinks of the core
+tree. They are the only flip-flops outside the scan chains, because scan_clk
+never reaches them, and they hold their count while scan_mode is 1. They are
+tested by function, since every packet transfer needs clk_io and every macro
+access needs clk_mem.
 
 A copy of the count is kept in ordinary clk_core flip-flops with the same next
 state, and is given to the engine as ``core_phase``. In a clk_core cycle
 ``core_phase`` equals c, so engine logic knows which edges coincide.
 
-div_sync is captured only by the divider and its status flop. It is a pulse
-of exactly one clk_core cycle. Let clk_core edge n sample div_sync high.
+div_sync is captured by the divider flops, the phase copy and the status
+flop. It is a pulse of exactly one clk_core cycle, and two pulses come at
+least four clk_core cycles apart, so that no pulse meets the hold that the
+pulse before it started, which would leave the count one edge off. An
+assertion in the clock unit checks the spacing. Let clk_core edge n sample
+div_sync high.
 
 * While both resets are in effect, the divider loads c = 3 at edge n. The
   pulse must come at least 12 clk_core cycles (three clk_io cycles) after
@@ -105,8 +118,8 @@ of exactly one clk_core cycle. Let clk_core edge n sample div_sync high.
   the sticky status bit ``div_realigned``, aborts a run in progress and marks
   the snapshot invalid (section 3.5).
 
-Loading the count outside reset is not allowed, because skipping a state of
-the divide-by-4 shortens a clk_io period to 33.3 ns. The divider flops have no
+Loading the count outside reset is not allowed, because skipping states of
+the divide-by-4 can shorten a clk_io period to 22.2 ns. The divider flops have no
 reset. div_sync must pulse once after clk_core starts and before either reset
 is released, and again after every scan session.
 
@@ -131,14 +144,16 @@ these rules.
   its word in the capture register in cycles t + 3 and t + 4.
 
 clk_mem and clk_io rise on clk_core edges, so a macro or clk_io register
-samples engine registers on the edge at which they change. Every engine
-output toward a macro or toward the port side therefore passes a
-low-transparent latch on clk_core (``boundary_latch``), which closes on that
-edge and holds the value of the cycle before it. The latch gives those paths
-their hold time without delay cells, and it makes zero-delay simulation of RTL
-and netlists take the same values as the chip. Signals from clk_io and clk_mem
-registers into the engine need no latch, because the engine samples them
-before the divided clocks rise.
+samples engine registers on the edge at which they change. Every engine output
+toward a macro or toward the port side therefore passes a low-transparent
+latch on clk_core (``boundary_latch``), which closes on that edge and holds
+the value of the cycle before it. The latch gives those paths their hold time
+without delay cells, and it makes zero-delay simulation of RTL and netlists
+take the same values as the chip. Signals from clk_io and clk_mem registers
+into the engine need no latch. The divided clocks lag clk_core by little
+(section 9), so these same-edge paths are timed for hold like any other path,
+and the layout repairs those where a divided clock reaches its register before
+the clk_core edge that samples the path.
 
 3.4 Resets
 ----------
@@ -185,11 +200,16 @@ The host must reload the snapshot before the next run.
 
 There are two modes. In ``func``, scan_mode and scan_en are 0. In ``shift``,
 both are 1, three clock multiplexers replace clk_core, clk_mem and clk_io by
-scan_clk, the dividers are bypassed, reset synchronizer outputs are held
-inactive, and macro chip selects are held off. Both raw resets are held high
-during shift, because the synchronizer flops are in the chains. scan_mode is
-static while clocks run. A scan session ends with both resets asserted, a
-div_sync pulse and both resets released.
+scan_clk, the dividers are bypassed and hold their count, reset synchronizer
+outputs are held inactive, and macro chip selects are held off. Both raw
+resets are held high during shift, because the synchronizer flops are in the
+chains. clk_core may keep running in shift. scan_mode changes only while both
+resets are asserted, and since the divider enable is not timed against
+clk_core at that change, clk_mem and clk_io can show one short pulse there.
+A scan session therefore ends with both resets asserted, a div_sync pulse at
+least 12 clk_core cycles later, which loads the divider and the phase copy
+that the chains overwrote, and both resets released. No macro content is
+expected to survive a session.
 
 4. Signal processing
 ====================
@@ -528,25 +548,29 @@ of at least 100 um. Every clk_mem and clk_io sink lies within 3.8 mm
 9. Clock tree, power grid and scan
 ==================================
 
-clk_core enters at the north edge beside the keep-out. A trunk of strong
-clock buffers takes it to the clock and reset unit at the die centre, from
-which the core, mem and io trees are built. The divided clocks lag clk_core by
-a planned 0.5 to 0.6 ns at the slow corner. The boundary latches of section
-3.3 hold the same-edge clk_core to clk_mem and clk_io paths, so those paths
-need no hold repair. Insertion delay is at most
-3.5 ns for clk_core and 4.0 ns through either divider, and skew is at most
-0.6 ns within each domain.
+clk_core enters at the north edge beside the keep-out. A trunk of strong clock
+buffers takes it to the clock and reset unit at the die centre, from which the
+core, mem and io trees are built. The divider flops take the clock at the end
+of the trunk, so the divided clocks skip the core multiplexer (about 0.45 ns
+at the slow corner), which the clk_core tree passes. On the mean over their
+registers the divided clocks lag clk_core by a planned 0.1 to 0.3 ns at the
+slow corner, and by no less than zero at any corner. The boundary latches of
+section 3.3 hold the same-edge clk_core to clk_mem and clk_io paths, so those
+paths need no hold repair. Insertion delay is at most 3.5 ns for clk_core and
+4.0 ns through either divider, and skew is at most 0.6 ns within each domain.
 
 Signals and clocks route on met1 to met4. The grid uses met1 rails, met4
 stripes and met5 stripes, and met5 crosses the macros to reach their met4
 supply pins. The block's supply pins are the met5 stripe ends on the west and
 east edges. Static IR drop is at most 3% per rail with 6 mW per macro.
 
-Every register is a scan flop. Eight chains are stitched by location after
-the first global placement and balanced to within one flop. A chain takes a
-lockup latch where it passes between clock trees, and no chain ends on a
-synchronizer's first stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
-cells behind a wrapper, with their test enable on scan_en.
+Every flip-flop but the two divider flops is a scan flop, and latches
+(boundary, lockup and clock-gate latches) are on no chain. Eight chains are
+stitched by location after the first global placement and balanced to within
+one flop. A chain takes a lockup latch where it passes between clock trees,
+and no chain ends on a synchronizer's first stage. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with their test enable on
+scan_en.
 
 10. Verification figures
 ========================

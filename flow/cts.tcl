@@ -92,10 +92,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan taps on the divider outputs
-# A divider flop also drives the scan input of the next flop of its chain,
-# which was stitched before the flop came here. That wire would load the
-# divided clock, so a small buffer beside the flop takes the scan load.
+# Taps on the divider outputs
+# A divider flop's output also feeds its own hold loop for shift mode,
+# through gates that placement left where the flop first stood. Those wires
+# loaded the divided clock with 0.1 pF, and the flop then took 1.1 ns from
+# clock to output at the slow corner, so a small buffer beside the flop
+# takes every load but the clock buffer.
 foreach pattern $divider_flops {
   set flop  [$block findInst [get_full_name [get_cells $pattern]]]
   set loads {}
@@ -109,11 +111,11 @@ foreach pattern $divider_flops {
     continue
   }
   lassign [$flop getLocation] flop_x flop_y
-  set tap [insert_buffer -buffer_cell $scan_tap_buffer -load_pins $loads \
+  set tap [insert_buffer -buffer_cell $divider_tap_buffer -load_pins $loads \
     -location [list [expr {double($flop_x) / $dbu}] [expr {double($flop_y) / $dbu}]] \
-    -buffer_name scan_tap -net_name scan_tap]
+    -buffer_name divider_tap -net_name divider_tap]
   set_dont_touch $tap
-  puts "Clock unit: scan tap on [$flop getName] for [llength $loads] load(s)"
+  puts "Clock unit: tap on [$flop getName] for [llength $loads] load(s)"
 }
 
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -437,28 +439,27 @@ foreach buffer {u_clocks.u_mem_buffer.u_cell u_clocks.u_io_buffer.u_cell} {
   replace_cell [get_cells $buffer] $divider_buffer_cell
 }
 
-# Divider flops off the root net while the tree is built
-# They go back on it once the branches stand, so that they are no sinks of
-# the ungated branch.
+# Trunk
+# The divider flops share the last trunk net with the core multiplexer, so
+# that the divided clocks skip it.
 set core_mux [$block findInst [dict get $clock_roots core]]
 set root_net [[output_of $core_mux] getNet]
-set divider_clocks {}
+set trunk_loads [list [$core_mux findITerm A0]]
 foreach pattern $divider_flops {
-  set iterm [[$block findInst [get_full_name [get_cells $pattern]]] findITerm CLK]
-  $iterm disconnect
-  lappend divider_clocks $iterm
+  lappend trunk_loads [[$block findInst [get_full_name [get_cells $pattern]]] findITerm CLK]
 }
-
-# Trunk
+foreach iterm $trunk_loads {
+  $iterm disconnect
+}
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set core_box [$block getCoreArea]
 set pin_x [expr {min([$pin_box xMin], [$core_box xMax]) / $db_units - 6.0}]
 set pin_y [expr {min([$pin_box yMin], [$core_box yMax]) / $db_units - 13.0}]
-set mux_a0 [$core_mux findITerm A0]
-$mux_a0 disconnect
 set net [drive [$block findNet clk_core] $trunk_inverter trunk_0 $pin_x $pin_y]
 set net [drive $net $trunk_inverter trunk_1 {*}$trunk_midpoint]
-$mux_a0 connect $net
+foreach iterm $trunk_loads {
+  $iterm connect $net
+}
 
 # Branches
 set ungated {}
@@ -486,9 +487,6 @@ foreach root {mem io} {
 # Cells at the clk_mem multiplexer share too. Each first cell of the
 # clk_mem fan drove up to three far leaves at 0.80 ns of slew after
 # extraction, and a copy adds one clkbuf_16 input to the multiplexer.
-foreach iterm $divider_clocks {
-  $iterm connect $root_net
-}
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
@@ -542,6 +540,7 @@ dict for {name spec} $clock_branches {
   }
 }
 
+set pads {}
 dict for {domain leaves} $domain_leaves {
   set latest  [dict get $domain_latest $domain]
   set delayed 0
@@ -565,10 +564,37 @@ dict for {domain leaves} $domain_leaves {
     set delay_net [tree_net [$cell getName]_net]
     [output_of $cell] connect $delay_net
     $input connect $delay_net
+    lappend pads [list $cell $inst [expr {$latest - $clock_pad_gap}]]
     incr delayed
   }
   puts [format "Clock tree: %s latest %.3f ns, %d leaves delayed" $domain $latest $delayed]
 }
+
+# Padded leaves checked
+# A delay cell is slower than its entry above when its input slew is high,
+# and such a pad made its leaf the latest of clk_core after routing. A pad
+# whose leaf now ends later than clock_pad_gap below the latest is taken out.
+estimate_parasitics -placement
+set removed 0
+foreach pad $pads {
+  lassign $pad cell inst limit
+  set arrivals {}
+  foreach iterm [loads_of [[output_of $inst] getNet]] {
+    lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  if {[tcl::mathfunc::max {*}$arrivals] <= $limit} continue
+  set pad_net  [[output_of $cell] getNet]
+  set tree_net [[input_of $cell] getNet]
+  set input [input_of $inst]
+  $input disconnect
+  $input connect $tree_net
+  set tree_cells [lsearch -all -inline -not -exact $tree_cells $cell]
+  set tree_nets  [lsearch -all -inline -not -exact $tree_nets $pad_net]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $pad_net
+  incr removed
+}
+puts "Clock tree: $removed of [llength $pads] pads taken out"
 
 global_connect
 detailed_placement
@@ -613,8 +639,9 @@ foreach root {mem io} {
 detailed_placement
 
 # Trunk
-# The nets from the clk_core pin to the core multiplexer reach no register,
-# so they route on the clock layers, here at double width and spacing.
+# The nets from the clk_core pin to the core multiplexer reach no register
+# but the divider flops, so they route on the clock layers, here at double
+# width and spacing.
 create_ndr -name $trunk_rule \
   -width   [list [string map {- :} $clock_layers] *2] \
   -spacing [list [string map {- :} $clock_layers] *2]
@@ -626,17 +653,17 @@ while {1} {
   set_net_routing -layers $clock_layers [get_nets [$trunk_net getName]]
   set loads {}
   foreach iterm [$trunk_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && $iterm ni $trunk_loads} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] != 1} {
+  if {[llength $loads] > 1} {
     error "Clock tree: trunk net [$trunk_net getName] has [llength $loads] loads"
   }
-  set load [[lindex $loads 0] getInst]
-  if {[$load getName] eq [lindex $clock_unit_cells 0]} {
+  if {[llength $loads] == 0} {
     break
   }
+  set load [[lindex $loads 0] getInst]
   lappend trunk_cells $load
   set trunk_net [[output_of $load] getNet]
 }

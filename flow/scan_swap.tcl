@@ -43,9 +43,24 @@ proc boundary_latch {name} {
   return 0
 }
 
+# The divider flops take clk_core ahead of the core multiplexer, so scan_clk
+# never reaches them
+proc divider_flop {name} {
+  global divider_flops
+  foreach pattern $divider_flops {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[divider_flop [$inst getName]]} {
+    continue
+  }
   if {![dict exists $scan_map $master_name]} {
     if {[boundary_latch [$inst getName]]} {
       continue

@@ -168,13 +168,13 @@ set divider_flops {u_clocks.mem_div_q* u_clocks.io_div_q*}
 set centre_banks  {u_mem_t0 u_mem_t1 u_mem_t2 u_mem_t3}
 
 set clock_gate_master  sky130_fd_sc_hd__sdlclkp_*
-set scan_tap_buffer    sky130_fd_sc_hd__buf_1
 set scan_delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
+set divider_tap_buffer sky130_fd_sc_hd__buf_1
 set trunk_rule         clock_trunk
 
 # Multiplexers of the clock unit, sized up from the mux2_4 of the netlist
 set clock_mux_cell     sky130_fd_sc_hd__mux2_8
-set divider_flop_cell  sky130_fd_sc_hd__sdfxtp_4
+set divider_flop_cell  sky130_fd_sc_hd__dfxtp_4
 set divider_buffer_cell sky130_fd_sc_hd__clkbuf_8
 
 # Trunk of two inverters, one beside the clk_core pin and one in the channel
@@ -215,11 +215,11 @@ set delay_cells {
 }
 
 # Least distance (ns) that a padded leaf keeps from the latest of its clock
-set clock_pad_gap  0.15
+set clock_pad_gap  0.25
 
-# The first cells of the ungated branch are clkinv_8, so that the root net
-# at the divider flops stays within the clock slew limit at the typical
-# corner (152 ps with clkinv_16, limit 150).
+# The first cell of the ungated branch is a clkinv_8, so that the root net
+# at the clock gates stays within the clock slew limit at the typical corner
+# (152 ps at the divider flops with clkinv_16 in run r11, limit 150).
 
 # Branches of the tree, by clock gate, the ungated clk_core registers and the
 # divided clocks. Each level halves its group as many times as its entry in
@@ -230,11 +230,11 @@ set clock_pad_gap  0.15
 # Every branch has an even number of inverters. balance gives the window
 # (ns) below the latest of the clock within which its leaves are padded.
 set clock_branches {
-  ungated              {start top  depths {1 1 1 1 2} cells {sky130_fd_sc_hd__clkinv_8 inv inv inv inv leaf} balance 0.4}
-  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
-  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
-  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
-  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.4}
+  ungated              {start top  depths {1 1 1 1 2} cells {sky130_fd_sc_hd__clkinv_8 inv inv inv inv leaf} balance 0.45}
+  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
+  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
+  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
+  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
   u_code.u_code_gate   {start root depths {}          cells {sky130_fd_sc_hd__clkinv_8 leaf}
                         pad sky130_fd_sc_hd__clkdlybuf4s25_2}
   io                   {start root depths {2 2}       cells {inv inv inv leaf}}

@@ -94,9 +94,15 @@ module clock_reset_unit (
   end
 
   // Divider flops; no reset
-  always_ff @(posedge clk_root) begin
-    mem_div_q <= ~phase_next[0];
-    io_div_q  <= ~phase_next[1];
+  // They take clk_core ahead of the core multiplexer, which keeps that
+  // multiplexer out of the divided clocks' insertion delay. scan_clk never
+  // reaches them, so they are no scan flops, and they hold their count in
+  // shift mode, where the divided clocks are bypassed.
+  always_ff @(posedge clk_core) begin
+    if (!scan_mode) begin
+      mem_div_q <= ~phase_next[0];
+      io_div_q  <= ~phase_next[1];
+    end
   end
 
   assign core_phase = phase_q;
@@ -167,7 +173,14 @@ module clock_reset_unit (
     @(posedge clk_root) div_sync |=> !div_sync;
   endproperty
 
+  // A pulse never meets the hold that the pulse before it started, which
+  // would leave the count one edge off
+  property sync_spaced;
+    @(posedge clk_root) div_sync |-> !$past(div_sync, 1) && !$past(div_sync, 2) && !$past(div_sync, 3);
+  endproperty
+
   assert property (sync_single_cycle);
+  assert property (sync_spaced);
   assert property (io_high_kept);
   assert property (io_low_kept);
   assert property (io_rises_with_mem);
