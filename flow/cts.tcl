@@ -713,6 +713,47 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $port_buffers ports"
 
+# SRAM input buffers
+# The SRAM view is characterised for input slews up to 0.04 ns, and its
+# data, address, mask and select pins saw up to 0.55 ns at the slow corner,
+# far outside its tables. A buffer beside each pin drives it over a short
+# wire, which brought the worst of them to 0.18 ns.
+set sram_buffers 0
+foreach macro [get_cells -filter "ref_name == $sram_master"] {
+  set inst [$block findInst [get_full_name $macro]]
+  unset_dont_touch $macro
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]
+        || [[$iterm getMTerm] getName] in {clk0 clk1}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set buffer [insert_buffer -buffer_cell $sram_pin_buffer \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_buffer -net_name sram_buffer]
+    set_dont_touch $buffer
+    incr sram_buffers
+
+    # A buffer at a pin inside the port-side region joins its group, since
+    # the placer keeps every other cell out of the region and put S0's
+    # buffers 450 um from their pins
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          foreach group [$region getGroups] {
+            $group addInst [$block findInst [get_full_name $buffer]]
+          }
+        }
+      }
+    }
+  }
+  set_dont_touch $macro
+}
+puts "SRAM buffers: $sram_buffers pins"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0

@@ -170,6 +170,7 @@ set centre_banks  {u_mem_t0 u_mem_t1 u_mem_t2 u_mem_t3}
 set clock_gate_master  sky130_fd_sc_hd__sdlclkp_*
 set scan_delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
 set divider_tap_buffer sky130_fd_sc_hd__buf_1
+set sram_pin_buffer    sky130_fd_sc_hd__buf_4
 set trunk_rule         clock_trunk
 
 # Multiplexers of the clock unit, sized up from the mux2_4 of the netlist
