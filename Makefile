@@ -14,7 +14,7 @@ SRAM_LEF      := build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 OPENROAD      := openroad
 STAGE_TIMEOUT := 7200
 
-export SYNTH_NETLIST SRAM_LIB SRAM_LEF KIT_SLOW_LIB FUNC_SDC RESULTS_DIR LAYOUT_THREADS
+export SYNTH_NETLIST SRAM_LIB SRAM_LEF KIT_SLOW_LIB FUNC_SDC RESULTS_DIR LAYOUT_THREADS OPENROAD
 
 .PHONY: ci-flow floorplan pdn place scan-swap global-place scan-stitch detail-place \
         check-floorplan test-floorplan-check signoff-early clean-layout
@@ -243,7 +243,7 @@ SIGNOFF_JOBS := 8
 # Repair after the tree times func and shift together
 FLOW_SDC := constraints/psyllid_acq.flow.sdc $(FUNC_SDC)
 
-.PHONY: cts global-route detail-route final gds route check-clocks test-clock-check signoff
+.PHONY: cts global-route detail-route eco final gds route check-clocks test-clock-check signoff
 
 # SRAM LEF with antenna gate areas on its inputs, read by every stage
 $(SRAM_LEF): scripts/sram_lef_copy.sh
@@ -258,12 +258,17 @@ global-route: cts
 detail-route: global-route
 	$(call run_stage,9_drt,flow/detail_route.tcl,$(RESULTS_DIR)/8_grt.sha256 flow/corners.tcl)
 
-final: detail-route
-	$(call run_stage,10_final,flow/final.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl,final.odb)
+# Last-violation repair on the routed database, in every build
+eco: detail-route
+	$(call run_stage,10_eco,flow/eco.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl flow/extract.tcl $(FLOW_SDC))
+	@grep -E '^ECO: ' $(LOG_DIR)/10_eco.log
+
+final: eco
+	$(call run_stage,11_final,flow/final.tcl,$(RESULTS_DIR)/10_eco.sha256 flow/corners.tcl,final.odb)
 
 # The GDS is streamed again when the final stage or the stream script changes
 gds: final
-	@stamp=$$(cat $(RESULTS_DIR)/10_final.sha256 scripts/def_to_gds.py | sha256sum | cut -d' ' -f1); \
+	@stamp=$$(cat $(RESULTS_DIR)/11_final.sha256 scripts/def_to_gds.py | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FINAL_GDS) ] && [ "$$stamp" = "$$(cat $(FINAL_GDS).sha256 2>/dev/null)" ]; then \
 	  echo "gds: inputs unchanged"; \
 	else \

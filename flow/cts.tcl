@@ -756,7 +756,7 @@ puts "SRAM buffers: $sram_buffers pins"
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters $tie_master -left 1 -right 1

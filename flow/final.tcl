@@ -7,7 +7,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 
 source flow/corners.tcl
-read_db $results_dir/9_drt.odb
+read_db $results_dir/10_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

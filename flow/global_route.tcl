@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 # estimate and extraction, which left four pins over the slew limit
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Timing repair strings buffers that it does not size for slew, which left

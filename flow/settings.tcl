@@ -243,8 +243,10 @@ set clock_branches {
                         balance 0.4}
 }
 
-# Hold slack kept in hand after the tree, for the difference between the
-# placement estimate and extraction
+# Slack kept in hand by every timing repair. On run r12's routed layout the
+# flow's own extraction read setup up to 0.02 ns better than sign-off and
+# hold within 0.01 ns of it in the func mode, so 0.05 ns covers both.
+set setup_margin 0.05
 set hold_margin  0.05
 
 # =============================================================================
@@ -278,6 +280,17 @@ set filler_masters {
   sky130_fd_sc_hd__fill_4
   sky130_fd_sc_hd__fill_8
 }
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# Early clk_core leaves on extracted wires are padded to within this window
+# (ns) below the latest leaf, and no pad brings its leaf closer to the latest
+# than the gap. The delay cells take up to 0.1 ns more than their entry in
+# delay_cells where the slew at their input is high, which the gap covers.
+set eco_clock_window 0.45
+set eco_clock_gap    0.25
 
 # =============================================================================
 # Floorplan check
