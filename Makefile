@@ -349,6 +349,55 @@ test-clock-check: route
 	done
 
 # =============================================================================
+# Crossing report
+# =============================================================================
+
+CROSSING_DIR    := $(REPORTS_DIR)/crossing
+CROSSING_BROKEN := $(CROSSING_DIR)/broken
+CROSSING_REPORT := python3 scripts/crossing_report.py --signoff build/signoff/$(DESIGN) --layout $(RESULTS_DIR)
+
+.PHONY: crossing-report test-crossing-report
+
+# Worst setup and hold between clk_core, clk_mem and clk_io at ss and ff, on
+# the database and parasitics of the last sign-off run, and the exceptions
+# among the three clocks in every constraint file
+crossing-report:
+	@$(CROSSING_REPORT) --func-sdc $(FUNC_SDC) --out $(CROSSING_DIR)
+
+# $(call crossing_fails,CASE,LOG LINE PATTERN,WHAT)
+define crossing_fails
+	@if [ "$$(cat $(CROSSING_BROKEN)/$(1).status)" != 0 ] && grep -q '$(2)' $(CROSSING_BROKEN)/$(1).log; then \
+	  echo "$(1): the crossing report fails on $(3), as it must"; \
+	else \
+	  echo "$(1): the crossing report does not fail on $(3)"; \
+	  exit 1; \
+	fi
+endef
+
+# A false path from clk_core to clk_mem must fail in the constraint text and
+# in the session, which times ss alone here, and so must a mangled line of a
+# sign-off timing report
+test-crossing-report:
+	@mkdir -p $(CROSSING_BROKEN)
+	@{ cat $(FUNC_SDC); echo 'set_false_path -from [get_clocks clk_core] -to [get_clocks clk_mem]'; } \
+	  > $(CROSSING_BROKEN)/false_path.sdc
+	@$(CROSSING_REPORT) --out $(CROSSING_BROKEN)/false_path --corners ss_100C_1v60 \
+	  --func-sdc $(CROSSING_BROKEN)/false_path.sdc \
+	  --constraints $(CROSSING_BROKEN)/false_path.sdc $(SHIFT_SDC) constraints/psyllid_acq.flow.sdc \
+	  > $(CROSSING_BROKEN)/false_path.log 2>&1; echo $$? > $(CROSSING_BROKEN)/false_path.status
+	$(call crossing_fails,false_path,^FAIL  exception .*set_false_path: relates clk_core to clk_mem$$,the false path in the text)
+	$(call crossing_fails,false_path,^FAIL  exception   clk_core -> clk_mem setup at ss_100C_1v60: 0 endpoints,the false path in the session)
+	@rm -rf $(CROSSING_BROKEN)/signoff
+	@cp -rs $(abspath build/signoff/$(DESIGN)) $(CROSSING_BROKEN)/signoff
+	@report=timing/func/ss_100C_1v60/setup.rpt; rm $(CROSSING_BROKEN)/signoff/$$report; \
+	awk '!done && /slack \(MET\)$$/ { sub(/\./, ","); done = 1 } { print }' \
+	  build/signoff/$(DESIGN)/$$report > $(CROSSING_BROKEN)/signoff/$$report
+	@python3 scripts/crossing_report.py --signoff $(CROSSING_BROKEN)/signoff --layout $(RESULTS_DIR) \
+	  --func-sdc $(FUNC_SDC) --out $(CROSSING_BROKEN)/mangled \
+	  > $(CROSSING_BROKEN)/mangled.log 2>&1; echo $$? > $(CROSSING_BROKEN)/mangled.status
+	$(call crossing_fails,mangled,^FAIL  parse .*setup.rpt:[0-9]*: cannot read,the mangled sign-off report line)
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
@@ -366,7 +415,7 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off run" >> $(SIGNOFF_FAILED)
-	@for check in check-clocks check-floorplan scan-sim xcheck; do \
+	@for check in check-clocks check-floorplan scan-sim xcheck crossing-report; do \
 	  $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then \

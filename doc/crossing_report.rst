@@ -1,0 +1,168 @@
+.. =============================================================================
+.. crossing_report.rst
+.. Timing between the functional clocks, run r12
+.. =============================================================================
+
+==================================
+Psyllid-ACQ clock crossing report
+==================================
+
+1. Design
+=========
+
+In mode ``func`` Psyllid-ACQ runs on three related clocks. clk_core comes
+from the port at 11.111 ns, and clk_mem and clk_io are divided from it by 2
+and by 4 on the block. The crossings between them are synchronous and fully
+timed (specification, section 3.3). This report gives the worst setup and
+hold path of each ordered pair of the three clocks on the routed layout of
+run r12, at ss_100C_1v60 and ff_n40C_1v95, and the exceptions that the
+constraint files hold among them. The figures are produced by
+``scripts/crossing_report.py``, which runs ``scripts/crossing_report.tcl``
+in the timer, and ``make crossing-report`` runs it after sign-off.
+
+2. Method
+=========
+
+2.1 Timing data
+---------------
+
+Every figure is taken on the files that sign-off timed in run r12. They are
+the database that sign-off built from the routed DEF, the SPEF that it
+extracted at each corner (maximum RC at ss_100C_1v60 and minimum RC at
+ff_n40C_1v95), the kit cells of the corner with the SRAM at its typical
+view, and the func constraints. Clocks are propagated and the analysis is
+on-chip variation, as in sign-off. Each corner is timed in a separate
+session with that corner alone loaded.
+
+The sign-off timing report of each corner lists the worst paths of each
+path group, and the timer makes one group of each capture clock. The first
+path of a group is the worst path into that clock, so where it starts on
+another functional clock it is the worst path of that pair. Such figures are
+quoted from the sign-off report and are not timed again. Every other figure
+comes from a session of the script. The script fails unless each session
+gives the worst setup and hold slack that sign-off recorded for the mode and
+corner, to 0.5 ps, and unless the layout and the constraints hash to what
+sign-off recorded.
+
+Where the worst path of a pair starts or ends at a port, the table adds the
+worst path of the pair between cells of the block, marked internal.
+
+2.2 Pairs without a path
+------------------------
+
+A pair has no path when ``report_checks -from [get_clocks A] -to
+[get_clocks B]`` finds no endpoint with the func constraints, and none in a
+second session at the same corner that ignores every set_false_path,
+set_multicycle_path, set_max_delay, set_min_delay and set_clock_groups. Note
+that the ``-unconstrained`` option of report_checks does not show a path
+that a false path removes, so it cannot tell a cut crossing from none. The script fails
+when the second session finds more endpoints for a pair than the first. With
+a false path added from clk_core to clk_mem, the first session finds no
+endpoint of that pair and the second finds 490.
+
+2.3 Exceptions
+--------------
+
+An exception relates two functional clocks when its start side can stand
+for one of them and its end side for another. A side stands for the clocks
+that it names with get_clocks, all_clocks or a bare clock name, and a side
+that is not given stands for every clock. A side of ports, pins or cells
+names no clock. set_clock_groups relates two functional clocks that it puts
+in different groups, and with a single group the clocks outside it count as
+a second one.
+
+The script fails on every set_false_path, set_clock_groups, set_max_delay
+(with or without ``-datapath_only``) and set_min_delay that relates two of
+clk_core, clk_mem and clk_io, and on any of these commands that cannot be
+read from its text. Every set_multicycle_path is listed with the comment
+block directly above it, and one whose block holds fewer than three words
+fails. An exception on pins or cells is not judged from its text. It fails
+through the endpoint counts of section 2.2 when it removes a crossing
+endpoint.
+
+3. Results of run r12
+=====================
+
+3.1 Exceptions
+--------------
+
+The constraint files of run r12 hold the exceptions below. None of them
+relates two functional clocks, and there is no set_multicycle_path.
+
+====  =======================================================  ===========================================
+File  Exception                                                Verdict
+====  =======================================================  ===========================================
+func  ``set_max_delay -ignore_clock_latency 11.111`` from the  Allowed, it starts at ports and names no
+      ports rst_core_n and rst_io_n                            clock
+func  ``set_false_path -hold`` from the ports rst_core_n and   Allowed, it starts at ports and names no
+      rst_io_n                                                 clock
+flow  ``set_clock_groups -physically_exclusive``, scan_clk     Allowed, clk_core, clk_mem and clk_io share
+      against clk_core, clk_mem and clk_io                     one group
+====  =======================================================  ===========================================
+
+3.2 Slow corner
+---------------
+
+The worst paths of each pair at ss_100C_1v60 are listed below. Slack is in
+ns, Borrowed gives the time that a latch endpoint borrows against the most
+that it can borrow, and Endpoints counts the endpoints of the pair. Source
+tells whether the figure is quoted from the sign-off report or timed in a
+session of the script. The tables of this section are generated by
+``scripts/crossing_report.py``, which writes them to ``crossing_report.rst``
+in its output folder.
+
+========  ========  ===============  ========  ==============  =========  ==================================================  ===========================================  ========
+Launch    Capture   Check            Slack ns  Borrowed ns     Endpoints  Startpoint                                          Endpoint                                     Source
+========  ========  ===============  ========  ==============  =========  ==================================================  ===========================================  ========
+clk_core  clk_mem   setup            2.765                     490        ``u_mem_t0.u_boundary.data_out[51]$_DLATCH_N_``     ``u_mem_t0.u_sram.u_macro``                  sign-off
+clk_core  clk_mem   hold             5.036                     490        ``u_mem_t3.u_boundary.data_out[52]$_DLATCH_N_``     ``u_mem_t3.mem_rst_q$_DFF_P_``               session
+clk_mem   clk_core  setup            5.546                     291        ``u_mem_u1.mem_rst_q$_DFF_P_``                      ``scan_out[7]``                              session
+clk_mem   clk_core  setup, internal  5.820                     288        ``u_mem_t1.u_sram.u_macro``                         ``u_mem_t1.rdata1[17]$_DFFE_PP_``            session
+clk_mem   clk_core  hold             1.191                     291        ``u_mem_s1.u_sram.u_macro``                         ``u_mem_s1.rdata1[20]$_DFFE_PP_``            session
+clk_core  clk_io    setup            0.923                     98         ``u_port_boundary.data_out[35]$_DLATCH_N_``         ``u_ports.u_parser.in_ready_q$_DFF_P_``      sign-off
+clk_core  clk_io    hold             5.980                     98         ``u_port_boundary.data_out[122]$_DLATCH_N_``        ``u_ports.engine_ready_q$_DFF_P_``           session
+clk_io    clk_core  setup            0.000     1.387 of 5.150  513        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``        ``u_port_boundary.data_out[3]$_DLATCH_N_``   sign-off
+clk_io    clk_core  hold             1.418                     513        ``u_ports.u_registers.accel_step_q[39]$_DFFE_PP_``  ``u_sequencer.accel_step[39]$_DFFE_PP_``     session
+clk_mem   clk_io    setup            7.855                     2          ``scan_lockup_1_420``                               ``u_ports.u_parser.hold_data_q[1]$_DFF_P_``  session
+clk_mem   clk_io    hold             11.794                    2          ``scan_lockup_0_780``                               ``u_ports.u_parser.hold_data_q[8]$_DFF_P_``  session
+clk_io    clk_mem   setup            no path                   0          none                                                none                                         session
+clk_io    clk_mem   hold             no path                   0          none                                                none                                         session
+========  ========  ===============  ========  ==============  =========  ==================================================  ===========================================  ========
+
+3.3 Fast corner
+---------------
+
+The worst paths of each pair at ff_n40C_1v95 are listed below, in the same
+form.
+
+========  ========  ===============  ========  ===========  =========  ==================================================  ===============================================  ========
+Launch    Capture   Check            Slack ns  Borrowed ns  Endpoints  Startpoint                                          Endpoint                                         Source
+========  ========  ===============  ========  ===========  =========  ==================================================  ===============================================  ========
+clk_core  clk_mem   setup            4.055                  490        ``u_mem_t0.u_boundary.data_out[51]$_DLATCH_N_``     ``u_mem_t0.u_sram.u_macro``                      sign-off
+clk_core  clk_mem   hold             5.360                  490        ``u_mem_t3.u_boundary.data_out[52]$_DLATCH_N_``     ``u_mem_t3.mem_rst_q$_DFF_P_``                   session
+clk_mem   clk_core  setup            7.755                  291        ``u_mem_u1.mem_rst_q$_DFF_P_``                      ``scan_out[7]``                                  session
+clk_mem   clk_core  setup, internal  8.954                  288        ``u_mem_t1.u_sram.u_macro``                         ``u_mem_t1.rdata1[17]$_DFFE_PP_``                session
+clk_mem   clk_core  hold             0.491                  291        ``u_mem_s1.u_sram.u_macro``                         ``u_mem_s1.rdata1[19]$_DFFE_PP_``                session
+clk_core  clk_io    setup            3.147                  98         ``u_port_boundary.data_out[29]$_DLATCH_N_``         ``u_ports.u_formatter.out_data_q[4]$_DFFE_PP_``  sign-off
+clk_core  clk_io    hold             5.644                  98         ``u_port_boundary.data_out[122]$_DLATCH_N_``        ``u_ports.engine_ready_q$_DFF_P_``               session
+clk_io    clk_core  setup            3.028                  513        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``        ``u_port_boundary.data_out[3]$_DLATCH_N_``       sign-off
+clk_io    clk_core  hold             0.295                  513        ``u_ports.u_registers.accel_step_q[39]$_DFFE_PP_``  ``u_sequencer.accel_step[39]$_DFFE_PP_``         session
+clk_mem   clk_io    setup            9.220                  2          ``scan_lockup_1_420``                               ``u_ports.u_parser.hold_data_q[1]$_DFF_P_``      session
+clk_mem   clk_io    hold             11.283                 2          ``scan_lockup_0_780``                               ``u_ports.u_parser.hold_data_q[8]$_DFF_P_``      session
+clk_io    clk_mem   setup            no path                0          none                                                none                                             session
+clk_io    clk_mem   hold             no path                0          none                                                none                                             session
+========  ========  ===============  ========  ===========  =========  ==================================================  ===============================================  ========
+
+3.4 Notes
+---------
+
+Every crossing is met at both corners. The worst setup crossing ends at a
+port boundary latch on clk_core, where a slack of zero means that the latch
+borrows time within its limit. clk_io to clk_mem has no path at either
+corner. The only paths from clk_mem to clk_io are the two scan chain links
+through lockup latches into the scan inputs of clk_io registers, which the
+timer checks in mode func too. The worst setup path from clk_mem to
+clk_core ends at scan_out[7], which is timed on clk_core with the loose
+budget of the scan ports, so the internal row gives the macro read path.
+The endpoint counts without exceptions equal those of the tables at both
+corners.
