@@ -444,3 +444,57 @@ bench-4state:
 	    echo "bench-4state: $$run FAILED, see $(SIM_DIR)/bench_$$run.log"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Views for chip integration, written from the routed database. Each corner
+# and mode is timed in a session of its own, and every view is read back.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES   := func shift
+HANDOFF_THREADS := 4
+HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+                   SHIFT_SDC=$(SHIFT_SDC) LAYOUT_THREADS=$(HANDOFF_THREADS)
+HANDOFF_LAYOUT   = $(HANDOFF_ENV) timeout $(STAGE_TIMEOUT) $(LAYOUT_TOOL) -exit -threads $(HANDOFF_THREADS)
+HANDOFF_READ     = $(HANDOFF_ENV) timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init \
+                   -threads $(HANDOFF_THREADS) scripts/handoff_readback.tcl
+HANDOFF_LINES   := ^(PASS|FAIL|LEF|Timing|GDS|Hand-off read-back)|Error|ERROR
+
+.PHONY: handoff
+handoff: route
+	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
+	@test -s $(RESULTS_DIR)/final.odb && test -s $(FINAL_GDS) \
+	  || { echo "handoff: no routed database in $(RESULTS_DIR)"; exit 1; }
+	@rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR)/$(DESIGN).*
+	@mkdir -p $(HANDOFF_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_WORK)/$$mode.$$corner.log; \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_LAYOUT) scripts/handoff_corner.tcl > $$log 2>&1 \
+	      || { tail -n 30 $$log; exit 1; }; \
+	    grep '^Hand-off: ' $$log; \
+	  done; \
+	done
+	@$(HANDOFF_LAYOUT) scripts/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/views.log; exit 1; }
+	@grep '^Hand-off: ' $(HANDOFF_WORK)/views.log
+	@status=0; \
+	HANDOFF_PART=abstract $(HANDOFF_READ) > $(HANDOFF_WORK)/read_abstract.log 2>&1 || status=1; \
+	grep -E '$(HANDOFF_LINES)' $(HANDOFF_WORK)/read_abstract.log; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_WORK)/read_$$mode.$$corner.log; \
+	    HANDOFF_PART=netlist HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_READ) > $$log 2>&1 || status=1; \
+	    grep -E '$(HANDOFF_LINES)' $$log; \
+	  done; \
+	done; \
+	timeout $(CHECK_WALL) klayout -zz -r scripts/handoff_gds.py -rd top=$(DESIGN) \
+	  -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds -rd lef=$(HANDOFF_DIR)/$(DESIGN).lef \
+	  > $(HANDOFF_WORK)/read_gds.log 2>&1 || status=1; \
+	grep -E '$(HANDOFF_LINES)' $(HANDOFF_WORK)/read_gds.log; \
+	ls -l $(HANDOFF_DIR)/$(DESIGN).*; \
+	if [ $$status -ne 0 ]; then echo "handoff: a view failed its read-back"; exit 1; fi
+	@echo "handoff: every view in $(HANDOFF_DIR) reads back"
