@@ -80,7 +80,8 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=registers",
-      "+test=grid"
+      "+test=grid",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,6 +68,7 @@ module psyllid_acq_tb;
   localparam int RESET_CYCLES         = 16;
   localparam int DIV_SYNC_AFTER_RESET = 12;
   localparam int RESET_SEEN_EDGES     = 4;
+  localparam int PORT_RELEASE_EDGES   = 3;
   localparam int FIRST_ACCESS_EDGES   = 8;
   localparam int ABORT_REPORT_CYCLES  = 100;
   localparam int REPORT_LAG_CYCLES    = 32;
@@ -117,6 +118,7 @@ module psyllid_acq_tb;
   localparam int RUN_MALFORMED    = 9;
   localparam int RUN_REGISTERS    = 10;
   localparam int RUN_GRID         = 11;
+  localparam int RUN_RESET_MIN    = 12;
 
   // out_ready modes
   localparam int READY_ALWAYS = 0;
@@ -141,13 +143,17 @@ module psyllid_acq_tb;
   wire         out_last;
   wire  [7:0]  scan_out;
 
+  // The fabric offers no word and takes none while it holds rst_io_n
+  wire         port_in_valid  = in_valid & rst_io_n;
+  wire         port_out_ready = out_ready & rst_io_n;
+
   psyllid_acq dut (
-    .in_valid   (in_valid),
+    .in_valid   (port_in_valid),
     .in_ready   (in_ready),
     .in_data    (in_data),
     .in_last    (in_last),
     .out_valid  (out_valid),
-    .out_ready  (out_ready),
+    .out_ready  (port_out_ready),
     .out_data   (out_data),
     .out_last   (out_last),
     .rst_core_n (rst_core_n),
@@ -195,6 +201,8 @@ module psyllid_acq_tb;
   logic        sampled_out_ready   = 1'b0;
   logic [15:0] sampled_out_data    = 16'h0000;
   logic        sampled_out_last    = 1'b0;
+  logic        sampled_rst_io_n    = 1'b0;
+  logic        sampled_rst_core_n  = 1'b0;
   logic [18:0] stable_outputs      = '0;
   bit          monitor_on          = 1'b0;
 
@@ -220,7 +228,18 @@ module psyllid_acq_tb;
   logic [15:0] held_data          = 16'h0000;
   logic        held_last          = 1'b0;
   bit          port_reset_seen    = 1'b0;
+  bit          port_reset_offered = 1'b0;
   int          output_transfers   = 0;
+
+  // Reset windows, as fabric clk_io edge numbers
+  logic        last_rst_io_n       = 1'b0;
+  logic        last_rst_core_n     = 1'b0;
+  int          port_assert_edge    = 0;
+  int          port_assert_cycle   = 0;
+  int          port_release_edge   = 0;
+  int          engine_assert_edge  = 0;
+  int          engine_release_edge = 0;
+  bit          power_up_watch      = 1'b0;
 
   // Output packet log
   logic [15:0] log_words [0:LOG_WORDS - 1];
@@ -239,6 +258,13 @@ module psyllid_acq_tb;
   int          open_start_cycle = 0;
   int          open_present_edge = 0;
   int          word_present_edge = 0;
+
+  // Reset requests
+  bit          reset_request  = 1'b0;
+  bit          reset_port     = 1'b0;
+  bit          reset_engine   = 1'b0;
+  int          reset_length   = 0;
+  string       reset_text     = "";
 
   // Host requests
   bit          host_request   = 1'b0;
@@ -400,20 +426,25 @@ module psyllid_acq_tb;
     rise_since_negedge = 1'b0;
 
     if (fabric_count == 3 && fabric_hold == 0) begin
-      sampled_in_valid  = in_valid;
+      sampled_in_valid  = port_in_valid;
       sampled_in_ready  = in_ready;
       sampled_out_valid = out_valid;
-      sampled_out_ready = out_ready;
+      sampled_out_ready = port_out_ready;
       sampled_out_data  = out_data;
       sampled_out_last  = out_last;
+      sampled_rst_io_n  = rst_io_n;
+      sampled_rst_core_n = rst_core_n;
       sample_valid      = 1'b1;
       sample_count++;
     end
   end
 
   always @(negedge rst_io_n) begin
-    port_reset_seen = 1'b1;
+    port_reset_seen    = 1'b1;
+    port_reset_offered = 1'b0;
+    port_assert_cycle  = core_cycle;
   end
+
 
   always @(rst_core_n or rst_io_n) begin
     if (!rst_core_n && !rst_io_n && !both_reset_low) begin
@@ -436,6 +467,27 @@ module psyllid_acq_tb;
   // Transfers at each fabric clk_io rising edge
   // ===========================================================================
 
+  // The outputs may keep their values for three edges after an assertion.
+  // The port registers stay in reset through the second edge after the
+  // release, and in_ready cannot rise at the first edge after an engine
+  // reset ends. The levels are those of the sample before the edge.
+  function automatic bit port_closed(input int edge_number);
+    return edge_number >= port_assert_edge + RESET_SEEN_EDGES
+        && (!sampled_rst_io_n || edge_number <= port_release_edge + PORT_RELEASE_EDGES);
+  endfunction
+
+  function automatic bit engine_closed(input int edge_number);
+    return edge_number >= engine_assert_edge + RESET_SEEN_EDGES
+        && (!sampled_rst_core_n || edge_number <= engine_release_edge + 1);
+  endfunction
+
+  function automatic string reset_release_text(input bit port);
+    if (port ? !sampled_rst_io_n : !sampled_rst_core_n) begin
+      return " and still asserted";
+    end
+    return $sformatf(" and released after edge %0d", port ? port_release_edge : engine_release_edge);
+  endfunction
+
   task automatic commit_edge();
     input_taken = 1'b0;
     if (!sample_valid) begin
@@ -452,8 +504,50 @@ module psyllid_acq_tb;
       port_reset_seen = 1'b0;
     end
 
+    // Reset edges, as the last fabric edge before each change. Resets change
+    // early in a clk_core cycle, so this is the edge count at the change.
+    if (sampled_rst_io_n !== last_rst_io_n) begin
+      if (sampled_rst_io_n) begin
+        port_release_edge = io_edges - 1;
+      end else begin
+        port_assert_edge = io_edges - 1;
+      end
+    end
+    if (sampled_rst_core_n !== last_rst_core_n) begin
+      if (sampled_rst_core_n) begin
+        engine_release_edge = io_edges - 1;
+      end else begin
+        engine_assert_edge = io_edges - 1;
+      end
+    end
+    last_rst_io_n   = sampled_rst_io_n;
+    last_rst_core_n = sampled_rst_core_n;
+
+    // Before a power-up reset of the minimum length has passed the port
+    // synchronizer, a four-state start may leave the outputs unknown, but
+    // they are never high
+    if (power_up_watch && (sampled_in_ready === 1'b1 || sampled_out_valid === 1'b1)) begin
+      report_error($sformatf("in_ready %b, out_valid %b at clk_io edge %0d, before the power-up reset has reached the ports",
+                             sampled_in_ready, sampled_out_valid, io_edges));
+    end
+
     if (!monitor_on) begin
       return;
+    end
+
+    // Ports closed by a reset
+    if ((port_closed(io_edges) || engine_closed(io_edges)) && sampled_in_ready !== 1'b0) begin
+      report_error($sformatf("in_ready is %b at clk_io edge %0d, with the %s asserted after edge %0d%s",
+                             sampled_in_ready, io_edges, reset_name(port_closed(io_edges), !port_closed(io_edges)),
+                             port_closed(io_edges) ? port_assert_edge : engine_assert_edge,
+                             reset_release_text(port_closed(io_edges))));
+    end
+    if (port_closed(io_edges) && sampled_out_valid !== 1'b0) begin
+      report_error($sformatf("out_valid is %b at clk_io edge %0d, with the port reset asserted after edge %0d%s",
+                             sampled_out_valid, io_edges, port_assert_edge, reset_release_text(1'b1)));
+    end
+    if (!sampled_rst_io_n && sampled_out_valid === 1'b1) begin
+      port_reset_offered = 1'b1;
     end
 
     // Unknown levels
@@ -1016,7 +1110,8 @@ module psyllid_acq_tb;
       OPERATION_CHECK_CANDIDATES:  host_check_candidates(host_values[0], host_values[1], host_text);
       OPERATION_EXPECT_CANDIDATES: host_expect_candidates(host_values[0], host_values[1], host_text, host_index);
       OPERATION_EXPECT_ERROR:      host_expect_error(16'(host_values[0]), host_values[1], host_text, host_index);
-      OPERATION_CUT_REPORT:        host_cut_report(host_values[0], host_values[1], host_values[2][0], host_values[2][1], host_text);
+      OPERATION_CUT_REPORT:        host_cut_report(host_values[0], host_values[1], host_values[2][0], host_values[2][1],
+                                                   host_values[2][3:2], host_text);
       default:                     fail_now($sformatf("unknown host operation %0d", host_operation));
     endcase
     host_request = 1'b0;
@@ -1099,6 +1194,11 @@ module psyllid_acq_tb;
     host_call(OPERATION_CUT_REPORT, case_index, word, int'({replay, hold}), what);
   endtask
 
+  // A held cut with the reset `phase` clk_core cycles after the word is offered
+  task automatic cut_report_at(input int case_index, input int word, input int phase, input string what);
+    host_call(OPERATION_CUT_REPORT, case_index, word, int'({2'(phase), 1'b1, 1'b1}), what);
+  endtask
+
   // ===========================================================================
   // Power-up and resets
   // ===========================================================================
@@ -1166,7 +1266,7 @@ module psyllid_acq_tb;
   endtask
 
   // Asserts the chosen resets for the given number of clk_core cycles
-  task automatic reset_pulse(input bit port, input bit engine, input int cycles, input string what);
+  task automatic pulse_resets(input bit port, input bit engine, input int cycles, input string what);
     realtime release_time;
     int      mark;
 
@@ -1191,6 +1291,25 @@ module psyllid_acq_tb;
     if (port) begin
       reset_shadow();
     end
+  endtask
+
+  // Resets are pulsed by one process, for the same reason as the packets
+  always begin
+    wait (reset_request);
+    pulse_resets(reset_port, reset_engine, reset_length, reset_text);
+    reset_request = 1'b0;
+  end
+
+  task automatic reset_pulse(input bit port, input bit engine, input int cycles, input string what);
+    if (reset_request) begin
+      fail_now("two reset pulses at once");
+    end
+    reset_port    = port;
+    reset_engine  = engine;
+    reset_length  = cycles;
+    reset_text    = what;
+    reset_request = 1'b1;
+    wait (!reset_request);
   endtask
 
   task automatic reset_at_input(input bit port, input bit engine, input int transfers, input int delay, input string what);
@@ -1476,7 +1595,8 @@ module psyllid_acq_tb;
   // follows it unless it was the last. Otherwise the reset comes just after
   // the edge that takes word `word` - 1, and the port side must close the
   // packet within RESET_SEEN_EDGES words.
-  task automatic host_cut_report(input int case_index, input int word, input bit hold, input bit replay, input string what);
+  task automatic host_cut_report(input int case_index, input int word, input bit hold, input bit replay, input int phase,
+                                 input string what);
     int deadline;
     int index;
     int first;
@@ -1505,6 +1625,7 @@ module psyllid_acq_tb;
       end
       first = word + 1;
       last  = word + 1;
+      core_wait(phase);
     end else begin
       first = word;
       last  = word + RESET_SEEN_EDGES;
@@ -1720,6 +1841,7 @@ module psyllid_acq_tb;
     load_config(CASE_QUICK);
     start_and_check("run over a port reset");
     core_wait(20000);
+    #(0.25 * period_ns);
     reset_pulse(1'b1, 1'b0, RESET_CYCLES, "port reset during a run");
     input_abandon = 1'b0;
     check_status(STATUS_BUSY | STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ALL, "STATUS after a port reset during a run");
@@ -1727,19 +1849,26 @@ module psyllid_acq_tb;
     check_config_registers("registers after a port reset during a run");
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run over a port reset", index);
     run_length = packet_start_cycle[index] - start_take_cycle;
+    cut_report_at(CASE_QUICK, 17, 1, "engine reset with REPORT word 17 on the port");
 
     // Port reset over the end of the same run. It is placed from the first
     // run's length and held for eight clk_io cycles, so the list becomes
     // ready while the port side is in reset.
     load_config(CASE_QUICK);
+    send_samples(CASE_QUICK, 0, 1, 1'b0);
     start_run();
     core_wait(run_length - 28 - (core_cycle - start_take_cycle));
+    #(0.25 * period_ns);
     reset_pulse(1'b1, 1'b0, 2 * RESET_CYCLES, "port reset at the end of a run");
     input_abandon = 1'b0;
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID,
                  "STATUS after a port reset at the end of a run");
     check_first_access("READ of STATUS after a port reset at the end of a run");
     expect_candidates(CASE_QUICK, 20000, "report held over a port reset", index);
+    if (packet_present_edge[index] <= port_release_edge || packet_present_edge[index] > port_release_edge + FIRST_ACCESS_EDGES) begin
+      report_error($sformatf("report held over a port reset offered at clk_io edge %0d, the reset ended after edge %0d, limit %0d edges",
+                             packet_present_edge[index], port_release_edge, FIRST_ACCESS_EDGES));
+    end
 
     // CANDIDATES word
     for (int delay = 0; delay < 4; delay++) begin
@@ -1801,6 +1930,7 @@ module psyllid_acq_tb;
     send_samples(CASE_QUICK, 0, 256, 1'b1);
     start_and_check("run stopped by an engine reset");
     core_wait(8000);
+    #(0.25 * period_ns);
     reset_pulse(1'b0, 1'b1, RESET_CYCLES, "engine reset during a run");
 
     // The true head of the snapshot in the first cycle, then START at once
@@ -1852,6 +1982,7 @@ module psyllid_acq_tb;
     load_config(CASE_QUICK);
     start_and_check("run stopped by both resets");
     core_wait(8000);
+    #(0.25 * period_ns);
     reset_pulse(1'b1, 1'b1, RESET_CYCLES, "both resets during a run");
     input_abandon = 1'b0;
 
@@ -2066,6 +2197,7 @@ module psyllid_acq_tb;
     start_and_check("run that places the late pulses");
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run that places the late pulses", index);
     run_length = packet_start_cycle[index] - start_take_cycle;
+    cut_report_at(CASE_QUICK, 18, 2, "engine reset with REPORT word 18 on the port");
 
     send_samples(CASE_QUICK, 0, 256, 1'b1);
     foreach (late_leads[position]) begin
@@ -2086,6 +2218,7 @@ module psyllid_acq_tb;
     load_samples(CASE_QUICK);
     start_and_check("run after the late pulses");
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the late pulses", index);
+    cut_report_at(CASE_QUICK, 19, 3, "engine reset with REPORT word 19 on the port");
   endtask
 
   // ===========================================================================
@@ -2354,8 +2487,12 @@ module psyllid_acq_tb;
     send_report_command();
     expect_candidates(CASE_QUICK, 4000, "REPORT with a valid list", index);
     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL, "STATUS after the run with traffic");
+    cut_report_at(CASE_QUICK, 20, 0, "engine reset with REPORT word 20 on the port");
 
+    // One true word makes the snapshot valid again. The rest must still be
+    // the case's own after the dropped burst.
     load_config(CASE_QUICK);
+    send_samples(CASE_QUICK, 0, 1, 1'b0);
     start_and_check("run after the burst across the end of a run");
     expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the burst across the end of a run", index);
     cut_report(CASE_QUICK, 22, 1'b1, 1'b1, "engine reset with REPORT word 22 on the port");
@@ -2523,6 +2660,266 @@ module psyllid_acq_tb;
   endtask
 
   // ===========================================================================
+  // Run: reset_min
+  // ===========================================================================
+
+  // Both resets for exactly RESET_CYCLES from the start state of the
+  // simulator, with div_sync sampled at the earliest edge allowed
+  task automatic power_up_minimum();
+    realtime     release_time;
+    logic [15:0] value;
+    int          index;
+
+    reset_shadow();
+    idle_input();
+    rst_core_n   = 1'b0;
+    rst_io_n     = 1'b0;
+    release_time = $realtime + RESET_CYCLES * period_ns;
+    core_wait(DIV_SYNC_AFTER_RESET - 1);
+    pulse_div_sync();
+    #(release_time - $realtime);
+    release_resets();
+
+    // The ports are judged in full from the third edge after the release
+    power_up_watch = 1'b1;
+    fork
+      read_register(ADDR_ID, value);
+      begin
+        wait (io_edges == release_edge + PORT_RELEASE_EDGES - 1);
+        monitor_on     = 1'b1;
+        power_up_watch = 1'b0;
+      end
+    join
+    check_first_access("READ of ID after a power-up reset of the minimum length");
+    if (value !== ID_VALUE) begin
+      report_error($sformatf("ID reads 0x%04h after a power-up reset of the minimum length", value));
+    end
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS after a power-up reset of the minimum length");
+    check_config_registers("registers after a power-up reset of the minimum length");
+    check_counters_clear("counters after a power-up reset of the minimum length");
+    send_report_command();
+    expect_error(ERROR_NO_LIST, 4000, "REPORT after a power-up reset of the minimum length", index);
+    send_abort();
+    expect_quiet(400, "ABORT after a power-up reset of the minimum length");
+  endtask
+
+  // Both resets of the minimum length, div_sync sampled `pulse_edge` edges
+  // after the earliest edge allowed, so the count is loaded from each phase
+  task automatic realign_in_minimum_reset(input int pulse_edge);
+    realtime release_time;
+    string   what;
+
+    what = $sformatf("both resets of the minimum length with div_sync at edge %0d", DIV_SYNC_AFTER_RESET + 1 + pulse_edge);
+    prepare_reset_state();
+    io_step();
+    #(0.05 * period_ns);
+    release_time = $realtime + RESET_CYCLES * period_ns;
+    rst_core_n   = 1'b0;
+    rst_io_n     = 1'b0;
+    core_wait(DIV_SYNC_AFTER_RESET - 1 + pulse_edge);
+    pulse_div_sync();
+    #(release_time - $realtime);
+    release_resets();
+    reset_shadow();
+    check_after_reset(1'b1, 1'b1, pulse_edge % 2 == 1, 1'b1, what);
+    check_port_access(what);
+  endtask
+
+  // Puts back what a reset took: the case's registers after a port reset,
+  // and snapshot_valid after an engine reset, since the memories keep it
+  task automatic restore_case(input bit port, input bit engine, input int case_index);
+    if (port) begin
+      load_config(case_index);
+    end
+    if (engine) begin
+      send_samples(case_index, 0, 1, 1'b0);
+    end
+  endtask
+
+  // START taken by the port, then a reset `offset` cycles after that edge.
+  // The wait before it lets a sample word finish, so START does not wait
+  // in the parser.
+  task automatic reset_after_start(input bit port, input bit engine, input int offset, input string what);
+    io_wait(8);
+    send_word(HEADER_START);
+    start_take_cycle = packet_take_cycle;
+    core_wait(offset);
+    #(0.25 * period_ns);
+    reset_pulse(port, engine, RESET_CYCLES, what);
+    input_abandon = 1'b0;
+  endtask
+
+  // Each output packet since `first` that no check has taken must be the
+  // one-word ERROR `code`. Returns their number and the last of them.
+  task automatic take_errors(input int first, input logic [15:0] code, input string what, output int count, output int last_index);
+    count      = 0;
+    last_index = -1;
+    for (int index = first; index < packet_count; index++) begin
+      if (!packet_used[index]) begin
+        packet_used[index] = 1'b1;
+        if (packet_abandoned[index] || packet_length[index] != 1 || packet_word(index, 0) !== code) begin
+          report_error($sformatf("%s: unexpected %s", what, packet_text(index)));
+        end else begin
+          count++;
+          last_index = index;
+        end
+      end
+    end
+  endtask
+
+  // ABORT taken during a run, then a reset `offset` cycles after that edge.
+  // The sweep crosses the command pulse, the 16 abort cycles and the
+  // hand-over of the ERROR report to the port side.
+  task automatic reset_after_abort(input bit port, input bit engine, input int offset);
+    string       what;
+    logic [15:0] status;
+    logic [15:0] expected;
+    int          first;
+    int          count;
+    int          index;
+
+    what = $sformatf("%s %0d cycles after an ABORT", reset_name(port, engine), offset);
+    start_run();
+    core_wait(100);
+    first = packet_count;
+    send_abort();
+    core_wait(offset);
+    #(0.25 * period_ns);
+    reset_pulse(port, engine, RESET_CYCLES, what);
+    input_abandon = 1'b0;
+    read_register(ADDR_STATUS, status);
+    check_first_access(what);
+    expected = engine ? STATUS_ENGINE_READY : STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID;
+    if (status !== expected) begin
+      report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status, expected));
+    end
+    core_wait(200);
+    take_errors(first, ERROR_ABORTED, what, count, index);
+
+    // Port reset alone: the abort goes on, and its report is sent after the
+    // reset unless it was already offered and dropped. The engine reset
+    // lets out only a report already offered before it reached the port.
+    if (port && !engine && !port_reset_offered) begin
+      if (count != 1) begin
+        report_error($sformatf("%s: %0d ERROR 0x%04h packets, expected one after the reset", what, count, ERROR_ABORTED));
+      end else if (packet_present_edge[index] <= port_release_edge
+                   || packet_present_edge[index] > port_release_edge + FIRST_ACCESS_EDGES) begin
+        report_error($sformatf("%s: ERROR offered at clk_io edge %0d, the reset ended after edge %0d, limit %0d edges",
+                               what, packet_present_edge[index], port_release_edge, FIRST_ACCESS_EDGES));
+      end
+    end else if (port && !engine) begin
+      if (count != 0) begin
+        report_error($sformatf("%s: ERROR 0x%04h sent again after it was dropped by the reset", what, ERROR_ABORTED));
+      end
+    end else if (count > 1) begin
+      report_error($sformatf("%s: %0d ERROR 0x%04h packets", what, count, ERROR_ABORTED));
+    end else if (count == 1 && port && packet_start_cycle[index] > port_assert_cycle) begin
+      report_error($sformatf("%s: ERROR taken after the port reset was asserted", what));
+    end else if (count == 1 && packet_present_edge[index] >= engine_assert_edge + RESET_SEEN_EDGES) begin
+      report_error($sformatf("%s: ERROR offered at clk_io edge %0d, after the engine reset had reached the port", what,
+                             packet_present_edge[index]));
+    end
+    restore_case(port, engine, CASE_QUICK);
+  endtask
+
+  task automatic test_reset_min();
+    int          index;
+    int          measured;
+    int          counters [0:3];
+    int          kind;
+    int          place;
+    int          delay;
+    bit          port;
+    bit          engine;
+    logic [15:0] status;
+    string       what;
+    int          cut_words [11] = '{4, 5, 6, 7, 8, 9, 10, 11, 13, 14, 15};
+
+    require_case(CASE_QUICK);
+    set_watchdog(300000 + 11 * run_budget(CASE_QUICK));
+    power_up_minimum();
+
+    // Realignment inside both resets of the minimum length
+    for (int pulse_edge = 0; pulse_edge < 4; pulse_edge++) begin
+      realign_in_minimum_reset(pulse_edge);
+    end
+
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+
+    // Resets of each kind at random points of a sample burst, a READ reply
+    // or a WRITE, from the seed. Each sweep is called from one place only,
+    // because every copy of a wait adds to the simulator's work per cycle.
+    for (int round = 0; round < 12; round++) begin
+      kind   = input_random(3);
+      port   = kind != 1;
+      engine = kind != 0;
+      delay  = input_random(32);
+      place  = input_random(3);
+      if (place == 1) begin
+        sweep_reply_word(port, engine, delay);
+      end else if (place == 2 && !port) begin
+        sweep_write_word(input_random(17), delay % 4, round);
+      end else begin
+        sweep_sample_handoff(port, engine, delay, CASE_QUICK);
+      end
+    end
+    load_config(CASE_QUICK);
+    send_samples(CASE_QUICK, 0, 1, 1'b0);
+
+    // ABORT crossing and the ERROR report hand-over, both resets over the
+    // first 12 cycles only
+    for (int step = 0; step < 60; step++) begin
+      port   = step < 24 || step >= 48;
+      engine = step >= 24;
+      reset_after_abort(port, engine, step % 24);
+    end
+
+    // START crossing to the engine, first under the engine reset and both
+    // resets, where the run stops or never starts and nothing is sent, then
+    // under the port reset. There the run goes on with its own copy of the
+    // configuration and its report must match the case, and each list is
+    // then cut by an engine reset at a report word of its own.
+    for (int step = 0; step < 27; step++) begin
+      port   = step >= 16 || step % 2 == 1;
+      engine = step < 16;
+      delay  = step < 16 ? step / 2 : step - 16;
+      what   = $sformatf("%s %0d cycles after a START", reset_name(port, engine), delay);
+      reset_after_start(port, engine, delay, what);
+      read_register(ADDR_STATUS, status);
+      check_first_access(what);
+      if (port) begin
+        check_config_registers(what);
+      end
+
+      if (engine) begin
+        if (status !== STATUS_ENGINE_READY) begin
+          report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status, STATUS_ENGINE_READY));
+        end
+        check_counters_clear(what);
+        expect_quiet(100, what);
+      end else begin
+        // A START that the reset caught in the parser is lost, and the host
+        // sees no run and no rejection. It is then sent again.
+        if (status === (STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
+          note($sformatf("%s: START lost in the parser, sent again", what));
+          load_config(CASE_QUICK);
+          start_and_check(what);
+        end else if (status !== (STATUS_BUSY | STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
+          report_error($sformatf("%s: STATUS 0x%04h, expected the run to go on or no run", what, status));
+        end
+        expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), what, index);
+        measured = packet_start_cycle[index] - start_take_cycle;
+        check_run_counters(CASE_QUICK, measured, what, counters[0], counters[1], counters[2], counters[3]);
+        cut_report_at(CASE_QUICK, cut_words[delay], delay % 4,
+                      $sformatf("engine reset with REPORT word %0d on the port", cut_words[delay]));
+      end
+      restore_case(port, 1'b1, CASE_QUICK);
+    end
+    expect_quiet(400, "after the resets of minimum length");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2596,6 +2993,8 @@ module psyllid_acq_tb;
       selected_run = RUN_REGISTERS;
     end else if (test_name == "grid") begin
       selected_run = RUN_GRID;
+    end else if (test_name == "reset_min") begin
+      selected_run = RUN_RESET_MIN;
     end else begin
       fail_now({"unknown run ", test_name});
     end
@@ -2666,6 +3065,12 @@ module psyllid_acq_tb;
   always begin
     wait (selected_run == RUN_GRID);
     test_grid();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_RESET_MIN);
+    test_reset_min();
     finish_bench();
   end
 
