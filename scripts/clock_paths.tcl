@@ -75,9 +75,10 @@ foreach clock_name {clk_core clk_mem clk_io} {
     -format full_clock_expanded -fields {input_pin capacitance slew} -digits 3]
   set started 1
 
-  # A macro clock pin starts no path here, so the capture side of a hold
-  # check into the macro gives the late arrival instead
-  if {![regexp {Startpoint} $text]} {
+  # A macro clock pin starts no path here, and a latch starts its paths at
+  # the edge that opens it, so the capture side of a hold check into the
+  # cell gives the late arrival of the edge that the check measures
+  if {![regexp {Startpoint} $text] || [get_property $sink lib_pin_name] ne "CLK"} {
     set macro [get_cells -of_objects $sink]
     with_output_to_variable text [list report_checks -path_delay min -to $macro \
       -format full_clock_expanded -fields {input_pin capacitance slew} -digits 3]
