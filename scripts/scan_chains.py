@@ -24,6 +24,11 @@ PLAIN_FLOP    = re.compile(r"sky130_fd_sc_hd__e?df\w*_\d+$")
 LOCKUP_LATCH  = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+$")
 LOCKUP_NAME   = "scan_lockup_"
 
+# The only flip-flops off the chains: the divider flops take clk_core ahead
+# of the core multiplexer, which scan_clk never reaches (specification,
+# section 3.2)
+UNCHAINED_FLOP = re.compile(r"u_clocks\.(mem|io)_div_q\b")
+
 
 # =============================================================================
 # Netlist reader
@@ -193,7 +198,7 @@ def trace(instances, find):
     for name, (cell, pins) in instances.items():
         if SCAN_FLOP.match(cell) and name not in visited:
             errors.append(f"scan flop {name} is in no chain")
-        elif PLAIN_FLOP.match(cell):
+        elif PLAIN_FLOP.match(cell) and not UNCHAINED_FLOP.match(name):
             errors.append(f"flop {name} ({cell}) has no scan input")
 
     return chains, errors

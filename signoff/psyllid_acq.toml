@@ -23,6 +23,15 @@ sdc  = ["constraints/psyllid_acq.func.sdc"]
 name = "shift"
 sdc  = ["constraints/psyllid_acq.shift.sdc"]
 
+# clk_core in shift mode
+# The divider flops take clk_core ahead of the core multiplexer, so the shift
+# constraints define it for them, with the limits of the func mode.
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["shift"]
+period_ns      = 11.111
+uncertainty_ns = [0.05, 0.333]
+
 # ==============================================================================
 # Macros
 # ==============================================================================
@@ -39,13 +48,13 @@ lef   = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns of slew, which no kit cell meets at the slow corner; they are held to the SDC limit of 0.75 ns"
 
-# The divider flops are clocked at the root of the clk_core tree, ahead of
-# every register on the tree (the specification, section 3.2). They capture
-# div_sync, so they are port registers, and they generate clk_mem and clk_io
-# from that early edge.
+# The divider flops take clk_core at the end of the trunk, ahead of the core
+# multiplexer and every register on the tree (the specification, section
+# 3.2). They capture div_sync, so they are port registers, and they generate
+# clk_mem and clk_io from that early edge.
 [[timing.offset]]
 name   = ["u_clocks.mem_div_q*", "u_clocks.io_div_q*"]
-reason = "registers clocked apart for pin timing: the divider flops take clk_core at the multiplexer output, before the tree, so that the divided clocks start as early as possible"
+reason = "registers clocked apart for pin timing: the divider flops take clk_core at the end of the trunk, ahead of the core multiplexer and the tree, so that the divided clocks start as early as possible"
 
 # ==============================================================================
 # Crossings
