@@ -715,9 +715,10 @@ puts "Port buffers: $port_buffers ports"
 
 # SRAM input buffers
 # The SRAM view is characterised for input slews up to 0.04 ns, and its
-# data, address, mask and select pins saw up to 0.55 ns at the slow corner,
+# data, address, mask and select pins saw up to 0.51 ns at the slow corner,
 # far outside its tables. A buffer beside each pin drives it over a short
-# wire, which brought the worst of them to 0.18 ns.
+# wire, which brought the worst of them to 0.18 ns. Pins on a tie cell are
+# constant and keep it.
 set sram_buffers 0
 foreach macro [get_cells -filter "ref_name == $sram_master"] {
   set inst [$block findInst [get_full_name $macro]]
@@ -726,6 +727,10 @@ foreach macro [get_cells -filter "ref_name == $sram_master"] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]
         || [[$iterm getMTerm] getName] in {clk0 clk1}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tie_master} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
