@@ -204,8 +204,10 @@ set split_window       0.1
 set parent_pull        0.4
 
 # Tree cells whose output slew by the placement estimate exceeds this (ns)
-# share their loads with a copy, except those at a gate or multiplexer
-set split_slew         0.35
+# share their loads with a copy, except those at a gate or multiplexer. At
+# 0.35 ns a cell that the estimate put at 0.3 ns drove 0.4 pF at 0.44 ns of
+# slew after routing, on the path to the latest clk_core register.
+set split_slew         0.28
 
 # Delay cells for early leaves, with their delay (ns) at ss_100C_1v60 into
 # a clkbuf_16
