@@ -326,12 +326,22 @@ define clock_check
 	@mkdir -p $(REPORTS_DIR)
 	@CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_LIMIT_SCALE=$(4) timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init \
 	  scripts/check_clocks.tcl > $(3) 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|Clock check|      clock)' $(3); \
+	grep -E '^(PASS|FAIL|NOTE|Clock check|      clock)' $(3); \
 	exit $$status
 endef
 
+# Both corners run, and the target fails after them if either failed
 check-clocks: route
+	@status=0; \
+	$(MAKE) --no-print-directory clock-check-slow || status=1; \
+	$(MAKE) --no-print-directory clock-check-fast || status=1; \
+	exit $$status
+
+.PHONY: clock-check-slow clock-check-fast
+clock-check-slow:
 	$(call clock_check,$(FINAL_DEF),slow,$(REPORTS_DIR)/check_clocks_slow.rpt,1.0)
+
+clock-check-fast:
 	$(call clock_check,$(FINAL_DEF),fast,$(REPORTS_DIR)/check_clocks_fast.rpt,1.0)
 
 # Limits cut to a tenth must fail at both corners

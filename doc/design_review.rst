@@ -305,9 +305,15 @@ status of each cover is given in section 2.
      - Assertion in the clock unit, seen to fail on pulses two cycles apart.
    * - C6
      - Minor
-     - The planned lag of 0.1 to 0.3 ns was not derived.
-     - Section 9 gives the lag measured on the routed layout at both corners.
-     - Clock check at ss and ff.
+     - The planned lag of 0.1 to 0.3 ns was not derived, and a lag of zero
+       or more at every corner does not hold at the fast corner, where the
+       divider flop takes about as long as the core multiplexer and a clock
+       gate.
+     - Section 9 gives the lag measured on the routed layout at both
+       corners. The clock check holds it at zero or more at the slow corner
+       and reports it at the fast corner, where the same-edge paths rest on
+       hold timing (C2).
+     - Clock check at ss and ff; sign-off hold at ff.
    * - C7
      - Minor
      - A load outside reset can shorten a clk_io period to 22.2 ns, not the

@@ -515,6 +515,10 @@ The macros follow the data flow from west to east.
 The RTL is frozen, and the outline is fixed from the frozen netlist. Its
 areas at the floorplan are listed below. Later RTL changes need a reason from
 a report, a review or a failing test, and they leave the outline as it is.
+One change came after the freeze: the divider flops moved ahead of the core
+multiplexer (section 3.2), because the divided clocks missed their insertion
+limit. The netlist then grew from 32,491 to 32,670 cells in the same
+outline.
 
 ==================================  =====================
 Quantity                            Value
@@ -553,11 +557,16 @@ buffers takes it to the clock and reset unit at the die centre, from which the
 core, mem and io trees are built. The divider flops take the clock at the end
 of the trunk, so the divided clocks skip the core multiplexer (about 0.45 ns
 at the slow corner), which the clk_core tree passes. On the mean over their
-registers the divided clocks lag clk_core by a planned 0.1 to 0.3 ns at the
-slow corner, and by no less than zero at any corner. The boundary latches of
-section 3.3 hold the same-edge clk_core to clk_mem and clk_io paths, so those
-paths need no hold repair. Insertion delay is at most 3.5 ns for clk_core and
-4.0 ns through either divider, and skew is at most 0.6 ns within each domain.
+registers the divided clocks lag clk_core by about 0.2 ns at the slow corner
+(0.209 and 0.191 ns in run r13), and the clock check holds that lag at zero or
+more. At the fast corner the divider flop takes about as long as the core
+multiplexer and a clock gate, so the lag lies within a few tens of ps of zero
+either way (-0.007 and 0.027 ns in run r13), and it is reported but not
+judged. The same-edge paths between the divided clocks and clk_core are timed
+for hold at both corners (section 3.3). The boundary latches of section 3.3
+hold the same-edge clk_core to clk_mem and clk_io paths, so those paths need
+no hold repair. Insertion delay is at most 3.5 ns for clk_core and 4.0 ns
+through either divider, and skew is at most 0.6 ns within each domain.
 
 Signals and clocks route on met1 to met4. The grid uses met1 rails, met4
 stripes and met5 stripes, and met5 crosses the macros to reach their met4

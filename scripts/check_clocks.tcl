@@ -125,13 +125,19 @@ foreach row $rows {
   puts [format "%-5s %-9s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" {*}$row]
 }
 
-# The divided trees must start no earlier than the clk_core tree
+# At the slow corner the divided trees must start no earlier than the
+# clk_core tree on the mean. At the fast corner the divider flop's delay is
+# about that of the core multiplexer and clock gate, so the lag lies within a
+# few tens of ps of zero either way (specification, section 9). The same-edge
+# paths are timed for hold there, and the lag is reported, not judged.
 foreach clock_name {clk_mem clk_io} {
   if {![dict exists $means $clock_name] || ![dict exists $means clk_core]} {
     continue
   }
   set lag [expr {[dict get $means $clock_name] - [dict get $means clk_core]}]
-  if {$lag < 0.0} {
+  if {$corner_role eq "fast"} {
+    puts [format "NOTE  %-9s lags clk_core by %.3f ns on the mean" $clock_name $lag]
+  } elseif {$lag < 0.0} {
     puts [format "FAIL  %-9s lags clk_core by %.3f ns on the mean" $clock_name $lag]
     incr failures
   } else {
