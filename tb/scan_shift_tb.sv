@@ -164,12 +164,15 @@ module scan_shift_tb;
     read_chains();
     shift_patterns();
 
-    // Shift mode ends with both clocks still, and the power-up sequence
-    // follows
-    scan_en = 1'b0;
+    // Shift mode ends with both clocks still and both resets asserted, and
+    // the power-up sequence follows. The outputs are judged once that reset
+    // has reached them, because the divider flops are on no chain and the
+    // divided clocks are unknown here until div_sync loads them.
+    scan_en    = 1'b0;
+    rst_core_n = 1'b0;
+    rst_io_n   = 1'b0;
     #(SCAN_PERIOD);
     scan_mode  = 1'b0;
-    monitor_on = 1'b1;
     #(SCAN_PERIOD);
     note("shift mode ended");
 
