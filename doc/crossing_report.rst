@@ -75,8 +75,9 @@ The script fails on every set_false_path, set_clock_groups, set_max_delay
 (with or without ``-datapath_only``) and set_min_delay that relates two of
 clk_core, clk_mem and clk_io, and on any of these commands that cannot be
 read from its text. Every set_multicycle_path is listed with the comment
-block directly above it, and one whose block holds fewer than three words
-fails. An exception on pins or cells is not judged from its text. It fails
+block directly above it. Sign-off's own exceptions check holds every
+exception to a written reason, so the script does not judge the reason. An
+exception on pins or cells is not judged from its text. It fails
 through the endpoint counts of section 2.2 when it removes a crossing
 endpoint.
 

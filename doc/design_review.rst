@@ -41,9 +41,10 @@ status of each cover is given in section 2.
        An insertion budget per segment (specification, section 9). Every
        divided-clock sink within 3.8 mm of the clk_core pin.
      - Floorplan check (sink distances) at every placement. Insertion and
-       skew measurement on the routed layout at both corners. Still open
-       through the dividers: run r12 gave clk_mem 4.231 ns and clk_io
-       4.001 ns at ss_100C_1v60, with clk_core within its limits.
+       skew measurement on the routed layout at both corners. Run r12 gave
+       clk_mem 4.231 ns and clk_io 4.001 ns at ss_100C_1v60. With the divider
+       flops ahead of the core multiplexer (rows C1 to C9) run r14 gave
+       3.806 and 3.348 ns.
    * - R2
      - Serious
      - An asynchronous reset assertion clears a core word between clk_io
@@ -98,8 +99,12 @@ status of each cover is given in section 2.
      - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
        meets at the slow corner.
      - Run-time copy of the view without the limit, an SDC maximum transition
-       on those pins, and sign-off entries with the reason.
-     - Sign-off electrical check.
+       on those pins, and sign-off entries with the reason. A buffer beside
+       each non-clock macro input brought the worst input slew from 0.53 to
+       0.18 ns. Every figure that rests on the macro is an estimate
+       (specification, section 5).
+     - Sign-off electrical check; SRAM input slews measured on the routed
+       layout (run r14).
    * - R9
      - Minor
      - Taps add about 0.06 mm2, so the planned outline reads 47%.

@@ -386,6 +386,13 @@ the macro latches the write. Every stage visits the groups of four elements in
 the same order, so a word is read in the next stage at least 64 clk_mem cycles
 after its write, and stages follow each other without a drain.
 
+The macro has a typical-corner view only, which the constraints derate by 10%
+at every corner, and its tables reach input slews of 0.04 ns. Each non-clock
+macro input is driven by a buffer beside the pin, and the inputs still see
+about 0.1 to 0.2 ns at the slow corner. Every timing figure that rests on the
+macro, its read and write paths and its clock pins, is therefore an estimate
+from a typical-only view at extrapolated slews.
+
 6. Units
 ========
 
