@@ -30,6 +30,9 @@ r09    GDS              -0.04               0.10      4,568     0               
 r10    sign-off         -0.33     -0.62     0.05      2,017     0      3,055,703     r10_first_signoff.rst
 r11    GDS              0.00                0.07      1,358                          r11_clock_tree.rst
 r12    sign-off         0.00      0.00      0.06      1,924     0      3,048,479     r12_signoff.rst
+r13    sign-off         0.00      0.00      0.09      832       0      3,053,954     r13_clock_closure.rst
+r14    sign-off         0.00      0.00      0.09      792       0      3,058,026     r13_clock_closure.rst
+r15    sign-off         0.00      0.00      0.09      792       0      3,058,026     r13_clock_closure.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
@@ -37,7 +40,21 @@ timing is sign-off's on extracted wires, hold is the worst of both modes and
 all corners, overflow is the global-route excess over the adjusted capacity
 (none over the real one from r08 on), and DRC counts the router's violations
 or, in a sign-off run, those of the sign-off deck. r06 and r07 ran on earlier
-netlists; r08 to r11 on 32,652 cells; r12 on the frozen netlist of 32,491.
+netlists; r08 to r11 on 32,652 cells; r12 on the frozen netlist of 32,491;
+r13 and later on 32,670 cells, after the divider flops moved ahead of the
+core multiplexer. A WNS of 0.00 from r11 on is the slack of port boundary
+latches that borrow time; r14's worst flip-flop endpoint had 0.229 ns.
+
+From r13 on every build runs the ECO stage on the routed database. Its own
+row of figures is given below, as the stage printed them.
+
+=====  ======================  ==================================  ==============
+Run    clk_core leaves padded  Cells added, resized, removed       Latest leaf ns
+=====  ======================  ==================================  ==============
+r13    20 of 435               151, 7, 0                           3.585
+r14    6 of 435                266, 47, 0                          3.489
+r15    6 of 435                266, 47, 0                          3.489
+=====  ======================  ==================================  ==============
 
 ``runs/signoff.csv`` holds the main figures of the last complete sign-off.
 It is written by sign-off itself, through ``make signoff SIGNOFF_FLAGS=--record``,
