@@ -18,39 +18,44 @@ shift mode.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run r12 (`make picture`): snapshot
-store in the north-west, the four transform banks in the centre, code store
-and surface in the east column, and the PLL keep-out in the north-east
-corner.
+The picture shows the routed layout of run r15 (`make picture`): standard
+cells as their density in four shades of blue, the macros as grey boxes with
+their store names (snapshot S0 and S1 in the west, transform banks T0 to T3
+in the centre, code store C0 and surface U0 and U1 in the east column), the
+PLL keep-out hatched in the north-east corner and the pins as marks on the
+edges.
 
-The RTL is frozen, and the frozen netlist is routed to GDS. Sign-off of run
-r12 ends with SIGNOFF PASS. Two targets of the requirements that sign-off
-does not measure are still missed: insertion delay through either divider,
-which the project's clock check measures, is 4.231 ns (clk_mem) and
-4.001 ns (clk_io) against 4.0 ns. They stand in `signoff/pending`, and
-`make signoff` fails on them.
+Run r15 signs off: `make signoff` from a clean checkout rebuilt the block to
+GDS, sign-off ended with SIGNOFF PASS and every check of the project passed.
+`signoff/pending` is empty.
 
 ## 1. Targets and results
 
-The targets of the requirements are listed below against the figures measured
-so far and the run that gave each.
+The targets of the requirements are listed below against the figures of run
+r15, at ss_100C_1v60 unless a corner is named.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Setup met in both modes at every corner, on extracted wires | runs/r12, sign-off |
-| Hold | met at ss and ff | Met, worst 0.055 ns | runs/r12, sign-off |
+| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Setup met in both modes at every corner; worst flip-flop endpoint 0.229 ns, port boundary latches borrow within their limit | sign-off, crossing report |
+| Hold | met at ss and ff | Met, worst 0.085 ns (shift, ff) | sign-off |
+| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing, clk_io to clk_core), worst hold 0.297 ns | doc/crossing_report.rst |
 | Transform time | at most 5,400 cycles | 5,133 cycles | testbench workload |
 | Satellite time | at most 5,100,000 cycles | 4,884,787 cycles | testbench workload |
-| Cells | about 39,000 placed (16 lanes planned) | 32,491 after synthesis of the frozen RTL at 16 lanes (27,054 at 8), 40,901 routed without taps and fill | runs/r01, r12 |
-| Utilization at the floorplan | 46% | 45.9% | runs/r12 |
-| Die | 1.6:1, long side east-west | 3,246.68 x 2,029.12 um, 6.588 mm2 | runs/r12 |
-| Divided-clock sinks from the clk_core pin | at most 3.8 mm | 3.52 mm | runs/r12, floorplan check |
-| clk_core insertion delay | at most 3.5 ns | 3.477 ns latest at ss | runs/r12, clock check |
-| Insertion through a divider | at most 4.0 ns | clk_mem 4.231 ns, clk_io 4.001 ns at ss (open) | runs/r12, clock check |
-| Skew within each domain | at most 0.6 ns | clk_core 0.577 ns, clk_mem 0.426, clk_io 0.354 at ss | runs/r12, clock check |
-| Static IR drop | at most 3% per rail | passed | runs/r12, sign-off |
-| Power | | 111.8 mW at the sign-off workload | runs/r12, sign-off |
-| DRC, LVS | clean | passed | runs/r12, sign-off |
+| Cells | about 39,000 placed (16 lanes planned) | 32,670 after synthesis at 16 lanes, 42,204 placed with taps, tree and repair | runs/README.rst |
+| Utilization at the floorplan | 46% | 45.91% | floorplan check |
+| Outline | 1.6:1, long side east-west, fixed at RTL freeze (at most 6,587,904 um2) | 3,246.68 x 2,029.12 um, 6,587,903 um2 | sign-off |
+| clk_core insertion delay | at most 3.5 ns | 3.489 ns latest | clock check |
+| Insertion through a divider | at most 4.0 ns | clk_mem 3.806 ns, clk_io 3.348 ns | clock check |
+| Skew within each domain | at most 0.6 ns | clk_core 0.540 ns, clk_mem 0.485, clk_io 0.145 | clock check |
+| Static IR drop | at most 3% per rail, 6 mW per macro | VPWR 0.33%, VGND 0.32% | sign-off |
+| Power | | 113.8 mW at the sign-off workload (76.6 mW of it the nine macros) | sign-off |
+| DRC, LVS | clean | 0 DRC errors, LVS matched | sign-off |
+| Pins | ports west, clock and div_sync north, scan south | as required | floorplan check |
+| Routing layers | signals met1 to met4, grid met4 and met5 | as required | floorplan check, sign-off |
+
+SRAM timing figures are estimates: the macro has a typical-only view, derated
+by 10%, characterised for input slews up to 0.04 ns, while its inputs see up
+to 0.18 ns (clock pins 0.21 ns).
 
 ## 2. Test command
 
@@ -62,21 +67,31 @@ floorplan check and its failure test, equivalence of the placed netlist with
 the RTL, and `signoff run --early` on the placed layout. It ends with a line
 `N passed, N failed`.
 
-`make signoff` rebuilds the level from synthesis to GDS and runs the whole
-sign-off (`signoff run signoff/psyllid_acq.toml`, every mode and corner) and
-the project's own checks: the clock check at both corners
-(`make check-clocks`), the floorplan check, the scan shift simulation through
-every chain on the routed netlist (`make scan-sim`) and the four-state start
-check (`make xcheck`). The level is flat, so sign-off's timing is the flat
-timing. Other targets: `make place`, `make route`, `make picture`.
+`make signoff` rebuilds the level from synthesis to GDS, the ECO stage on
+the routed database included, and runs the whole sign-off (`signoff run
+signoff/psyllid_acq.toml`, every mode and corner) and the project's own
+checks: the clock check at both corners (`make check-clocks`), the
+floorplan check, the scan shift simulation through every chain on the routed
+netlist (`make scan-sim`), the four-state start check (`make xcheck`) and
+the crossing report (`make crossing-report`). It fails when one of them
+fails. The level is flat, so sign-off's timing is the flat timing.
+
+`make handoff` writes the views for chip integration from the routed
+database into `build/handoff` (GDS, LEF abstract, Liberty at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, routed netlist, SPEF at each corner, func and
+shift SDC) and reads each one back. The project's checks are seen to fail
+by `make test-floorplan-check`, `test-clock-check`, `test-scan-sim`,
+`test-xcheck`, `test-crossing-report` and `test-npc-pairs`. Other targets:
+`make place`, `make route`, `make eco`, `make picture`, `make npc-pairs`.
 
 ## 3. Tools
 
 The build needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (with their
-versions and the step each runs), OpenROAD and KLayout for pictures and the
-GDS, Verilator, Python 3 with NumPy and pytest, and the sky130A PDK with the
-sky130 SRAM macros in `$PDK_ROOT`. Tool commands live in `tools/tools.mk`.
+versions and the step each runs), OpenROAD and KLayout for extraction, the
+clock check, the crossing report, pictures and the GDS, Verilator, Python 3
+with NumPy and pytest, and the sky130A PDK with the sky130 SRAM macros in
+`$PDK_ROOT`. Tool commands live in `tools/tools.mk`.
 
 ## 4. Documents
 
@@ -84,23 +99,36 @@ sky130 SRAM macros in `$PDK_ROOT`. Tool commands live in `tools/tools.mk`.
 |---|---|
 | doc/specification.rst | Design, clocks, resets, arithmetic, memories, units, budget, floorplan |
 | doc/interface.rst | Packets, registers, ordering and reset behaviour at the ports |
+| doc/integration.rst | Datasheet for chip integration: pins, clocks, resets, budgets, power, views |
+| doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, run r15 |
 | doc/design_review.rst | Review findings, fixes and their tests |
-| tb/README.rst, tests/README.rst | Testbench runs and the project's own simulations |
+| tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
 | runs/README.rst | Table of layout runs and their records |
 
-## 5. Status
+## 5. Release 1.0
 
-The RTL is frozen. Later changes need a reason from a report, a review or a
-failing test.
+Release 1.0 takes its figures from commit 0910a3e, whose `make signoff` is
+run r15 (runs/r13_clock_closure.rst; `runs/signoff.csv` holds its sign-off
+figures). The commits after it change documents and records only.
 
-Closed: full RTL with the reference model and the self-checking testbench
-(eleven runs pass, coverage and mutants over their bars, the five surviving
-mutants argued equivalent in the testbench description), the flow from
-synthesis to GDS with the clock tree built by script, and in run r12 every
-sign-off check, DRC and LVS among them (SIGNOFF PASS, 29 checks). The scan shift
-simulation and the four-state start check pass.
+Closed: the RTL with its reference model and self-checking testbench (twelve
+runs, coverage and mutants over their bars, the five surviving mutants argued
+equivalent in the testbench description), the reset rules of the
+requirements mapped to testbench runs, the flow from synthesis to GDS with
+the clock tree built by script and an ECO stage on the routed database,
+sign-off with SIGNOFF PASS, the project's clock, floorplan, scan, four-state
+and crossing checks, and the hand-off views.
 
-Open, in `signoff/pending`: insertion delay through the dividers (clk_mem
-4.231 ns, clk_io 4.001 ns against 4.0 at the slow corner). The divider flop, its buffer and the divided multiplexer take
-1.5 ns where the plan allows 1.1 ns. The clock check is the project's own,
-since sign-off does not measure insertion delay against these limits.
+The RTL was frozen at 32,491 cells. One change came after the freeze: the
+divider flops take clk_core ahead of the core multiplexer, because the
+divided clocks missed their 4.0 ns limit by 0.23 ns (runs/r13_clock_closure.rst,
+review rows C1 to C9).
+
+Open: nothing stands in `signoff/pending`. Margins that are thin and listed
+in the run record: clk_core meets 3.5 ns with 11 ps and 0.6 ns of skew with
+60 ps, less than the spread of about 0.07 to 0.1 ns that unrelated changes
+gave, so a later change can tip them; the worst flip-flop setup is 0.229 ns;
+the lag of clk_io behind clk_core at ss is 34 ps. The hand-off SPEF and timing
+models come from the layout tool's extraction, which differs from
+sign-off's by tens of ps (tools/README.rst). The testbench cover of the
+reset rules is partial where tb/README.rst says so.
