@@ -321,17 +321,27 @@ test-npc-pairs: route
 # Clock check
 # =============================================================================
 
-# $(call clock_check,DEF,CORNER,REPORT,LIMIT SCALE)
+# The check reads sign-off's SPEF of each corner, so that its figures come
+# from the parasitics that were signed off, and only for the DEF that
+# sign-off read
+SIGNOFF_DIR     := build/signoff/$(DESIGN)
+SIGNOFF_CURRENT := python3 scripts/signoff_current.py --report $(SIGNOFF_DIR)/report.json
+CLOCK_SPEF_slow := $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
+CLOCK_SPEF_fast := $(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef
+CLOCK_BROKEN    := $(REPORTS_DIR)/clock_broken
+
+# $(call clock_check,DEF,CORNER,REPORT,LIMIT SCALE,SPEF)
 define clock_check
 	@mkdir -p $(REPORTS_DIR)
-	@CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_LIMIT_SCALE=$(4) timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init \
+	@CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_LIMIT_SCALE=$(4) CHECK_SPEF=$(5) timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init \
 	  scripts/check_clocks.tcl > $(3) 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|NOTE|Clock check|      clock)' $(3); \
+	grep -E '^(PASS|FAIL|NOTE|Clock check|Parasitics|Error|      clock)' $(3); \
 	exit $$status
 endef
 
 # Both corners run, and the target fails after them if either failed
 check-clocks: route
+	@$(SIGNOFF_CURRENT) $(FINAL_DEF)
 	@status=0; \
 	$(MAKE) --no-print-directory clock-check-slow || status=1; \
 	$(MAKE) --no-print-directory clock-check-fast || status=1; \
@@ -339,24 +349,45 @@ check-clocks: route
 
 .PHONY: clock-check-slow clock-check-fast
 clock-check-slow:
-	$(call clock_check,$(FINAL_DEF),slow,$(REPORTS_DIR)/check_clocks_slow.rpt,1.0)
+	$(call clock_check,$(FINAL_DEF),slow,$(REPORTS_DIR)/check_clocks_slow.rpt,1.0,$(CLOCK_SPEF_slow))
 
 clock-check-fast:
-	$(call clock_check,$(FINAL_DEF),fast,$(REPORTS_DIR)/check_clocks_fast.rpt,1.0)
+	$(call clock_check,$(FINAL_DEF),fast,$(REPORTS_DIR)/check_clocks_fast.rpt,1.0,$(CLOCK_SPEF_fast))
 
-# Limits cut to a tenth must fail at both corners
+# $(call clock_check_fails,CASE,REPORT LINE PATTERN,WHAT)
+define clock_check_fails
+	@if [ "$$(cat $(CLOCK_BROKEN)/$(1).status)" != 0 ] && grep -Eq '$(2)' $(CLOCK_BROKEN)/$(1).rpt; then \
+	  echo "test-clock-check: the check fails on $(3), as it must"; \
+	else \
+	  echo "test-clock-check: the check does not fail on $(3)"; \
+	  exit 1; \
+	fi
+endef
+
+# Limits cut to a tenth must fail at both corners, a clock net taken out of
+# the SPEF must fail, and so must a DEF that sign-off did not read
 test-clock-check: route
+	@mkdir -p $(CLOCK_BROKEN)
 	@for corner in slow fast; do \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_LIMIT_SCALE=0.1 timeout $(CHECK_WALL) \
-	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(REPORTS_DIR)/test_clocks_$$corner.rpt 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL  clk_core ' $(REPORTS_DIR)/test_clocks_$$corner.rpt; then \
-	    echo "test-clock-check: the $$corner check fails on tightened limits, as it must"; \
-	  else \
-	    echo "test-clock-check: the $$corner check passes tightened limits"; \
-	    exit 1; \
-	  fi; \
+	  spef=$(CLOCK_SPEF_slow); [ $$corner = fast ] && spef=$(CLOCK_SPEF_fast); \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_LIMIT_SCALE=0.1 CHECK_SPEF=$$spef timeout $(CHECK_WALL) \
+	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(CLOCK_BROKEN)/limits_$$corner.rpt 2>&1; \
+	  echo $$? > $(CLOCK_BROKEN)/limits_$$corner.status; \
 	done
+	$(call clock_check_fails,limits_slow,^FAIL  clk_core ,tightened limits at the slow corner)
+	$(call clock_check_fails,limits_fast,^FAIL  clk_core ,tightened limits at the fast corner)
+	@net=$$(awk '/^\*NAME_MAP/ { map = 1; next } /^\*PORTS/ { exit } map && $$2 ~ /^ct_.*_net$$/ { print $$1; exit }' \
+	  $(CLOCK_SPEF_slow)); \
+	test -n "$$net" || { echo "test-clock-check: no clock tree net in $(CLOCK_SPEF_slow)"; exit 1; }; \
+	awk -v net="$$net" '/^\*D_NET / { skip = ($$2 == net) } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(CLOCK_SPEF_slow) > $(CLOCK_BROKEN)/missing_net.spef; \
+	CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=slow CHECK_LIMIT_SCALE=1.0 CHECK_SPEF=$(CLOCK_BROKEN)/missing_net.spef \
+	  timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(CLOCK_BROKEN)/missing_net.rpt 2>&1; \
+	echo $$? > $(CLOCK_BROKEN)/missing_net.status
+	$(call clock_check_fails,missing_net,^FAIL  .* drives a load without parasitics$$,a clock net without parasitics)
+	@$(SIGNOFF_CURRENT) --as $(FINAL_DEF) $(RESULTS_DIR)/6_detail_place.def > $(CLOCK_BROKEN)/stale.rpt 2>&1; \
+	echo $$? > $(CLOCK_BROKEN)/stale.status
+	$(call clock_check_fails,stale,^FAIL  .* differs from the ,a DEF that sign-off did not read)
 
 # =============================================================================
 # Crossing report
@@ -364,7 +395,7 @@ test-clock-check: route
 
 CROSSING_DIR    := $(REPORTS_DIR)/crossing
 CROSSING_BROKEN := $(CROSSING_DIR)/broken
-CROSSING_REPORT := python3 scripts/crossing_report.py --signoff build/signoff/$(DESIGN) --layout $(RESULTS_DIR)
+CROSSING_REPORT := python3 scripts/crossing_report.py --signoff $(SIGNOFF_DIR) --layout $(RESULTS_DIR)
 
 .PHONY: crossing-report test-crossing-report
 

@@ -13,6 +13,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(EXTRACT_DEF)
+set_cut_resistances
 
 foreach {corner rules} [list $slow_corner $slow_rc_rules $fast_corner $fast_rc_rules] {
   define_process_corner -ext_model_index 0 $rules

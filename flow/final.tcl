@@ -26,6 +26,7 @@ write_verilog -remove_cells [concat $filler_masters $tap_master] $results_dir/fi
 # =============================================================================
 
 file mkdir $reports_dir
+set_cut_resistances
 define_process_corner -ext_model_index 0 $slow_rc_rules
 extract_parasitics -ext_model_file $slow_rc_rules
 write_spef $results_dir/final.spef

@@ -149,6 +149,36 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set slow_rc_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 
+# Cut resistances (ohm) of the kit's technology LEF
+# The flow's technology LEF gives the cuts none, so its extraction left every
+# via out, and clk_core read 26 ps early against sign-off on run r15.
+set kit_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+proc set_cut_resistances {} {
+  set channel [open $::kit_tech_lef]
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE CUT} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        error "set_cut_resistances: no layer $layer in the database"
+      }
+      $tech_layer setResistance $ohms
+      incr count
+    }
+  }
+  close $channel
+  if {$count != 5} {
+    error "set_cut_resistances: $count cut resistances in $::kit_tech_lef, not 5"
+  }
+}
+
 # =============================================================================
 # Clock tree
 # =============================================================================

@@ -55,13 +55,70 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# The timer takes extracted parasitics only through a SPEF file
-file mkdir $reports_dir
-set spef_file $reports_dir/check_clocks_$corner_role.spef
-define_process_corner -ext_model_index 0 $rc_rules
-extract_parasitics -ext_model_file $rc_rules
-write_spef $spef_file
+# Sign-off's SPEF of the corner where CHECK_SPEF names it, else an own
+# extraction, which the timer takes only through a SPEF file
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set spef_file $::env(CHECK_SPEF)
+  if {![file readable $spef_file]} {
+    error "check_clocks: no SPEF $spef_file"
+  }
+} else {
+  file mkdir $reports_dir
+  set spef_file $reports_dir/check_clocks_$corner_role.spef
+  set_cut_resistances
+  define_process_corner -ext_model_index 0 $rc_rules
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef_file
+}
 read_spef $spef_file
+
+# Drivers without wires must have no load, since a loaded net without them
+# reads early. The list goes through a file because the string capture of
+# the timer garbles long reports.
+file mkdir $reports_dir
+set annotation_file $reports_dir/check_clocks_${corner_role}_unannotated.txt
+sta::redirect_file_begin $annotation_file
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
+
+set channel [open $annotation_file]
+set annotation_lines [split [read $channel] \n]
+close $channel
+if {![regexp {^Found (\d+) unannotated drivers} [lindex $annotation_lines 0] -> unannotated]} {
+  error "check_clocks: cannot read $annotation_file"
+}
+set failures 0
+suppress_message STA 101
+set listed 0
+foreach line [lrange $annotation_lines 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
+    break
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "check_clocks: $annotation_file names no pin: $name"
+  }
+  incr listed
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+                     || [llength [get_ports -quiet -of_objects $net]])} {
+    puts "FAIL  $name drives a load without parasitics"
+    incr failures
+  }
+}
+unsuppress_message STA 101
+if {![info exists partial] || $listed != $unannotated} {
+  error "check_clocks: $annotation_file lists $listed of $unannotated unannotated drivers"
+}
+if {$partial > 0} {
+  puts "FAIL  $partial drivers partly without parasitics"
+  incr failures
+}
+puts "Parasitics from $spef_file: $unannotated drivers without wires, $failures with a load"
 
 # =============================================================================
 # Latencies
@@ -77,7 +134,6 @@ foreach pattern $divider_flops {
   }
 }
 
-set failures 0
 set rows {}
 set means {}
 foreach {clock_name limit} $limits {
