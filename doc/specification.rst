@@ -570,581 +570,8 @@ the slow corner (clk_mem 0.228 ns and clk_io 0.034 ns in run r15), and the
 clock check holds that lag at zero or more. At the fast corner the divider
 flop takes about as long as the core multiplexer and a clock gate, so the lag
 lies within a few tens of ps of zero either way (-0.006 and -0.038 ns in run
-r15), and it is reported but not
-judged.=============================================== .. specification.rst ..
-Psyllid-ACQ block specification ..
-=============================================================================
-
-==========================
-Psyllid-ACQ specification
-==========================
-
-1. Design
-=========
-
-Psyllid-ACQ is the acquisition engine of a launch-range translator receiver.
-It searches a 16 ms snapshot of sign-bit L1 samples (1.024 MS/s) for one C/A
-satellite over a grid of code phase, Doppler and Doppler rate, and returns the
-eight strongest code phases with their hypotheses.
-
-Each hypothesis is one acceleration and one fine frequency. Its samples are
-dechirped by a second-order NCO and folded into one 1,024-sample block, which
-is transformed, multiplied by the conjugate code spectrum at five coarse bin
-shifts, and transformed back. The magnitude of each inverse output updates a
-max-hold surface of 1,024 code phases. When the grid is done the surface is
-scanned into an eight-entry candidate list, which is returned on the output
-packet port.
-
-The block is hardened flat as one level, ``psyllid_acq``, in sky130hd, with
-nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock is 90 MHz.
-Ports, packets and registers are specified in the interface specification.
-
-2. Ports
-========
-
-The ports are listed in the table below. The packet ports are timed on
-clk_io, and div_sync on clk_core.
-
-================  ====  =====  =========  =====  ===============================================
-Port              Dir   Width  Clock      Edge   Use
-================  ====  =====  =========  =====  ===============================================
-in_valid          I     1      clk_io     west   Input word valid
-in_ready          O     1      clk_io     west   Input word accepted
-in_data           I     16     clk_io     west   Input word
-in_last           I     1      clk_io     west   Last word of an input packet
-out_valid         O     1      clk_io     west   Output word valid
-out_ready         I     1      clk_io     west   Output word accepted
-out_data          O     16     clk_io     west   Output word
-out_last          O     1      clk_io     west   Last word of an output packet
-rst_core_n        I     1      async      west   Engine reset, clk_core and clk_mem registers
-rst_io_n          I     1      async      west   Port reset, clk_io registers
-clk_core          I     1                 north  90 MHz from the PLL, beside the keep-out
-div_sync          I     1      clk_core   north  Divider alignment pulse
-scan_clk          I     1                 south  Scan shift clock
-scan_mode         I     1      static     south  Scan mode select
-scan_en           I     1      scan_clk   south  Scan shift enable
-scan_in           I     8      scan_clk   south  Scan chain inputs
-scan_out          O     8      scan_clk   south  Scan chain outputs
-================  ====  =====  =========  =====  ===============================================
-
-3. Clocks, resets and modes
-===========================
-
-3.1 Clocks
-----------
-
-The clocks are listed below. Every setup uncertainty is 3% of the period and
-every hold uncertainty is 50 ps.
-
-==========  ======================  ==========  ==============================================
-Clock       Source                  Period      Drives
-==========  ======================  ==========  ==============================================
-clk_core    port                    11.111 ns   Engine units, read capture, phase copy
-clk_mem     clk_core / 2, on block  22.222 ns   The nine macros and their reset copy registers
-clk_io      clk_core / 4, on block  44.444 ns   Packet parser, register file, report formatter
-scan_clk    port                    40.0 ns     Every scan flop in mode ``shift``
-==========  ======================  ==========  ==============================================
-
-3.2 Dividers
-------------
-
-The divider is a pair of flip-flops clocked by clk_core at the end of the
-clock trunk, ahead of the core multiplexer, so that the divided clocks do not
-pass that multiplexer. Its state is the phase count c (0 to 3). clk_mem is
-high for c = 0 and c = 2, and clk_io is high for c = 0 and c = 1, so both rise
-together at the clk_core edge that starts c = 0, and clk_mem rises again at
-the edge that starts c = 2. No divided pulse is shorter than one clk_core
-period. The SDC defines clk_mem and clk_io as generated clocks on a buffer
-after each divider flop.
-
-The divider flops are the sources of the divided trees, so their clock
-arrival counts toward the insertion delay through the dividers, and they are
-left out of the clk_core skew figure, which covers the sinks of the core
-tree. They are the only flip-flops outside the scan chains, because scan_clk
-never reaches them, and they hold their count while scan_mode is 1. They are
-tested by function, since every packet transfer needs clk_io and every macro
-access needs clk_mem.
-
-A copy of the count is kept in ordinary clk_core flip-flops with the same next
-state, and is given to the engine as ``core_phase``. In a clk_core cycle
-``core_phase`` equals c, so engine logic knows which edges coincide.
-
-div_sync is captured by the divider flops, the phase copy and the status
-flop. It is a pulse of exactly one clk_core cycle, and two pulses come at
-least four clk_core cycles apart, so that no pulse meets the hold that the
-pulse before it started, which would leave the count one edge off. An
-assertion in the clock unit checks the spacing. Let clk_core edge n sample
-div_sync high.
-
-* While both resets are in effect, the divider loads c = 3 at edge n. The
-  pulse must come at least 12 clk_core cycles (three clk_io cycles) after
-  both resets are asserted, so that the port registers are already in reset
-  when the divided clocks move. The
-  common rising edge of clk_mem and clk_io is edge n + 1, and every fourth
-  edge after it. The chip clock controller aligns its own divide-by-4 to the
-  same edge.
-* At any other time, a pulse that agrees with the running phase (c = 3 after
-  edge n) changes nothing. A pulse that disagrees holds the count for e
-  cycles, with e = (c' - 3) mod 4 and c' the count that edge n would give, so
-  the phase is realigned and clk_mem and clk_io periods only lengthen. It sets
-  the sticky status bit ``div_realigned``, aborts a run in progress and marks
-  the snapshot invalid (section 3.5).
-
-Loading the count outside reset is not allowed, because skipping states of
-the divide-by-4 can shorten a clk_io period to 22.2 ns. The divider flops have no
-reset. div_sync must pulse once after clk_core starts and before either reset
-is released, and again after every scan session.
-
-3.3 Crossings
--------------
-
-The crossings between clk_core, clk_mem and clk_io are synchronous and fully
-timed, with no false path, clock group, asynchronous relation or synchronizer.
-Each crossing has a window of one clk_core period, and engine logic keeps to
-these rules.
-
-* A clk_io pulse lasts one clk_io cycle. The engine acts on it only in the
-  cycle with ``core_phase`` = 0.
-* A clk_core pulse meant for clk_io registers is high only in a cycle with
-  ``core_phase`` = 3, so exactly one clk_io edge samples it.
-* Macro inputs come from clk_core registers. The values held in a cycle with
-  odd ``core_phase`` are latched by the macro at the clk_mem rising edge that
-  ends it.
-* The macros read on the falling edge of clk_mem. Each read word is captured
-  by a clk_core register at the end of the next odd cycle, half a clk_mem
-  cycle after that edge. An address presented in cycle t (odd phase) gives
-  its word in the capture register in cycles t + 3 and t + 4.
-
-clk_mem and clk_io rise on clk_core edges, so a macro or clk_io register
-samples engine registers on the edge at which they change. Every engine output
-toward a macro or toward the port side therefore passes a low-transparent
-latch on clk_core (``boundary_latch``), which closes on that edge and holds
-the value of the cycle before it. The latch gives those paths their hold time
-without delay cells, and it makes zero-delay simulation of RTL and netlists
-take the same values as the chip. Signals from clk_io and clk_mem registers
-into the engine need no latch. The divided clocks lag clk_core by little
-(section 9), so these same-edge paths are timed for hold like any other path,
-and the layout repairs those where a divided clock reaches its register before
-the clk_core edge that samples the path.
-
-3.4 Resets
-----------
-
-rst_core_n clears the engine, and rst_io_n clears the port side, so either can
-be asserted alone. Each raw reset enters only a plain two-stage synchronizer
-with no asynchronous clear, one for the engine on clk_core and one for the
-port side on clk_io. Every register with a reset takes the synchronizer output
-synchronously. rst_io_n also enters a second two-stage synchronizer on
-clk_core, which serves only the divider's load condition, so that the divider
-loads only while both resets are in effect.
-
-The engine's reset is released only at a clk_core edge that is also a clk_mem
-rising edge. The engine's clk_mem registers take the same synchronizer output
-at the same edge, so the engine and its memory interfaces leave reset
-together, and the engine reports itself ready (``engine_ready``) only after
-that edge. While the engine reset is asserted every clock gate of the engine
-is forced open, so gated pipelines are cleared too.
-
-Datapath registers that are written before use have no reset. Memory contents
-survive both resets, but the engine reset clears the ``snapshot_valid`` and
-``list_valid`` flags. No port accepts a transfer while the logic behind it is
-in reset: in_ready is low while either reset is in effect, and out_valid is
-low while the port reset is in effect.
-
-The minimum length of each reset is four clk_io cycles (177.8 ns) with
-clk_core running. That covers the two synchronizer stages, the release
-alignment of up to one clk_mem cycle, the clearing of the gated pipelines and
-one clk_io edge at which the other side sees the reset. What each reset does
-alone is given in the interface specification.
-
-3.5 Realignment during a run
-----------------------------
-
-A disagreeing div_sync pulse moves clk_mem edges against the engine's phase
-copy for up to three cycles, so macro reads and writes in flight can be lost.
-The engine therefore aborts a run in progress, sends the error report
-``realigned`` in place of candidates, and clears ``snapshot_valid``. A sample
-burst in progress is also taken as damaged, and clears ``snapshot_valid``.
-The host must reload the snapshot before the next run.
-
-3.6 Modes
----------
-
-There are two modes. In ``func``, scan_mode and scan_en are 0. In ``shift``,
-both are 1, three clock multiplexers replace clk_core, clk_mem and clk_io by
-scan_clk, the dividers are bypassed and hold their count, reset synchronizer
-outputs are held inactive, and macro chip selects are held off. Both raw
-resets are held high during shift, because the synchronizer flops are in the
-chains. clk_core may keep running in shift. scan_mode changes only while both
-resets are asserted, and since the divider enable is not timed against
-clk_core at that change, clk_mem and clk_io can show one short pulse there.
-A scan session therefore ends with both resets asserted, a div_sync pulse at
-least 12 clk_core cycles after both resets are asserted and scan_mode has
-fallen, since the reset synchronizers see clk_core only from then on, which
-loads the divider and the phase copy that the chains overwrote, and both
-resets released. No macro content is
-expected to survive a session.
-
-4. Signal processing
-====================
-
-Every operation below is exact in integers. floor(x / 2^k) is an arithmetic
-shift right. sat16 and sat8 clamp to the signed 16-bit and 8-bit ranges.
-bitrev(i) reverses the ten bits of i. A complex word holds the real part in
-bits 15:0 and the imaginary part in bits 31:16.
-
-4.1 Samples and snapshot
-------------------------
-
-A sample is two sign bits, I in the lower bit and Q in the upper bit. A sign
-bit of 0 is +1 and 1 is -1. The snapshot holds samples n = 0 to 16,383, that
-is 16 code periods p of 1,024 samples j, with n = 1,024 p + j. Snapshot word
-j holds sample j of period p in bits 2p+1:2p, so one read feeds every lane.
-
-4.2 Hypothesis grid
--------------------
-
-A run searches ``accel_count`` (1 to 8) accelerations and ``freq_count`` (1
-to 16) fine frequencies, accelerations in the outer loop. Hypothesis h has
-acceleration index ai and frequency index fi, with h = ai x freq_count + fi.
-
-* f = freq_start + fi x freq_step, in units of 2^-48 cycle per sample
-* a = accel_start + ai x accel_step, in units of 2^-48 cycle per sample squared
-
-Both are 48-bit two's complement, modulo 2^48. Each hypothesis is tried with
-five coarse shifts s = shift_start + m (m = 0 to 4, modulo 1,024), in bins of
-1/1,024 cycle per sample. The frequency tried is f + s/1,024 cycles per
-sample.
-
-4.3 Dechirp and fold
---------------------
-
-Sample n is rotated by the NCO phase phi(n) = f n + a n (n - 1) / 2 (48 bits,
-modulo 2^48). Each lane runs one code period with the recurrence below,
-starting at n0 = 1,024 p.
-
-* phase(n0) = f n0 + a n0 (n0 - 1) / 2, freq(n0) = f + a n0
-* phase(n + 1) = phase(n) + freq(n), freq(n + 1) = freq(n) + a
-
-The table index is k = phase[47:42]. The table holds, for k = 0 to 63,
-C[k] = round(31 cos(2 pi (k + 0.5) / 64)) and S[k] = round(31 sin(2 pi (k +
-0.5) / 64)), with halves rounded away from zero, so every value lies in
--31 to 31. With sI and sQ the sample's signs, the rotated sample is
-
-* I'(n) = sI C[k] + sQ S[k]
-* Q'(n) = sQ C[k] - sI S[k]
-
-The fold sums the 16 periods: X[j] = sum over p of (I'(1,024 p + j), Q'(1,024
-p + j)), which lies within -992 to 992 and is stored sign-extended in block X
-at index j. With 8 lanes the fold takes two passes, periods 0 to 7 and then 8
-to 15, and the second adds into the block. The result is the same for 8 and
-16 lanes.
-
-4.4 Transforms
---------------
-
-Both transforms work in place on 1,024 complex 16-bit words, one radix-2
-butterfly at a time, with twiddles W[m] = (round(32767 cos(2 pi m / 1,024)),
-round(-32767 sin(2 pi m / 1,024))) for m = 0 to 511, halves away from zero.
-The complex product used below is
-
-cmul((dr, di), (wr, wi)) = (floor((dr wr - di wi) / 2^15), floor((dr wi + di wr) / 2^15)).
-
-A stage on bit k pairs i (bit k clear) with i2 = i + 2^k, and uses twiddle
-index m = (i mod 2^k) x 2^(9-k). Its scale bit sc is bit k of the pass's
-schedule register. Scaling is floor(v / 2^sc).
-
-The forward transform is decimation in frequency: natural order in, bit
-reversed order out (block position i holds bin bitrev(i)). Stages run on k =
-9 down to 0.
-
-* s = u + v, d = u - v (17 bits)
-* out(i) = sat16(floor(s / 2^sc)), out(i2) = sat16(floor(cmul(d, W[m]) / 2^sc))
-
-The inverse transform is decimation in time with conjugate twiddles: bit
-reversed order in, natural order out. Stages run on k = 0 up to 9.
-
-* t = cmul(v, conj(W[m]))
-* out(i) = sat16(floor((u + t) / 2^sc)), out(i2) = sat16(floor((u - t) / 2^sc))
-
-The forward transform of a hypothesis uses ``fwd_scale``, the inverse uses
-``inv_scale`` and the code's forward transform uses ``code_scale``.
-
-4.5 Code generation and code store
-----------------------------------
-
-The C/A code of PRN ``prn`` (1 to 32) comes from the G1 and G2 registers with
-the standard phase-select taps. Sample j of the block takes chip max(j - 1, 0),
-so chip 0 is used twice and the 1,023 chips fill 1,024 samples. A chip bit of
-0 is +1. The code block is X[j] = (+1,024 or -1,024, 0).
-
-After its forward transform, position i of X holds bin b = bitrev(i). The code
-store keeps the conjugate of each bin, quantized:
-
-* Cr[b] = sat8(floor(Xr[i] / 2^code_shift)), Ci[b] = sat8(floor(-Xi[i] / 2^code_shift))
-
-Code store word w (0 to 511) holds bin w in bits 15:0 and bin w + 512 in bits
-31:16, each half with the real part in its lower byte.
-
-4.6 Code multiply
------------------
-
-For coarse shift s, each position i of block Y is written from position i of
-block X, using code bin c = (bitrev(i) - s) mod 1,024:
-
-Y[i] = (sat16(floor((Xr Cr - Xi Ci) / 128)), sat16(floor((Xr Ci + Xi Cr) / 128)))
-
-This equals cmul(X[i], (256 Cr, 256 Ci)) saturated. Positions i and i + 1 (i
-even) use bins that differ by 512, so one code store word serves both.
-
-4.7 Search surface
-------------------
-
-Inverse output y[c] is code phase c. Its metric is M = min(floor((yr^2 +
-yi^2) / 2^9), 2^22 - 1). The surface holds one 32-bit word per code phase:
-
-=======  ======================================
-Bits     Field
-=======  ======================================
-31:10    Metric M
-9:7      Acceleration index ai
-6:3      Fine frequency index fi
-2:0      Coarse shift index m
-=======  ======================================
-
-The first search of a run writes every word without comparing. Every later
-search writes a word only when its new metric is strictly greater than the
-stored one.
-
-4.8 Candidate list
-------------------
-
-After the last search the surface is scanned in code phase order. An entry
-joins the sorted list when the list holds fewer than eight entries or its
-metric is strictly greater than the smallest listed metric, and it is placed
-after every listed entry of greater or equal metric. The list therefore runs
-by metric from high to low, and by code phase from low to high among equal
-metrics.
-
-5. Memories
-===========
-
-Every store is built from the 512 x 32 two-port macro. Port 0 writes and port
-1 reads. Port 0 is never read.
-
-==========  ========  ============================================================
-Store       Macros    Organization
-==========  ========  ============================================================
-Snapshot    S0, S1    Word j in S(j mod 2) at row floor(j / 2)
-Transform   T0 to T3  Blocks X and Y, 1,024 complex words each, 256 words a bank
-Code        C0        Conjugate code spectrum, word w holds bins w and w + 512
-Surface     U0, U1    Code phase c in U(c mod 2) at row floor(c / 2)
-==========  ========  ============================================================
-
-Element i of block X lies in bank (d0 + d1 + d2 + d3 + d4) mod 4, where d0 to
-d4 are the base-4 digits of i, at row i[9:2]. Block Y adds 2 to the bank
-number and 256 to the row, so X and Y never share a word, and X and Y words of
-the same index are in different banks.
-
-A stage on bit k pairs it with the other bit k' of the same base-4 digit. In
-each clk_mem cycle the transform reads the four elements i, i + 2^k, i + 2^k',
-i + 2^k + 2^k' (bits k and k' of i clear) and does two butterflies. The four
-elements differ only in one digit, so they lie in four different banks. Each
-pass over a block reads and writes two elements i and i + 1 (i even) a clk_mem
-cycle, which lie in two banks of one block, and the code multiply's old Y
-words lie in the other two.
-
-The path from bank read to write-back is at most 12 clk_core cycles, counted
-from the cycle that presents the read address to the clk_mem edge at which
-the macro latches the write. Every stage visits the groups of four elements in
-the same order, so a word is read in the next stage at least 64 clk_mem cycles
-after its write, and stages follow each other without a drain.
-
-The macro has a typical-corner view only, which the constraints derate by 10%
-at every corner, and its tables reach input slews of 0.04 ns. Each non-clock
-macro input is driven by a buffer beside the pin, and the inputs still see
-about 0.1 to 0.2 ns at the slow corner. Every timing figure that rests on the
-macro, its read and write paths and its clock pins, is therefore an estimate
-from a typical-only view at extrapolated slews.
-
-6. Units
-========
-
-6.1 Unit list
--------------
-
-The units are listed below with their first estimates; section 10 gives the
-synthesized counts.
-
-======================================  ========  ===================================================
-Unit                                    Clock     Function
-======================================  ========  ===================================================
-Clock and reset unit                    clk_core  Dividers, phase copy, clock multiplexers, reset synchronizers
-Packet parser                           clk_io    Input packets, sample words, commands
-Register file                           clk_io    Configuration, status, counters readback
-Report formatter                        clk_io    Candidate reports, readback replies, error reports
-Snapshot interface                      clk_core  Read-modify-write of 2-bit samples, fold reads
-Fold control and lanes                  clk_core  Lane start values, LANES lanes, adder tree
-C/A code generator                      clk_core  G1 and G2 registers, PRN taps, sample mapping
-Transform unit                          clk_core  Passes over blocks X and Y, butterfly, code multiply
-Search unit                             clk_core  Metric, surface read-modify-write, candidate list
-Sequencer                               clk_core  Configuration snapshot, grid loops, passes, counters
-Memory interfaces (9)                   clk_mem   Chip-select deselect, read capture
-======================================  ========  ===================================================
-
-LANES is 16 or 8, because it must divide the 16 periods. Every macro latches
-its inputs straight from clk_core registers of the unit that owns it, which
-keeps the transform path within its 12 cycles. The memory interface holds the
-boundary latches of the macro inputs, the clk_mem reset copy that deselects
-the macro, the shift-mode deselect and the clk_core read capture register.
-
-6.2 Passes
-----------
-
-The sequencer runs a satellite as a series of passes. A pass over block X or
-Y takes 512 clk_mem cycles, and a transform takes ten stages of 256 clk_mem
-cycles.
-
-==============  ==========================================================  ==============
-Pass            Action                                                      Streams
-==============  ==========================================================  ==============
-CODE_WRITE      Writes the code block into X                                code in
-FORWARD         Forward transform of X                                       
-CODE_STORE      Writes the quantized conjugate of X into C0                 
-FOLD_WRITE      Writes the fold into X                                      fold in
-FOLD_ADD        Adds the second fold pass into X (8 lanes)                  fold in
-MULTIPLY        Writes Y from X and C0 at coarse shift s                    
-INVERSE         Inverse transform of Y                                       
-SEARCH          Reads Y for the search                                      search out
-==============  ==========================================================  ==============
-
-FOLD_WRITE and MULTIPLY can also read the old Y words for the search, which
-is how the search of one inverse output is carried out in the pass that
-follows it. The order for one satellite is:
-
-#. CODE_WRITE, FORWARD (``code_scale``), CODE_STORE
-#. For each hypothesis: FOLD_WRITE (searching the previous hypothesis's last
-   inverse output), FOLD_ADD with 8 lanes, FORWARD (``fwd_scale``), then five
-   times MULTIPLY (searching the previous inverse output) and INVERSE
-   (``inv_scale``)
-#. SEARCH of the last inverse output, then the candidate scan
-
-The first pass of a satellite searches nothing, and the first search writes
-the surface without comparing, so no result of an earlier or aborted run
-survives.
-
-6.3 Unit interfaces
--------------------
-
-The interfaces between engine units are streams of pairs. One pair is at most
-one a clk_mem cycle, and it carries positions i and i + 1 (i even) of a block
-as two words. A stream's ``valid`` is high for one clk_core cycle per pair.
-
-==================  ==================  =====================================================
-Stream              From, to            Fields
-==================  ==================  =====================================================
-code                code generator,     ``code_valid``, ``code_index`` (even j),
-                    transform unit      ``code_chips`` (bit 0 for j, bit 1 for j + 1)
-fold                fold control,       ``fold_valid``, ``fold_index`` (even j),
-                    transform unit      ``fold_word0``, ``fold_word1`` (complex words)
-search              transform unit,     ``search_valid``, ``search_index`` (even c),
-                    search unit         ``search_word0``, ``search_word1`` (complex words)
-==================  ==================  =====================================================
-
-The sequencer starts each pass with a one-cycle ``pass_start`` and its
-parameters (kind, scale schedule, coarse shift, whether to search), and waits
-for ``pass_done``, which the transform unit gives once the pass's last write
-is latched. It starts the fold, the code generator and the candidate scan the
-same way. An engine abort returns every unit to idle within 16 cycles.
-
-7. Schedule and cycle budget
-============================
-
-The budget below counts clk_core cycles for the worst transform time allowed.
-
-==================================================  ==========  ===========  ==========
-Step                                                Per         LANES = 16   LANES = 8
-==================================================  ==========  ===========  ==========
-Code generation, code transform, code store         satellite   7,500        7,500
-Fold into X, overlapping the last search            hypothesis  1,024        2,048
-Forward transform of X                              hypothesis  5,400        5,400
-Code multiply into Y with the previous search, x5   hypothesis  5,120        5,120
-Inverse transform of Y, x5                          hypothesis  27,000       27,000
-Last search and candidate scan                      satellite   2,100        2,100
-Total for 128 hypotheses                            satellite   4,943,232    5,074,304
-==================================================  ==========  ===========  ==========
-
-The limit is 5.1 million cycles. The table gives the bound with every
-transform at its limit of 5,400 cycles. A transform of 10 stages of 512
-butterflies takes 5,120 cycles plus the pipeline, and the RTL measures 5,133.
-The sign-off goal counts run_cycles + (128 - run_hypotheses) x
-hypothesis_cycles, where hypothesis_cycles is the longest hypothesis, which is
-the last one with the final search. With the measured figures at 16 lanes the
-goal is 4,884,787 cycles, 4.2% under the limit. At 8 lanes with the measured
-transform time it is about 5,018,000 (1.6% under), while at 8 lanes with every
-transform at 5,400 cycles the goal as computed would pass the limit, so LANES
-= 8 relies on the measured transform time.
-
-8. Floorplan
-============
-
-The outline is a 1.6:1 rectangle, long side east-west. Utilization is the
-area of standard cells, taps and macros over the core area less the PLL
-keep-out, measured by the floorplan check at the floorplan. It starts at 46%.
-The macros follow the data flow from west to east.
-
-The RTL is frozen, and the outline is fixed from the frozen netlist. Its
-areas at the floorplan are listed below. Later RTL changes need a reason from
-a report, a review or a failing test, and they leave the outline as it is.
-One change came after the freeze: the divider flops moved ahead of the core
-multiplexer (section 3.2), because the divided clocks missed their insertion
-limit. The netlist then grew from 32,491 to 32,670 cells in the same
-outline.
-
-==================================  =====================
-Quantity                            Value
-==================================  =====================
-Cells after synthesis               32,491
-Standard cell area                  307,872 um2
-Macro area, nine SRAMs              2,560,846 um2
-Taps                                1.64% of the free rows
-Core less the keep-out              6,383,477 um2
-Utilization                         45.90%
-Die, width x height                 3,246.68 x 2,029.12 um
-Die area                            6.588 mm2
-Core, width x height                3,206.20 x 2,007.36 um
-==================================  =====================
-
-=============  ==================================================================
-Region         Contents
-=============  ==================================================================
-North-west     Port logic, a short way in from the packet pins on the west edge
-West column    S0 and S1 in its north part, lanes and adder tree east of them
-Centre         T0 to T3 in a 2 by 2 cluster, transform unit and clock unit between
-East column    C0 with the code generator, U0 and U1 with the search unit
-North-east     PLL keep-out, 250 by 250 um, with no cells, wires or straps
-=============  ==================================================================
-
-Each transform bank faces its read port edge to the central channel. Every
-macro lies on the manufacturing grid and keeps both data edges on a channel
-of at least 100 um. Every clk_mem and clk_io sink lies within 3.8 mm
-(Manhattan) of the clk_core pin.
-
-9. Clock tree, power grid and scan
-==================================
-
-clk_core enters at the north edge beside the keep-out. A trunk of strong clock
-buffers takes it to the clock and reset unit at the die centre, from which the
-core, mem and io trees are built. The divider flops take the clock at the end
-of the trunk, so the divided clocks skip the core multiplexer (about 0.45 ns
-at the slow corner), which the clk_core tree passes. On the mean over their
-registers the divided clocks lag clk_core by about 0.2 ns at the slow corner
-(0.209 and 0.191 ns in run r13), and the clock check holds that lag at zero or
-more. At the fast corner the divider flop takes about as long as the core
-multiplexer and a clock gate, so the lag lies within a few tens of ps of zero
-either way (-0.007 and 0.027 ns in run r13), and it is reported but not
-judged. The same-edge paths between the divided clocks and clk_core are timed
-for hold at both corners (section 3.3). The boundary latches of section 3.3
+r15), and it is reported but not judged. The same-edge paths between the
+divided clocks and clk_core are timed for hold at both corners (section 3.3). The boundary latches of section 3.3
 hold the same-edge clk_core to clk_mem and clk_io paths, so those paths need
 no hold repair. Insertion delay is at most 3.5 ns for clk_core and 4.0 ns
 through either divider, and skew is at most 0.6 ns within each domain.
