@@ -456,6 +456,53 @@ bench-4state:
 	done; exit $$failed
 
 # =============================================================================
+# Reset sweeps in Verilator
+# =============================================================================
+
+# Runs of the testbench that sign-off does not draw, each in its own process:
+# the reset sweeps over the crossings, and run reset_min from random start
+# states (seeds 1 to 4) and from all ones. A run passes only on BENCH PASS
+# without BENCH FAIL, so a crash, a time-out or a missing log fails.
+SWEEP_DIR     := build/sweeps
+SWEEP_BIN     := $(SWEEP_DIR)/obj/bench
+SWEEP_JOBS    := 4
+SWEEP_TIMEOUT := 900
+SWEEP_RUNS    := macro_engine macro_both handover_engine handover_both words_both \
+                 words_phase words_port clears start_wait
+SWEEP_STARTS  := rand_1 rand_2 rand_3 rand_4 ones
+SWEEP_SOURCES := tb/cell_models.sv sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(RTL_FILES) tb/psyllid_acq_tb.sv
+SWEEP_FLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                 -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                 --output-groups 4 --output-split-cfuncs 1000 --top-module psyllid_acq_tb
+
+# Plusargs of each run
+sweep_args = $(if $(filter rand_%,$(1)),+test=reset_min +verilator+rand+reset+2 +verilator+seed+$(patsubst rand_%,%,$(1)),$(if $(filter ones,$(1)),+test=reset_min +verilator+rand+reset+1 +verilator+seed+1,+test=$(1) +verilator+seed+1)) +period_ns=11.111
+
+.PHONY: bench-sweeps
+bench-sweeps: $(SWEEP_BIN)
+	@rm -f $(SWEEP_DIR)/*.log
+	@printf '%s\n' $(foreach run,$(SWEEP_RUNS) $(SWEEP_STARTS),'$(run) $(call sweep_args,$(run))') \
+	  | xargs -P $(SWEEP_JOBS) -L 1 sh -c 'start=$$(date +%s); \
+	      timeout $(SWEEP_TIMEOUT) $(SWEEP_BIN) "$$@" > $(SWEEP_DIR)/$$0.log 2>&1; \
+	      echo "bench-sweeps: $$0 ended in $$(( $$(date +%s) - start )) s"' || true
+	@failed=0; for run in $(SWEEP_RUNS) $(SWEEP_STARTS); do \
+	  if [ -f $(SWEEP_DIR)/$$run.log ] && $(call bench_passed,$(SWEEP_DIR)/$$run.log); then \
+	    echo "bench-sweeps: $$run passed"; \
+	  else \
+	    echo "bench-sweeps: $$run FAILED, see $(SWEEP_DIR)/$$run.log"; \
+	    grep -m 5 'ERROR' $(SWEEP_DIR)/$$run.log 2>/dev/null | sed 's/^/  /'; \
+	    failed=1; \
+	  fi; \
+	done; exit $$failed
+
+$(SWEEP_BIN): $(SWEEP_SOURCES)
+	@mkdir -p $(SWEEP_DIR)
+	verilator $(SWEEP_FLAGS) --Mdir $(SWEEP_DIR)/obj --cc --main --exe -o bench $(SWEEP_SOURCES) \
+	  > $(SWEEP_DIR)/build.log 2>&1 || { tail -n 30 $(SWEEP_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(SWEEP_DIR)/obj -f Vpsyllid_acq_tb.mk -j $(SWEEP_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(SWEEP_DIR)/build.log 2>&1 || { tail -n 30 $(SWEEP_DIR)/build.log; exit 1; }
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 

@@ -46,6 +46,7 @@ module psyllid_acq_tb;
   localparam logic [15:0] STATUS_SAMPLES_DROPPED = 16'h0400;
   localparam logic [15:0] STATUS_MALFORMED       = 16'h0800;
   localparam logic [15:0] STATUS_ALL             = 16'hFFFF;
+  localparam logic [15:0] ENGINE_FLAGS           = 16'h0700;
 
   localparam logic [15:0] ID_VALUE = 16'hAC01;
 
@@ -70,6 +71,7 @@ module psyllid_acq_tb;
   localparam int RESET_SEEN_EDGES     = 4;
   localparam int PORT_RELEASE_EDGES   = 3;
   localparam int FIRST_ACCESS_EDGES   = 8;
+  localparam int FIRST_REPLY_EDGES    = 3;
   localparam int ABORT_REPORT_CYCLES  = 100;
   localparam int REPORT_LAG_CYCLES    = 32;
   localparam int COMMAND_SKEW_CYCLES  = 16;
@@ -80,6 +82,21 @@ module psyllid_acq_tb;
   localparam int SATELLITE_CYCLES     = 12000;
   localparam int HYPOTHESIS_BUDGET    = 48000;
   localparam int SPAN_LEAD_CYCLES     = 38000;
+
+  // Sweeps over the crossings
+  localparam int CLEAR_SWEEP_CYCLES       = 20;
+  localparam int REPLY_CLEAR_SWEEP_CYCLES = 96;
+  localparam int START_SWEEP_CYCLES       = 24;
+  localparam int START_PASS_EDGES         = 4;
+  localparam int START_BURST_FIRST        = 100;
+  localparam int START_BURST_WORDS        = 1;
+  localparam int HANDOVER_FIRST           = -20;
+  localparam int HANDOVER_LAST            = 3;
+  localparam int PHASE_WORD               = 12;
+  localparam int MACRO_OFFSETS            = 8;
+  localparam int MACRO_FOLD_CYCLES        = 8000;
+  localparam int MACRO_MULTIPLY_CYCLES    = 15000;
+  localparam int MACRO_SEARCH_CYCLES      = 44000;
 
   // Host operations
   localparam int OPERATION_READ              = 1;
@@ -119,6 +136,15 @@ module psyllid_acq_tb;
   localparam int RUN_REGISTERS    = 10;
   localparam int RUN_GRID         = 11;
   localparam int RUN_RESET_MIN    = 12;
+  localparam int RUN_CLEARS       = 13;
+  localparam int RUN_START_WAIT   = 14;
+  localparam int RUN_HANDOVER_ENGINE = 15;
+  localparam int RUN_HANDOVER_BOTH   = 16;
+  localparam int RUN_WORDS_PORT   = 17;
+  localparam int RUN_WORDS_BOTH   = 18;
+  localparam int RUN_WORDS_PHASE  = 19;
+  localparam int RUN_MACRO_ENGINE = 20;
+  localparam int RUN_MACRO_BOTH   = 21;
 
   // out_ready modes
   localparam int READY_ALWAYS = 0;
@@ -213,6 +239,7 @@ module psyllid_acq_tb;
   int          packet_take_edge    = 0;
   int          packet_take_cycle   = 0;
   int          first_take_edge     = 0;
+  int          last_take_edge      = 0;
   bit          taken_since_release = 1'b0;
   bit          input_abandon       = 1'b0;
   bit          driver_request      = 1'b0;
@@ -230,6 +257,7 @@ module psyllid_acq_tb;
   bit          port_reset_seen    = 1'b0;
   bit          port_reset_offered = 1'b0;
   int          output_transfers   = 0;
+  int          last_offer_edge    = 0;
 
   // Reset windows, as fabric clk_io edge numbers
   logic        last_rst_io_n       = 1'b0;
@@ -278,6 +306,8 @@ module psyllid_acq_tb;
   logic [15:0] read_data [0:15];
   int          release_edge = 0;
   int          start_take_cycle = 0;
+  int          reply_index = -1;
+  int          reply_take_edge = 0;
 
   // Case files, with bit 16 or 24 as a marker for words the file did not fill
   logic [16:0] case_samples [0:CASES * SAMPLE_WORDS - 1];
@@ -561,6 +591,7 @@ module psyllid_acq_tb;
     if (sampled_in_valid && sampled_in_ready === 1'b1) begin
       input_taken = 1'b1;
       input_transfers++;
+      last_take_edge = io_edges;
       if (!taken_since_release) begin
         first_take_edge     = io_edges;
         taken_since_release = 1'b1;
@@ -571,6 +602,9 @@ module psyllid_acq_tb;
     if (sampled_out_valid === 1'b1) begin
       if (!output_held) begin
         word_present_edge = io_edges;
+        if (sampled_out_last === 1'b1) begin
+          last_offer_edge = io_edges;
+        end
       end
       if (output_held && (sampled_out_data !== held_data || sampled_out_last !== held_last)) begin
         report_error($sformatf("output word changed from 0x%04h to 0x%04h before its transfer", held_data, sampled_out_data));
@@ -826,7 +860,9 @@ module psyllid_acq_tb;
 
     header = HEADER_READ | 16'((count - 1) << 8) | {8'h00, address};
     send_word(header);
+    reply_take_edge = packet_take_edge;
     next_packet(KIND_REPLY, REPLY_TIMEOUT, $sformatf("READ reply to 0x%04h", header), index);
+    reply_index = index;
 
     if (packet_word(index, 0) !== header) begin
       report_error($sformatf("READ reply header 0x%04h, expected 0x%04h", packet_word(index, 0), header));
@@ -1262,6 +1298,7 @@ module psyllid_acq_tb;
       report_error($sformatf("ID reads 0x%04h after power-up, expected 0x%04h", read_data[0], ID_VALUE));
     end
     check_first_access("READ of ID after power-up");
+    check_first_reply("READ of ID after power-up");
     check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS after power-up");
   endtask
 
@@ -1344,6 +1381,21 @@ module psyllid_acq_tb;
     end
   endtask
 
+  // Both resets leave nothing to send, so the reply to the first READ is the
+  // first output word after them
+  task automatic check_first_reply(input string what);
+    if (reply_index < 0 || packet_present_edge[reply_index] - reply_take_edge > FIRST_REPLY_EDGES) begin
+      report_error($sformatf("%s: READ reply offered %0d clk_io edges after the READ was taken, limit %0d",
+                             what, packet_present_edge[reply_index] - reply_take_edge, FIRST_REPLY_EDGES));
+    end
+    for (int index = 0; index < packet_count; index++) begin
+      if (index != reply_index && packet_present_edge[index] > release_edge
+          && packet_present_edge[index] <= packet_present_edge[reply_index]) begin
+        report_error($sformatf("%s: %s offered before the READ reply", what, packet_text(index)));
+      end
+    end
+  endtask
+
   function automatic string reset_name(input bit port, input bit engine);
     if (port && engine) begin
       return "both resets";
@@ -1380,6 +1432,9 @@ module psyllid_acq_tb;
         check_first_access($sformatf("START after %s", what));
       end
       read_register(ADDR_STATUS, status);
+      if (port && engine) begin
+        check_first_reply($sformatf("READ of STATUS after START after %s", what));
+      end
       if (engine) begin
         if (status[0] !== 1'b0 || status[9] !== 1'b1) begin
           report_error($sformatf("%s: START in the first cycle gives STATUS 0x%04h, expected start_rejected", what, status));
@@ -1397,6 +1452,9 @@ module psyllid_acq_tb;
       read_register(ADDR_STATUS, status);
       if (check_latency) begin
         check_first_access($sformatf("READ of STATUS after %s", what));
+      end
+      if (port && engine) begin
+        check_first_reply($sformatf("READ of STATUS after %s", what));
       end
     end
 
@@ -1997,6 +2055,7 @@ module psyllid_acq_tb;
     input_abandon = 1'b0;
     read_register(ADDR_STATUS, read_data[0]);
     check_first_access("READ of STATUS after both resets during CANDIDATES");
+    check_first_reply("READ of STATUS after both resets during CANDIDATES");
     if (read_data[0] !== STATUS_ENGINE_READY) begin
       report_error($sformatf("STATUS 0x%04h after both resets during CANDIDATES, expected 0x%04h", read_data[0], STATUS_ENGINE_READY));
     end
@@ -2036,6 +2095,7 @@ module psyllid_acq_tb;
     mark_release();
     read_register(ADDR_STATUS, read_data[0]);
     check_first_access("READ of STATUS after the engine reset that outlasted the port reset");
+    check_first_reply("READ of STATUS after the engine reset that outlasted the port reset");
     if (read_data[0] !== STATUS_ENGINE_READY) begin
       report_error($sformatf("STATUS 0x%04h after the engine reset that outlasted the port reset, expected 0x%04h",
                              read_data[0], STATUS_ENGINE_READY));
@@ -2691,6 +2751,7 @@ module psyllid_acq_tb;
       end
     join
     check_first_access("READ of ID after a power-up reset of the minimum length");
+    check_first_reply("READ of ID after a power-up reset of the minimum length");
     if (value !== ID_VALUE) begin
       report_error($sformatf("ID reads 0x%04h after a power-up reset of the minimum length", value));
     end
@@ -2738,7 +2799,7 @@ module psyllid_acq_tb;
 
   // START taken by the port, then a reset `offset` cycles after that edge.
   // The wait before it lets a sample word finish, so START does not wait
-  // in the parser.
+  // in the parser and always reaches the engine.
   task automatic reset_after_start(input bit port, input bit engine, input int offset, input string what);
     io_wait(8);
     send_word(HEADER_START);
@@ -2899,14 +2960,9 @@ module psyllid_acq_tb;
         check_counters_clear(what);
         expect_quiet(100, what);
       end else begin
-        // A START that the reset caught in the parser is lost, and the host
-        // sees no run and no rejection. It is then sent again.
-        if (status === (STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
-          note($sformatf("%s: START lost in the parser, sent again", what));
-          load_config(CASE_QUICK);
-          start_and_check(what);
-        end else if (status !== (STATUS_BUSY | STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
-          report_error($sformatf("%s: STATUS 0x%04h, expected the run to go on or no run", what, status));
+        // A START taken by the port always reaches the engine
+        if (status !== (STATUS_BUSY | STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
+          report_error($sformatf("%s: STATUS 0x%04h, expected the run to go on", what, status));
         end
         expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), what, index);
         measured = packet_start_cycle[index] - start_take_cycle;
@@ -2917,6 +2973,471 @@ module psyllid_acq_tb;
       restore_case(port, 1'b1, CASE_QUICK);
     end
     expect_quiet(400, "after the resets of minimum length");
+  endtask
+
+  // ===========================================================================
+  // Sweeps over the crossings
+  // ===========================================================================
+
+  // Sets div_realigned, start_rejected and samples_dropped: a sample word
+  // during a run, ABORT, a disagreeing div_sync pulse and START with the
+  // snapshot made invalid by it
+  task automatic set_engine_flags();
+    int index;
+
+    send_samples(CASE_QUICK, 0, 1, 1'b0);
+    start_run();
+    send_samples(CASE_QUICK, 0, 1, 1'b0);
+    send_abort();
+    expect_error(ERROR_ABORTED, 4000, "ABORT before a flag clear", index);
+    pulse_div_sync_at(0);
+    start_run();
+    check_status(STATUS_ENGINE_READY | ENGINE_FLAGS, STATUS_ALL, "STATUS before a flag clear");
+  endtask
+
+  // Every packet since `first` must be the READ reply `header`, complete or
+  // abandoned
+  task automatic take_replies(input int first, input logic [15:0] header, input string what);
+    for (int index = first; index < packet_count; index++) begin
+      if (!packet_used[index]) begin
+        packet_used[index] = 1'b1;
+        if (packet_word(index, 0) !== header || packet_length[index] > 17) begin
+          report_error($sformatf("%s: unexpected %s", what, packet_text(index)));
+        end
+      end
+    end
+  endtask
+
+  // Port reset `delay` cycles after the edge that takes the header of a STATUS
+  // write of the three engine flags, with a READ reply ahead of it when
+  // behind_reply is set. The clear reaches the engine exactly when the parser
+  // passes the data word on by the second clk_io edge after the assertion.
+  // Taken at once, that is every data word taken before the reset. Behind a
+  // reply it waits, and is passed on as the reply's last word is offered.
+  task automatic sweep_flag_clear(input bit behind_reply, input int delay, inout int cleared, inout int kept);
+    int          first;
+    int          first_packet;
+    int          offer_mark;
+    bit          expect_clear;
+    logic [15:0] status;
+    string       what;
+
+    what = $sformatf("port reset %0d cycles after the header of a flag clear%s", delay,
+                     behind_reply ? " behind a READ reply" : "");
+    set_engine_flags();
+    first        = input_transfers + (behind_reply ? 1 : 0);
+    first_packet = packet_count;
+    offer_mark   = last_offer_edge;
+    fork
+      begin
+        if (behind_reply) begin
+          send_word(HEADER_READ | 16'h0F00);
+        end
+        tx_words[0] = HEADER_WRITE | {8'h00, ADDR_STATUS};
+        tx_words[1] = ENGINE_FLAGS;
+        send_packet(2);
+      end
+      reset_at_input(1'b1, 1'b0, first + 1, delay, what);
+    join
+    input_abandon = 1'b0;
+
+    if (behind_reply) begin
+      expect_clear = input_transfers == first + 2 && last_offer_edge != offer_mark
+                     && last_offer_edge <= port_assert_edge + 2;
+    end else begin
+      expect_clear = input_transfers == first + 2;
+    end
+    if (behind_reply) begin
+      io_wait(2);
+      take_replies(first_packet, HEADER_READ | 16'h0F00, what);
+    end
+    read_register(ADDR_STATUS, status);
+    if (status !== (STATUS_ENGINE_READY | (expect_clear ? 16'h0000 : ENGINE_FLAGS))) begin
+      report_error($sformatf("%s: STATUS 0x%04h, expected the flags %s", what, status, expect_clear ? "cleared" : "kept"));
+    end
+    if (expect_clear) begin
+      cleared++;
+    end else begin
+      kept++;
+      clear_status(ENGINE_FLAGS);
+    end
+  endtask
+
+  // START offered right behind a sample burst, with a port reset `delay`
+  // cycles after the edge that takes the last sample word. The parser holds
+  // START until the engine has acknowledged that word and passes it on by
+  // edge START_PASS_EDGES after the sample word. It reaches the engine when
+  // that edge is no later than the second after the assertion. Behind a
+  // one-word burst START is taken at the next edge, so a reset asserted just
+  // after that edge loses it. Behind a longer burst START is taken one edge
+  // later and always reaches the engine.
+  task automatic sweep_start_wait(input int words, input int delay, inout int started, inout int lost);
+    int          first;
+    int          sample_edge;
+    int          start_edge;
+    int          index;
+    bit          expect_run;
+    logic [15:0] status;
+    string       what;
+
+    what        = $sformatf("port reset %0d cycles after the last word of a %0d-word burst with START behind it", delay, words);
+    first       = input_transfers;
+    sample_edge = 0;
+    start_edge  = 0;
+    fork
+      begin
+        send_samples(CASE_QUICK, START_BURST_FIRST + delay, words, 1'b0);
+        sample_edge = last_take_edge;
+        tx_words[0] = HEADER_START;
+        send_packet(1);
+        start_edge = last_take_edge;
+      end
+      reset_at_input(1'b1, 1'b0, first + words + 1, delay, what);
+    join
+    input_abandon = 1'b0;
+
+    expect_run = input_transfers == first + words + 2 && sample_edge + START_PASS_EDGES <= port_assert_edge + 2;
+    if (input_transfers == first + words + 2 && start_edge != sample_edge + (words > 1 ? 2 : 1)) begin
+      report_error($sformatf("%s: START taken %0d clk_io edges after the sample word, expected %0d", what,
+                             start_edge - sample_edge, words > 1 ? 2 : 1));
+    end
+    read_register(ADDR_STATUS, status);
+    check_first_access(what);
+    if (status !== (STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | (expect_run ? STATUS_BUSY : 16'h0000))) begin
+      report_error($sformatf("%s: STATUS 0x%04h with the reset asserted after edge %0d of the sample word, expected %s",
+                             what, status, port_assert_edge - sample_edge, expect_run ? "the run" : "no run"));
+    end
+    if (status[0] === 1'b1) begin
+      send_abort();
+      expect_error(ERROR_ABORTED, 4000, $sformatf("ABORT of the run (%s)", what), index);
+    end
+    if (expect_run) begin
+      started++;
+    end else begin
+      lost++;
+    end
+  endtask
+
+  // Collects what came out since `first` after a reset near the end of a run,
+  // an abandoned or closed prefix of the case report or nothing, and returns
+  // whether a packet came
+  task automatic take_cut_report(input int first, input bit port, input string what, output bit sent);
+    int length;
+
+    sent = 1'b0;
+    for (int index = first; index < packet_count; index++) begin
+      if (packet_used[index]) begin
+        continue;
+      end
+      packet_used[index] = 1'b1;
+      length = packet_length[index];
+      if (sent) begin
+        report_error($sformatf("%s: a second packet, %s", what, packet_text(index)));
+      end else if (packet_abandoned[index] && port) begin
+        compare_report_words(index, CASE_QUICK, length, what);
+      end else if (!packet_abandoned[index] && length >= 2 && length <= 1 + RESET_SEEN_EDGES + 1
+                   && packet_word(index, length - 1) === ERROR_ENGINE_RESET) begin
+        compare_report_words(index, CASE_QUICK, length - 1, what);
+      end else begin
+        report_error($sformatf("%s: unexpected %s", what, packet_text(index)));
+      end
+      sent = 1'b1;
+    end
+  endtask
+
+  // Engine reset or both resets `offset` cycles after the edge at which the
+  // first run's CANDIDATES header was taken, across the hand-over of the
+  // report from the engine to the port side
+  task automatic sweep_report_handover(input bit port, input int offset, input int run_length, output bit sent);
+    int          first;
+    int          index;
+    logic [15:0] status;
+    string       what;
+
+    what = $sformatf("%s %0d cycles from the CANDIDATES header of a run", reset_name(port, 1'b1), offset);
+    first = packet_count;
+    start_run();
+    core_wait(run_length + offset - (core_cycle - start_take_cycle));
+    #(0.25 * period_ns);
+    reset_pulse(port, 1'b1, RESET_CYCLES, what);
+    input_abandon = 1'b0;
+
+    read_register(ADDR_STATUS, status);
+    check_first_access(what);
+    if (status !== STATUS_ENGINE_READY) begin
+      report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status, STATUS_ENGINE_READY));
+    end
+    core_wait(200);
+    take_cut_report(first, port, what, sent);
+    send_report_command();
+    expect_error(ERROR_NO_LIST, 4000, $sformatf("REPORT after %s", what), index);
+    restore_case(port, 1'b1, CASE_QUICK);
+  endtask
+
+  // Port reset or both resets with word `word` of a REPORT packet held on the
+  // port, `phase` cycles after it is offered. The fabric takes nothing under
+  // the port reset and the held word blocks the closing word, so exactly
+  // `word` words go out and the packet is abandoned.
+  task automatic held_report_cut(input bit engine, input int word, input int phase);
+    int          first;
+    int          deadline;
+    int          index;
+    logic [15:0] status;
+    string       what;
+
+    what  = $sformatf("%s %0d cycles after REPORT word %0d is offered", reset_name(1'b1, engine), phase, word);
+    first = packet_count;
+    if (word == 0) begin
+      ready_mode = READY_HELD;
+    end
+    send_report_command();
+    wait (open_length == word && (word == 0 || open_header[15:12] == TYPE_CANDIDATES));
+    ready_mode = READY_HELD;
+    deadline   = core_cycle + 400;
+    while (!output_held) begin
+      if (core_cycle > deadline) begin
+        fail_now($sformatf("%s: no word offered after %0d words of the report", what, word));
+      end
+      @(posedge clk_core);
+    end
+    if (held_data !== case_report_word(CASE_QUICK, word)) begin
+      report_error($sformatf("%s: word offered as 0x%04h, expected 0x%04h", what, held_data, case_report_word(CASE_QUICK, word)));
+    end
+    core_wait(phase);
+    #(0.25 * period_ns);
+    reset_pulse(1'b1, engine, RESET_CYCLES, what);
+    input_abandon = 1'b0;
+    ready_mode    = READY_ALWAYS;
+
+    read_register(ADDR_STATUS, status);
+    check_first_access(what);
+    if (status !== (engine ? STATUS_ENGINE_READY : STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID)) begin
+      report_error($sformatf("%s: STATUS 0x%04h after the reset", what, status));
+    end
+    core_wait(200);
+    index = -1;
+    for (int position = first; position < packet_count; position++) begin
+      if (!packet_used[position]) begin
+        packet_used[position] = 1'b1;
+        if (index >= 0 || !packet_abandoned[position] || packet_length[position] != word) begin
+          report_error($sformatf("%s: expected the packet abandoned after %0d word(s), got %s", what, word, packet_text(position)));
+        end
+        index = position;
+      end
+    end
+    if (word > 0 && index < 0) begin
+      report_error($sformatf("%s: no packet, expected %0d word(s) and the packet abandoned", what, word));
+    end else if (index >= 0) begin
+      compare_report_words(index, CASE_QUICK, packet_length[index], what);
+    end
+    if (engine) begin
+      send_report_command();
+      expect_error(ERROR_NO_LIST, 4000, $sformatf("REPORT after %s", what), index);
+    end
+  endtask
+
+  // A run of case quick checked against the case, after a reset took its
+  // registers or its snapshot
+  task automatic run_quick(input bit port, input bit engine, input string what, output int run_length);
+    int index;
+
+    restore_case(port, engine, CASE_QUICK);
+    start_and_check(what);
+    expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), what, index);
+    run_length = packet_start_cycle[index] - start_take_cycle;
+  endtask
+
+  // Engine reset or both resets `offset` cycles after `place` cycles into a
+  // run, then the next run against the case. By the pass schedule the three
+  // places fall in FOLD_WRITE (S0 and S1 read, X written), in the first
+  // MULTIPLY (X and C0 read, Y written) and in the final search (Y read,
+  // U0 and U1 read and written).
+  task automatic sweep_macro_access(input bit port, input int place, input int offset);
+    int    run_length;
+    string what;
+
+    what = $sformatf("%s %0d cycles into a run", reset_name(port, 1'b1), place + offset);
+    start_run();
+    core_wait(place + offset - (core_cycle - start_take_cycle));
+    #(0.25 * period_ns);
+    reset_pulse(port, 1'b1, RESET_CYCLES, what);
+    input_abandon = 1'b0;
+    check_status(STATUS_ENGINE_READY, STATUS_ALL, $sformatf("STATUS after %s", what));
+    check_first_access(what);
+    expect_quiet(200, what);
+    run_quick(port, 1'b1, $sformatf("run after %s", what), run_length);
+    restore_case(1'b0, 1'b1, CASE_QUICK);
+  endtask
+
+  // ===========================================================================
+  // Runs: clears and start_wait
+  // ===========================================================================
+
+  task automatic test_clears();
+    int cleared;
+    int kept;
+
+    require_case(CASE_QUICK);
+    set_watchdog(400000);
+    power_up();
+    load_samples(CASE_QUICK);
+
+    cleared = 0;
+    kept    = 0;
+    for (int delay = 0; delay < CLEAR_SWEEP_CYCLES; delay++) begin
+      sweep_flag_clear(1'b0, delay, cleared, kept);
+    end
+    if (cleared == 0 || kept == 0) begin
+      report_error($sformatf("flag clear sweep: %0d cleared and %0d kept, the sweep misses the hand-over", cleared, kept));
+    end
+
+    cleared = 0;
+    kept    = 0;
+    for (int delay = 0; delay < REPLY_CLEAR_SWEEP_CYCLES; delay++) begin
+      sweep_flag_clear(1'b1, delay, cleared, kept);
+    end
+    if (cleared == 0 || kept == 0) begin
+      report_error($sformatf("flag clear sweep behind a reply: %0d cleared and %0d kept, the sweep misses the hand-over",
+                             cleared, kept));
+    end
+    note("flag clear sweeps done");
+  endtask
+
+  task automatic test_start_wait();
+    int started;
+    int lost;
+
+    require_case(CASE_QUICK);
+    set_watchdog(300000);
+    power_up();
+    load_samples(CASE_QUICK);
+
+    // Behind one word and behind the last of four
+    for (int words = 1; words <= 4; words += 3) begin
+      started = 0;
+      lost    = 0;
+      for (int delay = 0; delay < START_SWEEP_CYCLES; delay++) begin
+        sweep_start_wait(words, delay, started, lost);
+      end
+      if (started == 0 || lost == 0) begin
+        report_error($sformatf("START sweep behind %0d word(s): %0d runs and %0d START lost, the sweep misses the wait",
+                               words, started, lost));
+      end
+      note($sformatf("START sweep behind %0d word(s): %0d runs started, %0d START lost", words, started, lost));
+    end
+  endtask
+
+  // ===========================================================================
+  // Runs: handover_engine and handover_both
+  // ===========================================================================
+
+  task automatic test_handover(input bit port);
+    int    run_length;
+    bit    sent;
+    int    first_sent;
+    string outcomes;
+
+    require_case(CASE_QUICK);
+    set_watchdog(100000 + (HANDOVER_LAST - HANDOVER_FIRST + 2) * run_budget(CASE_QUICK));
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    run_quick(1'b0, 1'b1, "run that times the hand-over", run_length);
+
+    // The outcome must change once over the sweep, from nothing sent to a cut
+    // packet, so the sweep spans the whole hand-over
+    first_sent = HANDOVER_LAST + 1;
+    outcomes   = "";
+    for (int offset = HANDOVER_FIRST; offset <= HANDOVER_LAST; offset++) begin
+      sweep_report_handover(port, offset, run_length, sent);
+      outcomes = {outcomes, sent ? "P" : "-"};
+      if (sent && first_sent > HANDOVER_LAST) begin
+        first_sent = offset;
+      end else if (!sent && first_sent <= HANDOVER_LAST) begin
+        report_error($sformatf("%s %0d cycles from the header: nothing sent, but a packet at %0d cycles",
+                               reset_name(port, 1'b1), offset, first_sent));
+      end
+    end
+    if (first_sent == HANDOVER_FIRST || first_sent > HANDOVER_LAST) begin
+      report_error($sformatf("hand-over sweep of the %s does not span the hand-over: %s", reset_name(port, 1'b1), outcomes));
+    end
+    note($sformatf("hand-over under the %s from %0d to %0d cycles: %s", reset_name(port, 1'b1), HANDOVER_FIRST, HANDOVER_LAST,
+                   outcomes));
+  endtask
+
+  // ===========================================================================
+  // Runs: words_port, words_both and words_phase
+  // ===========================================================================
+
+  task automatic test_words_port();
+    int run_length;
+
+    require_case(CASE_QUICK);
+    set_watchdog(100000 + run_budget(CASE_QUICK));
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    run_quick(1'b0, 1'b1, "run for the port reset cuts", run_length);
+    for (int word = 0; word < REPORT_WORDS; word++) begin
+      held_report_cut(1'b0, word, word % 4);
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      held_report_cut(1'b0, PHASE_WORD, phase);
+    end
+    send_report_command();
+    expect_candidates(CASE_QUICK, 4000, "REPORT after the port reset cuts", run_length);
+  endtask
+
+  task automatic test_words_both();
+    int run_length;
+
+    require_case(CASE_QUICK);
+    set_watchdog(100000 + (REPORT_WORDS + 1) * run_budget(CASE_QUICK));
+    power_up();
+    load_samples(CASE_QUICK);
+    for (int word = 0; word < REPORT_WORDS; word++) begin
+      run_quick(1'b1, 1'b1, $sformatf("run for both resets at REPORT word %0d", word), run_length);
+      held_report_cut(1'b1, word, word % 4);
+    end
+  endtask
+
+  task automatic test_words_phase();
+    int run_length;
+
+    require_case(CASE_QUICK);
+    set_watchdog(100000 + 9 * run_budget(CASE_QUICK));
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    for (int phase = 0; phase < 4; phase++) begin
+      run_quick(1'b0, 1'b1, $sformatf("run for an engine reset %0d cycles after word %0d", phase, PHASE_WORD), run_length);
+      cut_report_at(CASE_QUICK, PHASE_WORD, phase,
+                    $sformatf("engine reset %0d cycles after REPORT word %0d is offered", phase, PHASE_WORD));
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      run_quick(1'b1, 1'b1, $sformatf("run for both resets %0d cycles after word %0d", phase, PHASE_WORD), run_length);
+      held_report_cut(1'b1, PHASE_WORD, phase);
+    end
+  endtask
+
+  // ===========================================================================
+  // Runs: macro_engine and macro_both
+  // ===========================================================================
+
+  task automatic test_macro(input bit port);
+    int places [3] = '{MACRO_FOLD_CYCLES, MACRO_MULTIPLY_CYCLES, MACRO_SEARCH_CYCLES};
+    int run_length;
+
+    require_case(CASE_QUICK);
+    set_watchdog(100000 + 3 * MACRO_OFFSETS * (run_budget(CASE_QUICK) + MACRO_SEARCH_CYCLES));
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    foreach (places[position]) begin
+      for (int offset = 0; offset < MACRO_OFFSETS; offset++) begin
+        sweep_macro_access(port, places[position], offset);
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -2995,6 +3516,24 @@ module psyllid_acq_tb;
       selected_run = RUN_GRID;
     end else if (test_name == "reset_min") begin
       selected_run = RUN_RESET_MIN;
+    end else if (test_name == "clears") begin
+      selected_run = RUN_CLEARS;
+    end else if (test_name == "start_wait") begin
+      selected_run = RUN_START_WAIT;
+    end else if (test_name == "handover_engine") begin
+      selected_run = RUN_HANDOVER_ENGINE;
+    end else if (test_name == "handover_both") begin
+      selected_run = RUN_HANDOVER_BOTH;
+    end else if (test_name == "words_port") begin
+      selected_run = RUN_WORDS_PORT;
+    end else if (test_name == "words_both") begin
+      selected_run = RUN_WORDS_BOTH;
+    end else if (test_name == "words_phase") begin
+      selected_run = RUN_WORDS_PHASE;
+    end else if (test_name == "macro_engine") begin
+      selected_run = RUN_MACRO_ENGINE;
+    end else if (test_name == "macro_both") begin
+      selected_run = RUN_MACRO_BOTH;
     end else begin
       fail_now({"unknown run ", test_name});
     end
@@ -3071,6 +3610,60 @@ module psyllid_acq_tb;
   always begin
     wait (selected_run == RUN_RESET_MIN);
     test_reset_min();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_CLEARS);
+    test_clears();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_START_WAIT);
+    test_start_wait();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_HANDOVER_ENGINE);
+    test_handover(1'b0);
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_HANDOVER_BOTH);
+    test_handover(1'b1);
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_WORDS_PORT);
+    test_words_port();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_WORDS_BOTH);
+    test_words_both();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_WORDS_PHASE);
+    test_words_phase();
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_MACRO_ENGINE);
+    test_macro(1'b0);
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_MACRO_BOTH);
+    test_macro(1'b1);
     finish_bench();
   end
 
