@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # ci.sh
-# Landing checks: bench, coverage, mutants, flow, equivalence, early sign-off
+# Landing checks: bench, sweeps, coverage, mutants, flow, equivalence, sign-off
 # =============================================================================
 
 set -u
@@ -48,6 +48,7 @@ python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet p
 
 step model       python3 -m pytest -q -p no:cacheprovider model
 step bench       signoff_step build/ci/bench.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+step sweeps      make bench-sweeps
 step four-state  make bench-4state
 step flow        make ci-flow
 step floorplan   make test-floorplan-check

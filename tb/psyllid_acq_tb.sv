@@ -3022,8 +3022,10 @@ module psyllid_acq_tb;
     logic [15:0] status;
     string       what;
 
-    what = $sformatf("port reset %0d cycles after the header of a flag clear%s", delay,
-                     behind_reply ? " behind a READ reply" : "");
+    what = $sformatf("port reset %0d cycles after the header of a flag clear", delay);
+    if (behind_reply) begin
+      what = {what, " behind a READ reply"};
+    end
     set_engine_flags();
     first        = input_transfers + (behind_reply ? 1 : 0);
     first_packet = packet_count;
@@ -3053,7 +3055,8 @@ module psyllid_acq_tb;
     end
     read_register(ADDR_STATUS, status);
     if (status !== (STATUS_ENGINE_READY | (expect_clear ? 16'h0000 : ENGINE_FLAGS))) begin
-      report_error($sformatf("%s: STATUS 0x%04h, expected the flags %s", what, status, expect_clear ? "cleared" : "kept"));
+      report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status,
+                             STATUS_ENGINE_READY | (expect_clear ? 16'h0000 : ENGINE_FLAGS)));
     end
     if (expect_clear) begin
       cleared++;
@@ -3104,8 +3107,8 @@ module psyllid_acq_tb;
     read_register(ADDR_STATUS, status);
     check_first_access(what);
     if (status !== (STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | (expect_run ? STATUS_BUSY : 16'h0000))) begin
-      report_error($sformatf("%s: STATUS 0x%04h with the reset asserted after edge %0d of the sample word, expected %s",
-                             what, status, port_assert_edge - sample_edge, expect_run ? "the run" : "no run"));
+      report_error($sformatf("%s: STATUS 0x%04h with the reset asserted after edge %0d from the sample word, expected busy %0d",
+                             what, status, port_assert_edge - sample_edge, expect_run));
     end
     if (status[0] === 1'b1) begin
       send_abort();
@@ -3350,7 +3353,11 @@ module psyllid_acq_tb;
     outcomes   = "";
     for (int offset = HANDOVER_FIRST; offset <= HANDOVER_LAST; offset++) begin
       sweep_report_handover(port, offset, run_length, sent);
-      outcomes = {outcomes, sent ? "P" : "-"};
+      if (sent) begin
+        outcomes = {outcomes, "P"};
+      end else begin
+        outcomes = {outcomes, "-"};
+      end
       if (sent && first_sent > HANDOVER_LAST) begin
         first_sent = offset;
       end else if (!sent && first_sent <= HANDOVER_LAST) begin
