@@ -467,8 +467,8 @@ SWEEP_DIR     := build/sweeps
 SWEEP_BIN     := $(SWEEP_DIR)/obj/bench
 SWEEP_JOBS    := 4
 SWEEP_TIMEOUT := 900
-SWEEP_RUNS    := macro_engine macro_both handover_engine handover_both words_both \
-                 words_phase words_port clears start_wait
+SWEEP_RUNS    := macro_engine macro_both handover_engine handover_port handover_both \
+                 words_both words_phase words_port clears start_wait
 SWEEP_STARTS  := rand_1 rand_2 rand_3 rand_4 ones
 SWEEP_SOURCES := tb/cell_models.sv sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(RTL_FILES) tb/psyllid_acq_tb.sv
 SWEEP_FLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

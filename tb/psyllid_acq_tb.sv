@@ -92,6 +92,7 @@ module psyllid_acq_tb;
   localparam int START_BURST_WORDS        = 1;
   localparam int HANDOVER_FIRST           = -20;
   localparam int HANDOVER_LAST            = 3;
+  localparam int HANDOVER_PORT_FIRST      = -36;
   localparam int PHASE_WORD               = 12;
   localparam int MACRO_OFFSETS            = 8;
   localparam int MACRO_FOLD_CYCLES        = 8000;
@@ -145,6 +146,7 @@ module psyllid_acq_tb;
   localparam int RUN_WORDS_PHASE  = 19;
   localparam int RUN_MACRO_ENGINE = 20;
   localparam int RUN_MACRO_BOTH   = 21;
+  localparam int RUN_HANDOVER_PORT = 22;
 
   // out_ready modes
   localparam int READY_ALWAYS = 0;
@@ -3122,59 +3124,91 @@ module psyllid_acq_tb;
   endtask
 
   // Collects what came out since `first` after a reset near the end of a run,
-  // an abandoned or closed prefix of the case report or nothing, and returns
-  // whether a packet came
-  task automatic take_cut_report(input int first, input bit port, input string what, output bit sent);
+  // and returns the outcome in the order in which they follow each other over
+  // the hand-over. Under the engine reset nothing is sent at first (0). Under
+  // the port reset alone the whole report follows the release (0), or on the
+  // current RTL it is lost when its header was offered while the fabric held
+  // the reset (1), which the interface specification does not allow. Later
+  // the packet has started and is abandoned by the port reset or closed by
+  // 0x9FC3 (2).
+  task automatic take_cut_report(input int first, input bit port, input bit engine, input string what, output int outcome);
     int length;
+    int count;
 
-    sent = 1'b0;
+    outcome = 0;
+    count   = 0;
     for (int index = first; index < packet_count; index++) begin
       if (packet_used[index]) begin
         continue;
       end
       packet_used[index] = 1'b1;
+      count++;
       length = packet_length[index];
-      if (sent) begin
+      if (count > 1) begin
         report_error($sformatf("%s: a second packet, %s", what, packet_text(index)));
       end else if (packet_abandoned[index] && port) begin
         compare_report_words(index, CASE_QUICK, length, what);
-      end else if (!packet_abandoned[index] && length >= 2 && length <= 1 + RESET_SEEN_EDGES + 1
+        outcome = 2;
+      end else if (!packet_abandoned[index] && engine && length >= 2 && length <= 1 + RESET_SEEN_EDGES + 1
                    && packet_word(index, length - 1) === ERROR_ENGINE_RESET) begin
         compare_report_words(index, CASE_QUICK, length - 1, what);
+        outcome = 2;
+      end else if (!packet_abandoned[index] && !engine) begin
+        check_candidates(index, CASE_QUICK, what);
+        if (packet_present_edge[index] <= port_release_edge
+            || packet_present_edge[index] > port_release_edge + FIRST_ACCESS_EDGES) begin
+          report_error($sformatf("%s: report offered at clk_io edge %0d, the reset ended after edge %0d, limit %0d edges",
+                                 what, packet_present_edge[index], port_release_edge, FIRST_ACCESS_EDGES));
+        end
       end else begin
         report_error($sformatf("%s: unexpected %s", what, packet_text(index)));
       end
-      sent = 1'b1;
+    end
+    if (count == 0 && !engine) begin
+      if (port_reset_offered) begin
+        outcome = 1;
+        report_error($sformatf("%s: the report of the run is lost, its header was offered under the port reset and not sent after it (interface specification, section 6)",
+                               what));
+      end else begin
+        report_error($sformatf("%s: the report of the run was not sent", what));
+      end
     end
   endtask
 
-  // Engine reset or both resets `offset` cycles after the edge at which the
-  // first run's CANDIDATES header was taken, across the hand-over of the
-  // report from the engine to the port side
-  task automatic sweep_report_handover(input bit port, input int offset, input int run_length, output bit sent);
+  // A reset `offset` cycles after the edge at which the first run's CANDIDATES
+  // header was taken, across the hand-over of the report from the engine to
+  // the port side
+  task automatic sweep_report_handover(input bit port, input bit engine, input int offset, input int run_length,
+                                       output int outcome);
     int          first;
     int          index;
     logic [15:0] status;
+    logic [15:0] expected;
     string       what;
 
-    what = $sformatf("%s %0d cycles from the CANDIDATES header of a run", reset_name(port, 1'b1), offset);
+    what = $sformatf("%s %0d cycles from the CANDIDATES header of a run", reset_name(port, engine), offset);
     first = packet_count;
     start_run();
     core_wait(run_length + offset - (core_cycle - start_take_cycle));
     #(0.25 * period_ns);
-    reset_pulse(port, 1'b1, RESET_CYCLES, what);
+    reset_pulse(port, engine, RESET_CYCLES, what);
     input_abandon = 1'b0;
 
     read_register(ADDR_STATUS, status);
     check_first_access(what);
-    if (status !== STATUS_ENGINE_READY) begin
-      report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status, STATUS_ENGINE_READY));
+    expected = engine ? STATUS_ENGINE_READY : STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID;
+    if (status !== expected) begin
+      report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status, expected));
     end
     core_wait(200);
-    take_cut_report(first, port, what, sent);
+    take_cut_report(first, port, engine, what, outcome);
     send_report_command();
-    expect_error(ERROR_NO_LIST, 4000, $sformatf("REPORT after %s", what), index);
-    restore_case(port, 1'b1, CASE_QUICK);
+    if (engine) begin
+      expect_error(ERROR_NO_LIST, 4000, $sformatf("REPORT after %s", what), index);
+    end else begin
+      expect_candidates(CASE_QUICK, 4000, $sformatf("REPORT after %s", what), index);
+    end
+    restore_case(port, engine, CASE_QUICK);
   endtask
 
   // Port reset or both resets with word `word` of a REPORT packet held on the
@@ -3334,42 +3368,45 @@ module psyllid_acq_tb;
   // Runs: handover_engine and handover_both
   // ===========================================================================
 
-  task automatic test_handover(input bit port);
+  task automatic test_handover(input bit port, input bit engine);
     int    run_length;
-    bit    sent;
-    int    first_sent;
+    int    first_offset;
+    int    outcome;
+    int    last_outcome;
+    int    seen;
     string outcomes;
+    string letters;
 
     require_case(CASE_QUICK);
-    set_watchdog(100000 + (HANDOVER_LAST - HANDOVER_FIRST + 2) * run_budget(CASE_QUICK));
+    first_offset = engine ? HANDOVER_FIRST : HANDOVER_PORT_FIRST;
+    set_watchdog(100000 + (HANDOVER_LAST - first_offset + 2) * run_budget(CASE_QUICK));
     power_up();
     load_config(CASE_QUICK);
     load_samples(CASE_QUICK);
     run_quick(1'b0, 1'b1, "run that times the hand-over", run_length);
 
-    // The outcome must change once over the sweep, from nothing sent to a cut
-    // packet, so the sweep spans the whole hand-over
-    first_sent = HANDOVER_LAST + 1;
-    outcomes   = "";
-    for (int offset = HANDOVER_FIRST; offset <= HANDOVER_LAST; offset++) begin
-      sweep_report_handover(port, offset, run_length, sent);
-      if (sent) begin
-        outcomes = {outcomes, "P"};
-      end else begin
-        outcomes = {outcomes, "-"};
+    // Outcomes may only follow each other in order, and the sweep must see
+    // the first and the last of them, so that it spans the whole hand-over.
+    // The port reset alone must also see the lost report.
+    letters      = engine ? "-DC" : "WDC";
+    last_outcome = 0;
+    seen         = 0;
+    outcomes     = "";
+    for (int offset = first_offset; offset <= HANDOVER_LAST; offset++) begin
+      sweep_report_handover(port, engine, offset, run_length, outcome);
+      outcomes = {outcomes, string'(letters[outcome])};
+      seen |= 1 << outcome;
+      if (outcome < last_outcome) begin
+        report_error($sformatf("%s %0d cycles from the header: outcome %s after %s", reset_name(port, engine), offset,
+                               string'(letters[outcome]), string'(letters[last_outcome])));
       end
-      if (sent && first_sent > HANDOVER_LAST) begin
-        first_sent = offset;
-      end else if (!sent && first_sent <= HANDOVER_LAST) begin
-        report_error($sformatf("%s %0d cycles from the header: nothing sent, but a packet at %0d cycles",
-                               reset_name(port, 1'b1), offset, first_sent));
-      end
+      last_outcome = outcome;
     end
-    if (first_sent == HANDOVER_FIRST || first_sent > HANDOVER_LAST) begin
-      report_error($sformatf("hand-over sweep of the %s does not span the hand-over: %s", reset_name(port, 1'b1), outcomes));
+    if (seen != (engine ? 5 : 7) || outcomes[0] != letters[0]) begin
+      report_error($sformatf("hand-over sweep of the %s does not span the hand-over: %s", reset_name(port, engine), outcomes));
     end
-    note($sformatf("hand-over under the %s from %0d to %0d cycles: %s", reset_name(port, 1'b1), HANDOVER_FIRST, HANDOVER_LAST,
-                   outcomes));
+    note($sformatf("hand-over under the %s from %0d to %0d cycles: %s", reset_name(port, engine), first_offset,
+                   HANDOVER_LAST, outcomes));
   endtask
 
   // ===========================================================================
@@ -3529,6 +3566,8 @@ module psyllid_acq_tb;
       selected_run = RUN_START_WAIT;
     end else if (test_name == "handover_engine") begin
       selected_run = RUN_HANDOVER_ENGINE;
+    end else if (test_name == "handover_port") begin
+      selected_run = RUN_HANDOVER_PORT;
     end else if (test_name == "handover_both") begin
       selected_run = RUN_HANDOVER_BOTH;
     end else if (test_name == "words_port") begin
@@ -3634,13 +3673,19 @@ module psyllid_acq_tb;
 
   always begin
     wait (selected_run == RUN_HANDOVER_ENGINE);
-    test_handover(1'b0);
+    test_handover(1'b0, 1'b1);
+    finish_bench();
+  end
+
+  always begin
+    wait (selected_run == RUN_HANDOVER_PORT);
+    test_handover(1'b1, 1'b0);
     finish_bench();
   end
 
   always begin
     wait (selected_run == RUN_HANDOVER_BOTH);
-    test_handover(1'b1);
+    test_handover(1'b1, 1'b1);
     finish_bench();
   end
 
