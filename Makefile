@@ -472,7 +472,7 @@ SWEEP_RUNS    := macro_engine macro_both handover_engine handover_port handover_
 SWEEP_STARTS  := rand_1 rand_2 rand_3 rand_4 ones
 SWEEP_SOURCES := tb/cell_models.sv sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(RTL_FILES) tb/psyllid_acq_tb.sv
 SWEEP_FLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-                 -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                 -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -Itb +define+BENCH_SWEEPS \
                  --output-groups 4 --output-split-cfuncs 1000 --top-module psyllid_acq_tb
 
 # Plusargs of each run
@@ -495,7 +495,7 @@ bench-sweeps: $(SWEEP_BIN)
 	  fi; \
 	done; exit $$failed
 
-$(SWEEP_BIN): $(SWEEP_SOURCES)
+$(SWEEP_BIN): $(SWEEP_SOURCES) tb/sweep_runs.svh
 	@mkdir -p $(SWEEP_DIR)
 	verilator $(SWEEP_FLAGS) --Mdir $(SWEEP_DIR)/obj --cc --main --exe -o bench $(SWEEP_SOURCES) \
 	  > $(SWEEP_DIR)/build.log 2>&1 || { tail -n 30 $(SWEEP_DIR)/build.log; exit 1; }
