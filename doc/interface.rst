@@ -212,3 +212,43 @@ taken as a header. An engine reset alone leaves the input framing as it was,
 so the host finishes the packet it had started. After the engine reset ends, in_ready rises
 only when ``engine_ready`` is 1, and a START in the first cycle after that is
 taken.
+
+6.1 Requests that meet a port reset
+-----------------------------------
+
+Let rst_io_n be asserted between clk_io edges A and A + 1. It passes the
+synchronizer at edges A + 1 and A + 2, and the port registers are in reset
+from edge A + 3. A request that the port side registers for the engine at
+edge A + 2 or earlier is taken by the engine in the next clk_core cycle with
+``core_phase`` 0, before the reset can clear it, so it is carried out. A
+request still held in the parser at edge A + 3 is lost. The fabric takes no
+word while it holds rst_io_n, so a word not taken before the assertion has no
+effect. The two requests that can wait in the parser are listed below.
+
+===============================  ==========================================================
+Request                          Outcome
+===============================  ==========================================================
+Clear of ``div_realigned``,      The clear is registered at the clk_io edge after the parser
+``start_rejected`` or            takes the STATUS data word, and the flag is cleared when
+``samples_dropped``              that edge is no later than A + 2. With no READ reply open
+                                 the data word is taken at once, so a clear always takes
+                                 effect once the port has taken its data word. Behind a READ
+                                 reply (section 5) the data word waits until the reply has
+                                 fetched its last register, and the clear is registered at
+                                 the edge at which the reply's last word is first offered.
+                                 The clear is lost when that edge comes after A + 2.
+START                            START is passed to the engine at the clk_io edge that ends
+                                 the cycle in which the engine acknowledges the last sample
+                                 word, and the run starts when that edge is no later than
+                                 A + 2. Otherwise START is lost, and STATUS shows neither
+                                 busy nor start_rejected. Let the last sample word be taken
+                                 at edge S. START offered right behind a one-word burst is
+                                 taken at S + 1 and passed on at S + 4, so it is lost when A
+                                 is S + 1. Behind a longer burst START is taken at S + 2 and
+                                 always reaches the engine, and so does a START taken with
+                                 no sample word pending, which is passed on at the next edge.
+===============================  ==========================================================
+
+The engine flags are set by the engine and are never cleared by the port
+reset. The engine reset clears them itself, so a clear that meets it has no
+effect of its own.

@@ -62,6 +62,7 @@ to 0.18 ns (clock pins 0.21 ns).
 `make ci` runs what continuous integration runs: the model's self-checks, the
 testbench with its coverage and mutants (`signoff run
 signoff/psyllid_acq.toml --only lock,design,bench,coverage,mutants`), the
+reset sweeps of the testbench in Verilator (`make bench-sweeps`), the
 testbench in the four-state simulator, synthesis through placement with the
 floorplan check and its failure test, equivalence of the placed netlist with
 the RTL, and `signoff run --early` on the placed layout. It ends with a line
@@ -130,5 +131,7 @@ in the run record: clk_core meets 3.5 ns with 11 ps and 0.6 ns of skew with
 gave, so a later change can tip them; the worst flip-flop setup is 0.229 ns;
 the lag of clk_io behind clk_core at ss is 34 ps. The hand-off SPEF and timing
 models come from the layout tool's extraction, which differs from
-sign-off's by tens of ps (tools/README.rst). The testbench cover of the
-reset rules is partial where tb/README.rst says so.
+sign-off's by tens of ps (tools/README.rst). Run handover_port of the reset
+sweeps fails: the report of a run is lost when its header is offered in the
+three clk_io edges after the port reset is asserted, against the interface
+specification, section 6 (testbench description, section 7.4).
