@@ -228,25 +228,28 @@ effect. The two requests that can wait in the parser are listed below.
 ===============================  ==========================================================
 Request                          Outcome
 ===============================  ==========================================================
-Clear of ``div_realigned``,      The clear is registered at the clk_io edge after the parser
-``start_rejected`` or            takes the STATUS data word, and the flag is cleared when
-``samples_dropped``              that edge is no later than A + 2. With no READ reply open
-                                 the data word is taken at once, so a clear always takes
-                                 effect once the port has taken its data word. Behind a READ
-                                 reply (section 5) the data word waits until the reply has
-                                 fetched its last register, and the clear is registered at
-                                 the edge at which the reply's last word is first offered.
-                                 The clear is lost when that edge comes after A + 2.
+Clear of ``div_realigned``,      The register file registers the clear at the clk_io edge
+``start_rejected`` or            that ends the cycle in which the parser passes the STATUS
+``samples_dropped``              data word on, and the flag is cleared when that edge is no
+                                 later than A + 2. With no READ reply open the parser
+                                 passes the word on in the cycle after the port takes it,
+                                 so a clear always takes effect once the port has taken its
+                                 data word. Behind a READ reply (section 5) the word waits
+                                 until the reply has fetched its last register, and the
+                                 clear is registered at the edge at which the reply's last
+                                 word is first offered. The clear is lost when that edge
+                                 comes after A + 2.
 START                            START is passed to the engine at the clk_io edge that ends
                                  the cycle in which the engine acknowledges the last sample
                                  word, and the run starts when that edge is no later than
                                  A + 2. Otherwise START is lost, and STATUS shows neither
                                  busy nor start_rejected. Let the last sample word be taken
                                  at edge S. START offered right behind a one-word burst is
-                                 taken at S + 1 and passed on at S + 4, so it is lost when A
-                                 is S + 1. Behind a longer burst START is taken at S + 2 and
-                                 always reaches the engine, and so does a START taken with
-                                 no sample word pending, which is passed on at the next edge.
+                                 taken at S + 1 and passed on at S + 4, so it is lost when
+                                 A is S + 1. Behind a longer burst START is taken at S + 2
+                                 and always reaches the engine, and so does a START taken
+                                 with no sample word pending, which is passed on at the
+                                 next edge.
 ===============================  ==========================================================
 
 The engine flags are set by the engine and are never cleared by the port
