@@ -70,6 +70,7 @@ module psyllid_acq_tb;
   localparam int RESET_SEEN_EDGES     = 4;
   localparam int PORT_RELEASE_EDGES   = 3;
   localparam int FIRST_ACCESS_EDGES   = 8;
+  localparam int FIRST_REPLY_EDGES    = 3;
   localparam int ABORT_REPORT_CYCLES  = 100;
   localparam int REPORT_LAG_CYCLES    = 32;
   localparam int COMMAND_SKEW_CYCLES  = 16;
@@ -213,6 +214,7 @@ module psyllid_acq_tb;
   int          packet_take_edge    = 0;
   int          packet_take_cycle   = 0;
   int          first_take_edge     = 0;
+  int          last_take_edge      = 0;
   bit          taken_since_release = 1'b0;
   bit          input_abandon       = 1'b0;
   bit          driver_request      = 1'b0;
@@ -230,6 +232,7 @@ module psyllid_acq_tb;
   bit          port_reset_seen    = 1'b0;
   bit          port_reset_offered = 1'b0;
   int          output_transfers   = 0;
+  int          last_offer_edge    = 0;
 
   // Reset windows, as fabric clk_io edge numbers
   logic        last_rst_io_n       = 1'b0;
@@ -278,6 +281,8 @@ module psyllid_acq_tb;
   logic [15:0] read_data [0:15];
   int          release_edge = 0;
   int          start_take_cycle = 0;
+  int          reply_index = -1;
+  int          reply_take_edge = 0;
 
   // Case files, with bit 16 or 24 as a marker for words the file did not fill
   logic [16:0] case_samples [0:CASES * SAMPLE_WORDS - 1];
@@ -561,6 +566,7 @@ module psyllid_acq_tb;
     if (sampled_in_valid && sampled_in_ready === 1'b1) begin
       input_taken = 1'b1;
       input_transfers++;
+      last_take_edge = io_edges;
       if (!taken_since_release) begin
         first_take_edge     = io_edges;
         taken_since_release = 1'b1;
@@ -571,6 +577,9 @@ module psyllid_acq_tb;
     if (sampled_out_valid === 1'b1) begin
       if (!output_held) begin
         word_present_edge = io_edges;
+        if (sampled_out_last === 1'b1) begin
+          last_offer_edge = io_edges;
+        end
       end
       if (output_held && (sampled_out_data !== held_data || sampled_out_last !== held_last)) begin
         report_error($sformatf("output word changed from 0x%04h to 0x%04h before its transfer", held_data, sampled_out_data));
@@ -826,7 +835,9 @@ module psyllid_acq_tb;
 
     header = HEADER_READ | 16'((count - 1) << 8) | {8'h00, address};
     send_word(header);
+    reply_take_edge = packet_take_edge;
     next_packet(KIND_REPLY, REPLY_TIMEOUT, $sformatf("READ reply to 0x%04h", header), index);
+    reply_index = index;
 
     if (packet_word(index, 0) !== header) begin
       report_error($sformatf("READ reply header 0x%04h, expected 0x%04h", packet_word(index, 0), header));
@@ -1262,6 +1273,7 @@ module psyllid_acq_tb;
       report_error($sformatf("ID reads 0x%04h after power-up, expected 0x%04h", read_data[0], ID_VALUE));
     end
     check_first_access("READ of ID after power-up");
+    check_first_reply("READ of ID after power-up");
     check_status(STATUS_ENGINE_READY, STATUS_ALL, "STATUS after power-up");
   endtask
 
@@ -1344,6 +1356,21 @@ module psyllid_acq_tb;
     end
   endtask
 
+  // Both resets leave nothing to send, so the reply to the first READ is the
+  // first output word after them
+  task automatic check_first_reply(input string what);
+    if (reply_index < 0 || packet_present_edge[reply_index] - reply_take_edge > FIRST_REPLY_EDGES) begin
+      report_error($sformatf("%s: READ reply offered %0d clk_io edges after the READ was taken, limit %0d",
+                             what, packet_present_edge[reply_index] - reply_take_edge, FIRST_REPLY_EDGES));
+    end
+    for (int index = 0; index < packet_count; index++) begin
+      if (index != reply_index && packet_present_edge[index] > release_edge
+          && packet_present_edge[index] <= packet_present_edge[reply_index]) begin
+        report_error($sformatf("%s: %s offered before the READ reply", what, packet_text(index)));
+      end
+    end
+  endtask
+
   function automatic string reset_name(input bit port, input bit engine);
     if (port && engine) begin
       return "both resets";
@@ -1380,6 +1407,9 @@ module psyllid_acq_tb;
         check_first_access($sformatf("START after %s", what));
       end
       read_register(ADDR_STATUS, status);
+      if (port && engine) begin
+        check_first_reply($sformatf("READ of STATUS after START after %s", what));
+      end
       if (engine) begin
         if (status[0] !== 1'b0 || status[9] !== 1'b1) begin
           report_error($sformatf("%s: START in the first cycle gives STATUS 0x%04h, expected start_rejected", what, status));
@@ -1397,6 +1427,9 @@ module psyllid_acq_tb;
       read_register(ADDR_STATUS, status);
       if (check_latency) begin
         check_first_access($sformatf("READ of STATUS after %s", what));
+      end
+      if (port && engine) begin
+        check_first_reply($sformatf("READ of STATUS after %s", what));
       end
     end
 
@@ -1997,6 +2030,7 @@ module psyllid_acq_tb;
     input_abandon = 1'b0;
     read_register(ADDR_STATUS, read_data[0]);
     check_first_access("READ of STATUS after both resets during CANDIDATES");
+    check_first_reply("READ of STATUS after both resets during CANDIDATES");
     if (read_data[0] !== STATUS_ENGINE_READY) begin
       report_error($sformatf("STATUS 0x%04h after both resets during CANDIDATES, expected 0x%04h", read_data[0], STATUS_ENGINE_READY));
     end
@@ -2036,6 +2070,7 @@ module psyllid_acq_tb;
     mark_release();
     read_register(ADDR_STATUS, read_data[0]);
     check_first_access("READ of STATUS after the engine reset that outlasted the port reset");
+    check_first_reply("READ of STATUS after the engine reset that outlasted the port reset");
     if (read_data[0] !== STATUS_ENGINE_READY) begin
       report_error($sformatf("STATUS 0x%04h after the engine reset that outlasted the port reset, expected 0x%04h",
                              read_data[0], STATUS_ENGINE_READY));
@@ -2691,6 +2726,7 @@ module psyllid_acq_tb;
       end
     join
     check_first_access("READ of ID after a power-up reset of the minimum length");
+    check_first_reply("READ of ID after a power-up reset of the minimum length");
     if (value !== ID_VALUE) begin
       report_error($sformatf("ID reads 0x%04h after a power-up reset of the minimum length", value));
     end
@@ -2738,7 +2774,7 @@ module psyllid_acq_tb;
 
   // START taken by the port, then a reset `offset` cycles after that edge.
   // The wait before it lets a sample word finish, so START does not wait
-  // in the parser.
+  // in the parser and always reaches the engine.
   task automatic reset_after_start(input bit port, input bit engine, input int offset, input string what);
     io_wait(8);
     send_word(HEADER_START);
@@ -2899,14 +2935,9 @@ module psyllid_acq_tb;
         check_counters_clear(what);
         expect_quiet(100, what);
       end else begin
-        // A START that the reset caught in the parser is lost, and the host
-        // sees no run and no rejection. It is then sent again.
-        if (status === (STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
-          note($sformatf("%s: START lost in the parser, sent again", what));
-          load_config(CASE_QUICK);
-          start_and_check(what);
-        end else if (status !== (STATUS_BUSY | STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
-          report_error($sformatf("%s: STATUS 0x%04h, expected the run to go on or no run", what, status));
+        // A START taken by the port always reaches the engine
+        if (status !== (STATUS_BUSY | STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID)) begin
+          report_error($sformatf("%s: STATUS 0x%04h, expected the run to go on", what, status));
         end
         expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), what, index);
         measured = packet_start_cycle[index] - start_take_cycle;
@@ -2918,6 +2949,13 @@ module psyllid_acq_tb;
     end
     expect_quiet(400, "after the resets of minimum length");
   endtask
+
+  // Sweep runs are compiled in only for make bench-sweeps. Every copy of a
+  // wait adds to the simulator's work per cycle, so leaving them out keeps
+  // the runs of sign-off as fast as before.
+`ifdef BENCH_SWEEPS
+`include "sweep_runs.svh"
+`endif
 
   // ===========================================================================
   // Main
@@ -2995,6 +3033,10 @@ module psyllid_acq_tb;
       selected_run = RUN_GRID;
     end else if (test_name == "reset_min") begin
       selected_run = RUN_RESET_MIN;
+`ifdef BENCH_SWEEPS
+    end else if (sweep_run(test_name) != RUN_NONE) begin
+      selected_run = sweep_run(test_name);
+`endif
     end else begin
       fail_now({"unknown run ", test_name});
     end
