@@ -223,7 +223,8 @@ edge A + 2 or earlier is taken by the engine in the next clk_core cycle with
 ``core_phase`` 0, before the reset can clear it, so it is carried out. A
 request still held in the parser at edge A + 3 is lost. The fabric takes no
 word while it holds rst_io_n, so a word not taken before the assertion has no
-effect. The two requests that can wait in the parser are listed below.
+effect. The two requests that can wait in the parser, and the engine's report,
+are listed below.
 
 ===============================  ==========================================================
 Request                          Outcome
@@ -250,6 +251,13 @@ START                            START is passed to the engine at the clk_io edg
                                  and always reaches the engine, and so does a START taken
                                  with no sample word pending, which is passed on at the
                                  next edge.
+Report (CANDIDATES or ERROR)     The engine counts a report as delivered once the fabric
+                                 has taken its header word. A header still offered, or not
+                                 yet offered, when the reset reaches the formatter is
+                                 dropped, the report stays pending in the engine, and it is
+                                 sent again from its header after the reset ends. A packet
+                                 whose header was taken is abandoned like any other, and
+                                 REPORT still returns the list.
 ===============================  ==========================================================
 
 The engine flags are set by the engine and are never cleared by the port

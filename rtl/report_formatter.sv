@@ -72,6 +72,7 @@ module report_formatter
   logic        engine_lost_q;
   logic        report_taken_q;
   logic        report_busy_q;
+  logic        report_header_q;
 
   // ===========================================================================
   // Candidate words
@@ -88,8 +89,11 @@ module report_formatter
   // Next output word
   // ===========================================================================
 
-  // A report from the engine is ignored in the cycle after report_taken,
-  // because report_pending may not have fallen yet
+  // A report from the engine is ignored while its header waits on the port
+  // and in the cycle after report_taken, because report_pending may not have
+  // fallen yet. The engine is told only once the fabric has taken the
+  // header, so that a port reset before then leaves the report pending and
+  // it is sent again after the reset.
   logic        out_free;
   logic        engine_report;
   logic        word_load;
@@ -99,10 +103,12 @@ module report_formatter
   logic        read_pop;
   logic        report_pop;
   logic        take;
+  logic        header_sent;
   logic        advance;
 
   assign out_free      = !out_valid_q || out_ready;
-  assign engine_report = report_pending && engine_ready && !report_taken_q;
+  assign engine_report = report_pending && engine_ready && !report_taken_q && !report_header_q;
+  assign header_sent   = report_header_q && out_valid_q && out_ready;
 
   always_comb begin
     word_load   = 1'b0;
@@ -193,6 +199,7 @@ module report_formatter
       engine_lost_q    <= 1'b0;
       report_taken_q   <= 1'b0;
       report_busy_q    <= 1'b0;
+      report_header_q  <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid_q <= word_load;
@@ -204,7 +211,8 @@ module report_formatter
       report_waiting_q <= report_push || (report_waiting_q && !report_pop);
       packet_q         <= packet_next;
       engine_lost_q    <= packet_next == PACKET_CANDIDATES && (engine_lost_q || !engine_ready);
-      report_taken_q   <= take;
+      report_taken_q   <= header_sent;
+      report_header_q  <= take || (report_header_q && !header_sent);
       report_busy_q    <= report_push
                        || (report_waiting_q && !report_pop)
                        || packet_next == PACKET_CANDIDATES;
