@@ -69,7 +69,7 @@ read_rtl -top psyllid_acq {*}$rtl_files
 link_design psyllid_acq
 
 # Instantiated kit cells (clock muxes, clock buffers, clock gates) and macros
-set_dont_touch [get_cells {*.u_cell *.u_macro}]
+set_dont_touch [get_cells {*.u_cell* *.u_macro}]
 
 read_sdc -read_dir /opt/signoff constraints/psyllid_acq.func.sdc
 
