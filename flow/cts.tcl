@@ -420,14 +420,10 @@ proc split_cell {inst} {
   return 1
 }
 
-# Multiplexer sizes
 # The wrapper cells and macros are dont_touch from placement on. The tree
-# resizes the multiplexers and moves macro clock pins, and marks them again
+# resizes the divider cells and moves macro clock pins, and marks them again
 # once it stands.
-unset_dont_touch [get_cells {*.u_cell *.u_macro}]
-foreach root {core mem io} {
-  replace_cell [get_cells [dict get $clock_roots $root]] $clock_mux_cell
-}
+unset_dont_touch [get_cells {*.u_cell* *.u_macro}]
 
 # Divider sizes
 # A divider flop of the smallest drive took 0.8 ns from clock to output at
@@ -444,7 +440,8 @@ foreach buffer {u_clocks.u_mem_buffer.u_cell u_clocks.u_io_buffer.u_cell} {
 # that the divided clocks skip it.
 set core_mux [$block findInst [dict get $clock_roots core]]
 set root_net [[output_of $core_mux] getNet]
-set trunk_loads [list [$core_mux findITerm A0]]
+set core_func [$block findInst [string map {.u_cell .u_cell_func} [dict get $clock_roots core]]]
+set trunk_loads [list [$core_func findITerm A]]
 foreach pattern $divider_flops {
   lappend trunk_loads [[$block findInst [get_full_name [get_cells $pattern]]] findITerm CLK]
 }
@@ -604,7 +601,7 @@ foreach net $tree_nets {
   set upper 1
   foreach iterm [loads_of $net] {
     if {![string match ct_* [[$iterm getInst] getName]] && ![string match trunk_* [[$iterm getInst] getName]]
-        && [[$iterm getInst] getName] ne [$core_mux getName]} {
+        && [[$iterm getInst] getName] ne [$core_func getName]} {
       set upper 0
       break
     }
@@ -614,7 +611,7 @@ foreach net $tree_nets {
   }
 }
 
-set_dont_touch [get_cells {*.u_cell *.u_macro}]
+set_dont_touch [get_cells {*.u_cell* *.u_macro}]
 foreach inst $tree_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
@@ -627,10 +624,10 @@ puts "Clock tree: [llength $tree_cells] cells"
 # input brings them back within the port skew limit. It is outside the
 # functional clock paths.
 foreach root {mem io} {
-  set mux [dict get $clock_roots $root]
+  set mux [string map {.u_cell .u_cell_test} [dict get $clock_roots $root]]
   lassign [[$block findInst $mux] getLocation] mux_x mux_y
   unset_dont_touch [get_cells $mux]
-  set delay [insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins $mux/A1] \
+  set delay [insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins $mux/A] \
     -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu - 2.72}]] \
     -buffer_name scan_delay -net_name scan_delay]
   set_dont_touch [get_cells $mux]

@@ -38,7 +38,7 @@ unset_dont_touch [get_cells {*.u_macro}]
 repair_tie_fanout -separation 5 $tie_master/LO
 repair_tie_fanout -separation 5 $tie_master/HI
 
-set_dont_touch [get_cells {*.u_cell *.u_macro}]
+set_dont_touch [get_cells {*.u_cell* *.u_macro}]
 repair_design
 repair_timing -setup -setup_margin 0.0
 

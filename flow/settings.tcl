@@ -186,12 +186,21 @@ proc set_cut_resistances {} {
 # Root cells of the clock unit, placed at the crossing of the central
 # channels before the tree is built
 set clock_unit_cells {
+  u_clocks.u_core_mux.u_cell_select
+  u_clocks.u_core_mux.u_cell_test
+  u_clocks.u_core_mux.u_cell_func
   u_clocks.u_core_mux.u_cell
   u_clocks.mem_div_q*
   u_clocks.u_mem_buffer.u_cell
+  u_clocks.u_mem_mux.u_cell_select
+  u_clocks.u_mem_mux.u_cell_test
+  u_clocks.u_mem_mux.u_cell_func
   u_clocks.u_mem_mux.u_cell
   u_clocks.io_div_q*
   u_clocks.u_io_buffer.u_cell
+  u_clocks.u_io_mux.u_cell_select
+  u_clocks.u_io_mux.u_cell_test
+  u_clocks.u_io_mux.u_cell_func
   u_clocks.u_io_mux.u_cell
 }
 set divider_flops {u_clocks.mem_div_q* u_clocks.io_div_q*}
@@ -203,8 +212,6 @@ set divider_tap_buffer sky130_fd_sc_hd__buf_1
 set sram_pin_buffer    sky130_fd_sc_hd__buf_4
 set trunk_rule         clock_trunk
 
-# Multiplexers of the clock unit, sized up from the mux2_4 of the netlist
-set clock_mux_cell     sky130_fd_sc_hd__mux2_8
 set divider_flop_cell  sky130_fd_sc_hd__dfxtp_4
 set divider_buffer_cell sky130_fd_sc_hd__clkbuf_8
 
