@@ -239,6 +239,7 @@ module psyllid_acq_tb;
   logic        last_rst_core_n     = 1'b0;
   int          port_assert_edge    = 0;
   int          port_assert_cycle   = 0;
+  int          port_assert_log     = 0;
   int          port_release_edge   = 0;
   int          engine_assert_edge  = 0;
   int          engine_release_edge = 0;
@@ -444,10 +445,13 @@ module psyllid_acq_tb;
     end
   end
 
+  // Words logged so far were taken before the assertion, because a reset
+  // never changes on a clk_core edge
   always @(negedge rst_io_n) begin
     port_reset_seen    = 1'b1;
     port_reset_offered = 1'b0;
     port_assert_cycle  = core_cycle;
+    port_assert_log    = log_count;
   end
 
 
@@ -2805,8 +2809,11 @@ module psyllid_acq_tb;
 
   // ABORT taken during a run, then a reset `offset` cycles after that edge.
   // The sweep crosses the command pulse, the 16 abort cycles and the
-  // hand-over of the ERROR report to the port side.
-  task automatic reset_after_abort(input bit port, input bit engine, input int offset);
+  // hand-over of the ERROR report to the port side. Under the port reset the
+  // outcome is 0 when the ERROR word was neither taken nor offered before
+  // the fabric asserted the reset, 1 when it was offered and not taken, and
+  // 2 when it was taken.
+  task automatic reset_after_abort(input bit port, input bit engine, input int offset, output int outcome);
     string       what;
     logic [15:0] status;
     logic [15:0] expected;
@@ -2830,22 +2837,34 @@ module psyllid_acq_tb;
       report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status, expected));
     end
     core_wait(200);
+
+    outcome = port && port_reset_offered ? 1 : 0;
+    for (int position = first; position < packet_count; position++) begin
+      if (!packet_used[position] && packet_first[position] < port_assert_log) begin
+        outcome = 2;
+      end
+    end
     take_errors(first, ERROR_ABORTED, what, count, index);
 
-    // Port reset alone: the abort goes on, and its report is sent after the
-    // reset unless it was already offered and dropped. The engine reset
-    // lets out only a report already offered before it reached the port.
-    if (port && !engine && !port_reset_offered) begin
+    // Port reset alone: the abort goes on, and an ERROR word that the fabric
+    // had not taken before the assertion is sent once after the reset. The
+    // engine reset lets out only a report already offered before it reached
+    // the port.
+    if (port && !engine && outcome == 2) begin
       if (count != 1) begin
+        report_error($sformatf("%s: %0d ERROR 0x%04h packets, expected only the one taken before the reset", what, count,
+                               ERROR_ABORTED));
+      end
+    end else if (port && !engine) begin
+      if (count == 0 && outcome == 1) begin
+        report_error($sformatf("%s: ERROR 0x%04h lost, it was offered under the port reset and not sent after it (interface specification, section 6.1)",
+                               what, ERROR_ABORTED));
+      end else if (count != 1) begin
         report_error($sformatf("%s: %0d ERROR 0x%04h packets, expected one after the reset", what, count, ERROR_ABORTED));
       end else if (packet_present_edge[index] <= port_release_edge
                    || packet_present_edge[index] > port_release_edge + FIRST_ACCESS_EDGES) begin
         report_error($sformatf("%s: ERROR offered at clk_io edge %0d, the reset ended after edge %0d, limit %0d edges",
                                what, packet_present_edge[index], port_release_edge, FIRST_ACCESS_EDGES));
-      end
-    end else if (port && !engine) begin
-      if (count != 0) begin
-        report_error($sformatf("%s: ERROR 0x%04h sent again after it was dropped by the reset", what, ERROR_ABORTED));
       end
     end else if (count > 1) begin
       report_error($sformatf("%s: %0d ERROR 0x%04h packets", what, count, ERROR_ABORTED));
@@ -2870,6 +2889,11 @@ module psyllid_acq_tb;
     logic [15:0] status;
     string       what;
     int          cut_words [11] = '{4, 5, 6, 7, 8, 9, 10, 11, 13, 14, 15};
+    int          outcome;
+    int          last_outcome;
+    int          seen;
+    string       letters;
+    string       outcomes;
 
     require_case(CASE_QUICK);
     set_watchdog(300000 + 11 * run_budget(CASE_QUICK));
@@ -2904,12 +2928,31 @@ module psyllid_acq_tb;
     send_samples(CASE_QUICK, 0, 1, 1'b0);
 
     // ABORT crossing and the ERROR report hand-over, both resets over the
-    // first 12 cycles only
+    // first 12 cycles only. Under the port reset alone the outcomes may only
+    // follow each other in order, and the sweep must see an ERROR word
+    // offered while the fabric held the reset.
+    letters      = "WRT";
+    outcomes     = "";
+    last_outcome = 0;
+    seen         = 0;
     for (int step = 0; step < 60; step++) begin
       port   = step < 24 || step >= 48;
       engine = step >= 24;
-      reset_after_abort(port, engine, step % 24);
+      reset_after_abort(port, engine, step % 24, outcome);
+      if (step < 24) begin
+        outcomes = {outcomes, string'(letters[outcome])};
+        seen |= 1 << outcome;
+        if (outcome < last_outcome) begin
+          report_error($sformatf("port reset %0d cycles after an ABORT: outcome %s after %s", step,
+                                 string'(letters[outcome]), string'(letters[last_outcome])));
+        end
+        last_outcome = outcome;
+      end
     end
+    if ((seen & 3) != 3 || outcomes[0] != letters[0]) begin
+      report_error($sformatf("ABORT sweep of the port reset does not span the ERROR hand-over: %s", outcomes));
+    end
+    note($sformatf("ERROR hand-over under the port reset from 0 to 23 cycles after ABORT: %s", outcomes));
 
     // START crossing to the engine, first under the engine reset and both
     // resets, where the run stops or never starts and nothing is sent, then

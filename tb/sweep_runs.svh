@@ -196,20 +196,28 @@
     end
   endtask
 
-  // Collects what came out since `first` after a reset near the end of a run,
-  // and returns the outcome in the order in which they follow each other over
-  // the hand-over. Under the engine reset nothing is sent at first (0). Under
-  // the port reset alone the whole report follows the release (0), or on the
-  // current RTL it is lost when its header was offered while the fabric held
-  // the reset (1), which the interface specification does not allow. Later
-  // the packet has started and is abandoned by the port reset or closed by
-  // 0x9FC3 (2).
+  // Collects what came out since `first` after a reset near the end of a run.
+  // The outcome is taken from what the fabric saw before it asserted the
+  // reset: nothing of the report (0), its header offered but not taken while
+  // the fabric held the port reset (1), or its header taken (2). After the
+  // port reset alone the report of outcomes 0 and 1 is sent once, whole,
+  // after the release, and a packet of outcome 2 is abandoned and not sent
+  // again. The engine reset sends nothing of the first two, and closes the
+  // packet of the last with 0x9FC3 unless the port reset abandons it first.
+  // Under the engine reset alone the fabric goes on taking words, so there a
+  // packet of any length counts as outcome 2.
   task automatic take_cut_report(input int first, input bit port, input bit engine, input string what, output int outcome);
     int length;
     int count;
 
-    outcome = 0;
-    count   = 0;
+    outcome = port && port_reset_offered ? 1 : 0;
+    for (int index = first; index < packet_count; index++) begin
+      if (!packet_used[index] && (!port || packet_first[index] < port_assert_log)) begin
+        outcome = 2;
+      end
+    end
+
+    count = 0;
     for (int index = first; index < packet_count; index++) begin
       if (packet_used[index]) begin
         continue;
@@ -219,14 +227,12 @@
       length = packet_length[index];
       if (count > 1) begin
         report_error($sformatf("%s: a second packet, %s", what, packet_text(index)));
-      end else if (packet_abandoned[index] && port) begin
+      end else if (outcome == 2 && port && packet_abandoned[index]) begin
         compare_report_words(index, CASE_QUICK, length, what);
-        outcome = 2;
-      end else if (!packet_abandoned[index] && engine && length >= 2 && length <= 1 + RESET_SEEN_EDGES + 1
+      end else if (outcome == 2 && engine && !packet_abandoned[index] && length >= 2 && length <= 1 + RESET_SEEN_EDGES + 1
                    && packet_word(index, length - 1) === ERROR_ENGINE_RESET) begin
         compare_report_words(index, CASE_QUICK, length - 1, what);
-        outcome = 2;
-      end else if (!packet_abandoned[index] && !engine) begin
+      end else if (outcome < 2 && !engine && !packet_abandoned[index]) begin
         check_candidates(index, CASE_QUICK, what);
         if (packet_present_edge[index] <= port_release_edge
             || packet_present_edge[index] > port_release_edge + FIRST_ACCESS_EDGES) begin
@@ -234,13 +240,13 @@
                                  what, packet_present_edge[index], port_release_edge, FIRST_ACCESS_EDGES));
         end
       end else begin
-        report_error($sformatf("%s: unexpected %s", what, packet_text(index)));
+        report_error($sformatf("%s: unexpected %s with the header %s before the reset", what, packet_text(index),
+                               outcome == 2 ? "taken" : "not taken"));
       end
     end
     if (count == 0 && !engine) begin
-      if (port_reset_offered) begin
-        outcome = 1;
-        report_error($sformatf("%s: the report of the run is lost, its header was offered under the port reset and not sent after it (interface specification, section 6)",
+      if (outcome == 1) begin
+        report_error($sformatf("%s: the report of the run is lost, its header was offered under the port reset and not sent after it (interface specification, section 6.1)",
                                what));
       end else begin
         report_error($sformatf("%s: the report of the run was not sent", what));
@@ -457,8 +463,8 @@
 
     // Outcomes may only follow each other in order, and the sweep must see
     // the first and the last of them, so that it spans the whole hand-over.
-    // The port reset alone must also see the lost report.
-    letters      = engine ? "-DC" : "WDC";
+    // The port reset alone must also see a header offered under the reset.
+    letters      = engine ? "-DC" : "WRC";
     last_outcome = 0;
     seen         = 0;
     outcomes     = "";
@@ -472,7 +478,7 @@
       end
       last_outcome = outcome;
     end
-    if (seen != (engine ? 5 : 7) || outcomes[0] != letters[0]) begin
+    if ((seen & (engine ? 5 : 7)) != (engine ? 5 : 7) || outcomes[0] != letters[0]) begin
       report_error($sformatf("hand-over sweep of the %s does not span the hand-over: %s", reset_name(port, engine), outcomes));
     end
     note($sformatf("hand-over under the %s from %0d to %0d cycles: %s", reset_name(port, engine), first_offset,
