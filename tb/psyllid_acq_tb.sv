@@ -82,6 +82,17 @@ module psyllid_acq_tb;
   localparam int HYPOTHESIS_BUDGET    = 48000;
   localparam int SPAN_LEAD_CYCLES     = 38000;
 
+  // The sweep build carries the ABORT sweep of the port reset on to where
+  // the fabric takes the ERROR word before the reset. Sign-off's build stops
+  // at 24 points to keep its time.
+`ifdef BENCH_SWEEPS
+  localparam int ABORT_PORT_STEPS    = 36;
+  localparam int ABORT_PORT_OUTCOMES = 7;
+`else
+  localparam int ABORT_PORT_STEPS    = 24;
+  localparam int ABORT_PORT_OUTCOMES = 3;
+`endif
+
   // Host operations
   localparam int OPERATION_READ              = 1;
   localparam int OPERATION_CHECK_REGISTER    = 2;
@@ -2935,24 +2946,26 @@ module psyllid_acq_tb;
     outcomes     = "";
     last_outcome = 0;
     seen         = 0;
-    for (int step = 0; step < 60; step++) begin
-      port   = step < 24 || step >= 48;
-      engine = step >= 24;
-      reset_after_abort(port, engine, step % 24, outcome);
-      if (step < 24) begin
+    for (int step = 0; step < ABORT_PORT_STEPS + 36; step++) begin
+      port   = step < ABORT_PORT_STEPS || step >= ABORT_PORT_STEPS + 24;
+      engine = step >= ABORT_PORT_STEPS;
+      delay  = step < ABORT_PORT_STEPS ? step : (step - ABORT_PORT_STEPS) % 24;
+      reset_after_abort(port, engine, delay, outcome);
+      if (!engine) begin
         outcomes = {outcomes, string'(letters[outcome])};
         seen |= 1 << outcome;
         if (outcome < last_outcome) begin
-          report_error($sformatf("port reset %0d cycles after an ABORT: outcome %s after %s", step,
+          report_error($sformatf("port reset %0d cycles after an ABORT: outcome %s after %s", delay,
                                  string'(letters[outcome]), string'(letters[last_outcome])));
         end
         last_outcome = outcome;
       end
     end
-    if ((seen & 3) != 3 || outcomes[0] != letters[0]) begin
+    if ((seen & ABORT_PORT_OUTCOMES) != ABORT_PORT_OUTCOMES || outcomes[0] != letters[0]) begin
       report_error($sformatf("ABORT sweep of the port reset does not span the ERROR hand-over: %s", outcomes));
     end
-    note($sformatf("ERROR hand-over under the port reset from 0 to 23 cycles after ABORT: %s", outcomes));
+    note($sformatf("ERROR hand-over under the port reset from 0 to %0d cycles after ABORT: %s", ABORT_PORT_STEPS - 1,
+                   outcomes));
 
     // START crossing to the engine, first under the engine reset and both
     // resets, where the run stops or never starts and nothing is sent, then
