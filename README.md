@@ -131,7 +131,15 @@ in the run record: clk_core meets 3.5 ns with 11 ps and 0.6 ns of skew with
 gave, so a later change can tip them; the worst flip-flop setup is 0.229 ns;
 the lag of clk_io behind clk_core at ss is 34 ps. The hand-off SPEF and timing
 models come from the layout tool's extraction, which differs from
-sign-off's by tens of ps (tools/README.rst). Run handover_port of the reset
-sweeps fails: the report of a run is lost when its header is offered in the
-three clk_io edges after the port reset is asserted, against the interface
-specification, section 6 (testbench description, section 7.4).
+sign-off's by tens of ps (tools/README.rst).
+
+The report formatter changed after run r15: the engine counts a report as
+delivered only once the fabric has taken its header, so a report whose header
+a port reset drops is sent again after the reset (interface specification,
+section 6.1). Before the change run handover_port of the reset sweeps lost
+such a report. On the changed RTL sign-off's bench check, the reset sweeps
+and the four-state runs pass, and no known miss of the testbench is open. No
+synthesis, layout or full sign-off run is recorded on it, so the figures
+above are those of the RTL before the change. One case is checked only by
+the reset sweeps and not by sign-off's draw: an ERROR word taken before a
+port reset must not be sent again (testbench description, section 7.4).
