@@ -55,12 +55,21 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# The timer takes extracted parasitics only through a SPEF file
+# The timer takes extracted parasitics only through a SPEF file. CHECK_SPEF
+# names one to read in place of the extraction, such as sign-off's own.
 file mkdir $reports_dir
-set spef_file $reports_dir/check_clocks_$corner_role.spef
-define_process_corner -ext_model_index 0 $rc_rules
-extract_parasitics -ext_model_file $rc_rules
-write_spef $spef_file
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set spef_file $::env(CHECK_SPEF)
+  if {![file isfile $spef_file] || [file size $spef_file] == 0} {
+    puts "FAIL  $spef_file is missing or empty"
+    exit 1
+  }
+} else {
+  set spef_file $reports_dir/check_clocks_$corner_role.spef
+  define_process_corner -ext_model_index 0 $rc_rules
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef_file
+}
 read_spef $spef_file
 
 # =============================================================================
@@ -118,7 +127,7 @@ foreach {clock_name limit} $limits {
 # =============================================================================
 
 puts ""
-puts "Clock check at $corner_name on $def_file"
+puts "Clock check at $corner_name on $def_file and $spef_file"
 puts [format "%-5s %-9s %6s %9s %9s %9s %9s %9s %9s" \
   "" clock sinks earliest mean latest limit skew limit]
 foreach row $rows {
