@@ -459,9 +459,12 @@ bench-4state:
 # Hand-off views
 # =============================================================================
 
-# Views for chip integration, written from the routed database. Each corner
-# and mode is timed in a session of its own, and every view is read back.
+# Views for chip integration, written from the routed database and from
+# sign-off's own parasitics of the same layout. Each corner and mode is timed
+# in a session of its own, every view is read back, and the timing models
+# are timed in a wrapper against the flat block.
 HANDOFF_DIR     ?= build/handoff
+SIGNOFF_DIR     ?= build/signoff/$(DESIGN)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
@@ -469,28 +472,42 @@ HANDOFF_THREADS := 4
 HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
                    SHIFT_SDC=$(SHIFT_SDC) LAYOUT_THREADS=$(HANDOFF_THREADS)
 HANDOFF_LAYOUT   = $(HANDOFF_ENV) timeout $(STAGE_TIMEOUT) $(LAYOUT_TOOL) -exit -threads $(HANDOFF_THREADS)
-HANDOFF_READ     = $(HANDOFF_ENV) timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init \
-                   -threads $(HANDOFF_THREADS) scripts/handoff_readback.tcl
-HANDOFF_LINES   := ^(PASS|FAIL|LEF|Timing|GDS|Hand-off read-back)|Error|ERROR
+HANDOFF_TIMER    = $(HANDOFF_ENV) timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_READ     = $(HANDOFF_TIMER) scripts/handoff_readback.tcl
+HANDOFF_LINES   := ^(PASS|FAIL|NOTE|LEF|Timing|GDS|Hand-off read-back|Model check)|Error|ERROR
 
-.PHONY: handoff
+# $(call handoff_timer,SCRIPT,LOG,SETTINGS)
+define handoff_timer
+$(3) $(HANDOFF_TIMER) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; grep '^Hand-off: ' $(2)
+endef
+
+.PHONY: handoff handoff-views handoff-check test-handoff
 handoff: route
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory handoff-views && $(MAKE) --no-print-directory handoff-check; status=$$?; \
+	echo "handoff: wall time $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+handoff-views:
 	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
-	@test -s $(RESULTS_DIR)/final.odb && test -s $(FINAL_GDS) \
+	@test -s $(RESULTS_DIR)/final.odb && test -s $(FINAL_DEF) && test -s $(FINAL_GDS) \
 	  || { echo "handoff: no routed database in $(RESULTS_DIR)"; exit 1; }
 	@rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR)/$(DESIGN).*
 	@mkdir -p $(HANDOFF_WORK)
+	@python3 scripts/handoff_signoff.py --signoff $(SIGNOFF_DIR) --def $(FINAL_DEF) \
+	  --corners $(HANDOFF_CORNERS) --design $(DESIGN) --out $(HANDOFF_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
-	    log=$(HANDOFF_WORK)/$$mode.$$corner.log; \
-	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_LAYOUT) scripts/handoff_corner.tcl > $$log 2>&1 \
-	      || { tail -n 30 $$log; exit 1; }; \
-	    grep '^Hand-off: ' $$log; \
+	    $(call handoff_timer,scripts/handoff_corner.tcl,$(HANDOFF_WORK)/$$mode.$$corner.log,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode); \
 	  done; \
+	  $(call handoff_timer,scripts/handoff_corner.tcl,$(HANDOFF_WORK)/func.$$corner.mean.log,HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_BUDGETS=mean); \
+	  $(call handoff_timer,scripts/handoff_model.tcl,$(HANDOFF_WORK)/model.$$corner.log,HANDOFF_CORNER=$$corner); \
 	done
 	@$(HANDOFF_LAYOUT) scripts/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/views.log; exit 1; }
 	@grep '^Hand-off: ' $(HANDOFF_WORK)/views.log
+
+handoff-check:
 	@status=0; \
 	HANDOFF_PART=abstract $(HANDOFF_READ) > $(HANDOFF_WORK)/read_abstract.log 2>&1 || status=1; \
 	grep -E '$(HANDOFF_LINES)' $(HANDOFF_WORK)/read_abstract.log; \
@@ -500,11 +517,54 @@ handoff: route
 	    HANDOFF_PART=netlist HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_READ) > $$log 2>&1 || status=1; \
 	    grep -E '$(HANDOFF_LINES)' $$log; \
 	  done; \
+	  log=$(HANDOFF_WORK)/model_check.$$corner.log; \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_TIMER) scripts/handoff_model_check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '$(HANDOFF_LINES)' $$log; \
 	done; \
 	timeout $(CHECK_WALL) klayout -zz -r scripts/handoff_gds.py -rd top=$(DESIGN) \
 	  -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds -rd lef=$(HANDOFF_DIR)/$(DESIGN).lef \
 	  > $(HANDOFF_WORK)/read_gds.log 2>&1 || status=1; \
 	grep -E '$(HANDOFF_LINES)' $(HANDOFF_WORK)/read_gds.log; \
 	ls -l $(HANDOFF_DIR)/$(DESIGN).*; \
-	if [ $$status -ne 0 ]; then echo "handoff: a view failed its read-back"; exit 1; fi
-	@echo "handoff: every view in $(HANDOFF_DIR) reads back"
+	if [ $$status -ne 0 ]; then echo "handoff: a view failed its read-back or its model check"; exit 1; fi
+	@echo "handoff: every view in $(HANDOFF_DIR) reads back and every timing model agrees with the flat block"
+
+# Run after make handoff. The model that the timer writes, before its check
+# margins are written again with the derates, must fail the model check at
+# ss, and the layout tool's own parasitics must fail the read-back against
+# sign-off at tt. The model that the layout tool writes on its own
+# parasitics passes the model check, which is a listed miss.
+HANDOFF_TEST := $(HANDOFF_DIR)/test
+
+# $(call handoff_fails,CASE,LOG,COMMAND,PATTERN,WHAT)
+define handoff_fails
+	@$(3) > $(2) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(4)' $(2); then \
+	  echo "$(1): the check fails on $(5), as it must"; \
+	else \
+	  echo "$(1): the check does not fail on $(5)"; exit 1; \
+	fi
+endef
+
+test-handoff:
+	@test -s $(HANDOFF_WORK)/model.ss_100C_1v60.ports.lib \
+	  || { echo "test-handoff: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_TEST)
+	@mkdir -p $(HANDOFF_TEST)
+	$(call handoff_fails,plain_model,$(HANDOFF_TEST)/plain_model.log,\
+	  HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODEL=$(HANDOFF_WORK)/model.ss_100C_1v60.ports.lib \
+	  $(HANDOFF_TIMER) scripts/handoff_model_check.tcl,^FAIL  model ss_100C_1v60 div_sync  *hold,the model without the derates)
+	@HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODEL=$(HANDOFF_TEST)/extracted.tt_025C_1v80.lib \
+	  $(HANDOFF_LAYOUT) scripts/handoff_extracted_model.tcl > $(HANDOFF_TEST)/extracted.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_TEST)/extracted.log; exit 1; }
+	$(call handoff_fails,extracted_spef,$(HANDOFF_TEST)/extracted_spef.log,\
+	  HANDOFF_PART=netlist HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=func \
+	  HANDOFF_SPEF=$(HANDOFF_TEST)/extracted.tt_025C_1v80.spef \
+	  $(HANDOFF_READ),^FAIL  Timing func at tt_025C_1v80: worst setup slack,the layout tool's own parasitics)
+	@HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODEL=$(HANDOFF_TEST)/extracted.tt_025C_1v80.lib \
+	  $(HANDOFF_TIMER) scripts/handoff_model_check.tcl > $(HANDOFF_TEST)/extracted_model.log 2>&1; \
+	if [ $$? -ne 0 ]; then \
+	  echo "extracted_model: the model check fails on the layout tool's own model"; \
+	else \
+	  echo "extracted_model: the model check passes the layout tool's own model, a listed miss"; \
+	fi

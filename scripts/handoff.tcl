@@ -143,9 +143,10 @@ foreach {mode source_sdc} $modes {
         "# Plain numbers with the latency added would hold at one corner only, and" \
         [format "# be off at the others by up to the spread of the means below (%.2f ns" $spread] \
         "# for $spread_clock). The timing models have no inner pins, so a budget taken" \
-        "# against the clock pin of a model is the budget plus the mean arrival of" \
-        "# its clock at that corner. Arrivals count from the clock edge at the input" \
-        "# of the port driver of the constraints." \
+        "# against the clock pin of a model counts from the mean arrival of its clock" \
+        "# at that corner, which is added to an input delay and taken from an output" \
+        "# delay. Arrivals count from the clock edge at the input of the port driver" \
+        "# of the constraints." \
         "#" \
         {*}$table \
         "" \

@@ -1,27 +1,15 @@
 # =============================================================================
 # handoff_corner.tcl
-# Hand-off parasitics, timing model and clock arrivals of one corner
+# Hand-off parasitics check and clock arrivals of one corner
 # =============================================================================
 
 source flow/settings.tcl
-set_thread_count $thread_count
 
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir    $handoff_dir/work
 set corner      $::env(HANDOFF_CORNER)
 set mode        $::env(HANDOFF_MODE)
 
-# =============================================================================
-# Corner and mode
-# =============================================================================
-
-# Maximum RC at the slow corner, nominal at the typical and minimum at the fast
-switch -- $corner {
-  ss_100C_1v60 { set rc_rules $slow_rc_rules }
-  tt_025C_1v80 { set rc_rules $rc_rules_dir/rules.openrcx.sky130A.nom.calibre }
-  ff_n40C_1v95 { set rc_rules $fast_rc_rules }
-  default      { error "handoff: no extraction rules for corner $corner" }
-}
 set cell_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__$corner.lib]
 
 switch -- $mode {
@@ -31,17 +19,86 @@ switch -- $mode {
 }
 
 set spef_file  $handoff_dir/$design_name.$corner.spef
-set model_file $handoff_dir/$design_name.$corner.lib
+
+# Budgets from the reference registers, as sign-off reads them, or from the
+# mean arrival that an earlier session measured, as the timing models take
+# them
+set budgets [expr {[info exists ::env(HANDOFF_BUDGETS)] ? $::env(HANDOFF_BUDGETS) : "reference"}]
+if {$budgets ni {reference mean}} {
+  error "handoff: HANDOFF_BUDGETS must be reference or mean, not $budgets"
+}
+set tag [expr {$budgets eq "mean" ? "$mode.$corner.mean" : "$mode.$corner"}]
 
 # Port drivers apart
-# The timing model is written before the port drivers are set, because a
-# model that counts the driver of the clock port into its arcs carries it
-# twice at the top. The arrivals are measured with the drivers, as sign-off
+# handoff_model.tcl writes the timing model from the constraints without
+# the port drivers. The arrivals here are measured with them, as sign-off
 # reads the constraints.
 file mkdir $work_dir
 set source_channel [open $mode_sdc]
 set source_lines [split [read $source_channel] \n]
 close $source_channel
+
+# Clock uncertainties and divisors of the source file
+set uncertainties {}
+foreach line $source_lines {
+  if {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s+\[get_clocks\s+(\S+)\]} $line -> side value clock_name]} {
+    dict set uncertainties $clock_name $side $value
+  }
+}
+set sdc_text [string map [list "\\\n" " "] [join $source_lines \n]]
+set divisors {}
+foreach command [split $sdc_text \n] {
+  if {[regexp {^\s*create_clock\s.*-name\s+clk_core\s.*-period\s+([0-9.]+)} $command -> core_period]} {
+    continue
+  }
+  if {[regexp {^\s*create_generated_clock\s.*-name\s+(\S+)\s.*-divide_by\s+(\d+)} $command -> clock_name divisor]} {
+    dict set divisors $clock_name $divisor
+  }
+}
+# Budgets from the mean
+# Each budget clock's mean arrival goes into the budget words, added to an
+# input delay and taken from an output delay, so that every budget counts
+# from the clock edge at the clk_core pin, as on the timing model. The
+# budgets of a divided clock count from a virtual copy of it, because the
+# timer adds the latency of the divided clock up to its buffer to a port
+# delay on it.
+if {$budgets eq "mean"} {
+  set arrival_file $work_dir/arrivals.$mode.$corner.tcl
+  if {![file isfile $arrival_file]} {
+    error "handoff: $arrival_file is missing, run this script for $mode at $corner with reference budgets first"
+  }
+  set channel [open $arrival_file]
+  set measured [read $channel]
+  close $channel
+  set mean_lines {}
+  foreach line $source_lines {
+    if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+      continue
+    }
+    if {[regexp {^\s*set\s+outside\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> budget_clock]} {
+      set mean [dict get $measured $budget_clock mean]
+      set launch_clock $budget_clock
+      if {[dict exists $divisors $budget_clock]} {
+        set launch_clock ${budget_clock}_virtual
+        set period [expr {$core_period * [dict get $divisors $budget_clock]}]
+        lappend mean_lines [format "create_clock -name %s -period %.4f" $launch_clock $period]
+        foreach side {setup hold} {
+          if {[dict exists $uncertainties $budget_clock $side]} {
+            lappend mean_lines "set_clock_uncertainty -$side [dict get $uncertainties $budget_clock $side] \[get_clocks $launch_clock\]"
+          }
+        }
+      }
+      continue
+    }
+    if {[regexp {^\s*set_(input|output)_delay\s.*\{\*\}\$outside.*-(max|min)\s+([-0-9.]+)\s} $line -> direction side value]} {
+      set shifted [expr {$direction eq "input" ? $value + $mean : $value - $mean}]
+      set line [string map [list {{*}$outside} "-clock $launch_clock"] $line]
+      regsub -- "-$side\\s+$value" $line [format "-%s %.6f" $side $shifted] line
+    }
+    lappend mean_lines $line
+  }
+  set source_lines $mean_lines
+}
 
 set view_lines   {}
 set driver_lines {}
@@ -62,12 +119,28 @@ foreach line $source_lines {
   }
 }
 
-set view_sdc   $work_dir/$mode.$corner.view.sdc
-set driver_sdc $work_dir/$mode.$corner.drivers.sdc
+set view_sdc   $work_dir/$tag.view.sdc
+set driver_sdc $work_dir/$tag.drivers.sdc
 foreach {file_name lines} [list $view_sdc $view_lines $driver_sdc $driver_lines] {
   set channel [open $file_name w]
   puts $channel [join $lines \n]
   close $channel
+}
+
+# Port groups
+# Ports that share a budget line, or the maximum delay of the resets, are
+# timed as one group
+set port_groups {}
+foreach line $source_lines {
+  if {![regexp {\[get_ports\s+(.*)\]\s*$} $line -> ports]} {
+    continue
+  }
+  set ports [string trim $ports "{} "]
+  if {[regexp {^\s*set_(input|output)_delay\s.*-max\s} $line -> direction]} {
+    dict set port_groups $ports $direction
+  } elseif {[regexp {^\s*set_max_delay\s.*-from\s+\[get_ports} $line]} {
+    dict set port_groups $ports max_delay
+  }
 }
 
 # =============================================================================
@@ -76,33 +149,77 @@ foreach {file_name lines} [list $view_sdc $view_lines $driver_sdc $driver_lines]
 
 # One corner in the session, because with several the divided clocks take
 # the slow corner's latency up to their dividers at the fast one too
-define_corners $corner
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
 read_liberty $cell_lib
 read_liberty $sram_lib
-read_db $results_dir/final.odb
-
-set ::clock_tree_built 1
-read_sdc $view_sdc
-set_propagated_clock [all_clocks]
+read_def $results_dir/final.def
 
 # =============================================================================
 # Parasitics
 # =============================================================================
 
-# The func session extracts, and the shift session of the corner reads its file
-if {$mode eq "func"} {
-  define_process_corner -ext_model_index 0 $rc_rules
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef_file
+# Sign-off's own extraction of this layout. The budgets count from the mean
+# clock arrival, so the SPEF is read ahead of the constraints, and again
+# after them, because a set_load that follows an arrival query reaches the
+# nets only then.
+if {![file isfile $spef_file] || [file size $spef_file] == 0} {
+  error "handoff: $spef_file is missing or empty"
 }
 read_spef $spef_file
 
-# =============================================================================
-# Timing model
-# =============================================================================
+set ::clock_tree_built 1
+read_sdc $view_sdc
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
-if {$mode eq "func"} {
-  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $model_file
+read_spef $spef_file
+
+# Annotation
+# Every driver must be annotated. A driver may stay without parasitics only
+# when its net has no load, as on SRAM data outputs that nothing reads.
+if {$mode eq "func" && $budgets eq "reference"} {
+  sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+          $text -> unannotated unannotated_list partial partial_list]} {
+    error "handoff: the annotation report of $spef_file was not understood"
+  }
+  set loaded {}
+  set kinds {}
+  foreach pin_name [concat $unannotated_list $partial_list] {
+    set pin  [get_pins -quiet $pin_name]
+    set port [get_ports -quiet $pin_name]
+    if {$pin ne ""} {
+      set net [$pin net]
+      regsub {\[\d+\]$} [get_property $pin lib_pin_name] {[*]} lib_pin
+      dict incr kinds "[get_property [$pin instance] ref_name]/$lib_pin"
+    } elseif {$port ne ""} {
+      set net [get_nets -quiet -of_objects $port]
+    } else {
+      lappend loaded $pin_name
+      continue
+    }
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] > 0} {
+      lappend loaded $pin_name
+    }
+  }
+  puts [format "Hand-off: SPEF %s, %d unannotated and %d partly annotated drivers, %d of them with a load" \
+    $corner $unannotated $partial [llength $loaded]]
+  dict for {kind count} $kinds {
+    puts [format "Hand-off: SPEF %s, unannotated %-44s %4d" $corner $kind $count]
+  }
+  if {[llength $loaded] > 0} {
+    error "handoff: $spef_file leaves drivers with a load unannotated: [lrange $loaded 0 9]"
+  }
 }
 
 # =============================================================================
@@ -110,10 +227,15 @@ if {$mode eq "func"} {
 # =============================================================================
 
 read_sdc $driver_sdc
+read_spef $spef_file
 
 # Rising-edge arrival at every register clock pin of each budget clock,
 # midway between early and late, as the mean of the port budgets takes it
 set arrivals {}
+if {$budgets eq "mean"} {
+  set arrivals $measured
+  set budget_clocks {}
+}
 foreach clock_name $budget_clocks {
   set mean [mean_clock_arrival $clock_name]
   set latencies {}
@@ -136,8 +258,60 @@ foreach clock_name $budget_clocks {
     $clock_name $corner $mean [dict size $latencies]]
 }
 
-set arrival_file $work_dir/arrivals.$mode.$corner.tcl
-set channel [open $arrival_file w]
-puts $channel $arrivals
+if {$budgets eq "reference"} {
+  set channel [open $work_dir/arrivals.$mode.$corner.tcl w]
+  puts $channel $arrivals
+  close $channel
+}
+
+# =============================================================================
+# Flat figures
+# =============================================================================
+
+# Worst setup and hold slack of each port group and the clk_core insertion
+# on the flat block, against which the timing model is judged
+proc group_slack {ports direction side} {
+  set side_option [expr {$direction eq "output" ? "-to" : "-from"}]
+  set worst ""
+  foreach path_end [find_timing_paths $side_option [get_ports $ports] -path_delay $side \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set figures [dict create corner $corner]
+dict for {ports direction} $port_groups {
+  dict set figures groups $ports [dict create direction $direction \
+    setup [group_slack $ports $direction max] hold [group_slack $ports $direction min]]
+}
+
+# Latest and earliest rising clk_core arrival at a register or macro clock pin
+set latest  ""
+set earliest ""
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {[string is double -strict $late] && ($latest eq "" || $late > $latest)} {
+    set latest $late
+  }
+  if {[string is double -strict $early] && ($earliest eq "" || $early < $earliest)} {
+    set earliest $early
+  }
+}
+dict set figures insertion [dict create max $latest min $earliest]
+dict set figures worst [dict create setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+dict set figures means [dict map {clock_name values} $arrivals {dict get $values mean}]
+
+set channel [open $work_dir/flat.$tag.tcl w]
+puts $channel $figures
 close $channel
-puts "Hand-off: $mode at $corner done"
+dict for {ports values} [dict get $figures groups] {
+  puts [format "Hand-off: flat %-5s %-9s %-40s setup %8s hold %8s" $mode $budgets $ports \
+    [dict get $values setup] [dict get $values hold]]
+}
+puts "Hand-off: $mode at $corner with $budgets budgets done"

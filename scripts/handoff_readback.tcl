@@ -151,8 +151,8 @@ if {$part eq "abstract"} {
     set text [read $channel]
     close $channel
     if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.eE]+)} $text -> insertion]
-        || ![regexp {nom_voltage : ([0-9.]+);} $text -> voltage]
-        || ![regexp {nom_temperature : ([-0-9.]+);} $text -> temperature]} {
+        || ![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]
+        || ![regexp {nom_temperature\s*:\s*([-0-9.]+);} $text -> temperature]} {
       verdict 0 "Liberty $corner: no clk_core insertion or operating point found"
       continue
     }
@@ -190,7 +190,14 @@ set corner $::env(HANDOFF_CORNER)
 set mode   $::env(HANDOFF_MODE)
 set spef_name $design_name.$corner.spef
 set sdc_name  $design_name.$mode.sdc
-require_views [list $design_name.v $spef_name $sdc_name]
+require_views [list $design_name.v $spef_name $sdc_name work/signoff.tcl]
+
+# HANDOFF_SPEF names other parasitics to read in place of the view, so
+# that a test can show the timing below failing on them
+set spef_file $handoff_dir/$spef_name
+if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+  set spef_file $::env(HANDOFF_SPEF)
+}
 
 # Netlist on the kit views
 read_lef $tech_lef
@@ -210,7 +217,7 @@ verdict [expr {[llength $cells] > 0 && [llength $macros] > 0}] \
 # Parasitics
 # Outputs that drive nothing (unused SRAM data, tie and carry outputs) have
 # no wire and stay unannotated. Every driver with a load must be annotated.
-read_view "SPEF $corner" {read_spef $handoff_dir/$spef_name}
+read_view "SPEF $corner" {read_spef $spef_file}
 sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.} \
         $text -> unannotated unannotated_list partial]} {
@@ -255,4 +262,20 @@ verdict [expr {[llength $clock_names] > 0}] "SDC $mode reads with the clocks $cl
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Timing %s at %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode $corner $setup $hold]
+
+# Against sign-off
+# The views must time as sign-off timed the block. The standalone file and
+# sign-off count the budgets from reference registers of their own choice,
+# each within 0.010 ns of the mean arrival, so the worst slacks may differ
+# by twice that.
+set signoff_tolerance 0.020
+set channel [open $handoff_dir/work/signoff.tcl]
+set signoff [dict get [read $channel] $mode $corner]
+close $channel
+foreach side {setup hold} {
+  set difference [expr {[set $side] - [dict get $signoff $side]}]
+  verdict [expr {abs($difference) <= $signoff_tolerance}] \
+    [format "Timing %s at %s: worst %s slack %.4f ns, sign-off %.4f ns, %+.4f ns (tolerance %.3f)" \
+      $mode $corner $side [set $side] [dict get $signoff $side] $difference $signoff_tolerance]
+}
 finish

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# =============================================================================
+# handoff_signoff.py
+# Sign-off figures and parasitics for the hand-off views
+# =============================================================================
+
+import argparse
+import hashlib
+import json
+import shutil
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift")
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def tcl_dict(value):
+    if isinstance(value, dict):
+        return "{" + " ".join(f"{key} {tcl_dict(item)}" for key, item in value.items()) + "}"
+    return repr(value) if isinstance(value, float) else str(value)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--signoff", required=True, help="sign-off output folder of the run")
+parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, as the repository names it")
+parser.add_argument("--corners", nargs="+", required=True)
+parser.add_argument("--design", required=True)
+parser.add_argument("--out", required=True, help="hand-off folder")
+args = parser.parse_args()
+
+signoff = Path(args.signoff)
+report_file = signoff / "report.json"
+try:
+    report = json.loads(report_file.read_text())
+    figures = report["figures"]
+    inputs = report["inputs"]
+except (OSError, ValueError, KeyError) as error:
+    fail(f"cannot read {report_file}: {error}")
+if report.get("verdict") != "PASS":
+    fail(f"{report_file} has the verdict {report.get('verdict')}, not PASS")
+
+# The parasitics belong to this layout only while the DEF is the one that
+# sign-off read
+if args.def_file not in inputs:
+    fail(f"{report_file} holds no hash of {args.def_file}")
+if not Path(args.def_file).is_file() or sha256(args.def_file) != inputs[args.def_file]:
+    fail(f"{args.def_file} differs from the DEF that sign-off timed")
+print(f"PASS  {args.def_file} is the DEF that sign-off timed")
+
+# Parasitics
+out = Path(args.out)
+for corner in args.corners:
+    spef = signoff / "parasitics" / f"{corner}.spef"
+    if not spef.is_file() or spef.stat().st_size == 0:
+        fail(f"{spef} is missing or empty")
+    target = out / f"{args.design}.{corner}.spef"
+    shutil.copyfile(spef, target)
+    print(f"PASS  {target} copied from {spef}")
+
+# Figures
+# Worst slack and mean clock arrival of every mode and corner
+found = {}
+for mode in MODES:
+    for corner in args.corners:
+        entry = {}
+        for side in ("setup", "hold"):
+            name = f"{side}_slack_{mode}_{corner}_ns"
+            if name not in figures:
+                fail(f"{report_file} has no figure {name}")
+            entry[side] = float(figures[name])
+        prefix = "clock_arrival_"
+        suffix = f"_{mode}_{corner}_ns"
+        entry["means"] = {name[len(prefix):-len(suffix)]: float(value) for name, value in figures.items()
+                          if name.startswith(prefix) and name.endswith(suffix)}
+        if not entry["means"]:
+            fail(f"{report_file} has no clock arrival for {mode} at {corner}")
+        found.setdefault(mode, {})[corner] = entry
+
+work = out / "work"
+work.mkdir(parents=True, exist_ok=True)
+(work / "signoff.tcl").write_text(tcl_dict(found)[1:-1] + "\n")
+print(f"PASS  sign-off figures of {len(args.corners)} corners in {work / 'signoff.tcl'}")
