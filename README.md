@@ -44,7 +44,7 @@ r15, at ss_100C_1v60 unless a corner is named.
 | Cells | about 39,000 placed (16 lanes planned) | 32,670 after synthesis at 16 lanes, 42,204 placed with taps, tree and repair | runs/README.rst |
 | Utilization at the floorplan | 46% | 45.91% | floorplan check |
 | Outline | 1.6:1, long side east-west, fixed at RTL freeze (at most 6,587,904 um2) | 3,246.68 x 2,029.12 um, 6,587,903 um2 | sign-off |
-| clk_core insertion delay | at most 3.5 ns | 3.489 ns latest | clock check |
+| clk_core insertion delay | at most 3.5 ns | 3.489 ns latest; 3.515 ns on sign-off's SPEF, not met | clock check |
 | Insertion through a divider | at most 4.0 ns | clk_mem 3.806 ns, clk_io 3.348 ns | clock check |
 | Skew within each domain | at most 0.6 ns | clk_core 0.540 ns, clk_mem 0.485, clk_io 0.145 | clock check |
 | Static IR drop | at most 3% per rail, 6 mW per macro | VPWR 0.33%, VGND 0.32% | sign-off |
@@ -77,11 +77,14 @@ the crossing report (`make crossing-report`). It fails when one of them
 fails. The level is flat, so sign-off's timing is the flat timing.
 
 `make handoff` writes the views for chip integration from the routed
-database into `build/handoff` (GDS, LEF abstract, Liberty at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, routed netlist, SPEF at each corner, func and
-shift SDC) and reads each one back. The project's checks are seen to fail
-by `make test-floorplan-check`, `test-clock-check`, `test-scan-sim`,
-`test-xcheck`, `test-crossing-report` and `test-npc-pairs`. Other targets:
+database and sign-off's own parasitics of it into `build/handoff` (GDS, LEF
+abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, routed
+netlist, sign-off's SPEF at each corner, func and shift SDC), reads each one
+back against sign-off and times each Liberty model in a wrapper against the
+flat block. The sign-off output folder is `SIGNOFF_DIR`
+(`build/signoff/psyllid_acq` by default). The project's checks are seen to
+fail by `make test-floorplan-check`, `test-clock-check`, `test-scan-sim`,
+`test-xcheck`, `test-crossing-report`, `test-npc-pairs` and `test-handoff`. Other targets:
 `make place`, `make route`, `make eco`, `make picture`, `make npc-pairs`.
 
 ## 3. Tools
@@ -128,7 +131,10 @@ Open: nothing stands in `signoff/pending`. Margins that are thin and listed
 in the run record: clk_core meets 3.5 ns with 11 ps and 0.6 ns of skew with
 60 ps, less than the spread of about 0.07 to 0.1 ns that unrelated changes
 gave, so a later change can tip them; the worst flip-flop setup is 0.229 ns;
-the lag of clk_io behind clk_core at ss is 34 ps. The hand-off SPEF and timing
-models come from the layout tool's extraction, which differs from
-sign-off's by tens of ps (tools/README.rst). The testbench cover of the
+the lag of clk_io behind clk_core at ss is 34 ps. On sign-off's own
+parasitics the latest clk_core register sees the clock at 3.515 ns, 15 ps
+beyond the 3.5 ns limit (doc/integration.rst, sections 3.3 and 10). The
+hand-off SPEF is sign-off's own, and the timing models are written on it
+and checked against the flat block within the tolerances that
+doc/integration.rst, section 9.4, derives. The testbench cover of the
 reset rules is partial where tb/README.rst says so.
