@@ -367,7 +367,11 @@ proc branch {name driver_net driver_xy sink_iterms} {
   set cells  [dict get $spec cells]
   set depths [dict get $spec depths]
   set inverters 0
-  foreach kind $cells {
+  set kinds $cells
+  if {[dict exists $spec pad]} {
+    lappend kinds [dict get $spec pad]
+  }
+  foreach kind $kinds {
     if {$kind in {inv leaf} || [string match *clkinv* $kind]} { incr inverters }
   }
   if {$inverters % 2} {
@@ -491,8 +495,13 @@ for {set round 0} {$round < 2} {incr round} {
   foreach inst [lrange $tree_cells 2 end] {
     set parent [[[input_of $inst] getNet] getFirstOutput]
     if {$parent eq "NULL" || !([string match ct_* [[$parent getInst] getName]] || [[$parent getInst] getName] eq [dict get $clock_roots mem])
-        || [string match *_pad* [[$parent getInst] getName]]
+        || ([string match *_pad* [[$parent getInst] getName]]
+            && ![string match *clkinv* [[[$parent getInst] getMaster] getName]])
         || [string match *_pad* [$inst getName]]} {
+      continue
+    }
+    if {[string match *_pad [[$parent getInst] getName]]
+        && [llength [loads_of [$parent getNet]]] >= $pad_fanout_limit} {
       continue
     }
     set output [get_pins [$inst getName]/[[[output_of $inst] getMTerm] getName]]
@@ -614,6 +623,14 @@ foreach net $tree_nets {
 set_dont_touch [get_cells {*.u_cell* *.u_macro}]
 foreach inst $tree_cells {
   set_dont_touch [get_cells [$inst getName]]
+}
+
+# Multiplexer outputs kept from repair
+# Repair at global routing put a clkbuf_16 on the clk_mem multiplexer's
+# output net, from the estimated slew of the NAND pair, and that branch then
+# reached 0.61 ns of skew.
+foreach root [dict keys $clock_roots] {
+  set_dont_touch [get_nets [[[output_of [$block findInst [dict get $clock_roots $root]]] getNet] getName]]
 }
 puts "Clock tree: [llength $tree_cells] cells"
 

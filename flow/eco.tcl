@@ -67,21 +67,18 @@ proc cell_masters {} {
 # The repair uses no master that needs placement padding. The legalizer
 # keeps a padding only from the cells that it moves, and here every
 # unchanged cell is locked.
-remove_fillers
 set_dont_use $npc_padding_masters
-set before [cell_masters]
-global_route -start_incremental
 
 # =============================================================================
-# Early clk_core leaves
+# Clock leaves
 # =============================================================================
 
 # The tree pads early leaves from the placement estimate, which was up to
 # 0.35 ns off the routed arrival of single leaves, so the widest skew after
-# routing came from leaves that it had left alone. Here every clk_core leaf
-# whose registers all lie more than eco_clock_window below the latest one on
-# extracted wires gets the delay cell that brings it closest to that window
-# while it stays eco_clock_gap below the latest.
+# routing came from leaves that it had left alone. Here every clk_core and
+# clk_mem leaf whose registers all lie more than eco_clock_window below the
+# latest one of its clock on extracted wires gets the delay cell that brings
+# it closest to that window while it stays eco_clock_gap below the latest.
 proc cell_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -96,102 +93,174 @@ proc cell_input {inst} {
   return NULL
 }
 
-# scan_mode is held at 0 while the leaves are judged, so that only clk_core
-# reaches them and not scan_clk, which the flow constraints also time.
-set_case_analysis 0 [get_ports scan_mode]
-set leaves {}
-set latest 0.0
-foreach inst [$block getInsts] {
-  if {![string match ct_* [$inst getName]] || [string match ct_mem* [$inst getName]]
-      || [string match ct_io* [$inst getName]]} continue
-  set net [[cell_output $inst] getNet]
+proc leaf_latest {inst} {
   set arrivals {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [[[cell_output $inst] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[string match ct_* [[$iterm getInst] getName]]} {
-      set arrivals {}
-      break
+      return {}
     }
     lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
   }
-  if {[llength $arrivals] == 0} continue
-  set leaf_latest [tcl::mathfunc::max {*}$arrivals]
-  lappend leaves [list $inst $leaf_latest]
-  set latest [expr {max($latest, $leaf_latest)}]
-}
-
-set pads {}
-foreach leaf $leaves {
-  lassign $leaf inst leaf_latest
-  set deficit [expr {$latest - $eco_clock_window - $leaf_latest}]
-  set ceiling [expr {$latest - $eco_clock_gap - $leaf_latest}]
-  if {$deficit <= 0} continue
-  set chosen {}
-  foreach {master delay} $delay_cells {
-    if {$delay > $ceiling} break
-    set chosen $master
-    if {$delay >= $deficit} break
+  if {[llength $arrivals] == 0} {
+    return {}
   }
-  if {$chosen eq ""} continue
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] [$inst getName]_e[llength $pads]]
-  lassign [$inst getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  set input [cell_input $inst]
-  set net [$input getNet]
-  $inst setDoNotTouch 0
-  $net setDoNotTouch 0
-  $input disconnect
-  [cell_input $pad] connect $net
-  set pad_net [odb::dbNet_create $block [$pad getName]_net]
-  $pad_net setSigType CLOCK
-  [cell_output $pad] connect $pad_net
-  $input connect $pad_net
-  $inst setDoNotTouch 1
-  $net setDoNotTouch 1
-  $pad setDoNotTouch 1
-  lappend pads [$pad getName]
+  return [tcl::mathfunc::max {*}$arrivals]
 }
-unset_case_analysis [get_ports scan_mode]
-global_connect
-puts [format "ECO: clk_core latest leaf %.3f ns, %d of %d leaves padded" $latest [llength $pads] [llength $leaves]]
 
-# =============================================================================
-# Repair
-# =============================================================================
-
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-set after   [cell_masters]
-set added   {}
-set resized {}
-set removed {}
-dict for {name master} $after {
-  if {![dict exists $before $name]} {
-    lappend added $name
-  } elseif {[dict get $before $name] ne $master} {
-    lappend resized $name
+# The delay cell ahead of a leaf, or NULL
+proc leaf_pad {inst} {
+  set driver [[[cell_input $inst] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
   }
-}
-dict for {name master} $before {
-  if {![dict exists $after $name]} {
-    lappend removed $name
+  set pad [$driver getInst]
+  if {[dict exists $::delay_cells [[$pad getMaster] getName]]} {
+    return $pad
   }
+  return NULL
 }
-puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed"
+
+# Leaves of clk_core and clk_mem by clock, from the tree's cell names
+proc clock_leaves {} {
+  set leaves [dict create core {} mem {}]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match ct_* $name] || [string match ct_io* $name]} continue
+    if {[leaf_latest $inst] eq ""} continue
+    dict lappend leaves [expr {[string match ct_mem* $name] ? "mem" : "core"}] $inst
+  }
+  return $leaves
+}
+
+# Padded leaves past the latest unpadded one
+# A pad that the routed wires make too long ends up the latest leaf of its
+# clock. Its delay cell steps down, on the extracted wires of the same nets,
+# until the leaf lies eco_trim_gap below the latest unpadded leaf, or to the
+# smallest one.
+proc trim_pads {leaves} {
+  set natural_latest 0.0
+  foreach inst $leaves {
+    if {[leaf_pad $inst] eq "NULL"} {
+      set natural_latest [expr {max($natural_latest, [leaf_latest $inst])}]
+    }
+  }
+  set ceiling [expr {$natural_latest - $::eco_trim_gap}]
+  set trimmed 0
+  foreach inst $leaves {
+    set pad [leaf_pad $inst]
+    if {$pad eq "NULL" || [leaf_latest $inst] <= $ceiling} continue
+    set smaller {}
+    foreach {master delay} $::delay_cells {
+      if {$master eq [[$pad getMaster] getName]} break
+      set smaller [linsert $smaller 0 $master]
+    }
+    if {![llength $smaller]} continue
+    $pad setDoNotTouch 0
+    foreach master $smaller {
+      replace_cell [get_cells [$pad getName]] $master
+      if {[leaf_latest $inst] <= $ceiling} break
+    }
+    $pad setDoNotTouch 1
+    incr trimmed
+  }
+  return $trimmed
+}
+
+proc pad_leaves {leaves tag} {
+  set latest 0.0
+  set arrivals {}
+  foreach inst $leaves {
+    set arrival [leaf_latest $inst]
+    lappend arrivals [list $inst $arrival]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set pads 0
+  foreach leaf $arrivals {
+    lassign $leaf inst arrival
+    set deficit [expr {$latest - $::eco_clock_window - $arrival}]
+    set ceiling [expr {$latest - $::eco_clock_gap - $arrival}]
+    if {$deficit <= 0} continue
+    set chosen {}
+    foreach {master delay} $::delay_cells {
+      if {$delay > $ceiling} break
+      set chosen $master
+      if {$delay >= $deficit} break
+    }
+    if {$chosen eq ""} continue
+    set pad [odb::dbInst_create $::block [[ord::get_db] findMaster $chosen] [$inst getName]_${tag}$pads]
+    lassign [$inst getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set input [cell_input $inst]
+    set net [$input getNet]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    [cell_input $pad] connect $net
+    set pad_net [odb::dbNet_create $::block [$pad getName]_net]
+    $pad_net setSigType CLOCK
+    [cell_output $pad] connect $pad_net
+    $input connect $pad_net
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    $pad setDoNotTouch 1
+    incr pads
+  }
+  return [list $latest $pads]
+}
+
+# One round on the timing of the wires read last. scan_mode is held at 0,
+# so that only the functional clocks reach the leaves and not scan_clk,
+# which the flow constraints also time.
+proc balance_leaves {tag} {
+  set_case_analysis 0 [get_ports scan_mode]
+  dict for {clock_name leaves} [clock_leaves] {
+    set trimmed [trim_pads $leaves]
+    lassign [pad_leaves $leaves $tag] latest pads
+    puts [format "ECO: %s latest leaf %.3f ns, %d of %d leaves padded, %d pads made shorter" \
+      $clock_name $latest $pads [llength $leaves] $trimmed]
+  }
+  unset_case_analysis [get_ports scan_mode]
+  global_connect
+}
 
 # =============================================================================
 # Placement and routing of the changes
 # =============================================================================
 
 # Only new and resized cells move. The nets of every cell that changed lose
-# their wires and are routed again.
-set changed [concat $added $resized]
-if {[llength $changed] + [llength $removed] > 0} {
+# their wires and are routed again. Returns the number of cells changed.
+proc route_changes {before} {
+  set after   [cell_masters]
+  set changed {}
+  set added   0
+  set resized 0
+  set removed 0
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      lappend changed $name
+      incr added
+    } elseif {[dict get $before $name] ne $master} {
+      lappend changed $name
+      incr resized
+    }
+  }
+  dict for {name master} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  puts "ECO: $added cells added, $resized resized, $removed removed"
+
+  if {[llength $changed] + $removed == 0} {
+    global_route -end_incremental
+    puts "ECO: nothing left to change"
+    return 0
+  }
+
   set unchanged {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
@@ -204,7 +273,7 @@ if {[llength $changed] + [llength $removed] > 0} {
 
   set rerouted 0
   foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
+    foreach iterm [[$::block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       set wire [$net getWire]
@@ -218,13 +287,46 @@ if {[llength $changed] + [llength $removed] > 0} {
   puts "ECO: wires taken off $rerouted more nets of the changed cells"
 
   detailed_route \
-    -output_drc $reports_dir/eco_route.rpt \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
+    -output_drc $::reports_dir/eco_route.rpt \
+    -bottom_routing_layer $::bottom_layer \
+    -top_routing_layer $::top_layer \
     -verbose 1
-} else {
-  global_route -end_incremental
-  puts "ECO: nothing left to change"
+  return [expr {[llength $changed] + $removed}]
+}
+
+# =============================================================================
+# Round 1: leaves and repair
+# =============================================================================
+
+remove_fillers
+set before [cell_masters]
+global_route -start_incremental
+balance_leaves e
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set changes [route_changes $before]
+
+# =============================================================================
+# Later rounds: leaves on the routed changes
+# =============================================================================
+
+# A pad takes less input load than the leaf it drives, so the leaves beside
+# it on the same net get earlier, by up to 0.27 ns where four of five were
+# padded. Each later round pads those on the wires of the round before, and
+# the rounds stop once one changes nothing.
+set round_changes $changes
+foreach tag [lrange {e f g h} 1 $eco_balance_rounds] {
+  if {$round_changes == 0} break
+  extract_corners round_$tag
+  set before [cell_masters]
+  global_route -start_incremental
+  balance_leaves $tag
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  set round_changes [route_changes $before]
+  incr changes $round_changes
 }
 
 filler_placement $filler_masters
@@ -232,7 +334,7 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $reports_dir/eco_antenna.rpt
 
-if {[llength $changed] + [llength $removed] > 0} {
+if {$changes > 0} {
   extract_corners after
   report_stage after
 }

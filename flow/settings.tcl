@@ -246,6 +246,11 @@ set parent_pull        0.4
 # slew after routing, on the path to the latest clk_core register.
 set split_slew         0.28
 
+# An inverter beside a clock gate shares the loads of the cells it drives
+# only while it drives fewer than this many, since each copy adds 0.04 pF
+# at the gate. With no bound it drove 0.59 pF after two rounds.
+set pad_fanout_limit   8
+
 # Delay cells for early leaves, with their delay (ns) at ss_100C_1v60 into
 # a clkbuf_16
 set delay_cells {
@@ -257,9 +262,14 @@ set delay_cells {
 # Least distance (ns) that a padded leaf keeps from the latest of its clock
 set clock_pad_gap  0.25
 
-# The first cell of the ungated branch is a clkinv_8, so that the root net
-# at the clock gates stays within the clock slew limit at the typical corner
-# (152 ps at the divider flops with clkinv_16 in run r11, limit 150).
+# Each large gated branch starts with a clkinv_16 beside its gate (pad),
+# which drives one first-level cell for each quarter of the branch at the
+# gate (fan). A single first cell drove four long wires, up to 0.96 pF at
+# 0.9 ns of slew, and the cell after it paid for that slew again. The
+# ungated branch starts the same way from a clkinv_8 at the multiplexer, so
+# that the root net at the clock gates stays within the clock slew limit at
+# the typical corner (152 ps at the divider flops with clkinv_16 in run r11,
+# limit 150), and one first-level cell for each half.
 
 # Branches of the tree, by clock gate, the ungated clk_core registers and the
 # divided clocks. Each level halves its group as many times as its entry in
@@ -270,11 +280,11 @@ set clock_pad_gap  0.25
 # Every branch has an even number of inverters. balance gives the window
 # (ns) below the latest of the clock within which its leaves are padded.
 set clock_branches {
-  ungated              {start top  depths {1 1 1 1 2} cells {sky130_fd_sc_hd__clkinv_8 inv inv inv inv leaf} balance 0.45}
-  u_fold.u_lane_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
-  u_fold.u_load_gate   {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
-  u_xform.u_clock_gate {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
-  u_search.u_gate      {start top  depths {2 2 2}     cells {inv inv inv leaf} balance 0.45}
+  ungated              {start fan  depths {1 1 1 1 2} cells {inv inv inv inv leaf} pad sky130_fd_sc_hd__clkinv_8 balance 0.45}
+  u_fold.u_lane_gate   {start fan  depths {2 2 2}     cells {inv inv leaf} pad sky130_fd_sc_hd__clkinv_16 balance 0.45}
+  u_fold.u_load_gate   {start fan  depths {2 2 2}     cells {inv inv leaf} pad sky130_fd_sc_hd__clkinv_16 balance 0.45}
+  u_xform.u_clock_gate {start fan  depths {2 2 2}     cells {inv inv leaf} pad sky130_fd_sc_hd__clkinv_16 balance 0.45}
+  u_search.u_gate      {start fan  depths {2 2 2}     cells {inv inv leaf} pad sky130_fd_sc_hd__clkinv_16 balance 0.45}
   u_code.u_code_gate   {start root depths {}          cells {sky130_fd_sc_hd__clkinv_8 leaf}
                         pad sky130_fd_sc_hd__clkdlybuf4s25_2}
   io                   {start root depths {2 2}       cells {inv inv inv leaf}}
@@ -324,12 +334,19 @@ set filler_masters {
 # ECO
 # =============================================================================
 
-# Early clk_core leaves on extracted wires are padded to within this window
-# (ns) below the latest leaf, and no pad brings its leaf closer to the latest
-# than the gap. The delay cells take up to 0.1 ns more than their entry in
+# Early clk_core and clk_mem leaves on extracted wires are padded to within
+# this window (ns) below the latest leaf of their clock, and no pad brings
+# its leaf closer to the latest than the gap. The delay cells take up to 0.1 ns more than their entry in
 # delay_cells where the slew at their input is high, which the gap covers.
 set eco_clock_window 0.45
-set eco_clock_gap    0.25
+set eco_clock_gap    0.20
+
+# Rounds of leaf padding after the first, each on the routes of the last
+set eco_balance_rounds 2
+
+# A padded leaf later than the latest unpadded one gets a smaller delay cell
+# until it lies this far (ns) below that leaf
+set eco_trim_gap     0.05
 
 # =============================================================================
 # Floorplan check
