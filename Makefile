@@ -456,7 +456,7 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off run" >> $(SIGNOFF_FAILED)
-	@for check in check-clocks check-floorplan scan-sim xcheck crossing-report; do \
+	@for check in check-clocks check-floorplan scan-sim xcheck crossing-report handoff; do \
 	  $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
