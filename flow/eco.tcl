@@ -210,6 +210,66 @@ proc pad_leaves {leaves tag} {
   return [list $latest $pads]
 }
 
+# Leaves whose registers see a slow clock edge
+# The clock slew limit is 150 ps at tt_025C_1v80, which a leaf of 31
+# registers passed with 152 ps after routing. A leaf whose registers see
+# more than eco_leaf_slew at ss_100C_1v60 shares them with a copy beside it,
+# each taking the registers on one side of their median. Only clk_core leaves
+# are split, since the clk_mem leaves drive the macros.
+proc leaf_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[cell_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  return $slew
+}
+
+proc split_slow_leaves {} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set split 0
+  foreach inst [dict get [clock_leaves] core] {
+    if {[leaf_slew $inst] <= $::eco_leaf_slew} continue
+    set net [[cell_output $inst] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y [[$iterm getInst] isDoNotTouch]]
+    }
+    if {[lsearch -exact -index 3 $sinks 1] >= 0} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_c$split]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set parent_net [[cell_input $inst] getNet]
+    $parent_net setDoNotTouch 0
+    [cell_input $copy] connect $parent_net
+    $parent_net setDoNotTouch 1
+    set copy_net [odb::dbNet_create $::block [$copy getName]_net]
+    $copy_net setSigType CLOCK
+    [cell_output $copy] connect $copy_net
+    $net setDoNotTouch 0
+    foreach sink $moved {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $net setDoNotTouch 1
+    $copy setDoNotTouch 1
+    incr split
+  }
+  unset_case_analysis [get_ports scan_mode]
+  puts "ECO: $split clock leaves shared with a copy for slew"
+}
+
 # One round on the timing of the wires read last. scan_mode is held at 0,
 # so that only the functional clocks reach the leaves and not scan_clk,
 # which the flow constraints also time.
@@ -301,6 +361,7 @@ proc route_changes {before} {
 remove_fillers
 set before [cell_masters]
 global_route -start_incremental
+split_slow_leaves
 balance_leaves e
 
 repair_design

@@ -344,6 +344,10 @@ set eco_clock_gap    0.20
 # Rounds of leaf padding after the first, each on the routes of the last
 set eco_balance_rounds 2
 
+# Register clock slew (ns) at ss_100C_1v60 above which the ECO shares a
+# leaf's registers with a copy. 0.217 ns there read 0.150 ns at tt_025C_1v80.
+set eco_leaf_slew 0.20
+
 # A padded leaf later than the latest unpadded one gets a smaller delay cell
 # until it lies this far (ns) below that leaf
 set eco_trim_gap     0.05
