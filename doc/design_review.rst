@@ -17,7 +17,9 @@ to D3, and a review of the specification against the plan after the first
 integration added V1 to V8. The divider flops moved ahead of the core
 multiplexer after the RTL freeze, and a reviewer with no part in that change
 read sections 3.2, 3.6 and 9 of the specification against the requirements
-(C1 to C9). The table below gives each failing
+(C1 to C9). The clock multiplexers were then built from NAND cells and the
+clock tree's branches reshaped, and one reviewer with no part in that change
+worked it through against the requirements (M1 to M7). The table below gives each failing
 case, its severity, the fix in the specification and what covers it. The
 status of each cover is given in section 2.
 
@@ -340,6 +342,59 @@ status of each cover is given in section 2.
      - Section 9 says every flip-flop but the two divider flops, and that
        latches are on no chain.
      - Scan chain trace of the routed netlist.
+   * - M1
+     - Serious
+     - In a trial build whose netlist put two inverters on scan_clk ahead of
+       the io multiplexer only, the io tree ran 1.54 ns behind the core tree
+       in shift mode at ss, and port registers on it stood 1.49 ns from the
+       scan_clk mean, beyond the 1.2 ns that sign-off allows.
+     - The released netlist feeds scan_clk to the three multiplexers
+       directly. Sign-off's port skew check in shift mode stands as the
+       cover, and the design is not changed for this case.
+     - Sign-off clocks check in shift mode at every corner (run r16).
+   * - M2
+     - Serious
+     - The trial branch built the old gated branches, because the new ones
+       stood only in a file of the trial, and its own layout failed the
+       clock check (3.582 ns, skew 0.633 ns).
+     - The branches are defined in the flow's settings, and every figure
+       comes from a build of committed files.
+     - Clean-checkout build of run r16 and its clock check.
+   * - M3
+     - Moderate
+     - clk_core skew of 0.519 ns on the trial layout left 0.081 ns against
+       the 0.6 ns limit, short of the 0.1 ns aimed for.
+     - The ECO stage pads clk_core and clk_mem leaves in up to three rounds
+       on routed wires, with a gap of 0.20 ns to the latest leaf.
+     - Clock check of run r16.
+   * - M4
+     - Minor
+     - When scan_mode falls while scan_clk and clk_mem are both high, the
+       NAND pair of the clk_mem multiplexer gives a runt pulse of 0.48 ns at
+       ss, because repair buffers stand ahead of its select inverter only.
+       The mux2 cell gave none.
+     - Specification section 3.6 and integration notes section 4.2: scan_clk
+       is held low while scan_mode changes. A session already ends with both
+       resets and no macro content survives it.
+     - Scan shift simulation ends with scan_clk low. No gate-level
+       simulation with routed delays of the scan exit was run.
+   * - M5
+     - Minor
+     - Section 9 of the specification, section 3.3 of the integration notes
+       and a comment gave the mux2 figures.
+     - Brought to run r16.
+     - Reading of the documents against the record of run r16.
+   * - M6
+     - Minor
+     - A switch for non-default rules on the upper tree nets was left off,
+       so its loop never ran.
+     - Removed before the change landed.
+     - Review of the committed flow.
+   * - M7
+     - Minor
+     - The synthesis script changed in the same commit as the RTL.
+     - The synthesis script landed in a commit of its own.
+     - Commit history.
 
 2. Status
 =========

@@ -204,8 +204,11 @@ scan_clk, the dividers are bypassed and hold their count, reset synchronizer
 outputs are held inactive, and macro chip selects are held off. Both raw
 resets are held high during shift, because the synchronizer flops are in the
 chains. clk_core may keep running in shift. scan_mode changes only while both
-resets are asserted, and since the divider enable is not timed against
-clk_core at that change, clk_mem and clk_io can show one short pulse there. A
+resets are asserted and scan_clk is low, and since the divider enable is not
+timed against clk_core at that change, clk_mem and clk_io can show one short
+pulse there. With scan_clk high, the NAND pair of the clk_mem multiplexer
+can also give a runt pulse of about 0.5 ns at ss_100C_1v60, because the
+select reaches its two inputs at different times. A
 scan session therefore ends with both resets asserted, a div_sync pulse at
 least 12 clk_core cycles after both resets are asserted and scan_mode has
 fallen, since the reset synchronizers see clk_core only from then on, which
