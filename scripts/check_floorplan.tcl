@@ -356,7 +356,12 @@ proc clock_sinks {root} {
   if {$inst eq "NULL"} {
     return $sinks
   }
-  set pending [list [[$inst findITerm X] getNet]]
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend pending [$iterm getNet]
+    }
+  }
   set seen {}
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
