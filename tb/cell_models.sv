@@ -14,14 +14,32 @@ module sky130_fd_sc_hd__clkbuf_4 (
 
 endmodule
 
-module sky130_fd_sc_hd__mux2_4 (
-  input  wire A0,
-  input  wire A1,
-  input  wire S,
-  output wire X
+module sky130_fd_sc_hd__inv_2 (
+  input  wire A,
+  output wire Y
 );
 
-  assign X = S ? A1 : A0;
+  assign Y = ~A;
+
+endmodule
+
+module sky130_fd_sc_hd__nand2_4 (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = ~(A & B);
+
+endmodule
+
+module sky130_fd_sc_hd__nand2_8 (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = ~(A & B);
 
 endmodule
 
