@@ -223,8 +223,8 @@ edge A + 2 or earlier is taken by the engine in the next clk_core cycle with
 ``core_phase`` 0, before the reset can clear it, so it is carried out. A
 request still held in the parser at edge A + 3 is lost. The fabric takes no
 word while it holds rst_io_n, so a word not taken before the assertion has no
-effect. The two requests that can wait in the parser, and the engine's report,
-are listed below.
+effect. The two requests that can wait in the parser, the engine's report and
+the REPORT command are listed below.
 
 ===============================  ==========================================================
 Request                          Outcome
@@ -258,6 +258,10 @@ Report (CANDIDATES or ERROR)     The engine counts a report as delivered once th
                                  sent again from its header after the reset ends. A packet
                                  whose header was taken is abandoned like any other, and
                                  REPORT still returns the list.
+REPORT command                   The request waits in the formatter, which the reset
+                                 clears, so a reply whose header the fabric has not taken
+                                 is dropped with its request, and the host sends REPORT
+                                 again.
 ===============================  ==========================================================
 
 The engine flags are set by the engine and are never cleared by the port
