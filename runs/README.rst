@@ -33,6 +33,7 @@ r12    sign-off         0.00      0.00      0.06      1,924     0      3,048,479
 r13    sign-off         0.00      0.00      0.09      832       0      3,053,954     r13_clock_closure.rst
 r14    sign-off         0.00      0.00      0.09      792       0      3,058,026     r13_clock_closure.rst
 r15    sign-off         0.00      0.00      0.09      792       0      3,058,026     r13_clock_closure.rst
+r16    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r16_release_1_1.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
@@ -41,9 +42,13 @@ all corners, overflow is the global-route excess over the adjusted capacity
 (none over the real one from r08 on), and DRC counts the router's violations
 or, in a sign-off run, those of the sign-off deck. r06 and r07 ran on earlier
 netlists; r08 to r11 on 32,652 cells; r12 on the frozen netlist of 32,491;
-r13 and later on 32,670 cells, after the divider flops moved ahead of the
-core multiplexer. A WNS of 0.00 from r11 on is the slack of port boundary
-latches that borrow time; r14's worst flip-flop endpoint had 0.229 ns.
+r13 to r15 on 32,670 cells, after the divider flops moved ahead of the
+core multiplexer; r16 on 32,194, with the NAND clock multiplexers and the
+formatter change. A WNS of 0.00 from r11 on is the slack of port boundary
+latches that borrow time; r14's worst flip-flop endpoint had 0.229 ns and
+r16's 0.085 ns. r16's overflow is the total of the router's final
+congestion report against the adjusted capacity, which read 1,373 on r15's
+layout; the figures of earlier rows were read another way.
 
 From r13 on every build runs the ECO stage on the routed database. Its own
 row of figures is given below, as the stage printed them.
@@ -54,7 +59,13 @@ Run    clk_core leaves padded  Cells added, resized, removed       Latest leaf n
 r13    20 of 435               151, 7, 0                           3.585
 r14    6 of 435                266, 47, 0                          3.489
 r15    6 of 435                266, 47, 0                          3.489
+r16    139, 17, 0 of 438       482, 27, 0; 75, 4, 0; 4, 1, 0       3.378
 =====  ======================  ==================================  ==============
+
+From r16 the stage reads the kit's cut resistances, pads clk_mem leaves too
+(4 of 21 in r16) and pads in up to three rounds; r16's row gives each round.
+The latest leaf is that of its first extraction, in which r13 to r15 read
+the clock without via resistance.
 
 ``runs/signoff.csv`` holds the main figures of the last complete sign-off.
 It is written by sign-off itself, through ``make signoff SIGNOFF_FLAGS=--record``,
