@@ -18,44 +18,46 @@ shift mode.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run r15 (`make picture`): standard
+The picture shows the routed layout of run r16 (`make picture`): standard
 cells as their density in four shades of blue, the macros as grey boxes with
 their store names (snapshot S0 and S1 in the west, transform banks T0 to T3
 in the centre, code store C0 and surface U0 and U1 in the east column), the
 PLL keep-out hatched in the north-east corner and the pins as marks on the
 edges.
 
-Run r15 signs off: `make signoff` from a clean checkout rebuilt the block to
-GDS, sign-off ended with SIGNOFF PASS and every check of the project passed.
-`signoff/pending` is empty.
+Run r16 signs off: `make signoff` from a clean checkout rebuilt the block to
+GDS, sign-off ended with SIGNOFF PASS, and every check of the project passed,
+the clock check on sign-off's own parasitics and the hand-off views among
+them. `signoff/pending` is empty.
 
 ## 1. Targets and results
 
 The targets of the requirements are listed below against the figures of run
-r15, at ss_100C_1v60 unless a corner is named.
+r16, at ss_100C_1v60 unless a corner is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Setup met in both modes at every corner; worst flip-flop endpoint 0.229 ns, port boundary latches borrow within their limit | sign-off, crossing report |
-| Hold | met at ss and ff | Met, worst 0.085 ns (shift, ff) | sign-off |
-| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing, clk_io to clk_core), worst hold 0.297 ns | doc/crossing_report.rst |
+| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Setup met in both modes at every corner; worst flip-flop endpoint 0.085 ns, port boundary latches borrow within their limit | sign-off, crossing report |
+| Hold | met at ss and ff | Met, worst 0.114 ns (shift, ff) | sign-off |
+| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing, clk_io to clk_core), worst hold 0.245 ns (clk_io to clk_core, ff) | crossing report |
 | Transform time | at most 5,400 cycles | 5,133 cycles | testbench workload |
 | Satellite time | at most 5,100,000 cycles | 4,884,787 cycles | testbench workload |
-| Cells | about 39,000 placed (16 lanes planned) | 32,670 after synthesis at 16 lanes, 42,204 placed with taps, tree and repair | runs/README.rst |
-| Utilization at the floorplan | 46% | 45.91% | floorplan check |
+| Cells | about 39,000 placed (16 lanes planned) | 32,194 after synthesis at 16 lanes, 42,425 placed with taps, tree and repair | runs/README.rst |
+| Utilization at the floorplan | 46% | 45.90% | floorplan check |
 | Outline | 1.6:1, long side east-west, fixed at RTL freeze (at most 6,587,904 um2) | 3,246.68 x 2,029.12 um, 6,587,903 um2 | sign-off |
-| clk_core insertion delay | at most 3.5 ns | 3.489 ns latest; 3.515 ns on sign-off's SPEF, not met | clock check |
-| Insertion through a divider | at most 4.0 ns | clk_mem 3.806 ns, clk_io 3.348 ns | clock check |
-| Skew within each domain | at most 0.6 ns | clk_core 0.540 ns, clk_mem 0.485, clk_io 0.145 | clock check |
-| Static IR drop | at most 3% per rail, 6 mW per macro | VPWR 0.33%, VGND 0.32% | sign-off |
-| Power | | 113.8 mW at the sign-off workload (76.6 mW of it the nine macros) | sign-off |
+| clk_core insertion delay | at most 3.5 ns | 3.377 ns latest, on sign-off's SPEF | clock check |
+| Insertion through a divider | at most 4.0 ns | clk_mem 3.876 ns, clk_io 3.446 ns | clock check |
+| Skew within each domain | at most 0.6 ns | clk_core 0.495 ns, clk_mem 0.497, clk_io 0.291 | clock check |
+| Static IR drop | at most 3% per rail, 6 mW per macro | VPWR 0.33%, VGND 0.35% | sign-off |
+| Power | | 116.5 mW at the sign-off workload (76.6 mW of it the nine macros) | sign-off |
 | DRC, LVS | clean | 0 DRC errors, LVS matched | sign-off |
 | Pins | ports west, clock and div_sync north, scan south | as required | floorplan check |
 | Routing layers | signals met1 to met4, grid met4 and met5 | as required | floorplan check, sign-off |
 
 SRAM timing figures are estimates: the macro has a typical-only view, derated
 by 10%, characterised for input slews up to 0.04 ns, while its inputs see up
-to 0.18 ns (clock pins 0.21 ns).
+to 0.19 ns (clock pins 0.20 ns) in run r16 (`scripts/sram_pin_slews.tcl` on
+sign-off's SPEF at ss).
 
 ## 2. Test command
 
@@ -74,8 +76,10 @@ signoff/psyllid_acq.toml`, every mode and corner) and the project's own
 checks: the clock check at both corners (`make check-clocks`), the
 floorplan check, the scan shift simulation through every chain on the routed
 netlist (`make scan-sim`), the four-state start check (`make xcheck`) and
-the crossing report (`make crossing-report`). It fails when one of them
-fails. The level is flat, so sign-off's timing is the flat timing.
+the crossing report (`make crossing-report`) and the hand-off views with
+their model check (`make handoff`). The clock check reads sign-off's SPEF of
+each corner, and only for the DEF that sign-off read. It fails when one of
+them fails. The level is flat, so sign-off's timing is the flat timing.
 
 `make handoff` writes the views for chip integration from the routed
 database and sign-off's own parasitics of it into `build/handoff` (GDS, LEF
@@ -104,16 +108,69 @@ with NumPy and pytest, and the sky130A PDK with the sky130 SRAM macros in
 | doc/specification.rst | Design, clocks, resets, arithmetic, memories, units, budget, floorplan |
 | doc/interface.rst | Packets, registers, ordering and reset behaviour at the ports |
 | doc/integration.rst | Datasheet for chip integration: pins, clocks, resets, budgets, power, views |
-| doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, run r15 |
+| doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, run r16 |
 | doc/design_review.rst | Review findings, fixes and their tests |
 | tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
 | runs/README.rst | Table of layout runs and their records |
 
-## 5. Release 1.0
+## 5. Release 1.1
+
+Release 1.1 takes its figures from commit 3534c9c, whose `make signoff` is
+run r16 (runs/r16_release_1_1.rst; `runs/signoff.csv` holds its sign-off
+figures). The commits after it change documents, records and the Verilator
+models of the kit cells that the reset sweeps compile, which neither
+sign-off nor the layout reads. Release 1.0 stays buildable from its own
+commit.
+
+Closed in this release:
+
+- The clock check reads sign-off's SPEF of each corner. On r15's layout it
+  had read clk_core 26 ps early, because the flow's technology LEF gives the
+  vias no resistance. Every extraction of the flow now takes the kit's cut
+  resistances and gives sign-off's figures to the ps.
+- clk_core meets its 3.5 ns insertion limit with 0.123 ns and its 0.6 ns
+  skew limit with 0.105 ns at ss_100C_1v60, on sign-off's parasitics. The
+  clock multiplexers are NAND pairs (an RTL change after the freeze, made
+  for the clock report), each tree branch starts with an inverter that
+  drives a fan of first cells, and the ECO stage pads leaves in up to three
+  rounds on routed wires (review rows M1 to M7).
+- The hand-off SPEF is sign-off's own, and the Liberty models at ss, tt and
+  ff are written on it, one corner in each session. `make handoff` times
+  each model in a wrapper against the flat block and fails beyond the
+  tolerances that doc/integration.rst derives. `make signoff` runs it.
+- The reset rules of the requirements are covered in full where the
+  testbench description says so (section 7). The reset sweeps run in CI
+  (`make bench-sweeps`), with Verilator runs from random and all-ones start
+  states. The sweeps found a report lost under a port reset, and the report
+  formatter now counts a report as delivered only once its header is taken
+  (interface specification, section 6.1). The interface specification gives
+  the outcome of a port reset for the flag clears, a START behind the last
+  sample word, the engine's reports and a REPORT reply.
+- The survivor table of the mutants is that of the current draw, with the
+  argument for mutant 12.
+
+Left open, and listed in the run record and the documents:
+
+- The clk_core margins of 0.1 ns stand against a spread of up to 0.1 ns that
+  placement changes gave in this work (runs/r16_release_1_1.rst, section 3).
+- The worst flip-flop setup is 0.085 ns, from a port boundary latch to a
+  clk_io register.
+- A scan session must change scan_mode with scan_clk low, since the NAND
+  pair of the clk_mem multiplexer can otherwise give a runt pulse. No
+  gate-level simulation with routed delays of a scan exit was run.
+- The model check cannot tell a model written on the layout tool's own
+  extraction from one written on sign-off's, which only the read-back tells
+  apart (doc/integration.rst, section 9.4).
+- An ERROR word taken before a port reset is held not to be sent again by
+  the reset sweeps only, not by sign-off's draw.
+- SRAM timing figures are estimates on the macro's typical-only view.
+
+## 6. Release 1.0
 
 Release 1.0 takes its figures from commit 0910a3e, whose `make signoff` is
-run r15 (runs/r13_clock_closure.rst; `runs/signoff.csv` holds its sign-off
-figures). The commits after it change documents and records only.
+run r15 (runs/r13_clock_closure.rst). The commits after it up to ecbab3b
+change documents and records only. Its figures are kept below as they were
+stated then, with what later runs found.
 
 Closed: the RTL with its reference model and self-checking testbench (twelve
 runs, coverage and mutants over their bars, the five surviving mutants argued
@@ -128,25 +185,15 @@ divider flops take clk_core ahead of the core multiplexer, because the
 divided clocks missed their 4.0 ns limit by 0.23 ns (runs/r13_clock_closure.rst,
 review rows C1 to C9).
 
-Open: nothing stands in `signoff/pending`. Margins that are thin and listed
-in the run record: clk_core meets 3.5 ns with 11 ps and 0.6 ns of skew with
-60 ps, less than the spread of about 0.07 to 0.1 ns that unrelated changes
-gave, so a later change can tip them; the worst flip-flop setup is 0.229 ns;
-the lag of clk_io behind clk_core at ss is 34 ps. On sign-off's own
-parasitics the latest clk_core register sees the clock at 3.515 ns, 15 ps
-beyond the 3.5 ns limit (doc/integration.rst, sections 3.3 and 10). The
-hand-off SPEF is sign-off's own, and the timing models are written on it
-and checked against the flat block within the tolerances that
-doc/integration.rst, section 9.4, derives. The testbench cover of the
-reset rules is partial where tb/README.rst says so.
+Open at release 1.0: nothing stood in `signoff/pending`. The run record
+listed thin margins: clk_core met 3.5 ns with 11 ps and 0.6 ns of skew with
+60 ps on the flow's own extraction, the worst flip-flop setup was 0.229 ns,
+and clk_io lagged clk_core by 34 ps at ss. The hand-off SPEF and timing
+models came from the layout tool's extraction, and the testbench cover of
+the reset rules was partial where the testbench description said so.
 
-The report formatter changed after run r15: the engine counts a report as
-delivered only once the fabric has taken its header, so a report whose header
-a port reset drops is sent again after the reset (interface specification,
-section 6.1). Before the change run handover_port of the reset sweeps lost
-such a report. On the changed RTL sign-off's bench check, the reset sweeps
-and the four-state runs pass, and no known miss of the testbench is open. No
-synthesis, layout or full sign-off run is recorded on it, so the figures
-above are those of the RTL before the change. One case is checked only by
-the reset sweeps and not by sign-off's draw: an ERROR word taken before a
-port reset must not be sent again (testbench description, section 7.4).
+Found after the release: on sign-off's own parasitics the latest clk_core
+register of run r15 sees the clock at 3.515 ns, 15 ps beyond the 3.5 ns
+limit, because the flow's extraction left the via resistance out
+(runs/r16_release_1_1.rst, section 1). The reset sweeps found a CANDIDATES
+report lost when a port reset met its header. Release 1.1 closes both.
