@@ -565,18 +565,20 @@ of at least 100 um. Every clk_mem and clk_io sink lies within 3.8 mm
 
 clk_core enters at the north edge beside the keep-out. A trunk of strong clock
 buffers takes it to the clock and reset unit at the die centre, from which the
-core, mem and io trees are built. The divider flops take the clock at the end
-of the trunk, so the divided clocks skip the core multiplexer (about 0.45 ns
-at the slow corner), which the clk_core tree passes. On the mean over their
-registers the divided clocks lag clk_core by a few tens to a few hundred ps at
-the slow corner (clk_mem 0.228 ns and clk_io 0.034 ns in run r15), and the
-clock check holds that lag at zero or more. At the fast corner the divider
-flop takes about as long as the core multiplexer and a clock gate, so the lag
-lies within a few tens of ps of zero either way (-0.006 and -0.038 ns in run
-r15), and it is reported but not judged. The same-edge paths between the
-divided clocks and clk_core are timed for hold at both corners (section 3.3). The boundary latches of section 3.3
-hold the same-edge clk_core to clk_mem and clk_io paths, so those paths need
-no hold repair. Insertion delay is at most 3.5 ns for clk_core and 4.0 ns
+core, mem and io trees are built. Each tree starts at a clock multiplexer, a
+NAND pair of two nand2_4 and a nand2_8 with an inv_2 on the select. The
+divider flops take the clock at the end of the trunk, so the divided clocks
+skip the core multiplexer (0.39 ns rising at the slow corner on the latest
+clk_core path of run r16), which the clk_core tree passes. The divider flop
+and its buffer take longer (1.07 ns at the slow corner and 0.33 ns at the
+fast corner in run r16), and on the mean over their sinks the divided clocks
+lag clk_core at both corners. In run r16 clk_mem lags by 0.504 ns and clk_io
+by 0.271 ns at the slow corner, and by 0.092 ns and 0.048 ns at the fast
+corner. The clock check holds that lag at zero or more at the slow corner,
+and reports it at the fast corner without judging it. The same-edge paths
+between the divided clocks and clk_core are timed for hold at both corners
+(section 3.3). The boundary latches of section 3.3 hold the same-edge
+clk_core to clk_mem and clk_io paths, so those paths need no hold repair. Insertion delay is at most 3.5 ns for clk_core and 4.0 ns
 through either divider, and skew is at most 0.6 ns within each domain.
 
 Signals and clocks route on met1 to met4. The grid uses met1 rails, met4
