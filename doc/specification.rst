@@ -526,10 +526,14 @@ The macros follow the data flow from west to east.
 The RTL is frozen, and the outline is fixed from the frozen netlist. Its
 areas at the floorplan are listed below. Later RTL changes need a reason from
 a report, a review or a failing test, and they leave the outline as it is.
-One change came after the freeze: the divider flops moved ahead of the core
-multiplexer (section 3.2), because the divided clocks missed their insertion
-limit. The netlist then grew from 32,491 to 32,670 cells in the same
-outline.
+Three changes came after the freeze. The divider flops moved ahead of the
+core multiplexer (section 3.2), because the divided clocks missed their
+insertion limit, and the netlist grew from 32,491 to 32,670 cells. The clock
+multiplexers became NAND pairs (section 9), for the clock report of run
+r15, and the report formatter counts a report as taken once its header is
+taken (interface specification, section 6.1), for a failing testbench run.
+With both, synthesis gave 32,194 cells. The outline stayed as it was, and
+the floorplan check read 45.90% in run r16.
 
 ==================================  =====================
 Quantity                            Value

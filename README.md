@@ -131,9 +131,10 @@ Closed in this release:
 - clk_core meets its 3.5 ns insertion limit with 0.123 ns and its 0.6 ns
   skew limit with 0.105 ns at ss_100C_1v60, on sign-off's parasitics. The
   clock multiplexers are NAND pairs (an RTL change after the freeze, made
-  for the clock report), each tree branch starts with an inverter that
-  drives a fan of first cells, and the ECO stage pads leaves in up to three
-  rounds on routed wires (review rows M1 to M7).
+  for the clock report), the ungated clk_core branch and the four large
+  gated ones start with an inverter that drives a fan of first cells, and
+  the ECO stage pads leaves in up to three rounds on routed wires (review
+  rows M1 to M7).
 - The hand-off SPEF is sign-off's own, and the Liberty models at ss, tt and
   ff are written on it, one corner in each session. `make handoff` times
   each model in a wrapper against the flat block and fails beyond the
