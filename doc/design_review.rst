@@ -348,10 +348,12 @@ status of each cover is given in section 2.
        the io multiplexer only, the io tree ran 1.54 ns behind the core tree
        in shift mode at ss, and port registers on it stood 1.49 ns from the
        scan_clk mean, beyond the 1.2 ns that sign-off allows.
-     - The released netlist feeds scan_clk to the three multiplexers
-       directly. Sign-off's port skew check in shift mode stands as the
-       cover, and the design is not changed for this case.
-     - Sign-off clocks check in shift mode at every corner (run r16).
+     - Synthesis of the released RTL feeds scan_clk to the three
+       multiplexers directly, and the layout puts the same port and repair
+       buffers ahead of all three. Sign-off's port skew check in shift mode
+       stands as the cover.
+     - Sign-off clocks check in shift mode at every corner. Run r16: worst
+       port register 0.648 ns from the scan_clk mean at ss (limit 1.2 ns).
    * - M2
      - Serious
      - The trial branch built the old gated branches, because the new ones
