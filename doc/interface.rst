@@ -101,12 +101,14 @@ READ reply goes first.
 
 Every register is 16 bits wide. Unmapped addresses read as zero, and writes to
 them or to read-only registers are ignored. Configuration registers are reset
-by the port reset, and the engine flags and counters by the engine reset.
+by the port reset, and the engine flags, counters and the surface sum by the
+engine reset. Revision B adds the two SURFACE_SUM registers and changes the ID,
+as marked in the table, and is otherwise the same as revision A.
 
 ========  =================  ======  ========  ==============================================
 Address   Name               Access  Reset     Contents
 ========  =================  ======  ========  ==============================================
-0x00      ID                 RO      0xAC01    Block identifier
+0x00      ID                 RO      0xAC01    Block identifier, 0xAC02 in revision B
 0x01      STATUS             RO/W1C  0x0000    Flags, below
 0x02      PRN                RW      0x0001    5:0 satellite PRN, 1 to 32
 0x03      GRID               RW      0x00F7    2:0 accel_count - 1, 7:4 freq_count - 1
@@ -126,6 +128,8 @@ Address   Name               Access  Reset     Contents
 0x22      TRANSFORM_CYCLES   RO      0x0000    Longest transform of the last run
 0x23      HYPOTHESIS_CYCLES  RO      0x0000    Longest hypothesis of the last run
 0x24      RUN_HYPOTHESES     RO      0x0000    Hypotheses completed in the last run
+0x26      SURFACE_SUM_0      RO      0x0000    Revision B: surface sum bits 15:0
+0x27      SURFACE_SUM_1      RO      0x0000    Revision B: surface sum bits 31:16
 ========  =================  ======  ========  ==============================================
 
 The STATUS bits are listed below. Writing 1 to a W1C bit clears it, and
@@ -153,6 +157,51 @@ run, from its start to its last write. HYPOTHESIS_CYCLES is the longest
 hypothesis, from its fold start to the next fold start or, for the last, to
 the end of the final search. The counters keep their values until the next
 START.
+
+4.1 Surface sum (revision B)
+----------------------------
+
+The surface sum is the sum of the metric field M (bits 31:10) of all 1,024
+surface words, as the candidate scan of a run reads them. It is at most
+1,024 x (2^22 - 1), so 32 bits never overflow. The host sets its detection
+threshold from the mean, which is the sum divided by 1,024.
+
+The sum belongs to the candidate list that REPORT sends. It is loaded in the
+clk_core cycle in which ``list_valid`` is set, and only then, and both cross
+to the port side together. A fetch of SURFACE_SUM after a fetch of STATUS
+that read ``list_valid`` 1 returns the sum of that list, and one before it
+the earlier value. START clears ``list_valid`` and leaves the sum, so during
+a run SURFACE_SUM still holds the sum of the last completed list.
+
+A READ reply fetches each data word at the clk_io edge at which the port takes
+the word before it. When SURFACE_SUM_0 is fetched, bits 31:16 of the same sum
+are held, and a fetch of SURFACE_SUM_1 that directly follows it in the same
+reply returns the held bits. A READ of 0x26 with count 2 therefore returns
+both halves of one value, however long the port holds the first word. Any
+other fetch of SURFACE_SUM_1 returns bits 31:16 of the sum at that edge.
+
+The outcome where requests meet the sum is given below. Every row is new in
+revision B.
+
+=====================================================  =====================================================
+Case                                                   Outcome
+=====================================================  =====================================================
+Run completes                                          Sum loaded with ``list_valid``, then the CANDIDATES report
+START                                                  Sum kept; ``list_valid`` cleared
+ABORT or realignment taken by the engine before the    Run stopped, ERROR report sent, ``list_valid`` stays 0,
+cycle in which the list completes, that cycle          sum kept
+included
+ABORT or realignment after that cycle                  No run in progress: no effect on the list or the sum
+REPORT                                                 Sum unchanged; it belongs to the list that is sent
+Engine reset                                           Sum 0, ``list_valid`` 0
+Port reset                                             Sum kept; a READ reply in flight is abandoned
+READ of 0x26, count 2, while a list completes          Both words from one sum, the old or the new one
+READ that starts at 0x27                               Upper half of the sum at the fetch
+=====================================================  =====================================================
+
+So SURFACE_SUM reads a new value exactly when a run has sent, or is about to
+send, its CANDIDATES report, and an ERROR report of that run leaves the old
+value.
 
 5. Ordering and conflicts
 =========================
@@ -194,8 +243,8 @@ rst_io_n     in_ready and out_valid low; parser, formatter and       A run goes 
              flight on either port is abandoned, and the sender
              restarts with a header
 rst_core_n   in_ready low; an input packet keeps its framing, the    A run stops and sends nothing more; snapshot_valid,
-             rest of a SAMPLES packet and a START or ABORT are       list_valid, engine flags and counters clear; memory
-             discarded; an open CANDIDATES packet is closed with     contents survive
+             rest of a SAMPLES packet and a START or ABORT are       list_valid, engine flags, counters and, in revision
+             discarded; an open CANDIDATES packet is closed with     B, the surface sum clear; memory contents survive
              the ERROR word ``engine_reset``; registers keep their
              values
 ===========  ======================================================  ====================================================
