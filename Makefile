@@ -135,6 +135,33 @@ clean-layout:
 	rm -rf $(RESULTS_DIR)
 
 # =============================================================================
+# Revision B sources
+# =============================================================================
+
+# The frozen sources stay as they are. Revision B is a copy of them with every
+# patch in eco/ applied, rebuilt whenever a source or a patch changes.
+ECO_SRC     := build/eco1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := rtl tb model tests sim
+
+.PHONY: eco-sources
+eco-sources:
+	@stamp=$$({ find $(ECO_COPIED) -type f | sort | xargs cat; cat $(ECO_PATCHES); } | sha256sum | cut -d' ' -f1); \
+	if [ -d $(ECO_SRC) ] && [ "$$stamp" = "$$(cat $(ECO_SRC).sha256 2>/dev/null)" ]; then \
+	  echo "eco-sources: inputs unchanged"; \
+	else \
+	  rm -rf $(ECO_SRC) $(ECO_SRC).sha256; \
+	  mkdir -p $(ECO_SRC); \
+	  cp -r $(ECO_COPIED) $(ECO_SRC)/; \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch \
+	      || { echo "eco-sources: $$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
+	  done; \
+	  echo "$$stamp" > $(ECO_SRC).sha256; \
+	  echo "eco-sources: $(ECO_SRC) patched with $(ECO_PATCHES)"; \
+	fi
+
+# =============================================================================
 # Landing checks
 # =============================================================================
 
