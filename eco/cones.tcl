@@ -1,0 +1,238 @@
+# =============================================================================
+# cones.tcl
+# Revision B cones copied into the routed database
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+source flow/corners.tcl
+read_db $::env(BASE_RESULTS_DIR)/final.odb
+
+source eco/procs.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# =============================================================================
+# Names and nets
+# =============================================================================
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "ECO cones: no instance $name in the database"
+  }
+  return $inst
+}
+
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO cones: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc new_net {name} {
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [db_name $name]]
+  }
+  return $net
+}
+
+# The net of an existing cell's output, made if the pin was left open
+proc output_net {inst pin} {
+  set iterm [find_iterm $inst $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A port as the logic sees it: behind its input buffer where it has one
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "ECO cones: no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] getName] eq $::port_buffer} {
+      return [output_net $inst X]
+    }
+  }
+  return $net
+}
+
+proc source_net {kind args} {
+  switch -- $kind {
+    net  { return [new_net [lindex $args 0]] }
+    inst { return [output_net [find_inst [lindex $args 0]] [lindex $args 1]] }
+    port { return [port_net [lindex $args 0]] }
+    default { error "ECO cones: no source of kind $kind" }
+  }
+}
+
+# =============================================================================
+# Patch commands
+# =============================================================================
+
+set added_cells {}
+set rewired_nets {}
+
+# New registers are scan flops from the start; the latches have no twin
+proc eco_register {name master} {
+  if {[dict exists $::scan_map $master]} {
+    set master [dict get $::scan_map $master]
+  }
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] [db_name $name]]
+  lappend ::added_cells $inst
+}
+
+proc eco_gate {name master} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] [db_name $name]]
+  lappend ::added_cells $inst
+}
+
+proc eco_output {name pin net_name} {
+  set net [new_net $net_name]
+  [find_iterm [find_inst $name] $pin] connect $net
+  mark_changed $net
+}
+
+proc eco_input {name pin args} {
+  set net [source_net {*}$args]
+  [find_iterm [find_inst $name] $pin] connect $net
+  mark_changed $net
+}
+
+# Clock pins go on the net of the cell at the root of their tree, from which
+# the clock stage moves them onto leaves
+proc eco_clock {name pin root} {
+  set root_inst [find_inst $root]
+  set net [output_net $root_inst [expr {[string match *sdlclkp* [[$root_inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [find_iterm [find_inst $name] $pin] connect $net
+  $net setDoNotTouch $kept
+  mark_changed $net
+}
+
+proc eco_rewire {name pin args} {
+  set iterm [find_iterm [find_inst $name] $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  set net [source_net {*}$args]
+  $iterm connect $net
+  mark_changed $net
+  if {$old ne "NULL"} {
+    mark_changed $old
+    lappend ::rewired_nets [$old getName]
+  }
+}
+
+source $results_dir/cones_patch.tcl
+
+# =============================================================================
+# Dead gates
+# =============================================================================
+
+# A net that only antenna diodes load drives nothing
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::diode_master} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# From the nets that the rewired pins left, every cell whose outputs drive
+# nothing is removed, with the diodes on its nets, and so on back
+set removed {}
+set pending $rewired_nets
+while {[llength $pending] > 0} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [net_loads $net] > 0} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_loads [$iterm getNet]] > 0} {
+      set live 1
+    }
+  }
+  if {$live} continue
+
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin_net
+    } else {
+      lappend inputs [$pin_net getName]
+    }
+  }
+  lappend removed [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+  foreach name $inputs {
+    mark_changed [$block findNet $name]
+  }
+  odb::dbInst_destroy $inst
+  foreach pin_net $outputs {
+    foreach iterm [$pin_net getITerms] {
+      set diode [$iterm getInst]
+      if {[[$diode getMaster] getName] eq $diode_master} {
+        lappend removed [list [$diode getName] $diode_master {*}[$diode getLocation]]
+        odb::dbInst_destroy $diode
+      }
+    }
+    odb::dbNet_destroy $pin_net
+  }
+  lappend pending {*}$inputs
+}
+
+# =============================================================================
+# Start cells
+# =============================================================================
+
+# Every cell of the start keeps its master and place through the repairs of
+# this ECO and of the base's ECO stage that runs after it, so that only the
+# new cells and the buffers that repair adds can move
+set added_names [dict create]
+foreach inst $added_cells {
+  dict set added_names [$inst getName] 1
+}
+set kept 0
+foreach inst [$block getInsts] {
+  if {[dict exists $added_names [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+
+# =============================================================================
+# Report and results
+# =============================================================================
+
+file mkdir $reports_dir
+set channel [open $results_dir/cones_removed.txt w]
+foreach cell $removed {
+  puts $channel [join $cell " "]
+}
+close $channel
+
+set rewired [llength $rewired_nets]
+puts "ECO cones: [llength $added_cells] cells added, $rewired register pins rewired, [llength $removed] cells removed, $kept start cells held"
+
+write_db $results_dir/e1_cones.odb
