@@ -124,5 +124,10 @@ foreach net [changed_nets] {
   odb::dbProperty_destroy [odb::dbBoolProperty_find $net eco1_changed]
 }
 
+# Start cells stay locked through the base's ECO stage that runs next. Its
+# repair legalizes as it goes and moved three clock leaves aside for the
+# delay cells that it put in their places.
+lock_start_cells
+
 write_db  $results_dir/9_drt.odb
 write_def $results_dir/9_drt.def
