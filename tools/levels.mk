@@ -1,0 +1,50 @@
+# =============================================================================
+# levels.mk
+# Revision B synthesis and the testbench folder
+# =============================================================================
+
+# These recipes stay out of tools.mk, because the clock tree stage of the
+# layout hashes tools.mk into its stamp, and any change there would rebuild
+# release 1.1 from that stage on.
+
+# =============================================================================
+# Revision B files
+# =============================================================================
+
+ECO_SRC       := build/eco1
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+ECO_SYNTH_DIR     := build/synth_eco1
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/psyllid_acq.v
+ECO_SYNTH_STAGES  := $(ECO_SYNTH_DIR)/stages
+ECO_SYNTH_LOG     := $(ECO_SYNTH_DIR)/synth.log
+
+# =============================================================================
+# Revision B synthesis
+# =============================================================================
+
+# make eco-sources rewrites the stamp of the patched copy only when the copy
+# changes, so its date tells whether synthesis must run again
+.PHONY: synth-eco1
+synth-eco1: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC).sha256 $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB)
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_STAGES)
+	$(GATESYN) tools/synth.tcl $(SYNTH_THREADS) $@ $(ECO_SYNTH_STAGES) $(ECO_RTL_FILES) > $(ECO_SYNTH_LOG) 2>&1 \
+	  || { tail -n 40 $(ECO_SYNTH_LOG); exit 1; }
+	grep -E '^(Note: \[FLOW-04[0-2]\]|psyllid_acq:)' $(ECO_SYNTH_LOG)
+
+# =============================================================================
+# Testbench folder
+# =============================================================================
+
+# Testbench sources and their include files, tb or its patched copy
+BENCH_DIR ?= tb
+
+# The same command as in tools.mk, with the include folder from BENCH_DIR.
+# poppy takes an include from the first -I folder that holds it, never from
+# the folder of the including file.
+simulate = timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --seed 1 \
+  --top $(1) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify -I$(BENCH_DIR) \
+  $(SIM_MODELS) $(3) > $(2) 2>&1
