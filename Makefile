@@ -4,15 +4,59 @@
 # =============================================================================
 
 include tools/tools.mk
+include tools/levels.mk
 
 DESIGN        := psyllid_acq
-RESULTS_DIR   := build/$(DESIGN)
+LEVEL         ?= $(DESIGN)
+ECO_LEVEL     := $(DESIGN)_eco1
+RESULTS_DIR   := build/$(LEVEL)
 LOG_DIR       := $(RESULTS_DIR)/logs
 REPORTS_DIR   := $(RESULTS_DIR)/reports
 PLACED_DEF    := $(RESULTS_DIR)/placed.def
 SRAM_LEF      := build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 OPENROAD      := openroad
 STAGE_TIMEOUT := 7200
+
+# =============================================================================
+# Levels
+# =============================================================================
+
+# Release 1.1 is the base level. Revision B is built on its routed database
+# from the patched copy of the sources, and keeps the design name.
+BASE_RESULTS_DIR   := build/$(DESIGN)
+BASE_SYNTH_NETLIST := $(SYNTH_NETLIST)
+
+ifeq ($(LEVEL),$(DESIGN))
+LEVEL_RTL_FILES := $(RTL_FILES)
+BENCH_DIR       := tb
+SIM_DIR         := build/sim
+HANDOFF_DIR     ?= build/handoff
+else ifeq ($(LEVEL),$(ECO_LEVEL))
+SYNTH_NETLIST   := $(ECO_SYNTH_NETLIST)
+LEVEL_RTL_FILES := $(ECO_RTL_FILES)
+BENCH_DIR       := $(ECO_SRC)/tb
+SIM_DIR         := build/sim_eco1
+HANDOFF_DIR     ?= build/handoff_eco1
+export BASE_RESULTS_DIR BASE_SYNTH_NETLIST
+
+# The base netlist stays a prerequisite of synth, since the cone stage
+# compares the two netlists
+synth: $(SYNTH_NETLIST)
+
+# Patched testbench of the shift simulation
+scan-chains: eco-sources
+else
+$(error LEVEL is $(LEVEL), not $(DESIGN) or $(ECO_LEVEL))
+endif
+
+# Targets that build or check the base level only
+BASE_ONLY := floorplan pdn scan-swap global-place scan-stitch detail-place place cts global-route detail-route \
+             ci ci-flow test-floorplan-check signoff-early picture bench-4state bench-sweeps eqcheck equivalence
+ifneq ($(LEVEL),$(DESIGN))
+ifneq ($(filter $(BASE_ONLY),$(MAKECMDGOALS)),)
+$(error $(filter $(BASE_ONLY),$(MAKECMDGOALS)): base level only, to be run without LEVEL)
+endif
+endif
 
 export SYNTH_NETLIST SRAM_LIB SRAM_LEF KIT_SLOW_LIB FUNC_SDC RESULTS_DIR LAYOUT_THREADS OPENROAD
 
@@ -92,9 +136,19 @@ define floorplan_check
 	exit $$status
 endef
 
+ifeq ($(LEVEL),$(DESIGN))
 check-floorplan: place
 	$(call floorplan_check,$(RESULTS_DIR)/1_floorplan.def,floorplan,$(REPORTS_DIR)/check_floorplan.rpt)
 	$(call floorplan_check,$(PLACED_DEF),place,$(REPORTS_DIR)/check_place.rpt)
+else
+# Revision B keeps the base floorplan and has no placed DEF of its own. The
+# floorplan rules run on the base floorplan, and the rules after placement
+# on the routed DEF, which also holds the wires for the keep-out and layer
+# rules.
+check-floorplan: route
+	$(call floorplan_check,$(BASE_RESULTS_DIR)/1_floorplan.def,floorplan,$(REPORTS_DIR)/check_floorplan.rpt)
+	$(call floorplan_check,$(FINAL_DEF),place,$(REPORTS_DIR)/check_place.rpt)
+endif
 
 # The check must fail on each broken copy of the placed DEF, and on the rule
 # that was broken
@@ -138,14 +192,17 @@ clean-layout:
 # Revision B sources
 # =============================================================================
 
-# The frozen sources stay as they are. Revision B is a copy of them with every
-# patch in eco/ applied, rebuilt whenever a source or a patch changes.
-ECO_SRC     := build/eco1
+# The frozen sources stay as they are. Revision B is a copy of them in
+# ECO_SRC with every patch in eco/ applied, rebuilt whenever a source or a
+# patch changes. The stamp is written only then, so that its date is that of
+# the copy.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED  := rtl tb model tests sim
 
-.PHONY: eco-sources
-eco-sources:
+.PHONY: eco-sources FORCE
+eco-sources: $(ECO_SRC).sha256
+
+$(ECO_SRC).sha256: FORCE
 	@stamp=$$({ find $(ECO_COPIED) -type f | sort | xargs cat; cat $(ECO_PATCHES); } | sha256sum | cut -d' ' -f1); \
 	if [ -d $(ECO_SRC) ] && [ "$$stamp" = "$$(cat $(ECO_SRC).sha256 2>/dev/null)" ]; then \
 	  echo "eco-sources: inputs unchanged"; \
@@ -173,7 +230,6 @@ ci:
 # Scan shift and four-state simulation
 # =============================================================================
 
-SIM_DIR        := build/sim
 SCAN_CUT_CHAIN := 3
 
 # The routed netlist when there is one, else the placed one
@@ -192,7 +248,7 @@ scan-chains:
 	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SIM_DIR)/scan_chains.f
 
 scan-sim: scan-chains
-	@$(call simulate,scan_shift_tb,$(SIM_DIR)/scan_shift.log,$(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	@$(call simulate,scan_shift_tb,$(SIM_DIR)/scan_shift.log,$(SCAN_NETLIST) $(BENCH_DIR)/scan_shift_tb.sv \
 	  -f $(SIM_DIR)/scan_chains.f +netlist=$(SCAN_NETLIST)); \
 	grep -E 'ERROR|chain [0-9]+:|READ reply|unknown outputs|BENCH' $(SIM_DIR)/scan_shift.log | head -n 40; \
 	$(call bench_passed,$(SIM_DIR)/scan_shift.log)
@@ -208,7 +264,7 @@ test-scan-sim: scan-chains
 	  exit 1; \
 	fi; \
 	grep -m 1 'ERROR: chain $(SCAN_CUT_CHAIN):' $(SIM_DIR)/scan_cut_trace.log
-	@$(call simulate,scan_shift_tb,$(SIM_DIR)/scan_cut.log,$(SIM_DIR)/scan_cut.v tb/scan_shift_tb.sv \
+	@$(call simulate,scan_shift_tb,$(SIM_DIR)/scan_cut.log,$(SIM_DIR)/scan_cut.v $(BENCH_DIR)/scan_shift_tb.sv \
 	  -f $(SIM_DIR)/scan_chains.f +netlist=$(SIM_DIR)/scan_cut.v); \
 	grep -E 'ERROR: chain|BENCH' $(SIM_DIR)/scan_cut.log | head -n 10; \
 	if $(call bench_passed,$(SIM_DIR)/scan_cut.log) \
@@ -221,8 +277,8 @@ test-scan-sim: scan-chains
 # RTL and the synthesized netlist, each from an unknown start
 xcheck: $(SYNTH_NETLIST)
 	@mkdir -p $(SIM_DIR)
-	@$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_rtl.log,$(RTL_FILES) tb/xcheck_tb.sv); \
-	$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_synth.log,$(SYNTH_NETLIST) tb/xcheck_tb.sv); \
+	@$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_rtl.log,$(LEVEL_RTL_FILES) $(BENCH_DIR)/xcheck_tb.sv); \
+	$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_synth.log,$(SYNTH_NETLIST) $(BENCH_DIR)/xcheck_tb.sv); \
 	status=0; \
 	for log in $(SIM_DIR)/xcheck_rtl.log $(SIM_DIR)/xcheck_synth.log; do \
 	  echo "xcheck: $$log"; \
@@ -239,8 +295,8 @@ xcheck: $(SYNTH_NETLIST)
 # Without the div_sync pulse the dividers stay unknown, and so must the ports
 test-xcheck: $(SYNTH_NETLIST)
 	@mkdir -p $(SIM_DIR)
-	@$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_rtl_no_sync.log,$(RTL_FILES) tb/xcheck_tb.sv +no_div_sync); \
-	$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_synth_no_sync.log,$(SYNTH_NETLIST) tb/xcheck_tb.sv +no_div_sync); \
+	@$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_rtl_no_sync.log,$(LEVEL_RTL_FILES) $(BENCH_DIR)/xcheck_tb.sv +no_div_sync); \
+	$(call simulate,xcheck_tb,$(SIM_DIR)/xcheck_synth_no_sync.log,$(SYNTH_NETLIST) $(BENCH_DIR)/xcheck_tb.sv +no_div_sync); \
 	for log in $(SIM_DIR)/xcheck_rtl_no_sync.log $(SIM_DIR)/xcheck_synth_no_sync.log; do \
 	  echo "test-xcheck: $$log"; \
 	  grep -E 'is unknown|BENCH' $$log | sed 's/^/  /'; \
@@ -285,8 +341,52 @@ global-route: cts
 detail-route: global-route
 	$(call run_stage,9_drt,flow/detail_route.tcl,$(RESULTS_DIR)/8_grt.sha256 flow/corners.tcl)
 
-# Last-violation repair on the routed database, in every build
+# =============================================================================
+# Revision B layout
+# =============================================================================
+
+# Patterns of the registers whose cones revision B changes
+ECO_CHANGED := u_ports.u_formatter.out_data_q*
+ECO_PATCH   := $(RESULTS_DIR)/cones_patch.tcl
+
+.PHONY: base-route eco-cones eco-place eco-clock eco-scan eco-route
+
+base-route:
+	$(MAKE) --no-print-directory LEVEL=$(DESIGN) route
+
+# The cone patch is written first, since the stamp of the stage holds it
+eco-cones: base-route $(SYNTH_NETLIST) $(SRAM_LIB) $(SRAM_LEF)
+	@mkdir -p $(RESULTS_DIR)
+	python3 eco/cones.py --base $(BASE_SYNTH_NETLIST) --patched $(SYNTH_NETLIST) \
+	  --lib $(KIT_SLOW_LIB) --lib $(SRAM_LIB) $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') \
+	  --out $(ECO_PATCH) --summary $(RESULTS_DIR)/cones_summary.txt
+	$(call run_stage,e1_cones,eco/cones.tcl,$(BASE_RESULTS_DIR)/11_final.sha256 $(SYNTH_NETLIST) eco/cones.py $(ECO_PATCH) flow/corners.tcl)
+
+eco-place: eco-cones
+	$(call run_stage,e2_place,eco/place.tcl,$(RESULTS_DIR)/e1_cones.sha256 flow/corners.tcl $(FLOW_SDC))
+
+eco-clock: eco-place
+	$(call run_stage,e3_clock,eco/clock.tcl,$(RESULTS_DIR)/e2_place.sha256 flow/corners.tcl $(FLOW_SDC))
+
+eco-scan: eco-clock
+	$(call run_stage,e4_scan,eco/scan.tcl,$(RESULTS_DIR)/e3_clock.sha256 flow/corners.tcl)
+
+# Named as the routed stage of the base, whose database the ECO stage reads
+eco-route: eco-scan
+	$(call run_stage,9_drt,eco/route.tcl,$(RESULTS_DIR)/e4_scan.sha256 flow/corners.tcl $(FLOW_SDC))
+
+# =============================================================================
+# Repair, final database and GDS
+# =============================================================================
+
+ifeq ($(LEVEL),$(DESIGN))
 eco: detail-route
+else
+eco: eco-route
+endif
+
+# Last-violation repair on the routed database, in every build
+eco:
 	$(call run_stage,10_eco,flow/eco.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl flow/extract.tcl $(FLOW_SDC))
 	@grep -E '^ECO: ' $(LOG_DIR)/10_eco.log
 
@@ -351,11 +451,18 @@ test-npc-pairs: route
 # The check reads sign-off's SPEF of each corner, so that its figures come
 # from the parasitics that were signed off, and only for the DEF that
 # sign-off read
-SIGNOFF_DIR     := build/signoff/$(DESIGN)
+SIGNOFF_DIR     := build/signoff/$(LEVEL)
 SIGNOFF_CURRENT := python3 scripts/signoff_current.py --report $(SIGNOFF_DIR)/report.json
 CLOCK_SPEF_slow := $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 CLOCK_SPEF_fast := $(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef
 CLOCK_BROKEN    := $(REPORTS_DIR)/clock_broken
+
+# A DEF of the same design that sign-off did not read
+ifeq ($(LEVEL),$(DESIGN))
+STALE_DEF := $(RESULTS_DIR)/6_detail_place.def
+else
+STALE_DEF := $(BASE_RESULTS_DIR)/final.def
+endif
 
 # $(call clock_check,DEF,CORNER,REPORT,LIMIT SCALE,SPEF)
 define clock_check
@@ -412,7 +519,7 @@ test-clock-check: route
 	  timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(CLOCK_BROKEN)/missing_net.rpt 2>&1; \
 	echo $$? > $(CLOCK_BROKEN)/missing_net.status
 	$(call clock_check_fails,missing_net,^FAIL  .* drives a load without parasitics$$,a clock net without parasitics)
-	@$(SIGNOFF_CURRENT) --as $(FINAL_DEF) $(RESULTS_DIR)/6_detail_place.def > $(CLOCK_BROKEN)/stale.rpt 2>&1; \
+	@$(SIGNOFF_CURRENT) --as $(FINAL_DEF) $(STALE_DEF) > $(CLOCK_BROKEN)/stale.rpt 2>&1; \
 	echo $$? > $(CLOCK_BROKEN)/stale.status
 	$(call clock_check_fails,stale,^FAIL  .* differs from the ,a DEF that sign-off did not read)
 
@@ -456,10 +563,10 @@ test-crossing-report:
 	$(call crossing_fails,false_path,^FAIL  exception .*set_false_path: relates clk_core to clk_mem$$,the false path in the text)
 	$(call crossing_fails,false_path,^FAIL  exception   clk_core -> clk_mem setup at ss_100C_1v60: 0 endpoints,the false path in the session)
 	@rm -rf $(CROSSING_BROKEN)/signoff
-	@cp -rs $(abspath build/signoff/$(DESIGN)) $(CROSSING_BROKEN)/signoff
+	@cp -rs $(abspath $(SIGNOFF_DIR)) $(CROSSING_BROKEN)/signoff
 	@report=timing/func/ss_100C_1v60/setup.rpt; rm $(CROSSING_BROKEN)/signoff/$$report; \
 	awk '!done && /slack \(MET\)$$/ { sub(/\./, ","); done = 1 } { print }' \
-	  build/signoff/$(DESIGN)/$$report > $(CROSSING_BROKEN)/signoff/$$report
+	  $(SIGNOFF_DIR)/$$report > $(CROSSING_BROKEN)/signoff/$$report
 	@python3 scripts/crossing_report.py --signoff $(CROSSING_BROKEN)/signoff --layout $(RESULTS_DIR) \
 	  --func-sdc $(FUNC_SDC) --out $(CROSSING_BROKEN)/mangled \
 	  > $(CROSSING_BROKEN)/mangled.log 2>&1; echo $$? > $(CROSSING_BROKEN)/mangled.status
@@ -469,29 +576,37 @@ test-crossing-report:
 # Sign-off
 # =============================================================================
 
-# Rebuilds from synthesis to GDS, then runs sign-off and the project's own
-# checks. Every one of them runs, and any failure fails the target. The
-# sign-off line holds no recursive make, so that make -n only prints it.
+# Rebuilds both levels from synthesis to GDS, each followed by its sign-off
+# and the project's own checks. Every one of them runs, and any failure fails
+# the target. A failed route stops it, since revision B is built on the
+# base. The sign-off lines hold no recursive make, so that make -n only
+# prints them.
+SIGNOFF_CHECKS := check-clocks check-floorplan scan-sim xcheck crossing-report handoff
 SIGNOFF_FAILED := build/signoff/$(DESIGN).failed
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
 signoff:
-	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
-	$(MAKE) route
+	rm -rf $(BASE_RESULTS_DIR) $(SYNTH_DIR) build/$(ECO_LEVEL) $(ECO_SYNTH_DIR) $(ECO_SRC) $(ECO_SRC).sha256
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off run" >> $(SIGNOFF_FAILED)
-	@for check in check-clocks check-floorplan scan-sim xcheck crossing-report handoff; do \
-	  $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
+	$(MAKE) LEVEL=$(DESIGN) route
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(DESIGN): sign-off run" >> $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) LEVEL=$(DESIGN) $$check || echo "$(DESIGN): $$check" >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) LEVEL=$(ECO_LEVEL) route
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(ECO_LEVEL): sign-off run" >> $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) LEVEL=$(ECO_LEVEL) $$check || echo "$(ECO_LEVEL): $$check" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 	  echo "signoff: failed:"; \
 	  sed 's/^/  /' $(SIGNOFF_FAILED); \
 	  exit 1; \
 	fi
-	@echo "signoff: sign-off and the project's checks passed"
+	@echo "signoff: sign-off and the project's checks passed at both levels"
 
 # =============================================================================
 # Testbench in four states
@@ -568,8 +683,6 @@ $(SWEEP_BIN): $(SWEEP_SOURCES) tb/sweep_runs.svh
 # sign-off's own parasitics of the same layout. Each corner and mode is timed
 # in a session of its own, every view is read back, and the timing models
 # are timed in a wrapper against the flat block.
-HANDOFF_DIR     ?= build/handoff
-SIGNOFF_DIR     ?= build/signoff/$(DESIGN)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
