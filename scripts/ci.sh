@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # ci.sh
-# Landing checks: bench, sweeps, coverage, mutants, flow, equivalence, sign-off
+# Landing checks of both levels: bench, sweeps, flow, sign-off
 # =============================================================================
 
 set -u
@@ -34,11 +34,24 @@ step() {
 # A sign-off run passes here when it ends PARTIAL or OPEN, never FAIL or ERROR
 signoff_step() {
   local log=$1
-  shift
-  signoff run signoff/psyllid_acq.toml "$@" > "$log" 2>&1
+  local config=$2
+  shift 2
+  signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   cut -c1-400 "$log" | grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures|  +(fail|note|error))' | head -60
   [ $status -eq 0 ] && tail -n 1 "$log" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'
+}
+
+# Revision B from its patched copy of the sources
+eco_bench() {
+  make eco-sources && signoff_step build/ci/bench_eco1.log signoff/psyllid_acq_eco1.toml \
+    --only lock,design,bench -j 8 --out build/signoff/ci_bench_eco1
+}
+
+# Revision B is not placed here, so its synthesized netlist is judged
+eco_early() {
+  make synth-eco1 && signoff_step build/ci/early_eco1.log signoff/psyllid_acq_eco1.toml \
+    --early build/synth_eco1/psyllid_acq.v -j 8 --out build/signoff/ci_early_eco1
 }
 
 mkdir -p build/ci
@@ -47,13 +60,17 @@ mkdir -p build/ci
 python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet pytest
 
 step model       python3 -m pytest -q -p no:cacheprovider model
-step bench       signoff_step build/ci/bench.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+step bench       signoff_step build/ci/bench.log signoff/psyllid_acq.toml \
+                 --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+step bench-eco1  eco_bench
 step sweeps      make bench-sweeps
 step four-state  make bench-4state
 step flow        make ci-flow
 step floorplan   make test-floorplan-check
 step equivalence make equivalence NETLIST=build/psyllid_acq/placed.v
-step early       signoff_step build/ci/early.log --early build/psyllid_acq/placed.def -j 8 --out build/signoff/ci_early
+step early       signoff_step build/ci/early.log signoff/psyllid_acq.toml \
+                 --early build/psyllid_acq/placed.def -j 8 --out build/signoff/ci_early
+step early-eco1  eco_early
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
