@@ -59,38 +59,75 @@ by 10%, characterised for input slews up to 0.04 ns, while its inputs see up
 to 0.19 ns (clock pins 0.20 ns) in run r16 (`scripts/sram_pin_slews.tcl` on
 sign-off's SPEF at ss).
 
-## 2. Test command
+## 2. Commands
 
-`make ci` runs what continuous integration runs: the model's self-checks, the
-testbench with its coverage and mutants (`signoff run
-signoff/psyllid_acq.toml --only lock,design,bench,coverage,mutants`), the
-reset sweeps of the testbench in Verilator (`make bench-sweeps`), the
-testbench in the four-state simulator, synthesis through placement with the
-floorplan check and its failure test, equivalence of the placed netlist with
-the RTL, and `signoff run --early` on the placed layout. It ends with a line
-`N passed, N failed`.
+Two levels are built and signed off. Release 1.1 is the base level
+`psyllid_acq`, and revision B is the level `psyllid_acq_eco1`, a functional
+ECO on the routed database of the base. `LEVEL` selects the level of every
+build and check target (`make LEVEL=psyllid_acq_eco1 route`), and the base is
+the default. The files of each level are listed below. The hand-off views
+keep the design name psyllid_acq at both levels.
 
-`make signoff` rebuilds the level from synthesis to GDS, the ECO stage on
-the routed database included, and runs the whole sign-off (`signoff run
-signoff/psyllid_acq.toml`, every mode and corner) and the project's own
-checks: the clock check at both corners (`make check-clocks`), the
-floorplan check, the scan shift simulation through every chain on the routed
-netlist (`make scan-sim`), the four-state start check (`make xcheck`) and
-the crossing report (`make crossing-report`) and the hand-off views with
-their model check (`make handoff`). The clock check reads sign-off's SPEF of
-each corner, and only for the DEF that sign-off read. It fails when one of
-them fails. The level is flat, so sign-off's timing is the flat timing.
+| Item | psyllid_acq | psyllid_acq_eco1 |
+|---|---|---|
+| Sources | rtl/, tb/ | build/eco1, the patches of eco/ applied to a copy (`make eco-sources`) |
+| Synthesized netlist | build/synth/psyllid_acq.v | build/synth_eco1/psyllid_acq.v |
+| Layout | build/psyllid_acq | build/psyllid_acq_eco1 |
+| Sign-off configuration | signoff/psyllid_acq.toml | signoff/psyllid_acq_eco1.toml |
+| Sign-off output (`SIGNOFF_DIR`) | build/signoff/psyllid_acq | build/signoff/psyllid_acq_eco1 |
+| Hand-off views (`HANDOFF_DIR`) | build/handoff | build/handoff_eco1 |
+| Simulation logs | build/sim | build/sim_eco1 |
+
+`make route` builds the base from synthesis to GDS, with the ECO stage on the
+routed database. At revision B it first brings the base route up to date,
+patches the sources and synthesizes them, and runs the revision B stages on
+the routed base (changed cones, placement, clock tree, scan chains, routing).
+The repair, final and GDS stages of the base flow then run in the revision B
+folder.
+
+`make signoff` rebuilds both levels from a clean checkout. Each level is
+routed, signed off as a whole (`signoff run signoff/LEVEL.toml`, every mode
+and corner) and then checked by the project's own checks: the clock check at
+both corners (`make check-clocks`), the floorplan check, the scan shift
+simulation through every chain on the routed netlist (`make scan-sim`), the
+four-state start check (`make xcheck`), the crossing report (`make
+crossing-report`) and the hand-off views with their model check (`make
+handoff`). Every sign-off run and check runs, and the target fails when one
+of them fails. `SIGNOFF_FLAGS` (for example `--record`) is passed to both
+sign-off runs. The levels are flat, so sign-off's timing is the flat timing.
+
+The clock check reads sign-off's SPEF of each corner, and only for the DEF
+that sign-off read. Revision B has no floorplan or placed DEF of its own, so
+its floorplan check runs the floorplan rules on the base floorplan and the
+rules after placement on its routed DEF. At revision B the testbench sources
+of the scan shift simulation and the start check are the patched copies in
+build/eco1/tb.
 
 `make handoff` writes the views for chip integration from the routed
-database and sign-off's own parasitics of it into `build/handoff` (GDS, LEF
+database and sign-off's own parasitics of it into `HANDOFF_DIR` (GDS, LEF
 abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, routed
 netlist, sign-off's SPEF at each corner, func and shift SDC), reads each one
 back against sign-off and times each Liberty model in a wrapper against the
-flat block. The sign-off output folder is `SIGNOFF_DIR`
-(`build/signoff/psyllid_acq` by default). The project's checks are seen to
-fail by `make test-floorplan-check`, `test-clock-check`, `test-scan-sim`,
-`test-xcheck`, `test-crossing-report`, `test-npc-pairs` and `test-handoff`. Other targets:
-`make place`, `make route`, `make eco`, `make picture`, `make npc-pairs`.
+flat block. The project's checks are seen to fail by `make
+test-clock-check`, `test-scan-sim`, `test-xcheck`, `test-crossing-report`,
+`test-npc-pairs` and `test-handoff` at either level, and by `make
+test-floorplan-check` at the base.
+
+`make ci` runs what continuous integration runs: the model's self-checks,
+the testbench with its coverage and mutants (`signoff run
+signoff/psyllid_acq.toml --only lock,design,bench,coverage,mutants`), the
+revision B testbench on its patched sources (`--only lock,design,bench`),
+the reset sweeps of the testbench in Verilator (`make bench-sweeps`), the
+testbench in the four-state simulator, synthesis through placement with the
+floorplan check and its failure test, equivalence of the placed netlist with
+the RTL, `signoff run --early` on the placed layout, and `signoff run
+--early` on the synthesized netlist of revision B, which CI does not place.
+It ends with a line `N passed, N failed`.
+
+The placement stages, `make ci-flow`, `test-floorplan-check`,
+`signoff-early`, `picture`, `bench-4state`, `bench-sweeps` and `eqcheck`
+run at the base only. Other targets: `make place`, `make eco`, `make
+npc-pairs`.
 
 ## 3. Tools
 
