@@ -49,10 +49,16 @@ else
 $(error LEVEL is $(LEVEL), not $(DESIGN) or $(ECO_LEVEL))
 endif
 
-# Targets that build or check the base level only
+# Targets of one level only
 BASE_ONLY := floorplan pdn scan-swap global-place scan-stitch detail-place place cts global-route detail-route \
              ci ci-flow test-floorplan-check signoff-early picture bench-4state bench-sweeps eqcheck equivalence
-ifneq ($(LEVEL),$(DESIGN))
+ECO_ONLY  := base-route eco-cones eco-place eco-clock eco-scan eco-route
+
+ifeq ($(LEVEL),$(DESIGN))
+ifneq ($(filter $(ECO_ONLY),$(MAKECMDGOALS)),)
+$(error $(filter $(ECO_ONLY),$(MAKECMDGOALS)): revision B only, to be run with LEVEL=$(ECO_LEVEL))
+endif
+else
 ifneq ($(filter $(BASE_ONLY),$(MAKECMDGOALS)),)
 $(error $(filter $(BASE_ONLY),$(MAKECMDGOALS)): base level only, to be run without LEVEL)
 endif
