@@ -51,7 +51,7 @@ endif
 
 # Targets of one level only
 BASE_ONLY := floorplan pdn scan-swap global-place scan-stitch detail-place place cts global-route detail-route \
-             ci ci-flow test-floorplan-check signoff-early picture bench-4state bench-sweeps eqcheck equivalence
+             ci ci-flow test-floorplan-check signoff-early picture bench-4state bench-sweeps equivalence
 ECO_ONLY  := base-route eco-cones eco-place eco-clock eco-scan eco-route
 
 ifeq ($(LEVEL),$(DESIGN))

@@ -125,7 +125,7 @@ the RTL, `signoff run --early` on the placed layout, and `signoff run
 It ends with a line `N passed, N failed`.
 
 The placement stages, `make ci-flow`, `test-floorplan-check`,
-`signoff-early`, `picture`, `bench-4state`, `bench-sweeps` and `eqcheck`
+`signoff-early`, `picture`, `bench-4state`, `bench-sweeps` and `equivalence`
 run at the base only. Other targets: `make place`, `make eco`, `make
 npc-pairs`.
 
