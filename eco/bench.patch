@@ -110,7 +110,7 @@ index 6597647..4a52700 100644
 +    assert result.report == expected
 +    assert model.read_hex(CASES / f"{case}.sum.hex") == [result.surface_sum]
 diff --git a/tb/README.rst b/tb/README.rst
-index 0914801..8c75e45 100644
+index 0914801..42b3937 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -14,8 +14,9 @@ Psyllid-ACQ testbench
@@ -125,7 +125,7 @@ index 0914801..8c75e45 100644
  
  clk_core is generated at the period given by ``+period_ns``. The scan inputs
  are tied low. The bench keeps its own divide-by-4 of clk_core, which is
-@@ -96,41 +97,43 @@ div_sync order              A pulse sampled while both resets are asserted comes
+@@ -96,41 +97,44 @@ div_sync order              A pulse sampled while both resets are asserted comes
  
  Each run is selected with ``+test=<name>``. The table below gives the checks
  of each run, the design review items it covers and its length on the
@@ -160,9 +160,12 @@ index 0914801..8c75e45 100644
                  registers back to reset values, a run over a port reset with     V3
                  its report sent after it and then cut by an engine reset, a
                  port reset over the end of a run with the report offered within
-                 8 edges of the release, CANDIDATES cut at 4 points and sent
-                 again by REPORT, a REPORT cut by an engine reset
+-                8 edges of the release, CANDIDATES cut at 4 points and sent
+-                again by REPORT, a REPORT cut by an engine reset
 -reset_core      Engine reset swept as above with the input packet finished       R2, R3,    196,100
++                8 edges of the release and a two-word READ of SURFACE_SUM
++                abandoned by it, CANDIDATES cut at 4 points and sent again by
++                REPORT, a REPORT cut by an engine reset
 +reset_core      Engine reset swept as above with the input packet finished       R2, R3,    197,200
                  after it, over every word of a WRITE of 15 registers at four     S5, V1,
                  clk_core phases and around a READ header, registers kept,        V3
@@ -183,7 +186,7 @@ index 0914801..8c75e45 100644
                  during a sample burst (snapshot_valid stays clear, START
                  rejected), a pulse during a burst that started in a run (run
                  aborted, burst dropped to its end, the next SAMPLES packet sets
-@@ -138,27 +141,29 @@ divsync         div_sync in each of the four phases under reset with register
+@@ -138,27 +142,29 @@ divsync         div_sync in each of the four phases under reset with register
                  rejected, pulses in the last multiply, the final search and
                  the candidate scan of case quick (section 6), each giving
                  ERROR 0x9002 and then 0x9004 for REPORT, then case quick
@@ -219,7 +222,7 @@ index 0914801..8c75e45 100644
                  state of the simulator, both resets of the minimum length with   S5, D1,
                  div_sync at each of the four edges allowed, 12 resets of         V3, V6
                  random kind and place, each reset swept over the START and
-@@ -168,7 +173,7 @@ reset_min       Power-up with both resets of the minimum length from the start
+@@ -168,7 +174,7 @@ reset_min       Power-up with both resets of the minimum length from the start
                  reset at a word of its own
  ==============  ===============================================================  =========  ==============
  
@@ -228,7 +231,7 @@ index 0914801..8c75e45 100644
  Verilator are given in section 7.5. Sign-off runs these twelve. The sweep runs
  of section 3.3 are run by ``make bench-sweeps``.
  
-@@ -310,6 +315,58 @@ macro_both       As macro_engine under both resets
+@@ -310,6 +316,64 @@ macro_both       As macro_engine under both resets
  The sweep runs take about 11,000,000 clk_core cycles, and the five runs of
  reset_min 2,969,000 more. Their times are given in section 7.5.
  
@@ -284,11 +287,55 @@ index 0914801..8c75e45 100644
 +list, and the first READ of SURFACE_SUM_1 after it shows a hold set by a
 +one-word reply.
 +
++Run reset_io holds a two-word READ of SURFACE_SUM on its SURFACE_SUM_0 word
++into the port reset over the end of a run, which abandons the reply while
++the list completes. The sum before is 0 from an engine reset. The first READ
++after the release starts at SURFACE_SUM_1 and must give 0x0030 of case quick,
++so a hold that the port reset leaves set shows.
++
  4. Options
  ==========
  
+@@ -694,6 +758,37 @@ The whole target took 94 s from an empty build folder on commit 3469fd7
+ with four jobs, the build included, against a budget of about 5 minutes. The
+ run times above add up to 208 s. On commit 9041c99 the target took 89.5 s.
+ 
++Revision B adds seven runs of case quick to abort and divsync, and a few
++READs to every run. The table below gives the twelve runs by sign-off's own
++count (``signoff run signoff/psyllid_acq_eco1.toml --only bench -j 4``) on the
++revision B RTL, with the revision A bench before and the revision B bench
++after it, and the lengths of the revision B runs. The two were run one after
++the other while other jobs loaded the machine. The revision A bench fails
++every run at the ID check but runs each to the end.
++
++==============  ==============  ==========  ==========
++Run             clk_core        Before (s)  Now (s)
++==============  ==============  ==========  ==========
++workload        100,900         1.52        1.45
++satellites      318,700         4.81        4.73
++abort           251,000         1.64        3.71
++reset_io        117,900         1.69        1.69
++reset_core      197,200         2.94        2.85
++reset_both      83,900          1.26        1.27
++divsync         454,000         4.08        6.66
++backpressure    130,800         1.94        1.93
++malformed       117,400         1.80        1.74
++registers       6,300           0.10        0.09
++grid            192,300         2.96        2.88
++reset_min       590,500         9.06        8.53
++Total           2,561,000       33.8        37.5
++==============  ==============  ==========  ==========
++
++With less load the same pair took 32.8 s and 36.3 s. The sweep build of
++revision B, built as ``make bench-sweeps`` builds it but from the sources in
++``build/eco1``, passes all 15 runs in 84 s with four jobs, the build
++included.
++
+ 7.6 Failure tests
+ -----------------
+ 
 diff --git a/tb/psyllid_acq_tb.sv b/tb/psyllid_acq_tb.sv
-index b67dfaa..6867d6d 100644
+index b67dfaa..1c989ca 100644
 --- a/tb/psyllid_acq_tb.sv
 +++ b/tb/psyllid_acq_tb.sv
 @@ -34,6 +34,8 @@ module psyllid_acq_tb;
@@ -309,16 +356,17 @@ index b67dfaa..6867d6d 100644
  
    // Case files
    localparam int CASE_WORKLOAD  = 0;
-@@ -81,6 +83,8 @@ module psyllid_acq_tb;
+@@ -81,6 +83,9 @@ module psyllid_acq_tb;
    localparam int SATELLITE_CYCLES     = 12000;
    localparam int HYPOTHESIS_BUDGET    = 48000;
    localparam int SPAN_LEAD_CYCLES     = 38000;
 +  localparam int SUM_HOLD_LEAD        = 2000;
 +  localparam int SUM_HOLD_LAG         = 1000;
++  localparam int SUM_ABANDON_LEAD     = 400;
  
    // The sweep build carries the ABORT sweep of the port reset on to where
    // the fabric takes the ERROR word before the reset. Sign-off's build stops
-@@ -106,6 +110,12 @@ module psyllid_acq_tb;
+@@ -106,6 +111,12 @@ module psyllid_acq_tb;
    localparam int OPERATION_EXPECT_CANDIDATES = 10;
    localparam int OPERATION_EXPECT_ERROR      = 11;
    localparam int OPERATION_CUT_REPORT        = 12;
@@ -331,7 +379,7 @@ index b67dfaa..6867d6d 100644
  
    // Output log
    localparam int LOG_WORDS   = 65536;
-@@ -296,10 +306,15 @@ module psyllid_acq_tb;
+@@ -296,10 +307,15 @@ module psyllid_acq_tb;
    int          reply_index = -1;
    int          reply_take_edge = 0;
  
@@ -348,7 +396,7 @@ index b67dfaa..6867d6d 100644
    bit          case_read    [0:CASES - 1];
    bit          case_loaded  [0:CASES - 1];
  
-@@ -465,6 +480,12 @@ module psyllid_acq_tb;
+@@ -465,6 +481,12 @@ module psyllid_acq_tb;
      port_assert_log    = log_count;
    end
  
@@ -361,7 +409,7 @@ index b67dfaa..6867d6d 100644
  
    always @(rst_core_n or rst_io_n) begin
      if (!rst_core_n && !rst_io_n && !both_reset_low) begin
-@@ -918,6 +939,42 @@ module psyllid_acq_tb;
+@@ -918,6 +940,42 @@ module psyllid_acq_tb;
      end
    endtask
  
@@ -404,7 +452,7 @@ index b67dfaa..6867d6d 100644
    task automatic set_malformed();
      tx_words[0] = 16'h7000;
      send_packet(1);
-@@ -958,11 +1015,13 @@ module psyllid_acq_tb;
+@@ -958,11 +1016,13 @@ module psyllid_acq_tb;
      for (int word = 0; word < REPORT_WORDS; word++) begin
        case_report[index * REPORT_WORDS + word] = 17'h10000;
      end
@@ -419,7 +467,7 @@ index b67dfaa..6867d6d 100644
  
      case_loaded[index] = 1'b1;
      for (int word = 0; word < SAMPLE_WORDS; word++) begin
-@@ -980,8 +1039,11 @@ module psyllid_acq_tb;
+@@ -980,8 +1040,11 @@ module psyllid_acq_tb;
          case_loaded[index] = 1'b0;
        end
      end
@@ -432,7 +480,7 @@ index b67dfaa..6867d6d 100644
      end
    endtask
  
-@@ -993,6 +1055,10 @@ module psyllid_acq_tb;
+@@ -993,6 +1056,10 @@ module psyllid_acq_tb;
      return case_report[index * REPORT_WORDS + word][15:0];
    endfunction
  
@@ -443,7 +491,7 @@ index b67dfaa..6867d6d 100644
    function automatic logic [15:0] case_register(input int index, input logic [7:0] address);
      logic [15:0] value;
      logic [24:0] entry;
-@@ -1099,6 +1165,7 @@ module psyllid_acq_tb;
+@@ -1099,6 +1166,7 @@ module psyllid_acq_tb;
      next_packet(KIND_REPORT, timeout_cycles, $sformatf("CANDIDATES packet (%s)", what), index);
      host_check_candidates(index, case_index, what);
      note($sformatf("%s: CANDIDATES packet checked against case %s", what, case_name(case_index)));
@@ -451,7 +499,7 @@ index b67dfaa..6867d6d 100644
    endtask
  
    task automatic host_expect_error(input logic [15:0] code, input int timeout_cycles, input string what, output int index);
-@@ -1106,6 +1173,7 @@ module psyllid_acq_tb;
+@@ -1106,6 +1174,7 @@ module psyllid_acq_tb;
      if (packet_length[index] != 1 || packet_word(index, 0) !== code) begin
        report_error($sformatf("%s: expected ERROR 0x%04h, got %s", what, code, packet_text(index)));
      end
@@ -459,7 +507,7 @@ index b67dfaa..6867d6d 100644
    endtask
  
    task automatic send_report_command();
-@@ -1138,6 +1206,7 @@ module psyllid_acq_tb;
+@@ -1138,6 +1207,7 @@ module psyllid_acq_tb;
        OPERATION_EXPECT_ERROR:      host_expect_error(16'(host_values[0]), host_values[1], host_text, host_index);
        OPERATION_CUT_REPORT:        host_cut_report(host_values[0], host_values[1], host_values[2][0], host_values[2][1],
                                                     host_values[2][3:2], host_text);
@@ -467,7 +515,7 @@ index b67dfaa..6867d6d 100644
        default:                     fail_now($sformatf("unknown host operation %0d", host_operation));
      endcase
      host_request = 1'b0;
-@@ -1194,6 +1263,18 @@ module psyllid_acq_tb;
+@@ -1194,6 +1264,18 @@ module psyllid_acq_tb;
      host_call(OPERATION_COUNTERS_CLEAR, 0, 0, 0, what);
    endtask
  
@@ -486,7 +534,7 @@ index b67dfaa..6867d6d 100644
    task automatic load_config(input int index);
      host_call(OPERATION_LOAD_CONFIG, index, 0, 0, "");
    endtask
-@@ -1460,6 +1541,7 @@ module psyllid_acq_tb;
+@@ -1460,6 +1542,7 @@ module psyllid_acq_tb;
      end
      check_status(expected, mask, $sformatf("STATUS after %s", what));
      check_config_registers($sformatf("registers after %s", what));
@@ -494,7 +542,7 @@ index b67dfaa..6867d6d 100644
      if (engine && !port) begin
        clear_status(STATUS_MALFORMED);
      end
-@@ -1690,6 +1772,7 @@ module psyllid_acq_tb;
+@@ -1690,6 +1773,7 @@ module psyllid_acq_tb;
      if (read_data[0] !== STATUS_ENGINE_READY) begin
        report_error($sformatf("%s: STATUS 0x%04h after the reset, expected 0x%04h", what, read_data[0], STATUS_ENGINE_READY));
      end
@@ -502,7 +550,7 @@ index b67dfaa..6867d6d 100644
      send_report_command();
      next_packet(KIND_REPORT, 4000, $sformatf("ERROR 0x%04h after %s", ERROR_NO_LIST, what), index);
      if (packet_length[index] != 1 || packet_word(index, 0) !== ERROR_NO_LIST) begin
-@@ -1773,8 +1856,55 @@ module psyllid_acq_tb;
+@@ -1773,8 +1857,55 @@ module psyllid_acq_tb;
    // Run: satellites
    // ===========================================================================
  
@@ -559,7 +607,7 @@ index b67dfaa..6867d6d 100644
  
      require_case(CASE_SECOND);
      require_case(CASE_QUICK);
-@@ -1809,12 +1939,24 @@ module psyllid_acq_tb;
+@@ -1809,12 +1940,24 @@ module psyllid_acq_tb;
  
      // Peak at code phase 1023, then a run whose peak is at code phase 0,
      // with no reset between them
@@ -590,7 +638,7 @@ index b67dfaa..6867d6d 100644
      cut_report(CASE_FIRST, 21, 1'b0, 1'b1, "engine reset after REPORT word 20");
    endtask
  
-@@ -1825,10 +1967,11 @@ module psyllid_acq_tb;
+@@ -1825,10 +1968,11 @@ module psyllid_acq_tb;
    task automatic test_abort();
      int index;
      int abort_cycle;
@@ -603,7 +651,7 @@ index b67dfaa..6867d6d 100644
      power_up();
      load_config(CASE_WORKLOAD);
      load_samples(CASE_WORKLOAD);
-@@ -1858,9 +2001,12 @@ module psyllid_acq_tb;
+@@ -1858,9 +2002,12 @@ module psyllid_acq_tb;
      load_samples(CASE_QUICK);
      start_and_check("run after the aborted run");
      expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the aborted run", index);
@@ -616,7 +664,60 @@ index b67dfaa..6867d6d 100644
    endtask
  
    // ===========================================================================
-@@ -1933,6 +2079,7 @@ module psyllid_acq_tb;
+@@ -1868,8 +2015,9 @@ module psyllid_acq_tb;
+   // ===========================================================================
+ 
+   task automatic test_reset_io();
+-    int index;
+-    int run_length;
++    int          index;
++    int          run_length;
++    logic [15:0] upper;
+ 
+     require_case(CASE_QUICK);
+     set_watchdog(150000 + 2 * run_budget(CASE_QUICK));
+@@ -1901,17 +2049,38 @@ module psyllid_acq_tb;
+ 
+     // Port reset over the end of the same run. It is placed from the first
+     // run's length and held for eight clk_io cycles, so the list becomes
+-    // ready while the port side is in reset.
++    // ready while the port side is in reset. A two-word READ of SURFACE_SUM
++    // waits on its SURFACE_SUM_0 word until the reset abandons it, and the
++    // first READ after it starts at SURFACE_SUM_1, which must not return the
++    // upper half held for the abandoned reply.
+     load_config(CASE_QUICK);
+     send_samples(CASE_QUICK, 0, 1, 1'b0);
+     start_run();
++    core_wait(run_length - 28 - SUM_ABANDON_LEAD - (core_cycle - start_take_cycle));
++    fork
++      send_word(HEADER_READ | 16'h0100 | {8'h00, ADDR_SURFACE_SUM_0});
++      begin
++        wait (open_length == 1 && open_header == (HEADER_READ | 16'h0100 | {8'h00, ADDR_SURFACE_SUM_0}));
++        ready_mode = READY_HELD;
++      end
++    join
+     core_wait(run_length - 28 - (core_cycle - start_take_cycle));
++    ready_mode = READY_ALWAYS;
+     #(0.25 * period_ns);
+     reset_pulse(1'b1, 1'b0, 2 * RESET_CYCLES, "port reset at the end of a run");
+     input_abandon = 1'b0;
++    read_register(ADDR_SURFACE_SUM_1, upper);
++    check_first_access("READ of SURFACE_SUM_1 after a port reset at the end of a run");
++    if (upper !== case_surface_sum(CASE_QUICK)[31:16]) begin
++      report_error($sformatf("SURFACE_SUM_1 reads 0x%04h after a port reset that abandoned a two-word READ of SURFACE_SUM, expected 0x%04h of the list completed under the reset",
++                             upper, case_surface_sum(CASE_QUICK)[31:16]));
++    end
++    next_packet(KIND_ABANDONED, 400, "two-word READ of SURFACE_SUM abandoned by the port reset", index);
++    if (packet_length[index] != 1) begin
++      report_error($sformatf("two-word READ of SURFACE_SUM held on its first data word over a port reset: %s", packet_text(index)));
++    end
+     check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID, STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID,
+                  "STATUS after a port reset at the end of a run");
+-    check_first_access("READ of STATUS after a port reset at the end of a run");
+     expect_candidates(CASE_QUICK, 20000, "report held over a port reset", index);
+     if (packet_present_edge[index] <= port_release_edge || packet_present_edge[index] > port_release_edge + FIRST_ACCESS_EDGES) begin
+       report_error($sformatf("report held over a port reset offered at clk_io edge %0d, the reset ended after edge %0d, limit %0d edges",
+@@ -1933,6 +2102,7 @@ module psyllid_acq_tb;
        check_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, STATUS_ALL,
                     $sformatf("STATUS after a port reset %0d cycles after a CANDIDATES word", delay));
        check_first_access("READ of STATUS after a port reset during CANDIDATES");
@@ -624,7 +725,7 @@ index b67dfaa..6867d6d 100644
      end
      send_report_command();
      expect_candidates(CASE_QUICK, 4000, "REPORT after port resets", index);
-@@ -2108,6 +2255,90 @@ module psyllid_acq_tb;
+@@ -2108,6 +2278,90 @@ module psyllid_acq_tb;
      check_register(ADDR_FREQ_START_0, pattern, 16'hFFFF, what);
    endtask
  
@@ -715,7 +816,7 @@ index b67dfaa..6867d6d 100644
    task automatic test_divsync();
      int          index;
      int          first_transfer;
-@@ -2118,7 +2349,7 @@ module psyllid_acq_tb;
+@@ -2118,7 +2372,7 @@ module psyllid_acq_tb;
      string       what;
  
      require_case(CASE_QUICK);
@@ -724,7 +825,7 @@ index b67dfaa..6867d6d 100644
      power_up();
  
      // Alignment in each phase while both resets are in effect
-@@ -2269,6 +2500,8 @@ module psyllid_acq_tb;
+@@ -2269,6 +2523,8 @@ module psyllid_acq_tb;
      start_and_check("run after the late pulses");
      expect_candidates(CASE_QUICK, run_budget(CASE_QUICK), "run after the late pulses", index);
      cut_report_at(CASE_QUICK, 19, 3, "engine reset with REPORT word 19 on the port");
@@ -733,7 +834,7 @@ index b67dfaa..6867d6d 100644
    endtask
  
    // ===========================================================================
-@@ -2380,6 +2613,7 @@ module psyllid_acq_tb;
+@@ -2380,6 +2636,7 @@ module psyllid_acq_tb;
        report_error($sformatf("run with PRN %0d: expected a CANDIDATES packet with header 0x%04h, got %s",
                               other_prn, 16'h8000 | other_prn, packet_text(index)));
      end
@@ -741,7 +842,7 @@ index b67dfaa..6867d6d 100644
  
      // Two runs aborted behind a held REPORT, so the second ERROR report
      // waits for the first
-@@ -2847,6 +3081,7 @@ module psyllid_acq_tb;
+@@ -2847,6 +3104,7 @@ module psyllid_acq_tb;
      if (status !== expected) begin
        report_error($sformatf("%s: STATUS 0x%04h, expected 0x%04h", what, status, expected));
      end
@@ -749,7 +850,7 @@ index b67dfaa..6867d6d 100644
      core_wait(200);
  
      outcome = port && port_reset_offered ? 1 : 0;
-@@ -2983,6 +3218,7 @@ module psyllid_acq_tb;
+@@ -2983,6 +3241,7 @@ module psyllid_acq_tb;
        if (port) begin
          check_config_registers(what);
        end
