@@ -52,7 +52,7 @@ endif
 # Targets of one level only
 BASE_ONLY := floorplan pdn scan-swap global-place scan-stitch detail-place place cts global-route detail-route \
              ci ci-flow test-floorplan-check signoff-early picture bench-4state bench-sweeps equivalence
-ECO_ONLY  := base-route eco-cones eco-place eco-clock eco-scan eco-route
+ECO_ONLY  := base-route eco-cones eco-place eco-clock eco-scan eco-route eco-frozen
 
 ifeq ($(LEVEL),$(DESIGN))
 ifneq ($(filter $(ECO_ONLY),$(MAKECMDGOALS)),)
@@ -351,9 +351,15 @@ detail-route: global-route
 # Revision B layout
 # =============================================================================
 
-# Patterns of the registers whose cones revision B changes
+# Patterns of the registers whose cones revision B changes, and of the start
+# registers that the copied cones read through clones of their own
 ECO_CHANGED := u_ports.u_formatter.out_data_q*
+ECO_CLONE   := u_port_boundary.*
 ECO_PATCH   := $(RESULTS_DIR)/cones_patch.tcl
+
+# Sign-off's frozen exceptions, generated from the cells that the cones stage
+# removes; make eco-frozen writes it again
+ECO_FROZEN  := signoff/$(ECO_LEVEL).frozen.toml
 
 .PHONY: base-route eco-cones eco-place eco-clock eco-scan eco-route
 
@@ -365,21 +371,29 @@ eco-cones: base-route $(SYNTH_NETLIST) $(SRAM_LIB) $(SRAM_LEF)
 	@mkdir -p $(RESULTS_DIR)
 	python3 eco/cones.py --base $(BASE_SYNTH_NETLIST) --patched $(SYNTH_NETLIST) \
 	  --lib $(KIT_SLOW_LIB) --lib $(SRAM_LIB) $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') \
+	  $(foreach pattern,$(ECO_CLONE),--clone '$(pattern)') \
 	  --out $(ECO_PATCH) --summary $(RESULTS_DIR)/cones_summary.txt
-	$(call run_stage,e1_cones,eco/cones.tcl,$(BASE_RESULTS_DIR)/11_final.sha256 $(SYNTH_NETLIST) eco/cones.py $(ECO_PATCH) flow/corners.tcl)
+	$(call run_stage,e1_cones,eco/cones.tcl,$(BASE_RESULTS_DIR)/11_final.sha256 $(SYNTH_NETLIST) eco/cones.py $(ECO_PATCH) eco/procs.tcl flow/corners.tcl)
+	python3 eco/frozen_except.py --check --removed $(RESULTS_DIR)/cones_removed.txt \
+	  --start $(BASE_RESULTS_DIR)/final.def --out $(ECO_FROZEN)
 
 eco-place: eco-cones
-	$(call run_stage,e2_place,eco/place.tcl,$(RESULTS_DIR)/e1_cones.sha256 flow/corners.tcl $(FLOW_SDC))
+	$(call run_stage,e2_place,eco/place.tcl,$(RESULTS_DIR)/e1_cones.sha256 eco/procs.tcl flow/corners.tcl $(FLOW_SDC))
 
 eco-clock: eco-place
-	$(call run_stage,e3_clock,eco/clock.tcl,$(RESULTS_DIR)/e2_place.sha256 flow/corners.tcl $(FLOW_SDC))
+	$(call run_stage,e3_clock,eco/clock.tcl,$(RESULTS_DIR)/e2_place.sha256 eco/procs.tcl flow/corners.tcl $(FLOW_SDC))
 
 eco-scan: eco-clock
-	$(call run_stage,e4_scan,eco/scan.tcl,$(RESULTS_DIR)/e3_clock.sha256 flow/corners.tcl)
+	$(call run_stage,e4_scan,eco/scan.tcl,$(RESULTS_DIR)/e3_clock.sha256 eco/procs.tcl flow/corners.tcl)
+
+.PHONY: eco-frozen
+eco-frozen:
+	python3 eco/frozen_except.py --removed $(RESULTS_DIR)/cones_removed.txt \
+	  --start $(BASE_RESULTS_DIR)/final.def --out $(ECO_FROZEN)
 
 # Named as the routed stage of the base, whose database the ECO stage reads
 eco-route: eco-scan
-	$(call run_stage,9_drt,eco/route.tcl,$(RESULTS_DIR)/e4_scan.sha256 flow/corners.tcl $(FLOW_SDC))
+	$(call run_stage,9_drt,eco/route.tcl,$(RESULTS_DIR)/e4_scan.sha256 eco/procs.tcl flow/corners.tcl $(FLOW_SDC))
 
 # =============================================================================
 # Repair, final database and GDS

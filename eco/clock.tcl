@@ -24,8 +24,8 @@ proc tree_cell {inst} {
 }
 
 # Leaves below a root net: tree cells whose output net drives registers.
-# Each leaf comes with the net that feeds it from above its delay cell, if
-# it has one, and its sink count.
+# Each leaf comes with the net that feeds it from above its delay cells, if
+# it has any, and its sink count.
 proc tree_leaves {root_net} {
   set leaves {}
   set pending [list $root_net]
@@ -49,8 +49,9 @@ proc tree_leaves {root_net} {
       if {$sinks > 0 && [tree_cell $inst]} {
         set parent [[cell_input $inst] getNet]
         set driver [$parent getFirstOutput]
-        if {$driver ne "NULL" && [dict exists $::delay_cells [[[$driver getInst] getMaster] getName]]} {
+        while {$driver ne "NULL" && [dict exists $::delay_cells [[[$driver getInst] getMaster] getName]]} {
           set parent [[cell_input [$driver getInst]] getNet]
+          set driver [$parent getFirstOutput]
         }
         lappend leaves [list $inst $out_net $parent $sinks]
       }
@@ -65,14 +66,19 @@ proc tree_leaves {root_net} {
 # =============================================================================
 
 # The clock stage of the cones left each new clock pin on the net of the
-# cell at the root of its tree. Each goes to the nearest leaf of that tree
-# with room, and sinks with no leaf in reach take a copy of the nearest leaf,
-# fed from that leaf's parent net, beside them.
+# cell at the root of its tree. The new sinks of a tree are grouped by place,
+# up to three quarters of a full leaf within the span of a leaf, and each
+# group gets a new leaf: a copy of the nearest leaf of the tree, fed from
+# that leaf's parent net above its delay cells. The start's leaves keep
+# their loads, and with them their slew and their padding. No parent net
+# takes more than two new leaves.
 set roots {
   u_clocks.u_core_mux.u_cell Y
   u_clocks.u_io_mux.u_cell   Y
   u_search.u_gate.u_cell     GCLK
 }
+set group_size   [expr {$leaf_sinks * 3 / 4}]
+set parent_limit 2
 
 proc distance {a b} {
   lassign $a ax ay
@@ -82,96 +88,95 @@ proc distance {a b} {
 
 set moved_sinks 0
 set new_leaves  0
+set parent_leaves [dict create]
 foreach {root pin} $roots {
   set root_net [[[$block findInst $root] findITerm $pin] getNet]
   set sinks {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-      lappend sinks $iterm
+      lappend sinks [list $iterm [[$iterm getInst] getLocation]]
     }
   }
   if {[llength $sinks] == 0} continue
-
-  set leaves {}
-  foreach leaf [tree_leaves $root_net] {
-    lassign $leaf inst out_net parent count
-    lappend leaves [list $inst $out_net $parent $count [$inst getLocation]]
-  }
+  set leaves [tree_leaves $root_net]
   if {[llength $leaves] == 0} {
     error "ECO clock: no leaf below $root"
   }
 
-  set unplaced $sinks
-  while {[llength $unplaced] > 0} {
-    set sink [lindex $unplaced 0]
-    set place [[$sink getInst] getLocation]
-
-    # Nearest leaf with room within the span of a leaf
-    set best -1
-    set best_distance 0.0
-    set nearest -1
-    set nearest_distance 0.0
-    for {set index 0} {$index < [llength $leaves]} {incr index} {
-      set leaf [lindex $leaves $index]
-      set gap [distance $place [lindex $leaf 4]]
-      if {$nearest < 0 || $gap < $nearest_distance} {
-        set nearest $index
-        set nearest_distance $gap
-      }
-      if {[lindex $leaf 3] >= $leaf_sinks || $gap > $leaf_span / 2} continue
-      if {$best < 0 || $gap < $best_distance} {
-        set best $index
-        set best_distance $gap
+  # Groups from the west, each the sinks nearest to its first
+  set sinks [lsort -integer -index {1 0} $sinks]
+  set groups 0
+  while {[llength $sinks] > 0} {
+    set seed [lindex $sinks 0 1]
+    set near {}
+    foreach sink $sinks {
+      set gap [distance $seed [lindex $sink 1]]
+      if {$gap <= $leaf_span / 2} {
+        lappend near [list {*}$sink $gap]
       }
     }
-
-    if {$best < 0} {
-      # A copy of the nearest leaf at the new sinks around this one
-      set model [lindex $leaves $nearest]
-      lassign $model model_inst model_net parent
-      set copy [odb::dbInst_create $block [$model_inst getMaster] eco1_leaf_$new_leaves]
-      set group {}
-      foreach other $unplaced {
-        if {[distance $place [[$other getInst] getLocation]] <= $leaf_span / 2 && [llength $group] < $leaf_sinks} {
-          lappend group $other
-        }
+    set group [lrange [lsort -real -index 2 $near] 0 [expr {$group_size - 1}]]
+    set members [lmap entry $group {lindex $entry 0}]
+    set rest {}
+    foreach sink $sinks {
+      if {[lsearch -exact $members [lindex $sink 0]] < 0} {
+        lappend rest $sink
       }
-      set sum_x 0
-      set sum_y 0
-      foreach other $group {
-        lassign [[$other getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $copy setPlacementStatus PLACED
-      $parent setDoNotTouch 0
-      [cell_input $copy] connect $parent
-      $parent setDoNotTouch 1
-      mark_changed $parent
-      set copy_net [odb::dbNet_create $block eco1_leaf_${new_leaves}_net]
-      $copy_net setSigType CLOCK
-      [cell_output $copy] connect $copy_net
-      lappend leaves [list $copy $copy_net $parent 0 [$copy getLocation]]
-      set best [expr {[llength $leaves] - 1}]
-      incr new_leaves
     }
+    set sinks $rest
 
-    set leaf [lindex $leaves $best]
-    lassign $leaf inst out_net parent count
-    set kept [$out_net isDoNotTouch]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign [lindex $entry 1] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+
+    # Nearest leaf whose parent net has room for another leaf
+    set model {}
+    set model_gap 0.0
+    foreach leaf $leaves {
+      lassign $leaf inst out_net parent count
+      if {[dict exists $parent_leaves [$parent getName]]
+          && [dict get $parent_leaves [$parent getName]] >= $parent_limit} continue
+      set gap [distance $centre [$inst getLocation]]
+      if {$model eq "" || $gap < $model_gap} {
+        set model $leaf
+        set model_gap $gap
+      }
+    }
+    if {$model eq ""} {
+      error "ECO clock: no parent net below $root has room for a new leaf"
+    }
+    lassign $model model_inst model_net parent
+    dict incr parent_leaves [$parent getName]
+
+    set leaf [odb::dbInst_create $block [$model_inst getMaster] eco1_leaf_$new_leaves]
+    $leaf setLocation {*}$centre
+    $leaf setPlacementStatus PLACED
+    $parent setDoNotTouch 0
+    [cell_input $leaf] connect $parent
+    $parent setDoNotTouch 1
+    mark_changed $parent
+    set leaf_net [odb::dbNet_create $block eco1_leaf_${new_leaves}_net]
+    $leaf_net setSigType CLOCK
+    [cell_output $leaf] connect $leaf_net
+    mark_changed $leaf_net
+
     $root_net setDoNotTouch 0
-    $out_net setDoNotTouch 0
-    $sink disconnect
-    $sink connect $out_net
-    $out_net setDoNotTouch $kept
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr moved_sinks
+    }
     $root_net setDoNotTouch 1
-    mark_changed $out_net
-    lset leaves $best 3 [expr {$count + 1}]
-    set unplaced [lrange $unplaced 1 end]
-    incr moved_sinks
+    $leaf_net setDoNotTouch 1
+    incr new_leaves
+    incr groups
   }
-  puts "ECO clock: [llength $sinks] sinks of $root on its leaves"
+  puts "ECO clock: new sinks of $root on $groups new leaves"
 }
 
 # New leaves stay where they stand, like the tree's other cells

@@ -227,6 +227,10 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+def clone_name(name):
+    return name + "_eco1"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist of the frozen RTL")
@@ -234,6 +238,9 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--changed", action="append", default=[],
                         help="registers of the frozen netlist whose cones are replaced (* allowed)")
+    parser.add_argument("--clone", action="append", default=[],
+                        help="registers of the frozen netlist that the copied cones read from clones of"
+                             " their own (* allowed)")
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--summary", required=True)
     options = parser.parse_args()
@@ -261,6 +268,7 @@ def main():
         gates |= cone_gates(patched, name)
 
     copied = set(gates) | set(added)
+    clones = set()
 
     def source(net):
         """Where a net of the patched netlist comes from in the database."""
@@ -275,6 +283,9 @@ def main():
         if patched.tie(name):
             return f"tie {pin}"
         if patched.boundary(name):
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.clone):
+                clones.add(name)
+                return f"net {tcl_name(clone_name(name) + '_' + pin)}"
             return f"inst {tcl_name(name)} {pin}"
         sys.exit(f"cones: {net} is driven by {name}, which is neither copied nor a boundary")
 
@@ -308,6 +319,22 @@ def main():
         for pin in patched.data_pins(name):
             lines.append(f"eco_rewire {tcl_name(name)} {pin} {source(pins[pin])}")
 
+    # A clone takes its data from the database net of the original's data
+    # pin and its clock from the root of the original's tree
+    for name in sorted(clones):
+        master, pins = patched.instances[name]
+        cell = liberty[master]
+        clone = clone_name(name)
+        lines.append(f"eco_register {tcl_name(clone)} {master}")
+        for pin in sorted(pins):
+            if pin in cell["outputs"]:
+                lines.append(f"eco_output {tcl_name(clone)} {pin} {tcl_name(clone + '_' + pin)}")
+            elif pin in cell["clocks"]:
+                lines.append(f"eco_clock {tcl_name(clone)} {pin} {tcl_name(clock_root(patched, pins[pin]))}")
+            else:
+                lines.append(f"eco_input {tcl_name(clone)} {pin} pin {tcl_name(name)} {pin}")
+
+    lines.insert(2, f"# {len(clones)} registers cloned for the copied cones")
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -318,13 +345,15 @@ def main():
         handle.write(f"registers added   {len(added)}\n")
         handle.write(f"registers changed {len(changed)}\n")
         handle.write(f"cone gates        {len(gates)}\n")
+        handle.write(f"registers cloned  {len(clones)}\n")
         for name in sorted(changed):
             handle.write(f"changed  {name}\n")
         for name in sorted(added):
             handle.write(f"added    {name}\n")
         for master, count in sorted(masters.items(), key=lambda item: -item[1]):
             handle.write(f"master   {master} {count}\n")
-    print(f"cones: {len(added)} registers added, {len(changed)} changed, {len(gates)} cone gates")
+    print(f"cones: {len(added)} registers added, {len(changed)} changed, {len(clones)} cloned, "
+          f"{len(gates)} cone gates")
 
 
 if __name__ == "__main__":

@@ -75,6 +75,7 @@ proc source_net {kind args} {
     net  { return [new_net [lindex $args 0]] }
     inst { return [output_net [find_inst [lindex $args 0]] [lindex $args 1]] }
     port { return [port_net [lindex $args 0]] }
+    pin  { return [[find_iterm [find_inst [lindex $args 0]] [lindex $args 1]] getNet] }
     default { error "ECO cones: no source of kind $kind" }
   }
 }
@@ -231,6 +232,22 @@ foreach cell $removed {
   puts $channel [join $cell " "]
 }
 close $channel
+
+# Start registers whose every load the copied cones took over, clones aside
+set unloaded 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [dict exists $added_names [$inst getName]]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr loads [net_loads [$iterm getNet]]
+    }
+  }
+  if {$loads == 0} {
+    incr unloaded
+  }
+}
+puts "ECO cones: $unloaded start registers left without a load"
 
 set rewired [llength $rewired_nets]
 puts "ECO cones: [llength $added_cells] cells added, $rewired register pins rewired, [llength $removed] cells removed, $kept start cells held"

@@ -269,9 +269,12 @@ legalize
 # are dont_touch, so only new cells change and buffers are added.
 estimate_parasitics -placement
 set_dont_use $npc_padding_masters
-repair_design
+# Slew and load keep the margins of the flow's repair on global routes,
+# since these estimates left nets over the slew limit after routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 legalize
+
 check_placement -verbose
 
 # =============================================================================

@@ -3,7 +3,7 @@
 # Sign-off configuration of revision B, the first functional ECO
 # ==============================================================================
 
-include = "signoff/psyllid_acq_eco1.limits.toml"
+include = ["signoff/psyllid_acq_eco1.limits.toml", "signoff/psyllid_acq_eco1.frozen.toml"]
 design  = "eco/design.json"
 
 [files]
