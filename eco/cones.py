@@ -241,6 +241,8 @@ def main():
     parser.add_argument("--clone", action="append", default=[],
                         help="registers of the frozen netlist that the copied cones read from clones of"
                              " their own (* allowed)")
+    parser.add_argument("--no-clone", action="append", default=[],
+                        help="a register that --clone matches but the copied cones read as it stands")
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--summary", required=True)
     options = parser.parse_args()
@@ -255,6 +257,9 @@ def main():
     dropped = sorted(base_registers - set(patched_registers))
     if dropped:
         sys.exit(f"cones: registers of the frozen netlist missing from the patched one: {dropped[:10]}")
+    unknown = [name for name in options.no_clone if name not in base_registers]
+    if unknown:
+        sys.exit(f"cones: --no-clone names no register of the frozen netlist: {unknown[:10]}")
     changed = []
     for pattern in options.changed:
         matched = [name for name in patched_registers
@@ -283,7 +288,8 @@ def main():
         if patched.tie(name):
             return f"tie {pin}"
         if patched.boundary(name):
-            if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.clone):
+            if name not in options.no_clone and any(fnmatch.fnmatchcase(name, pattern)
+                                                    for pattern in options.clone):
                 clones.add(name)
                 return f"net {tcl_name(clone_name(name) + '_' + pin)}"
             return f"inst {tcl_name(name)} {pin}"

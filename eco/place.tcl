@@ -23,6 +23,10 @@ set pull_pin_limit 40
 # Rounds of the placement below
 set pull_rounds 60
 
+# Setup slack that repair keeps in hand on placement estimates. These read
+# the read cone's worst path 0.27 ns better than extraction after routing.
+set eco_place_setup_margin 0.3
+
 # =============================================================================
 # Cells
 # =============================================================================
@@ -272,7 +276,7 @@ set_dont_use $npc_padding_masters
 # Slew and load keep the margins of the flow's repair on global routes,
 # since these estimates left nets over the slew limit after routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_place_setup_margin
 legalize
 
 check_placement -verbose

@@ -59,3 +59,25 @@ proc release_cells {held} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Whether a cell, its origin kept, has room in its row for a master of this
+# width. Fill must be out of the rows.
+proc room_for {inst width} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [expr {$x0 + $width}]
+  set core [$block getCoreArea]
+  if {$x1 > [$core xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+        && [$other_box xMin] < $x1 && [$other_box xMax] > $x0} {
+      return 0
+    }
+  }
+  return 1
+}

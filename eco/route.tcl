@@ -109,6 +109,108 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 }
 
 # =============================================================================
+# Start drivers over the slew limit
+# =============================================================================
+
+# New wires beside a start net add coupling to it, which took the long root
+# net of the code generator's clock branch from just under the slew limit to
+# 0.7525 ns at ss_100C_1v60. The routed layout is extracted as sign-off
+# extracts it, and each start cell that drives a pin over the limit takes
+# the next size of its kind in place, where its row has room.
+proc extract_slow {tag} {
+  set def_file $::results_dir/eco1_$tag.def
+  set prefix   $::results_dir/eco1_$tag
+  write_def $def_file
+  exec env EXTRACT_DEF=$def_file EXTRACT_PREFIX=$prefix $::env(OPENROAD) -exit -no_init \
+    -threads $::thread_count flow/extract.tcl > $::results_dir/logs/eco1_extract_$tag.log 2>@1
+  foreach corner [list $::slow_corner $::fast_corner] {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[string first $family $name] != 0} continue
+      set other_size [string range $name [string length $family] end]
+      if {![string is digit -strict $other_size] || $other_size <= $size} continue
+      if {$best eq "" || $other_size < $best_size} {
+        set best $name
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+extract_slow slew
+set slew_report $reports_dir/eco1_slew.rpt
+report_check_types -max_slew -violators -scenes $slow_corner > $slew_report
+set drivers [dict create]
+set channel [open $slew_report]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {[$iterm isOutputSignal]} {
+    set driver $iterm
+  }
+  set cell [$driver getInst]
+  if {[$cell isDoNotTouch]} {
+    dict set drivers [$cell getName] $cell
+  }
+}
+close $channel
+
+set resized 0
+global_route -start_incremental
+dict for {name cell} $drivers {
+  set larger [next_size [[$cell getMaster] getName]]
+  if {$larger eq "" || ![room_for $cell [[[ord::get_db] findMaster $larger] getWidth]]} {
+    puts "ECO route: $name stays [[$cell getMaster] getName], no larger size has room"
+    continue
+  }
+  $cell setDoNotTouch 0
+  replace_cell [get_cells $name] $larger
+  $cell setDoNotTouch 1
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set kept_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $cell setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $cell setDoNotTouch 1
+    $net setDoNotTouch $kept_net
+  }
+  puts "ECO route: $name made $larger for slew"
+  incr resized
+}
+global_route -end_incremental
+if {$resized > 0} {
+  detailed_route \
+    -output_drc $reports_dir/eco1_route_slew.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -verbose 1
+}
+puts "ECO route: [dict size $drivers] start cells drive pins over the slew limit, $resized made larger"
+
+# =============================================================================
 # Fill and checks
 # =============================================================================
 

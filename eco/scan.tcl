@@ -171,6 +171,31 @@ foreach inst [$block getInsts] {
 }
 set new_flops [lmap entry [lsort -integer -index 1 $new_flops] {lindex $entry 0}]
 
+# Scan enable nets of the start flops by place
+set enable_loads [dict create]
+set start_enables {}
+foreach flops $chains {
+  foreach flop $flops {
+    lappend start_enables [list {*}[centre $flop] [[$flop findITerm SCE] getNet]]
+  }
+}
+
+proc enable_net {inst} {
+  lassign [centre $inst] x y
+  set ranked {}
+  foreach entry $::start_enables {
+    lassign $entry ex ey net
+    lappend ranked [list [expr {abs($ex - $x) + abs($ey - $y)}] $net]
+  }
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set net [lindex $entry 1]
+    if {![dict exists $::enable_loads [$net getName]] || [dict get $::enable_loads [$net getName]] < 2} {
+      return $net
+    }
+  }
+  error "ECO scan: no scan enable net with room for [$inst getName]"
+}
+
 set taken [lrepeat $scan_chains 0]
 set trees [dict create]
 foreach flops $chains {
@@ -207,17 +232,23 @@ foreach inst $new_flops {
   lassign $best chain index
   set after [lindex $chains $chain $index]
 
-  # The new flop takes the scan data and enable of the flop it goes ahead of
+  # The new flop takes the scan data of the flop it goes ahead of, and the
+  # scan enable of the nearest start flop whose enable net has taken fewer
+  # than two new loads. Six new flops on one enable net left it at 0.81 ns
+  # of slew at ss_100C_1v60.
   set scd [$after findITerm SCD]
   set source [$scd getNet]
+  set kept [$after isDoNotTouch]
   $after setDoNotTouch 0
   $scd disconnect
   [$inst findITerm SCD] connect $source
-  [$inst findITerm SCE] connect [[$after findITerm SCE] getNet]
+  set enable [enable_net $inst]
+  [$inst findITerm SCE] connect $enable
+  dict incr enable_loads [$enable getName]
   set q_net [[$inst findITerm Q] getNet]
   $scd connect $q_net
-  $after setDoNotTouch 1
-  foreach net [list $source $q_net [[$after findITerm SCE] getNet]] {
+  $after setDoNotTouch $kept
+  foreach net [list $source $q_net $enable] {
     mark_changed $net
   }
 
