@@ -133,10 +133,19 @@ place: detail-place
 # Floorplan check
 # =============================================================================
 
+# Chains of the base differ by at most one flop. Revision B adds at most 24
+# new flops to a chain (specification, section 11.2), so its chains may
+# differ by 25.
+ifeq ($(LEVEL),$(DESIGN))
+CHAIN_SPREAD := 1
+else
+CHAIN_SPREAD := 25
+endif
+
 # $(call floorplan_check,DEF,STAGE,REPORT)
 define floorplan_check
 	@mkdir -p $(REPORTS_DIR)
-	@CHECK_DEF=$(1) CHECK_STAGE=$(2) timeout $(STAGE_TIMEOUT) $(OPENROAD) -exit -no_init \
+	@CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_CHAIN_SPREAD=$(CHAIN_SPREAD) timeout $(STAGE_TIMEOUT) $(OPENROAD) -exit -no_init \
 	  scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|Floorplan check)' $(3); \
 	exit $$status

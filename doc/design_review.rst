@@ -19,9 +19,12 @@ multiplexer after the RTL freeze, and a reviewer with no part in that change
 read sections 3.2, 3.6 and 9 of the specification against the requirements
 (C1 to C9). The clock multiplexers were then built from NAND cells and the
 clock tree's branches reshaped, and one reviewer with no part in that change
-worked it through against the requirements (M1 to M7). The table below gives each failing
-case, its severity, the fix in the specification and what covers it. The
-status of each cover is given in section 2.
+worked it through against the requirements (M1 to M7). The plan of
+revision B, the first functional ECO, was given with the requirements and
+the released design's documents and RTL to one reviewer with no part in it
+(E1 to E5). The table below gives each failing case, its severity, the fix
+in the specification and what covers it. The status of each cover is given
+in section 2.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +400,61 @@ status of each cover is given in section 2.
      - The synthesis script changed in the same commit as the RTL.
      - The synthesis script landed in a commit of its own.
      - Commit history.
+   * - E1
+     - Serious
+     - Kept start cells force an override multiplexer after the old read
+       cone of the output word, on the boundary latch to clk_io path that
+       held 0.085 ns in run r16. A mux2_1 adds 0.32 to 0.41 ns there at ss.
+     - The read cone is replaced: its cells are removed and named in the
+       frozen table (specification, section 11.2). The start's latches still
+       left the copied cone at -0.39 ns, so it reads clones of them placed
+       beside it. Held in a port-side region during global placement, the
+       new cells overflowed the global routes, so the region sets only
+       their first places.
+     - Sign-off timing at ss in func mode and the crossing report on the
+       revision B database, with the worst port-side path of r16 and of
+       revision B in the record of run r17.
+   * - E2
+     - Serious
+     - About 64 new clk_core sinks on existing leaves of at most 32 sinks,
+       one of which already read 152 ps of slew at tt, with 0.105 ns of
+       clk_core skew left.
+     - New sinks go on new leaves of at most 24 sinks, fed from the parent
+       nets above the nearest leaves' delay cells, no more than two to a
+       parent net. The base's ECO stage then splits and pads leaves on the
+       revision B database.
+     - The clock check (insertion, skew, slew) on sign-off's parasitics and
+       sign-off at every corner, run r17.
+   * - E3
+     - Minor
+     - ABORT or a disagreeing div_sync in the last cycle of the candidate
+       scan takes the aborted run's sum, while the search unit's gate is
+       closed in that cycle.
+     - The held sum loads on ``list_complete``, the condition that sets
+       ``list_valid``, on the free-running clock (specification, section
+       11.1).
+     - Testbench runs abort and divsync: ABORT and realignment swept over
+       the last cycles of the scan, each outcome checked with the sum
+       against the model.
+   * - E4
+     - Minor
+     - A two-word READ of 0x26 with out_ready low across a list completion
+       reads an old lower half with a new upper half.
+     - The upper half is held when SURFACE_SUM_0 is fetched and read by the
+       fetch of 0x27 that follows it in the same reply (interface
+       specification, section 4.1).
+     - Testbench run satellites: a two-word READ held on its first word
+       across the completion of the next list.
+   * - E5
+     - Minor
+     - Location stitching puts the new flops on one or two chains, and
+       balancing by hand sends chains across the die.
+     - The new flops go ahead of the nearest flop of their own tree, at most
+       24 to a chain: chains 0 to 3 take 15, 24, 24 and 18, and the chains
+       hold 790 to 814 flops. The rerouted chain nets count in
+       nets_rerouted.
+     - The scan shift simulation through every chain of the revision B
+       netlist, run r17.
 
 2. Status
 =========

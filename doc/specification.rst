@@ -615,3 +615,114 @@ FIGURE run_hypotheses N          Hypotheses in the run, five shifts each
 
 The goal satellite_cycles is run_cycles + (128 - run_hypotheses) x
 hypothesis_cycles, at most 5,100,000.
+
+11. Revision B
+==============
+
+11.1 Surface sum
+----------------
+
+Revision B adds the sum of the surface metrics, from which the host sets its
+detection threshold, and changes the block identifier to 0xAC02. What the
+host sees is given in the interface specification, section 4.1. The cycle
+count of a run does not change, since the candidate scan already reads every
+surface word once.
+
+The search unit adds the metric of each scan entry into a 32-bit
+accumulator on its gated clock, cleared at the scan start. The sequencer
+drives ``list_complete`` in the cycle in which it sets ``list_valid``, which
+is the cycle of the last scan entry's ``scan_done`` with no abort taken. In
+that cycle the accumulator is copied into the held sum on the free-running
+clk_core, because the search unit's gate is closed by then. The held sum
+reaches the register file through 32 more port boundary latches, which take
+bits 154:123 of the boundary so that the latches of revision A keep their
+bits. The report formatter tells the register file when a READ reply fetches
+a word and whether it is the reply's last, so that the register file can
+hold the upper half for a two-word READ.
+
+The new registers are listed below.
+
+==================================  =====  ================  ==========================================
+Register                            Bits   Clock             Function
+==================================  =====  ================  ==========================================
+``u_search.scan_sum``               32     clk_core, gated   Accumulator of the candidate scan
+``u_search.surface_sum``            32     clk_core          Held sum, loaded with ``list_valid``
+``u_port_boundary.data_out``        32     clk_core latch    Bits 154:123, the held sum toward clk_io
+``u_registers.sum_upper_q``         16     clk_io            Upper half held at a SURFACE_SUM_0 fetch
+``u_registers.sum_upper_held_q``    1      clk_io            The next fetch reads the held half
+==================================  =====  ================  ==========================================
+
+11.2 ECO on release 1.1
+-----------------------
+
+Revision B is made as an ECO on the routed database of release 1.1, whose
+RTL, constraints and flow stay as they are. The RTL change and the testbench
+and model changes are patches, applied to a copy of the sources. The ECO's
+stages are listed below. Each is a script that writes a database, and the
+last two are the base's own stages, run again on the revision B database.
+
+===========  ====================================================================
+Stage        Action
+===========  ====================================================================
+Synthesis    The patched RTL, with the base's synthesis script and constraints
+e1_cones     Fan-in cones of the new registers and of the output word register
+             ``out_data_q``, whose read cone changes, copied from the patched
+             netlist; the boundary latches that the copied read cone reads are
+             cloned; the old cone's cells and diodes removed
+e2_place     New cells placed among the locked start cells, then repaired on
+             placement estimates
+e3_clock     New sinks on new leaf cells, fed from the parent nets of the leaves
+             nearest to them
+e4_scan      New scan flops stitched into the chains beside them
+9_drt        Incremental global and detailed route, antenna repair, start
+             drivers over the slew limit sized up in place, fill
+10_eco       The base's ECO stage: leaf split, leaf padding, timing repair
+11_final     The base's final stage
+===========  ====================================================================
+
+The read cone of the output word register is replaced, not overridden,
+because an override multiplexer after the old cone would lie on the
+block's worst flip-flop path (design review, E1). Its cells are removed and
+named in the frozen table of the ECO's sign-off. Synthesis of the patched
+RTL rebuilds the logic of the whole block, so registers keep their names and
+the changed registers are named in the flow. Sign-off's equivalence check of
+the final netlist against the patched netlist proves that choice.
+
+The start's boundary latches stay where they are, about 600 um from the
+port unit, and cannot be resized in place. On run r16 the read path from
+them held 0.085 ns, and the copied read cone, which is deeper, left them at
+-0.39 ns. The copied cone therefore reads clones of the latches, placed
+beside it. The latches of report_code bits 11:2 are not cloned, because
+those bits stay 0 from the first report on and the equivalence check pairs
+no clone of a constant latch.
+
+The new sinks, 224 in all with the clones, go on new leaves of at most 24
+sinks (three quarters of a full leaf), so that the start's leaves keep their
+loads and slews. No parent net takes more than two new leaves. The 81 new
+scan flops go ahead of the nearest flop of their own clock tree whose
+predecessor is of that tree too, so that no lockup latch is needed, and no
+chain takes more than 24 of them, so that the longest chain, and the shift
+time, grows by at most 3%.
+
+11.3 Targets of the ECO
+-----------------------
+
+The ECO's sign-off takes the base's limits and adds goals on the size of the
+change, derived from the patch. The patched netlist's cones hold 739 gates,
+with 113 new registers and 111 cloned latches, 963 cells in all. Their
+cells drive 964 new nets and read 459 nets of the start, 16 register inputs
+are rewired, the new leaves and their parents take about 30 clock nets, and
+the 81 new scan flops touch three nets each. The patch so changes about
+1,710 nets.
+
+==============  =======================================================================
+Figure          Bound and reason
+==============  =======================================================================
+cells_added     At most 1,926, twice the patch: its own cells, and as many again for
+                repair buffers, clock leaves and hold buffers
+cells_removed   At most 739, the patch's gates: the old read cone is no larger than
+                the new one, which adds two addresses
+nets_rerouted   At most 5,130, three times the patch's nets: its own, and twice as
+                many for the nets of repair buffers and of neighbours that the router
+                routes again
+==============  =======================================================================

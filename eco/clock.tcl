@@ -88,6 +88,7 @@ proc distance {a b} {
 
 set moved_sinks 0
 set new_leaves  0
+set new_leaf_names {}
 set parent_leaves [dict create]
 foreach {root pin} $roots {
   set root_net [[[$block findInst $root] findITerm $pin] getNet]
@@ -153,14 +154,19 @@ foreach {root pin} $roots {
     lassign $model model_inst model_net parent
     dict incr parent_leaves [$parent getName]
 
-    set leaf [odb::dbInst_create $block [$model_inst getMaster] eco1_leaf_$new_leaves]
+    # The name keeps the tree's prefix, by which the base's ECO stage tells
+    # the leaves of clk_core from those of clk_io and pads them
+    regsub {_[0-9].*$} [$model_inst getName] "" prefix
+    set leaf_name ${prefix}_eco1_$new_leaves
+    lappend new_leaf_names $leaf_name
+    set leaf [odb::dbInst_create $block [$model_inst getMaster] $leaf_name]
     $leaf setLocation {*}$centre
     $leaf setPlacementStatus PLACED
     $parent setDoNotTouch 0
     [cell_input $leaf] connect $parent
     $parent setDoNotTouch 1
     mark_changed $parent
-    set leaf_net [odb::dbNet_create $block eco1_leaf_${new_leaves}_net]
+    set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
     $leaf_net setSigType CLOCK
     [cell_output $leaf] connect $leaf_net
     mark_changed $leaf_net
@@ -181,7 +187,7 @@ foreach {root pin} $roots {
 
 # New leaves stay where they stand, like the tree's other cells
 foreach inst [$block getInsts] {
-  if {[string match eco1_leaf_* [$inst getName]]} {
+  if {[$inst getName] in $new_leaf_names} {
     $inst setDoNotTouch 1
   }
 }
@@ -192,7 +198,7 @@ foreach inst [$block getInsts] {
 
 set held [lock_start_cells]
 foreach inst $held {
-  if {[string match eco1_leaf_* [$inst getName]]} {
+  if {[$inst getName] in $new_leaf_names} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -518,8 +518,9 @@ if {$check_stage eq "place"} {
     incr chained $length
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  result [expr {[llength $broken] == 0 && $spread <= 1 && $chained == $scan_flops}] scan_chains \
-    "lengths {$lengths}, $chained of $scan_flops scan flops, chains broken or ending on a first stage {$broken}"
+  set spread_limit [expr {[info exists ::env(CHECK_CHAIN_SPREAD)] ? $::env(CHECK_CHAIN_SPREAD) : 1}]
+  result [expr {[llength $broken] == 0 && $spread <= $spread_limit && $chained == $scan_flops}] scan_chains \
+    "lengths {$lengths}, spread $spread of at most $spread_limit, $chained of $scan_flops scan flops, chains broken or ending on a first stage {$broken}"
 }
 
 # =============================================================================

@@ -121,3 +121,21 @@ input_ns  = [0.0, 10.0]
 name      = ["scan_out*", "in_ready", "out_valid", "out_data*", "out_last"]
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
+
+# ==============================================================================
+# Size of the ECO
+# ==============================================================================
+
+# Derived from the patch (specification, section 11.3): 963 cells, 739 of
+# them gates, and 1,710 nets
+[[goal]]
+figure = "cells_added"
+max    = 1926
+
+[[goal]]
+figure = "cells_removed"
+max    = 739
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5130
