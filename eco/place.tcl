@@ -24,8 +24,12 @@ set pull_pin_limit 40
 set pull_rounds 60
 
 # Setup slack that repair keeps in hand on placement estimates. These read
-# the read cone's worst path 0.27 ns better than extraction after routing.
-set eco_place_setup_margin 0.3
+# the read cone's worst path 0.27 ns better than extraction after routing,
+# and the padding of the new leaves in the base's ECO stage takes more from
+# the boundary latch clones' half cycle. Of the margins tried (0.3 to 1.0
+# ns), 0.45 ns gave the best routed slack whose layout the base's ECO stage
+# left without open nets (run record r17).
+set eco_place_setup_margin 0.45
 
 # =============================================================================
 # Cells

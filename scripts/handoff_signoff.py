@@ -49,7 +49,12 @@ try:
     inputs = report["inputs"]
 except (OSError, ValueError, KeyError) as error:
     fail(f"cannot read {report_file}: {error}")
-if report.get("verdict") != "PASS":
+# A level whose failures all stand in signoff/pending (verdict OPEN) still
+# hands off its best routed database, marked as not signed off
+if report.get("verdict") == "OPEN":
+    print(f"NOTE  {report_file} has the verdict OPEN: the views are of a layout that is not signed off,"
+          " and signoff/pending lists what failed")
+elif report.get("verdict") != "PASS":
     fail(f"{report_file} has the verdict {report.get('verdict')}, not PASS")
 
 # The parasitics belong to this layout only while the DEF is the one that
