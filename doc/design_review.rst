@@ -461,3 +461,6 @@ in section 2.
 
 The specification carries every fix in the table. The covers are listed with
 the runs that hold them in the testbench description and in the run records.
+The cover of E1, sign-off timing of revision B in run r17, shows the read
+path still missing setup at ss_100C_1v60, and the miss stands in the pending
+list with the attempts of that record.

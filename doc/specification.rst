@@ -692,7 +692,9 @@ The start's boundary latches stay where they are, about 600 um from the
 port unit, and cannot be resized in place. On run r16 the read path from
 them held 0.085 ns, and the copied read cone, which is deeper, left them at
 -0.39 ns. The copied cone therefore reads clones of the latches, placed
-beside it. The latches of report_code bits 11:2 are not cloned, because
+beside it. The path still misses setup at ss_100C_1v60 in revision B, by
+the figure that the record of run r17 gives, because the copied cone is
+deeper and the clones' new leaves are padded for clk_core skew. The latches of report_code bits 11:2 are not cloned, because
 those bits stay 0 from the first report on and the equivalence check pairs
 no clone of a constant latch.
 

@@ -34,6 +34,8 @@ r13    sign-off         0.00      0.00      0.09      832       0      3,053,954
 r14    sign-off         0.00      0.00      0.09      792       0      3,058,026     r13_clock_closure.rst
 r15    sign-off         0.00      0.00      0.09      792       0      3,058,026     r13_clock_closure.rst
 r16    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r16_release_1_1.rst
+r17    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r17_revision_b.rst
+r17B   sign-off (ECO)   -0.16     -0.20     0.11      4,798     0      3,074,182     r17_revision_b.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
@@ -48,7 +50,11 @@ formatter change. A WNS of 0.00 from r11 on is the slack of port boundary
 latches that borrow time; r14's worst flip-flop endpoint had 0.229 ns and
 r16's 0.085 ns. r16's overflow is the total of the router's final
 congestion report against the adjusted capacity, which read 1,373 on r15's
-layout; the figures of earlier rows were read another way.
+layout; the figures of earlier rows were read another way. r17 rebuilt the
+base from a clean checkout with r16's figures, and r17B is revision B, the
+ECO on that database in the same run: its WNS and TNS are those of two
+flip-flop endpoints of the read path, and its overflow is what the
+incremental global route of 2,085 nets left before its rerouting passes.
 
 From r13 on every build runs the ECO stage on the routed database. Its own
 row of figures is given below, as the stage printed them.

@@ -25,10 +25,13 @@ in the centre, code store C0 and surface U0 and U1 in the east column), the
 PLL keep-out hatched in the north-east corner and the pins as marks on the
 edges.
 
-Run r16 signs off: `make signoff` from a clean checkout rebuilt the block to
-GDS, sign-off ended with SIGNOFF PASS, and every check of the project passed,
-the clock check on sign-off's own parasitics and the hand-off views among
-them. `signoff/pending` is empty.
+The base level, release 1.1, signs off: run r17 (`make signoff` from a clean
+checkout) rebuilt it to GDS with the figures of run r16, sign-off ended with
+SIGNOFF PASS, and every check of the project passed, the clock check on
+sign-off's own parasitics and the hand-off views among them. Revision B,
+release 1.2 (section 5), is not signed off: its sign-off ended with SIGNOFF
+OPEN, and the setup miss of its read path stands in `signoff/pending`. The
+table below gives the base level's figures.
 
 ## 1. Targets and results
 
@@ -150,7 +153,53 @@ with NumPy and pytest, and the sky130A PDK with the sky130 SRAM macros in
 | tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
 | runs/README.rst | Table of layout runs and their records |
 
-## 5. Release 1.1
+## 5. Release 1.2 (revision B)
+
+Release 1.2 is revision B, a functional ECO on the routed database of
+release 1.1 that adds the surface sum registers SURFACE_SUM_0 and _1 and the
+identifier 0xAC02 (interface specification, section 4.1; specification,
+section 11). It takes its figures from commit dd5cc83, whose `make signoff
+SIGNOFF_FLAGS=--record` is run r17 (runs/r17_revision_b.rst). The base level
+rebuilt release 1.1's database and signed off again in the same run.
+
+Revision B is not signed off. Sign-off of `psyllid_acq_eco1` ended with
+SIGNOFF OPEN: every check passed except setup at ss_100C_1v60 in func, which
+misses by 0.157 ns on the read path from the boundary latch clones to
+the output word register, and stands in `signoff/pending`. The record lists
+the nine attempts behind that figure and the cause. Of the project's checks
+on the revision B layout, the clock check, the floorplan check, the scan
+shift simulation and the four-state check passed; the crossing report fails
+on the same path, and `make handoff` stops before writing the views, since
+no clk_io register lies within 0.010 ns of the mean arrival at every corner
+(0.0198 ns at best). Both stand in `signoff/pending` too, and `make
+signoff` ended with an error on them. The commits after dd5cc83 change
+documents, records and the pending list only.
+
+Seen and left open, and listed in the run record: the 107 start boundary
+latches whose loads the clones took stay in the layout without a load; the
+reset sweeps and the four-state testbench run on revision A only (the
+revision B sweeps were built by hand once and passed); the hand-off views of
+revision B are not written.
+
+| Target | Limit | Revision B, run r17 | Source |
+|---|---|---|---|
+| Clock | 90 MHz (11.111 ns) at ss, 5% OCV | Not met: -0.157 ns at two endpoints of the output word register (func, ss), listed in signoff/pending; every other mode and corner met | sign-off |
+| Hold | met at ss and ff | Met, worst 0.110 ns (shift, ff) | sign-off |
+| Crossings between clk_core, clk_mem and clk_io | met at ss and ff | Not met: clk_core to clk_io setup -0.157 ns (the same path); worst hold 0.246 ns (clk_io to clk_core, ff) | crossing report |
+| clk_core insertion delay | at most 3.5 ns | 3.390 ns latest, on sign-off's SPEF | clock check |
+| Insertion through a divider | at most 4.0 ns | clk_mem 3.906 ns, clk_io 3.488 ns | clock check |
+| Skew within each domain | at most 0.6 ns | clk_core 0.499 ns, clk_mem 0.497, clk_io 0.321 | clock check |
+| Static IR drop | at most 3% per rail | 0.35% worst rail | sign-off |
+| Power | | 117.6 mW | sign-off |
+| DRC, LVS | clean | 0 DRC errors, LVS matched | sign-off |
+| Start cells moved or removed | only the replaced cone | 0 start cells moved, 654 removed, all of the replaced read cone; pins and outline kept | sign-off (frozen) |
+| Size of the change | cells added at most 1,926, removed 739, nets rerouted 5,130 | 1,704 cells added, 654 removed, 4,625 nets rerouted | sign-off (goals) |
+| Equivalence with the patched netlist, RTL check | proved | Proved, every register; RTL check passed (197 compare points of the multipliers on random cycles) | sign-off |
+| Scan chains | every chain shifts | 8 chains of 790 to 814 flops, 81 new flops in chains 0 to 3 | scan shift simulation |
+| Hand-off views | written, read back, models agree with the flat block | Not written: `make handoff` stops, no clk_io register within 0.010 ns of the mean arrival at every corner (0.0198 ns at best) | make handoff |
+| Testbench | 12 runs, coverage, mutants | 16 of 16 items, coverage met, mutants 27 of 30 and 18 of 20 | sign-off |
+
+## 6. Release 1.1
 
 Release 1.1 takes its figures from commit 3534c9c, whose `make signoff` is
 run r16 (runs/r16_release_1_1.rst; `runs/signoff.csv` holds its sign-off
@@ -203,7 +252,7 @@ Left open, and listed in the run record and the documents:
   the reset sweeps only, not by sign-off's draw.
 - SRAM timing figures are estimates on the macro's typical-only view.
 
-## 6. Release 1.0
+## 7. Release 1.0
 
 Release 1.0 takes its figures from commit 0910a3e, whose `make signoff` is
 run r15 (runs/r13_clock_closure.rst). The commits after it up to ecbab3b
