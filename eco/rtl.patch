@@ -1,5 +1,5 @@
 diff --git a/rtl/port_unit.sv b/rtl/port_unit.sv
-index 39fcab4..ec66160 100644
+index 39fcab4..794f57a 100644
 --- a/rtl/port_unit.sv
 +++ b/rtl/port_unit.sv
 @@ -33,6 +33,7 @@ module port_unit
@@ -10,38 +10,11 @@ index 39fcab4..ec66160 100644
  
    // Engine flag clears, clk_io pulses
    output logic                 clear_div_realigned,
-@@ -84,6 +85,8 @@ module port_unit
-   logic        malformed_set;
-   logic [7:0]  read_address;
-   logic [15:0] read_data;
-+  logic        read_fetch;
-+  logic        read_final;
-   logic        read_push;
-   logic [11:0] read_header;
-   logic        report_push;
-@@ -148,6 +151,8 @@ module port_unit
-     .malformed_set         (malformed_set),
-     .read_address          (read_address),
-     .read_data             (read_data),
-+    .read_fetch            (read_fetch),
-+    .read_final            (read_final),
-     .engine_ready          (engine_ready_q),
-     .busy                  (busy),
-     .snapshot_valid        (snapshot_valid),
-@@ -159,6 +164,7 @@ module port_unit
-     .transform_cycles      (transform_cycles),
-     .hypothesis_cycles     (hypothesis_cycles),
-     .run_hypotheses        (run_hypotheses),
-+    .surface_sum           (surface_sum),
-     .clear_div_realigned   (clear_div_realigned),
-     .clear_start_rejected  (clear_start_rejected),
-     .clear_samples_dropped (clear_samples_dropped),
-@@ -195,6 +201,8 @@ module port_unit
+@@ -195,6 +196,7 @@ module port_unit
      .report_waiting   (report_waiting),
      .read_address     (read_address),
      .read_data        (read_data),
-+    .read_fetch       (read_fetch),
-+    .read_final       (read_final),
++    .surface_sum      (surface_sum),
      .engine_ready     (engine_ready_q),
      .list_valid       (list_valid),
      .report_pending   (report_pending),
@@ -159,54 +132,47 @@ index f1da4d8..46f0b6c 100644
    );
  
    // ===========================================================================
-diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index 8ef9279..a2e2199 100644
---- a/rtl/register_file.sv
-+++ b/rtl/register_file.sv
-@@ -16,6 +16,8 @@ module register_file (
-   // Readback for the report formatter
-   input  logic [7:0]  read_address,
-   output logic [15:0] read_data,
-+  input  logic        read_fetch,
-+  input  logic        read_final,
+diff --git a/rtl/report_formatter.sv b/rtl/report_formatter.sv
+index 3a6b133..aa7f86b 100644
+--- a/rtl/report_formatter.sv
++++ b/rtl/report_formatter.sv
+@@ -26,6 +26,7 @@ module report_formatter
+   // Register file readback
+   output logic [7:0]       read_address,
+   input  logic [15:0]      read_data,
++  input  logic [31:0]      surface_sum,
  
-   // Engine status, clk_core levels
-   input  logic        engine_ready,
-@@ -29,6 +31,7 @@ module register_file (
-   input  logic [15:0] transform_cycles,
-   input  logic [15:0] hypothesis_cycles,
-   input  logic [15:0] run_hypotheses,
-+  input  logic [31:0] surface_sum,
- 
-   // Engine flag clears
-   output logic        clear_div_realigned,
-@@ -71,8 +74,9 @@ module register_file (
-   localparam logic [7:0] ADDR_TRANSFORM_CYCLES  = 8'h22;
-   localparam logic [7:0] ADDR_HYPOTHESIS_CYCLES = 8'h23;
-   localparam logic [7:0] ADDR_RUN_HYPOTHESES    = 8'h24;
-+  localparam logic [7:0] ADDR_SURFACE_SUM       = 8'h26;
- 
--  localparam logic [15:0] BLOCK_ID = 16'hAC01;
-+  localparam logic [15:0] BLOCK_ID = 16'hAC02;
- 
-   // STATUS bits
-   localparam int BIT_DIV_REALIGNED   = 8;
-@@ -208,6 +212,30 @@ module register_file (
+   // Engine
+   input  logic             engine_ready,
+@@ -255,12 +256,70 @@ module report_formatter
      end
    end
  
 +  // ===========================================================================
-+  // Surface sum upper half
++  // Late word
 +  // ===========================================================================
 +
-+  // A reply that fetches SURFACE_SUM_0 and goes on to SURFACE_SUM_1 returns
-+  // the upper half of the same sum, since a list can complete between the
-+  // two fetches while the port holds the first word
++  // The register file still returns the first revision's words at these
++  // addresses to out_data_q, so that its read cone is unchanged. The words
++  // of this revision go through a register of their own that loads on
++  // out_free alone, because the load condition of out_data_q carries
++  // report_pending, and the held upper half feeds only this register.
++  localparam logic [7:0]  ADDR_BLOCK_ID      = 8'h00;
++  localparam logic [7:0]  ADDR_SURFACE_SUM_0 = 8'h26;
++  localparam logic [7:0]  ADDR_SURFACE_SUM_1 = 8'h27;
++  localparam logic [15:0] BLOCK_ID           = 16'hAC02;
++
++  logic        read_fetch;
 +  logic [15:0] sum_upper_q;
 +  logic        sum_upper_held_q;
++  logic [15:0] late_word_q;
++  logic        late_select_q;
 +
++  assign read_fetch = out_free && packet_q == PACKET_READ_REPLY;
++
++  // Upper half of the sum fetched with SURFACE_SUM_0
 +  always_ff @(posedge clk) begin
-+    if (read_fetch && read_address == ADDR_SURFACE_SUM) begin
++    if (read_fetch && address_q == ADDR_SURFACE_SUM_0) begin
 +      sum_upper_q <= surface_sum[31:16];
 +    end
 +  end
@@ -215,44 +181,50 @@ index 8ef9279..a2e2199 100644
 +    if (rst) begin
 +      sum_upper_held_q <= 1'b0;
 +    end else if (read_fetch) begin
-+      sum_upper_held_q <= read_address == ADDR_SURFACE_SUM && !read_final;
++      sum_upper_held_q <= address_q == ADDR_SURFACE_SUM_0 && remaining_q != 4'd0;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      late_select_q <= 1'b0;
++    end else if (out_free) begin
++      late_select_q <= packet_q == PACKET_READ_REPLY
++                    && (address_q == ADDR_BLOCK_ID
++                     || address_q == ADDR_SURFACE_SUM_0
++                     || address_q == ADDR_SURFACE_SUM_1);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (out_free) begin
++      case (address_q)
++        ADDR_BLOCK_ID:      late_word_q <= BLOCK_ID;
++        ADDR_SURFACE_SUM_0: late_word_q <= surface_sum[15:0];
++        default:            late_word_q <= sum_upper_held_q ? sum_upper_q : surface_sum[31:16];
++      endcase
 +    end
 +  end
 +
    // ===========================================================================
-   // Readback
+   // Outputs
    // ===========================================================================
-@@ -253,6 +281,8 @@ module register_file (
-       ADDR_TRANSFORM_CYCLES:    read_data = transform_cycles;
-       ADDR_HYPOTHESIS_CYCLES:   read_data = hypothesis_cycles;
-       ADDR_RUN_HYPOTHESES:      read_data = run_hypotheses;
-+      ADDR_SURFACE_SUM:         read_data = surface_sum[15:0];
-+      ADDR_SURFACE_SUM + 8'd1:  read_data = sum_upper_held_q ? sum_upper_q : surface_sum[31:16];
-       default:                  read_data = 16'd0;
-     endcase
-   end
-diff --git a/rtl/report_formatter.sv b/rtl/report_formatter.sv
-index 3a6b133..01cc1de 100644
---- a/rtl/report_formatter.sv
-+++ b/rtl/report_formatter.sv
-@@ -26,6 +26,8 @@ module report_formatter
-   // Register file readback
-   output logic [7:0]       read_address,
-   input  logic [15:0]      read_data,
-+  output logic             read_fetch,
-+  output logic             read_final,
  
-   // Engine
-   input  logic             engine_ready,
-@@ -266,6 +268,8 @@ module report_formatter
+   assign out_valid        = out_valid_q;
+-  assign out_data         = out_data_q;
++  assign out_data         = late_select_q ? late_word_q : out_data_q;
+   assign out_last         = out_last_q;
+   assign read_waiting     = read_waiting_q;
    assign read_outstanding = read_waiting_q || packet_q == PACKET_READ_REPLY;
-   assign report_waiting   = report_waiting_q;
-   assign read_address     = address_q;
-+  assign read_fetch       = out_free && packet_q == PACKET_READ_REPLY;
-+  assign read_final       = remaining_q == 4'd0;
-   assign report_taken     = report_taken_q;
-   assign report_busy      = report_busy_q;
+@@ -285,7 +344,7 @@ module report_formatter
  
+   property out_word_held;
+     @(posedge clk) disable iff (rst || !checks_armed)
+-      (out_valid_q && !out_ready) |=> (out_valid_q && $stable(out_data_q) && $stable(out_last_q));
++      (out_valid_q && !out_ready) |=> (out_valid_q && $stable(out_data_q) && $stable(out_data) && $stable(out_last_q));
+   endproperty
+ 
+   property single_read_request;
 diff --git a/rtl/search_unit.sv b/rtl/search_unit.sv
 index 31ac232..8c93035 100644
 --- a/rtl/search_unit.sv
