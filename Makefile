@@ -134,7 +134,7 @@ place: detail-place
 # =============================================================================
 
 # Chains of the base differ by at most one flop. Revision B adds at most 24
-# new flops to a chain (specification, section 11.2), so its chains may
+# new flops to a chain (specification, section 11.3), so its chains may
 # differ by 25.
 ifeq ($(LEVEL),$(DESIGN))
 CHAIN_SPREAD := 1
@@ -360,16 +360,10 @@ detail-route: global-route
 # Revision B layout
 # =============================================================================
 
-# Patterns of the registers whose cones revision B changes, and of the start
-# registers that the copied cones read through clones of their own
-ECO_CHANGED := u_ports.u_formatter.out_data_q*
-ECO_CLONE   := u_port_boundary.*
-
-# The latches of report_code bits 11:2 are not cloned. Those bits stay 0 from
-# the first report on, since the engine's error codes are 1 and 2, and
-# sign-off's equivalence check pairs no clone of a constant latch: it left
-# the clones unmatched and 59 registers around them undecided.
-ECO_NO_CLONE := $(foreach bit,24 25 26 27 28 29 30 31 32 33,u_port_boundary.data_out[$(bit)]$$_DLATCH_N_)
+# Output ports whose cones revision B changes. No start register's cone
+# changes, so no start cell is removed.
+ECO_CHANGED :=
+ECO_PORTS   := out_data*
 ECO_PATCH   := $(RESULTS_DIR)/cones_patch.tcl
 
 # Sign-off's frozen exceptions, generated from the cells that the cones stage
@@ -386,7 +380,7 @@ eco-cones: base-route $(SYNTH_NETLIST) $(SRAM_LIB) $(SRAM_LEF)
 	@mkdir -p $(RESULTS_DIR)
 	python3 eco/cones.py --base $(BASE_SYNTH_NETLIST) --patched $(SYNTH_NETLIST) \
 	  --lib $(KIT_SLOW_LIB) --lib $(SRAM_LIB) $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') \
-	  $(foreach pattern,$(ECO_CLONE),--clone '$(pattern)') $(foreach name,$(ECO_NO_CLONE),--no-clone '$(name)') \
+	  $(foreach pattern,$(ECO_PORTS),--port '$(pattern)') \
 	  --out $(ECO_PATCH) --summary $(RESULTS_DIR)/cones_summary.txt
 	$(call run_stage,e1_cones,eco/cones.tcl,$(BASE_RESULTS_DIR)/11_final.sha256 $(SYNTH_NETLIST) eco/cones.py $(ECO_PATCH) eco/procs.tcl flow/corners.tcl)
 	python3 eco/frozen_except.py --check --removed $(RESULTS_DIR)/cones_removed.txt \

@@ -22,7 +22,8 @@ clock tree's branches reshaped, and one reviewer with no part in that change
 worked it through against the requirements (M1 to M7). The plan of
 revision B, the first functional ECO, was given with the requirements and
 the released design's documents and RTL to one reviewer with no part in it
-(E1 to E5). The table below gives each failing case, its severity, the fix
+(E1 to E5), and so was its second plan for the read path and the hand-off,
+with the earlier findings (E6 to E9). The table below gives each failing case, its severity, the fix
 in the specification and what covers it. The status of each cover is given
 in section 2.
 
@@ -405,15 +406,15 @@ in section 2.
      - Kept start cells force an override multiplexer after the old read
        cone of the output word, on the boundary latch to clk_io path that
        held 0.085 ns in run r16. A mux2_1 adds 0.32 to 0.41 ns there at ss.
-     - The read cone is replaced: its cells are removed and named in the
-       frozen table (specification, section 11.2). The start's latches still
-       left the copied cone at -0.39 ns, so it reads clones of them placed
-       beside it. Held in a port-side region during global placement, the
-       new cells overflowed the global routes, so the region sets only
-       their first places.
+     - The start's read cone and output word register stay. Revision B's
+       words reach out_data through a late word register and a select bit,
+       with one multiplexer between the output word register and the
+       start's port buffer (specification, section 11.2). The first plan,
+       which replaced the read cone with the patched netlist's deeper cone,
+       missed setup at ss by 0.157 ns in run r17.
      - Sign-off timing at ss in func mode and the crossing report on the
-       revision B database, with the worst port-side path of r16 and of
-       revision B in the record of run r17.
+       revision B database, with the worst port-side path and the late
+       word's worst path of r16, r17 and r18 in the record of run r18.
    * - E2
      - Serious
      - About 64 new clk_core sinks on existing leaves of at most 32 sinks,
@@ -450,11 +451,46 @@ in section 2.
      - Location stitching puts the new flops on one or two chains, and
        balancing by hand sends chains across the die.
      - The new flops go ahead of the nearest flop of their own tree, at most
-       24 to a chain: chains 0 to 3 take 15, 24, 24 and 18, and the chains
-       hold 790 to 814 flops. The rerouted chain nets count in
-       nets_rerouted.
+       24 to a chain. The rerouted chain nets count in nets_rerouted.
      - The scan shift simulation through every chain of the revision B
-       netlist, run r17.
+       netlist, runs r17 and r18.
+   * - E6
+     - Minor
+     - Hand-off budgets counted as plain numbers from each corner's mean
+       carry no derate, while sign-off counts from a register's derated
+       arrival. In run r16's shift mode the worst hold at every corner is a
+       port path, and it would move by about 5% of the scan_clk mean (0.19,
+       0.11 and 0.07 ns at ss, tt and ff), beyond the read-back's 0.020 ns.
+     - One hand-off constraint file per mode and corner, each counting from
+       the register nearest that corner's mean arrival, picked as sign-off
+       picks it in its session of that corner.
+     - make handoff read-back and model check at both levels, both modes,
+       all three corners, run r18.
+   * - E7
+     - Minor
+     - A multiplexer in place of the out_data port buffers leaves switching
+       ports without a buffer, and the frozen table allows removing only
+       cells of replaced cones, of which there are none.
+     - The multiplexer goes between the output word register and the
+       start's port buffer, and no start cell is removed.
+     - ECO sign-off, electrical and frozen checks, run r18.
+   * - E8
+     - Minor
+     - The formatter's load condition carries report_pending from its
+       boundary latch, so the new enable pins would hang on a start latch
+       600 um away, on a half-cycle path.
+     - The late word and its select bit load whenever the port is free,
+       from full-cycle terms only.
+     - Testbench: replies of 0x00, 0x26 and 0x27 with out_ready low and a
+       report pending. ECO setup at ss on the new endpoints, run r18.
+   * - E9
+     - Minor
+     - The held upper half kept as a term of the register file's 0x27 word
+       changes the output word register's cone, so equivalence cannot pair
+       it with the start's and the cone must be replaced again.
+     - The held half feeds only the late word's 0x27 input, and the register
+       file's 0x27 word stays 0.
+     - ECO equivalence with no replaced cone, frozen check, run r18.
 
 2. Status
 =========

@@ -634,25 +634,46 @@ drives ``list_complete`` in the cycle in which it sets ``list_valid``, which
 is the cycle of the last scan entry's ``scan_done`` with no abort taken. In
 that cycle the accumulator is copied into the held sum on the free-running
 clk_core, because the search unit's gate is closed by then. The held sum
-reaches the register file through 32 more port boundary latches, which take
-bits 154:123 of the boundary so that the latches of revision A keep their
-bits. The report formatter tells the register file when a READ reply fetches
-a word and whether it is the reply's last, so that the register file can
-hold the upper half for a two-word READ.
+reaches the port side through 32 more port boundary latches, which take bits
+154:123 of the boundary so that the latches of revision A keep their bits.
+
+11.2 Read path
+--------------
+
+The register file and the output word register ``out_data_q`` are those of
+revision A. For 0x00, 0x26 and 0x27 the register file still returns 0xAC01,
+0 and 0, so the read cone of ``out_data_q`` is unchanged, and the words of
+revision B reach out_data through a late word register of their own. Its
+select bit is set when a reply word (packet state READ_REPLY) of 0x00, 0x26
+or 0x27 is loaded and cleared at every other load, and out_data is the late
+word while it is set, else ``out_data_q``. out_valid and out_last come
+straight from their registers, as before.
+
+The late word and its select bit load whenever the port is free (out_valid
+low or out_ready high), so they change only with ``out_data_q`` and hold
+while the port stalls. They load from full-cycle terms only. The formatter's
+own load condition is not used, because it carries the engine's
+report_pending from its boundary latch (design review, E8). The held upper
+half of a two-word READ feeds only the late word (E9). The sum's path from
+its boundary latches to the late word has half a clk_core cycle and passes at
+most three gates, and out_data passes one multiplexer after its registers
+within the output budget of 25.3 ns.
 
 The new registers are listed below.
 
-==================================  =====  ================  ==========================================
-Register                            Bits   Clock             Function
-==================================  =====  ================  ==========================================
-``u_search.scan_sum``               32     clk_core, gated   Accumulator of the candidate scan
-``u_search.surface_sum``            32     clk_core          Held sum, loaded with ``list_valid``
-``u_port_boundary.data_out``        32     clk_core latch    Bits 154:123, the held sum toward clk_io
-``u_registers.sum_upper_q``         16     clk_io            Upper half held at a SURFACE_SUM_0 fetch
-``u_registers.sum_upper_held_q``    1      clk_io            The next fetch reads the held half
-==================================  =====  ================  ==========================================
+===================================  =====  ================  ==========================================
+Register                             Bits   Clock             Function
+===================================  =====  ================  ==========================================
+``u_search.scan_sum``                32     clk_core, gated   Accumulator of the candidate scan
+``u_search.surface_sum``             32     clk_core          Held sum, loaded with ``list_valid``
+``u_port_boundary.data_out``         32     clk_core latch    Bits 154:123, the held sum toward clk_io
+``u_formatter.sum_upper_q``          16     clk_io            Upper half held at a SURFACE_SUM_0 fetch
+``u_formatter.sum_upper_held_q``     1      clk_io            The next fetch reads the held half
+``u_formatter.late_word_q``          16     clk_io            Revision B's word of the reply
+``u_formatter.late_select_q``        1      clk_io            out_data takes the late word
+===================================  =====  ================  ==========================================
 
-11.2 ECO on release 1.1
+11.3 ECO on release 1.1
 -----------------------
 
 Revision B is made as an ECO on the routed database of release 1.1, whose
@@ -665,12 +686,10 @@ last two are the base's own stages, run again on the revision B database.
 Stage        Action
 ===========  ====================================================================
 Synthesis    The patched RTL, with the base's synthesis script and constraints
-e1_cones     Fan-in cones of the new registers and of the output word register
-             ``out_data_q``, whose read cone changes, copied from the patched
-             netlist; the boundary latches that the copied read cone reads are
-             cloned; the old cone's cells and diodes removed
-e2_place     New cells placed among the locked start cells, then repaired on
-             placement estimates
+e1_cones     Fan-in cones of the new registers and of the out_data ports copied
+             from the patched netlist; every start cell kept
+e2_place     New cells legalized at the mean place of their connections among
+             the locked start cells, then repaired on placement estimates
 e3_clock     New sinks on new leaf cells, fed from the parent nets of the leaves
              nearest to them
 e4_scan      New scan flops stitched into the chains beside them
@@ -680,51 +699,42 @@ e4_scan      New scan flops stitched into the chains beside them
 11_final     The base's final stage
 ===========  ====================================================================
 
-The read cone of the output word register is replaced, not overridden,
-because an override multiplexer after the old cone would lie on the
-block's worst flip-flop path (design review, E1). Its cells are removed and
-named in the frozen table of the ECO's sign-off. Synthesis of the patched
-RTL rebuilds the logic of the whole block, so registers keep their names and
-the changed registers are named in the flow. Sign-off's equivalence check of
-the final netlist against the patched netlist proves that choice.
+Synthesis of the patched RTL rebuilds the logic of the whole block, but
+registers keep their names, so the new registers are found by name. No start
+register's cone changes, and sign-off's equivalence check of the final
+netlist against the patched netlist pairs every start register with its
+patched twin. The out_data ports' cones are copied too. Their multiplexers
+go between ``out_data_q`` and the start's buffers ahead of each port, at the
+first of those buffers whose input also feeds the register's hold path or
+the next flop of its scan chain, so that those loads keep the register's
+value. No start cell is removed (design review, E7), so the frozen table of
+the ECO's sign-off has no exceptions.
 
-The start's boundary latches stay where they are, about 600 um from the
-port unit, and cannot be resized in place. On run r16 the read path from
-them held 0.085 ns, and the copied read cone, which is deeper, left them at
--0.39 ns. The copied cone therefore reads clones of the latches, placed
-beside it. The path still misses setup at ss_100C_1v60 in revision B, by
-the figure that the record of run r17 gives, because the copied cone is
-deeper and the clones' new leaves are padded for clk_core skew. The latches of report_code bits 11:2 are not cloned, because
-those bits stay 0 from the first report on and the equivalence check pairs
-no clone of a constant latch.
+The new sinks, 130 in all, go on new leaves of at most 24 sinks (three
+quarters of a full leaf), so that the start's leaves keep their loads and
+slews. No parent net takes more than two new leaves. The 98 new scan flops
+go ahead of the nearest flop of their own clock tree whose predecessor is of
+that tree too, so that no lockup latch is needed, and no chain takes more
+than 24 of them, so that the longest chain, and the shift time, grows by 24
+flops (3%).
 
-The new sinks, 224 in all with the clones, go on new leaves of at most 24
-sinks (three quarters of a full leaf), so that the start's leaves keep their
-loads and slews. No parent net takes more than two new leaves. The 81 new
-scan flops go ahead of the nearest flop of their own clock tree whose
-predecessor is of that tree too, so that no lockup latch is needed, and no
-chain takes more than 24 of them, so that the longest chain, and the shift
-time, grows by at most 3%.
-
-11.3 Targets of the ECO
+11.4 Targets of the ECO
 -----------------------
 
 The ECO's sign-off takes the base's limits and adds goals on the size of the
-change, derived from the patch. The patched netlist's cones hold 739 gates,
-with 113 new registers and 111 cloned latches, 963 cells in all. Their
-cells drive 964 new nets and read 459 nets of the start, 16 register inputs
-are rewired, the new leaves and their parents take about 30 clock nets, and
-the 81 new scan flops touch three nets each. The patch so changes about
-1,710 nets.
+change, derived from the patch. The patched netlist's cones hold 379 gates
+and 130 new registers, 509 cells in all. Their cells drive 511 new nets and
+read 85 nets of the start, 16 inputs of port buffers move onto the new
+cones, the new leaves and their parents take about 16 clock nets, and the 98
+new scan flops touch three nets each. The patch so changes about 920 nets.
 
 ==============  =======================================================================
 Figure          Bound and reason
 ==============  =======================================================================
-cells_added     At most 1,926, twice the patch: its own cells, and as many again for
+cells_added     At most 1,018, twice the patch: its own cells, and as many again for
                 repair buffers, clock leaves and hold buffers
-cells_removed   At most 739, the patch's gates: the old read cone is no larger than
-                the new one, which adds two addresses
-nets_rerouted   At most 5,130, three times the patch's nets: its own, and twice as
+cells_removed   At most 0: no start register's cone is replaced
+nets_rerouted   At most 2,760, three times the patch's nets: its own, and twice as
                 many for the nets of repair buffers and of neighbours that the router
                 routes again
 ==============  =======================================================================

@@ -80,6 +80,33 @@ set roots {
 set group_size   [expr {$leaf_sinks * 3 / 4}]
 set parent_limit 2
 
+# A parent net whose leaves clock a port boundary latch takes no new leaf.
+# The latches launch the half-cycle paths into clk_io, and two new leaves
+# on such a parent made them 0.18 ns later, which took the start's read
+# path from 0.08 to -0.14 ns on the route stage's extraction (run r18).
+set kept_sinks u_port_boundary.*
+
+proc clocks_kept_sink {net} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match $::kept_sinks [$inst getName]]} {
+        return 1
+      }
+      if {![tree_cell $inst] && ![dict exists $::delay_cells [[$inst getMaster] getName]]} continue
+      set output [cell_output $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc distance {a b} {
   lassign $a ax ay
   lassign $b bx by
@@ -99,10 +126,25 @@ foreach {root pin} $roots {
     }
   }
   if {[llength $sinks] == 0} continue
-  set leaves [tree_leaves $root_net]
+  set leaves {}
+  set kept_parents [dict create]
+  foreach leaf [tree_leaves $root_net] {
+    set parent [lindex $leaf 2]
+    if {![dict exists $kept_parents [$parent getName]]} {
+      dict set kept_parents [$parent getName] [clocks_kept_sink $parent]
+    }
+    if {![dict get $kept_parents [$parent getName]]} {
+      lappend leaves $leaf
+    }
+  }
   if {[llength $leaves] == 0} {
     error "ECO clock: no leaf below $root"
   }
+  set kept 0
+  dict for {name flag} $kept_parents {
+    incr kept $flag
+  }
+  puts "ECO clock: $kept parent nets below $root clock port boundary latches and take no new leaf"
 
   # Groups from the west, each the sinks nearest to its first
   set sinks [lsort -integer -index {1 0} $sinks]

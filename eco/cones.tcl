@@ -86,6 +86,7 @@ proc source_net {kind args} {
 
 set added_cells {}
 set rewired_nets {}
+set ported {}
 
 # New registers are scan flops from the start; the latches have no twin
 proc eco_register {name master} {
@@ -138,12 +139,6 @@ proc eco_rewire {name pin args} {
   }
 }
 
-source $results_dir/cones_patch.tcl
-
-# =============================================================================
-# Dead gates
-# =============================================================================
-
 # A net that only antenna diodes load drives nothing
 proc net_loads {net} {
   set loads 0
@@ -154,6 +149,57 @@ proc net_loads {net} {
   }
   return [expr {$loads + [llength [$net getBTerms]]}]
 }
+
+# The start's buffers and inverters ahead of the port stay. Walking back
+# from the port, the first of them whose input net also feeds other loads
+# (the register's own hold path, the next flop of its scan chain) takes the
+# new cone in place of that net, so those loads keep the register's value.
+proc eco_port {name args} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "ECO cones: no port $name"
+  }
+  set net [$bterm getNet]
+  set inverted 0
+  set chain {}
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "ECO cones: no driver on the way back from port $name"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      error "ECO cones: port $name reaches [$inst getName] through no buffer"
+    }
+    if {![regexp {__(buf|clkbuf|bufbuf|inv|clkinv|clkinvlp|bufinv)_\d+$} $master -> kind]} {
+      error "ECO cones: $master [$inst getName] lies between port $name and its register"
+    }
+    if {[string match *inv* $kind]} {
+      set inverted [expr {!$inverted}]
+    }
+    lappend chain [$inst getName]
+    set iterm [find_iterm $inst A]
+    set net [$iterm getNet]
+    if {[net_loads $net] > 1 || [[[[$net getFirstOutput] getInst] getMaster] isSequential]} break
+  }
+  if {$inverted} {
+    error "ECO cones: the buffers of port $name after its branch point invert ([join $chain {, }])"
+  }
+  $iterm disconnect
+  set new [source_net {*}$args]
+  $iterm connect $new
+  mark_changed $new
+  mark_changed $net
+  lappend ::ported $name
+  puts "ECO cones: port $name from [lindex $chain end] on, through [join [lreverse $chain] {, }]"
+}
+
+source $results_dir/cones_patch.tcl
+
+# =============================================================================
+# Dead gates
+# =============================================================================
 
 # From the nets that the rewired pins left, every cell whose outputs drive
 # nothing is removed, with the diodes on its nets, and so on back
@@ -233,7 +279,7 @@ foreach cell $removed {
 }
 close $channel
 
-# Start registers whose every load the copied cones took over, clones aside
+# Start registers whose every load the copied cones took over
 set unloaded 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [dict exists $added_names [$inst getName]]} continue
@@ -250,6 +296,6 @@ foreach inst [$block getInsts] {
 puts "ECO cones: $unloaded start registers left without a load"
 
 set rewired [llength $rewired_nets]
-puts "ECO cones: [llength $added_cells] cells added, $rewired register pins rewired, [llength $removed] cells removed, $kept start cells held"
+puts "ECO cones: [llength $added_cells] cells added, $rewired register pins and [llength $ported] port buffers rewired, [llength $removed] cells removed, $kept start cells held"
 
 write_db $results_dir/e1_cones.odb

@@ -24,11 +24,9 @@ set pull_pin_limit 40
 set pull_rounds 60
 
 # Setup slack that repair keeps in hand on placement estimates. These read
-# the read cone's worst path 0.27 ns better than extraction after routing,
-# and the padding of the new leaves in the base's ECO stage takes more from
-# the boundary latch clones' half cycle. Of the margins tried (0.3 to 1.0
-# ns), 0.45 ns gave the best routed slack whose layout the base's ECO stage
-# left without open nets (run record r17).
+# the port side's half-cycle paths up to 0.27 ns better than extraction
+# after routing, and the base's ECO stage pads the new leaves, so repair
+# aims above that (run records r17 and r18).
 set eco_place_setup_margin 0.45
 
 # =============================================================================
@@ -49,13 +47,13 @@ foreach inst [$block getInsts] {
 # Search side: the surface sum accumulator with its adder, on the search
 # unit's gated clock, beside the candidate scan whose entries it adds.
 # Port side: the other new cells in the fan-in of the port unit's registers,
-# through the new boundary latches to the held sum. The read path from the
-# latches is the block's worst flip-flop path, so they stand beside their
-# loads, and the held sum beside them, so that the long wire from the search
-# unit is a full clk_core cycle from register to register. Each region is
-# the box of the named start cells, grown by the flow's reach for port
-# logic, and a cell belongs to the first region that takes it. The pull
-# placement below keeps each cell in its region.
+# through the new boundary latches to the held sum. The latches stand beside
+# their loads, whose paths have half a clk_core cycle, and the held sum
+# beside them, so that the long wire from the search unit is a full clk_core
+# cycle from register to register. Each region is the box of the named start
+# cells, grown by the flow's reach for port logic, and a cell belongs to the
+# first region that takes it. The pull placement below keeps each cell in
+# its region.
 set regions {
   search_side {seeds {u_search.scan_sum*}           box {u_search.entry* u_search.u_list.*}}
   port_side   {seeds {u_ports.* u_search.surface_sum*} box {u_ports.u_formatter.* u_ports.u_registers.*}}
@@ -261,16 +259,10 @@ proc legalize {} {
   detailed_placement
 }
 
-# The pull places give the start of a global placement that spreads the new
-# cells into the free rows near them, around the locked start cells. Held
-# in the port-side region while it ran, the port-side cells overflowed the
-# global routes there (10,648 tracks, up to 341% near 925, 1421 um), so the
-# regions set only the pull places.
-global_placement \
-  -incremental \
-  -routability_driven \
-  -density $place_density \
-  -keep_resize_below_overflow 0
+# The new cells are legalized from their pull places. A global placement
+# among the locked start cells spread them into free rows up to 1,000 um
+# away, and held in the port-side region while it ran, the port-side cells
+# overflowed the global routes there (run record r17).
 legalize
 
 # Repair of the new cells and nets on placement estimates. The start cells
@@ -294,6 +286,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -scenes $slow_corner -through [get_pins -of_objects [get_cells eco1_*]] \
   -group_path_count 10 -fields {slew capacitance fanout} > $reports_dir/eco1_place_setup.rpt
 report_worst_slack -max
+report_port_paths placement
 
 set moves {}
 dict for {name place} $position {

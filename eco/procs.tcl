@@ -81,3 +81,24 @@ proc room_for {inst width} {
   }
   return 1
 }
+
+# Worst setup paths of revision B's port side at the slow corner: from the
+# port boundary latches into the port unit, into the late word and the held
+# upper half, and out at out_data
+proc report_port_paths {tag} {
+  set groups [list \
+    port_side [list -from [get_cells u_port_boundary.*] -to [get_cells u_ports.*]] \
+    late_word [list -to [get_cells {u_ports.u_formatter.late_* u_ports.u_formatter.sum_upper*}]] \
+    out_data  [list -to [get_ports out_data*]]]
+  foreach {group options} $groups {
+    set file $::reports_dir/eco1_${tag}_$group.rpt
+    report_checks -path_delay max -scenes $::slow_corner {*}$options -fields {slew capacitance fanout} > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+      error "ECO $tag: no path in $file"
+    }
+    puts [format "ECO %s: worst %-9s setup slack %7.3f ns at %s" $tag $group $slack $::slow_corner]
+  }
+}

@@ -66,6 +66,10 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
+# Timing on global routes, before detailed routing
+estimate_parasitics -global_routing
+report_port_paths global_route
+
 # =============================================================================
 # Antennas and detailed route
 # =============================================================================
@@ -150,6 +154,7 @@ proc next_size {master} {
 }
 
 extract_slow slew
+report_port_paths routed
 set slew_report $reports_dir/eco1_slew.rpt
 report_check_types -max_slew -violators -scenes $slow_corner > $slew_report
 set drivers [dict create]

@@ -126,16 +126,16 @@ output_ns = [0.0, 10.0]
 # Size of the ECO
 # ==============================================================================
 
-# Derived from the patch (specification, section 11.3): 963 cells, 739 of
-# them gates, and 1,710 nets
+# Derived from the patch (specification, section 11.4): 509 cells, no start
+# cell removed, and about 920 nets
 [[goal]]
 figure = "cells_added"
-max    = 1926
+max    = 1018
 
 [[goal]]
 figure = "cells_removed"
-max    = 739
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5130
+max    = 2760
