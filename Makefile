@@ -51,7 +51,7 @@ endif
 
 # Targets of one level only
 BASE_ONLY := floorplan pdn scan-swap global-place scan-stitch detail-place place cts global-route detail-route \
-             ci ci-flow test-floorplan-check signoff-early picture bench-4state bench-sweeps equivalence
+             ci ci-flow test-floorplan-check signoff-early picture equivalence
 ECO_ONLY  := base-route eco-cones eco-place eco-clock eco-scan eco-route eco-frozen
 
 ifeq ($(LEVEL),$(DESIGN))
@@ -648,14 +648,19 @@ signoff:
 # =============================================================================
 
 # Every run of the testbench, as design.json lists them, in the four-state
-# simulator with the kit cell models, from an unknown start
+# simulator with the kit cell models, from an unknown start. Revision B runs
+# its patched RTL and bench, whose runs are the same.
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+ifeq ($(LEVEL),$(ECO_LEVEL))
+bench-4state: $(ECO_SRC).sha256
+endif
 
 .PHONY: bench-4state
 bench-4state:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(call simulate,psyllid_acq_tb,$(SIM_DIR)/bench_$$run.log,$(RTL_FILES) tb/psyllid_acq_tb.sv +test=$$run +period_ns=11.111); \
+	  $(call simulate,psyllid_acq_tb,$(SIM_DIR)/bench_$$run.log,$(LEVEL_RTL_FILES) $(BENCH_DIR)/psyllid_acq_tb.sv +test=$$run +period_ns=11.111); \
 	  if grep -qx 'BENCH PASS' $(SIM_DIR)/bench_$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/bench_$$run.log; then \
 	    echo "bench-4state: $$run passed"; \
 	  else \
@@ -670,18 +675,32 @@ bench-4state:
 # Runs of the testbench that sign-off does not draw, each in its own process:
 # the reset sweeps over the crossings, and run reset_min from random start
 # states (seeds 1 to 4) and from all ones. A run passes only on BENCH PASS
-# without BENCH FAIL, so a crash, a time-out or a missing log fails.
+# without BENCH FAIL, so a crash, a time-out or a missing log fails. Each
+# level builds in its own folder, revision B from its patched RTL and bench.
+ifeq ($(LEVEL),$(DESIGN))
 SWEEP_DIR     := build/sweeps
+else
+SWEEP_DIR     := build/sweeps_eco1
+endif
 SWEEP_BIN     := $(SWEEP_DIR)/obj/bench
 SWEEP_JOBS    := 4
 SWEEP_TIMEOUT := 900
 SWEEP_RUNS    := macro_engine macro_both handover_engine handover_port handover_both \
                  words_both words_phase words_port clears start_wait
 SWEEP_STARTS  := rand_1 rand_2 rand_3 rand_4 ones
-SWEEP_SOURCES := tb/cell_models.sv sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(RTL_FILES) tb/psyllid_acq_tb.sv
+SWEEP_SOURCES := $(BENCH_DIR)/cell_models.sv sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(LEVEL_RTL_FILES) \
+                 $(BENCH_DIR)/psyllid_acq_tb.sv
 SWEEP_FLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-                 -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -Itb +define+BENCH_SWEEPS \
+                 -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -I$(BENCH_DIR) +define+BENCH_SWEEPS \
                  --output-groups 4 --output-split-cfuncs 1000 --top-module psyllid_acq_tb
+
+# The patched copy has no rules of its own. Its stamp is rewritten only when
+# the copy changes, so revision B rebuilds on the stamp alone.
+ifeq ($(LEVEL),$(DESIGN))
+SWEEP_INPUTS  := $(SWEEP_SOURCES) $(BENCH_DIR)/sweep_runs.svh
+else
+SWEEP_INPUTS  := $(ECO_SRC).sha256
+endif
 
 # Plusargs of each run
 sweep_args = $(if $(filter rand_%,$(1)),+test=reset_min +verilator+rand+reset+2 +verilator+seed+$(patsubst rand_%,%,$(1)),$(if $(filter ones,$(1)),+test=reset_min +verilator+rand+reset+1 +verilator+seed+1,+test=$(1) +verilator+seed+1)) +period_ns=11.111
@@ -703,7 +722,7 @@ bench-sweeps: $(SWEEP_BIN)
 	  fi; \
 	done; exit $$failed
 
-$(SWEEP_BIN): $(SWEEP_SOURCES) tb/sweep_runs.svh
+$(SWEEP_BIN): $(SWEEP_INPUTS)
 	@mkdir -p $(SWEEP_DIR)
 	verilator $(SWEEP_FLAGS) --Mdir $(SWEEP_DIR)/obj --cc --main --exe -o bench $(SWEEP_SOURCES) \
 	  > $(SWEEP_DIR)/build.log 2>&1 || { tail -n 30 $(SWEEP_DIR)/build.log; exit 1; }

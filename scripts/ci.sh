@@ -59,18 +59,20 @@ mkdir -p build/ci
 # Python packages of the model's self-checks
 python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet pytest
 
-step model       python3 -m pytest -q -p no:cacheprovider model
-step bench       signoff_step build/ci/bench.log signoff/psyllid_acq.toml \
-                 --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
-step bench-eco1  eco_bench
-step sweeps      make bench-sweeps
-step four-state  make bench-4state
-step flow        make ci-flow
-step floorplan   make test-floorplan-check
-step equivalence make equivalence NETLIST=build/psyllid_acq/placed.v
-step early       signoff_step build/ci/early.log signoff/psyllid_acq.toml \
-                 --early build/psyllid_acq/placed.def -j 8 --out build/signoff/ci_early
-step early-eco1  eco_early
+step model            python3 -m pytest -q -p no:cacheprovider model
+step bench            signoff_step build/ci/bench.log signoff/psyllid_acq.toml \
+                      --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+step bench-eco1       eco_bench
+step sweeps           make bench-sweeps
+step sweeps-eco1      make LEVEL=psyllid_acq_eco1 bench-sweeps
+step four-state       make bench-4state
+step four-state-eco1  make LEVEL=psyllid_acq_eco1 bench-4state
+step flow             make ci-flow
+step floorplan        make test-floorplan-check
+step equivalence      make equivalence NETLIST=build/psyllid_acq/placed.v
+step early            signoff_step build/ci/early.log signoff/psyllid_acq.toml \
+                      --early build/psyllid_acq/placed.def -j 8 --out build/signoff/ci_early
+step early-eco1       eco_early
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
