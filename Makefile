@@ -717,7 +717,9 @@ $(SWEEP_BIN): $(SWEEP_SOURCES) tb/sweep_runs.svh
 # Views for chip integration, written from the routed database and from
 # sign-off's own parasitics of the same layout. Each corner and mode is timed
 # in a session of its own, every view is read back, and the timing models
-# are timed in a wrapper against the flat block.
+# are timed in a wrapper against the flat block. Each mode and corner gets
+# constraints of its own, with the reference registers that its session
+# took, as sign-off takes them at that corner.
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
@@ -784,9 +786,10 @@ handoff-check:
 
 # Run after make handoff. The model that the timer writes, before its check
 # margins are written again with the derates, must fail the model check at
-# ss, and the layout tool's own parasitics must fail the read-back against
-# sign-off at tt. The model that the layout tool writes on its own
-# parasitics passes the model check, which is a listed miss.
+# ss, the layout tool's own parasitics must fail the read-back against
+# sign-off at tt, and the shift constraints of ff must fail the read-back at
+# ss on their reference pin. The model that the layout tool writes on its
+# own parasitics passes the model check, which is a listed miss.
 HANDOFF_TEST := $(HANDOFF_DIR)/test
 
 # $(call handoff_fails,CASE,LOG,COMMAND,PATTERN,WHAT)
@@ -814,6 +817,10 @@ test-handoff:
 	  HANDOFF_PART=netlist HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=func \
 	  HANDOFF_SPEF=$(HANDOFF_TEST)/extracted.tt_025C_1v80.spef \
 	  $(HANDOFF_READ),^FAIL  Timing func at tt_025C_1v80: worst setup slack,the layout tool's own parasitics)
+	$(call handoff_fails,other_corner,$(HANDOFF_TEST)/other_corner.log,\
+	  HANDOFF_PART=netlist HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=shift \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN).shift.ff_n40C_1v95.sdc \
+	  $(HANDOFF_READ),^FAIL  SDC shift at ss_100C_1v60 counts the scan_clk budgets from,the reference pin of another corner)
 	@HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODEL=$(HANDOFF_TEST)/extracted.tt_025C_1v80.lib \
 	  $(HANDOFF_TIMER) scripts/handoff_model_check.tcl > $(HANDOFF_TEST)/extracted_model.log 2>&1; \
 	if [ $$? -ne 0 ]; then \

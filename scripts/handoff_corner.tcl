@@ -29,10 +29,6 @@ if {$budgets ni {reference mean}} {
 }
 set tag [expr {$budgets eq "mean" ? "$mode.$corner.mean" : "$mode.$corner"}]
 
-# Port drivers apart
-# handoff_model.tcl writes the timing model from the constraints without
-# the port drivers. The arrivals here are measured with them, as sign-off
-# reads the constraints.
 file mkdir $work_dir
 set source_channel [open $mode_sdc]
 set source_lines [split [read $source_channel] \n]
@@ -55,6 +51,7 @@ foreach command [split $sdc_text \n] {
     dict set divisors $clock_name $divisor
   }
 }
+
 # Budgets from the mean
 # Each budget clock's mean arrival goes into the budget words, added to an
 # input delay and taken from an output delay, so that every budget counts
@@ -100,15 +97,18 @@ if {$budgets eq "mean"} {
   set source_lines $mean_lines
 }
 
-set view_lines   {}
-set driver_lines {}
+# Port drivers apart
+# handoff_model.tcl writes the timing model from the constraints without
+# the port drivers. This session reads them whole, drivers in place, as
+# sign-off reads them, because the driver of the clock port moves every
+# arrival from which at_mean_arrival picks its register.
+set view_lines    {}
 set budget_clocks {}
 foreach line $source_lines {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     if {[string index $line end] eq "\\"} {
       error "handoff: $mode_sdc continues a set_driving_cell line, which cannot be set apart"
     }
-    lappend driver_lines $line
   } else {
     lappend view_lines $line
   }
@@ -119,11 +119,16 @@ foreach line $source_lines {
   }
 }
 
-set view_sdc   $work_dir/$tag.view.sdc
-set driver_sdc $work_dir/$tag.drivers.sdc
-foreach {file_name lines} [list $view_sdc $view_lines $driver_sdc $driver_lines] {
-  set channel [open $file_name w]
-  puts $channel [join $lines \n]
+set view_sdc $work_dir/$tag.view.sdc
+set channel [open $view_sdc w]
+puts $channel [join $view_lines \n]
+close $channel
+
+set session_sdc $mode_sdc
+if {$budgets eq "mean"} {
+  set session_sdc $work_dir/$tag.sdc
+  set channel [open $session_sdc w]
+  puts $channel [join $source_lines \n]
   close $channel
 }
 
@@ -170,7 +175,7 @@ if {![file isfile $spef_file] || [file size $spef_file] == 0} {
 read_spef $spef_file
 
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $session_sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
@@ -178,6 +183,41 @@ foreach clock [all_clocks] {
 }
 
 read_spef $spef_file
+
+# =============================================================================
+# Reference registers
+# =============================================================================
+
+# The pin that at_mean_arrival gave each budget clock while the constraints
+# were read, as the timer holds it on the port delays
+set references {}
+if {$budgets eq "reference"} {
+  set timer_sdc $work_dir/$tag.timer.sdc
+  write_sdc -no_timestamp $timer_sdc
+  set channel [open $timer_sdc]
+  set timer_lines [split [read $channel] \n]
+  close $channel
+  set pins {}
+  foreach line $timer_lines {
+    if {![regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{([^\}]+)\}\]} $line -> direction clock_name]
+        || $clock_name ni $budget_clocks} {
+      continue
+    }
+    if {![regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      error "handoff: a budget on $clock_name counts from no register at $corner: $line"
+    }
+    dict set pins $clock_name $pin 1
+  }
+  foreach clock_name $budget_clocks {
+    if {![dict exists $pins $clock_name]} {
+      error "handoff: no port delay counts from $clock_name at $corner"
+    }
+    if {[dict size [dict get $pins $clock_name]] != 1} {
+      error "handoff: the budgets of $clock_name count from several registers at $corner: [dict keys [dict get $pins $clock_name]]"
+    }
+    dict set references $clock_name [lindex [dict keys [dict get $pins $clock_name]] 0]
+  }
+}
 
 # Annotation
 # Every driver must be annotated. A driver may stay without parasitics only
@@ -226,11 +266,8 @@ if {$mode eq "func" && $budgets eq "reference"} {
 # Clock arrivals
 # =============================================================================
 
-read_sdc $driver_sdc
-read_spef $spef_file
-
-# Rising-edge arrival at every register clock pin of each budget clock,
-# midway between early and late, as the mean of the port budgets takes it
+# Mean arrival of each budget clock, and the reference pin with its
+# rising-edge arrival midway between early and late
 set arrivals {}
 if {$budgets eq "mean"} {
   set arrivals $measured
@@ -238,24 +275,17 @@ if {$budgets eq "mean"} {
 }
 foreach clock_name $budget_clocks {
   set mean [mean_clock_arrival $clock_name]
-  set latencies {}
-  foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
-      continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-      continue
-    }
-    dict set latencies [get_full_name $pin] [expr {($early + $late) / 2.0}]
+  set pin_name [dict get $references $clock_name]
+  set pin [get_pins $pin_name]
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "handoff: $clock_name does not reach its reference pin $pin_name at $corner"
   }
-  if {[dict size $latencies] == 0} {
-    error "handoff: $clock_name reaches no register at $corner"
-  }
-  dict set arrivals $clock_name [dict create mean $mean latencies $latencies]
-  puts [format "Hand-off: %-9s %s mean arrival %.4f ns over %d registers" \
-    $clock_name $corner $mean [dict size $latencies]]
+  set offset [expr {($early + $late) / 2.0 - $mean}]
+  dict set arrivals $clock_name [dict create mean $mean reference $pin_name offset $offset]
+  puts [format "Hand-off: %-5s %-9s %s mean arrival %.4f ns, reference %s %+.4f ns" \
+    $mode $clock_name $corner $mean $pin_name $offset]
 }
 
 if {$budgets eq "reference"} {

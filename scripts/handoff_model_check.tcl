@@ -9,7 +9,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set work_dir    $handoff_dir/work
 set corner      $::env(HANDOFF_CORNER)
 set model_file  [expr {[info exists ::env(HANDOFF_MODEL)] ? $::env(HANDOFF_MODEL) : "$handoff_dir/$design_name.$corner.lib"}]
-set sdc_file    $handoff_dir/$design_name.func.sdc
+set sdc_file    $handoff_dir/$design_name.func.$corner.sdc
 set flat_file   $work_dir/flat.func.$corner.tcl
 set mean_file   $work_dir/flat.func.$corner.mean.tcl
 set signoff_file $work_dir/signoff.tcl
@@ -258,6 +258,16 @@ set latest_mean [tcl::mathfunc::max {*}[dict values [dict get $flat means]]]
 set mean_tolerance [expr {$derate_spread * $latest_mean + $reference_tolerance}]
 puts [format "NOTE  model %s clock slew at the pin %.3f ns, tolerance %.3f ns against the mean, %.3f ns from the mean to sign-off" \
   $corner $clock_slew $model_tolerance $mean_tolerance]
+
+# The nearest register of a tree may lie further from the mean than the
+# tolerance allows for it, which is noted
+dict for {clock_name values} $arrivals {
+  set offset [dict get $values offset]
+  if {abs($offset) > $reference_tolerance} {
+    puts [format "NOTE  model %s %s reference pin %+.4f ns from the mean, beyond the %.3f ns allowed for it" \
+      $corner $clock_name $offset $reference_tolerance]
+  }
+}
 
 dict for {ports values} [dict get $flat groups] {
   set direction [dict get $values direction]

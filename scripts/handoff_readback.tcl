@@ -189,14 +189,23 @@ if {$part eq "abstract"} {
 set corner $::env(HANDOFF_CORNER)
 set mode   $::env(HANDOFF_MODE)
 set spef_name $design_name.$corner.spef
-set sdc_name  $design_name.$mode.sdc
+set sdc_name  $design_name.$mode.$corner.sdc
 require_views [list $design_name.v $spef_name $sdc_name work/signoff.tcl]
 
-# HANDOFF_SPEF names other parasitics to read in place of the view, so
-# that a test can show the timing below failing on them
+# HANDOFF_SPEF and HANDOFF_SDC name other parasitics or constraints to read
+# in place of the views, so that a test can show the checks below failing
+# on them
 set spef_file $handoff_dir/$spef_name
 if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
   set spef_file $::env(HANDOFF_SPEF)
+}
+set sdc_file $handoff_dir/$sdc_name
+if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
+  set sdc_file $::env(HANDOFF_SDC)
+  if {![file isfile $sdc_file] || [file size $sdc_file] == 0} {
+    verdict 0 "$sdc_file is missing or empty"
+    finish
+  }
 }
 
 # Netlist on the kit views
@@ -251,27 +260,47 @@ verdict [expr {$partial == 0 && $loaded == 0 && $unresolved == 0}] \
 
 # Constraints
 # The hand-off file must stand alone, so it may source nothing.
-set channel [open $handoff_dir/$sdc_name]
+set channel [open $sdc_file]
 set sdc_text [read $channel]
 close $channel
-verdict [expr {![regexp -line {^\s*source\s} $sdc_text]}] "SDC $mode sources no other file"
-read_view "SDC $mode" {read_sdc $handoff_dir/$sdc_name}
+verdict [expr {![regexp -line {^\s*source\s} $sdc_text]}] "SDC $mode at $corner sources no other file"
+read_view "SDC $mode at $corner" {read_sdc $sdc_file}
 set clock_names [lsort [lmap clock [all_clocks] {get_name $clock}]]
-verdict [expr {[llength $clock_names] > 0}] "SDC $mode reads with the clocks $clock_names"
+verdict [expr {[llength $clock_names] > 0}] "SDC $mode at $corner reads with the clocks $clock_names"
+
+set channel [open $handoff_dir/work/signoff.tcl]
+set signoff [dict get [read $channel] $mode $corner]
+close $channel
+
+# Reference pins
+# Every budget must count from the register that sign-off counted it from
+# at this corner, because another register has another arrival and derate.
+set references {}
+foreach {match clock_name pin} [regexp -all -inline -- {-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^\}]+)\}\]} $sdc_text] {
+  dict set references $clock_name $pin 1
+}
+dict for {clock_name pin} [dict get $signoff references] {
+  set ours "no pin"
+  if {[dict exists $references $clock_name]} {
+    set ours [join [dict keys [dict get $references $clock_name]] ", "]
+  }
+  verdict [expr {$ours eq $pin}] "SDC $mode at $corner counts the $clock_name budgets from $ours, sign-off from $pin"
+}
+foreach clock_name [dict keys $references] {
+  if {![dict exists $signoff references $clock_name]} {
+    verdict 0 "SDC $mode at $corner counts budgets from a $clock_name register, sign-off from none"
+  }
+}
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Timing %s at %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode $corner $setup $hold]
 
 # Against sign-off
-# The views must time as sign-off timed the block. The standalone file and
-# sign-off count the budgets from reference registers of their own choice,
-# each within 0.010 ns of the mean arrival, so the worst slacks may differ
-# by twice that.
+# The views must time as sign-off timed the block. The budgets count from
+# sign-off's own reference pins, as checked above, so only the views that
+# this session reads in place of sign-off's may move the slacks.
 set signoff_tolerance 0.020
-set channel [open $handoff_dir/work/signoff.tcl]
-set signoff [dict get [read $channel] $mode $corner]
-close $channel
 foreach side {setup hold} {
   set difference [expr {[set $side] - [dict get $signoff $side]}]
   verdict [expr {abs($difference) <= $signoff_tolerance}] \

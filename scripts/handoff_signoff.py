@@ -7,11 +7,14 @@
 import argparse
 import hashlib
 import json
+import re
 import shutil
 import sys
 from pathlib import Path
 
 MODES = ("func", "shift")
+DELAY = re.compile(r"^set_(?:input|output)_delay\s.*-clock \[get_clocks \{([^}]+)\}\]")
+REFERENCE = re.compile(r"\s-reference_pin \[get_pins \{([^}]+)\}\]")
 
 
 def fail(message):
@@ -30,7 +33,28 @@ def sha256(path):
 def tcl_dict(value):
     if isinstance(value, dict):
         return "{" + " ".join(f"{key} {tcl_dict(item)}" for key, item in value.items()) + "}"
-    return repr(value) if isinstance(value, float) else str(value)
+    if isinstance(value, float):
+        return repr(value)
+    return "{" + value + "}" if re.search(r"[\s\[\]$\\\"]", str(value)) else str(value)
+
+
+def references(sdc_file):
+    try:
+        lines = sdc_file.read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {sdc_file}: {error}")
+    pins = {}
+    for line in lines:
+        delay = DELAY.match(line)
+        reference = REFERENCE.search(line)
+        if delay and reference:
+            pins.setdefault(delay.group(1), set()).add(reference.group(1))
+    for clock, found in pins.items():
+        if len(found) != 1:
+            fail(f"{sdc_file} counts the budgets of {clock} from {len(found)} registers")
+    if not pins:
+        fail(f"{sdc_file} holds no port delay with a reference pin")
+    return {clock: found.pop() for clock, found in pins.items()}
 
 
 parser = argparse.ArgumentParser()
@@ -76,7 +100,9 @@ for corner in args.corners:
     print(f"PASS  {target} copied from {spef}")
 
 # Figures
-# Worst slack and mean clock arrival of every mode and corner
+# Worst slack, mean clock arrival and reference pins of every mode and
+# corner. The reference pins come from the constraints as sign-off's timer
+# held them, which it writes out beside its reports.
 found = {}
 for mode in MODES:
     for corner in args.corners:
@@ -92,6 +118,7 @@ for mode in MODES:
                           if name.startswith(prefix) and name.endswith(suffix)}
         if not entry["means"]:
             fail(f"{report_file} has no clock arrival for {mode} at {corner}")
+        entry["references"] = references(signoff / "timing" / mode / corner / "effective.sdc")
         found.setdefault(mode, {})[corner] = entry
 
 work = out / "work"
