@@ -718,8 +718,8 @@ $(SWEEP_BIN): $(SWEEP_SOURCES) tb/sweep_runs.svh
 # sign-off's own parasitics of the same layout. Each corner and mode is timed
 # in a session of its own, every view is read back, and the timing models
 # are timed in a wrapper against the flat block. Each mode and corner gets
-# constraints of its own, with the reference registers that its session
-# took, as sign-off takes them at that corner.
+# constraints of its own, with the reference registers that the timer took
+# at that corner, as sign-off takes them.
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift

@@ -50,7 +50,7 @@ foreach {mode source_sdc} $modes {
     set arrivals [read $channel]
     close $channel
 
-    # Reference pins that this corner's own session recorded
+    # Reference pins recorded at this corner by handoff_corner.tcl
     set table [list [format "#   %-9s %10s %12s  %s" clock "mean (ns)" "offset (ns)" "reference pin"]]
     dict for {clock_name values} $arrivals {
       lappend table [format "#   %-9s %10.3f %+12.4f  %s" $clock_name \
@@ -65,8 +65,8 @@ foreach {mode source_sdc} $modes {
     lappend lines "# and the routed layout. Regenerate it with make handoff rather than edit it."
 
     # Budgets
-    # The source line of the helper becomes the note below, and each clock's
-    # arrival words become the option words of its reference pin.
+    # The source line of the sign-off procedures becomes the note below, and
+    # each clock's arrival words become the option words of its reference pin.
     set reference ""
     set drop_blank 0
     foreach line [lrange $source_lines 4 end] {
@@ -110,7 +110,7 @@ foreach {mode source_sdc} $modes {
       lappend lines $line
     }
 
-    # Nothing of the helper may be left
+    # Nothing of the sign-off procedures may be left
     set text [join $lines \n]
     foreach pattern {at_mean_arrival mean_clock_arrival {\$outside} {^\s*source\s} {/opt/signoff}} {
       if {[regexp -line -- $pattern $text match]} {

@@ -99,8 +99,8 @@ if {$budgets eq "mean"} {
 
 # Port drivers apart
 # handoff_model.tcl writes the timing model from the constraints without
-# the port drivers. This session reads them whole, drivers in place, as
-# sign-off reads them, because the driver of the clock port moves every
+# the port drivers. Here the constraints are read whole, drivers in place,
+# as sign-off reads them, because the driver of the clock port moves every
 # arrival from which at_mean_arrival picks its register.
 set view_lines    {}
 set budget_clocks {}
@@ -124,10 +124,10 @@ set channel [open $view_sdc w]
 puts $channel [join $view_lines \n]
 close $channel
 
-set session_sdc $mode_sdc
+set timed_sdc $mode_sdc
 if {$budgets eq "mean"} {
-  set session_sdc $work_dir/$tag.sdc
-  set channel [open $session_sdc w]
+  set timed_sdc $work_dir/$tag.sdc
+  set channel [open $timed_sdc w]
   puts $channel [join $source_lines \n]
   close $channel
 }
@@ -175,7 +175,7 @@ if {![file isfile $spef_file] || [file size $spef_file] == 0} {
 read_spef $spef_file
 
 set ::clock_tree_built 1
-read_sdc $session_sdc
+read_sdc $timed_sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock

@@ -298,8 +298,8 @@ puts [format "Timing %s at %s: worst setup slack %.3f ns, worst hold slack %.3f 
 
 # Against sign-off
 # The views must time as sign-off timed the block. The budgets count from
-# sign-off's own reference pins, as checked above, so only the views that
-# this session reads in place of sign-off's may move the slacks.
+# sign-off's own reference pins, as checked above, so only the views read
+# here in place of sign-off's may move the slacks.
 set signoff_tolerance 0.020
 foreach side {setup hold} {
   set difference [expr {[set $side] - [dict get $signoff $side]}]
