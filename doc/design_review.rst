@@ -450,8 +450,9 @@ in section 2.
      - Minor
      - Location stitching puts the new flops on one or two chains, and
        balancing by hand sends chains across the die.
-     - The new flops go ahead of the nearest flop of their own tree, at most
-       24 to a chain. The rerouted chain nets count in nets_rerouted.
+     - The new flops go in segments of at most 12 ahead of the nearest flop
+       of their own tree, at most 24 to a chain, with buffers on each join
+       longer than 150 um. The rerouted chain nets count in nets_rerouted.
      - The scan shift simulation through every chain of the revision B
        netlist, runs r17 and r18.
    * - E6

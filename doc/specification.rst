@@ -712,11 +712,17 @@ the ECO's sign-off has no exceptions.
 
 The new sinks, 130 in all, go on new leaves of at most 24 sinks (three
 quarters of a full leaf), so that the start's leaves keep their loads and
-slews. No parent net takes more than two new leaves. The 98 new scan flops
-go ahead of the nearest flop of their own clock tree whose predecessor is of
-that tree too, so that no lockup latch is needed, and no chain takes more
-than 24 of them, so that the longest chain, and the shift time, grows by 24
-flops (3%).
+slews. No parent net takes more than two new leaves, and no parent net
+whose leaves clock a port boundary latch takes one, because those latches
+launch the half-cycle paths into clk_io. The 98 new scan flops of each
+clock tree are strung into segments of at most 12 in nearest-neighbour
+order, and each segment goes in ahead of the flop of its own tree nearest
+to its ends whose predecessor is of that tree too, so that no lockup latch
+is needed. No chain takes more than 24 new flops, so the longest chain, and
+the shift time, grows by at most 24 flops (3%). The nearest such flops of
+clk_core lie up to 740 um from the port side's new flops, so a join longer
+than 150 um is driven through buffers, one beside its driver and one more
+for every 200 um beyond it.
 
 11.4 Targets of the ECO
 -----------------------

@@ -118,9 +118,11 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 
 # New wires beside a start net add coupling to it, which took the long root
 # net of the code generator's clock branch from just under the slew limit to
-# 0.7525 ns at ss_100C_1v60. The routed layout is extracted as sign-off
-# extracts it, and each start cell that drives a pin over the limit takes
-# the next size of its kind in place, where its row has room.
+# 0.7525 ns at ss_100C_1v60 (0.757 ns in run r18, where its clkinv_8 had no
+# room to grow). The routed layout is extracted as sign-off extracts it, and
+# each start cell that drives a pin over the limit takes the next size of its
+# kind in place, where its row has room, or else a stronger inverter or
+# buffer of its own width (clkinv_8 to inv_12).
 proc extract_slow {tag} {
   set def_file $::results_dir/eco1_$tag.def
   set prefix   $::results_dir/eco1_$tag
@@ -130,6 +132,31 @@ proc extract_slow {tag} {
   foreach corner [list $::slow_corner $::fast_corner] {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+}
+
+# A stronger inverter or buffer that fits the cell's own width, for a cell
+# whose row has no room for the next size
+proc same_width_stronger {master} {
+  if {![regexp {^(sky130_fd_sc_hd__)(clk)?(inv|buf)_([0-9]+)$} $master -> library clock kind size]} {
+    return ""
+  }
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set best ""
+  set best_size $size
+  foreach family [list ${library}clk${kind}_ ${library}${kind}_] {
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if {[string first $family $name] != 0} continue
+        set other_size [string range $name [string length $family] end]
+        if {![string is digit -strict $other_size] || $other_size <= $best_size} continue
+        if {[$other getWidth] > $width} continue
+        set best $name
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
 }
 
 proc next_size {master} {
@@ -182,6 +209,9 @@ global_route -start_incremental
 dict for {name cell} $drivers {
   set larger [next_size [[$cell getMaster] getName]]
   if {$larger eq "" || ![room_for $cell [[[ord::get_db] findMaster $larger] getWidth]]} {
+    set larger [same_width_stronger [[$cell getMaster] getName]]
+  }
+  if {$larger eq ""} {
     puts "ECO route: $name stays [[$cell getMaster] getName], no larger size has room"
     continue
   }
