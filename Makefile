@@ -517,6 +517,17 @@ clock-check-slow:
 clock-check-fast:
 	$(call clock_check,$(FINAL_DEF),fast,$(REPORTS_DIR)/check_clocks_fast.rpt,1.0,$(CLOCK_SPEF_fast))
 
+# Worst port-side setup paths at ss_100C_1v60 on sign-off's parasitics, for
+# the run records
+.PHONY: port-paths
+port-paths: route
+	@$(SIGNOFF_CURRENT) $(FINAL_DEF)
+	@mkdir -p $(REPORTS_DIR)
+	@PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(CLOCK_SPEF_slow) PATHS_REPORT=$(REPORTS_DIR)/port_paths.rpt \
+	  timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init scripts/port_paths.tcl > $(REPORTS_DIR)/port_paths.log 2>&1 \
+	  || { tail -n 20 $(REPORTS_DIR)/port_paths.log; exit 1; }
+	@grep '^Port paths:' $(REPORTS_DIR)/port_paths.log
+
 # $(call clock_check_fails,CASE,REPORT LINE PATTERN,WHAT)
 define clock_check_fails
 	@if [ "$$(cat $(CLOCK_BROKEN)/$(1).status)" != 0 ] && grep -Eq '$(2)' $(CLOCK_BROKEN)/$(1).rpt; then \

@@ -452,7 +452,7 @@ in section 2.
        balancing by hand sends chains across the die.
      - The new flops go in segments of at most 12 ahead of the nearest flop
        of their own tree, at most 24 to a chain, with buffers on each join
-       longer than 150 um. The rerouted chain nets count in nets_rerouted.
+       longer than 150 um and a scan enable buffer for each segment. The rerouted chain nets count in nets_rerouted.
      - The scan shift simulation through every chain of the revision B
        netlist, runs r17 and r18.
    * - E6

@@ -694,7 +694,8 @@ e3_clock     New sinks on new leaf cells, fed from the parent nets of the leaves
              nearest to them
 e4_scan      New scan flops stitched into the chains beside them
 9_drt        Incremental global and detailed route, antenna repair, start
-             drivers over the slew limit sized up in place, fill
+             drivers over the slew limit sized up in place, new drivers within
+             a tenth of it sized up, fill
 10_eco       The base's ECO stage: leaf split, leaf padding, timing repair
 11_final     The base's final stage
 ===========  ====================================================================
@@ -722,7 +723,9 @@ is needed. No chain takes more than 24 new flops, so the longest chain, and
 the shift time, grows by at most 24 flops (3%). The nearest such flops of
 clk_core lie up to 740 um from the port side's new flops, so a join longer
 than 150 um is driven through buffers, one beside its driver and one more
-for every 200 um beyond it.
+for every 200 um beyond it. The scan enables of each segment hang on a
+buffer of their own, fed from the enable net of the nearest start flop, so
+that each start enable net takes at most one new load.
 
 11.4 Targets of the ECO
 -----------------------

@@ -180,70 +180,138 @@ proc next_size {master} {
   return $best
 }
 
-extract_slow slew
-report_port_paths routed
-set slew_report $reports_dir/eco1_slew.rpt
-report_check_types -max_slew -violators -scenes $slow_corner > $slew_report
-set drivers [dict create]
-set channel [open $slew_report]
-foreach line [split [read $channel] \n] {
-  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-  set inst [$block findInst [db_name $name]]
-  if {$inst eq "NULL"} continue
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  if {[$iterm isOutputSignal]} {
-    set driver $iterm
-  }
-  set cell [$driver getInst]
-  if {[$cell isDoNotTouch]} {
-    dict set drivers [$cell getName] $cell
-  }
-}
-close $channel
-
-set resized 0
-global_route -start_incremental
-dict for {name cell} $drivers {
-  set larger [next_size [[$cell getMaster] getName]]
-  if {$larger eq "" || ![room_for $cell [[[ord::get_db] findMaster $larger] getWidth]]} {
-    set larger [same_width_stronger [[$cell getMaster] getName]]
-  }
-  if {$larger eq ""} {
-    puts "ECO route: $name stays [[$cell getMaster] getName], no larger size has room"
-    continue
-  }
-  $cell setDoNotTouch 0
-  replace_cell [get_cells $name] $larger
-  $cell setDoNotTouch 1
+# The global router learns of a pin that moved or changed when its net is
+# taken off and given the pin again
+proc touch_nets {cell} {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set kept_net [$net isDoNotTouch]
+    set kept_net  [$net isDoNotTouch]
+    set kept_cell [$cell isDoNotTouch]
     $net setDoNotTouch 0
     $cell setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
-    $cell setDoNotTouch 1
+    $cell setDoNotTouch $kept_cell
     $net setDoNotTouch $kept_net
   }
-  puts "ECO route: $name made $larger for slew"
-  incr resized
 }
-global_route -end_incremental
-if {$resized > 0} {
+
+# New drivers are held to a tenth below the limit, since the base's ECO
+# stage that runs next buffered two of them with a buf_1 and left 0.789 ns
+# (run r18). They take the next size and are legalized among the locked
+# start cells. Each round ends in a detailed route, which can lengthen the
+# nets of the cells that legalization moved, so the layout is extracted
+# again.
+set new_slew_limit 0.675
+set slew_rounds    3
+
+for {set round 0} {$round < $slew_rounds} {incr round} {
+  extract_slow slew_$round
+  if {$round == 0} {
+    report_port_paths routed
+  }
+  set slew_report $reports_dir/eco1_slew_$round.rpt
+  report_check_types -max_slew -violators -scenes $slow_corner > $slew_report
+  set drivers [dict create]
+  set channel [open $slew_report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+    set cell [$driver getInst]
+    if {[$cell isDoNotTouch]} {
+      dict set drivers [$cell getName] $cell
+    }
+  }
+  close $channel
+
+  # New drivers are held to a tenth below the limit
+  set_max_transition $new_slew_limit [current_design]
+  report_check_types -max_slew -violators -scenes $slow_corner > $reports_dir/eco1_slew_new_$round.rpt
+  set_max_transition 0.75 [current_design]
+  set new_drivers [dict create]
+  set channel [open $reports_dir/eco1_slew_new_$round.rpt]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {![$cell isDoNotTouch] && [[$cell getMaster] getType] eq "CORE"} {
+      dict set new_drivers [$cell getName] $cell
+    }
+  }
+  close $channel
+
+  set resized 0
+  global_route -start_incremental
+  dict for {name cell} $drivers {
+    set larger [next_size [[$cell getMaster] getName]]
+    if {$larger eq "" || ![room_for $cell [[[ord::get_db] findMaster $larger] getWidth]]} {
+      set larger [same_width_stronger [[$cell getMaster] getName]]
+    }
+    if {$larger eq ""} {
+      puts "ECO route: $name stays [[$cell getMaster] getName], no larger size has room"
+      continue
+    }
+    $cell setDoNotTouch 0
+    replace_cell [get_cells $name] $larger
+    $cell setDoNotTouch 1
+    touch_nets $cell
+    puts "ECO route: $name made $larger for slew"
+    incr resized
+  }
+
+  set new_resized 0
+  if {[dict size $new_drivers] > 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      if {![$inst isDoNotTouch]} {
+        dict set before [$inst getName] [$inst getLocation]
+      }
+    }
+    dict for {name cell} $new_drivers {
+      set larger [next_size [[$cell getMaster] getName]]
+      if {$larger eq ""} continue
+      replace_cell [get_cells $name] $larger
+      touch_nets $cell
+      puts "ECO route: new cell $name made $larger for slew"
+      incr new_resized
+    }
+    set held [lock_start_cells]
+    detailed_placement
+    release_cells $held
+    dict for {name place} $before {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+        touch_nets $inst
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "ECO route: round $round, [dict size $drivers] start cells drive pins over the slew limit, $resized made larger"
+  puts "ECO route: round $round, [dict size $new_drivers] new cells drive pins within a tenth of it, $new_resized made larger"
+  if {$resized + $new_resized == 0} break
   detailed_route \
-    -output_drc $reports_dir/eco1_route_slew.rpt \
+    -output_drc $reports_dir/eco1_route_slew_$round.rpt \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
     -verbose 1
 }
-puts "ECO route: [dict size $drivers] start cells drive pins over the slew limit, $resized made larger"
 
 # =============================================================================
 # Fill and checks

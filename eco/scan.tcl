@@ -241,7 +241,7 @@ proc enable_net {inst} {
   }
   foreach entry [lsort -integer -index 0 $ranked] {
     set net [lindex $entry 1]
-    if {![dict exists $::enable_loads [$net getName]] || [dict get $::enable_loads [$net getName]] < 2} {
+    if {![dict exists $::enable_loads [$net getName]]} {
       return $net
     }
   }
@@ -255,6 +255,10 @@ proc enable_net {inst} {
 # ss_100C_1v60 (run r18).
 set join_span 200
 set join_buffers {}
+
+# Scan enable buffer of each segment
+set enable_buffer  sky130_fd_sc_hd__buf_4
+set enable_buffers {}
 proc buffer_join {driver_inst iterm} {
   set length [gap $driver_inst [$iterm getInst]]
   if {$length <= $::join_limit * $::dbu} return
@@ -315,22 +319,39 @@ foreach segment [lsort -decreasing -command {apply {{a b} {expr {[llength [linde
   set after [lindex $chains $chain $index]
   set longest_join [expr {max($longest_join, [gap [lindex $ordered end] $after], [gap [lindex $chains $chain [expr {$index - 1}]] [lindex $ordered 0]])}]
 
-  # The segment takes the scan data of the flop it goes ahead of, and each
-  # new flop the scan enable of the nearest start flop whose enable net has
-  # taken fewer than two new loads. Six new flops on one enable net left it
-  # at 0.81 ns of slew at ss_100C_1v60.
+  # The segment takes the scan data of the flop it goes ahead of. Its scan
+  # enables hang on a new buffer at its centre, fed from the enable net of
+  # the nearest start flop whose net has taken no new load yet. New flops
+  # on the start's enable nets directly, two to a net, left those nets up
+  # to 1.39 ns of slew on the route stage's extraction (run r18).
   set scd [$after findITerm SCD]
   set source [$scd getNet]
   set kept [$after isDoNotTouch]
   $after setDoNotTouch 0
   $scd disconnect
+  set sum_x 0
+  set sum_y 0
+  foreach inst $ordered {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name scan_eco1_enable_[llength $enable_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer] $name]
+  $buffer setLocation [expr {$sum_x / [llength $ordered]}] [expr {$sum_y / [llength $ordered]}]
+  $buffer setPlacementStatus PLACED
+  set enable [enable_net $buffer]
+  [$buffer findITerm A] connect $enable
+  dict incr enable_loads [$enable getName]
+  mark_changed $enable
+  set local_enable [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $local_enable
+  mark_changed $local_enable
+  lappend enable_buffers $buffer
   foreach inst $ordered {
     [$inst findITerm SCD] connect $source
-    set enable [enable_net $inst]
-    [$inst findITerm SCE] connect $enable
-    dict incr enable_loads [$enable getName]
+    [$inst findITerm SCE] connect $local_enable
     mark_changed $source
-    mark_changed $enable
     set source [[$inst findITerm Q] getNet]
   }
   $scd connect $source
@@ -346,10 +367,10 @@ foreach segment [lsort -decreasing -command {apply {{a b} {expr {[llength [linde
     [lrange [lindex $chains $chain] $index end]]
   lset taken $chain [expr {[lindex $taken $chain] + [llength $ordered]}]
 }
-puts [format "ECO scan: %d segments, longest join %.1f um, %d join buffers" [llength $segments] \
-  [expr {$longest_join / double($dbu)}] [llength $join_buffers]]
+puts [format "ECO scan: %d segments, longest join %.1f um, %d join buffers, %d enable buffers" [llength $segments] \
+  [expr {$longest_join / double($dbu)}] [llength $join_buffers] [llength $enable_buffers]]
 
-# Join buffers legalized among the locked start cells
+# Join and enable buffers legalized among the locked start cells
 set held [lock_start_cells]
 detailed_placement
 release_cells $held

@@ -109,9 +109,10 @@ build/eco1/tb.
 `make handoff` writes the views for chip integration from the routed
 database and sign-off's own parasitics of it into `HANDOFF_DIR` (GDS, LEF
 abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, routed
-netlist, sign-off's SPEF at each corner, func and shift SDC), reads each one
-back against sign-off and times each Liberty model in a wrapper against the
-flat block. The project's checks are seen to fail by `make
+netlist, sign-off's SPEF at each corner, and one SDC for each mode and
+corner, whose budgets count from the register that sign-off takes at that
+corner), reads each one back against sign-off and times each Liberty model
+in a wrapper against the flat block. The project's checks are seen to fail by `make
 test-clock-check`, `test-scan-sim`, `test-xcheck`, `test-crossing-report`,
 `test-npc-pairs` and `test-handoff` at either level, and by `make
 test-floorplan-check` at the base.
@@ -120,16 +121,16 @@ test-floorplan-check` at the base.
 the testbench with its coverage and mutants (`signoff run
 signoff/psyllid_acq.toml --only lock,design,bench,coverage,mutants`), the
 revision B testbench on its patched sources (`--only lock,design,bench`),
-the reset sweeps of the testbench in Verilator (`make bench-sweeps`), the
-testbench in the four-state simulator, synthesis through placement with the
+the reset sweeps of the testbench in Verilator (`make bench-sweeps`) and the
+testbench in the four-state simulator at both levels, synthesis through
+placement with the
 floorplan check and its failure test, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed layout, and `signoff run
 --early` on the synthesized netlist of revision B, which CI does not place.
 It ends with a line `N passed, N failed`.
 
 The placement stages, `make ci-flow`, `test-floorplan-check`,
-`signoff-early`, `picture`, `bench-4state`, `bench-sweeps` and `equivalence`
-run at the base only. Other targets: `make place`, `make eco`, `make
+`signoff-early`, `picture` and `equivalence` run at the base only. Other targets: `make place`, `make eco`, `make
 npc-pairs`.
 
 ## 3. Tools
