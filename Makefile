@@ -31,12 +31,14 @@ LEVEL_RTL_FILES := $(RTL_FILES)
 BENCH_DIR       := tb
 SIM_DIR         := build/sim
 HANDOFF_DIR     ?= build/handoff
+PICTURE         := doc/layout.png
 else ifeq ($(LEVEL),$(ECO_LEVEL))
 SYNTH_NETLIST   := $(ECO_SYNTH_NETLIST)
 LEVEL_RTL_FILES := $(ECO_RTL_FILES)
 BENCH_DIR       := $(ECO_SRC)/tb
 SIM_DIR         := build/sim_eco1
 HANDOFF_DIR     ?= build/handoff_eco1
+PICTURE         := doc/layout_eco1.png -rd compare=$(BASE_RESULTS_DIR)/final.gds
 export BASE_RESULTS_DIR BASE_SYNTH_NETLIST
 
 # The base netlist stays a prerequisite of synth, since the cone stage
@@ -51,7 +53,7 @@ endif
 
 # Targets of one level only
 BASE_ONLY := floorplan pdn scan-swap global-place scan-stitch detail-place place cts global-route detail-route \
-             ci ci-flow test-floorplan-check signoff-early picture equivalence
+             ci ci-flow test-floorplan-check signoff-early equivalence
 ECO_ONLY  := base-route eco-cones eco-place eco-clock eco-scan eco-route eco-frozen
 
 ifeq ($(LEVEL),$(DESIGN))
@@ -442,8 +444,9 @@ route: gds
 
 # Picture of the routed layout for the README
 .PHONY: picture
+# Revision B's picture marks the cells that the start lacks
 picture: gds
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_GDS) -rd png=doc/layout.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_GDS) -rd png=$(PICTURE)
 
 # =============================================================================
 # Cell pairs for npc.2

@@ -4,7 +4,7 @@
 # =============================================================================
 
 # klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG
-#   [-rd width=PIXELS] [-rd settings=flow/settings.tcl]
+#   [-rd width=PIXELS] [-rd settings=flow/settings.tcl] [-rd compare=START_GDS]
 
 import os
 import re
@@ -15,12 +15,14 @@ import klayout.lay as lay
 
 width    = int(globals().get("width", "800"))
 settings = globals().get("settings", "flow/settings.tcl")
+compare  = globals().get("compare", "")
 
 BIN_UM       = 20.0
 LEVELS       = [0.02, 0.15, 0.35, 0.60]
 LEVEL_COLORS = ["#deebf7", "#9ecae1", "#4292c6", "#08519c"]
 LABEL_UM     = 70.0
 PIN_UM       = 24.0
+NEW_UM       = 10.0
 
 # Vias are instances too, and fill and taps cover every row evenly, so
 # none of them counts in the density
@@ -49,12 +51,31 @@ if keepout_match is None:
     fail(f"no keepout_size in {settings}")
 keepout_um = float(keepout_match.group(1))
 
+def instance_name(layout, inst):
+    """The DEF reader keeps each instance name as property 1."""
+    properties = dict(layout.properties(inst.prop_id)) if inst.prop_id else {}
+    return properties.get(1)
+
+
 source = db.Layout()
 source.read(gds)
 if len(source.top_cells()) != 1:
     fail(f"{len(source.top_cells())} top cells in {gds}")
 top = source.top_cell()
 die = top.dbbox()
+
+# Instances that the start layout lacks are marked
+start_names = None
+if compare:
+    if not os.path.isfile(compare):
+        fail(f"no file {compare}")
+    start = db.Layout()
+    start.read(compare)
+    start_names = {instance_name(start, inst) for inst in start.top_cell().each_inst()}
+    start_names.discard(None)
+    if not start_names:
+        fail(f"no instance names in {compare}")
+new_boxes = []
 
 # Cell area by bin, each cell shared among the bins it overlaps
 columns = int(die.width() // BIN_UM) + 1
@@ -66,15 +87,15 @@ for inst in top.each_inst():
     name = inst.cell.name
     box = inst.dbbox()
     if name.startswith(MACRO):
-        # The DEF reader keeps each instance name as property 1
-        properties = dict(source.properties(inst.prop_id)) if inst.prop_id else {}
-        instance_name = properties.get(1)
-        if instance_name is None:
+        macro_name = instance_name(source, inst)
+        if macro_name is None:
             fail(f"a {name} instance has no instance name")
-        macros.append((instance_name, box))
+        macros.append((macro_name, box))
         continue
     if name.startswith(NOT_LOGIC):
         continue
+    if start_names is not None and not name.startswith("VIA") and instance_name(source, inst) not in start_names:
+        new_boxes.append(box)
     for row in range(int((box.bottom - die.bottom) // BIN_UM), int((box.top - die.bottom) // BIN_UM) + 1):
         for column in range(int((box.left - die.left) // BIN_UM), int((box.right - die.left) // BIN_UM) + 1):
             x = die.left + column * BIN_UM
@@ -85,6 +106,8 @@ for inst in top.each_inst():
     cell_count += 1
 if not macros or cell_count == 0:
     fail(f"{len(macros)} macros and {cell_count} cells found in {gds}")
+if start_names is not None and not new_boxes:
+    fail(f"no cell of {gds} is new against {compare}")
 
 # =============================================================================
 # Picture layout
@@ -100,6 +123,7 @@ label_layer   = picture.layer(3, 0)
 keepout_layer = picture.layer(4, 0)
 die_layer     = picture.layer(5, 0)
 pin_layer     = picture.layer(6, 0)
+new_layer     = picture.layer(7, 0)
 
 # Density levels
 bin_area = BIN_UM * BIN_UM
@@ -142,6 +166,14 @@ for layer_number, datatype in PIN_LAYERS:
         marker = db.DBox(centre.x - PIN_UM / 2, centre.y - PIN_UM / 2, centre.x + PIN_UM / 2, centre.y + PIN_UM / 2)
         canvas.shapes(pin_layer).insert(marker & die)
 
+# New cells, enlarged to be seen
+new_region = db.Region()
+for box in new_boxes:
+    centre = box.center()
+    new_region.insert(db.DBox(centre.x - NEW_UM / 2, centre.y - NEW_UM / 2,
+                              centre.x + NEW_UM / 2, centre.y + NEW_UM / 2).to_itype(picture.dbu))
+canvas.shapes(new_layer).insert(new_region.merged())
+
 # =============================================================================
 # Drawing
 # =============================================================================
@@ -174,6 +206,7 @@ draw(label_layer, "#404040", "#404040", 0)
 draw(keepout_layer, "#e6550d", "#e6550d", 5, 2)
 draw(die_layer, "#ffffff", "#808080", 1)
 draw(pin_layer, "#a63603", "#a63603", 0)
+draw(new_layer, "#e31a1c", "#e31a1c", 0)
 
 view.max_hier()
 view.zoom_box(die.enlarged(20.0, 20.0))
@@ -181,4 +214,5 @@ height = int(width * (die.height() + 40.0) / (die.width() + 40.0))
 view.save_image(png, width, height)
 if not os.path.isfile(png) or os.path.getsize(png) == 0:
     fail(f"no picture written to {png}")
-print(f"layout_picture: {png}, {width} x {height} pixels, {len(macros)} macros, {cell_count} cells")
+print(f"layout_picture: {png}, {width} x {height} pixels, {len(macros)} macros, {cell_count} cells"
+      + (f", {len(new_boxes)} new against {compare}" if start_names is not None else ""))
