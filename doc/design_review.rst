@@ -498,6 +498,9 @@ in section 2.
 
 The specification carries every fix in the table. The covers are listed with
 the runs that hold them in the testbench description and in the run records.
-The cover of E1, sign-off timing of revision B in run r17, shows the read
-path still missing setup at ss_100C_1v60, and the miss stands in the pending
-list with the attempts of that record.
+The first plan of revision B missed setup at ss_100C_1v60 on its read path
+in run r17. With the second plan (rows E1 and E6 to E9) run r18 signed off
+revision B with every cover of the table met: the worst port-side path holds
+0.042 ns and the late word's 1.456 ns, the frozen table has no exceptions,
+equivalence proves every register, and the hand-off views are read back at
+both levels, both modes and all three corners.

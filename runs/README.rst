@@ -36,6 +36,8 @@ r15    sign-off         0.00      0.00      0.09      792       0      3,058,026
 r16    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r16_release_1_1.rst
 r17    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r17_revision_b.rst
 r17B   sign-off (ECO)   -0.16     -0.20     0.11      4,798     0      3,074,182     r17_revision_b.rst
+r18    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r18_release_1_3.rst
+r18B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928     r18_release_1_3.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
@@ -55,6 +57,12 @@ base from a clean checkout with r16's figures, and r17B is revision B, the
 ECO on that database in the same run: its WNS and TNS are those of two
 flip-flop endpoints of the read path, and its overflow is what the
 incremental global route of 2,085 nets left before its rerouting passes.
+r18 rebuilt the base again with the same figures, and r18B is revision B
+with the late word register, signed off: its WNS of 0.00 is again that of
+latches that borrow, its worst flip-flop endpoint has 0.042 ns, and its
+overflow is that of an incremental global route of 924 nets. The
+development builds between r17 and r18, judged on the route stage's
+extraction and sign-off's timing checks, are listed in the record of r18.
 
 From r13 on every build runs the ECO stage on the routed database. Its own
 row of figures is given below, as the stage printed them.
@@ -66,12 +74,14 @@ r13    20 of 435               151, 7, 0                           3.585
 r14    6 of 435                266, 47, 0                          3.489
 r15    6 of 435                266, 47, 0                          3.489
 r16    139, 17, 0 of 438       482, 27, 0; 75, 4, 0; 4, 1, 0       3.378
+r18B   9, 1, 2 of 444          72, 8, 0; 6, 0, 0; 2, 0, 0          3.375
 =====  ======================  ==================================  ==============
 
 From r16 the stage reads the kit's cut resistances, pads clk_mem leaves too
 (4 of 21 in r16) and pads in up to three rounds; r16's row gives each round.
 The latest leaf is that of its first extraction, in which r13 to r15 read
-the clock without via resistance.
+the clock without via resistance. r18B is the same stage run again on
+revision B's database.
 
 ``runs/signoff.csv`` holds the main figures of the last complete sign-off.
 It is written by sign-off itself, through ``make signoff SIGNOFF_FLAGS=--record``,

@@ -21,17 +21,17 @@ psyllid_acq_eco1,bench_hypothesis_cycles,38106
 psyllid_acq_eco1,bench_run_cycles,83431
 psyllid_acq_eco1,bench_run_hypotheses,2
 psyllid_acq_eco1,bench_transform_cycles,5133
-psyllid_acq_eco1,cell_area_um2,452159
+psyllid_acq_eco1,cell_area_um2,450904
 psyllid_acq_eco1,core_area_um2,6.436e+06
 psyllid_acq_eco1,die_area_um2,6.5879e+06
 psyllid_acq_eco1,excepted_endpoints,8
 psyllid_acq_eco1,exceptions,7
-psyllid_acq_eco1,hold_slack_ns,0.110448
+psyllid_acq_eco1,hold_slack_ns,0.099996
 psyllid_acq_eco1,max_delays_ns,11.111
 psyllid_acq_eco1,period_ns,11.111
-psyllid_acq_eco1,power_mw,117.584
+psyllid_acq_eco1,power_mw,117.171
 psyllid_acq_eco1,satellite_cycles,4.88479e+06
-psyllid_acq_eco1,setup_slack_ns,-0.157408
-psyllid_acq_eco1,synth_cells,32785
-psyllid_acq_eco1,timed_endpoints,28003
-psyllid_acq_eco1,wire_length_um,3.13836e+06
+psyllid_acq_eco1,setup_slack_ns,0
+psyllid_acq_eco1,synth_cells,32911
+psyllid_acq_eco1,timed_endpoints,27849
+psyllid_acq_eco1,wire_length_um,3.17087e+06

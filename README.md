@@ -25,13 +25,13 @@ in the centre, code store C0 and surface U0 and U1 in the east column), the
 PLL keep-out hatched in the north-east corner and the pins as marks on the
 edges.
 
-The base level, release 1.1, signs off: run r17 (`make signoff` from a clean
-checkout) rebuilt it to GDS with the figures of run r16, sign-off ended with
-SIGNOFF PASS, and every check of the project passed, the clock check on
-sign-off's own parasitics and the hand-off views among them. Revision B,
-release 1.2 (section 5), is not signed off: its sign-off ended with SIGNOFF
-OPEN, and the setup miss of its read path stands in `signoff/pending`. The
-table below gives the base level's figures.
+Both levels sign off. Run r18 (`make signoff` from a clean checkout) rebuilt
+the base level, release 1.1, to GDS with the figures of run r16, and
+revision B, release 1.3 (section 5), as an ECO on that database. Sign-off
+ended with SIGNOFF PASS at both levels, every check of the project passed at
+both, the clock check on sign-off's own parasitics and the hand-off views
+among them, and `signoff/pending` is empty. The table below gives the base
+level's figures.
 
 ## 1. Targets and results
 
@@ -123,15 +123,16 @@ signoff/psyllid_acq.toml --only lock,design,bench,coverage,mutants`), the
 revision B testbench on its patched sources (`--only lock,design,bench`),
 the reset sweeps of the testbench in Verilator (`make bench-sweeps`) and the
 testbench in the four-state simulator at both levels, synthesis through
-placement with the
-floorplan check and its failure test, equivalence of the placed netlist with
-the RTL, `signoff run --early` on the placed layout, and `signoff run
+placement with the floorplan check and its failure test, equivalence of the
+placed netlist with the RTL, `signoff run --early` on the placed layout, and `signoff run
 --early` on the synthesized netlist of revision B, which CI does not place.
 It ends with a line `N passed, N failed`.
 
 The placement stages, `make ci-flow`, `test-floorplan-check`,
-`signoff-early`, `picture` and `equivalence` run at the base only. Other targets: `make place`, `make eco`, `make
-npc-pairs`.
+`signoff-early` and `equivalence` run at the base only. Other targets: `make
+place`, `make eco`, `make npc-pairs`, `make picture` (doc/layout.png, or
+doc/layout_eco1.png with the new cells marked) and `make port-paths` (the
+worst port-side setup paths on sign-off's parasitics).
 
 ## 3. Tools
 
@@ -154,7 +155,94 @@ with NumPy and pytest, and the sky130A PDK with the sky130 SRAM macros in
 | tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
 | runs/README.rst | Table of layout runs and their records |
 
-## 5. Release 1.2 (revision B)
+## 5. Release 1.3 (revision B signed off)
+
+Release 1.3 is revision B, the functional ECO on the routed database of
+release 1.1 that adds the surface sum registers SURFACE_SUM_0 and _1 and the
+identifier 0xAC02 (interface specification, section 4.1; specification,
+section 11), now signed off. It takes its figures from commit 4fde954, whose
+`make signoff SIGNOFF_FLAGS=--record` is run r18 (runs/r18_release_1_3.rst;
+`runs/signoff.csv` holds its sign-off figures). Both levels were rebuilt
+from a clean checkout in that run, the base with the figures of run r16.
+The commits after 4fde954 change documents, records, the layout picture
+script and its make target only.
+
+Revision B keeps the start's read cone and output word register. Its new
+words reach out_data through a late word register and a select bit on clk_io
+that load whenever the port is free, with one multiplexer between the output
+word register and the start's port buffer. No start cell is removed or
+moved, so the frozen table has no exceptions. The hand-off constraints are
+written for each mode and corner at both levels, each counting its budgets
+from the register that sign-off takes at that corner.
+
+![Revision B layout](doc/layout_eco1.png)
+
+The picture shows revision B's routed layout of run r18 (`make
+LEVEL=psyllid_acq_eco1 picture`), drawn as the base's picture above, with
+the 951 cells that the start lacks marked in red: the port-side cells
+between S0 and T0 and their scan joins toward the packet pins, and the
+surface sum accumulator beside the search unit's candidate scan, west and
+south of T2.
+
+The table below gives revision B's figures of run r18, at ss_100C_1v60
+unless a corner is named.
+
+| Target | Limit | Revision B, run r18 | Source |
+|---|---|---|---|
+| Clock | 90 MHz (11.111 ns) at ss, 5% OCV | Setup met in both modes at every corner; worst flip-flop endpoint 0.042 ns (port boundary latch to the output word register), late word 1.456 ns, out_data 20.873 ns | sign-off, make port-paths |
+| Hold | met at ss and ff | Met, worst 0.100 ns | sign-off |
+| Crossings between clk_core, clk_mem and clk_io | met at ss and ff | Met, worst setup 0.000 ns (latch borrowing, clk_io to clk_core), worst hold 0.245 ns (clk_io to clk_core, ff) | crossing report |
+| clk_core insertion delay | at most 3.5 ns | 3.379 ns latest, on sign-off's SPEF | clock check |
+| Insertion through a divider | at most 4.0 ns | clk_mem 3.936 ns, clk_io 3.489 ns | clock check |
+| Skew within each domain | at most 0.6 ns | clk_core 0.498 ns, clk_mem 0.491, clk_io 0.333 | clock check |
+| Static IR drop | at most 3% per rail | 0.35% worst rail | sign-off |
+| Power | | 117.2 mW at the sign-off workload | sign-off |
+| DRC, LVS | clean | 0 DRC errors, LVS matched | sign-off |
+| Start cells moved or removed | none outside listed exceptions | 0 moved, 0 removed, none listed; pins and outline kept | sign-off (frozen) |
+| Size of the change | cells added at most 1,018, removed 0, nets rerouted 2,760 | 943 cells added, 0 removed, 1 resized, 2,579 nets rerouted | sign-off (goals) |
+| Equivalence with the patched netlist, RTL check | proved | Proved, every register; RTL check passed (149 compare points of the multipliers on random cycles) | sign-off |
+| Scan chains | every chain shifts | 8 chains of 790 to 814 flops, 98 new flops in chains 0 to 4 | scan shift simulation |
+| Hand-off views | written, read back, models agree with the flat block | Written and checked, one constraint file per mode and corner (394 s) | make handoff |
+| Testbench | 12 runs, coverage, mutants | 16 of 16 items, coverage met, mutants 27 of 30 and 18 of 20; reset sweeps and four-state runs at revision B pass in CI | sign-off, CI |
+
+Closed in this release:
+
+- Revision B's setup at ss_100C_1v60, -0.157 ns in run r17, is met with
+  0.042 ns on the start's own read path and 1.456 ns on the late word's.
+- The crossing report passes at revision B.
+- The hand-off views of revision B are written and checked. The reference
+  register rule that needed a register within 0.010 ns of the mean at every
+  corner is replaced by one constraint file per mode and corner (design
+  review E6).
+- The reset sweeps and the four-state testbench run at revision B in CI,
+  and the testbench checks replies of 0x00, 0x26 and 0x27 held under
+  back-pressure with a report pending, and that out_data holds at the port
+  while the port stalls (review E8). Revision B's five surviving mutants are
+  argued in its testbench description (the patched tb/README.rst).
+- `make port-paths` reports the worst port-side, late word and out_data
+  setup paths on sign-off's parasitics for the run records.
+
+Left open, and listed in the run record:
+
+- The start's worst port-side path holds 0.042 ns at ss, against 0.085 ns
+  at the base. Its cells are unchanged, and new and rerouted wires beside
+  its cone slow it.
+- A realignment (div_sync against the running phase) in the first cycles of
+  a run, during the code store write, stops simulation on the transform
+  unit's RTL assertion `one_pair_per_mem_cycle`. The run is aborted by the
+  same realignment. This was seen while the revision B testbench was
+  written, and was not simulated at release 1.1 or analysed further; the
+  testbench places its realignments later in the run.
+- The model check's allowance for the reference register's distance from
+  the mean (0.010 ns) is exceeded at revision B's clk_io at ss_100C_1v60
+  (0.0139 ns), which the check notes, and its margin still holds.
+- No gate-level simulation with routed delays was run.
+- SRAM timing figures are estimates on the macro's typical-only view.
+
+## 6. Release 1.2 (revision B, superseded by release 1.3)
+
+Release 1.3 (section 5) supersedes this release: its layout, figures and
+open items below stand only for commit dd5cc83 and run r17.
 
 Release 1.2 is revision B, a functional ECO on the routed database of
 release 1.1 that adds the surface sum registers SURFACE_SUM_0 and _1 and the
@@ -200,7 +288,7 @@ revision B are not written.
 | Hand-off views | written, read back, models agree with the flat block | Not written: `make handoff` stops, no clk_io register within 0.010 ns of the mean arrival at every corner (0.0198 ns at best) | make handoff |
 | Testbench | 12 runs, coverage, mutants | 16 of 16 items, coverage met, mutants 27 of 30 and 18 of 20 | sign-off |
 
-## 6. Release 1.1
+## 7. Release 1.1
 
 Release 1.1 takes its figures from commit 3534c9c, whose `make signoff` is
 run r16 (runs/r16_release_1_1.rst; `runs/signoff.csv` holds its sign-off
@@ -253,7 +341,7 @@ Left open, and listed in the run record and the documents:
   the reset sweeps only, not by sign-off's draw.
 - SRAM timing figures are estimates on the macro's typical-only view.
 
-## 7. Release 1.0
+## 8. Release 1.0
 
 Release 1.0 takes its figures from commit 0910a3e, whose `make signoff` is
 run r15 (runs/r13_clock_closure.rst). The commits after it up to ecbab3b
