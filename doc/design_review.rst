@@ -425,7 +425,7 @@ in section 2.
        parent net. The base's ECO stage then splits and pads leaves on the
        revision B database.
      - The clock check (insertion, skew, slew) on sign-off's parasitics and
-       sign-off at every corner, run r17.
+       sign-off at every corner, runs r17 and r18.
    * - E3
      - Minor
      - ABORT or a disagreeing div_sync in the last cycle of the candidate
