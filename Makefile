@@ -932,7 +932,7 @@ SWEEP_JOBS    := 4
 SWEEP_TIMEOUT := 900
 SWEEP_RUNS    := macro_engine macro_both realign_late handover_engine handover_port handover_both \
                  words_both realign_early realign_clear realign_write realign_held words_phase words_port clears \
-                 start_wait
+                 start_wait realign_report realign_reload realign_partial
 SWEEP_STARTS  := rand_1 rand_2 rand_3 rand_4 ones
 
 # Realignment at each port-side request, revision C only
@@ -958,18 +958,25 @@ endif
 # Plusargs of each run
 sweep_args = $(if $(filter rand_%,$(1)),+test=reset_min +verilator+rand+reset+2 +verilator+seed+$(patsubst rand_%,%,$(1)),$(if $(filter ones,$(1)),+test=reset_min +verilator+rand+reset+1 +verilator+seed+1,+test=$(1) +verilator+seed+1)) +period_ns=11.111
 
-# Listed misses of the base and revision B: each run must fail with errors
-# that all match its own pattern, until the design fault that it shows is
-# fixed. Revision C fixes both faults, so it lists none.
-SWEEP_MISS_realign_early := hold 2: STATUS 0x0302, expected 0x0102$$
-SWEEP_WHY_realign_early  := START taken twice at a realignment
-SWEEP_MISS_realign_clear := clear of div_realigned with div_sync 0 cycles from its slot, hold 2: STATUS 0x0002, expected 0x0102$$
-SWEEP_WHY_realign_clear  := div_realigned lost at its clear
+# Listed misses: each run must fail with errors that all match its own
+# pattern, until the fault that it shows is fixed. Revision C fixes the three
+# faults of a repeated port-side request. No level fixes the damage beyond a
+# sample burst, so every level lists realign_partial, whose pattern holds the
+# three damaged words, the eight candidate words printed and their count, and
+# the surface sum that revision B and revision C check.
+SWEEP_MISS_realign_early   := hold 2: STATUS 0x0302, expected 0x0102$$
+SWEEP_WHY_realign_early    := START taken twice at a realignment
+SWEEP_MISS_realign_clear   := clear of div_realigned with div_sync 0 cycles from its slot, hold 2: STATUS 0x0002, expected 0x0102$$
+SWEEP_WHY_realign_clear    := div_realigned lost at its clear
+SWEEP_MISS_realign_report  := no ERROR 0x9001 (report taken with div_sync 0 cycles from its slot, hold 2) within 100 clk_core cycles$$
+SWEEP_WHY_realign_report   := ERROR report lost behind a report whose header was taken
+SWEEP_MISS_realign_partial := hold 2 in the HIGH slot of word 2047, reload of words 1920 to 2047: \(snapshot word 1663 reads 0x5656, expected 0x5681\|snapshot word 1791 reads 0x3535, expected 0x3513\|snapshot word 1919 reads 0xadad, expected 0xade5\|word 2 is 0x5b7a, expected 0x5573\|word 5 is 0x69a4, expected 0x69c7\|word 8 is 0x2784, expected 0x27aa\|word 10 is 0x43c0, expected 0x627c\|word 11 is 0x236a, expected 0x2344\|word 13 is 0x627c, expected 0x43c0\|word 14 is 0x2345, expected 0x22e8\|word 17 is 0x21bd, expected 0x2226\|12 words differ in all\|SURFACE_SUM reads 0x0030b6e5, expected 0x0030ad3d from the list of case quick\)$$
+SWEEP_WHY_realign_partial  := snapshot words outside a damaged burst left wrong by a partial reload
 
 ifeq ($(LEVEL),$(ECO2_LEVEL))
-SWEEP_MISSES :=
+SWEEP_MISSES := realign_partial
 else
-SWEEP_MISSES := realign_early realign_clear
+SWEEP_MISSES := realign_early realign_clear realign_report realign_partial
 endif
 
 .PHONY: bench-sweeps

@@ -603,8 +603,10 @@ in section 2.
        must reload all 2,048 words after any realignment (specification,
        section 3.5, and interface specification, section 7, where it is
        listed as an erratum of every release).
-     - Open. The simulation was a probe outside the testbench; no
-       committed sweep covers the partial reload yet.
+     - Sweeps realign_reload and realign_partial at all three levels.
+       realign_reload passes with the full reload, and realign_partial,
+       with words 1920 to 2047 reloaded, is a listed miss that fails with
+       the three damaged words and the wrong candidates.
    * - H5
      - Moderate
      - Found in the RTL while revision C was specified. At releases 1.0 to
@@ -615,7 +617,9 @@ in section 2.
      - Revision C takes ``report_taken`` in the first phase-0 cycle only
        (specification, section 3.5); listed as an erratum of releases 1.0
        to 1.4 (interface specification, section 7).
-     - Revision C realignment sweep of report taken, run r20.
+     - Revision C realignment sweep of report taken, run r20. Sweep
+       realign_report, a listed miss at the base and revision B that passes
+       at revision C.
 
 2. Status
 =========
@@ -646,5 +650,10 @@ A third fault of releases 1.0 to 1.4 was found in the RTL while the
 specification of revision C was written (row H5). An ERROR report that
 waits behind another report is lost when a hold of 2 repeats
 ``report_taken`` (interface specification, section 7), and revision C fixes
-it with the same slot. Row H4 is open at every level: the snapshot
-interface's damage beyond a burst is left to the host's full reload.
+it with the same slot. The sweep realign_report shows the lost report at
+the base and revision B, where it is a third listed miss, and passes at
+revision C, so row H5 is covered. Row H4 stays open at every level, since
+the snapshot interface's damage beyond a burst is left to the host's full
+reload. Its cover is the pair of sweeps realign_reload, which passes after
+the full reload, and realign_partial, a listed miss at every level after a
+reload of the burst's range alone.

@@ -379,8 +379,9 @@ At releases 1.0 to 1.4 the host recovers as follows.
   clears.
 * Lost ERROR report. The host takes ``busy`` at 0 after an ABORT or a
   realignment as the end of the run, whether or not its ERROR report has
-  arrived. This erratum was found in the RTL, and no sweep of the testbench
-  covers it yet.
+  arrived. The testbench's run realign_report shows the lost report at the
+  base and revision B, where it is a listed miss, and passes at revision C
+  (testbench description, section 3.4.1).
 
 One more erratum holds at every release, revision C included, and is not
 fixed. A realignment that meets a sample word in flight can write wrong
@@ -390,4 +391,10 @@ a later burst that rewrites only part of the snapshot sets
 ``snapshot_valid`` again with those words still wrong, and a run then
 returns wrong candidates. After any realignment, seen as
 ``div_realigned`` or ERROR ``realigned``, the host must reload all 2,048
-words of the snapshot.
+words of the snapshot. The testbench places a hold of 2 in the HIGH slot of
+word 2047 of a burst over words 1920 to 2047, which damages words 1663, 1791
+and 1919 at every level. After a reload of all 2,048 words a run returns the
+model's candidates and surface sum (run realign_reload). After a reload of
+words 1920 to 2047 alone it returns wrong candidates, which is a listed miss
+at every level (run realign_partial, testbench description, section
+3.4.2).

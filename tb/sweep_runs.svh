@@ -23,6 +23,11 @@
   localparam int RUN_REALIGN_HELD    = 26;
   localparam int RUN_REALIGN_CLEAR   = 27;
 
+  // Revision C numbers its slot runs 28 to 36
+  localparam int RUN_REALIGN_REPORT  = 37;
+  localparam int RUN_REALIGN_RELOAD  = 38;
+  localparam int RUN_REALIGN_PARTIAL = 39;
+
   localparam logic [15:0] ENGINE_FLAGS             = 16'h0700;
   localparam int          CLEAR_SWEEP_CYCLES       = 20;
   localparam int          REPLY_CLEAR_SWEEP_CYCLES = 96;
@@ -56,6 +61,9 @@
       "realign_late":    return RUN_REALIGN_LATE;
       "realign_held":    return RUN_REALIGN_HELD;
       "realign_clear":   return RUN_REALIGN_CLEAR;
+      "realign_report":  return RUN_REALIGN_REPORT;
+      "realign_reload":  return RUN_REALIGN_RELOAD;
+      "realign_partial": return RUN_REALIGN_PARTIAL;
       default:           return RUN_NONE;
     endcase
   endfunction
@@ -1394,7 +1402,8 @@
   always begin
     wait (slot_point_busy);
     case (slot_point_request)
-      default: slot_clear_point(slot_point_request, slot_point_offset, slot_point_lead);
+      REQUEST_REPORT_TAKEN: slot_report_point(slot_point_offset, slot_point_lead);
+      default:              slot_clear_point(slot_point_request, slot_point_offset, slot_point_lead);
     endcase
     slot_point_busy = 1'b0;
   end
@@ -1426,5 +1435,207 @@
   always begin
     wait (selected_run == RUN_REALIGN_CLEAR);
     test_realign_clear();
+    finish_bench();
+  end
+
+  // ===========================================================================
+  // Run: realign_report
+  // ===========================================================================
+
+  // The CANDIDATES packet of a first run is held on the port while a second
+  // run is aborted, so its ERROR waits in the engine. The fabric then takes
+  // the held header, and the engine must pass the ERROR on after that
+  // packet, once.
+  task automatic slot_report_point(input int offset, inout int lead);
+    int          first_packet;
+    int          index;
+    int          deadline;
+    int          hold;
+    string       what;
+
+    what = slot_what(REQUEST_REPORT_TAKEN, 0, offset);
+    hold = slot_hold(offset);
+    note(what);
+    load_config(REALIGN_PULSED);
+    load_samples(REALIGN_PULSED);
+    clear_events();
+
+    // Report held, ERROR waiting
+    ready_mode = READY_HELD;
+    start_run();
+    deadline = core_cycle + run_budget(REALIGN_PULSED);
+    while (!(output_held && held_data === case_report_word(REALIGN_PULSED, 0))) begin
+      if (core_cycle > deadline) begin
+        fail_now($sformatf("%s: no CANDIDATES header offered", what));
+      end
+      @(posedge clk_core);
+    end
+    start_run();
+    core_wait(SLOT_RUN_LEAD);
+    send_abort();
+    core_wait(ABORT_REPORT_CYCLES);
+
+    // out_ready rises after the next fabric edge, which is the reference
+    watch_slots(REQUEST_REPORT_TAKEN, 0, REQUEST_NONE, 0);
+    first_packet = packet_count;
+    io_step();
+    #(0.1 * period_ns);
+    slot_reference = core_cycle;
+    ready_mode     = READY_ALWAYS;
+    if (offset != SLOT_NO_PULSE) begin
+      slot_pulse(slot_reference, lead, offset, what);
+    end
+    core_wait(SLOT_SETTLE);
+    check_slot_place(offset, 1'b0, lead, what);
+
+    expect_candidates(REALIGN_PULSED, ABORT_REPORT_CYCLES, what, index);
+    take_slot_reports(first_packet, ERROR_ABORTED, what);
+    check_slot_status(hold > 0 ? STATUS_ENGINE_READY | STATUS_DIV_REALIGNED : STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID,
+                      what);
+    finish_slot_point(what);
+  endtask
+
+  // The report's header taken with a hold of 2 sampled at the edge that ends
+  // the slot of report_taken
+  task automatic test_realign_report();
+    realign_start(4);
+    slot_sweep(REQUEST_REPORT_TAKEN, 0, 0, 0);
+  endtask
+
+  always begin
+    wait (selected_run == RUN_REALIGN_REPORT);
+    test_realign_report();
+    finish_bench();
+  end
+
+  // ===========================================================================
+  // Realignment in a sample burst: snapshot contents
+  // ===========================================================================
+
+  // Snapshot word k as the macros hold it: rows 4 (k mod 128) to
+  // 4 (k mod 128) + 3, byte k[10:9], field k[8:7], the lower two bits of
+  // each four from S0 and the upper two from S1
+  function automatic logic [15:0] snapshot_word(input int word);
+    logic [15:0] value;
+    int          row;
+    int          position;
+
+    row      = 4 * (word % 128);
+    position = 8 * ((word >> 9) % 4) + 2 * ((word >> 7) % 4);
+    for (int part = 0; part < 4; part++) begin
+      value[4 * part +: 2]     = dut.u_mem_s0.u_sram.u_macro.mem[row + part][position +: 2];
+      value[4 * part + 2 +: 2] = dut.u_mem_s1.u_sram.u_macro.mem[row + part][position +: 2];
+    end
+    return value;
+  endfunction
+
+  logic [15:0] slot_snapshot [SAMPLE_WORDS];
+
+  task automatic compare_snapshot(input string what);
+    int mismatches;
+
+    mismatches = 0;
+    for (int word = 0; word < SAMPLE_WORDS; word++) begin
+      if (snapshot_word(word) !== slot_snapshot[word]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          report_error($sformatf("%s: snapshot word %0d reads 0x%04h, expected 0x%04h", what, word, snapshot_word(word),
+                                 slot_snapshot[word]));
+        end
+      end
+    end
+    if (mismatches > 4) begin
+      report_error($sformatf("%s: %0d snapshot words differ in all", what, mismatches));
+    end
+  endtask
+
+  // ===========================================================================
+  // Runs: realign_reload and realign_partial
+  // ===========================================================================
+
+  localparam int RELOAD_BURST_FIRST = 1920;
+  localparam int RELOAD_BURST_WORDS = 128;
+  localparam int RELOAD_WORD        = SAMPLE_WORDS - 1;
+  localparam int RELOAD_HIGH_OFFSET = 4;
+
+  function automatic string reload_what(input int offset, input int first, input int words);
+    if (offset == SLOT_NO_PULSE) begin
+      return $sformatf("burst of words %0d to %0d with no pulse", RELOAD_BURST_FIRST, RELOAD_WORD);
+    end
+    return $sformatf("hold %0d in the HIGH slot of word %0d, reload of words %0d to %0d", slot_hold(offset), RELOAD_WORD,
+                     first, first + words - 1);
+  endfunction
+
+  // A burst rewrites the last block of the snapshot of case quick. Word 2047
+  // hits, so its HIGH slot starts 4 cycles after its request's slot. A hold
+  // of 2 there takes the word again before its acknowledge and writes wrong
+  // bytes into the words that share its rows. The host then reloads `words`
+  // words from `first`, and a run of case quick must match the model.
+  task automatic reload_point(input int offset, input int first, input int words, inout int lead);
+    int          transfers;
+    int          first_packet;
+    int          index;
+    int          hold;
+    string       damaged;
+    string       what;
+
+    what = reload_what(offset, first, words);
+    hold = slot_hold(offset);
+    note(what);
+    load_config(REALIGN_PULSED);
+    load_samples(REALIGN_PULSED);
+    for (int word = 0; word < SAMPLE_WORDS; word++) begin
+      slot_snapshot[word] = case_sample(REALIGN_PULSED, word);
+    end
+
+    // Burst
+    watch_slots(REQUEST_SAMPLE, RELOAD_WORD, REQUEST_NONE, 0);
+    transfers    = input_transfers;
+    first_packet = packet_count;
+    fork
+      send_samples(REALIGN_PULSED, RELOAD_BURST_FIRST, RELOAD_BURST_WORDS, 1'b0);
+      slot_pulse_after_take(transfers, lead, offset, what);
+    join
+    core_wait(SLOT_SETTLE);
+    check_slot_place(offset, 1'b0, lead, what);
+    take_slot_reports(first_packet, 16'h0000, what);
+    check_slot_status(STATUS_ENGINE_READY | STATUS_LIST_VALID | (hold > 0 ? STATUS_DIV_REALIGNED : STATUS_SNAPSHOT_VALID),
+                      what);
+    if (offset == SLOT_NO_PULSE) begin
+      compare_snapshot(what);
+      return;
+    end
+
+    damaged = "";
+    for (int word = 0; word < SAMPLE_WORDS; word++) begin
+      if (snapshot_word(word) !== slot_snapshot[word]) begin
+        damaged = {damaged, damaged == "" ? "" : ", ", $sformatf("%0d", word)};
+      end
+    end
+    note($sformatf("%s: snapshot words damaged by the burst: %s", what, damaged == "" ? "none" : damaged));
+
+    // Reload and run
+    clear_status(ENGINE_FLAGS);
+    send_samples(REALIGN_PULSED, first, words, 1'b0);
+    check_slot_status(STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID | STATUS_LIST_VALID, $sformatf("reload after %s", what));
+    compare_snapshot(what);
+    start_and_check(what);
+    expect_candidates(REALIGN_PULSED, run_budget(REALIGN_PULSED), what, index);
+  endtask
+
+  // A point with no pulse times the HIGH slot, and the pulsed point follows
+  task automatic test_realign_reload(input bit partial);
+    int lead;
+
+    realign_start(2);
+    for (int step = 0; step < 2; step++) begin
+      reload_point(step == 0 ? SLOT_NO_PULSE : RELOAD_HIGH_OFFSET, partial ? RELOAD_BURST_FIRST : 0,
+                   partial ? RELOAD_BURST_WORDS : SAMPLE_WORDS, lead);
+    end
+  endtask
+
+  always begin
+    wait (selected_run == RUN_REALIGN_RELOAD || selected_run == RUN_REALIGN_PARTIAL);
+    test_realign_reload(selected_run == RUN_REALIGN_PARTIAL);
     finish_bench();
   end

@@ -267,7 +267,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  ===============  ===============================================================  ========  ==========
  Run              Checks                                                           Crossing  clk_core
-@@ -547,20 +551,19 @@
+@@ -537,7 +541,7 @@
+                  (section 3.5.1)
+ realign_reload   A burst over words 1920 to 2047 of the snapshot with a hold of  1       225,900
+                  2 in the HIGH slot of word 2047, then all 2,048 words loaded
+-                 again and a run of case quick (section 3.5.2)
++                 again and a run of case quick (section 3.5.4)
+ realign_partial  As realign_reload, with only words 1920 to 2047 loaded again    1       210,500
+ ===============  ==============================================================  ======  ==========
+ 
+@@ -555,22 +559,20 @@
  at the snapshot read points, and 1 fold read, then 1 pair and 2 fold reads,
  at the fold points.
  
@@ -290,16 +299,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Each listed miss has a pattern of its own in the Makefile
 -(``SWEEP_MISS_<run>``), and the target judges each run by its own pattern.
--The base and revision B list realign_early and realign_clear (section
--3.5.1). Revision C, which takes each port-side request once, lists none.
+-The base and revision B list realign_early, realign_clear and
+-realign_report (section 3.5.1). Revision C takes each port-side request
+-once and lists none of these. Every level lists realign_partial (section
+-3.5.2).
 +(``SWEEP_MISS_<run>``), and ``make bench-sweeps`` accepts the run only when
 +its log holds ``BENCH FAIL`` and every error line matches that pattern. The
-+base and revision B list realign_early and realign_clear (section 3.5.1).
-+Revision C lists none, so both runs must pass there.
++base and revision B list realign_early, realign_clear and realign_report
++(section 3.5.1). Revision C lists none of these, so all three must pass
++there. Every level lists realign_partial (section 3.5.4).
  
  3.5.1 Realignment at a flag clear
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -601,22 +604,141 @@
+@@ -611,32 +613,163 @@
  the clear. samples_dropped is set only in a cycle with core_phase 3, which a
  hold of 2 never repeats, so a repeated clear of it meets no set.
  
@@ -314,16 +326,39 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -bench-sweeps`` accepts the run only when every error line is this STATUS
 -error.
 -
--The hand-over of a report has the same fault, and no run of the base covers
--it. When an ERROR waits in the engine behind a report whose header the
--fabric takes, a hold of 2 sampled at the edge that ends the slot of
--report_taken lets the engine clear report_pending in the slot, move the
--ERROR into it in the first held cycle and clear it again in the second, so
--the ERROR is never sent. Revision C's run slot_report shows this on the RTL
--of revision B (testbench description of revision C, section 3.5.2).
+-The hand-over of a report has the same fault, and realign_report shows it.
+-The CANDIDATES header of a first run is held on the port while a second run
+-is started and aborted, so that its ERROR 0x9001 waits in the engine. The
+-fabric then takes the header, which times the slot of report_taken 8 cycles
+-after the fabric edge before out_ready rises, and the pulsed point samples
+-div_sync at the edge that ends that slot. The CANDIDATES packet must come
+-once and ERROR 0x9001 after it, STATUS must read 0x0102, and a run of case
+-second follows. The engine clears report_pending in the slot, moves the
+-waiting ERROR into it in the first held cycle and takes report_taken again
+-in the second, so the ERROR is never sent and the run stops with the error
+-below. It stays in the target as a listed miss.
 +the run still ends with ERROR 0x9002. At revision C the engine takes the
 +clear once, the flag stays set, and all three points pass.
 +
++At the base and revision B the hand-over of a report has the same fault,
++and realign_report shows it. The CANDIDATES header of a first run is held
++on the port while a second run is started and aborted, so that its ERROR
++0x9001 waits in the engine. The fabric then takes the header, which times
++the slot of report_taken 8 cycles after the fabric edge before out_ready
++rises, and the pulsed point samples div_sync at the edge that ends that
++slot. The CANDIDATES packet must come once and ERROR 0x9001 after it,
++STATUS must read 0x0102, and a run of case second follows. At the base and
++revision B the engine clears report_pending in the slot, moves the waiting
++ERROR into it in the first held cycle and takes report_taken again in the
++second, so the ERROR is never sent and the run stops with the error below.
++At revision C the engine takes report_taken once, and realign_report
++passes.
+ 
+ .. code-block:: text
+ 
+    ERROR: no ERROR 0x9001 (report taken with div_sync 0 cycles from its slot, hold 2) within 100 clk_core cycles
+ 
+-3.5.2 Realignment in a sample burst
 +3.5.2 Realignment at each port-side request
 +~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 +
@@ -400,9 +435,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +A realignment inside a burst ahead of a later word can move that word's
 +slot by more than the hold. With a hold of 1 sampled one cycle ahead of the
 +slot, the middle word's slot came 12 cycles after the lead and the last
-+word's likewise. The burst is damaged there, so the sample runs let the
-+slot move when the pulse comes ahead of a later word, and they check the
-+outcome only. The cause in the snapshot interface was not traced.
++word's likewise. The port side misses the acknowledge of the word before,
++which the snapshot interface writes again in three slots (section 3.5.4).
++The burst is damaged there, so the sample runs let the slot move when the
++pulse comes ahead of a later word, and they check the outcome only.
 +
 +On revision C all nine runs pass. The bench of revision C was also run on
 +the RTL of revision B, outside the repository. slot_start fails at offset 0
@@ -450,11 +486,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +does not end.
 +
 +At the base and revision B the hand-over of a report has the same fault,
-+which no run of those levels covers and slot_report shows (section 3.5.2).
++which realign_report shows at those levels (section 3.5.1) and slot_report
++on the RTL of revision B (section 3.5.2).
++
++3.5.4 Realignment in a sample burst
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
- 3.6 Gate-level cases
- --------------------
-@@ -1048,14 +1170,19 @@
+ Sample word k lies in rows 4 (k mod 128) to 4 (k mod 128) + 3 of S0 and S1,
+@@ -1139,18 +1272,23 @@
    word (section 3.5).
  * A START that the engine has taken is taken once, also when a realignment
    then holds core_phase at 0 while the port side still offers it, so
@@ -476,10 +515,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +* A sample burst that a realignment meets after the first word's slot is
 +  damaged, whatever its words then do, and a burst with a realignment ahead
 +  of its first word completes the snapshot.
+ * A run after a realignment in a sample burst is judged against the model
+   only when the host has loaded all 2,048 words again, as section 7 of the
+   interface specification requires. A reload of the burst's range alone is
+-  run as well, as a listed miss, to show the damaged words (section 3.5.2).
++  run as well, as a listed miss, to show the damaged words (section 3.5.4).
  
  6. Mutation survivors
  =====================
-@@ -1462,6 +1589,33 @@
+@@ -1557,6 +1695,33 @@
  as at the base, and the target, 20 runs, took 135 s from an empty folder
  with four jobs, the build included.
  
@@ -513,7 +557,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  7.6 Failure tests
  -----------------
  
-@@ -1666,3 +1820,12 @@
+@@ -1761,3 +1926,12 @@
  out ``~abort_accepted``. realign_late fails there at the list complete with a
  hold of 2, where SURFACE_SUM reads 0x0030AD3D of the aborted run of case
  quick in place of 0x002C98BD of case second.
@@ -576,12 +620,12 @@ diff -ruN a/tb/sweep_runs.svh b/tb/sweep_runs.svh
 +  localparam int RUN_SLOT_MIDDLE     = 35;
 +  localparam int RUN_SLOT_LAST       = 36;
  
-   localparam logic [15:0] ENGINE_FLAGS             = 16'h0700;
-   localparam int          CLEAR_SWEEP_CYCLES       = 20;
-@@ -56,6 +65,15 @@
-       "realign_late":    return RUN_REALIGN_LATE;
-       "realign_held":    return RUN_REALIGN_HELD;
-       "realign_clear":   return RUN_REALIGN_CLEAR;
+   // Revision C numbers its slot runs 28 to 36
+   localparam int RUN_REALIGN_REPORT  = 37;
+@@ -64,6 +73,15 @@
+       "realign_report":  return RUN_REALIGN_REPORT;
+       "realign_reload":  return RUN_REALIGN_RELOAD;
+       "realign_partial": return RUN_REALIGN_PARTIAL;
 +      "slot_start":      return RUN_SLOT_START;
 +      "slot_abort":      return RUN_SLOT_ABORT;
 +      "slot_realigned":  return RUN_SLOT_REALIGNED;
@@ -594,26 +638,24 @@ diff -ruN a/tb/sweep_runs.svh b/tb/sweep_runs.svh
        default:           return RUN_NONE;
      endcase
    endfunction
-@@ -1396,7 +1414,11 @@
+@@ -1404,7 +1422,10 @@
    always begin
      wait (slot_point_busy);
      case (slot_point_request)
--      default: slot_clear_point(slot_point_request, slot_point_offset, slot_point_lead);
 +      REQUEST_START:        slot_start_point(slot_point_offset, slot_point_lead);
 +      REQUEST_ABORT:        slot_abort_point(slot_point_offset, slot_point_lead);
-+      REQUEST_REPORT_TAKEN: slot_report_point(slot_point_offset, slot_point_lead);
+       REQUEST_REPORT_TAKEN: slot_report_point(slot_point_offset, slot_point_lead);
 +      REQUEST_SAMPLE:       slot_sample_point(slot_point_position, slot_point_offset, slot_point_lead);
-+      default:              slot_clear_point(slot_point_request, slot_point_offset, slot_point_lead);
+       default:              slot_clear_point(slot_point_request, slot_point_offset, slot_point_lead);
      endcase
      slot_point_busy = 1'b0;
-   end
-@@ -1430,3 +1452,255 @@
-     test_realign_clear();
+@@ -1641,3 +1662,165 @@
+     test_realign_reload(selected_run == RUN_REALIGN_PARTIAL);
      finish_bench();
    end
 +
 +  // ===========================================================================
-+  // Realignment at a port-side request: START, ABORT and reports
++  // Realignment at a port-side request: START and ABORT
 +  // ===========================================================================
 +
 +  localparam int SLOT_FIRST_OFFSET = -3;
@@ -694,99 +736,9 @@ diff -ruN a/tb/sweep_runs.svh b/tb/sweep_runs.svh
 +    finish_slot_point(what);
 +  endtask
 +
-+  // The CANDIDATES packet of a first run is held on the port while a second
-+  // run is aborted, so its ERROR waits in the engine. The fabric then takes
-+  // the held header, and the engine must pass the ERROR on after that
-+  // packet, once.
-+  task automatic slot_report_point(input int offset, inout int lead);
-+    int          first_packet;
-+    int          index;
-+    int          deadline;
-+    int          hold;
-+    string       what;
-+
-+    what = slot_what(REQUEST_REPORT_TAKEN, 0, offset);
-+    hold = slot_hold(offset);
-+    note(what);
-+    load_config(REALIGN_PULSED);
-+    load_samples(REALIGN_PULSED);
-+    clear_events();
-+
-+    // Report held, ERROR waiting
-+    ready_mode = READY_HELD;
-+    start_run();
-+    deadline = core_cycle + run_budget(REALIGN_PULSED);
-+    while (!(output_held && held_data === case_report_word(REALIGN_PULSED, 0))) begin
-+      if (core_cycle > deadline) begin
-+        fail_now($sformatf("%s: no CANDIDATES header offered", what));
-+      end
-+      @(posedge clk_core);
-+    end
-+    start_run();
-+    core_wait(SLOT_RUN_LEAD);
-+    send_abort();
-+    core_wait(ABORT_REPORT_CYCLES);
-+
-+    // out_ready rises after the next fabric edge, which is the reference
-+    watch_slots(REQUEST_REPORT_TAKEN, 0, REQUEST_NONE, 0);
-+    first_packet = packet_count;
-+    io_step();
-+    #(0.1 * period_ns);
-+    slot_reference = core_cycle;
-+    ready_mode     = READY_ALWAYS;
-+    if (offset != SLOT_NO_PULSE) begin
-+      slot_pulse(slot_reference, lead, offset, what);
-+    end
-+    core_wait(SLOT_SETTLE);
-+    check_slot_place(offset, 1'b0, lead, what);
-+
-+    expect_candidates(REALIGN_PULSED, ABORT_REPORT_CYCLES, what, index);
-+    take_slot_reports(first_packet, ERROR_ABORTED, what);
-+    check_slot_status(hold > 0 ? STATUS_ENGINE_READY | STATUS_DIV_REALIGNED : STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID,
-+                      what);
-+    finish_slot_point(what);
-+  endtask
-+
 +  // ===========================================================================
 +  // Realignment at a port-side request: sample words
 +  // ===========================================================================
-+
-+  // Snapshot word k as the macros hold it: rows 4 (k mod 128) to
-+  // 4 (k mod 128) + 3, byte k[10:9], field k[8:7], the lower two bits of
-+  // each four from S0 and the upper two from S1
-+  function automatic logic [15:0] snapshot_word(input int word);
-+    logic [15:0] value;
-+    int          row;
-+    int          position;
-+
-+    row      = 4 * (word % 128);
-+    position = 8 * ((word >> 9) % 4) + 2 * ((word >> 7) % 4);
-+    for (int part = 0; part < 4; part++) begin
-+      value[4 * part +: 2]     = dut.u_mem_s0.u_sram.u_macro.mem[row + part][position +: 2];
-+      value[4 * part + 2 +: 2] = dut.u_mem_s1.u_sram.u_macro.mem[row + part][position +: 2];
-+    end
-+    return value;
-+  endfunction
-+
-+  logic [15:0] slot_snapshot [SAMPLE_WORDS];
-+
-+  task automatic compare_snapshot(input string what);
-+    int mismatches;
-+
-+    mismatches = 0;
-+    for (int word = 0; word < SAMPLE_WORDS; word++) begin
-+      if (snapshot_word(word) !== slot_snapshot[word]) begin
-+        mismatches++;
-+        if (mismatches <= 4) begin
-+          report_error($sformatf("%s: snapshot word %0d reads 0x%04h, expected 0x%04h", what, word, snapshot_word(word),
-+                                 slot_snapshot[word]));
-+        end
-+      end
-+    end
-+    if (mismatches > 4) begin
-+      report_error($sformatf("%s: %0d snapshot words differ in all", what, mismatches));
-+    end
-+  endtask
 +
 +  // A burst of inverted words over the snapshot of case quick. A realignment
 +  // after the first word's slot marks the burst damaged, and any

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -779,19 +779,19 @@
+@@ -881,19 +881,19 @@
  
  The cases are listed below with what each drives and checks. Every case
  starts with the power-up of the start case. The cycle counts are those of
@@ -28,7 +28,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  realign     For holds of 1, 2 and 3 clk_core cycles in turn, a one-word      The reply carries the registers as they were before the WRITE.   4,465
              SAMPLES packet, 64 clk_io edges of traffic, then a READ reply    STATUS 0x0102 (div_realigned set, snapshot_valid cleared), then
              of 16 registers with out_ready random and a WRITE of 15          0x0002 after the W1C write, REPORT gives 0x9004, registers
-@@ -808,11 +808,34 @@
+@@ -910,11 +910,34 @@
                                                                               0x000E after the run. RUN_CYCLES at most 32 cycles below the
                                                                               bench's count from START to the report and never above it,
                                                                               TRANSFORM_CYCLES 5,120 to 5,400, RUN_HYPOTHESES 1. SURFACE_SUM
@@ -66,7 +66,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  3.6.3 Scan session
  ~~~~~~~~~~~~~~~~~~
-@@ -949,8 +972,11 @@
+@@ -1051,8 +1074,11 @@
  Plusarg                    Default      Use
  =========================  ===========  ======================================================================
  +case=<name>               (none)       start, realign, scan, scan_bad or quick
@@ -80,7 +80,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  +period_ns=<p>             11.111       clk_core period in ns
  +clock_arrival_ns=<t>      0            Delay of the fabric's clocks behind the clk_core pin (section 3.6.1)
  +trace=<file>              (none)       Trace to write
-@@ -965,12 +991,12 @@
+@@ -1067,12 +1093,12 @@
  3.6.8 Results
  ~~~~~~~~~~~~~
  
@@ -99,7 +99,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  status 0 and the log holds ``GLS PASS`` and no ``GLS FAIL``, so a failed
  assertion, a crash or a time-out fails it.
  
-@@ -1008,6 +1034,24 @@
+@@ -1110,6 +1136,24 @@
  chains of 790 to 814. Every chain shifted its pattern without a wrong bit at
  both levels.
  
@@ -124,7 +124,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  3.6.9 Failure tests
  ~~~~~~~~~~~~~~~~~~~
  
-@@ -1024,7 +1068,8 @@
+@@ -1126,7 +1170,8 @@
  trace_short      Reference cut after edge 199                              The reference ends before edge 200
  trace_long       Reference with its last line twice                        The reference goes on after the last edge
  trace_missing    No reference file                                         The reference cannot be read
@@ -134,7 +134,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  unknown_data     ``+fault=unknown``, a register written with unknown data  out_data is xxxx with out_valid high
  early_monitor    ``+fault=early_monitor``, outputs judged and the resets   in_ready and out_valid unknown under reset, and in_ready
                   released at the first edge after the pulse                unknown after the release
-@@ -1044,9 +1089,13 @@
+@@ -1146,9 +1191,13 @@
                                                                             no ERROR 0x9002 for the run
  reply_order      ``+fault=reply_order``, the reply expected to carry the   Reply word for register 0x10 differs
                   WRITE behind it
@@ -149,7 +149,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  no_case_files    No case folder                                            Case files missing or short
  no_case          ``+case=none``                                            Unknown case
  ===============  ========================================================  ==========================================================
-@@ -1062,6 +1111,13 @@
+@@ -1164,6 +1213,13 @@
  which places the pulses in the code write. The whole target has not been
  run on the netlists since.
  
@@ -163,7 +163,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  3.6.10 Misses and limits
  ~~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -1082,6 +1138,17 @@
+@@ -1184,6 +1240,17 @@
    shows the last flop of each chain, which the RTL does not model.
  * Capture cycles (scan_mode 1 with scan_en 0) are not judged, and the bad
    exit of scan_bad clocks one of them.
