@@ -554,10 +554,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +took 355 s, of which 326 s went to the six builds, each with one job, four
 +at a time.
 +
- 7.6 Failure tests
- -----------------
- 
-@@ -1761,3 +1926,12 @@
+ On commit 3aee0c2, four runs at a time, realign_report failed as listed
+ in 5 s at the base and revision B, where it stops at its pulsed point after
+ 317,600 and 317,900 clk_core cycles, and passed in 7 s at revision C
+@@ -1767,7 +1932,7 @@
+ the base and revision B, which take report_taken in every cycle with
+ core_phase 0, and passes at revision C. The full reload of realign_reload
+ fails when it is made partial, which is realign_partial, with the errors of
+-section 3.5.2. At revision C, with ``SWEEP_RUNS`` and ``SWEEP_MISSES`` set to
++section 3.5.4. At revision C, with ``SWEEP_RUNS`` and ``SWEEP_MISSES`` set to
+ realign_report and realign_partial and ``SWEEP_STARTS`` empty, the target
+ reports realign_report as a listed miss that did not fail exactly as
+ listed, realign_partial as failed as listed, and ends with status 2. At the
+@@ -1782,3 +1947,12 @@
  out ``~abort_accepted``. realign_late fails there at the list complete with a
  hold of 2, where SURFACE_SUM reads 0x0030AD3D of the aborted run of case
  quick in place of 0x002C98BD of case second.
