@@ -943,6 +943,11 @@ SWEEP_RUNS    += $(SLOT_RUNS)
 endif
 SWEEP_SOURCES := $(BENCH_DIR)/cell_models.sv sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(LEVEL_RTL_FILES) \
                  $(BENCH_DIR)/psyllid_acq_tb.sv
+# Request rules of the slot proofs, bound to the sequencer at revision C
+SLOT_RULES    := formal/slot_rules.sv
+ifeq ($(LEVEL),$(ECO2_LEVEL))
+SWEEP_SOURCES += $(SLOT_RULES)
+endif
 SWEEP_FLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -I$(BENCH_DIR) +define+BENCH_SWEEPS \
                  --output-groups 4 --output-split-cfuncs 1000 --top-module psyllid_acq_tb
@@ -953,6 +958,9 @@ ifeq ($(LEVEL),$(DESIGN))
 SWEEP_INPUTS  := $(SWEEP_SOURCES) $(BENCH_DIR)/sweep_runs.svh
 else
 SWEEP_INPUTS  := $(LEVEL_STAMP)
+endif
+ifeq ($(LEVEL),$(ECO2_LEVEL))
+SWEEP_INPUTS  += $(SLOT_RULES)
 endif
 
 # Plusargs of each run
@@ -1108,6 +1116,110 @@ test-slot-mutants: $(LEVEL_STAMP)
 
 slot-mutant-build-%:
 	@$(call slot_mutant_build,$*)
+
+# =============================================================================
+# Slot proofs at revision C
+# =============================================================================
+
+# Each listed survivor is proved equal to the revision C sequencer by
+# k-induction, under the request rules that every sweep of revision C checks
+# (formal/slot_rules.sv). The killed mutants must fail the same proof with a
+# counterexample from the base case, and the rules must stop a short bench
+# on each bad request pattern. Any other outcome fails the target.
+SLOT_PROOF_DIR      := build/slot_proofs
+SLOT_PROOF_SRC      := $(SLOT_PROOF_DIR)/src
+SLOT_PROOFS         := $(SLOT_SURVIVORS)
+SLOT_PROOF_FAILURES := start clear_realigned report_taken
+SLOT_PROOF_JOBS     := 2
+SLOT_PROOF_TIMEOUT  := 300
+
+# $(call slot_proof_mutant,MUTANT) writes the mutant as module
+# sequencer_mutant
+define slot_proof_mutant
+mkdir -p $(SLOT_PROOF_SRC)/$(1); \
+sed -e 's/^module sequencer\b/module sequencer_mutant/' -e "/$(slot_term_$(1))/s/io_slot/(core_phase == 2'd0)/" \
+  $(SLOT_PROOF_SRC)/sequencer.sv > $(SLOT_PROOF_SRC)/$(1)/sequencer_mutant.sv; \
+if [ "$$(diff $(SLOT_PROOF_SRC)/sequencer.sv $(SLOT_PROOF_SRC)/$(1)/sequencer_mutant.sv | grep -c '^>')" != 2 ]; then \
+  echo "test-slot-proofs: $(1): the mutant changes more or less than the module name and $(slot_term_$(1))"; exit 1; \
+fi;
+endef
+
+.PHONY: test-slot-proofs slot-proofs test-slot-rules
+test-slot-proofs: slot-proofs test-slot-rules
+
+slot-proofs: $(LEVEL_STAMP)
+	@test "$(LEVEL)" = "$(ECO2_LEVEL)" || { echo "test-slot-proofs: revision C only, run with LEVEL=$(ECO2_LEVEL)"; exit 1; }
+	@rm -rf $(SLOT_PROOF_DIR)
+	@mkdir -p $(SLOT_PROOF_SRC)
+	@cp $(ECO2_SRC)/rtl/psyllid_pkg.sv $(ECO2_SRC)/rtl/sequencer.sv $(SLOT_PROOF_SRC)/
+	@$(foreach mutant,$(SLOT_PROOFS) $(SLOT_PROOF_FAILURES),$(call slot_proof_mutant,$(mutant))) true
+	@yosys -m slang -q -l $(SLOT_PROOF_SRC)/registers.log -p "read_slang $(SLOT_PROOF_SRC)/psyllid_pkg.sv \
+	  $(SLOT_PROOF_SRC)/sequencer.sv --top sequencer; proc; opt_clean; expose -dff; \
+	  tee -q -o $(SLOT_PROOF_SRC)/registers.txt select -list t:*dff* %co:+[Q] o:* %i" \
+	  || { echo "test-slot-proofs: the register list failed, see $(SLOT_PROOF_SRC)/registers.log"; exit 1; }
+	@awk -F/ '{ name[NR - 1] = $$2 } \
+	  END { printf "`define REGISTER_COUNT %d\n`define REGISTER_PORTS \\\n", NR; \
+	        for (i = 0; i < NR; i++) printf "  .cmp_%s (registers_equal[%d])%s\n", name[i], i, (i < NR - 1) ? ", \\" : "" }' \
+	  $(SLOT_PROOF_SRC)/registers.txt > $(SLOT_PROOF_SRC)/registers.svh
+	@echo "test-slot-proofs: $$(wc -l < $(SLOT_PROOF_SRC)/registers.txt) registers compared in every cycle"
+	@start=$$(date +%s); \
+	printf '%s\n' $(SLOT_PROOFS) $(SLOT_PROOF_FAILURES) | xargs -P $(SLOT_PROOF_JOBS) -I TASK sh -c \
+	  'cd formal && timeout $(SLOT_PROOF_TIMEOUT) sby -f -d ../$(SLOT_PROOF_DIR)/TASK slot_proofs.sby TASK \
+	     > ../$(SLOT_PROOF_DIR)/TASK.log 2>&1' || true; \
+	echo "test-slot-proofs: proofs ran in $$(( $$(date +%s) - start )) s"
+	@failed=0; \
+	for task in $(SLOT_PROOFS); do \
+	  status=$$(cut -d' ' -f1 $(SLOT_PROOF_DIR)/$$task/status 2>/dev/null); \
+	  if [ "$$status" = PASS ] && grep -q 'successful proof by k-induction' $(SLOT_PROOF_DIR)/$$task.log; then \
+	    echo "test-slot-proofs: $$task equals revision C, proved by k-induction"; \
+	  else \
+	    echo "test-slot-proofs: $$task is not proved (status $${status:-missing}), see $(SLOT_PROOF_DIR)/$$task.log"; failed=1; \
+	  fi; \
+	done; \
+	for task in $(SLOT_PROOF_FAILURES); do \
+	  status=$$(cut -d' ' -f1 $(SLOT_PROOF_DIR)/$$task/status 2>/dev/null); \
+	  step=$$(grep -A 1 'counterexample trace \[basecase\]' $(SLOT_PROOF_DIR)/$$task.log | grep -o 'at  *step [0-9]*' | grep -o '[0-9]*$$'); \
+	  if [ "$$status" = FAIL ] && [ -n "$$step" ]; then \
+	    echo "test-slot-proofs: $$task differs from revision C at step $$step of the base case, as it must"; \
+	  else \
+	    echo "test-slot-proofs: $$task gives no counterexample (status $${status:-missing}), see $(SLOT_PROOF_DIR)/$$task.log"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# The bind on the revision C sequencer in a short bench of its own. The clean
+# pattern must pass, and each bad pattern must stop the run on its own rule.
+SLOT_RULES_DIR   := build/slot_rules
+SLOT_RULES_CASES := late_abort held_clear start_abort start_clear dropped_phase0
+
+slot_rules_error_late_abort     := requests changed
+slot_rules_error_held_clear     := requests changed
+slot_rules_error_start_abort    := START with ABORT or a flag clear
+slot_rules_error_start_clear    := START with ABORT or a flag clear
+slot_rules_error_dropped_phase0 := samples_dropped in a cycle of phase 0
+
+test-slot-rules: $(LEVEL_STAMP)
+	@test "$(LEVEL)" = "$(ECO2_LEVEL)" || { echo "test-slot-rules: revision C only, run with LEVEL=$(ECO2_LEVEL)"; exit 1; }
+	@rm -rf $(SLOT_RULES_DIR)
+	@mkdir -p $(SLOT_RULES_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -j $(SWEEP_JOBS) \
+	  --top-module slot_rules_tb --Mdir $(SLOT_RULES_DIR)/obj -o bench \
+	  $(ECO2_SRC)/rtl/psyllid_pkg.sv $(ECO2_SRC)/rtl/sequencer.sv $(SLOT_RULES) formal/slot_rules_tb.sv \
+	  > $(SLOT_RULES_DIR)/build.log 2>&1 || { tail -n 30 $(SLOT_RULES_DIR)/build.log; exit 1; }
+	@failed=0; \
+	timeout 60 $(SLOT_RULES_DIR)/obj/bench +case=clean > $(SLOT_RULES_DIR)/clean.log 2>&1; \
+	if $(call bench_passed,$(SLOT_RULES_DIR)/clean.log) && ! grep -q 'ERROR' $(SLOT_RULES_DIR)/clean.log; then \
+	  echo "test-slot-rules: clean passes"; \
+	else \
+	  echo "test-slot-rules: clean does not pass, see $(SLOT_RULES_DIR)/clean.log"; failed=1; \
+	fi; \
+	$(foreach case,$(SLOT_RULES_CASES),\
+	timeout 60 $(SLOT_RULES_DIR)/obj/bench +case=$(case) > $(SLOT_RULES_DIR)/$(case).log 2>&1; \
+	if ! grep -q 'BENCH PASS' $(SLOT_RULES_DIR)/$(case).log && grep -q '^ERROR: slot rules: $(slot_rules_error_$(case))' $(SLOT_RULES_DIR)/$(case).log; then \
+	  echo "test-slot-rules: $(case) stops the run on its rule, as it must:"; grep -m 1 '^ERROR' $(SLOT_RULES_DIR)/$(case).log | sed 's/^/  /'; \
+	else \
+	  echo "test-slot-rules: $(case) does not stop the run on its rule, see $(SLOT_RULES_DIR)/$(case).log"; failed=1; \
+	fi; ) \
+	exit $$failed
 
 # =============================================================================
 # Hand-off views

@@ -642,6 +642,13 @@ routes about 900 start nets again around any edit in the port side's
 crowded rows, which the derivation left out, and revision C is not signed
 off (run record r20, section 3). Rows G2 and G3 are covered by run r19.
 
+The first-cycle rule of rows G1, H2 and H5 leaves three slot mutants that
+no sweep can kill (testbench description, section 3.5.3). Each of them,
+abort, clear_rejected and clear_dropped, is proved equal to the revision C
+sequencer by k-induction under three request rules, which every sweep of
+revision C checks, and the killed mutants fail the same proof (slot proofs,
+sections 2 and 3).
+
 A third fault of releases 1.0 to 1.4 was found in the RTL while the
 specification of revision C was written (row H5). An ERROR report that
 waits behind another report is lost when a hold of 2 repeats
