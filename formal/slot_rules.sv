@@ -20,6 +20,7 @@ module slot_rules (
 );
 
   logic       armed;
+  logic [2:0] reset_count;
   logic [1:0] phase_q;
   logic [5:0] requests;
   logic [5:0] requests_q;
@@ -29,9 +30,10 @@ module slot_rules (
   logic       dropped_in_phase3;
 
   always_ff @(posedge clk) begin
-    armed      <= armed | rst;
-    phase_q    <= core_phase;
-    requests_q <= requests;
+    reset_count <= rst ? reset_count + {2'd0, ~&reset_count} : 3'd0;
+    armed       <= armed | (&reset_count);
+    phase_q     <= core_phase;
+    requests_q  <= requests;
   end
 
   assign requests = {cmd_start, cmd_abort, clear_div_realigned, clear_start_rejected,
@@ -57,9 +59,13 @@ module slot_rules (
     assume (dropped_in_phase3);
   end
 `else
-  // Checks start once the engine reset has been seen, because the power-up
-  // values of the port registers and of the divider's hold count break them
-  initial armed = 1'b0;
+  // Checks start after seven cycles of engine reset in a row, because the
+  // power-up values of the port registers, of the divider's hold count and of
+  // the reset itself break them before that
+  initial begin
+    armed       = 1'b0;
+    reset_count = 3'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (armed && !requests_held) begin
