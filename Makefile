@@ -460,7 +460,7 @@ eco-frozen:
 
 # Named as the routed stage of the base, whose database the ECO stage reads
 eco-route: eco-scan
-	$(call run_stage,9_drt,eco/route.tcl,$(RESULTS_DIR)/e4_scan.sha256 eco/procs.tcl flow/corners.tcl $(FLOW_SDC))
+	$(call run_stage,9_drt,eco/route.tcl,$(RESULTS_DIR)/e4_scan.sha256 eco/procs.tcl eco/route_procs.tcl flow/corners.tcl $(FLOW_SDC))
 
 # =============================================================================
 # Repair, final database and GDS
