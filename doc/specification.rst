@@ -996,3 +996,35 @@ cells_removed   At most 3, the old cone of ``late_word_q[0]``, every cell of whi
                 an exception of the frozen table
 nets_rerouted   At most 240, three times the estimate of about 80 nets
 ==============  =======================================================================
+
+12.4 Route with held wiring
+---------------------------
+
+A second route of revision C, ``make LEVEL=psyllid_acq_eco2
+ECO2_ROUTE=held route``, was built to bring the rerouted nets down to the
+goal. It starts from the same patched placement, clock pin and splice as
+the released route and routes only the nets that the ECO changes, with
+every other signal and clock net held as special wires in a session of its
+own, so that neither router can move them.
+
+The nets to route are the new nets, every net whose pins changed or moved,
+the clk_core leaf of the new flop, the chain nets of the splice and the
+nets of any diode that antenna repair adds, 40 in all. A net that only lost
+pins keeps its start wires less the branches to those pins and is held as
+well. A new cell whose gcell and neighbours are used above 50% on a layer,
+or whose pins are covered by held met1, moves to free sites within 100 um
+and 15 rows where that holds, nearest to the loads of its output. Where a
+pin of a new cell is still covered, the held nets over it are released, and
+where the detailed router's violations name held nets, those nets are
+released and routed with the changed nets. Every release is logged.
+
+The held route does not close. The router takes up no part of a net's
+wires, so the changed start nets are routed anew among the held wires, and
+in the port side's rows between the two macros they need more tracks than
+the held wiring leaves. After 44 releases, 78 routed nets and eight rounds,
+212 violations were left, all of them between routed nets, and the repair
+that routed them with every wire free moved 570 start nets. In run r21H
+sign-off counted 1,181 rerouted nets, 36 cells added and 3 removed, and
+nine pins over the slew limit at ss_100C_1v60 (1.95 ns at worst). Revision
+C is therefore released with the free route of section 12.2, which moves
+fewer nets (942), and its goal on rerouted nets stays missed.
