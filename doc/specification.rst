@@ -270,7 +270,8 @@ paragraph). A host that reloads only the burst's own range gets
 ``snapshot_valid`` set with the damaged words still in the snapshot, and a
 run then returns wrong candidates. This holds for every release and is
 listed in the interface specification's errata and in the design review
-(row H4).
+(row H4). The sweep runs realign_reload and realign_partial show the full
+and the partial reload (testbench description, section 3.4.2).
 
 Events toward the port side do not change at revision C. A hold only
 lengthens a clk_io cycle, and the port side samples engine outputs through
@@ -302,7 +303,8 @@ revision C fixes.
 * Lost ERROR report. When the port side takes the header of a report in t0
   and an ERROR report waits behind it, the engine raises the ERROR report
   in t0 + 1, and the repeated ``report_taken`` clears it again in t0 + 2, so
-  it is never sent. No sweep covers this case yet.
+  it is never sent. The sweep run realign_report shows it (testbench
+  description, section 3.4.1).
 
 What a host sees at each release, and how it recovers, is given in the
 interface specification, section 7.
