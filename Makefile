@@ -720,12 +720,43 @@ signoff:
 	@for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) LEVEL=$(ECO2_LEVEL) $$check || echo "$(ECO2_LEVEL): $$check" >> $(SIGNOFF_FAILED); \
 	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then \
-	  echo "signoff: failed:"; \
-	  sed 's/^/  /' $(SIGNOFF_FAILED); \
-	  exit 1; \
+	@$(SIGNOFF_VERDICTS) --failed $(SIGNOFF_FAILED) \
+	  $(foreach level,$(DESIGN) $(ECO_LEVEL) $(ECO2_LEVEL),$(level)=build/signoff/$(level)/report.json)
+
+# Last lines of make signoff: each level's verdict, then the project's
+# checks. A level at SIGNOFF OPEN is not signed off and stands in
+# signoff/pending, so it does not fail the target; a failed check or a
+# level without a verdict does.
+SIGNOFF_VERDICTS := python3 scripts/signoff_verdicts.py
+
+.PHONY: test-signoff-verdicts
+test-signoff-verdicts:
+	@dir=build/test_signoff_verdicts; rm -rf $$dir; mkdir -p $$dir; \
+	echo '{"verdict": "PASS", "checks": {"slack": {"status": "pass"}}}' > $$dir/pass.json; \
+	echo '{"verdict": "OPEN", "checks": {"goals": {"status": "open"}}}' > $$dir/open.json; \
+	echo '{"verdict": ' > $$dir/broken.json; \
+	$(SIGNOFF_VERDICTS) a=$$dir/pass.json b=$$dir/pass.json c=$$dir/open.json > $$dir/open.log; status=$$?; \
+	if [ $$status -eq 0 ] && grep -qx 'signoff: c: SIGNOFF OPEN, not signed off (open: goals)' $$dir/open.log \
+	   && grep -qx 'signoff: 2 of 3 levels signed off; not signed off: c' $$dir/open.log \
+	   && ! grep -q 'all 3 levels signed off' $$dir/open.log; then \
+	  echo "test-signoff-verdicts: an OPEN level is reported as not signed off"; \
+	else \
+	  echo "test-signoff-verdicts: an OPEN level is not reported as not signed off"; cat $$dir/open.log; exit 1; \
+	fi; \
+	$(SIGNOFF_VERDICTS) a=$$dir/pass.json b=$$dir/broken.json > $$dir/broken.log; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^signoff: b: not signed off, no verdict' $$dir/broken.log; then \
+	  echo "test-signoff-verdicts: a level without a verdict fails the target"; \
+	else \
+	  echo "test-signoff-verdicts: a level without a verdict passes"; cat $$dir/broken.log; exit 1; \
+	fi; \
+	echo "a: $(DESIGN): check-clocks" > $$dir/failed; \
+	$(SIGNOFF_VERDICTS) --failed $$dir/failed a=$$dir/pass.json > $$dir/failed.log; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^signoff: the project's checks failed:" $$dir/failed.log \
+	   && ! grep -q "checks passed" $$dir/failed.log; then \
+	  echo "test-signoff-verdicts: a failed check fails the target"; \
+	else \
+	  echo "test-signoff-verdicts: a failed check passes"; cat $$dir/failed.log; exit 1; \
 	fi
-	@echo "signoff: sign-off and the project's checks passed at all three levels"
 
 # =============================================================================
 # Testbench in four states

@@ -102,6 +102,7 @@ step gls-rtl-eco1     make LEVEL=psyllid_acq_eco1 gls-ref
 step gls-rtl-eco2     make LEVEL=psyllid_acq_eco2 gls-ref
 step slot-mutants     make LEVEL=psyllid_acq_eco2 test-slot-mutants
 step slot-proofs      make LEVEL=psyllid_acq_eco2 test-slot-proofs
+step signoff-verdicts make test-signoff-verdicts
 step gls-monitor      make test-gls-monitor
 step flow             make ci-flow
 step floorplan        make test-floorplan-check

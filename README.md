@@ -167,9 +167,9 @@ parasitics).
 The build needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (with their
 versions and the step each runs), OpenROAD and KLayout for extraction, the
-clock check, the crossing report, pictures and the GDS, Verilator, Python 3
-with NumPy and pytest, and the sky130A PDK with the sky130 SRAM macros in
-`$PDK_ROOT`. Tool commands live in `tools/tools.mk`, `tools/levels.mk`,
+clock check, the crossing report, pictures and the GDS, Verilator,
+SymbiYosys with Yosys and Yices for the slot proofs, Python 3 with NumPy and
+pytest, and the sky130A PDK with the sky130 SRAM macros in `$PDK_ROOT`. Tool commands live in `tools/tools.mk`, `tools/levels.mk`,
 `tools/gls.mk` and `tools/gls_tb.mk`.
 
 ## 4. Documents
