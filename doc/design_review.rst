@@ -515,7 +515,12 @@ in section 2.
        (interface specification, section 7).
      - The revision C realignment sweeps, run r20. At the base and
        revision B, realign_early stays a listed miss that must fail with
-       this STATUS and nothing else, run r19.
+       this STATUS and nothing else, run r19. Of the six slot mutants, the
+       three that no sweep kills (ABORT and the clears of start_rejected and
+       samples_dropped) are proved equal to revision C's sequencer by
+       k-induction, under request rules that every revision C sweep checks
+       (slot proofs, sections 2 and 3; testbench description, section
+       3.5.3), run r21.
    * - G2
      - Minor
      - A realignment in the code write, the snapshot read or the fold with
@@ -587,7 +592,8 @@ in section 2.
        sequencer, and the ECO states the chain lengths that its scan shift
        simulation holds (section 12.2).
      - ECO sign-off goals and frozen check, scan shift simulation at
-       revision C, run r20; the goal on rerouted nets is missed.
+       revision C, runs r20 and r21; the goal on rerouted nets is missed,
+       also by the held route of run r21H (specification, section 12.4).
    * - H4
      - Moderate
      - Found by a simulation of revision B and revision C while revision C
@@ -644,7 +650,12 @@ shift simulation and the goals on added and removed cells pass, but the
 goal on rerouted nets is missed (942 against 240), because the router
 routes about 900 start nets again around any edit in the port side's
 crowded rows, which the derivation left out, and revision C is not signed
-off (run record r20, section 3). Rows G2 and G3 are covered by run r19.
+off (run record r20, section 3). A route that held every untouched net's
+wiring (run r21H) did not close in those rows, since the changed nets need
+more tracks there than the held wiring leaves, and with the rest repaired
+with every wire free it rerouted 1,181 nets and broke the slew limit, so
+revision C keeps the free route (run record r21, section 2). Rows G2 and G3
+are covered by run r19.
 
 The first-cycle rule of rows G1, H2 and H5 leaves three slot mutants that
 no sweep can kill (testbench description, section 3.5.3). Each of them,

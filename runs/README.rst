@@ -43,6 +43,10 @@ r19B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928
 r20    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r20_release_1_5.rst
 r20B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928     r20_release_1_5.rst
 r20C   sign-off (ECO)   0.00      0.00      0.10      0         0      3,073,049     r20_release_1_5.rst
+r21    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r21_release_1_6.rst
+r21B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928     r21_release_1_6.rst
+r21C   sign-off (ECO)   0.00      0.00      0.10      0         0      3,073,049     r21_release_1_6.rst
+r21H   held route       0.00      0.00      0.10      n/a       212    n/a           r21_release_1_6.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
@@ -74,7 +78,12 @@ rebuilt them again with the same DEFs, and r20C is revision C, the second
 ECO, on r20B's database: it passed every check but its goal on rerouted
 nets (942 against 240), and its incremental global route of 40 nets
 reported no overflow. Its five development layouts are listed in its
-record.
+record. r21, r21B and r21C rebuilt the three levels with the DEFs of r20.
+r21H is revision C's held route (``ECO2_ROUTE=held``) on the same commit,
+judged by sign-off's frozen, goal, routing, antenna, slack, electrical and
+clock checks only: its DRC figure is the router's count left among the held
+wires, before the repair with every wire free that routed it clean, and it
+failed the slew limit and the goal on rerouted nets (1,181).
 
 From r13 on every build runs the ECO stage on the routed database. Its own
 row of figures is given below, as the stage printed them.
@@ -88,13 +97,15 @@ r15    6 of 435                266, 47, 0                          3.489
 r16    139, 17, 0 of 438       482, 27, 0; 75, 4, 0; 4, 1, 0       3.378
 r18B   9, 1, 2 of 444          72, 8, 0; 6, 0, 0; 2, 0, 0          3.375
 r20C   0, 0, 0 of 444          4, 0, 0; 1, 0, 0; 1, 0, 0           3.374
+r21H   0, 0 of 444             20, 0, 0; 0, 0, 0                   3.374
 =====  ======================  ==================================  ==============
 
 From r16 the stage reads the kit's cut resistances, pads clk_mem leaves too
 (4 of 21 in r16) and pads in up to three rounds; r16's row gives each round.
 The latest leaf is that of its first extraction, in which r13 to r15 read
 the clock without via resistance. r18B is the same stage run again on
-revision B's database, and r20C on revision C's.
+revision B's database, and r20C on revision C's. r21H, on revision C's
+held route, also padded 2 of the 21 clk_mem leaves in its first round.
 
 ``runs/signoff.csv`` holds the main figures of the last complete sign-off.
 It is written by sign-off itself, through ``make signoff SIGNOFF_FLAGS=--record``,

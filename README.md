@@ -25,16 +25,17 @@ in the centre, code store C0 and surface U0 and U1 in the east column), the
 PLL keep-out hatched in the north-east corner and the pins as marks on the
 edges.
 
-Three levels are built. Run r20 (`make signoff` from a clean checkout,
-release 1.5 in section 5) rebuilt the base level, release 1.1, to GDS with
-the figures of run r16, revision B, release 1.3 (section 7), as an ECO on
+Three levels are built. Run r21 (`make signoff` from a clean checkout,
+release 1.6 in section 5) rebuilt the base level, release 1.1, to GDS with
+the figures of run r16, revision B, release 1.3 (section 8), as an ECO on
 that database, both with the routed DEFs of run r18, and revision C as an
-ECO on revision B's. The base and revision B sign off with SIGNOFF PASS and
-every check of the project passed at both, the clock check on sign-off's own
-parasitics, the hand-off views and the gate-level cases with sign-off's
-delays among them. Revision C passed every check but one: its ECO goal on
-rerouted nets (942 against 240) stands in `signoff/pending`, so revision C
-is not signed off. The table below gives the base level's figures.
+ECO on revision B's, with the layout of run r20. The base and revision B
+sign off with SIGNOFF PASS and every check of the project passed at all
+three levels, the clock check on sign-off's own parasitics, the hand-off
+views and the gate-level cases with sign-off's delays among them. Revision
+C's ECO goal on rerouted nets (942 against 240) stands in
+`signoff/pending`, so revision C is not signed off. The table below gives
+the base level's figures.
 
 ## 1. Targets and results
 
@@ -93,7 +94,9 @@ is built on up to date, patches the sources and synthesizes them, and runs
 the level's stages on that routed database (changed cones, placement, clock
 pins, scan chains, routing). Revision C takes revision B's cone, placement
 and route scripts with scripts of its own in eco/rev_c/ for the cone patch,
-the clock pin and the scan splice. The repair, final and GDS stages of the
+the clock pin and the scan splice. `ECO2_ROUTE=held` routes revision C's
+changed nets among the start's wires held instead (specification, section
+12.4); revision C is released with the default free route. The repair, final and GDS stages of the
 base flow then run in the level's folder.
 
 `make signoff` rebuilds the three levels from a clean checkout. Each level is
@@ -108,6 +111,9 @@ views with their model check (`make handoff`) and the gate-level cases with
 sign-off's delays at both corners (`make gls-corners`). Every sign-off run
 and check runs, and the target fails when one of them fails. `SIGNOFF_FLAGS`
 (for example `--record`) is passed to every sign-off run. The levels are flat, so sign-off's timing is the flat timing.
+The target ends with each level's verdict, "not signed off" for a level at
+SIGNOFF OPEN (whose misses stand in `signoff/pending`), and then the
+project's checks; a failed check or a level without a verdict fails it.
 
 The clock check reads sign-off's SPEF of each corner, and only for the DEF
 that sign-off read. An ECO level has no floorplan or placed DEF of its own,
@@ -128,7 +134,10 @@ test-clock-check`, `test-scan-sim`, `test-xcheck`, `test-crossing-report`,
 test-floorplan-check` at the base, and by `make LEVEL=psyllid_acq_eco2
 test-slot-mutants`, whose mutants of revision C's request slot must fail
 its sweeps (three listed survivors aside, testbench description, section
-3.4).
+3.4). `make LEVEL=psyllid_acq_eco2 test-slot-proofs` proves the three
+survivors equal to revision C's sequencer and sees the killed mutants fail
+the same proof, and `make test-signoff-verdicts` sees an OPEN level
+reported as not signed off.
 
 `make gls CORNER=slow` (or `fast`) simulates the routed netlist of the level
 with SDF written from sign-off's SPEF of ss_100C_1v60 (or ff_n40C_1v95), the
@@ -147,7 +156,8 @@ revision B and revision C testbenches on their patched sources (`--only
 lock,design,bench`), the reset and realignment sweeps of the testbench in
 Verilator (`make bench-sweeps`, the three levels side by side), the
 testbench in the four-state simulator and the gate-level cases on the RTL
-(`make gls-ref`) at every level, revision C's slot mutants, the clock
+(`make gls-ref`) at every level, revision C's slot mutants and slot
+proofs, the verdict lines' own test, the clock
 monitor's own test (`make test-gls-monitor`), synthesis through placement
 with the floorplan check and its failure test, equivalence of the placed
 netlist with the RTL, `signoff run --early` on the placed layout, and
@@ -184,7 +194,105 @@ pytest, and the sky130A PDK with the sky130 SRAM macros in `$PDK_ROOT`. Tool com
 | tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
 | runs/README.rst | Table of layout runs and their records |
 
-## 5. Release 1.5 (revision C, not signed off)
+## 5. Release 1.6 (revision C's held route, not signed off)
+
+Release 1.6 tries revision C's missed goal on rerouted nets with a route
+that holds every untouched net's wiring, proves the slot mutants that no
+sweep kills, adds sweeps for two errata and ends `make signoff` with each
+level's verdict. It takes its figures from commit 73c031b, whose `make
+signoff SIGNOFF_FLAGS=--record` is run r21 (runs/r21_release_1_6.rst;
+`runs/signoff.csv` holds its sign-off figures). The base and revision B
+signed off with SIGNOFF PASS, and their routed DEFs are those of runs r18
+to r20. Revision C ended SIGNOFF OPEN with only its goal on rerouted nets
+open, and every project check passed at all three levels, in 139 minutes.
+
+The held route (`make LEVEL=psyllid_acq_eco2 ECO2_ROUTE=held route`,
+specification, section 12.4) routes the 40 changed nets in a session of
+their own in which every other net is special, so that the router cannot
+move it, and releases held nets only by written rules. It did not close: the
+changed start nets must be routed anew, and in the port side's rows and
+beside the sequencer they need more tracks than the held wiring leaves.
+After 44 releases 212 violations were left between the routed nets. With
+those repaired with every wire free (run r21H) sign-off counted more
+rerouted nets than the free route and failed its slew limit, so revision C
+keeps the free route of release 1.5. The figures of both are listed below.
+
+| Figure | Free route (r21, released) | Held route (r21H) |
+|---|---|---|
+| Nets rerouted (target 240) | 942 | 1,181 |
+| Cells added, removed (targets 150, 3) | 21, 3 | 36, 3 |
+| Held nets released | None held | 44, by rule |
+| Start's read path at ss (r18: 0.042 ns) | 0.015 ns | 0.036 ns |
+| Electrical checks | Passed | 9 pins over the slew limit at ss |
+
+![Revision C routed layout](doc/layout_eco2.png)
+
+The picture shows revision C's routed layout of run r21 (`make picture
+LEVEL=psyllid_acq_eco2`), with the cells that revision B lacks in red; it
+is the layout of run r20.
+
+The sweeps run at all three levels in `make signoff`. At the base and
+revision B realign_early, realign_clear, realign_report and realign_partial
+fail exactly as listed. At revision C every run passes but
+realign_partial, which fails as listed at every level, since no release
+fixes the snapshot's damage beyond a burst (run record r21, section 5).
+`make signoff` now ends with each level's verdict:
+
+```
+signoff: psyllid_acq: SIGNOFF PASS, signed off
+signoff: psyllid_acq_eco1: SIGNOFF PASS, signed off
+signoff: psyllid_acq_eco2: SIGNOFF OPEN, not signed off (open: goals)
+signoff: 2 of 3 levels signed off; not signed off: psyllid_acq_eco2
+signoff: the project's checks passed at all 3 levels
+```
+
+Closed in this release:
+
+- The three slot mutants that no sweep kills (ABORT and the clears of
+  start_rejected and samples_dropped) are proved equal to revision C's
+  sequencer by k-induction under three request rules that every revision C
+  sweep checks (`make LEVEL=psyllid_acq_eco2 test-slot-proofs`; slot
+  proofs, sections 2 and 3).
+- The lost ERROR report (H5) rests on the committed sweep realign_report, a
+  listed miss at the base and revision B that passes at revision C.
+- The snapshot's recovery (H4) rests on committed sweeps at every level:
+  realign_reload shows that a full reload gives the model's candidates, and
+  realign_partial is a listed miss with the exact wrong words and
+  candidates of a partial reload.
+- The slot that moved by 12 cycles is traced to the lost `sample_ack` of a
+  hold of 1 at the end of the first phase-3 cycle, the documented fault
+  (testbench description, section 3.4.2); no new erratum.
+- `make signoff` no longer ends with "passed at all three levels" when a
+  level is SIGNOFF OPEN.
+
+Left open:
+
+- Revision C is not signed off: nets_rerouted is 942 against 240 with the
+  free route, and the held route did not close (run record r21, section 2;
+  `signoff/pending`).
+- The start's read path at revision C holds 0.015 ns at ss, 0.027 ns less
+  than at revision B, because the free route routed four of its nets again.
+- A realignment that meets a sample word in flight damages up to three
+  other words at every level; the host must reload all 2,048 words (H4,
+  interface specification, section 7).
+- A realignment in the first cycles of a run (code store write) trips the
+  transform unit's RTL assertion one_pair_per_mem_cycle. It was seen by the
+  bench author at revision B, is not simulated at release 1.1 and is not
+  analysed, since the same realignment aborts the run.
+- The start's port-side path lost 0.043 ns to coupling from new and
+  rerouted wires, and no start cell was changed for it. Revision B's clk_io
+  reference register at ss lies 0.0139 ns from the mean, beyond the model
+  check's 0.010 ns allowance, which it notes.
+- The slot proofs start from any state the two copies share, and the
+  request rules are checked only in revision C's Verilator sweeps and the
+  mutant builds, not in sign-off's bench, the four-state runs or gate
+  level.
+- The items left open by release 1.4 stand (section 7), the first of them
+  aside: the model check still passes a model written on the layout tool's
+  own extraction (a listed miss of `make test-handoff`), and fault probes
+  of revision B's bench ran in Verilator only.
+
+## 6. Release 1.5 (revision C, not signed off)
 
 Release 1.5 adds revision C, level `psyllid_acq_eco2`, a second functional
 ECO on the routed database of revision B. It fixes design review row G1 and
@@ -267,10 +375,10 @@ Left open:
 - Three of revision C's six slot mutants (ABORT and the clears of
   start_rejected and samples_dropped) survive as listed, argued unreachable.
   The lost ERROR report has no listed miss at the base and revision B.
-- The items left open by release 1.4 stand (section 6), the first of them
+- The items left open by release 1.4 stand (section 7), the first of them
   aside.
 
-## 6. Release 1.4 (realignment sweeps and gate-level simulation)
+## 7. Release 1.4 (realignment sweeps and gate-level simulation)
 
 Release 1.4 closes the two open items of release 1.3 that had never been
 run: a realignment in the first cycles of a run, and simulation with routed
@@ -329,7 +437,7 @@ Left open:
   reads 0x0302 in place of 0x0102 after the ERROR `realigned`. This is a
   design fault since release 1.0, kept in the sweeps as the listed miss
   realign_early (design review, G1), with its proposed fix in the record.
-  Fixed at revision C in release 1.5 (section 5).
+  Fixed at revision C in release 1.5 (section 6).
 - The start's worst port-side path at revision B holds 0.042 ns at ss,
   against 0.085 ns at the base.
 - The model check's allowance for the reference register's distance from
@@ -349,9 +457,9 @@ Left open:
   and 3 meeting no run at gate level with delays, guards that no bad input
   trips) is listed in the record of run r19, section 6.
 
-## 7. Release 1.3 (revision B signed off)
+## 8. Release 1.3 (revision B signed off)
 
-Release 1.4 (section 6) carries this release's layouts and figures
+Release 1.4 (section 7) carries this release's layouts and figures
 unchanged, and closes two of its open items below.
 
 Release 1.3 is revision B, the functional ECO on the routed database of
@@ -438,9 +546,9 @@ Left open, and listed in the run record:
   run.
 - SRAM timing figures are estimates on the macro's typical-only view.
 
-## 8. Release 1.2 (revision B, superseded by release 1.3)
+## 9. Release 1.2 (revision B, superseded by release 1.3)
 
-Release 1.3 (section 7) supersedes this release: its layout, figures and
+Release 1.3 (section 8) supersedes this release: its layout, figures and
 open items below stand only for commit dd5cc83 and run r17.
 
 Release 1.2 is revision B, a functional ECO on the routed database of
@@ -487,7 +595,7 @@ revision B are not written.
 | Hand-off views | written, read back, models agree with the flat block | Not written: `make handoff` stops, no clk_io register within 0.010 ns of the mean arrival at every corner (0.0198 ns at best) | make handoff |
 | Testbench | 12 runs, coverage, mutants | 16 of 16 items, coverage met, mutants 27 of 30 and 18 of 20 | sign-off |
 
-## 9. Release 1.1
+## 10. Release 1.1
 
 Release 1.1 takes its figures from commit 3534c9c, whose `make signoff` is
 run r16 (runs/r16_release_1_1.rst; `runs/signoff.csv` holds its sign-off
@@ -540,7 +648,7 @@ Left open, and listed in the run record and the documents:
   the reset sweeps only, not by sign-off's draw.
 - SRAM timing figures are estimates on the macro's typical-only view.
 
-## 10. Release 1.0
+## 11. Release 1.0
 
 Release 1.0 takes its figures from commit 0910a3e, whose `make signoff` is
 run r15 (runs/r13_clock_closure.rst). The commits after it up to ecbab3b
