@@ -14,7 +14,7 @@
 GLS_CASES   ?= start realign scan quick
 GLS_BENCH   ?= $(BENCH_DIR)/gls_tb.sv
 GLS_TOP     := psyllid_acq_gls_tb
-GLS_PERIOD  := 11.111
+GLS_PERIOD   = $(CLOCK_PERIOD)
 GLS_RUN_DIR := $(GLS_DIR)/$(CORNER)
 GLS_MACRO   := sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -24,7 +24,7 @@ GLS_TRACE_REF ?= $(GLS_DIR)/ref
 
 # Level, case files and chain lengths for the testbench, as absolute paths
 # because each case runs in a folder of its own
-GLS_LANE_ARGS = +level=$(LEVEL_TAG) +cases=$(abspath $(GLS_CASE_DIR)) \
+GLS_LANE_ARGS = +level=$(BENCH_LEVEL) +cases=$(abspath $(GLS_CASE_DIR)) \
                 +chains=$(abspath $(GLS_CHAINS)) +clock_arrival_ns=$(GLS_ARRIVAL)
 
 # Cases side by side, one thread each. A case keeps about 1.4 cores busy

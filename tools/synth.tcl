@@ -62,8 +62,12 @@ set_design_rules -same_polarity -keep_macros -keep_cells -drop_unread_keeps
 
 # Build for 9.5 ns against the SDC's 11.111 ns: scan flops, 5% derates and
 # placed wires cost the rest, and without the margin the lanes' 48-bit sums
-# were built as slow chains that missed by 2 ns after placement
-set_free_period -least 9.5
+# were built as slow chains that missed by 2 ns after placement. The 100 MHz
+# grade passes its own constraints, target and effort.
+set sdc_file     [expr {[info exists env(SYNTH_SDC)] ? $env(SYNTH_SDC) : "constraints/psyllid_acq.func.sdc"}]
+set least_period [expr {[info exists env(SYNTH_LEAST_PERIOD)] ? $env(SYNTH_LEAST_PERIOD) : 9.5}]
+set effort       [expr {[info exists env(SYNTH_EFFORT)] ? [list -effort $env(SYNTH_EFFORT)] : {}}]
+set_free_period -least $least_period
 
 read_rtl -top psyllid_acq {*}$rtl_files
 link_design psyllid_acq
@@ -71,13 +75,13 @@ link_design psyllid_acq
 # Instantiated kit cells (clock muxes, clock buffers, clock gates) and macros
 set_dont_touch [get_cells {*.u_cell* *.u_macro}]
 
-read_sdc -read_dir /opt/signoff constraints/psyllid_acq.func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # =============================================================================
 # Synthesis and results
 # =============================================================================
 
-synthesize -stages $stages
+synthesize {*}$effort -stages $stages
 
 write_netlist $netlist
 

@@ -55,6 +55,8 @@ SYNTH_LOG     := $(SYNTH_DIR)/synth.log
 
 NETLIST      ?= $(SYNTH_NETLIST)
 EQCHECK_DIR  := build/eqcheck
+EQCHECK_RTL   = $(RTL_FILES)
+EQCHECK_STAGES = $(SYNTH_STAGES)
 EQCHECK_WALL := 3600
 
 # =============================================================================
@@ -91,9 +93,9 @@ equivalence: eqcheck
 
 eqcheck: $(NETLIST) $(SRAM_LIB)
 	python3 tools/eqcheck.py --netlist $(NETLIST) --work $(EQCHECK_DIR) \
-	  --lib $(KIT_SLOW_LIB) --lib $(SRAM_LIB) --stages $(SYNTH_STAGES) \
+	  --lib $(KIT_SLOW_LIB) --lib $(SRAM_LIB) --stages $(EQCHECK_STAGES) \
 	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) \
-	  --gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(RTL_FILES)
+	  --gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(EQCHECK_RTL)
 
 # =============================================================================
 # Gate-level and four-state simulation
