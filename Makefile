@@ -11,6 +11,7 @@ DESIGN        := psyllid_acq
 LEVEL         ?= $(DESIGN)
 ECO_LEVEL     := $(DESIGN)_eco1
 ECO2_LEVEL    := $(DESIGN)_eco2
+GRADE_LEVEL   := $(DESIGN)_100mhz
 RESULTS_DIR   := build/$(LEVEL)
 LOG_DIR       := $(RESULTS_DIR)/logs
 REPORTS_DIR   := $(RESULTS_DIR)/reports
@@ -26,11 +27,16 @@ STAGE_TIMEOUT := 7200
 # Release 1.1 is the base level. Revision B is built on its routed database
 # from the patched copy of the sources, and revision C on revision B's, each
 # keeping the design name. An ECO level's start is the level it is built on.
+# The 100 MHz grade is a full layout of revision C's sources with its own
+# constraints. BENCH_LEVEL names the function that the testbench expects.
 BASE_RESULTS_DIR   := build/$(DESIGN)
 BASE_SYNTH_NETLIST := $(SYNTH_NETLIST)
+FLOW_SDC_FILE      := constraints/psyllid_acq.flow.sdc
+CLOCK_PERIOD       := 11.111
 
 ifeq ($(LEVEL),$(DESIGN))
 LEVEL_TAG       := base
+BENCH_LEVEL     := base
 LEVEL_STAMP     :=
 LEVEL_RTL_FILES := $(RTL_FILES)
 BENCH_DIR       := tb
@@ -39,6 +45,7 @@ HANDOFF_DIR     ?= build/handoff
 PICTURE         := doc/layout.png
 else ifeq ($(LEVEL),$(ECO_LEVEL))
 LEVEL_TAG       := eco1
+BENCH_LEVEL     := eco1
 LEVEL_STAMP     := $(ECO_SRC).sha256
 SYNTH_NETLIST   := $(ECO_SYNTH_NETLIST)
 LEVEL_RTL_FILES := $(ECO_RTL_FILES)
@@ -49,6 +56,7 @@ START_LEVEL     := $(DESIGN)
 START_SYNTH     := $(BASE_SYNTH_NETLIST)
 else ifeq ($(LEVEL),$(ECO2_LEVEL))
 LEVEL_TAG       := eco2
+BENCH_LEVEL     := eco2
 LEVEL_STAMP     := $(ECO2_SRC).sha256
 SYNTH_NETLIST   := $(ECO2_SYNTH_NETLIST)
 LEVEL_RTL_FILES := $(ECO2_RTL_FILES)
@@ -57,11 +65,42 @@ SIM_DIR         := build/sim_eco2
 HANDOFF_DIR     ?= build/handoff_eco2
 START_LEVEL     := $(ECO_LEVEL)
 START_SYNTH     := $(ECO_SYNTH_NETLIST)
+else ifeq ($(LEVEL),$(GRADE_LEVEL))
+LEVEL_TAG       := 100mhz
+BENCH_LEVEL     := eco2
+LEVEL_STAMP     := $(GRADE_SRC).sha256
+SYNTH_NETLIST   := $(GRADE_SYNTH_NETLIST)
+LEVEL_RTL_FILES := $(GRADE_RTL_FILES)
+BENCH_DIR       := $(GRADE_SRC)/tb
+SIM_DIR         := build/sim_100mhz
+HANDOFF_DIR     ?= build/handoff_100mhz
+PICTURE         := doc/layout_100mhz.png
+FUNC_SDC        := $(GRADE_FUNC_SDC)
+SHIFT_SDC       := constraints/psyllid_acq_100mhz.shift.sdc
+FLOW_SDC_FILE   := constraints/psyllid_acq_100mhz.flow.sdc
+CLOCK_PERIOD    := 10.000
+EQCHECK_DIR     := build/eqcheck_100mhz
+EQCHECK_RTL     := $(GRADE_RTL_FILES)
+EQCHECK_STAGES  := $(GRADE_SYNTH_STAGES)
 else
-$(error LEVEL is $(LEVEL), not $(DESIGN), $(ECO_LEVEL) or $(ECO2_LEVEL))
+$(error LEVEL is $(LEVEL), not $(DESIGN), $(ECO_LEVEL), $(ECO2_LEVEL) or $(GRADE_LEVEL))
 endif
 
+# Levels laid out from synthesis, and levels with revision C's function
+FULL_LAYOUT := $(filter $(LEVEL),$(DESIGN) $(GRADE_LEVEL))
+REVISION_C  := $(filter $(LEVEL),$(ECO2_LEVEL) $(GRADE_LEVEL))
+
+# Patched copy of the sources, and the suffix of the grade's own folders
+LEVEL_SRC   := $(patsubst %.sha256,%,$(LEVEL_STAMP))
+LEVEL_DIRS  := $(if $(filter $(LEVEL),$(GRADE_LEVEL)),_$(LEVEL_TAG))
+
+# Patched testbench of the shift simulation, and the level's own netlist
 ifneq ($(LEVEL_STAMP),)
+scan-chains: $(LEVEL_STAMP)
+synth: $(SYNTH_NETLIST)
+endif
+
+ifneq ($(START_LEVEL),)
 START_RESULTS_DIR := build/$(START_LEVEL)
 PICTURE           := doc/layout_$(LEVEL_TAG).png -rd compare=$(START_RESULTS_DIR)/final.gds
 
@@ -70,30 +109,24 @@ PICTURE           := doc/layout_$(LEVEL_TAG).png -rd compare=$(START_RESULTS_DIR
 export BASE_RESULTS_DIR := $(START_RESULTS_DIR)
 export BASE_SYNTH_NETLIST := $(START_SYNTH)
 
-# The start's netlist stays a prerequisite of synth, since the cone stage
-# compares the two netlists
-synth: $(SYNTH_NETLIST)
-
-# Patched testbench of the shift simulation
-scan-chains: $(LEVEL_STAMP)
 endif
 
-# Targets of one level only
+# Targets of the levels laid out from synthesis, or of the ECO levels only
 BASE_ONLY := floorplan pdn scan-swap global-place scan-stitch detail-place place cts global-route detail-route \
              ci ci-flow test-floorplan-check signoff-early equivalence
 ECO_ONLY  := start-route eco-cones eco-place eco-clock eco-scan eco-route eco-frozen
 
-ifeq ($(LEVEL),$(DESIGN))
+ifneq ($(FULL_LAYOUT),)
 ifneq ($(filter $(ECO_ONLY),$(MAKECMDGOALS)),)
 $(error $(filter $(ECO_ONLY),$(MAKECMDGOALS)): ECO levels only, to be run with LEVEL=$(ECO_LEVEL) or $(ECO2_LEVEL))
 endif
 else
 ifneq ($(filter $(BASE_ONLY),$(MAKECMDGOALS)),)
-$(error $(filter $(BASE_ONLY),$(MAKECMDGOALS)): base level only, to be run without LEVEL)
+$(error $(filter $(BASE_ONLY),$(MAKECMDGOALS)): the base and the grade only, to be run without LEVEL or with LEVEL=$(GRADE_LEVEL))
 endif
 endif
 
-export SYNTH_NETLIST SRAM_LIB SRAM_LEF KIT_SLOW_LIB FUNC_SDC RESULTS_DIR LAYOUT_THREADS OPENROAD
+export SYNTH_NETLIST SRAM_LIB SRAM_LEF KIT_SLOW_LIB FUNC_SDC FLOW_SDC_FILE RESULTS_DIR LAYOUT_THREADS OPENROAD
 
 .PHONY: ci-flow floorplan pdn place scan-swap global-place scan-stitch detail-place \
         check-floorplan test-floorplan-check signoff-early clean-layout
@@ -165,7 +198,7 @@ place: detail-place
 # Chains of the base differ by at most one flop. Revision B adds at most 24
 # new flops to a chain (specification, section 11.3), so its chains may
 # differ by 25.
-ifeq ($(LEVEL),$(DESIGN))
+ifneq ($(FULL_LAYOUT),)
 CHAIN_SPREAD := 1
 else
 CHAIN_SPREAD := 25
@@ -180,7 +213,7 @@ define floorplan_check
 	exit $$status
 endef
 
-ifeq ($(LEVEL),$(DESIGN))
+ifneq ($(FULL_LAYOUT),)
 check-floorplan: place
 	$(call floorplan_check,$(RESULTS_DIR)/1_floorplan.def,floorplan,$(REPORTS_DIR)/check_floorplan.rpt)
 	$(call floorplan_check,$(PLACED_DEF),place,$(REPORTS_DIR)/check_place.rpt)
@@ -227,7 +260,7 @@ test-floorplan-check: place
 # =============================================================================
 
 signoff-early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 clean-layout:
 	rm -rf $(RESULTS_DIR)
@@ -241,8 +274,9 @@ clean-layout:
 # ECO2_SRC with revision B's patches and then its own in eco/rev_c/. A copy
 # is rebuilt whenever a source or a patch changes. The stamp is written only
 # then, so that its date is that of the copy.
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/rev_c/*.patch))
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO2_PATCHES  := $(ECO_PATCHES) $(sort $(wildcard eco/rev_c/*.patch))
+GRADE_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard grade/*.patch))
 ECO_COPIED   := rtl tb model tests sim
 
 # $(call patched_copy,FOLDER,PATCHES)
@@ -271,6 +305,9 @@ $(ECO_SRC).sha256: FORCE
 
 $(ECO2_SRC).sha256: FORCE
 	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
+
+$(GRADE_SRC).sha256: FORCE
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 
 # =============================================================================
 # Landing checks
@@ -378,7 +415,7 @@ SIGNOFF_JOBS := 8
 
 
 # Repair after the tree times func and shift together
-FLOW_SDC := constraints/psyllid_acq.flow.sdc $(FUNC_SDC)
+FLOW_SDC := $(FLOW_SDC_FILE) $(FUNC_SDC)
 
 .PHONY: cts global-route detail-route eco final gds route check-clocks test-clock-check signoff
 
@@ -480,7 +517,7 @@ eco-route: eco-scan
 # Repair, final database and GDS
 # =============================================================================
 
-ifeq ($(LEVEL),$(DESIGN))
+ifneq ($(FULL_LAYOUT),)
 eco: detail-route
 else
 eco: eco-route
@@ -560,7 +597,7 @@ CLOCK_SPEF_fast := $(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef
 CLOCK_BROKEN    := $(REPORTS_DIR)/clock_broken
 
 # A DEF of the same design that sign-off did not read
-ifeq ($(LEVEL),$(DESIGN))
+ifneq ($(FULL_LAYOUT),)
 STALE_DEF := $(RESULTS_DIR)/6_detail_place.def
 else
 STALE_DEF := $(BASE_RESULTS_DIR)/final.def
@@ -671,7 +708,7 @@ test-crossing-report:
 	  > $(CROSSING_BROKEN)/false_path.sdc
 	@$(CROSSING_REPORT) --out $(CROSSING_BROKEN)/false_path --corners ss_100C_1v60 \
 	  --func-sdc $(CROSSING_BROKEN)/false_path.sdc \
-	  --constraints $(CROSSING_BROKEN)/false_path.sdc $(SHIFT_SDC) constraints/psyllid_acq.flow.sdc \
+	  --constraints $(CROSSING_BROKEN)/false_path.sdc $(SHIFT_SDC) $(FLOW_SDC_FILE) \
 	  > $(CROSSING_BROKEN)/false_path.log 2>&1; echo $$? > $(CROSSING_BROKEN)/false_path.status
 	$(call crossing_fails,false_path,^FAIL  exception .*set_false_path: relates clk_core to clk_mem$$,the false path in the text)
 	$(call crossing_fails,false_path,^FAIL  exception   clk_core -> clk_mem setup at ss_100C_1v60: 0 endpoints,the false path in the session)
@@ -775,7 +812,7 @@ endif
 bench-4state:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(call simulate,psyllid_acq_tb,$(SIM_DIR)/bench_$$run.log,$(LEVEL_RTL_FILES) $(BENCH_DIR)/psyllid_acq_tb.sv +test=$$run +period_ns=11.111); \
+	  $(call simulate,psyllid_acq_tb,$(SIM_DIR)/bench_$$run.log,$(LEVEL_RTL_FILES) $(BENCH_DIR)/psyllid_acq_tb.sv +test=$$run +period_ns=$(CLOCK_PERIOD)); \
 	  if grep -qx 'BENCH PASS' $(SIM_DIR)/bench_$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/bench_$$run.log; then \
 	    echo "bench-4state: $$run passed"; \
 	  else \
@@ -804,8 +841,8 @@ else
 GLS_CASE_DIR := $(dir $(BENCH_DIR))tests/cases
 gls-ref gls-zero test-gls-bench: $(LEVEL_STAMP)
 endif
-GLS_ARGS      = +level=$(LEVEL_TAG)
-GLS_ARGS += +cases=$(GLS_CASE_DIR) +period_ns=11.111
+GLS_ARGS      = +level=$(BENCH_LEVEL)
+GLS_ARGS += +cases=$(GLS_CASE_DIR) +period_ns=$(CLOCK_PERIOD)
 
 # $(call gls_passed,LOG) after the simulator's status is in $status
 gls_passed = [ $$status -eq 0 ] && grep -qx 'GLS PASS' $(1) && ! grep -q 'GLS FAIL' $(1)
@@ -879,7 +916,7 @@ endef
 # gls-ref. A run in progress behind every hold must pass on the RTL, with
 # its assertions armed, and give the same trace on the netlist. Revision C
 # also runs revision B's RTL, which must fail the pulse at START.
-ifeq ($(LEVEL),$(ECO2_LEVEL))
+ifneq ($(REVISION_C),)
 test-gls-bench: $(ECO_SRC).sha256
 endif
 
@@ -917,7 +954,7 @@ test-gls-bench: $(GLS_CHAINS)
 	$(call gls_log_shows,agreeing_pulse,GLS FAIL STATUS after div_realigned is cleared,the same pulse at the cleared flag)
 	$(call gls_log_shows,agreeing_pulse,GLS FAIL no ERROR 0x9002,the same pulse in a run)
 	$(call gls_fails,reply_order,$(GLS_NETLIST) +case=realign +fault=reply_order,GLS FAIL realignment with a hold of 1: reply word for register,a reply expected to see the WRITE behind it)
-ifeq ($(LEVEL),$(ECO2_LEVEL))
+ifneq ($(REVISION_C),)
 	$(call gls_fails,start_twice,$(GLS_NETLIST) +case=realign +fault=start_twice,GLS FAIL STATUS after the realignment with a hold of 2 at START: register 0x01 reads 0x0102,a START expected twice at a realignment)
 	$(call gls_fails,revision_b_rtl,$(ECO_RTL_FILES) +case=realign,GLS FAIL STATUS after the realignment with a hold of 2 at START: register 0x01 reads 0x0302,the START taken twice by revision B)
 endif
@@ -983,14 +1020,14 @@ SWEEP_STARTS  := rand_1 rand_2 rand_3 rand_4 ones
 # Realignment at each port-side request, revision C only
 SLOT_RUNS     := slot_first slot_middle slot_last slot_report slot_realigned slot_start slot_abort slot_rejected \
                  slot_dropped
-ifeq ($(LEVEL),$(ECO2_LEVEL))
+ifneq ($(REVISION_C),)
 SWEEP_RUNS    += $(SLOT_RUNS)
 endif
 SWEEP_SOURCES := $(BENCH_DIR)/cell_models.sv sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(LEVEL_RTL_FILES) \
                  $(BENCH_DIR)/psyllid_acq_tb.sv
 # Request rules of the slot proofs, bound to the sequencer at revision C
 SLOT_RULES    := formal/slot_rules.sv
-ifeq ($(LEVEL),$(ECO2_LEVEL))
+ifneq ($(REVISION_C),)
 SWEEP_SOURCES += $(SLOT_RULES)
 endif
 SWEEP_FLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -1004,12 +1041,12 @@ SWEEP_INPUTS  := $(SWEEP_SOURCES) $(BENCH_DIR)/sweep_runs.svh
 else
 SWEEP_INPUTS  := $(LEVEL_STAMP)
 endif
-ifeq ($(LEVEL),$(ECO2_LEVEL))
+ifneq ($(REVISION_C),)
 SWEEP_INPUTS  += $(SLOT_RULES)
 endif
 
 # Plusargs of each run
-sweep_args = $(if $(filter rand_%,$(1)),+test=reset_min +verilator+rand+reset+2 +verilator+seed+$(patsubst rand_%,%,$(1)),$(if $(filter ones,$(1)),+test=reset_min +verilator+rand+reset+1 +verilator+seed+1,+test=$(1) +verilator+seed+1)) +period_ns=11.111
+sweep_args = $(if $(filter rand_%,$(1)),+test=reset_min +verilator+rand+reset+2 +verilator+seed+$(patsubst rand_%,%,$(1)),$(if $(filter ones,$(1)),+test=reset_min +verilator+rand+reset+1 +verilator+seed+1,+test=$(1) +verilator+seed+1)) +period_ns=$(CLOCK_PERIOD)
 
 # Listed misses: each run must fail with errors that all match its own
 # pattern, until the fault that it shows is fixed. Revision C fixes the three
@@ -1026,7 +1063,7 @@ SWEEP_WHY_realign_report   := ERROR report lost behind a report whose header was
 SWEEP_MISS_realign_partial := hold 2 in the HIGH slot of word 2047, reload of words 1920 to 2047: \(snapshot word 1663 reads 0x5656, expected 0x5681\|snapshot word 1791 reads 0x3535, expected 0x3513\|snapshot word 1919 reads 0xadad, expected 0xade5\|word 2 is 0x5b7a, expected 0x5573\|word 5 is 0x69a4, expected 0x69c7\|word 8 is 0x2784, expected 0x27aa\|word 10 is 0x43c0, expected 0x627c\|word 11 is 0x236a, expected 0x2344\|word 13 is 0x627c, expected 0x43c0\|word 14 is 0x2345, expected 0x22e8\|word 17 is 0x21bd, expected 0x2226\|12 words differ in all\|SURFACE_SUM reads 0x0030b6e5, expected 0x0030ad3d from the list of case quick\)$$
 SWEEP_WHY_realign_partial  := snapshot words outside a damaged burst left wrong by a partial reload
 
-ifeq ($(LEVEL),$(ECO2_LEVEL))
+ifneq ($(REVISION_C),)
 SWEEP_MISSES := realign_partial
 else
 SWEEP_MISSES := realign_early realign_clear realign_report realign_partial
@@ -1083,7 +1120,7 @@ $(SWEEP_BIN): $(SWEEP_INPUTS)
 # names its request. The listed survivors cannot meet a second slot with
 # anything that the first did not (testbench description, section 3.5.3),
 # so each must survive its sweeps, and any other outcome fails the target.
-SLOT_MUTANT_DIR := build/slot_mutants
+SLOT_MUTANT_DIR := build/slot_mutants$(LEVEL_DIRS)
 SLOT_MUTANTS    := start abort clear_realigned clear_rejected clear_dropped report_taken
 SLOT_SURVIVORS  := abort clear_rejected clear_dropped
 SLOT_BUILD_JOBS := 4
@@ -1111,16 +1148,16 @@ slot_runs_report_taken    := slot_report
 
 # $(call slot_mutant_build,MUTANT)
 define slot_mutant_build
-dir=$(SLOT_MUTANT_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO2_SRC)/rtl $$dir/rtl; \
+dir=$(SLOT_MUTANT_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r $(LEVEL_SRC)/rtl $$dir/rtl; \
 if [ "$$(grep -c -F '$(slot_term_$(1))' $$dir/rtl/sequencer.sv)" != 1 ]; then \
   echo "test-slot-mutants: $(1): the term $(slot_term_$(1)) is not in the sequencer exactly once"; exit 1; \
 fi; \
 sed -i "/$(slot_term_$(1))/s/io_slot/(core_phase == 2'd0)/" $$dir/rtl/sequencer.sv; \
-if cmp -s $$dir/rtl/sequencer.sv $(ECO2_SRC)/rtl/sequencer.sv; then \
+if cmp -s $$dir/rtl/sequencer.sv $(LEVEL_SRC)/rtl/sequencer.sv; then \
   echo "test-slot-mutants: $(1): the mutant does not change the sequencer"; exit 1; \
 fi; \
 verilator $(SWEEP_FLAGS) --Mdir $$dir/obj --cc --main --exe -o bench \
-  $(patsubst $(ECO2_SRC)/rtl/%,$$dir/rtl/%,$(SWEEP_SOURCES)) > $$dir/build.log 2>&1 \
+  $(patsubst $(LEVEL_SRC)/rtl/%,$$dir/rtl/%,$(SWEEP_SOURCES)) > $$dir/build.log 2>&1 \
   && $(MAKE) -s -C $$dir/obj -f Vpsyllid_acq_tb.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $$dir/build.log 2>&1 \
   || { echo "test-slot-mutants: $(1): the build failed, see $$dir/build.log"; exit 1; }
 endef
@@ -1154,7 +1191,7 @@ endef
 
 .PHONY: test-slot-mutants
 test-slot-mutants: $(LEVEL_STAMP)
-	@test "$(LEVEL)" = "$(ECO2_LEVEL)" || { echo "test-slot-mutants: revision C only, run with LEVEL=$(ECO2_LEVEL)"; exit 1; }
+	@test -n "$(REVISION_C)" || { echo "test-slot-mutants: revision C and the grade only, run with LEVEL=$(ECO2_LEVEL) or $(GRADE_LEVEL)"; exit 1; }
 	@rm -rf $(SLOT_MUTANT_DIR)
 	@mkdir -p $(SLOT_MUTANT_DIR)
 	@start=$$(date +%s); \
@@ -1178,7 +1215,7 @@ slot-mutant-build-%:
 # (formal/slot_rules.sv). The killed mutants must fail the same proof with a
 # counterexample from the base case, and the rules must stop a short bench
 # on each bad request pattern. Any other outcome fails the target.
-SLOT_PROOF_DIR      := build/slot_proofs
+SLOT_PROOF_DIR      := build/slot_proofs$(LEVEL_DIRS)
 SLOT_PROOF_SRC      := $(SLOT_PROOF_DIR)/src
 SLOT_PROOFS         := $(SLOT_SURVIVORS)
 SLOT_PROOF_FAILURES := start clear_realigned report_taken
@@ -1200,10 +1237,10 @@ endef
 test-slot-proofs: slot-proofs test-slot-rules
 
 slot-proofs: $(LEVEL_STAMP)
-	@test "$(LEVEL)" = "$(ECO2_LEVEL)" || { echo "test-slot-proofs: revision C only, run with LEVEL=$(ECO2_LEVEL)"; exit 1; }
+	@test -n "$(REVISION_C)" || { echo "test-slot-proofs: revision C and the grade only, run with LEVEL=$(ECO2_LEVEL) or $(GRADE_LEVEL)"; exit 1; }
 	@rm -rf $(SLOT_PROOF_DIR)
 	@mkdir -p $(SLOT_PROOF_SRC)
-	@cp $(ECO2_SRC)/rtl/psyllid_pkg.sv $(ECO2_SRC)/rtl/sequencer.sv $(SLOT_PROOF_SRC)/
+	@cp $(LEVEL_SRC)/rtl/psyllid_pkg.sv $(LEVEL_SRC)/rtl/sequencer.sv $(SLOT_PROOF_SRC)/
 	@$(foreach mutant,$(SLOT_PROOFS) $(SLOT_PROOF_FAILURES),$(call slot_proof_mutant,$(mutant))) true
 	@yosys -m slang -q -l $(SLOT_PROOF_SRC)/registers.log -p "read_slang $(SLOT_PROOF_SRC)/psyllid_pkg.sv \
 	  $(SLOT_PROOF_SRC)/sequencer.sv --top sequencer; proc; opt_clean; expose -dff; \
@@ -1240,7 +1277,7 @@ slot-proofs: $(LEVEL_STAMP)
 
 # The bind on the revision C sequencer in a short bench of its own. The clean
 # pattern must pass, and each bad pattern must stop the run on its own rule.
-SLOT_RULES_DIR   := build/slot_rules
+SLOT_RULES_DIR   := build/slot_rules$(LEVEL_DIRS)
 SLOT_RULES_CASES := late_abort held_clear start_abort start_clear dropped_phase0
 
 slot_rules_error_late_abort     := requests changed
@@ -1250,12 +1287,12 @@ slot_rules_error_start_clear    := START with ABORT or a flag clear
 slot_rules_error_dropped_phase0 := samples_dropped in a cycle of phase 0
 
 test-slot-rules: $(LEVEL_STAMP)
-	@test "$(LEVEL)" = "$(ECO2_LEVEL)" || { echo "test-slot-rules: revision C only, run with LEVEL=$(ECO2_LEVEL)"; exit 1; }
+	@test -n "$(REVISION_C)" || { echo "test-slot-rules: revision C and the grade only, run with LEVEL=$(ECO2_LEVEL) or $(GRADE_LEVEL)"; exit 1; }
 	@rm -rf $(SLOT_RULES_DIR)
 	@mkdir -p $(SLOT_RULES_DIR)
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -j $(SWEEP_JOBS) \
 	  --top-module slot_rules_tb --Mdir $(SLOT_RULES_DIR)/obj -o bench \
-	  $(ECO2_SRC)/rtl/psyllid_pkg.sv $(ECO2_SRC)/rtl/sequencer.sv $(SLOT_RULES) formal/slot_rules_tb.sv \
+	  $(LEVEL_SRC)/rtl/psyllid_pkg.sv $(LEVEL_SRC)/rtl/sequencer.sv $(SLOT_RULES) formal/slot_rules_tb.sv \
 	  > $(SLOT_RULES_DIR)/build.log 2>&1 || { tail -n 30 $(SLOT_RULES_DIR)/build.log; exit 1; }
 	@failed=0; \
 	timeout 60 $(SLOT_RULES_DIR)/obj/bench +case=clean > $(SLOT_RULES_DIR)/clean.log 2>&1; \

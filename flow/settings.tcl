@@ -22,7 +22,7 @@ set sram_master  sky130_sram_2kbyte_1rw1r_32x512_8
 
 set netlist      $::env(SYNTH_NETLIST)
 set func_sdc     $::env(FUNC_SDC)
-set flow_sdc     constraints/psyllid_acq.flow.sdc
+set flow_sdc     $::env(FLOW_SDC_FILE)
 
 # =============================================================================
 # Floorplan
