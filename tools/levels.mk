@@ -83,6 +83,7 @@ simulate = timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --seed 1
 GRADE_SRC          := build/100mhz
 GRADE_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("grade/design.json"))["files"]))')
 GRADE_FUNC_SDC     := constraints/psyllid_acq_100mhz.func.sdc
+GRADE_SYNTH_SDC    := constraints/psyllid_acq_100mhz.synth.sdc
 GRADE_SYNTH_PERIOD := 8.4
 GRADE_SYNTH_EFFORT := high
 
@@ -94,10 +95,10 @@ GRADE_SYNTH_LOG     := $(GRADE_SYNTH_DIR)/synth.log
 .PHONY: synth-100mhz
 synth-100mhz: $(GRADE_SYNTH_NETLIST)
 
-$(GRADE_SYNTH_NETLIST): $(GRADE_SRC).sha256 $(GRADE_FUNC_SDC) tools/synth.tcl tools/levels.mk $(SRAM_LIB)
+$(GRADE_SYNTH_NETLIST): $(GRADE_SRC).sha256 $(GRADE_FUNC_SDC) $(GRADE_SYNTH_SDC) tools/synth.tcl tools/levels.mk $(SRAM_LIB)
 	mkdir -p $(GRADE_SYNTH_DIR)
 	rm -rf $(GRADE_SYNTH_STAGES)
-	SYNTH_SDC=$(GRADE_FUNC_SDC) SYNTH_LEAST_PERIOD=$(GRADE_SYNTH_PERIOD) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) \
+	SYNTH_SDC=$(GRADE_SYNTH_SDC) SYNTH_LEAST_PERIOD=$(GRADE_SYNTH_PERIOD) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) \
 	  $(GATESYN) tools/synth.tcl $(SYNTH_THREADS) $@ $(GRADE_SYNTH_STAGES) $(GRADE_RTL_FILES) > $(GRADE_SYNTH_LOG) 2>&1 \
 	  || { tail -n 40 $(GRADE_SYNTH_LOG); exit 1; }
 	grep -E '^(Note: \[FLOW-04[0-2]\]|psyllid_acq:)' $(GRADE_SYNTH_LOG)
