@@ -79,6 +79,8 @@ FUNC_SDC        := $(GRADE_FUNC_SDC)
 SHIFT_SDC       := constraints/psyllid_acq_100mhz.shift.sdc
 FLOW_SDC_FILE   := constraints/psyllid_acq_100mhz.flow.sdc
 CLOCK_PERIOD    := 10.000
+LEVEL_SETTINGS  := flow/settings_100mhz.tcl
+LEVEL_FLOW      := $(LEVEL_SETTINGS) flow/div_sync.tcl flow/div_sync_procs.tcl flow/div_sync_report.tcl flow/div_sync_cone.tcl flow/div_sync_taps.tcl flow/port_cone.tcl flow/repair_100mhz.tcl
 EQCHECK_DIR     := build/eqcheck_100mhz
 EQCHECK_RTL     := $(GRADE_RTL_FILES)
 EQCHECK_STAGES  := $(GRADE_SYNTH_STAGES)
@@ -126,7 +128,7 @@ $(error $(filter $(BASE_ONLY),$(MAKECMDGOALS)): the base and the grade only, to 
 endif
 endif
 
-export SYNTH_NETLIST SRAM_LIB SRAM_LEF KIT_SLOW_LIB FUNC_SDC FLOW_SDC_FILE RESULTS_DIR LAYOUT_THREADS OPENROAD
+export SYNTH_NETLIST SRAM_LIB SRAM_LEF KIT_SLOW_LIB FUNC_SDC FLOW_SDC_FILE LEVEL_SETTINGS RESULTS_DIR LAYOUT_THREADS OPENROAD
 
 .PHONY: ci-flow floorplan pdn place scan-swap global-place scan-stitch detail-place \
         check-floorplan test-floorplan-check signoff-early clean-layout
@@ -149,7 +151,7 @@ STAMP_VARS = $(SYNTH_NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(KIT_SLOW_LIB) $(FUNC_SDC
 # DATABASE is the file that shows the stage has run, NAME.odb by default.
 define run_stage
 	@mkdir -p $(LOG_DIR)
-	@stamp=$$({ cat $(2) flow/settings.tcl $(3); echo "$(STAMP_VARS)"; } | sha256sum | cut -d' ' -f1); \
+	@stamp=$$({ cat $(2) flow/settings.tcl $(LEVEL_FLOW) $(3); echo "$(STAMP_VARS)"; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(RESULTS_DIR)/$(or $(4),$(1).odb) ] && [ "$$stamp" = "$$(cat $(RESULTS_DIR)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \

@@ -50,3 +50,14 @@ set_output_delay {*}$outside -max 10.0 -add_delay \
   [get_ports {scan_out[*] in_ready out_valid out_data[*] out_last}]
 set_output_delay {*}$outside -min 0.0  -add_delay \
   [get_ports {scan_out[*] in_ready out_valid out_data[*] out_last}]
+
+# =============================================================================
+# div_sync in layout repair
+# =============================================================================
+
+# With both corners loaded, the layout tool took the div_sync budget from a
+# later register than sign-off's mean arrival as repair changed the tree's
+# leaves (from 2.97 ns to 3.47 ns at ss in one run), and repair then worked
+# on a path that sign-off met. Here the budget counts from the mean arrival
+# of the slow corner, as sign-off counts it there.
+set_input_delay -clock clk_core -max [expr {5.0 + [mean_clock_arrival clk_core ss_100C_1v60]}] -add_delay [get_ports div_sync]

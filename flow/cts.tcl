@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+run_stage_scripts cts
 
 # =============================================================================
 # Clock unit
@@ -773,6 +774,7 @@ foreach macro [get_cells -filter "ref_name == $sram_master"] {
 }
 puts "SRAM buffers: $sram_buffers pins"
 
+run_stage_scripts cts_repair
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -807,6 +809,7 @@ report_wns -max
 report_tns -max
 report_wns -min
 report_tns -min
+run_stage_scripts cts_report
 
 # =============================================================================
 # Results

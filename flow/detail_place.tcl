@@ -28,6 +28,7 @@ global_placement \
 
 # Electrical repair on the placed wires, with the kit cells and macros that
 # the RTL instantiates left as they are
+run_stage_scripts detail_place
 estimate_parasitics -placement
 
 # Tie cells beside their loads
@@ -63,6 +64,7 @@ report_tns -min >> $reports_dir/place_summary.rpt
 
 report_wns -max
 report_tns -max
+run_stage_scripts detail_place_report
 
 # =============================================================================
 # Results

@@ -21,6 +21,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 
 set block [ord::get_db_block]
 file mkdir $reports_dir
+run_stage_scripts eco
 
 # =============================================================================
 # Extraction and reports
@@ -247,6 +248,10 @@ proc split_slow_leaves {} {
     set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
     set copy [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_c$split]
     lassign [$inst getLocation] x y
+    if {$::eco_copy_at_sinks} {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / double([llength $moved]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / double([llength $moved]))}]
+    }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     set parent_net [[cell_input $inst] getNet]

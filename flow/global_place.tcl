@@ -81,6 +81,8 @@ foreach west $macro_boxes {
 }
 puts "Channel blockages: $blockages"
 
+run_stage_scripts global_place
+
 # Tie cells beside some cells break npc.2 unless a site is kept free
 set_placement_padding -masters $tie_master -left 1 -right 1
 

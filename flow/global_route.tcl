@@ -23,6 +23,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+run_stage_scripts global_route
 
 file mkdir $reports_dir
 global_route \

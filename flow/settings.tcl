@@ -348,6 +348,9 @@ set eco_balance_rounds 2
 # leaf's registers with a copy. 0.217 ns there read 0.150 ns at tt_025C_1v80.
 set eco_leaf_slew 0.20
 
+# A leaf's copy stands beside the leaf, or amid the registers it takes over
+set eco_copy_at_sinks 0
+
 # A padded leaf later than the latest unpadded one gets a smaller delay cell
 # until it lies this far (ns) below that leaf
 set eco_trim_gap     0.05
@@ -359,3 +362,23 @@ set eco_trim_gap     0.05
 set utilization_tolerance 0.01
 set clock_reach_limit     3800.0
 set clock_pin_window      200.0
+
+# =============================================================================
+# Level settings
+# =============================================================================
+
+# The 100 MHz grade sets its own values and adds scripts at named points of
+# the stages. The other levels have none.
+set stage_scripts {}
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
+
+proc run_stage_scripts {point} {
+  set ::stage_point $point
+  foreach {name script} $::stage_scripts {
+    if {$name eq $point} {
+      uplevel #0 [list source $script]
+    }
+  }
+}
