@@ -629,6 +629,40 @@ clock-check-slow:
 clock-check-fast:
 	$(call clock_check,$(FINAL_DEF),fast,$(REPORTS_DIR)/check_clocks_fast.rpt,1.0,$(CLOCK_SPEF_fast))
 
+# Worst setup path of each path class at ss_100C_1v60: on the placed DEF
+# with the placement estimate and ideal clocks, and on the routed DEF with
+# sign-off's parasitics, for the run records
+GROUPS_TIMER = timeout $(CHECK_WALL) $(OPENROAD) -exit -no_init -threads 4 scripts/path_groups.tcl
+
+.PHONY: path-groups-place path-groups-route test-path-groups
+path-groups-place:
+	@mkdir -p $(REPORTS_DIR)
+	@test -s $(PLACED_DEF) || { echo "path-groups-place: no $(PLACED_DEF), run make place first"; exit 1; }
+	@GROUPS_DEF=$(PLACED_DEF) GROUPS_REPORT=$(REPORTS_DIR)/path_groups_place.rpt \
+	  $(GROUPS_TIMER) > $(REPORTS_DIR)/path_groups_place.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/path_groups_place.log; exit 1; }
+	@grep '^Path groups:' $(REPORTS_DIR)/path_groups_place.log
+
+path-groups-route: route
+	@$(SIGNOFF_CURRENT) $(FINAL_DEF)
+	@mkdir -p $(REPORTS_DIR)
+	@GROUPS_DEF=$(FINAL_DEF) GROUPS_SPEF=$(CLOCK_SPEF_slow) GROUPS_REPORT=$(REPORTS_DIR)/path_groups_route.rpt \
+	  $(GROUPS_TIMER) > $(REPORTS_DIR)/path_groups_route.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/path_groups_route.log; exit 1; }
+	@grep '^Path groups:' $(REPORTS_DIR)/path_groups_route.log
+
+# With every path into clk_io's registers cut, the classes that end on them
+# have no path, and the report must fail
+test-path-groups:
+	@mkdir -p $(REPORTS_DIR)
+	@test -s $(PLACED_DEF) || { echo "test-path-groups: no $(PLACED_DEF), run make place first"; exit 1; }
+	@{ cat $(FUNC_SDC); echo 'set_false_path -to [all_registers -clock clk_io]'; } > $(REPORTS_DIR)/groups_no_io.sdc
+	@FUNC_SDC=$(REPORTS_DIR)/groups_no_io.sdc GROUPS_DEF=$(PLACED_DEF) GROUPS_REPORT=$(REPORTS_DIR)/groups_no_io.rpt \
+	  $(GROUPS_TIMER) > $(REPORTS_DIR)/groups_no_io.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'path_groups: no latch_to_io path in the report' $(REPORTS_DIR)/groups_no_io.log; then \
+	  echo "test-path-groups: the report fails with the paths into clk_io cut, as it must"; \
+	else \
+	  echo "test-path-groups: the report does not fail with the paths into clk_io cut"; exit 1; \
+	fi
+
 # Worst port-side setup paths at ss_100C_1v60 on sign-off's parasitics, for
 # the run records
 .PHONY: port-paths

@@ -79,7 +79,9 @@ proc way_point {points share} {
 # The port's buffer, then pairs of inverters, each after the one before it,
 # the last taking over all of div_sync's loads, so that it drives the
 # divider's next-state logic. At the slow corner a buffer took 0.25 ns a
-# stage into 0.04 pF, an inverter about half of that.
+# stage into 0.04 pF, an inverter about half of that. Each net takes its
+# driver's name with _net, since nets named as an instance lost their
+# parasitics in sign-off's check.
 if {$stages % 2 == 0} {
   incr stages
 }
@@ -99,7 +101,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] connect $net
-  set net [odb::dbNet_create $block div_sync_route_$stage]
+  set net [odb::dbNet_create $block div_sync_route_${stage}_net]
   [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
   lappend chain_cells $inst
   lappend chain_nets $net
