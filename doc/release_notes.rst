@@ -101,8 +101,8 @@ Left open:
   other words at every level; the host must reload all 2,048 words (H4,
   interface specification, section 7).
 - A realignment in the first cycles of a run (code store write) trips the
-  transform unit's RTL assertion one_pair_per_mem_cycle. It was seen by the
-  bench author at revision B, is not simulated at release 1.1 and is not
+  transform unit's RTL assertion one_pair_per_mem_cycle. It was seen in a
+  bench run at revision B, is not simulated at release 1.1 and is not
   analysed, since the same realignment aborts the run.
 - The start's port-side path lost 0.043 ns to coupling from new and
   rerouted wires, and no start cell was changed for it. Revision B's clk_io
