@@ -1347,6 +1347,44 @@ test-slot-rules: $(LEVEL_STAMP)
 	exit $$failed
 
 # =============================================================================
+# Grade patch
+# =============================================================================
+
+# Each module that the grade's patches change is proved equal to revision
+# C's, so that the grade keeps revision C's function beside its bench. A
+# copy with one term of the patch changed must fail the proof.
+PATCH_EQUIV_DIR     := build/patch_equiv
+PATCH_EQUIV_MODULES  = $(sort $(patsubst b/rtl/%.sv,%,$(shell sed -n 's/^+++ \(b\/rtl\/[^[:space:]]*\).*/\1/p' $(wildcard grade/*.patch))))
+PATCH_EQUIV_RUN      = timeout 600 yosys -q -c formal/patch_equiv.tcl
+
+.PHONY: patch-equiv test-patch-equiv
+patch-equiv: $(ECO2_SRC).sha256 $(GRADE_SRC).sha256
+	@mkdir -p $(PATCH_EQUIV_DIR)
+	@test -n "$(PATCH_EQUIV_MODULES)" || { echo "patch-equiv: no module in grade/*.patch"; exit 1; }
+	@failed=0; for module in $(PATCH_EQUIV_MODULES); do \
+	  EQUIV_GOLD=$(ECO2_SRC)/rtl EQUIV_GATE=$(GRADE_SRC)/rtl EQUIV_MODULE=$$module \
+	    $(PATCH_EQUIV_RUN) -l $(PATCH_EQUIV_DIR)/$$module.log > /dev/null 2>&1 \
+	    && grep -q 'Equivalence successfully proven' $(PATCH_EQUIV_DIR)/$$module.log \
+	    && echo "patch-equiv: $$module of the grade equals revision C's" \
+	    || { echo "patch-equiv: $$module of the grade is not proved equal to revision C's"; failed=1; }; \
+	done; exit $$failed
+
+test-patch-equiv: $(ECO2_SRC).sha256 $(GRADE_SRC).sha256
+	@mkdir -p $(PATCH_EQUIV_DIR)/broken/rtl
+	@cp $(GRADE_SRC)/rtl/* $(PATCH_EQUIV_DIR)/broken/rtl/
+	@sed -i 's/slot_start ? slot == SLOT_LOW : slot == SLOT_HIGH/slot_start ? slot == SLOT_MISS : slot == SLOT_HIGH/' \
+	  $(PATCH_EQUIV_DIR)/broken/rtl/snapshot_interface.sv
+	@! cmp -s $(PATCH_EQUIV_DIR)/broken/rtl/snapshot_interface.sv $(GRADE_SRC)/rtl/snapshot_interface.sv \
+	  || { echo "test-patch-equiv: the broken copy equals the patch"; exit 1; }
+	@EQUIV_GOLD=$(ECO2_SRC)/rtl EQUIV_GATE=$(PATCH_EQUIV_DIR)/broken/rtl EQUIV_MODULE=snapshot_interface \
+	  $(PATCH_EQUIV_RUN) -l $(PATCH_EQUIV_DIR)/broken.log > /dev/null 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'unproven' $(PATCH_EQUIV_DIR)/broken.log; then \
+	  echo "test-patch-equiv: the proof fails on a changed row select, as it must"; \
+	else \
+	  echo "test-patch-equiv: the proof does not fail on a changed row select"; exit 1; \
+	fi
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
