@@ -29,6 +29,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The port budgets count from the clock arrivals that the constraints find
+# when they are read, so the parasitics come first, as in sign-off
+if {[info exists ::env(GROUPS_SPEF)]} {
+  read_spef $::env(GROUPS_SPEF)
+}
 set ::clock_tree_built $tree_built
 read_sdc $func_sdc
 if {$tree_built} {
