@@ -8,7 +8,8 @@
 # the north pin to them gets a chain of buffers along the trunk's own way:
 # from the pin to the trunk's midpoint, and from there to the crossing of
 # the central channels where the clock unit stands. The chain is placed
-# before repair and kept as it is, on met3 and met4.
+# before repair and kept as it is, on met3 and met4 (the layout tool's
+# options of the grade hold the layers).
 
 source flow/div_sync_procs.tcl
 
@@ -115,7 +116,7 @@ set chain_names [lmap inst $chain_cells { $inst getName }]
 set net_names   [lmap net [lrange $chain_nets 0 end-1] { $net getName }]
 set_dont_touch [get_cells $chain_names]
 set_dont_touch [get_nets $net_names]
-set_net_routing -layers $div_sync_layers [get_nets $net_names]
+set div_sync_route_nets $net_names
 
 puts [format "div_sync route: %d cells over %.0f um, from %.0f %.0f by %.0f %.0f to %.0f %.0f, %d loads" \
   $stages $length {*}[join $points] [llength $loads]]

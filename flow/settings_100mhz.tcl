@@ -43,13 +43,13 @@ set eco_copy_at_sinks 1
 set stage_scripts {
   global_place        flow/port_cone.tcl
   detail_place        flow/div_sync.tcl
-  detail_place        flow/repair_100mhz.tcl
+  detail_place        tools/layout_100mhz.tcl
   detail_place_report flow/div_sync_report.tcl
   detail_place_report flow/div_sync_cone.tcl
   cts                 flow/div_sync_taps.tcl
-  cts_repair          flow/repair_100mhz.tcl
+  cts_repair          tools/layout_100mhz.tcl
   cts_report          flow/div_sync_report.tcl
-  global_route        flow/repair_100mhz.tcl
+  global_route        tools/layout_100mhz.tcl
   global_route        flow/div_sync_cone.tcl
-  eco                 flow/repair_100mhz.tcl
+  eco                 tools/layout_100mhz.tcl
 }
