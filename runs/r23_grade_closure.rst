@@ -1,0 +1,148 @@
+.. =============================================================================
+.. r23_grade_closure.rst
+.. Timing closure of the 100 MHz grade
+.. =============================================================================
+
+======================================
+r23: the 100 MHz grade closed at 10 ns
+======================================
+
+Run r23 is the grade's layout at commit 65fc2bc (``make
+LEVEL=psyllid_acq_100mhz route``), signed off with ``signoff run
+signoff/psyllid_acq_100mhz.toml -j 8``. Every check passed but ``record``,
+which wants a row of ``runs/signoff.csv`` that only a recorded run writes.
+Setup met by 0.147 ns and hold by 0.081 ns, against -0.867 ns and 0.059 ns
+in run r22. Each change below was judged on a routed layout with sign-off's
+``--only slack,electrical,clocks`` or on the flow's own extraction, and the
+routed DEF of 65fc2bc is byte for byte that of the changes' last run.
+
+1. Changes by path class
+========================
+
+div_sync (review finding S1). Synthesis reads its own constraint file, in
+which div_sync arrives 5.0 + 2.167 + 1.0 ns after the ideal edge, so that it
+enters the divider's next state at its last gates. A script of the grade
+plans its route: the port's buffer at the north pin and four inv_16, 2,077
+um along the trunk's own way (under the north edge to the channel east of
+the t1 bank, down that channel, then west along the central channel), held
+to met3 and met4. The divider flops and their next-state gates are moved to
+the route's end at placement, where the clock unit will stand, their gates
+are kept from placement until global route, and their outputs are kept free
+of repair buffers until the clock unit puts its taps on them. A repair
+buffer left there had put 0.9 ns into clk_mem. In the layout tool's repair
+the budget counts from the slow corner's mean arrival, because with both
+corners loaded the tool took it from a register 0.5 ns later and chased a
+path that sign-off met. The pin-to-D time fell from 3.054 to 2.024 ns.
+
+Snapshot write data. The row select of the sample merge is decoded from the
+slot register and the slot start alone (grade patch, specification section
+13.6). The port's sample index then no longer reaches the select, and the
+path from the port band into the snapshot crosses once. ``make
+patch-equiv`` proves the module equal to revision C's.
+
+Read cone (review finding S2). The port boundary latches and the 654 gates
+between them and the port unit's registers joined the port region. Three
+runs of the flow before that read -0.134, -0.253 and -0.434 ns on the read
+cone, whose middle gates the placer had put 600 um south of both ends. No
+latch borrows in r23.
+
+Clock tree. The trunk's midpoint moved 214 um down its channel, to 2480,
+1150 um, so that the second trunk inverter drives a shorter wire; the
+divider flops' clock slew had read 151.66 ps (r22) and 155.62 ps at
+tt_025C_1v80, over the limit of 150. The ECO stage's copy of a slow leaf now
+stands amid the registers it takes over, after a copy beside its leaf drove
+three port latches 370 um away at 157.12 ps.
+
+Repair. Layout repair closes every end within reach, since it had stopped
+at the div_sync end that it misread.
+
+2. Path classes
+===============
+
+The table gives the worst setup slack (ns) of each class at ss_100C_1v60 on
+sign-off's parasitics (``make LEVEL=psyllid_acq_100mhz path-groups-route``),
+beside run r22 and the base at 90 MHz (run r21).
+
+===================================  ==========  ==========  ==========
+Class                                Base, r21   Grade, r22  Grade, r23
+===================================  ==========  ==========  ==========
+clk_core register to register        1.018       0.098       0.323
+Boundary latch to clk_io (read)      0.085       0.500       0.419
+clk_io register to boundary latch    0.000 (1)   0.000 (2)   0.166
+clk_io register to clk_core          2.434       -0.394      1.240
+Boundary latch to macro              1.397       2.002       1.798
+Macro read to clk_core               6.667       5.709       5.926
+Packet inputs                        17.674      11.265      12.392
+Packet outputs                       22.276      17.002      16.336
+div_sync to the divider flops        0.650       -0.867      0.147
+div_sync, pin to D                   2.484       3.054       2.024
+===================================  ==========  ==========  ==========
+
+(1) Borrowing 0.737 ns. (2) Borrowing 0.834 ns.
+
+At placement the div_sync route read 2.150 ns from pin to D on the
+placement estimate, and the stage logs print it at every placement stage.
+
+3. Sign-off
+===========
+
+The run's verdict lines::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for psyllid_acq_100mhz: run once with --record, and commit it
+  figures: ... synth_cells=31849 ... cell_area_um2=4.4112e+05 ... power_mw=122.63 period_ns=10 setup_slack_ns=0.14737 hold_slack_ns=0.08056
+
+The clock check on sign-off's parasitics (``make check-clocks``):
+
+==========  =====  ===================================  ===================================
+Clock       Sinks  ss_100C_1v60 mean, latest, skew     ff_n40C_1v95 mean, latest, skew
+==========  =====  ===================================  ===================================
+clk_core    6,642  3.071, 3.377, 0.498                  1.188, 1.293, 0.253
+clk_mem     28     3.545, 3.879, 0.495                  1.262, 1.381, 0.173
+clk_io      417    3.375, 3.492, 0.247                  1.246, 1.289, 0.094
+==========  =====  ===================================  ===================================
+
+4. Power, IR drop and size
+==========================
+
+Sign-off's power at its workload and its static IR drop (6 mW a macro) are
+given below beside the base's of run r21.
+
+=========================  ==========  ==========
+Figure                     Base, r21   Grade, r23
+=========================  ==========  ==========
+Power (mW)                 116.54      122.63
+Clock power (mW)           13.08       14.68
+Macro power (mW)           76.60       79.10
+Workload energy (nJ)       130,589     123,796
+IR drop (% of 1.8 V)       0.350       0.378
+Cells after synthesis      32,185      31,849
+Cell area (um2)            442,533     441,117
+=========================  ==========  ==========
+
+The IR analysis takes the cells' own power (43.5 mW at the grade) and 6 mW
+for each of the nine macros. At 50 MHz the macros draw about 11% more than
+6 mW. With 6.66 mW a macro the total rises from 97.5 to 103.5 mW, and in
+proportion the drop would be about 0.40% (7.2 mV), or 0.42% if the worst
+point drew all its current from the macros. Both are estimates on the
+macros' typical-only view and were not simulated.
+
+5. Not done or unchecked
+========================
+
+- The project's own checks (scan shift, four-state runs, sweeps, crossings,
+  hand-off views, gate-level cases) were not run on this layout. They run
+  in the release record.
+- The setup margin of 0.147 ns is div_sync's. While the route's nets bore
+  the names of their driver cells, the flow's extraction left their wires
+  out and read div_sync 0.73 ns better than sign-off, and sign-off's
+  parasitics check failed on them. With the names changed both read 0.147
+  ns. The earlier figures of the flow's own extraction in this record's
+  search are not quoted for that reason.
+- Macro setup and read paths rest on the SRAM's typical-only view and are
+  estimates.
