@@ -13,7 +13,9 @@ Psyllid-ACQ runs
 Every run that decided something is listed below, failed ones too. Timing is
 at ss_100C_1v60 with the func constraints (5% derates, 3% setup uncertainty);
 before the clock tree it uses ideal clocks and placement wire estimates.
-Area is the design area of cells and macros.
+Area is the design area of cells and macros. Runs r22 and r23 are of the
+100 MHz grade alone, timed at its own periods; their overflow is that of the
+last global route of the stage.
 
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 Run    Stage reached    WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2      Record
@@ -47,6 +49,8 @@ r21    sign-off         0.00      0.00      0.11      6,042     0      3,064,557
 r21B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928     r21_release_1_6.rst
 r21C   sign-off (ECO)   0.00      0.00      0.10      0         0      3,073,049     r21_release_1_6.rst
 r21H   held route       0.00      0.00      0.10      n/a       212    n/a           r21_release_1_6.rst
+r22    slack only       -0.87     -2.67     0.06      1,967            3,054,213     r22_grade_first_placement.rst
+r23    sign-off         0.00      0.00      0.08      3,129     0      3,063,141     r23_grade_closure.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
