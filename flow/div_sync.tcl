@@ -77,7 +77,7 @@ proc way_point {points share} {
 }
 
 # Chain
-# The port's buffer, then pairs of inverters, each after the one before it,
+# A buffer at the pin, then pairs of inverters, each after the one before it,
 # the last taking over all of div_sync's loads, so that it drives the
 # divider's next-state logic. At the slow corner a buffer took 0.25 ns a
 # stage into 0.04 pF, an inverter about half of that. Each net takes its
@@ -97,7 +97,7 @@ set chain_nets  [list $route_net]
 set net         $route_net
 for {set stage 0} {$stage < $stages} {incr stage} {
   lassign [way_point $points [expr {double($stage) / ($stages - 1)}]] x y
-  set master [expr {$stage == 0 ? $port_buffer : $div_sync_cell}]
+  set master [expr {$stage == 0 ? $div_sync_first_cell : $div_sync_cell}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] div_sync_route_$stage]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED

@@ -274,6 +274,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -glob $scan_pins {scan_[io]*}] \
   -region bottom:*
 
+run_stage_scripts floorplan_pins
+
 place_pins \
   -hor_layers       $pin_layer_horizontal \
   -ver_layers       $pin_layer_vertical \

@@ -4,11 +4,28 @@
 # =============================================================================
 
 # =============================================================================
+# Floorplan
+# =============================================================================
+
+# South-edge pins that the base leaves to the pin placer, at the base's
+# places in its routed DEF (run r21, x in um), so that the grade keeps the
+# base's pins
+set fixed_pins {
+  scan_clk   910.110
+  scan_en   1463.030
+  scan_mode 1727.070
+}
+
+# =============================================================================
 # Placement
 # =============================================================================
 
 # div_sync route beside the trunk (the specification, section 13.4)
 set div_sync_cell       sky130_fd_sc_hd__inv_16
+
+# The buffer at the pin drives the first 415 um of the route. As buf_4, the
+# port buffer of the other inputs, it took 0.48 ns at 0.43 ns of slew.
+set div_sync_first_cell sky130_fd_sc_hd__buf_12
 set div_sync_spacing    600.0
 set div_sync_offset     20.0
 set div_sync_layers     met3-met4
@@ -41,6 +58,7 @@ set eco_copy_at_sinks 1
 # =============================================================================
 
 set stage_scripts {
+  floorplan_pins      flow/pins_100mhz.tcl
   global_place        flow/port_cone.tcl
   detail_place        flow/div_sync.tcl
   detail_place        tools/layout_100mhz.tcl
