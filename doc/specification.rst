@@ -24,7 +24,8 @@ scanned into an eight-entry candidate list, which is returned on the output
 packet port.
 
 The block is hardened flat as one level, ``psyllid_acq``, in sky130hd, with
-nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock is 90 MHz.
+nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock is 90 MHz,
+and the grade ``psyllid_acq_100mhz`` runs it at 100 MHz (section 13).
 Ports, packets and registers are specified in the interface specification.
 
 2. Ports
@@ -1030,3 +1031,313 @@ sign-off counted 1,181 rerouted nets, 36 cells added and 3 removed, and
 nine pins over the slew limit at ss_100C_1v60 (1.95 ns at worst). Revision
 C is therefore released with the free route of section 12.2, which moves
 fewer nets (942), and its goal on rerouted nets stays missed.
+
+13. 100 MHz grade
+=================
+
+13.1 Clocks and periods
+-----------------------
+
+The 100 MHz grade, level ``psyllid_acq_100mhz``, is a full implementation of
+revision C's sources from synthesis to GDS with clk_core at 100 MHz. Its
+function, packets, registers and cycle counts are those of revision C
+(section 12). One RTL patch of the grade changes a decode in the snapshot
+interface and leaves its function as it is (section 13.6). The dividers,
+clock multiplexers, modes and scan are those of sections 3.2, 3.6 and 9. Run
+r22 is the first placement and route of the grade, at commit 4f3a4cf, before
+the work of sections 13.4 to 13.6. Run r23 is the closed layout at commit
+65fc2bc with a full sign-off, which passed every check that ran but the
+record check, because the grade has no row in the sign-off record yet. A
+figure of this section names its run.
+
+The clocks of the grade are listed below. Every setup uncertainty is 3% of
+the period and every hold uncertainty is 50 ps.
+
+==========  ======================  ==========  ========  ========
+Clock       Source                  Period      Setup     Hold
+==========  ======================  ==========  ========  ========
+clk_core    port                    10.000 ns   0.300 ns  0.050 ns
+clk_mem     clk_core / 2, on block  20.000 ns   0.600 ns  0.050 ns
+clk_io      clk_core / 4, on block  40.000 ns   1.200 ns  0.050 ns
+scan_clk    port                    40.0 ns     1.200 ns  0.050 ns
+==========  ======================  ==========  ========  ========
+
+The derates, the port drivers and loads and the slew limit of 0.75 ns are
+the base's. The path from each reset pin to its first synchronizer stages
+is bounded to one clk_core period (10.000 ns), and the minimum length of
+each reset, four clk_io cycles, is 160 ns. The limits on insertion delay
+(3.5 ns for clk_core and 4.0 ns through a divider) and on skew (0.6 ns
+within each domain) are those of section 9.
+
+13.2 Timing windows
+-------------------
+
+Each window below runs from the launching edge to the capturing edge, less
+the setup uncertainty of the capturing clock. The capturing register's own
+setup time, and the clock-to-output time of a macro or latch that launches
+the path, come out of it. The port budgets keep their values in ns (20.0,
+17.8 and 5.0 ns), each counted from the mean clock arrival at the
+registers.
+
+======================================  ===================================  ========================
+Path                                    Window at 10 ns                      Derivation
+======================================  ===================================  ========================
+clk_core register to clk_core register  9.7 ns                               10.0 - 0.3
+clk_mem register to clk_mem register    19.4 ns                              20.0 - 0.6
+clk_io register to clk_io register      38.8 ns                              40.0 - 1.2
+clk_io register to clk_core register    9.7 ns                               10.0 - 0.3
+Port boundary latch to clk_io register  3.8 ns less the time borrowed        5.0 - 1.2
+clk_io register to port boundary latch  4.7 ns to the opening edge, then     5.0 - 0.3
+                                        the borrow limit
+Memory boundary latch to macro          4.4 ns less the time borrowed        5.0 - 0.6
+Macro read to clk_core register         9.7 ns                               10.0 - 0.3
+Packet inputs                           18.8 ns                              40.0 - 20.0 - 1.2
+Packet outputs                          21.0 ns                              40.0 - 17.8 - 1.2
+div_sync, pin to D setup                2.53 ns                              10.0 - 5.0 - 0.3 - 2.167
+======================================  ===================================  ========================
+
+The boundary latches are transparent while clk_core is low (section 3.3). A
+port boundary latch opens at the falling edge, half a period (5.0 ns)
+before the clk_io edge that samples it through the port side's read cone,
+so that cone has 5.0 - 1.2 = 3.8 ns, less whatever the path into the latch
+borrows past the opening edge. A path from a clk_io register into a port
+boundary latch, such as the candidate word select, reaches the opening edge
+in 5.0 - 0.3 = 4.7 ns and can borrow up to the closing edge, half a period
+later less the latch's setup. The timer gives that borrow limit as 4.747 ns
+at ss_100C_1v60 in the routed path groups of run r23, on sign-off's
+parasitics.
+
+The memory boundary latches open at the same falling edge, half a period
+before the clk_mem edge at which the macro latches its inputs, which leaves
+5.0 - 0.6 = 4.4 ns. A macro reads on the falling edge of clk_mem, and a
+clk_core register captures the word half a clk_mem cycle later (section
+3.3), so the read has 10.0 - 0.3 = 9.7 ns.
+
+A packet input may arrive 20.0 ns after the clk_io arrival, which leaves
+40.0 - 20.0 - 1.2 = 18.8 ns inside the block. A packet output must be at
+its pin 17.8 ns before the next edge, which leaves 40.0 - 17.8 - 1.2 =
+21.0 ns from the clk_io register.
+
+div_sync may arrive 5.0 ns after the mean clk_core arrival, but the divider
+flops take clk_core at the end of the trunk, 2.167 ns ahead of that mean at
+ss_100C_1v60 in run r16. The path from the pin to the divider flops therefore
+has 10.0 - 5.0 - 0.3 - 2.167 = 2.53 ns, their setup included. In run r16
+div_sync took 2.97 ns of its 3.61 ns at 90 MHz (0.642 ns of slack), which
+misses the grade's window by about 0.44 ns, so the grade routes it by plan
+(section 13.4). In run r23 the divider flops take clk_core 2.164 ns ahead
+of the mean at ss_100C_1v60, the difference between sign-off's mean
+clk_core arrivals in mode func (2.912 ns) and in mode shift (0.748 ns),
+where clk_core reaches the divider flops alone. That leaves 2.54 ns.
+
+13.3 Synthesis
+--------------
+
+Synthesis reads revision C's sources with the patch of section 13.6 and
+constraints of its own, which are the functional constraints with a later
+div_sync input delay. Synthesis sees ideal clocks, so the input delay of
+5.0 + 2.167 + 1.0 = 8.167 ns carries the early clock of the divider flops
+and about 1.0 ns for the planned route of section 13.4. div_sync then
+enters the divider's next state at its last gates.
+
+The least period is 8.4 ns, which keeps the base's margin of 1.6 ns below
+the period for scan, derates and placed wires, and the effort is high. The
+netlists are listed below with the period that synthesis estimates for the
+layout. The netlist at the default effort was synthesized for run r22 and
+not laid out.
+
+=========================  =======  ===============  ========  ======
+Netlist                    Effort   div_sync delay   Estimate  Cells
+=========================  =======  ===============  ========  ======
+Run r22                    Default  5.0 ns           9.88 ns   33,275
+Run r22                    High     5.0 ns           8.94 ns   31,812
+Run r23, with the patch    High     8.167 ns         8.94 ns   31,858
+=========================  =======  ===============  ========  ======
+
+The counts include the nine macros. Sign-off of run r23 counts 31,849
+cells without them, 7,062 of them registers.
+
+13.4 div_sync route
+-------------------
+
+div_sync runs from its pin on the north edge to the divider flops at the
+crossing of the central channels along the trunk's own way. It goes west
+under the north edge to the channel east of the t1 bank, south down that
+channel and west along the central channel, 2,077 um in all. The route is
+built at the detail placement stage, before repair, from five cells. The
+port's buffer (buf_4) stands beside the pin and four inv_16 follow at equal
+steps along the way, each driving the next, and the last one takes every
+load of div_sync. The cells and their nets are kept as placed and routed on
+met3 and met4, and each net takes its driver's name with ``_net``. The
+stage script finds the pin and the banks by query and takes the trunk's
+midpoint from the settings, so the route follows the floorplan.
+
+The divider flops and the gates of their next state within eight levels of
+the route's end are moved beside the route's end with it, so that repair at
+placement sizes them for the wires they will have. These gates are then
+kept from the end of placement until global route, because the placement
+estimates read the route slower than its met3 and met4 wires and repair
+strung buffers into them. From global route on, repair may size them.
+
+The outputs of the divider flops take no repair buffer until the clock
+unit puts its taps on them, because a buffer between a divider flop and its
+clock buffer cannot be taken out there and adds its delay to the divided
+clock. In the layout tool's repair the div_sync budget counts from the mean
+arrival of the slow corner, as sign-off counts it. With both corners loaded
+the layout tool took it from a later register, and repair worked on a path
+that sign-off met. Repair closes every end within reach, so a path that it
+cannot close does not stop the others.
+
+Moving the divider flops to a later clock is ruled out by the insertion
+limit through a divider. The clock check of run r23 reads clk_mem's latest
+sink at 3.879 ns at ss_100C_1v60, against 4.0 ns.
+
+Each placement stage reports the route in its log, as a line ``div_sync:
+pin to ...``. The figures are listed below, from the pin to the D input of
+each divider flop at ss_100C_1v60, with the slack as the layout tool reads
+it.
+
+=======  ==========================  =====================  =====================  ============================
+Run      Stage                       mem_div_q              io_div_q               Wires
+=======  ==========================  =====================  =====================  ============================
+r23      Detail placement            2.685 ns, 1.789 ns     2.577 ns, 1.786 ns     Placement estimate
+r23      Clock tree                  2.786 ns, -0.649 ns    2.851 ns, -0.754 ns    Placement estimate
+r22      Final                       3.05 ns, -0.82 ns      2.79 ns, -0.56 ns      Layout tool's extraction
+r23      Final                       2.01 ns, 0.13 ns       1.85 ns, 0.20 ns       Layout tool's extraction
+=======  ==========================  =====================  =====================  ============================
+
+The final figures come from the final stage's timing report. In run r23 the
+five cells of the route take 1.22 ns from the pin to the last inverter. The
+negative slack at the clock tree is read on placement estimates, which do
+not follow the route's layers. On sign-off's parasitics the routed path
+groups read 2.024 ns from the pin to D of ``u_clocks.mem_div_q`` in run r23,
+against 3.054 ns in run r22. Sign-off of run r22 read -0.867 ns at
+ss_100C_1v60 on that path, and sign-off of run r23 reads 0.147 ns, the
+worst setup of the block at ss_100C_1v60.
+
+13.5 Floorplan as built
+-----------------------
+
+The outline, the macro places, the keep-out, the power grid, the routing
+layers and the channels are the base's (section 8), since no placed report
+called for a move. The die is 3,246.68 x 2,029.12 um, 6,587,903 um2 against
+the limit of 6,587,904 um2 in sign-off of run r23. Every signal pin is the
+base's but scan_clk, scan_en and scan_mode. The floorplan holds these three
+to the south edge only, and the pin placer puts them by the netlist's
+connections, which differ from the base's. Their places in run r23 are
+listed below.
+
+=========  ==========  ====================
+Pin        Base, x um  Grade, run r23, x um
+=========  ==========  ====================
+scan_mode  1,727.070   831.910
+scan_en    1,463.030   1,475.910
+scan_clk   910.110     1,611.150
+=========  ==========  ====================
+
+The port region is the base's band under the north edge, 578 um deep, from
+the core's west edge to the t0 bank. It holds the port unit's cells and, at
+the grade, the port boundary latches and every gate on a path between them
+and the port unit's registers in either direction, which the stage script
+finds by tracing the netlist before the first global placement. In run r23
+these were 155 latches and 654 gates. Without them the placer put the
+middle of the read cone beside the engine, south of both its ends, and the
+read cone crossed the band twice within its half period.
+
+The trunk's midpoint, where its second inverter stands, lies 214 um further
+south in the channel east of the t1 bank, at (2,480, 1,150) um against the
+base's (2,480, 1,364) um. The second inverter then drives a shorter wire to
+the divider flops and the core multiplexer. At the base's midpoint the
+divider flops' clock slew read 151.66 ps at tt_025C_1v80 in sign-off of run
+r22, over the limit of 150 ps. In run r23 sign-off's worst clock slew at
+tt_025C_1v80 is 141.82 ps, at a port boundary latch, and no clock pin is
+over the limit.
+
+The leaf copies of the ECO stage stand amid the registers they take over,
+not beside the leaf they copy, because a copy beside its leaf drove port
+boundary latches far from it over the clock slew limit at tt_025C_1v80. In
+run r23 the ECO stage shared two leaves with a copy.
+
+13.6 RTL patch
+--------------
+
+The grade's RTL is revision C's with one patch of the snapshot interface,
+applied after revision C's patches. The row select ``row`` of the sample
+merge picks the four bits of the port's sample word that a merge writes, and
+its high bit was ``slot_now == SLOT_HIGH``. ``slot_now`` is the next slot,
+which in a slot start depends on the compare of the port's sample index for
+a predicted word. The path into the snapshot's write data
+(``u_snapshot.din0_q``) therefore ran from the port's sample index through
+that compare and the slot encoding into the row select, whose multiplexer
+stands beside the sample word's registers in the port band, and back to the
+snapshot. It crossed from the port band to the snapshot twice.
+
+That bit is now decoded from the slot register and the slot start alone, as
+``slot_start ? slot == SLOT_LOW : slot == SLOT_HIGH``. In a slot start the
+next slot is high exactly when the slot is low, and otherwise the slot
+holds, so the decode equals ``slot_now == SLOT_HIGH`` and leaves out the
+compare. The function and the cycle counts are revision C's.
+
+The snapshot write data of run r22, before the patch, is listed below
+against run r23, at ss_100C_1v60.
+
+=============================  ==========  ====================================
+Report                         Run r22     Run r23
+=============================  ==========  ====================================
+Global route                   -0.48 ns    Not among the ten worst clk_core
+                                           paths (the tenth 0.17 ns)
+Final stage                    -0.39 ns    Not among the ten worst clk_core
+                                           paths (the tenth 0.36 ns)
+Path groups, sign-off's SPEF   -0.394 ns   1.240 ns on the worst clk_io to
+                                           clk_core path, which now ends at
+                                           ``u_snapshot.addr1_q``
+=============================  ==========  ====================================
+
+Sizing could not mend the path at global route, because its wires ran
+between the port band and the snapshot twice. ``make patch-equiv`` proves
+the patched module equal to revision C's, pairing its registers by name (298
+equivalences), and ``make test-patch-equiv`` sees the proof fail on a copy
+with the row select changed. Revision C's locked testbench runs unchanged on
+the grade and passes every run in sign-off of run r23. That sign-off proves
+the routed netlist equal to the synthesized one, and its RTL check matches
+the patched RTL with 146 of 20,456 compare points resting on 20,000 random
+cycles alone.
+
+13.7 Cycle budgets
+------------------
+
+The cycle budgets of section 7 stand unchanged, at most 5,400 cycles a
+transform and 5.1 million cycles a satellite. At 10 ns a transform thus
+takes at most 54 us and a satellite at most 51 ms. In run r23 the
+testbench measures 5,133 cycles a transform (51.3 us) and sign-off's goal
+counts 4,884,787 cycles a satellite (48.8 ms), the figures of revision C.
+
+13.8 Power and IR drop
+----------------------
+
+Sign-off computes power and static IR drop as at the base, in mode func at
+tt_025C_1v80 on its workload, with 6 mW assumed for each macro on top of
+what its view gives. Each supply net is fed as an ideal supply at every one
+of its met5 pins. The figures of run r23 are listed below.
+
+=============================  ==========================  ===========================
+Figure                         Run r23                     Note
+=============================  ==========================  ===========================
+Power                          122.6 mW                    No limit
+Clock network                  14.7 mW
+Macros                         79.1 mW                     Nine macros, view and 6 mW
+Static IR drop, VPWR           6.80 mV, 0.378%             Limit 3%, at a clock tree
+                                                           cell of the transform unit
+Static IR drop, VGND           6.62 mV, 0.368%             Limit 3%, at the T0 macro
+=============================  ==========================  ===========================
+
+The assumed 6 mW a macro understates the macros at 50 MHz by about 11%, as
+the grade's plan estimates. The drop with the macros at 6.66 mW is an
+estimate made here, not a sign-off figure. The IR analysis draws the
+cells' own power, 43.5 mW (the total less the macros), and 6 mW for each
+macro, 97.5 mW in all (run record r23, section 4). At a fixed supply the
+current follows the power, so the drop is scaled by the total. The nine
+macros add 5.9 mW, which gives 103.5 mW, a factor of 1.061, and a drop of
+about 7.21 mV (0.40%) on VPWR and 7.02 mV (0.39%) on VGND, well inside the
+limit of 3%. The added current flows at the macros, so the drop near a
+macro can rise more than the factor, and the figures rest on the assumed
+macro power and the typical-only view of section 5, as at the base.
