@@ -32,7 +32,10 @@ one phase-0 cycle that follows another phase, and a load of the count,
 which can skip a phase, is made only while both resets are asserted. The
 table below gives each failing case, its severity, the fix in the
 specification and what covers it. The status of each cover is given
-in section 2.
+in section 2. The 100 MHz grade had a review of its own, judged on its
+placed and routed reports, and its rows stand in a table of their own in
+section 3 (S1 and S2 as that review names them, and S3 for the grade's RTL
+patch).
 
 .. list-table::
    :header-rows: 1
@@ -675,3 +678,115 @@ the snapshot interface's damage beyond a burst is left to the host's full
 reload. Its cover is the pair of sweeps realign_reload, which passes after
 the full reload, and realign_partial, a listed miss at every level after a
 reload of the burst's range alone.
+
+The three rows of the 100 MHz grade in section 3 are covered by run r23. Run
+r22, the grade's first layout, missed setup at sign-off on div_sync and on
+five bits of the snapshot's write data, and its divider flops read a clock
+slew over the limit. In run r23 sign-off's worst setup is 0.147 ns, on
+div_sync, and its worst hold 0.081 ns, the clock slew is within its limit,
+the patched snapshot interface is proved equal to revision C's, and revision
+C's locked testbench passes on the grade. Run r22 did not show the miss of
+row S2, since its read cone held 0.500 ns on sign-off's parasitics. The miss
+came with the later layouts that run record r22 names, and run r23 holds
+0.419 ns there, with no latch borrowing on the way in. Sign-off of run r23
+ends with SIGNOFF FAIL, because the grade has no row in the sign-off record
+yet, and every other check that ran passed. The grade is not signed off
+until a recorded run passes.
+
+3. 100 MHz grade
+================
+
+The rows below belong to the review of the 100 MHz grade, whose IDs are
+its own. Rows S1 to S5 of section 1 are those of the plan's second reading.
+Run r22 is the grade's first placement and route, and run r23 its closed
+layout with a full sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Serious
+     - The divider flops take clk_core at the end of the trunk, 2.167 ns
+       ahead of the mean arrival from which the div_sync budget counts (run
+       r16), so div_sync has 2.53 ns from its pin to D setup at 10 ns. The
+       base's route takes 2.97 ns (run r16), about 0.44 ns too many. In run r22 sign-off read -0.867 ns at ss_100C_1v60 from
+       div_sync to ``u_clocks.mem_div_q``, with 3.054 ns from the pin to D.
+     - A planned route of the port's buffer and four inv_16 along the
+       trunk's own way, 2,077 um on met3 and met4. The divider's next-state
+       gates stand beside the divider flops and are kept from placement to
+       global route, the divider outputs take no repair buffer until the
+       clock unit's taps, and layout repair counts the div_sync budget from
+       the slow corner's mean arrival (specification, section 13.4). A
+       later clock at the divider flops is ruled out by clk_mem's insertion
+       margin.
+     - Run r22: path groups at placement, -0.320 ns projected onto run
+       r16's tree. Run r23: the div_sync lines of every placement stage,
+       2.024 ns from the pin to D in the routed path groups (3.054 ns in
+       run r22), and sign-off setup of 0.147 ns on the same path at
+       ss_100C_1v60.
+   * - S2
+     - Serious
+     - The port region held the port unit's named cells, but the logic
+       between the port boundary latches and the port unit's registers has
+       names of its own. The placer kept the middle gates of the read cone
+       far from both its ends, so the cone crossed the band twice within
+       its 3.8 ns less the borrowed time. Run r22 read 0.500 ns routed, and
+       later layouts of the same flow read -0.13 to -0.43 ns (run record
+       r22, section 4).
+     - The port boundary latches and every gate on a path between them and
+       the port unit's registers, in either direction, join the port
+       region before the first global placement (specification, section
+       13.5).
+     - Run r22: path groups at placement, 0.621 ns from latch to clk_io and
+       0.919 ns from clk_io to latch. Run r23: 155 latches and 654 gates in
+       the region, path groups at placement 0.756 and 1.077 ns on the same
+       classes and routed 0.419 and 0.166 ns with no latch borrowing, and
+       sign-off setup met at every corner.
+   * - S3
+     - Serious
+     - At 10 ns the snapshot's write data (``u_snapshot.din0_q``) missed
+       setup. Its path ran from the port's sample index through the compare
+       for a predicted word and the slot encoding into the row select of
+       the sample word, whose multiplexer stands in the port band, and
+       back, so it crossed the band twice and sizing could not mend it.
+       Run r22 read -0.48 ns at global route and -0.394 ns routed on
+       sign-off's parasitics.
+     - The row select of the sample merge is decoded from the slot register
+       and the slot start alone, ``slot_start ? slot == SLOT_LOW : slot ==
+       SLOT_HIGH``, which equals ``slot_now == SLOT_HIGH`` without the
+       compare (specification, section 13.6).
+     - ``make patch-equiv`` proves the patched module equal to revision C's
+       (298 equivalences), and ``make test-patch-equiv`` sees the proof
+       fail on a copy with the row select changed. Run r23: revision C's
+       locked testbench passes every run on the grade, sign-off proves the
+       routed netlist equal to the synthesized one, and its RTL check
+       matches the patched RTL with 146 of 20,456 compare points on 20,000
+       random cycles alone, so that check is not a full proof.
+
+The figures that the rows rest on are listed below, at ss_100C_1v60 unless
+a corner is named. The path classes are the routed path groups on
+sign-off's parasitics.
+
+==========================================  ========================  ==========================
+Figure                                      Run r22                   Run r23
+==========================================  ========================  ==========================
+Sign-off setup, worst                       -0.867 ns, div_sync       0.147 ns, div_sync
+Sign-off hold, worst                        0.059 ns                  0.081 ns
+div_sync, pin to D                          3.054 ns                  2.024 ns
+Port boundary latch to clk_io               0.500 ns                  0.419 ns
+clk_io register to port boundary latch      0.000 ns, 0.834 ns        0.166 ns, no borrowing
+                                            borrowed
+clk_io register to clk_core                 -0.394 ns, snapshot       1.240 ns
+                                            write data
+Clock slew at tt_025C_1v80, sign-off        151.66 ps, divider flop   141.82 ps, boundary latch
+Sign-off checks run                         slack, electrical,        Every check
+                                            clocks
+Sign-off verdict                            SIGNOFF FAIL (slack,      SIGNOFF FAIL (record)
+                                            clocks)
+==========================================  ========================  ==========================
