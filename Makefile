@@ -306,7 +306,10 @@ $(ECO_SRC).sha256: FORCE
 $(ECO2_SRC).sha256: FORCE
 	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
 
-$(GRADE_SRC).sha256: FORCE
+# Revision C's testbench reads its case files from build/eco2/tests/cases
+# by a fixed path, so the grade's bench needs revision C's copy beside its
+# own
+$(GRADE_SRC).sha256: FORCE $(ECO2_SRC).sha256
 	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 
 # =============================================================================
