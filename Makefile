@@ -33,6 +33,8 @@ BASE_RESULTS_DIR   := build/$(DESIGN)
 BASE_SYNTH_NETLIST := $(SYNTH_NETLIST)
 FLOW_SDC_FILE      := constraints/psyllid_acq.flow.sdc
 CLOCK_PERIOD       := 11.111
+MEM_PERIOD         := 22.222
+DESIGN_FILE        := design.json
 
 ifeq ($(LEVEL),$(DESIGN))
 LEVEL_TAG       := base
@@ -52,6 +54,7 @@ LEVEL_RTL_FILES := $(ECO_RTL_FILES)
 BENCH_DIR       := $(ECO_SRC)/tb
 SIM_DIR         := build/sim_eco1
 HANDOFF_DIR     ?= build/handoff_eco1
+DESIGN_FILE     := eco/design.json
 START_LEVEL     := $(DESIGN)
 START_SYNTH     := $(BASE_SYNTH_NETLIST)
 else ifeq ($(LEVEL),$(ECO2_LEVEL))
@@ -63,6 +66,7 @@ LEVEL_RTL_FILES := $(ECO2_RTL_FILES)
 BENCH_DIR       := $(ECO2_SRC)/tb
 SIM_DIR         := build/sim_eco2
 HANDOFF_DIR     ?= build/handoff_eco2
+DESIGN_FILE     := eco/rev_c/design.json
 START_LEVEL     := $(ECO_LEVEL)
 START_SYNTH     := $(ECO_SYNTH_NETLIST)
 else ifeq ($(LEVEL),$(GRADE_LEVEL))
@@ -79,6 +83,8 @@ FUNC_SDC        := $(GRADE_FUNC_SDC)
 SHIFT_SDC       := constraints/psyllid_acq_100mhz.shift.sdc
 FLOW_SDC_FILE   := constraints/psyllid_acq_100mhz.flow.sdc
 CLOCK_PERIOD    := 10.000
+MEM_PERIOD      := 20.000
+DESIGN_FILE     := grade/design.json
 EQCHECK_DIR     := build/eqcheck_100mhz
 EQCHECK_RTL     := $(GRADE_RTL_FILES)
 EQCHECK_STAGES  := $(GRADE_SYNTH_STAGES)
@@ -802,10 +808,10 @@ test-signoff-verdicts:
 # Testbench in four states
 # =============================================================================
 
-# Every run of the testbench, as design.json lists them, in the four-state
-# simulator with the kit cell models, from an unknown start. Revision B runs
-# its patched RTL and bench, whose runs are the same.
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Every run of the testbench, as the level's design file lists them, in the
+# four-state simulator with the kit cell models, from an unknown start. An
+# ECO level and the grade run their patched RTL and bench.
+BENCH_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=")[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_FILE))
 
 ifneq ($(LEVEL_STAMP),)
 bench-4state: $(LEVEL_STAMP)
@@ -1544,7 +1550,7 @@ test-gls-inputs: gls-sdf
 	@( $(call gls_same_sdf,$(call gls_sdf,func),$(GLS_TEST_DIR)/renamed.sdf) ) > $(GLS_TEST_DIR)/sdf_differ.log 2>&1; \
 	echo $$? > $(GLS_TEST_DIR)/sdf_differ.status
 	$(call gls_input_fails,sdf_differ,differ$$,an SDF of the other mode that differs)
-	@{ cat $(FUNC_SDC); echo 'create_clock -name clk_mem -period 22.222 [get_ports div_sync]'; } > $(GLS_TEST_DIR)/data_clock.sdc
+	@{ cat $(FUNC_SDC); echo 'create_clock -name clk_mem -period $(MEM_PERIOD) [get_ports div_sync]'; } > $(GLS_TEST_DIR)/data_clock.sdc
 	@FUNC_SDC=$(GLS_TEST_DIR)/data_clock.sdc GLS_DEF=$(FINAL_DEF) GLS_PINS=$(GLS_TEST_DIR)/data_clock.svh \
 	  $(GLS_TIMER) scripts/gls_clock_pins.tcl > $(GLS_TEST_DIR)/data_clock.log 2>&1; \
 	echo $$? > $(GLS_TEST_DIR)/data_clock.status
