@@ -735,39 +735,49 @@ test-crossing-report:
 # Sign-off
 # =============================================================================
 
-# Rebuilds the three levels from synthesis to GDS, each followed by its
+# Rebuilds the four levels from synthesis to GDS, each followed by its
 # sign-off and the project's own checks. Every one of them runs, and any
-# failure fails the target. A failed route stops it, since revision B is
-# built on the base and revision C on revision B. The sign-off lines hold no
-# recursive make, so that make -n only prints them.
+# failure fails the target. A failed route stops it. Revision B is built on
+# the base and revision C on revision B, which the routes alone hold in
+# order. The grade is built from its own synthesis, so make -j2 signoff runs
+# its chain beside that of the base. The sign-off lines hold no recursive
+# make, so that make -n only prints them.
+SIGNOFF_LEVELS := $(DESIGN) $(ECO_LEVEL) $(ECO2_LEVEL) $(GRADE_LEVEL)
 SIGNOFF_CHECKS := check-clocks check-floorplan scan-sim xcheck bench-4state bench-sweeps crossing-report handoff gls-corners
 SIGNOFF_FAILED := build/signoff/$(DESIGN).failed
+SIGNOFF_ROUTES := $(addprefix signoff-route-,$(SIGNOFF_LEVELS))
+SIGNOFF_RUNS   := $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-signoff:
+.PHONY: signoff-clean $(SIGNOFF_ROUTES) $(SIGNOFF_RUNS)
+
+signoff: $(SIGNOFF_RUNS)
+	@$(SIGNOFF_VERDICTS) --failed $(SIGNOFF_FAILED) \
+	  $(foreach level,$(SIGNOFF_LEVELS),$(level)=build/signoff/$(level)/report.json)
+
+signoff-clean:
 	rm -rf $(BASE_RESULTS_DIR) $(SYNTH_DIR) build/$(ECO_LEVEL) $(ECO_SYNTH_DIR) $(ECO_SRC) $(ECO_SRC).sha256 \
-	  build/$(ECO2_LEVEL) $(ECO2_SYNTH_DIR) $(ECO2_SRC) $(ECO2_SRC).sha256 build/gls
+	  build/$(ECO2_LEVEL) $(ECO2_SYNTH_DIR) $(ECO2_SRC) $(ECO2_SRC).sha256 \
+	  build/$(GRADE_LEVEL) $(GRADE_SYNTH_DIR) $(GRADE_SRC) $(GRADE_SRC).sha256 build/gls
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) LEVEL=$(DESIGN) route
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(DESIGN): sign-off run" >> $(SIGNOFF_FAILED)
+
+# Route order of the ECO levels
+signoff-route-$(ECO_LEVEL): signoff-route-$(DESIGN)
+signoff-route-$(ECO2_LEVEL): signoff-route-$(ECO_LEVEL)
+
+# The SRAM views are made once ahead of the routes, so that two routes side
+# by side never write them together
+$(SIGNOFF_ROUTES): signoff-route-%: signoff-clean $(SRAM_LIB) $(SRAM_LEF)
+	$(MAKE) LEVEL=$* route
+
+$(SIGNOFF_RUNS): signoff-level-%: signoff-route-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$*: sign-off run" >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) LEVEL=$(DESIGN) $$check || echo "$(DESIGN): $$check" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) LEVEL=$* $$check || echo "$*: $$check" >> $(SIGNOFF_FAILED); \
 	done
-	$(MAKE) LEVEL=$(ECO_LEVEL) route
-	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(ECO_LEVEL): sign-off run" >> $(SIGNOFF_FAILED)
-	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) LEVEL=$(ECO_LEVEL) $$check || echo "$(ECO_LEVEL): $$check" >> $(SIGNOFF_FAILED); \
-	done
-	$(MAKE) LEVEL=$(ECO2_LEVEL) route
-	signoff run signoff/$(ECO2_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(ECO2_LEVEL): sign-off run" >> $(SIGNOFF_FAILED)
-	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) LEVEL=$(ECO2_LEVEL) $$check || echo "$(ECO2_LEVEL): $$check" >> $(SIGNOFF_FAILED); \
-	done
-	@$(SIGNOFF_VERDICTS) --failed $(SIGNOFF_FAILED) \
-	  $(foreach level,$(DESIGN) $(ECO_LEVEL) $(ECO2_LEVEL),$(level)=build/signoff/$(level)/report.json)
 
 # Last lines of make signoff: each level's verdict, then the project's
 # checks. A level at SIGNOFF OPEN is not signed off and stands in
