@@ -322,6 +322,7 @@ $(GRADE_SRC).sha256: FORCE $(ECO2_SRC).sha256
 # Landing checks
 # =============================================================================
 
+# CI_CORES (15 by default) caps the cores that the steps take together
 .PHONY: ci
 ci:
 	scripts/ci.sh
