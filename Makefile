@@ -1242,6 +1242,14 @@ SLOT_PROOF_FAILURES := start clear_realigned report_taken
 SLOT_PROOF_JOBS     := 2
 SLOT_PROOF_TIMEOUT  := 300
 
+# The proof script lists revision C's folder among its files, so the grade
+# runs a copy of it that lists its own folder and formal/ by absolute paths
+ifeq ($(LEVEL),$(GRADE_LEVEL))
+SLOT_PROOF_SBY := $(abspath $(SLOT_PROOF_DIR))/slot_proofs.sby
+else
+SLOT_PROOF_SBY := slot_proofs.sby
+endif
+
 # $(call slot_proof_mutant,MUTANT) writes the mutant as module
 # sequencer_mutant
 define slot_proof_mutant
@@ -1261,6 +1269,12 @@ slot-proofs: $(LEVEL_STAMP)
 	@rm -rf $(SLOT_PROOF_DIR)
 	@mkdir -p $(SLOT_PROOF_SRC)
 	@cp $(LEVEL_SRC)/rtl/psyllid_pkg.sv $(LEVEL_SRC)/rtl/sequencer.sv $(SLOT_PROOF_SRC)/
+ifeq ($(LEVEL),$(GRADE_LEVEL))
+	@sed -e 's#\.\./build/slot_proofs/src/#$(abspath $(SLOT_PROOF_SRC))/#' \
+	  -e '/^\[files\]/,$$s#^slot_#$(abspath formal)/slot_#' formal/slot_proofs.sby > $(SLOT_PROOF_SBY)
+	@! grep -q 'build/slot_proofs/' $(SLOT_PROOF_SBY) \
+	  || { echo "test-slot-proofs: $(SLOT_PROOF_SBY) still lists revision C's folder"; exit 1; }
+endif
 	@$(foreach mutant,$(SLOT_PROOFS) $(SLOT_PROOF_FAILURES),$(call slot_proof_mutant,$(mutant))) true
 	@yosys -m slang -q -l $(SLOT_PROOF_SRC)/registers.log -p "read_slang $(SLOT_PROOF_SRC)/psyllid_pkg.sv \
 	  $(SLOT_PROOF_SRC)/sequencer.sv --top sequencer; proc; opt_clean; expose -dff; \
@@ -1273,7 +1287,7 @@ slot-proofs: $(LEVEL_STAMP)
 	@echo "test-slot-proofs: $$(wc -l < $(SLOT_PROOF_SRC)/registers.txt) registers compared in every cycle"
 	@start=$$(date +%s); \
 	printf '%s\n' $(SLOT_PROOFS) $(SLOT_PROOF_FAILURES) | xargs -P $(SLOT_PROOF_JOBS) -I TASK sh -c \
-	  'cd formal && timeout $(SLOT_PROOF_TIMEOUT) sby -f -d ../$(SLOT_PROOF_DIR)/TASK slot_proofs.sby TASK \
+	  'cd formal && timeout $(SLOT_PROOF_TIMEOUT) sby -f -d ../$(SLOT_PROOF_DIR)/TASK $(SLOT_PROOF_SBY) TASK \
 	     > ../$(SLOT_PROOF_DIR)/TASK.log 2>&1' || true; \
 	echo "test-slot-proofs: proofs ran in $$(( $$(date +%s) - start )) s"
 	@failed=0; \
