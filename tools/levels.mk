@@ -101,3 +101,10 @@ $(GRADE_SYNTH_NETLIST): $(GRADE_SRC).sha256 $(GRADE_FUNC_SDC) tools/synth.tcl to
 	  $(GATESYN) tools/synth.tcl $(SYNTH_THREADS) $@ $(GRADE_SYNTH_STAGES) $(GRADE_RTL_FILES) > $(GRADE_SYNTH_LOG) 2>&1 \
 	  || { tail -n 40 $(GRADE_SYNTH_LOG); exit 1; }
 	grep -E '^(Note: \[FLOW-04[0-2]\]|psyllid_acq:)' $(GRADE_SYNTH_LOG)
+
+# Equivalence of the grade's netlists with its patched copy
+ifeq ($(LEVEL),psyllid_acq_100mhz)
+EQCHECK_DIR    := build/eqcheck_100mhz
+EQCHECK_RTL    := $(GRADE_RTL_FILES)
+EQCHECK_STAGES := $(GRADE_SYNTH_STAGES)
+endif
