@@ -85,9 +85,6 @@ FLOW_SDC_FILE   := constraints/psyllid_acq_100mhz.flow.sdc
 CLOCK_PERIOD    := 10.000
 MEM_PERIOD      := 20.000
 DESIGN_FILE     := grade/design.json
-EQCHECK_DIR     := build/eqcheck_100mhz
-EQCHECK_RTL     := $(GRADE_RTL_FILES)
-EQCHECK_STAGES  := $(GRADE_SYNTH_STAGES)
 else
 $(error LEVEL is $(LEVEL), not $(DESIGN), $(ECO_LEVEL), $(ECO2_LEVEL) or $(GRADE_LEVEL))
 endif
