@@ -33,6 +33,8 @@ BASE_RESULTS_DIR   := build/$(DESIGN)
 BASE_SYNTH_NETLIST := $(SYNTH_NETLIST)
 FLOW_SDC_FILE      := constraints/psyllid_acq.flow.sdc
 CLOCK_PERIOD       := 11.111
+MEM_PERIOD         := 22.222
+DESIGN_FILE        := design.json
 
 ifeq ($(LEVEL),$(DESIGN))
 LEVEL_TAG       := base
@@ -52,6 +54,7 @@ LEVEL_RTL_FILES := $(ECO_RTL_FILES)
 BENCH_DIR       := $(ECO_SRC)/tb
 SIM_DIR         := build/sim_eco1
 HANDOFF_DIR     ?= build/handoff_eco1
+DESIGN_FILE     := eco/design.json
 START_LEVEL     := $(DESIGN)
 START_SYNTH     := $(BASE_SYNTH_NETLIST)
 else ifeq ($(LEVEL),$(ECO2_LEVEL))
@@ -63,6 +66,7 @@ LEVEL_RTL_FILES := $(ECO2_RTL_FILES)
 BENCH_DIR       := $(ECO2_SRC)/tb
 SIM_DIR         := build/sim_eco2
 HANDOFF_DIR     ?= build/handoff_eco2
+DESIGN_FILE     := eco/rev_c/design.json
 START_LEVEL     := $(ECO_LEVEL)
 START_SYNTH     := $(ECO_SYNTH_NETLIST)
 else ifeq ($(LEVEL),$(GRADE_LEVEL))
@@ -81,9 +85,8 @@ FLOW_SDC_FILE   := constraints/psyllid_acq_100mhz.flow.sdc
 CLOCK_PERIOD    := 10.000
 LEVEL_SETTINGS  := flow/settings_100mhz.tcl
 LEVEL_FLOW      := $(LEVEL_SETTINGS) flow/div_sync.tcl flow/div_sync_procs.tcl flow/div_sync_report.tcl flow/div_sync_cone.tcl flow/div_sync_taps.tcl flow/port_cone.tcl flow/pins_100mhz.tcl tools/layout_100mhz.tcl
-EQCHECK_DIR     := build/eqcheck_100mhz
-EQCHECK_RTL     := $(GRADE_RTL_FILES)
-EQCHECK_STAGES  := $(GRADE_SYNTH_STAGES)
+MEM_PERIOD      := 20.000
+DESIGN_FILE     := grade/design.json
 else
 $(error LEVEL is $(LEVEL), not $(DESIGN), $(ECO_LEVEL), $(ECO2_LEVEL) or $(GRADE_LEVEL))
 endif
@@ -308,13 +311,17 @@ $(ECO_SRC).sha256: FORCE
 $(ECO2_SRC).sha256: FORCE
 	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
 
-$(GRADE_SRC).sha256: FORCE
+# Revision C's testbench reads its case files from build/eco2/tests/cases
+# by a fixed path, so the grade's bench needs revision C's copy beside its
+# own
+$(GRADE_SRC).sha256: FORCE $(ECO2_SRC).sha256
 	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 
 # =============================================================================
 # Landing checks
 # =============================================================================
 
+# CI_CORES (15 by default) caps the cores that the steps take together
 .PHONY: ci
 ci:
 	scripts/ci.sh
@@ -762,39 +769,49 @@ test-crossing-report:
 # Sign-off
 # =============================================================================
 
-# Rebuilds the three levels from synthesis to GDS, each followed by its
+# Rebuilds the four levels from synthesis to GDS, each followed by its
 # sign-off and the project's own checks. Every one of them runs, and any
-# failure fails the target. A failed route stops it, since revision B is
-# built on the base and revision C on revision B. The sign-off lines hold no
-# recursive make, so that make -n only prints them.
+# failure fails the target. A failed route stops it. Revision B is built on
+# the base and revision C on revision B, which the routes alone hold in
+# order. The grade is built from its own synthesis, so make -j2 signoff runs
+# its chain beside that of the base. The sign-off lines hold no recursive
+# make, so that make -n only prints them.
+SIGNOFF_LEVELS := $(DESIGN) $(ECO_LEVEL) $(ECO2_LEVEL) $(GRADE_LEVEL)
 SIGNOFF_CHECKS := check-clocks check-floorplan scan-sim xcheck bench-4state bench-sweeps crossing-report handoff gls-corners
 SIGNOFF_FAILED := build/signoff/$(DESIGN).failed
+SIGNOFF_ROUTES := $(addprefix signoff-route-,$(SIGNOFF_LEVELS))
+SIGNOFF_RUNS   := $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-signoff:
+.PHONY: signoff-clean $(SIGNOFF_ROUTES) $(SIGNOFF_RUNS)
+
+signoff: $(SIGNOFF_RUNS)
+	@$(SIGNOFF_VERDICTS) --failed $(SIGNOFF_FAILED) \
+	  $(foreach level,$(SIGNOFF_LEVELS),$(level)=build/signoff/$(level)/report.json)
+
+signoff-clean:
 	rm -rf $(BASE_RESULTS_DIR) $(SYNTH_DIR) build/$(ECO_LEVEL) $(ECO_SYNTH_DIR) $(ECO_SRC) $(ECO_SRC).sha256 \
-	  build/$(ECO2_LEVEL) $(ECO2_SYNTH_DIR) $(ECO2_SRC) $(ECO2_SRC).sha256 build/gls
+	  build/$(ECO2_LEVEL) $(ECO2_SYNTH_DIR) $(ECO2_SRC) $(ECO2_SRC).sha256 \
+	  build/$(GRADE_LEVEL) $(GRADE_SYNTH_DIR) $(GRADE_SRC) $(GRADE_SRC).sha256 build/gls
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) LEVEL=$(DESIGN) route
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(DESIGN): sign-off run" >> $(SIGNOFF_FAILED)
+
+# Route order of the ECO levels
+signoff-route-$(ECO_LEVEL): signoff-route-$(DESIGN)
+signoff-route-$(ECO2_LEVEL): signoff-route-$(ECO_LEVEL)
+
+# The SRAM views are made once ahead of the routes, so that two routes side
+# by side never write them together
+$(SIGNOFF_ROUTES): signoff-route-%: signoff-clean $(SRAM_LIB) $(SRAM_LEF)
+	$(MAKE) LEVEL=$* route
+
+$(SIGNOFF_RUNS): signoff-level-%: signoff-route-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$*: sign-off run" >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) LEVEL=$(DESIGN) $$check || echo "$(DESIGN): $$check" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) LEVEL=$* $$check || echo "$*: $$check" >> $(SIGNOFF_FAILED); \
 	done
-	$(MAKE) LEVEL=$(ECO_LEVEL) route
-	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(ECO_LEVEL): sign-off run" >> $(SIGNOFF_FAILED)
-	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) LEVEL=$(ECO_LEVEL) $$check || echo "$(ECO_LEVEL): $$check" >> $(SIGNOFF_FAILED); \
-	done
-	$(MAKE) LEVEL=$(ECO2_LEVEL) route
-	signoff run signoff/$(ECO2_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(ECO2_LEVEL): sign-off run" >> $(SIGNOFF_FAILED)
-	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) LEVEL=$(ECO2_LEVEL) $$check || echo "$(ECO2_LEVEL): $$check" >> $(SIGNOFF_FAILED); \
-	done
-	@$(SIGNOFF_VERDICTS) --failed $(SIGNOFF_FAILED) \
-	  $(foreach level,$(DESIGN) $(ECO_LEVEL) $(ECO2_LEVEL),$(level)=build/signoff/$(level)/report.json)
 
 # Last lines of make signoff: each level's verdict, then the project's
 # checks. A level at SIGNOFF OPEN is not signed off and stands in
@@ -835,10 +852,10 @@ test-signoff-verdicts:
 # Testbench in four states
 # =============================================================================
 
-# Every run of the testbench, as design.json lists them, in the four-state
-# simulator with the kit cell models, from an unknown start. Revision B runs
-# its patched RTL and bench, whose runs are the same.
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Every run of the testbench, as the level's design file lists them, in the
+# four-state simulator with the kit cell models, from an unknown start. An
+# ECO level and the grade run their patched RTL and bench.
+BENCH_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=")[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_FILE))
 
 ifneq ($(LEVEL_STAMP),)
 bench-4state: $(LEVEL_STAMP)
@@ -1258,6 +1275,14 @@ SLOT_PROOF_FAILURES := start clear_realigned report_taken
 SLOT_PROOF_JOBS     := 2
 SLOT_PROOF_TIMEOUT  := 300
 
+# The proof script lists revision C's folder among its files, so the grade
+# runs a copy of it that lists its own folder and formal/ by absolute paths
+ifeq ($(LEVEL),$(GRADE_LEVEL))
+SLOT_PROOF_SBY := $(abspath $(SLOT_PROOF_DIR))/slot_proofs.sby
+else
+SLOT_PROOF_SBY := slot_proofs.sby
+endif
+
 # $(call slot_proof_mutant,MUTANT) writes the mutant as module
 # sequencer_mutant
 define slot_proof_mutant
@@ -1277,6 +1302,12 @@ slot-proofs: $(LEVEL_STAMP)
 	@rm -rf $(SLOT_PROOF_DIR)
 	@mkdir -p $(SLOT_PROOF_SRC)
 	@cp $(LEVEL_SRC)/rtl/psyllid_pkg.sv $(LEVEL_SRC)/rtl/sequencer.sv $(SLOT_PROOF_SRC)/
+ifeq ($(LEVEL),$(GRADE_LEVEL))
+	@sed -e 's#\.\./build/slot_proofs/src/#$(abspath $(SLOT_PROOF_SRC))/#' \
+	  -e '/^\[files\]/,$$s#^slot_#$(abspath formal)/slot_#' formal/slot_proofs.sby > $(SLOT_PROOF_SBY)
+	@! grep -q 'build/slot_proofs/' $(SLOT_PROOF_SBY) \
+	  || { echo "test-slot-proofs: $(SLOT_PROOF_SBY) still lists revision C's folder"; exit 1; }
+endif
 	@$(foreach mutant,$(SLOT_PROOFS) $(SLOT_PROOF_FAILURES),$(call slot_proof_mutant,$(mutant))) true
 	@yosys -m slang -q -l $(SLOT_PROOF_SRC)/registers.log -p "read_slang $(SLOT_PROOF_SRC)/psyllid_pkg.sv \
 	  $(SLOT_PROOF_SRC)/sequencer.sv --top sequencer; proc; opt_clean; expose -dff; \
@@ -1289,7 +1320,7 @@ slot-proofs: $(LEVEL_STAMP)
 	@echo "test-slot-proofs: $$(wc -l < $(SLOT_PROOF_SRC)/registers.txt) registers compared in every cycle"
 	@start=$$(date +%s); \
 	printf '%s\n' $(SLOT_PROOFS) $(SLOT_PROOF_FAILURES) | xargs -P $(SLOT_PROOF_JOBS) -I TASK sh -c \
-	  'cd formal && timeout $(SLOT_PROOF_TIMEOUT) sby -f -d ../$(SLOT_PROOF_DIR)/TASK slot_proofs.sby TASK \
+	  'cd formal && timeout $(SLOT_PROOF_TIMEOUT) sby -f -d ../$(SLOT_PROOF_DIR)/TASK $(SLOT_PROOF_SBY) TASK \
 	     > ../$(SLOT_PROOF_DIR)/TASK.log 2>&1' || true; \
 	echo "test-slot-proofs: proofs ran in $$(( $$(date +%s) - start )) s"
 	@failed=0; \
@@ -1615,7 +1646,7 @@ test-gls-inputs: gls-sdf
 	@( $(call gls_same_sdf,$(call gls_sdf,func),$(GLS_TEST_DIR)/renamed.sdf) ) > $(GLS_TEST_DIR)/sdf_differ.log 2>&1; \
 	echo $$? > $(GLS_TEST_DIR)/sdf_differ.status
 	$(call gls_input_fails,sdf_differ,differ$$,an SDF of the other mode that differs)
-	@{ cat $(FUNC_SDC); echo 'create_clock -name clk_mem -period 22.222 [get_ports div_sync]'; } > $(GLS_TEST_DIR)/data_clock.sdc
+	@{ cat $(FUNC_SDC); echo 'create_clock -name clk_mem -period $(MEM_PERIOD) [get_ports div_sync]'; } > $(GLS_TEST_DIR)/data_clock.sdc
 	@FUNC_SDC=$(GLS_TEST_DIR)/data_clock.sdc GLS_DEF=$(FINAL_DEF) GLS_PINS=$(GLS_TEST_DIR)/data_clock.svh \
 	  $(GLS_TIMER) scripts/gls_clock_pins.tcl > $(GLS_TEST_DIR)/data_clock.log 2>&1; \
 	echo $$? > $(GLS_TEST_DIR)/data_clock.status
