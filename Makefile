@@ -807,8 +807,13 @@ signoff-route-$(ECO2_LEVEL): signoff-route-$(ECO_LEVEL)
 $(SIGNOFF_ROUTES): signoff-route-%: signoff-clean $(SRAM_LIB) $(SRAM_LEF)
 	$(MAKE) LEVEL=$* route
 
+# One sign-off run at a time, since each takes SIGNOFF_JOBS cores and a
+# recorded run rewrites runs/signoff.csv; the project's checks of another
+# level go on meanwhile
+SIGNOFF_LOCK := build/signoff/run.lock
+
 $(SIGNOFF_RUNS): signoff-level-%: signoff-route-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$*: sign-off run" >> $(SIGNOFF_FAILED)
+	flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$*: sign-off run" >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) LEVEL=$* $$check || echo "$*: $$check" >> $(SIGNOFF_FAILED); \
 	done
