@@ -50,7 +50,7 @@ r21B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928
 r21C   sign-off (ECO)   0.00      0.00      0.10      0         0      3,073,049     r21_release_1_6.rst
 r21H   held route       0.00      0.00      0.10      n/a       212    n/a           r21_release_1_6.rst
 r22    slack only       -0.87     -2.67     0.06      1,967            3,054,213     r22_grade_first_placement.rst
-r23    sign-off         0.00      0.00      0.08      3,129     0      3,063,141     r23_grade_closure.rst
+r23    sign-off         0.00      0.00      0.12      3,243     0      3,066,296     r23_grade_closure.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,

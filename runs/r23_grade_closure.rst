@@ -7,14 +7,14 @@
 r23: the 100 MHz grade closed at 10 ns
 ======================================
 
-Run r23 is the grade's layout at commit 65fc2bc (``make
+Run r23 is the grade's layout at commit 52f30fa (``make
 LEVEL=psyllid_acq_100mhz route``), signed off with ``signoff run
 signoff/psyllid_acq_100mhz.toml -j 8``. Every check passed but ``record``,
 which wants a row of ``runs/signoff.csv`` that only a recorded run writes.
-Setup met by 0.147 ns and hold by 0.081 ns, against -0.867 ns and 0.059 ns
-in run r22. Each change below was judged on a routed layout with sign-off's
-``--only slack,electrical,clocks`` or on the flow's own extraction, and the
-routed DEF of 65fc2bc is byte for byte that of the changes' last run.
+Setup met, its worst figure (0.000 ns) that of a port boundary latch that
+borrows 0.107 ns and its worst register end 0.221 ns, and hold met by 0.121
+ns, against -0.867 ns and 0.059 ns in run r22. Each change below was judged
+on a routed layout with sign-off's ``--only slack,electrical,clocks``.
 
 1. Changes by path class
 ========================
@@ -29,10 +29,12 @@ to met3 and met4. The divider flops and their next-state gates are moved to
 the route's end at placement, where the clock unit will stand, their gates
 are kept from placement until global route, and their outputs are kept free
 of repair buffers until the clock unit puts its taps on them. A repair
-buffer left there had put 0.9 ns into clk_mem. In the layout tool's repair
+buffer left there had put 0.9 ns into clk_mem. The route's first cell is a
+buf_12, since the port's buf_4 had taken 0.48 ns into the first 415 um and
+left 0.009 ns of slack. In the layout tool's repair
 the budget counts from the slow corner's mean arrival, because with both
 corners loaded the tool took it from a register 0.5 ns later and chased a
-path that sign-off met. The pin-to-D time fell from 3.054 to 2.024 ns.
+path that sign-off met. The pin-to-D time fell from 3.054 to 1.723 ns.
 
 Snapshot write data. The row select of the sample merge is decoded from the
 slot register and the slot start alone (grade patch, specification section
@@ -45,6 +47,12 @@ between them and the port unit's registers joined the port region. Three
 runs of the flow before that read -0.134, -0.253 and -0.434 ns on the read
 cone, whose middle gates the placer had put 600 um south of both ends. No
 latch borrows in r23.
+
+Pins. The south-edge pins scan_clk, scan_en and scan_mode, which the
+floorplan leaves to the pin placer, had moved by up to 895 um against the
+base's. They are placed at the base's positions along the edge, as the
+grade keeps the base's pins. Their shapes are those of the other pins that
+the floorplan places by name, 3 nm taller than the pin placer's.
 
 Clock tree. The trunk's midpoint moved 214 um down its channel, to 2480,
 1150 um, so that the second trunk inverter drives a shorter wire; the
@@ -66,22 +74,24 @@ beside run r22 and the base at 90 MHz (run r21).
 ===================================  ==========  ==========  ==========
 Class                                Base, r21   Grade, r22  Grade, r23
 ===================================  ==========  ==========  ==========
-clk_core register to register        1.018       0.098       0.323
-Boundary latch to clk_io (read)      0.085       0.500       0.419
-clk_io register to boundary latch    0.000 (1)   0.000 (2)   0.166
-clk_io register to clk_core          2.434       -0.394      1.240
-Boundary latch to macro              1.397       2.002       1.798
-Macro read to clk_core               6.667       5.709       5.926
-Packet inputs                        17.674      11.265      12.392
-Packet outputs                       22.276      17.002      16.336
-div_sync to the divider flops        0.650       -0.867      0.147
-div_sync, pin to D                   2.484       3.054       2.024
+clk_core register to register        1.018       0.098       0.272
+Boundary latch to clk_io (read)      0.085       0.500       0.221
+clk_io register to boundary latch    0.000 (1)   0.000 (2)   0.000 (3)
+clk_io register to clk_core          2.434       -0.394      0.854
+Boundary latch to macro              1.397       2.002       1.896
+Macro read to clk_core               6.667       5.709       6.232
+Packet inputs                        17.674      11.265      9.057
+Packet outputs                       22.276      17.002      16.099
+div_sync to the divider flops        0.650       -0.867      0.302
+div_sync, pin to D                   2.484       3.054       1.723
 ===================================  ==========  ==========  ==========
 
-(1) Borrowing 0.737 ns. (2) Borrowing 0.834 ns.
+(1) Borrowing 0.737 ns. (2) Borrowing 0.834 ns. (3) Borrowing 0.107 ns.
 
-At placement the div_sync route read 2.150 ns from pin to D on the
-placement estimate, and the stage logs print it at every placement stage.
+At placement the div_sync route read 2.091 ns from pin to D on the
+placement estimate (``make path-groups-place``), and the stage logs print
+it at every placement stage (2.616 ns into mem_div_q after detailed
+placement, 2.807 ns after the tree).
 
 3. Sign-off
 ===========
@@ -95,17 +105,17 @@ The run's verdict lines::
   PASS  lvs          10 of 10 items passed
   ERROR record       0 of 1 items passed
         error run: runs/signoff.csv has no row for psyllid_acq_100mhz: run once with --record, and commit it
-  figures: ... synth_cells=31849 ... cell_area_um2=4.4112e+05 ... power_mw=122.63 period_ns=10 setup_slack_ns=0.14737 hold_slack_ns=0.08056
+  figures: ... synth_cells=31849 ... cell_area_um2=4.4427e+05 ... power_mw=122.98 period_ns=10 setup_slack_ns=0 hold_slack_ns=0.12148
 
 The clock check on sign-off's parasitics (``make check-clocks``):
 
-==========  =====  ===================================  ===================================
-Clock       Sinks  ss_100C_1v60 mean, latest, skew     ff_n40C_1v95 mean, latest, skew
-==========  =====  ===================================  ===================================
-clk_core    6,642  3.071, 3.377, 0.498                  1.188, 1.293, 0.253
-clk_mem     28     3.545, 3.879, 0.495                  1.262, 1.381, 0.173
-clk_io      417    3.375, 3.492, 0.247                  1.246, 1.289, 0.094
-==========  =====  ===================================  ===================================
+==========  =====  =================================  =================================
+Clock       Sinks  ss_100C_1v60 mean, latest, skew    ff_n40C_1v95 mean, latest, skew
+==========  =====  =================================  =================================
+clk_core    6,642  3.099, 3.426, 0.497                1.199, 1.321, 0.218
+clk_mem     29     3.481, 3.799, 0.487                1.248, 1.369, 0.180
+clk_io      417    3.421, 3.521, 0.328                1.262, 1.298, 0.127
+==========  =====  =================================  =================================
 
 4. Power, IR drop and size
 ==========================
@@ -116,19 +126,19 @@ given below beside the base's of run r21.
 =========================  ==========  ==========
 Figure                     Base, r21   Grade, r23
 =========================  ==========  ==========
-Power (mW)                 116.54      122.63
-Clock power (mW)           13.08       14.68
+Power (mW)                 116.54      122.98
+Clock power (mW)           13.08       14.59
 Macro power (mW)           76.60       79.10
-Workload energy (nJ)       130,589     123,796
-IR drop (% of 1.8 V)       0.350       0.378
+Workload energy (nJ)       130,589     124,141
+IR drop (% of 1.8 V)       0.350       0.406
 Cells after synthesis      32,185      31,849
-Cell area (um2)            442,533     441,117
+Cell area (um2)            442,533     444,272
 =========================  ==========  ==========
 
-The IR analysis takes the cells' own power (43.5 mW at the grade) and 6 mW
+The IR analysis takes the cells' own power (43.9 mW at the grade) and 6 mW
 for each of the nine macros. At 50 MHz the macros draw about 11% more than
-6 mW. With 6.66 mW a macro the total rises from 97.5 to 103.5 mW, and in
-proportion the drop would be about 0.40% (7.2 mV), or 0.42% if the worst
+6 mW. With 6.66 mW a macro the total rises from 97.9 to 103.8 mW, and in
+proportion the drop would be about 0.43% (7.7 mV), or 0.45% if the worst
 point drew all its current from the macros. Both are estimates on the
 macros' typical-only view and were not simulated.
 
@@ -138,11 +148,10 @@ macros' typical-only view and were not simulated.
 - The project's own checks (scan shift, four-state runs, sweeps, crossings,
   hand-off views, gate-level cases) were not run on this layout. They run
   in the release record.
-- The setup margin of 0.147 ns is div_sync's. While the route's nets bore
-  the names of their driver cells, the flow's extraction left their wires
-  out and read div_sync 0.73 ns better than sign-off, and sign-off's
-  parasitics check failed on them. With the names changed both read 0.147
-  ns. The earlier figures of the flow's own extraction in this record's
-  search are not quoted for that reason.
+- While the route's nets bore the names of their driver cells, the flow's
+  extraction left their wires out and read div_sync 0.73 ns better than
+  sign-off, and sign-off's parasitics check failed on them. With the names
+  changed both read the same. Figures of the flow's own extraction from
+  before that change are not quoted here for that reason.
 - Macro setup and read paths rest on the SRAM's typical-only view and are
   estimates.
