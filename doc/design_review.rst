@@ -682,13 +682,15 @@ reload of the burst's range alone.
 The three rows of the 100 MHz grade in section 3 are covered by run r23. Run
 r22, the grade's first layout, missed setup at sign-off on div_sync and on
 five bits of the snapshot's write data, and its divider flops read a clock
-slew over the limit. In run r23 sign-off's worst setup is 0.147 ns, on
-div_sync, and its worst hold 0.081 ns, the clock slew is within its limit,
-the patched snapshot interface is proved equal to revision C's, and revision
-C's locked testbench passes on the grade. Run r22 did not show the miss of
-row S2, since its read cone held 0.500 ns on sign-off's parasitics. The miss
-came with the later layouts that run record r22 names, and run r23 holds
-0.419 ns there, with no latch borrowing on the way in. Sign-off of run r23
+slew over the limit. In run r23 sign-off's worst setup is 0.000 ns, at a
+port boundary latch whose input borrows 0.107 ns, and the worst path that
+ends at a register has 0.221 ns in the routed path groups. div_sync holds
+0.302 ns there, sign-off's worst hold is 0.121 ns, the clock slew is within
+its limit, the patched snapshot interface is proved equal to revision C's,
+and revision C's locked testbench passes on the grade. Run r22 did not show
+the miss of row S2, since its read cone held 0.500 ns on sign-off's
+parasitics. The miss came with the later layouts that run record r22
+names, and run r23 holds 0.221 ns there. Sign-off of run r23
 ends with SIGNOFF FAIL, because the grade has no row in the sign-off record
 yet, and every other check that ran passed. The grade is not signed off
 until a recorded run passes.
@@ -717,8 +719,8 @@ layout with a full sign-off.
        r16), so div_sync has 2.53 ns from its pin to D setup at 10 ns. The
        base's route takes 2.97 ns (run r16), about 0.44 ns too many. In run r22 sign-off read -0.867 ns at ss_100C_1v60 from
        div_sync to ``u_clocks.mem_div_q``, with 3.054 ns from the pin to D.
-     - A planned route of the port's buffer and four inv_16 along the
-       trunk's own way, 2,077 um on met3 and met4. The divider's next-state
+     - A planned route of a buf_12 and four inv_16 along the trunk's own
+       way, 2,077 um on met3 and met4. The divider's next-state
        gates stand beside the divider flops and are kept from placement to
        global route, the divider outputs take no repair buffer until the
        clock unit's taps, and layout repair counts the div_sync budget from
@@ -727,9 +729,9 @@ layout with a full sign-off.
        margin.
      - Run r22: path groups at placement, -0.320 ns projected onto run
        r16's tree. Run r23: the div_sync lines of every placement stage,
-       2.024 ns from the pin to D in the routed path groups (3.054 ns in
-       run r22), and sign-off setup of 0.147 ns on the same path at
-       ss_100C_1v60.
+       and 1.723 ns from the pin to D with 0.302 ns of setup slack at
+       ss_100C_1v60 in the routed path groups on sign-off's parasitics
+       (3.054 and -0.867 ns in run r22).
    * - S2
      - Serious
      - The port region held the port unit's named cells, but the logic
@@ -745,9 +747,9 @@ layout with a full sign-off.
        13.5).
      - Run r22: path groups at placement, 0.621 ns from latch to clk_io and
        0.919 ns from clk_io to latch. Run r23: 155 latches and 654 gates in
-       the region, path groups at placement 0.756 and 1.077 ns on the same
-       classes and routed 0.419 and 0.166 ns with no latch borrowing, and
-       sign-off setup met at every corner.
+       the region, path groups at placement 0.731 and 0.948 ns on the same
+       classes and routed 0.221 and 0.000 ns, the latter with 0.107 ns
+       borrowed, and sign-off setup met at every corner.
    * - S3
      - Serious
      - At 10 ns the snapshot's write data (``u_snapshot.din0_q``) missed
@@ -776,15 +778,17 @@ sign-off's parasitics.
 ==========================================  ========================  ==========================
 Figure                                      Run r22                   Run r23
 ==========================================  ========================  ==========================
-Sign-off setup, worst                       -0.867 ns, div_sync       0.147 ns, div_sync
-Sign-off hold, worst                        0.059 ns                  0.081 ns
-div_sync, pin to D                          3.054 ns                  2.024 ns
-Port boundary latch to clk_io               0.500 ns                  0.419 ns
-clk_io register to port boundary latch      0.000 ns, 0.834 ns        0.166 ns, no borrowing
-                                            borrowed
-clk_io register to clk_core                 -0.394 ns, snapshot       1.240 ns
+Sign-off setup, worst                       -0.867 ns, div_sync       0.000 ns, port boundary
+                                                                      latch, 0.107 ns borrowed
+Sign-off hold, worst                        0.059 ns                  0.121 ns, ff_n40C_1v95
+div_sync to the divider flops               -0.867 ns                 0.302 ns
+div_sync, pin to D                          3.054 ns                  1.723 ns
+Port boundary latch to clk_io               0.500 ns                  0.221 ns
+clk_io register to port boundary latch      0.000 ns, 0.834 ns        0.000 ns, 0.107 ns
+                                            borrowed                  borrowed
+clk_io register to clk_core                 -0.394 ns, snapshot       0.854 ns
                                             write data
-Clock slew at tt_025C_1v80, sign-off        151.66 ps, divider flop   141.82 ps, boundary latch
+Clock slew at tt_025C_1v80, sign-off        151.66 ps, divider flop   123.98 ps, port register
 Sign-off checks run                         slack, electrical,        Every check
                                             clocks
 Sign-off verdict                            SIGNOFF FAIL (slack,      SIGNOFF FAIL (record)

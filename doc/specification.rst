@@ -1046,7 +1046,7 @@ interface and leaves its function as it is (section 13.6). The dividers,
 clock multiplexers, modes and scan are those of sections 3.2, 3.6 and 9. Run
 r22 is the first placement and route of the grade, at commit 4f3a4cf, before
 the work of sections 13.4 to 13.6. Run r23 is the closed layout at commit
-65fc2bc with a full sign-off, which passed every check that ran but the
+52f30fa with a full sign-off, which passed every check that ran but the
 record check, because the grade has no row in the sign-off record yet. A
 figure of this section names its run.
 
@@ -1103,7 +1103,7 @@ so that cone has 5.0 - 1.2 = 3.8 ns, less whatever the path into the latch
 borrows past the opening edge. A path from a clk_io register into a port
 boundary latch, such as the candidate word select, reaches the opening edge
 in 5.0 - 0.3 = 4.7 ns and can borrow up to the closing edge, half a period
-later less the latch's setup. The timer gives that borrow limit as 4.747 ns
+later less the latch's setup. The timer gives that borrow limit as 4.781 ns
 at ss_100C_1v60 in the routed path groups of run r23, on sign-off's
 parasitics.
 
@@ -1124,10 +1124,10 @@ ss_100C_1v60 in run r16. The path from the pin to the divider flops therefore
 has 10.0 - 5.0 - 0.3 - 2.167 = 2.53 ns, their setup included. In run r16
 div_sync took 2.97 ns of its 3.61 ns at 90 MHz (0.642 ns of slack), which
 misses the grade's window by about 0.44 ns, so the grade routes it by plan
-(section 13.4). In run r23 the divider flops take clk_core 2.164 ns ahead
+(section 13.4). In run r23 the divider flops take clk_core 2.192 ns ahead
 of the mean at ss_100C_1v60, the difference between sign-off's mean
-clk_core arrivals in mode func (2.912 ns) and in mode shift (0.748 ns),
-where clk_core reaches the divider flops alone. That leaves 2.54 ns.
+clk_core arrivals in mode func (2.938 ns) and in mode shift (0.746 ns),
+where clk_core reaches the divider flops alone. That leaves 2.51 ns.
 
 13.3 Synthesis
 --------------
@@ -1163,11 +1163,14 @@ div_sync runs from its pin on the north edge to the divider flops at the
 crossing of the central channels along the trunk's own way. It goes west
 under the north edge to the channel east of the t1 bank, south down that
 channel and west along the central channel, 2,077 um in all. The route is
-built at the detail placement stage, before repair, from five cells. The
-port's buffer (buf_4) stands beside the pin and four inv_16 follow at equal
-steps along the way, each driving the next, and the last one takes every
-load of div_sync. The cells and their nets are kept as placed and routed on
-met3 and met4, and each net takes its driver's name with ``_net``. The
+built at the detail placement stage, before repair, from five cells. A
+buf_12 stands beside the pin and four inv_16 follow at equal steps along
+the way, each driving the next, and the last one takes every load of
+div_sync. The port buffer of the other inputs (buf_4) is not used at the
+pin, because in an earlier layout of run r23 it took 0.48 ns to drive the
+first 415 um (run record r23, section 1). The cells and their nets are
+kept as placed and routed on met3 and met4, and each net takes its
+driver's name with ``_net``. The
 stage script finds the pin and the banks by query and takes the trunk's
 midpoint from the settings, so the route follows the floorplan.
 
@@ -1189,7 +1192,7 @@ cannot close does not stop the others.
 
 Moving the divider flops to a later clock is ruled out by the insertion
 limit through a divider. The clock check of run r23 reads clk_mem's latest
-sink at 3.879 ns at ss_100C_1v60, against 4.0 ns.
+sink at 3.799 ns at ss_100C_1v60, against 4.0 ns.
 
 Each placement stage reports the route in its log, as a line ``div_sync:
 pin to ...``. The figures are listed below, from the pin to the D input of
@@ -1199,20 +1202,27 @@ it.
 =======  ==========================  =====================  =====================  ============================
 Run      Stage                       mem_div_q              io_div_q               Wires
 =======  ==========================  =====================  =====================  ============================
-r23      Detail placement            2.685 ns, 1.789 ns     2.577 ns, 1.786 ns     Placement estimate
-r23      Clock tree                  2.786 ns, -0.649 ns    2.851 ns, -0.754 ns    Placement estimate
+r23      Detail placement            2.616 ns, 1.840 ns     2.068 ns, 2.277 ns     Placement estimate
+r23      Clock tree                  2.807 ns, -0.742 ns    2.305 ns, -0.263 ns    Placement estimate
 r22      Final                       3.05 ns, -0.82 ns      2.79 ns, -0.56 ns      Layout tool's extraction
-r23      Final                       2.01 ns, 0.13 ns       1.85 ns, 0.20 ns       Layout tool's extraction
+r23      Final                       Not in the report      1.84 ns, 0.35 ns       Layout tool's extraction
 =======  ==========================  =====================  =====================  ============================
 
-The final figures come from the final stage's timing report. In run r23 the
-five cells of the route take 1.22 ns from the pin to the last inverter. The
-negative slack at the clock tree is read on placement estimates, which do
-not follow the route's layers. On sign-off's parasitics the routed path
-groups read 2.024 ns from the pin to D of ``u_clocks.mem_div_q`` in run r23,
-against 3.054 ns in run r22. Sign-off of run r22 read -0.867 ns at
-ss_100C_1v60 on that path, and sign-off of run r23 reads 0.147 ns, the
-worst setup of the block at ss_100C_1v60.
+The final figures come from the final stage's timing report, which lists
+the ten worst clk_core paths. In run r23 the path to ``u_clocks.mem_div_q``
+is not among them (the tenth reads 0.36 ns). The five cells of the route
+take 1.02 ns from the pin to the last inverter on the path to
+``u_clocks.io_div_q``. The negative slack at the clock tree is read on
+placement estimates, which do not follow the route's layers.
+
+On sign-off's parasitics the routed path groups read 1.723 ns from the pin
+to D of ``u_clocks.mem_div_q`` in run r23, against 3.054 ns in run r22, and
+0.302 ns of setup slack at ss_100C_1v60. Sign-off of run r22 read -0.867 ns
+on that path, the worst setup of the block. In run r23 div_sync is no
+longer the worst path. Sign-off's worst setup at ss_100C_1v60 is 0.000 ns,
+at a port boundary latch whose input borrows 0.107 ns (section 13.2), and
+the worst path that ends at a register has 0.221 ns in the routed path
+groups, from a port boundary latch to a clk_io register.
 
 13.5 Floorplan as built
 -----------------------
@@ -1220,19 +1230,15 @@ worst setup of the block at ss_100C_1v60.
 The outline, the macro places, the keep-out, the power grid, the routing
 layers and the channels are the base's (section 8), since no placed report
 called for a move. The die is 3,246.68 x 2,029.12 um, 6,587,903 um2 against
-the limit of 6,587,904 um2 in sign-off of run r23. Every signal pin is the
-base's but scan_clk, scan_en and scan_mode. The floorplan holds these three
-to the south edge only, and the pin placer puts them by the netlist's
-connections, which differ from the base's. Their places in run r23 are
-listed below.
-
-=========  ==========  ====================
-Pin        Base, x um  Grade, run r23, x um
-=========  ==========  ====================
-scan_mode  1,727.070   831.910
-scan_en    1,463.030   1,475.910
-scan_clk   910.110     1,611.150
-=========  ==========  ====================
+the limit of 6,587,904 um2 in sign-off of run r23. Every signal pin is at
+the base's place. The floorplan holds scan_clk, scan_en and scan_mode to
+the south edge only, and the pin placer would put them by the netlist's
+connections, which differ from the base's. In an earlier layout of run r23
+they had moved by up to 895 um. The grade therefore places these three at
+the base's x positions (910.110, 1,463.030 and 1,727.070 um) before the pin
+placer runs. They take the 140 x 490 nm shape of the pins that the
+floorplan places by name, 5 nm taller than the 140 x 485 nm of the pins
+that the pin placer puts, which these three have at the base.
 
 The port region is the base's band under the north edge, 578 um deep, from
 the core's west edge to the t0 bank. It holds the port unit's cells and, at
@@ -1249,13 +1255,14 @@ base's (2,480, 1,364) um. The second inverter then drives a shorter wire to
 the divider flops and the core multiplexer. At the base's midpoint the
 divider flops' clock slew read 151.66 ps at tt_025C_1v80 in sign-off of run
 r22, over the limit of 150 ps. In run r23 sign-off's worst clock slew at
-tt_025C_1v80 is 141.82 ps, at a port boundary latch, and no clock pin is
-over the limit.
+tt_025C_1v80 is 123.98 ps, at a clk_io register of the port unit
+(``u_ports.u_formatter.sum_upper_q[4]``), and no clock pin is over the
+limit.
 
 The leaf copies of the ECO stage stand amid the registers they take over,
 not beside the leaf they copy, because a copy beside its leaf drove port
 boundary latches far from it over the clock slew limit at tt_025C_1v80. In
-run r23 the ECO stage shared two leaves with a copy.
+run r23 the ECO stage shared no leaf with a copy.
 
 13.6 RTL patch
 --------------
@@ -1283,13 +1290,15 @@ against run r23, at ss_100C_1v60.
 =============================  ==========  ====================================
 Report                         Run r22     Run r23
 =============================  ==========  ====================================
-Global route                   -0.48 ns    Not among the ten worst clk_core
-                                           paths (the tenth 0.17 ns)
+Global route                   -0.48 ns    0.26 ns at ``u_snapshot.din0_q[2]``
+                                           from the phase count
+                                           (``u_clocks.phase_q``), the ninth
+                                           of the ten worst clk_core paths
 Final stage                    -0.39 ns    Not among the ten worst clk_core
                                            paths (the tenth 0.36 ns)
-Path groups, sign-off's SPEF   -0.394 ns   1.240 ns on the worst clk_io to
+Path groups, sign-off's SPEF   -0.394 ns   0.854 ns on the worst clk_io to
                                            clk_core path, which now ends at
-                                           ``u_snapshot.addr1_q``
+                                           ``u_snapshot.prefetch_first``
 =============================  ==========  ====================================
 
 Sizing could not mend the path at global route, because its wires ran
@@ -1322,22 +1331,23 @@ of its met5 pins. The figures of run r23 are listed below.
 =============================  ==========================  ===========================
 Figure                         Run r23                     Note
 =============================  ==========================  ===========================
-Power                          122.6 mW                    No limit
-Clock network                  14.7 mW
+Power                          123.0 mW                    No limit
+Clock network                  14.6 mW
 Macros                         79.1 mW                     Nine macros, view and 6 mW
-Static IR drop, VPWR           6.80 mV, 0.378%             Limit 3%, at a clock tree
-                                                           cell of the transform unit
-Static IR drop, VGND           6.62 mV, 0.368%             Limit 3%, at the T0 macro
+Static IR drop, VPWR           7.30 mV, 0.406%             Limit 3%, at a clock tree
+                                                           cell of the transform
+                                                           memories' boundary latches
+Static IR drop, VGND           6.67 mV, 0.370%             Limit 3%, at the T0 macro
 =============================  ==========================  ===========================
 
 The assumed 6 mW a macro understates the macros at 50 MHz by about 11%, as
 the grade's plan estimates. The drop with the macros at 6.66 mW is an
 estimate made here, not a sign-off figure. The IR analysis draws the
-cells' own power, 43.5 mW (the total less the macros), and 6 mW for each
-macro, 97.5 mW in all (run record r23, section 4). At a fixed supply the
+cells' own power, 43.9 mW (the total less the macros), and 6 mW for each
+macro, 97.9 mW in all (run record r23, section 4). At a fixed supply the
 current follows the power, so the drop is scaled by the total. The nine
-macros add 5.9 mW, which gives 103.5 mW, a factor of 1.061, and a drop of
-about 7.21 mV (0.40%) on VPWR and 7.02 mV (0.39%) on VGND, well inside the
+macros add 5.9 mW, which gives 103.8 mW, a factor of 1.061, and a drop of
+about 7.74 mV (0.43%) on VPWR and 7.07 mV (0.39%) on VGND, well inside the
 limit of 3%. The added current flows at the macros, so the drop near a
 macro can rise more than the factor, and the figures rest on the assumed
 macro power and the typical-only view of section 5, as at the base.
