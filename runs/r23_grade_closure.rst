@@ -45,14 +45,15 @@ patch-equiv`` proves the module equal to revision C's.
 Read cone (review finding S2). The port boundary latches and the 654 gates
 between them and the port unit's registers joined the port region. Three
 runs of the flow before that read -0.134, -0.253 and -0.434 ns on the read
-cone, whose middle gates the placer had put 600 um south of both ends. No
-latch borrows in r23.
+cone, whose middle gates the placer had put 600 um south of both ends. In
+r23 the read cone meets by 0.221 ns, and a path into the latches borrows
+0.107 ns.
 
 Pins. The south-edge pins scan_clk, scan_en and scan_mode, which the
 floorplan leaves to the pin placer, had moved by up to 895 um against the
 base's. They are placed at the base's positions along the edge, as the
 grade keeps the base's pins. Their shapes are those of the other pins that
-the floorplan places by name, 3 nm taller than the pin placer's.
+the floorplan places by name, 5 nm taller than the pin placer's.
 
 Clock tree. The trunk's midpoint moved 214 um down its channel, to 2480,
 1150 um, so that the second trunk inverter drives a shorter wire; the
