@@ -70,25 +70,27 @@ their limit.
 ## 2. Commands
 
 `LEVEL` selects the level of every build and check target, and the base is
-the default (`make LEVEL=psyllid_acq_eco2 route`). The files of the base
-and the two ECO levels are listed below. The hand-off views keep the design
-name psyllid_acq at every level.
+the default (`make LEVEL=psyllid_acq_eco2 route`). The files of each level
+are listed below. The hand-off views keep the design name psyllid_acq at
+every level.
 
-| Item | psyllid_acq | psyllid_acq_eco1 | psyllid_acq_eco2 |
-|---|---|---|---|
-| Sources | rtl/, tb/ | build/eco1, the patches of eco/ applied to a copy (`make eco-sources`) | build/eco2, revision B's patches and then those of eco/rev_c/ |
-| Synthesized netlist | build/synth/psyllid_acq.v | build/synth_eco1/psyllid_acq.v | build/synth_eco2/psyllid_acq.v |
-| Layout | build/psyllid_acq | build/psyllid_acq_eco1 | build/psyllid_acq_eco2 |
-| Sign-off configuration | signoff/psyllid_acq.toml | signoff/psyllid_acq_eco1.toml | signoff/psyllid_acq_eco2.toml |
-| Sign-off output (`SIGNOFF_DIR`) | build/signoff/psyllid_acq | build/signoff/psyllid_acq_eco1 | build/signoff/psyllid_acq_eco2 |
-| Hand-off views (`HANDOFF_DIR`) | build/handoff | build/handoff_eco1 | build/handoff_eco2 |
-| Simulation logs | build/sim | build/sim_eco1 | build/sim_eco2 |
-| Gate-level cases and traces | build/gls/psyllid_acq | build/gls/psyllid_acq_eco1 | build/gls/psyllid_acq_eco2 |
-| Layout picture | doc/layout.png | doc/layout_eco1.png | doc/layout_eco2.png |
+| Item | psyllid_acq | psyllid_acq_eco1 | psyllid_acq_eco2 | psyllid_acq_100mhz |
+|---|---|---|---|---|
+| Sources | rtl/, tb/ | build/eco1, the patches of eco/ applied to a copy (`make eco-sources`) | build/eco2, revision B's patches and then those of eco/rev_c/ | build/100mhz, revision C's patches and then grade/rtl.patch |
+| Constraints | constraints/psyllid_acq.*.sdc | the base's | the base's | constraints/psyllid_acq_100mhz.*.sdc |
+| Synthesized netlist | build/synth/psyllid_acq.v | build/synth_eco1/psyllid_acq.v | build/synth_eco2/psyllid_acq.v | build/synth_100mhz/psyllid_acq.v |
+| Layout | build/psyllid_acq | build/psyllid_acq_eco1 | build/psyllid_acq_eco2 | build/psyllid_acq_100mhz, with flow/settings_100mhz.tcl |
+| Sign-off configuration | signoff/psyllid_acq.toml | signoff/psyllid_acq_eco1.toml | signoff/psyllid_acq_eco2.toml | signoff/psyllid_acq_100mhz.toml |
+| Sign-off output (`SIGNOFF_DIR`) | build/signoff/psyllid_acq | build/signoff/psyllid_acq_eco1 | build/signoff/psyllid_acq_eco2 | build/signoff/psyllid_acq_100mhz |
+| Hand-off views (`HANDOFF_DIR`) | build/handoff | build/handoff_eco1 | build/handoff_eco2 | build/handoff_100mhz |
+| Simulation logs | build/sim | build/sim_eco1 | build/sim_eco2 | build/sim_100mhz |
+| Gate-level cases and traces | build/gls/psyllid_acq | build/gls/psyllid_acq_eco1 | build/gls/psyllid_acq_eco2 | build/gls/psyllid_acq_100mhz |
+| Layout picture | doc/layout.png | doc/layout_eco1.png | doc/layout_eco2.png | doc/layout_100mhz.png |
 
-The 100 MHz grade takes the same targets with `LEVEL=psyllid_acq_100mhz`.
-`make LEVEL=psyllid_acq_100mhz route` and the other build and check targets
-exist in the same form as for the base.
+The grade is laid out from its own synthesis, as the base is, so the
+placement targets (`make LEVEL=psyllid_acq_100mhz place`, `ci-flow`,
+`test-floorplan-check`, `signoff-early`, `equivalence`) run at the base and
+the grade. It runs revision C's testbench at clk_core 10 ns.
 
 `make route` builds the base from synthesis to GDS, with the ECO stage on
 the routed database. At an ECO level it first brings the route of the level
@@ -98,7 +100,7 @@ database. Revision C is released with the default free route.
 `ECO2_ROUTE=held` routes its changed nets among the start's wires held
 instead (specification, section 12.4).
 
-`make signoff` rebuilds the three levels from a clean checkout. Each level
+`make signoff` rebuilds the four levels from a clean checkout. Each level
 is routed, signed off as a whole (`signoff run signoff/LEVEL.toml`, every
 mode and corner) and checked by the project's own checks: the clock check
 at both corners (`make check-clocks`), the floorplan check, the scan shift
@@ -111,7 +113,11 @@ sign-off's delays at both corners (`make gls-corners`). `SIGNOFF_FLAGS`
 with each level's verdict and then the project's checks. A level at
 SIGNOFF OPEN is reported as not signed off, and its misses stand in
 `signoff/pending`. Only a level at SIGNOFF PASS is signed off. A failed
-check or a level without a verdict fails the target.
+check or a level without a verdict fails the target. Revision B is routed
+on the base and revision C on revision B, and the grade on its own, so
+`make -j2 signoff` runs the grade's chain beside the base's. The sign-off
+runs take a lock and run one at a time, so that a recorded run never
+rewrites `runs/signoff.csv` beside another.
 
 The clock check reads sign-off's SPEF of each corner. An ECO level has no
 floorplan or placed DEF of its own, so its floorplan check runs the
@@ -145,11 +151,14 @@ reported as not signed off.
 `N passed, N failed`. It covers the model, the testbenches, sweeps,
 four-state runs and `make gls-ref` at every level, the slot mutants and
 proofs, the verdict and clock monitor tests, synthesis through placement
-with equivalence at the base, and `signoff run --early` on the placed base
-and on the synthesized netlists of revisions B and C. The placement
-stages, `make ci-flow`, `test-floorplan-check`, `signoff-early` and
-`equivalence` run at the base only. Other targets are `make place`, `make
-eco`, `make npc-pairs`, `make picture` and `make port-paths`.
+with equivalence at the base and the grade, and `signoff run --early` on
+the placed base and grade and on the synthesized netlists of revisions B
+and C. Independent steps run side by side within 15 cores. Other targets
+are `make place`, `make eco`, `make npc-pairs`, `make picture`, `make
+port-paths`, `make path-groups-place` and `path-groups-route` (the worst
+path of each path class, with `test-path-groups`) and `make patch-equiv`
+(the grade's patched module proved equal to revision C's, with
+`test-patch-equiv`).
 
 ## 3. Tools
 
@@ -157,7 +166,8 @@ The build needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in the tool notes (with their
 versions and the step each runs), OpenROAD and KLayout for extraction, the
 clock check, the crossing report, pictures and the GDS, Verilator,
-SymbiYosys with Yosys and Yices for the slot proofs, Python 3 with NumPy
+SymbiYosys with Yosys and Yices for the slot proofs, Yosys for the grade's
+patch proof, `flock` for the lock of `make signoff`, Python 3 with NumPy
 and pytest, and the sky130A PDK with the sky130 SRAM macros in
 `$PDK_ROOT`. Tool commands live in `tools/tools.mk`, `tools/levels.mk`,
 `tools/gls.mk` and `tools/gls_tb.mk`.
@@ -168,10 +178,10 @@ The documents of the block are listed below.
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | Design, clocks, resets, arithmetic, memories, units, budget, floorplan, revisions B and C |
+| doc/specification.rst | Design, clocks, resets, arithmetic, memories, units, budget, floorplan, revisions B and C, the 100 MHz grade |
 | doc/interface.rst | Packets, registers, ordering, reset behaviour and errata at the ports |
 | doc/integration.rst | Datasheet for chip integration: pins, clocks, resets, budgets, power, views |
-| doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, run r16 |
+| doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, runs r16 and r24 |
 | doc/design_review.rst | Review findings, fixes and their tests |
 | doc/release_notes.rst | Releases 1.6 back to 1.0 as declared, with their figures and open items |
 | tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
