@@ -1,6 +1,6 @@
 .. =============================================================================
 .. crossing_report.rst
-.. Timing between the functional clocks, run r16
+.. Timing between the functional clocks, runs r16 and r24
 .. =============================================================================
 
 ==================================
@@ -18,7 +18,8 @@ hold path of each ordered pair of the three clocks on the routed layout of
 run r16 (commit 3534c9c), at ss_100C_1v60 and ff_n40C_1v95, and the
 exceptions that the constraint files hold among them. The figures are produced by
 ``scripts/crossing_report.py``, which runs ``scripts/crossing_report.tcl``
-in the timer, and ``make crossing-report`` runs it after sign-off.
+in the timer, and ``make crossing-report`` runs it after sign-off. Section 4 gives the same figures
+for the 100 MHz grade.
 
 2. Method
 =========
@@ -172,3 +173,81 @@ without exceptions equal those of the tables at both corners.
 Figures of paths that start or end at an SRAM macro rest on its typical-only
 view at input slews beyond its tables, and they are estimates (specification,
 section 5).
+
+4. The 100 MHz grade, run r24
+=============================
+
+The grade ``psyllid_acq_100mhz`` runs clk_core at 10.000 ns, clk_mem at
+20.000 ns and clk_io at 40.000 ns (specification, section 13). Its figures
+come from run r24 (``make signoff`` from a clean checkout of commit
+3c65b33), on the files that sign-off timed at each corner with the
+grade's func constraints, by the method of section 2. Sign-off of the grade
+ended SIGNOFF PASS in that run.
+
+4.1 Exceptions
+--------------
+
+The grade's constraint files hold the exceptions of section 3.1, with the
+reset bound at one clk_core period of the grade (``set_max_delay
+-ignore_clock_latency 10.000``). None of them relates two functional
+clocks, and the session that ignores them finds the same endpoints.
+
+4.2 Slow corner
+---------------
+
+The worst paths of each pair at ss_100C_1v60 are listed below, in the form
+of section 3.2.
+
+========  ========  ===============  ========  ==============  =========  ==============================================  =================================================  ========
+Launch    Capture   Check            Slack ns  Borrowed ns     Endpoints  Startpoint                                      Endpoint                                           Source
+========  ========  ===============  ========  ==============  =========  ==============================================  =================================================  ========
+clk_core  clk_mem   setup            1.896                     490        ``u_mem_s0.u_boundary.data_out[8]$_DLATCH_N_``  ``u_mem_s0.u_sram.u_macro``                        sign-off
+clk_core  clk_mem   hold             4.756                     490        ``scan_lockup_5_800``                           ``u_mem_t0.mem_rst_q$_DFF_P_``                     session
+clk_mem   clk_core  setup            4.112                     291        ``u_mem_t1.mem_rst_q$_DFF_P_``                  ``scan_out[6]``                                    session
+clk_mem   clk_core  setup, internal  6.232                     288        ``u_mem_t3.u_sram.u_macro``                     ``u_mem_t3.rdata1[16]$_DFFE_PP_``                  session
+clk_mem   clk_core  hold             0.606                     291        ``u_mem_s1.u_sram.u_macro``                     ``u_mem_s1.rdata1[5]$_DFFE_PP_``                   session
+clk_core  clk_io    setup            0.221                     134        ``u_port_boundary.data_out[38]$_DLATCH_N_``     ``u_ports.u_formatter.out_data_q[2]$_DFFE_PP_``    sign-off
+clk_core  clk_io    hold             5.216                     134        ``u_port_boundary.data_out[143]$_DLATCH_N_``    ``u_ports.u_formatter.sum_upper_q[4]$_DFFE_PP_``   session
+clk_io    clk_core  setup            0.000     0.107 of 4.782  547        ``u_ports.u_formatter.entry_q[1]$_DFFE_PP_``    ``u_port_boundary.data_out[3]$_DLATCH_N_``         sign-off
+clk_io    clk_core  hold             1.278                     547        ``u_ports.u_registers.prn_q[3]$_DFFE_PP_``      ``u_sequencer.prn[3]$_DFFE_PP_``                   session
+clk_mem   clk_io    setup            7.058                     2          ``scan_lockup_1_798``                           ``u_ports.u_registers.accel_step_q[4]$_DFFE_PP_``  session
+clk_mem   clk_io    hold             10.673                    2          ``scan_lockup_2_747``                           ``u_ports.u_registers.accel_step_q[3]$_DFFE_PP_``  session
+clk_io    clk_mem   setup            no path                   0          none                                            none                                               session
+clk_io    clk_mem   hold             no path                   0          none                                            none                                               session
+========  ========  ===============  ========  ==============  =========  ==============================================  =================================================  ========
+
+4.3 Fast corner
+---------------
+
+The worst paths of each pair at ff_n40C_1v95 are listed below.
+
+========  ========  ===============  ========  ===========  =========  ===============================================  =================================================  ========
+Launch    Capture   Check            Slack ns  Borrowed ns  Endpoints  Startpoint                                       Endpoint                                           Source
+========  ========  ===============  ========  ===========  =========  ===============================================  =================================================  ========
+clk_core  clk_mem   setup            3.416                  490        ``u_mem_s1.u_boundary.data_out[20]$_DLATCH_N_``  ``u_mem_s1.u_sram.u_macro``                        sign-off
+clk_core  clk_mem   hold             4.972                  490        ``scan_lockup_5_800``                            ``u_mem_t0.mem_rst_q$_DFF_P_``                     session
+clk_mem   clk_core  setup            6.583                  291        ``u_mem_t1.mem_rst_q$_DFF_P_``                   ``scan_out[6]``                                    session
+clk_mem   clk_core  setup, internal  8.347                  288        ``u_mem_t3.u_sram.u_macro``                      ``u_mem_t3.rdata1[16]$_DFFE_PP_``                  session
+clk_mem   clk_core  hold             0.295                  291        ``u_mem_s1.u_sram.u_macro``                      ``u_mem_s1.rdata1[5]$_DFFE_PP_``                   session
+clk_core  clk_io    setup            2.630                  134        ``u_port_boundary.data_out[24]$_DLATCH_N_``      ``u_ports.u_formatter.report_busy_q$_DFF_P_``      sign-off
+clk_core  clk_io    hold             5.067                  134        ``u_port_boundary.data_out[143]$_DLATCH_N_``     ``u_ports.u_formatter.sum_upper_q[4]$_DFFE_PP_``   session
+clk_io    clk_core  setup            3.337                  547        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``     ``u_port_boundary.data_out[3]$_DLATCH_N_``         session
+clk_io    clk_core  hold             0.271                  547        ``u_ports.u_registers.prn_q[3]$_DFFE_PP_``       ``u_sequencer.prn[3]$_DFFE_PP_``                   session
+clk_mem   clk_io    setup            8.277                  2          ``scan_lockup_1_798``                            ``u_ports.u_registers.accel_step_q[4]$_DFFE_PP_``  session
+clk_mem   clk_io    hold             10.191                 2          ``scan_lockup_2_747``                            ``u_ports.u_registers.accel_step_q[3]$_DFFE_PP_``  session
+clk_io    clk_mem   setup            no path                0          none                                             none                                               session
+clk_io    clk_mem   hold             no path                0          none                                             none                                               session
+========  ========  ===============  ========  ===========  =========  ===============================================  =================================================  ========
+
+4.4 Notes
+---------
+
+Every crossing is met at both corners. The worst setup crossing ends at a
+port boundary latch on clk_core, which borrows 0.107 ns of its 4.782 ns. The
+worst setup at a flip-flop is the half-cycle path from a port boundary latch
+to a clk_io register, 0.221 ns at ss_100C_1v60, against 0.085 ns at the
+base at 90 MHz. As at the base, clk_io to clk_mem has no path, and the only
+paths from clk_mem to clk_io are two scan chain links through lockup
+latches. The worst setup from clk_mem to clk_core ends at scan_out[6] on the
+loose budget of the scan ports, so the internal row gives the macro read
+path.
