@@ -691,9 +691,11 @@ and revision C's locked testbench passes on the grade. Run r22 did not show
 the miss of row S2, since its read cone held 0.500 ns on sign-off's
 parasitics. The miss came with the later layouts that run record r22
 names, and run r23 holds 0.221 ns there. Sign-off of run r23
-ends with SIGNOFF FAIL, because the grade has no row in the sign-off record
-yet, and every other check that ran passed. The grade is not signed off
-until a recorded run passes.
+ends with SIGNOFF FAIL, because the grade had no row in the sign-off record
+yet, and every other check that ran passed. Run r24, the recorded run of
+release 1.7, rebuilt the same layout and signed it off with SIGNOFF PASS,
+and its crossing report passes at the grade's periods (row S2). The grade's
+gate-level cases fail in run r24, so the grade is not signed off.
 
 3. 100 MHz grade
 ================

@@ -1,6 +1,6 @@
 .. =============================================================================
 .. release_notes.rst
-.. Psyllid-ACQ releases 1.6 back to 1.0
+.. Psyllid-ACQ releases 1.7 back to 1.0
 .. =============================================================================
 
 ===========================
@@ -15,7 +15,38 @@ to date by later ones. A section number in the text refers to this
 document unless another document is named. The current targets, results
 and open items are given in the README.
 
-1. Release 1.6 (revision C's held route, not signed off)
+1. Release 1.7 (the 100 MHz grade)
+==================================
+
+Release 1.7 adds the 100 MHz grade, ``psyllid_acq_100mhz``: a full layout
+of revision C's sources from synthesis to GDS at clk_core 10 ns, clk_mem
+20 ns and clk_io 40 ns, with one RTL patch of the grade for timing that
+keeps revision C's function (specification, section 13). The README is cut
+to a hand-off, and these notes take the earlier releases' declarations. The
+release takes its figures from commit 3c65b33, whose ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` is run r24 (runs/r24_release_1_7.rst). The grade's
+first placement is run r22 and its closure run r23.
+
+The base and revision B signed off with SIGNOFF PASS, and revision C ended
+SIGNOFF OPEN on its goal on rerouted nets alone, with the routed DEFs of
+run r21. The grade's sign-off run ended SIGNOFF PASS: setup met with a port
+boundary latch borrowing 0.107 ns and the worst register end at 0.221 ns,
+hold 0.121 ns, div_sync 1.723 ns from pin to D (0.302 ns of slack), clock
+insertion 3.426 ns for clk_core and 3.799 ns through a divider, power
+122.98 mW against the base's 116.54 mW, and IR drop 0.406%, about 0.43%
+with the macros' power at 50 MHz (an estimate). Its crossing report, clock
+check, floorplan check, scan shift simulation, four-state runs, sweeps and
+hand-off views passed at its periods, and its start check and scan shift
+simulation ran with clk_core at 11.111 ns, which the locked testbench fixes.
+
+The grade is not signed off. Its gate-level cases fail: at ss_100C_1v60 the
+scan case sees every clk_io pin high for 11.0 ns against 19.5 ns when
+scan_mode falls, and at ff_n40C_1v95 every case stops on 8 SDF entries that
+the simulator leaves unapplied and one negative cell delay that it clamps.
+The items stand in ``signoff/pending`` with what is known of their cause.
+The items left open by release 1.6 stand (section 2).
+
+2. Release 1.6 (revision C's held route, not signed off)
 ========================================================
 
 Release 1.6 tries revision C's missed goal on rerouted nets with a route
@@ -112,12 +143,12 @@ Left open:
   request rules are checked only in revision C's Verilator sweeps and the
   mutant builds, not in sign-off's bench, the four-state runs or gate
   level.
-- The items left open by release 1.4 stand (section 3), the first of them
+- The items left open by release 1.4 stand (section 4), the first of them
   aside: the model check still passes a model written on the layout tool's
   own extraction (a listed miss of ``make test-handoff``), and fault probes
   of revision B's bench ran in Verilator only.
 
-2. Release 1.5 (revision C, not signed off)
+3. Release 1.5 (revision C, not signed off)
 ===========================================
 
 Release 1.5 adds revision C, level ``psyllid_acq_eco2``, a second functional
@@ -206,10 +237,10 @@ Left open:
 - Three of revision C's six slot mutants (ABORT and the clears of
   start_rejected and samples_dropped) survive as listed, argued unreachable.
   The lost ERROR report has no listed miss at the base and revision B.
-- The items left open by release 1.4 stand (section 3), the first of them
+- The items left open by release 1.4 stand (section 4), the first of them
   aside.
 
-3. Release 1.4 (realignment sweeps and gate-level simulation)
+4. Release 1.4 (realignment sweeps and gate-level simulation)
 =============================================================
 
 Release 1.4 closes the two open items of release 1.3 that had never been
@@ -272,7 +303,7 @@ Left open:
   reads 0x0302 in place of 0x0102 after the ERROR ``realigned``. This is a
   design fault since release 1.0, kept in the sweeps as the listed miss
   realign_early (design review, G1), with its proposed fix in the record.
-  Fixed at revision C in release 1.5 (section 2).
+  Fixed at revision C in release 1.5 (section 3).
 - The start's worst port-side path at revision B holds 0.042 ns at ss,
   against 0.085 ns at the base.
 - The model check's allowance for the reference register's distance from
@@ -292,10 +323,10 @@ Left open:
   and 3 meeting no run at gate level with delays, guards that no bad input
   trips) is listed in the record of run r19, section 6.
 
-4. Release 1.3 (revision B signed off)
+5. Release 1.3 (revision B signed off)
 ======================================
 
-Release 1.4 (section 3) carries this release's layouts and figures
+Release 1.4 (section 4) carries this release's layouts and figures
 unchanged, and closes two of its open items below.
 
 Release 1.3 is revision B, the functional ECO on the routed database of
@@ -386,10 +417,10 @@ Left open, and listed in the run record:
   run.
 - SRAM timing figures are estimates on the macro's typical-only view.
 
-5. Release 1.2 (revision B, superseded by release 1.3)
+6. Release 1.2 (revision B, superseded by release 1.3)
 ======================================================
 
-Release 1.3 (section 4) supersedes this release: its layout, figures and
+Release 1.3 (section 5) supersedes this release: its layout, figures and
 open items below stand only for commit dd5cc83 and run r17.
 
 Release 1.2 is revision B, a functional ECO on the routed database of
@@ -438,7 +469,7 @@ Hand-off views                                   written, read back, models agre
 Testbench                                        12 runs, coverage, mutants                                   16 of 16 items, coverage met, mutants 27 of 30 and 18 of 20                                                                             sign-off
 ===============================================  ===========================================================  ======================================================================================================================================  =====================
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 takes its figures from commit 3534c9c, whose ``make signoff`` is
@@ -492,7 +523,7 @@ Left open, and listed in the run record and the documents:
   the reset sweeps only, not by sign-off's draw.
 - SRAM timing figures are estimates on the macro's typical-only view.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 takes its figures from commit 0910a3e, whose ``make signoff`` is

@@ -1047,8 +1047,12 @@ clock multiplexers, modes and scan are those of sections 3.2, 3.6 and 9. Run
 r22 is the first placement and route of the grade, at commit 4f3a4cf, before
 the work of sections 13.4 to 13.6. Run r23 is the closed layout at commit
 52f30fa with a full sign-off, which passed every check that ran but the
-record check, because the grade has no row in the sign-off record yet. A
-figure of this section names its run.
+record check, because the grade had no row in the sign-off record yet. Run
+r24, the record of release 1.7 from a clean checkout of commit 3c65b33,
+rebuilt the same routed DEF and signed it off with SIGNOFF PASS, so the
+figures of run r23 are also those of the release. The grade's gate-level
+cases fail in run r24 (the run's record, section 5). A figure of this
+section names its run.
 
 The clocks of the grade are listed below. Every setup uncertainty is 3% of
 the period and every hold uncertainty is 50 ps.

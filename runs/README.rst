@@ -14,8 +14,9 @@ Every run that decided something is listed below, failed ones too. Timing is
 at ss_100C_1v60 with the func constraints (5% derates, 3% setup uncertainty);
 before the clock tree it uses ideal clocks and placement wire estimates.
 Area is the design area of cells and macros. Runs r22 and r23 are of the
-100 MHz grade alone, timed at its own periods; their overflow is that of the
-last global route of the stage.
+100 MHz grade alone, and r24G is the grade in run r24, each timed at the
+grade's own periods; their overflow is that of the last global route of
+the stage.
 
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 Run    Stage reached    WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2      Record
@@ -51,6 +52,10 @@ r21C   sign-off (ECO)   0.00      0.00      0.10      0         0      3,073,049
 r21H   held route       0.00      0.00      0.10      n/a       212    n/a           r21_release_1_6.rst
 r22    slack only       -0.87     -2.67     0.06      1,967            3,054,213     r22_grade_first_placement.rst
 r23    sign-off         0.00      0.00      0.12      3,243     0      3,066,296     r23_grade_closure.rst
+r24    sign-off         0.00      0.00      0.11      6,042     0      3,064,557     r24_release_1_7.rst
+r24B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928     r24_release_1_7.rst
+r24C   sign-off (ECO)   0.00      0.00      0.10      0         0      3,073,049     r24_release_1_7.rst
+r24G   sign-off         0.00      0.00      0.12      3,243     0      3,066,296     r24_release_1_7.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,

@@ -17,6 +17,24 @@ psyllid_acq,setup_slack_ns,0
 psyllid_acq,synth_cells,32185
 psyllid_acq,timed_endpoints,27393
 psyllid_acq,wire_length_um,3.05022e+06
+psyllid_acq_100mhz,bench_hypothesis_cycles,38106
+psyllid_acq_100mhz,bench_run_cycles,83431
+psyllid_acq_100mhz,bench_run_hypotheses,2
+psyllid_acq_100mhz,bench_transform_cycles,5133
+psyllid_acq_100mhz,cell_area_um2,444272
+psyllid_acq_100mhz,core_area_um2,6.436e+06
+psyllid_acq_100mhz,die_area_um2,6.5879e+06
+psyllid_acq_100mhz,excepted_endpoints,6
+psyllid_acq_100mhz,exceptions,7
+psyllid_acq_100mhz,hold_slack_ns,0.121478
+psyllid_acq_100mhz,max_delays_ns,10
+psyllid_acq_100mhz,period_ns,10
+psyllid_acq_100mhz,power_mw,122.977
+psyllid_acq_100mhz,satellite_cycles,4.88479e+06
+psyllid_acq_100mhz,setup_slack_ns,0
+psyllid_acq_100mhz,synth_cells,31849
+psyllid_acq_100mhz,timed_endpoints,27856
+psyllid_acq_100mhz,wire_length_um,3.18671e+06
 psyllid_acq_eco1,bench_hypothesis_cycles,38106
 psyllid_acq_eco1,bench_run_cycles,83431
 psyllid_acq_eco1,bench_run_hypotheses,2

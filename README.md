@@ -21,44 +21,48 @@ Four levels are built. The base level `psyllid_acq` is release 1.1 at
 routed database, and revision C (`psyllid_acq_eco2`) is a second ECO on
 revision B's. The 100 MHz grade (`psyllid_acq_100mhz`) is a full
 implementation of revision C's sources with clk_core at 100 MHz, clk_mem at
-50 MHz and clk_io at 25 MHz, and its results are not in yet. The base and
-revision B are signed off. Revision C is not, because its ECO goal on
-rerouted nets is missed (section 5).
+50 MHz and clk_io at 25 MHz, with one RTL patch for timing that keeps
+revision C's function. Release 1.7 (run r24) signs off the base and
+revision B. The grade passes its sign-off run (SIGNOFF PASS) but fails the
+project's gate-level cases, so it is not signed off, and revision C is not
+either, because its ECO goal on rerouted nets is missed (section 5).
 
 ![Routed layout](doc/layout.png)
 
 The picture shows the base level's routed layout of run r16 (`make
 picture`), with the macros as grey boxes and the PLL keep-out hatched in
-the north-east corner.
+the north-east corner. The grade's layout of runs r23 and r24 is in
+doc/layout_100mhz.png.
 
 ## 1. Targets and results
 
 The targets of the specification are listed below against the figures of
-run r21, at ss_100C_1v60 unless a corner is named. Run r21 rebuilt every
-level from a clean checkout of commit 73c031b, the base with the figures of
-run r16. The 100 MHz grade takes the same targets with clk_core at 10 ns,
-and its figures are pending.
+run r21 for the released levels and run r24 for the grade, at ss_100C_1v60
+unless a corner is named. Run r21 rebuilt the three released levels from a
+clean checkout of commit 73c031b, the base with the figures of run r16, and
+run r24 rebuilt all four from commit 3c65b33 with the same DEFs for the
+released levels. The grade takes the same targets with clk_core at 10 ns.
 
-| Target | Specification | Base, run r21 | Revision B, run r21 | Revision C, run r21 | 100 MHz grade |
+| Target | Specification | Base, run r21 | Revision B, run r21 | Revision C, run r21 | 100 MHz grade, run r24 |
 |---|---|---|---|---|---|
-| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Met, worst flip-flop 0.085 ns (est.) | Met, worst flip-flop 0.042 ns (est.) | Met, worst flip-flop 0.015 ns (est.) | pending |
-| Hold | met at ss and ff | 0.114 ns, shift at ff (est.) | 0.100 ns, shift at ff (est.) | 0.100 ns, shift at ff (est.) | pending |
-| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing), worst hold 0.245 ns at ff (est.) | Passed, not recorded | Passed, not recorded | pending |
-| Transform time | at most 5,400 cycles | 5,133 cycles | 5,133 cycles | 5,133 cycles | pending |
-| Satellite time | at most 5,100,000 cycles | 4,884,787 cycles | 4,884,787 cycles | 4,884,787 cycles | pending |
-| Cells | about 39,000 placed | 32,185 after synthesis, 42,425 placed | 32,911 after synthesis, placed not recorded | 33,330 after synthesis, placed not recorded | pending |
-| Utilization at the floorplan | 46% | 45.90% | The base's floorplan | The base's floorplan | pending |
-| Outline | 1.6:1, long side east-west, at most 6,587,904 um2 | 3,246.68 x 2,029.12 um, 6,587,903 um2 | The base's outline | The base's outline | pending |
-| clk_core insertion delay | at most 3.5 ns | 3.377 ns | Passed, not recorded | Passed, not recorded | pending |
-| Insertion through a divider | at most 4.0 ns | clk_mem 3.876 ns, clk_io 3.446 ns | Passed, not recorded | Passed, not recorded | pending |
-| Skew within each domain | at most 0.6 ns | clk_core 0.495 ns, clk_mem 0.497 ns, clk_io 0.291 ns | Passed, not recorded | Passed, not recorded | pending |
-| Static IR drop | at most 3% per rail, 6 mW per macro | VPWR 0.33%, VGND 0.35% | Passed, not recorded | Passed, not recorded | pending |
-| Power | no limit | 116.5 mW | 117.2 mW | 117.2 mW | pending |
-| DRC, LVS | clean | 0 DRC errors, LVS matched | Passed | Passed | pending |
-| Pins and routing layers | ports west, clock and div_sync north, scan south, signals met1 to met4, grid met4 and met5 | As required | The base's pins, routing passed | The base's pins, routing passed | pending |
-| Size of the ECO (cells added, removed, nets rerouted) | at most 1,018, 0, 2,760 at revision B and 150, 3, 240 at revision C | Not applicable | Met, not recorded | 21, 3, 942, nets rerouted missed | pending |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN on nets_rerouted | pending |
-| Project checks | every check passes | Passed, 4 listed misses in the sweeps | Passed, 4 listed misses in the sweeps | Passed, 1 listed miss in the sweeps | pending |
+| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Met, worst flip-flop 0.085 ns (est.) | Met, worst flip-flop 0.042 ns (est.) | Met, worst flip-flop 0.015 ns (est.) | Met at 10 ns, worst flip-flop 0.221 ns (est.) |
+| Hold | met at ss and ff | 0.114 ns, shift at ff (est.) | 0.100 ns, shift at ff (est.) | 0.100 ns, shift at ff (est.) | 0.121 ns (est.) |
+| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing), worst hold 0.245 ns at ff (est.) | Passed, not recorded | Passed, not recorded | Met, worst setup 0.000 ns (latch borrowing 0.107 ns), worst flip-flop 0.221 ns, worst hold 0.271 ns at ff (est.) |
+| Transform time | at most 5,400 cycles | 5,133 cycles | 5,133 cycles | 5,133 cycles | 5,133 cycles |
+| Satellite time | at most 5,100,000 cycles | 4,884,787 cycles | 4,884,787 cycles | 4,884,787 cycles | 4,884,787 cycles, at most 51 ms at 100 MHz |
+| Cells | about 39,000 placed | 32,185 after synthesis, 42,425 placed | 32,911 after synthesis, placed not recorded | 33,330 after synthesis, placed not recorded | 31,849 after synthesis, 42,668 placed |
+| Utilization at the floorplan | 46% | 45.90% | The base's floorplan | The base's floorplan | The base's floorplan |
+| Outline | 1.6:1, long side east-west, at most 6,587,904 um2 | 3,246.68 x 2,029.12 um, 6,587,903 um2 | The base's outline | The base's outline | The base's outline, 6,587,903 um2 |
+| clk_core insertion delay | at most 3.5 ns | 3.377 ns | Passed, not recorded | Passed, not recorded | 3.426 ns |
+| Insertion through a divider | at most 4.0 ns | clk_mem 3.876 ns, clk_io 3.446 ns | Passed, not recorded | Passed, not recorded | clk_mem 3.799 ns, clk_io 3.521 ns |
+| Skew within each domain | at most 0.6 ns | clk_core 0.495 ns, clk_mem 0.497 ns, clk_io 0.291 ns | Passed, not recorded | Passed, not recorded | clk_core 0.497 ns, clk_mem 0.487 ns, clk_io 0.328 ns |
+| Static IR drop | at most 3% per rail, 6 mW per macro | VPWR 0.33%, VGND 0.35% | Passed, not recorded | Passed, not recorded | 0.406%, about 0.43% with the macros at 50 MHz (est.) |
+| Power | no limit | 116.5 mW | 117.2 mW | 117.2 mW | 123.0 mW |
+| DRC, LVS | clean | 0 DRC errors, LVS matched | Passed | Passed | 0 DRC errors, LVS matched |
+| Pins and routing layers | ports west, clock and div_sync north, scan south, signals met1 to met4, grid met4 and met5 | As required | The base's pins, routing passed | The base's pins, routing passed | The base's pins, routing passed |
+| Size of the ECO (cells added, removed, nets rerouted) | at most 1,018, 0, 2,760 at revision B and 150, 3, 240 at revision C | Not applicable | Met, not recorded | 21, 3, 942, nets rerouted missed | Not applicable |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN on nets_rerouted | SIGNOFF PASS |
+| Project checks | every check passes | Passed, 4 listed misses in the sweeps | Passed, 4 listed misses in the sweeps | Passed, 1 listed miss in the sweeps | Gate-level cases fail at ss (scan exit) and ff (annotation); 1 listed miss in the sweeps; start check and scan shift at 11.111 ns |
 
 Figures marked (est.) are estimates, because they rest on the SRAM's
 typical-only view, derated by 10% and characterised for input slews up to
@@ -183,7 +187,7 @@ The documents of the block are listed below.
 | doc/integration.rst | Datasheet for chip integration: pins, clocks, resets, budgets, power, views |
 | doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, runs r16 and r24 |
 | doc/design_review.rst | Review findings, fixes and their tests |
-| doc/release_notes.rst | Releases 1.6 back to 1.0 as declared, with their figures and open items |
+| doc/release_notes.rst | Releases 1.7 back to 1.0 as declared, with their figures and open items |
 | tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
 | formal/README.rst | Slot proofs of revision C's sequencer |
 | tools/README.rst | Tool versions, make interface and tool notes |
@@ -204,9 +208,24 @@ The main items closed by releases 1.0 to 1.6 are listed below.
 - Revision C fixes G1, H2 and H5 (release 1.5). Its three surviving slot
   mutants are proved equal to its sequencer, and `make signoff` ends with
   each level's verdict (release 1.6).
+- The 100 MHz grade closes timing at 10 ns on sign-off's parasitics
+  (SIGNOFF PASS in run r24), with div_sync on a planned route (review
+  finding S1, 1.723 ns from pin to D), the read cone and its latches placed
+  together (S2), and one RTL patch of the grade proved equal to revision C's
+  module (S3). Its crossing report, clock check, hand-off views, sweeps and
+  four-state bench pass at its periods (release 1.7).
 
 The items left open are listed below.
 
+- The grade is not signed off. Its gate-level cases fail: at ss the scan
+  case sees every clk_io pin high for 11.0 ns against 19.5 ns when scan_mode
+  falls, likely because scan_mode takes 4.20 ns to the divider flops
+  against the half cycle that the testbench gives it, and at ff the
+  simulator leaves 8 SDF entries unapplied and clamps one negative cell
+  delay (`signoff/pending`, run record r24, section 5).
+- The grade's four-state start check and scan shift simulation run with
+  clk_core at 11.111 ns, which the locked testbench fixes
+  (`signoff/pending`).
 - Revision C is not signed off. Its nets_rerouted goal is open with 942
   nets against 240 on the free route, and the held route of run r21H did
   not close and rerouted 1,181 nets once repaired (`signoff/pending`).
@@ -252,6 +271,7 @@ full.
 
 | Release | Delivered | Commit | Run | Verdict |
 |---|---|---|---|---|
+| 1.7 | The 100 MHz grade, a full layout of revision C's sources at 10 ns; README cut to the hand-off | 3c65b33 | r24 (first placement r22, closure r23) | Base and revision B SIGNOFF PASS, revision C SIGNOFF OPEN, grade SIGNOFF PASS with its gate-level cases failed |
 | 1.6 | Held route of revision C (not released), slot proofs, sweeps for H4 and H5, verdict lines | 73c031b | r21, held route r21H | Base and revision B SIGNOFF PASS, revision C SIGNOFF OPEN |
 | 1.5 | Revision C (ID 0xAC03), fixing G1, H2 and H5 | 3a407d8 | r20 | Base and revision B SIGNOFF PASS, revision C SIGNOFF OPEN |
 | 1.4 | Realignment sweeps, gate-level cases with sign-off's delays | 785adec | r19 | Base and revision B SIGNOFF PASS |
