@@ -195,7 +195,7 @@ The documents of the block are listed below.
 
 ## 5. Closed and open
 
-The main items closed by releases 1.0 to 1.6 are listed below.
+The main items closed by releases 1.0 to 1.7 are listed below.
 
 - The clock check and the hand-off views take sign-off's own parasitics,
   on which clk_core meets its insertion and skew limits (release 1.1).
