@@ -14,7 +14,9 @@ revision C and the 100 MHz grade from synthesis to GDS, signed each off with
 every mode and corner, and ran the project's checks on each. The grade's
 chain ran beside the base's, and the four sign-off runs took their lock one
 at a time. The run took 106 min. CI on another clean clone of the same
-commit ran beside it at low priority: 33 passed, 0 failed, in 1,035 s.
+commit ran beside it at low priority: 33 passed, 0 failed, in 1,035 s. On
+a clean clone of the release's records (commit e64c768), with nothing else
+running, CI gave 33 passed, 0 failed, in 791 s.
 
 1. Verdicts
 ===========
