@@ -27,6 +27,7 @@
   localparam int RUN_REALIGN_REPORT  = 37;
   localparam int RUN_REALIGN_RELOAD  = 38;
   localparam int RUN_REALIGN_PARTIAL = 39;
+  localparam int RUN_REPORT_QUEUE    = 40;
 
   localparam logic [15:0] ENGINE_FLAGS             = 16'h0700;
   localparam int          CLEAR_SWEEP_CYCLES       = 20;
@@ -61,6 +62,7 @@
       "realign_late":    return RUN_REALIGN_LATE;
       "realign_held":    return RUN_REALIGN_HELD;
       "realign_clear":   return RUN_REALIGN_CLEAR;
+      "report_queue":    return RUN_REPORT_QUEUE;
       "realign_report":  return RUN_REALIGN_REPORT;
       "realign_reload":  return RUN_REALIGN_RELOAD;
       "realign_partial": return RUN_REALIGN_PARTIAL;
@@ -1637,5 +1639,57 @@
   always begin
     wait (selected_run == RUN_REALIGN_RELOAD || selected_run == RUN_REALIGN_PARTIAL);
     test_realign_reload(selected_run == RUN_REALIGN_PARTIAL);
+    finish_bench();
+  end
+
+  // ===========================================================================
+  // Run: report_queue
+  // ===========================================================================
+
+  // One to four runs aborted in turn behind a REPORT reply that the port
+  // holds, so that their ERROR reports queue behind it. Every run that a
+  // START began sends its own ERROR report once the port takes words again.
+  // A START that the engine cannot take is rejected, and so is every START
+  // after it while the port is held.
+  task automatic test_report_queue();
+    int          index;
+    int          aborted;
+    int          last_index;
+    logic [15:0] status;
+    logic [15:0] started;
+
+    require_case(CASE_QUICK);
+    set_watchdog(400000);
+    power_up();
+    load_config(CASE_QUICK);
+    load_samples(CASE_QUICK);
+    for (int runs = 1; runs <= 4; runs++) begin
+      ready_mode = READY_HELD;
+      send_report_command();
+      io_wait(20);
+      for (int round = 0; round < runs; round++) begin
+        start_run();
+        core_wait(2000);
+        send_abort();
+        core_wait(400);
+      end
+      ready_mode = READY_ALWAYS;
+      expect_error(ERROR_NO_LIST, 4000, $sformatf("REPORT held over %0d aborted runs", runs), index);
+      io_wait(400);
+      take_errors(index + 1, ERROR_ABORTED, $sformatf("%0d runs aborted behind a held REPORT", runs), aborted, last_index);
+      read_register(ADDR_STATUS, status);
+      started = STATUS_ENGINE_READY | STATUS_SNAPSHOT_VALID;
+      if (aborted == runs ? status !== started
+                          : aborted < 2 || status !== (started | STATUS_START_REJECTED)) begin
+        report_error($sformatf("%0d runs aborted behind a held REPORT: %0d ERROR 0x%04h reports, STATUS 0x%04h",
+                               runs, aborted, ERROR_ABORTED, status));
+      end
+      clear_status(STATUS_START_REJECTED);
+    end
+  endtask
+
+  always begin
+    wait (selected_run == RUN_REPORT_QUEUE);
+    test_report_queue();
     finish_bench();
   end
