@@ -1072,7 +1072,7 @@ SWEEP_JOBS    := 4
 SWEEP_TIMEOUT := 900
 SWEEP_RUNS    := macro_engine macro_both realign_late handover_engine handover_port handover_both \
                  words_both realign_early realign_clear realign_write realign_held words_phase words_port clears \
-                 start_wait realign_report realign_reload realign_partial
+                 start_wait realign_report realign_reload realign_partial report_queue
 SWEEP_STARTS  := rand_1 rand_2 rand_3 rand_4 ones
 
 # Realignment at each port-side request, revision C only
