@@ -116,7 +116,6 @@ module sequencer
   state_t      state;
   logic [3:0]  abort_count;
   logic [11:0] finish_code;
-  logic        error_waiting;
 
   // Run copy of the configuration
   logic [2:0]  accel_count_m1;
@@ -163,6 +162,7 @@ module sequencer
   logic        fold_write_issue;
   logic        transform_pass;
   logic        raise_error;
+  logic        error_raised;
   logic        scan_ready;
 
   function automatic logic [15:0] saturating_increment(input logic [15:0] value);
@@ -197,7 +197,10 @@ module sequencer
   assign hypothesis_closed = step_done & (((state == STATE_INVERSE) && (shift_index == 3'd4) && !last_hypothesis)
                                           || (state == STATE_SEARCH));
 
-  assign scan_ready = search_idle & ~report_pending & ~report_busy & ~error_waiting;
+  assign scan_ready = search_idle & ~report_pending & ~report_busy;
+
+  // A stopped run raises its ERROR report once the one report place is free
+  assign error_raised = raise_error & ~report_pending;
 
   assign raise_error = (state == STATE_ABORT) && (abort_count == ABORT_LAST_COUNT);
 
@@ -337,9 +340,12 @@ module sequencer
             end
           end
 
+          // The run stays in progress until its ERROR report is raised, as a
+          // completed run waits before its scan until its report has a place
           STATE_ABORT: begin
-            abort_count <= abort_count + 4'd1;
-            if (raise_error) begin
+            if (!raise_error) begin
+              abort_count <= abort_count + 4'd1;
+            end else if (error_raised) begin
               state <= STATE_IDLE;
               busy  <= 1'b0;
             end
@@ -554,17 +560,19 @@ module sequencer
   // Reports
   // ===========================================================================
 
+  // The code of a stopped run, held until its report is raised. No later stop
+  // can rewrite it, because no abort is accepted in state STATE_ABORT.
   always_ff @(posedge clk) begin
     if (abort_accepted) begin
       finish_code <= div_realign ? ERROR_REALIGNED : ERROR_ABORTED;
     end
   end
 
-  // An error report waits while an earlier report has not been taken
+  // One report place: a report is raised only while no earlier report waits
+  // to be taken
   always_ff @(posedge clk) begin
     if (rst) begin
       report_pending <= 1'b0;
-      error_waiting  <= 1'b0;
     end else begin
       if (report_taken && io_slot) begin
         report_pending <= 1'b0;
@@ -576,12 +584,9 @@ module sequencer
         report_prn     <= prn;
       end
 
-      if ((raise_error || error_waiting) && !report_pending) begin
+      if (error_raised) begin
         report_pending <= 1'b1;
         report_code    <= finish_code;
-        error_waiting  <= 1'b0;
-      end else if (raise_error) begin
-        error_waiting <= 1'b1;
       end
     end
   end
