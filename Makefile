@@ -534,7 +534,7 @@ endif
 
 # Last-violation repair on the routed database, in every build
 eco:
-	$(call run_stage,10_eco,flow/eco.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl flow/extract.tcl $(FLOW_SDC))
+	$(call run_stage,10_eco,flow/eco.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl flow/extract.tcl flow/metal_holes.py $(FLOW_SDC))
 	@grep -E '^ECO: ' $(LOG_DIR)/10_eco.log
 
 final: eco

@@ -395,6 +395,71 @@ foreach tag [lrange {e f g h} 1 $eco_balance_rounds] {
   incr changes $round_changes
 }
 
+# =============================================================================
+# Holes under the minimum area
+# =============================================================================
+
+# The detailed router can close a hole under the kit's minimum hole area
+# (m1.7 to m4.7) with the wires of one net, which its own checks do not
+# report. The routing is read back from a DEF, every hole under the limit
+# is found with the nets that bound it, and those nets lose their wires and
+# are routed again, for up to metal_hole_rounds rounds. A hole left after
+# them, or a search that does not run, stops the stage.
+proc metal_holes {tag} {
+  set def_file $::results_dir/holes_$tag.def
+  set out      $::results_dir/holes_$tag.txt
+  file delete -force $out
+  write_def $def_file
+  set limits [join [lmap {layer limit} $::metal_hole_limits {string cat $layer = $limit}] " "]
+  if {[catch {exec klayout -zz -r flow/metal_holes.py -rd design=$def_file \
+                -rd lefs=[join [list $::tech_lef $::cell_lef $::sram_lef] " "] \
+                -rd limits=$limits -rd out=$out > $::results_dir/logs/holes_$tag.log 2>@1} message]
+      || ![file exists $out]} {
+    error "ECO: the search for metal holes did not run, see $::results_dir/logs/holes_$tag.log"
+  }
+  file delete $def_file
+  set channel [open $out]
+  set holes [lmap line [split [string trim [read $channel]] \n] {expr {$line eq "" ? [continue] : $line}}]
+  close $channel
+  return $holes
+}
+
+set hole_round 0
+while 1 {
+  set holes [metal_holes [incr hole_round]]
+  puts "ECO: [llength $holes] metal holes under the minimum area in round $hole_round"
+  foreach hole $holes {
+    puts "ECO:   [lrange $hole 0 3] um2, nets [lrange $hole 4 end]"
+  }
+  if {[llength $holes] == 0} break
+  if {$hole_round > $metal_hole_rounds} {
+    error "ECO: [llength $holes] metal holes left after $metal_hole_rounds rounds"
+  }
+  global_route -start_incremental
+  set nets {}
+  foreach hole $holes {
+    foreach name [lrange $hole 4 end] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: no net $name, which bounds a metal hole"
+      }
+      if {[$net isSpecial] || $net in $nets} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend nets $net
+    }
+  }
+  global_route -end_incremental
+  puts "ECO: wires taken off [llength $nets] nets that bound metal holes"
+  detailed_route \
+    -output_drc $reports_dir/eco_route.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -verbose 1
+  incr changes
+}
+
 filler_placement $filler_masters
 global_connect
 check_placement -verbose

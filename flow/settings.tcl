@@ -344,6 +344,12 @@ set eco_clock_gap    0.20
 # Rounds of leaf padding after the first, each on the routes of the last
 set eco_balance_rounds 2
 
+# Minimum hole area of each routing layer in um2, from the kit's rules m1.7,
+# m2.7, m3.7 and m4.7, and the rounds of the ECO stage that route the nets
+# around a smaller hole again
+set metal_hole_limits {met1 0.14 met2 0.14 met3 0.2 met4 0.2}
+set metal_hole_rounds 3
+
 # Register clock slew (ns) at ss_100C_1v60 above which the ECO shares a
 # leaf's registers with a copy. 0.217 ns there read 0.150 ns at tt_025C_1v80.
 set eco_leaf_slew 0.20
