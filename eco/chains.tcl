@@ -96,7 +96,7 @@ proc reaches_port {net port} {
       }
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv|bufinv)_} [[[$iterm getInst] getMaster] getName]]} continue
+      if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv|bufinv|bufbuf)_} [[[$iterm getInst] getMaster] getName]]} continue
       foreach out [[$iterm getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend pending [$out getNet]

@@ -85,6 +85,8 @@ proc source_net {kind args} {
 # =============================================================================
 
 set added_cells {}
+# Inverter that enters a port chain which inverts after its branch point
+set port_inverter sky130_fd_sc_hd__inv_2
 set rewired_nets {}
 set ported {}
 
@@ -97,7 +99,15 @@ proc eco_register {name master} {
   lappend ::added_cells $inst
 }
 
+# The new cells are legalized among locked start cells, which keep no
+# padding for them, so a gate of a master that needs npc.2 padding takes the
+# next size, which has the same pins and function
+set padded_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
 proc eco_gate {name master} {
+  if {[dict exists $::padded_swaps $master]} {
+    set master [dict get $::padded_swaps $master]
+  }
   set inst [odb::dbInst_create $::block [$::db findMaster $master] [db_name $name]]
   lappend ::added_cells $inst
 }
@@ -154,12 +164,43 @@ proc net_loads {net} {
 # from the port, the first of them whose input net also feeds other loads
 # (the register's own hold path, the next flop of its scan chain) takes the
 # new cone in place of that net, so those loads keep the register's value.
+# Where the port's own net feeds other loads too (the next flop of a scan
+# chain, hung there by repair), the start's driver and those loads move to a
+# net of their own, and the port's net, which keeps the port's name, is
+# driven from the new cone by a buffer of the master that drove it.
 proc eco_port {name args} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "ECO cones: no port $name"
   }
   set net [$bterm getNet]
+  if {[net_loads $net] > 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "ECO cones: no driver of port $name"
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {__(buf|clkbuf)_\d+$} [$master getName]]} {
+      error "ECO cones: port $name shares its net with other loads behind [$master getName] [[$driver getInst] getName]"
+    }
+    set others [expr {[net_loads $net] - 1}]
+    set start_net [odb::dbNet_create $::block [db_name eco1_start_$name]]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $start_net
+    }
+    set new [source_net {*}$args]
+    set buffer [odb::dbInst_create $::block $master [$new getName]_port]
+    lappend ::added_cells $buffer
+    [find_iterm $buffer A] connect $new
+    [find_iterm $buffer X] connect $net
+    mark_changed $new
+    mark_changed $start_net
+    mark_changed $net
+    lappend ::ported $name
+    puts "ECO cones: port $name driven through buffer [$buffer getName], its start net's driver and $others other loads moved to [$start_net getName]"
+    return
+  }
   set inverted 0
   set chain {}
   while 1 {
@@ -183,16 +224,27 @@ proc eco_port {name args} {
     set net [$iterm getNet]
     if {[net_loads $net] > 1 || [[[[$net getFirstOutput] getInst] getMaster] isSequential]} break
   }
-  if {$inverted} {
-    error "ECO cones: the buffers of port $name after its branch point invert ([join $chain {, }])"
-  }
   $iterm disconnect
   set new [source_net {*}$args]
+  # Where the start's chain after the branch point inverts, the new cone
+  # enters it through an inverter of its own, so the port keeps its value
+  if {$inverted} {
+    set inverter [odb::dbInst_create $::block [$::db findMaster $::port_inverter] [$new getName]_inv]
+    lappend ::added_cells $inverter
+    [find_iterm $inverter A] connect $new
+    set new [odb::dbNet_create $::block [$new getName]_inv]
+    [find_iterm $inverter Y] connect $new
+    mark_changed [[find_iterm $inverter A] getNet]
+  }
   $iterm connect $new
   mark_changed $new
   mark_changed $net
   lappend ::ported $name
-  puts "ECO cones: port $name from [lindex $chain end] on, through [join [lreverse $chain] {, }]"
+  set entered ""
+  if {$inverted} {
+    set entered ", entered through inverter [$inverter getName]"
+  }
+  puts "ECO cones: port $name from [lindex $chain end] on, through [join [lreverse $chain] {, }]$entered"
 }
 
 source $results_dir/cones_patch.tcl

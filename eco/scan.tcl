@@ -167,11 +167,34 @@ proc buffer_join {driver_inst iterm} {
   $load setDoNotTouch $kept
 }
 
-# Longest segments first, each where its two joins are shortest, either
-# way round
+# Segments of the tree that the fewest chains can take go first, since the
+# quota of a chain that takes another tree's segments first can leave them
+# no place, and among them the longest first. Each goes where its two joins
+# are shortest, either way round.
+set hosts [dict create]
+foreach flops $chains {
+  set found [dict create]
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    set tree [dict get $trees [[lindex $flops $index] getName]]
+    if {$tree eq [dict get $trees [[lindex $flops [expr {$index - 1}]] getName]]} {
+      dict set found $tree 1
+    }
+  }
+  foreach tree [dict keys $found] {
+    dict incr hosts $tree
+  }
+}
+proc segment_order {a b} {
+  set hosts_a [expr {[dict exists $::hosts [lindex $a 0]] ? [dict get $::hosts [lindex $a 0]] : 0}]
+  set hosts_b [expr {[dict exists $::hosts [lindex $b 0]] ? [dict get $::hosts [lindex $b 0]] : 0}]
+  if {$hosts_a != $hosts_b} {
+    return [expr {$hosts_a - $hosts_b}]
+  }
+  return [expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}]
+}
 set taken [lrepeat $scan_chains 0]
 set longest_join 0
-foreach segment [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $segments] {
+foreach segment [lsort -command segment_order $segments] {
   lassign $segment tree flops
   set best {}
   set best_cost 0
