@@ -445,11 +445,6 @@ detail-route: global-route
 # ECO layouts
 # =============================================================================
 
-# Revision C's route: free, as revision B's, or held, where the changed nets
-# are routed among the start's wires made blockages (specification, section
-# 12.4). Revision C is released with the free route, which moved fewer nets.
-ECO2_ROUTE ?= free
-
 # Revision B changes the cones of output ports only, so no start cell is
 # removed. Revision C replaces the cone of the late word's bit 0 (its ID
 # bit), taking start nets of equal function from revision B's routed
@@ -464,13 +459,7 @@ ECO_INPUTS   := eco/cones.py eco/rev_c/cones.py eco/rev_c/slot_gates.tcl
 ECO_CLOCK    := eco/rev_c/clock.tcl
 ECO_SCAN     := eco/rev_c/scan.tcl
 ECO_REVISION := C
-ifeq ($(ECO2_ROUTE),held)
-ECO_ROUTE    := eco/rev_c/route.tcl
-ECO_ROUTING  := eco/rev_c/held_prepare.tcl eco/rev_c/held_route.tcl eco/rev_c/held_procs.tcl eco/rev_c/wire_calls.tcl
-else
 ECO_ROUTE    := eco/route.tcl
-ECO_ROUTING  :=
-endif
 else
 ECO_CHANGED  :=
 ECO_PORTS    := out_data*
@@ -479,7 +468,6 @@ ECO_INPUTS   := eco/cones.py
 ECO_CLOCK    := eco/clock.tcl
 ECO_SCAN     := eco/scan.tcl
 ECO_ROUTE    := eco/route.tcl
-ECO_ROUTING  :=
 ECO_REVISION := B
 endif
 ECO_PATCH    := $(RESULTS_DIR)/cones_patch.tcl
@@ -520,7 +508,7 @@ eco-frozen:
 
 # Named as the routed stage of the base, whose database the ECO stage reads
 eco-route: eco-scan
-	$(call run_stage,9_drt,$(ECO_ROUTE),$(RESULTS_DIR)/e4_scan.sha256 eco/procs.tcl eco/route_procs.tcl $(ECO_ROUTING) flow/corners.tcl $(FLOW_SDC))
+	$(call run_stage,9_drt,$(ECO_ROUTE),$(RESULTS_DIR)/e4_scan.sha256 eco/procs.tcl eco/route_procs.tcl flow/corners.tcl $(FLOW_SDC))
 
 # =============================================================================
 # Repair, final database and GDS

@@ -1003,9 +1003,11 @@ nets_rerouted   At most 240, three times the estimate of about 80 nets
 12.4 Route with held wiring
 ---------------------------
 
-A second route of revision C, ``make LEVEL=psyllid_acq_eco2
-ECO2_ROUTE=held route``, was built to bring the rerouted nets down to the
-goal. It starts from the same patched placement, clock pin and splice as
+A second route of revision C, with held wiring, was built to bring the
+rerouted nets down to the goal. Its scripts (eco/rev_c/route.tcl,
+held_prepare.tcl, held_route.tcl, held_procs.tcl and wire_calls.tcl) ran at
+commit 73c031b (run r21H) and stay in the tree outside the build. It
+starts from the same patched placement, clock pin and splice as
 the released route and routes only the nets that the ECO changes, with
 every other signal and clock net held as special wires in a session of its
 own, so that neither router can move them.

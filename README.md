@@ -100,9 +100,11 @@ the grade. It runs revision C's testbench at clk_core 10 ns.
 the routed database. At an ECO level it first brings the route of the level
 it is built on up to date, patches and synthesizes the sources, and runs
 its ECO stages and then the base's repair, final and GDS stages on that
-database. Revision C is released with the default free route.
-`ECO2_ROUTE=held` routes its changed nets among the start's wires held
-instead (specification, section 12.4).
+database. The ECO stage also routes again the nets whose wires close a
+hole under the kit's minimum hole area. Revision C's held route
+(eco/rev_c/route.tcl, held_prepare.tcl, held_route.tcl, held_procs.tcl and
+wire_calls.tcl, specification, section 12.4) is not part of the build or
+CI; it ran at commit 73c031b (run r21H).
 
 `make signoff` rebuilds the four levels from a clean checkout. Each level
 is routed, signed off as a whole (`signoff run signoff/LEVEL.toml`, every
