@@ -48,7 +48,12 @@ START. START is rejected, and ``start_rejected`` is set, while a run is in
 progress, while ``snapshot_valid`` is 0, and while the engine is not ready.
 
 ABORT stops a run within 16 clk_core cycles and sends the ERROR report
-``aborted``. ABORT with no run in progress has no effect.
+``aborted``. ABORT with no run in progress has no effect. The engine holds
+one report at a time until the port has taken its header, so a stopped run
+stays in progress (``busy`` 1) until the report before it has been taken,
+and only then raises its own ERROR report and ends. A START meanwhile is
+rejected like any START during a run. Every run that a START began thus
+sends exactly one report, in the order of the runs, with its own code.
 
 REPORT sends the candidate list of the last completed run again, or the ERROR
 report ``no_list`` when ``list_valid`` is 0.
@@ -221,7 +226,9 @@ SAMPLES then START                                     Every word is written bef
 ABORT with no run                                      No effect
 READ reply and report waiting together                 READ reply first, packets never interleave
 READ while an earlier reply waits for the port         in_ready low until the earlier reply starts
-out_ready low                                          Output word held; the engine goes on
+out_ready low                                          Output word held. A stopped run stays in progress, and
+                                                       START is rejected, until the report before it has been
+                                                       taken (section 2.1)
 Unknown type                                           Words discarded up to ``last``, ``malformed`` set
 WRITE or SAMPLES with a header only                    Nothing written, ``malformed`` set
 READ, START, ABORT or REPORT with extra words          Header acts, extra words discarded, ``malformed`` set

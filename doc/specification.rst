@@ -603,7 +603,13 @@ The sequencer starts each pass with a one-cycle ``pass_start`` and its
 parameters (kind, scale schedule, coarse shift, whether to search), and waits
 for ``pass_done``, which the transform unit gives once the pass's last write
 is latched. It starts the fold, the code generator and the candidate scan the
-same way. An engine abort returns every unit to idle within 16 cycles.
+same way. An engine abort returns every unit to idle within 16 cycles. The
+engine holds one report (``report_pending``) until the port side has taken
+its header. A completed run waits before its candidate scan until that
+place is free and the port side neither sends a CANDIDATES packet nor holds
+a REPORT request, and a stopped run waits in its abort state, still busy, with
+its error code held (``finish_code``), until it can raise its ERROR report,
+so no report is merged into another or takes the code of a later stop.
 
 7. Schedule and cycle budget
 ============================
