@@ -1482,7 +1482,9 @@ handoff-check:
 	if [ $$status -ne 0 ]; then echo "handoff: a view failed its read-back or its model check"; exit 1; fi
 	@echo "handoff: every view in $(HANDOFF_DIR) reads back and every timing model agrees with the flat block"
 
-# Run after make handoff. The model that the timer writes, before its check
+# Run after make handoff. The abstract as the layout tool writes it, closed
+# over the whole die, must fail the read-back on the keep-out. The model that
+# the timer writes, before its check
 # margins are written again with the derates, must fail the model check at
 # ss, the layout tool's own parasitics must fail the read-back against
 # sign-off at tt, and the shift constraints of ff must fail the read-back at
@@ -1505,6 +1507,9 @@ test-handoff:
 	  || { echo "test-handoff: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_TEST)
 	@mkdir -p $(HANDOFF_TEST)
+	$(call handoff_fails,closed_keepout,$(HANDOFF_TEST)/closed_keepout.log,\
+	  HANDOFF_PART=abstract HANDOFF_LEF=$(HANDOFF_WORK)/$(DESIGN).bloated.lef \
+	  $(HANDOFF_READ),^FAIL  LEF obstruction or footprint shapes enter the,an abstract closed over the keep-out)
 	$(call handoff_fails,plain_model,$(HANDOFF_TEST)/plain_model.log,\
 	  HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODEL=$(HANDOFF_WORK)/model.ss_100C_1v60.ports.lib \
 	  $(HANDOFF_TIMER) scripts/handoff_model_check.tcl,^FAIL  model ss_100C_1v60 div_sync  *hold,the model without the derates)

@@ -16,9 +16,101 @@ read_db $results_dir/final.odb
 # Layout views
 # =============================================================================
 
-# Every layer that the block uses is closed over the whole die, the PLL
-# keep-out included, so the top reaches the block only at its pins
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
+# Every layer that the block uses is closed over the die less the PLL
+# keep-out, so the top reaches the block only at its pins, and the block's
+# placement footprint, a shape on layer OVERLAP, is the die less the
+# keep-out, so that the chip can place the PLL in the corner and route to it.
+# The abstract as the layout tool writes it, closed over the whole die, is
+# kept in the work folder, and every obstruction of it is cut back here.
+
+# Pieces of the box {x0 y0 x1 y1} outside the box {k0 l0 k1 l1}, in database
+# units
+proc box_less {box cut} {
+  lassign $box x0 y0 x1 y1
+  lassign $cut k0 l0 k1 l1
+  if {$x1 <= $k0 || $x0 >= $k1 || $y1 <= $l0 || $y0 >= $l1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$y0 < $l0} {
+    lappend pieces [list $x0 $y0 $x1 $l0]
+  }
+  if {$y1 > $l1} {
+    lappend pieces [list $x0 $l1 $x1 $y1]
+  }
+  set low  [expr {max($y0, $l0)}]
+  set high [expr {min($y1, $l1)}]
+  if {$x0 < $k0} {
+    lappend pieces [list $x0 $low $k0 $high]
+  }
+  if {$x1 > $k1} {
+    lappend pieces [list $k1 $low $x1 $high]
+  }
+  return $pieces
+}
+
+proc lef_microns {value} {
+  return [format %.3f [expr {$value / 1000.0}]]
+}
+
+set bloated_lef $work_dir/$design_name.bloated.lef
+write_abstract_lef -bloat_occupied_layers $bloated_lef
+
+set channel [open $bloated_lef]
+set lef_lines [split [read $channel] \n]
+close $channel
+
+set size_found 0
+foreach line $lef_lines {
+  if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+    set size_found 1
+    break
+  }
+}
+if {!$size_found} {
+  error "handoff: $bloated_lef has no SIZE"
+}
+set width_nm   [expr {round($width * 1000)}]
+set height_nm  [expr {round($height * 1000)}]
+set keepout_nm [expr {round($keepout_size * 1000)}]
+set keepout    [list [expr {$width_nm - $keepout_nm}] [expr {$height_nm - $keepout_nm}] $width_nm $height_nm]
+lassign $keepout keepout_x0 keepout_y0
+
+set out_lines {}
+set in_obs 0
+set cut_boxes 0
+foreach line $lef_lines {
+  if {!$in_obs && [regexp {^(\s*)OBS\s*$} $line -> indent]} {
+    set in_obs 1
+    lappend out_lines $line \
+      "$indent  LAYER OVERLAP ;" \
+      "$indent    POLYGON 0.000 0.000 [lef_microns $width_nm] 0.000 [lef_microns $width_nm] [lef_microns $keepout_y0] [lef_microns $keepout_x0] [lef_microns $keepout_y0] [lef_microns $keepout_x0] [lef_microns $height_nm] 0.000 [lef_microns $height_nm] ;"
+    continue
+  }
+  if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  }
+  if {$in_obs && [regexp {^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+    set pieces [box_less $box $keepout]
+    if {[llength $pieces] != 1 || [lindex $pieces 0] ne $box} {
+      incr cut_boxes
+    }
+    foreach piece $pieces {
+      lappend out_lines "${indent}RECT [join [lmap value $piece {lef_microns $value}] { }] ;"
+    }
+    continue
+  }
+  if {$in_obs && ![regexp {^\s*(LAYER\s+\S+\s*;)?\s*$} $line]} {
+    error "handoff: the obstruction line '[string trim $line]' of $bloated_lef is not a LAYER or RECT line"
+  }
+  lappend out_lines $line
+}
+puts "Hand-off: abstract obstructions cut back from the keep-out, $cut_boxes boxes cut"
+
+set channel [open $handoff_dir/$design_name.lef w]
+puts -nonewline $channel [join $out_lines \n]
+close $channel
 
 write_verilog -remove_cells [concat $filler_masters $tap_master] $handoff_dir/$design_name.v
 

@@ -74,8 +74,20 @@ if {$part ni {abstract netlist}} {
 if {$part eq "abstract"} {
   require_views [concat $design_name.lef [lmap corner $corners {string cat $design_name.$corner.lib}]]
 
+  # HANDOFF_LEF names another abstract to read in place of the view, so that
+  # a test can show the keep-out checks below failing on it
+  set lef_file $handoff_dir/$design_name.lef
+  if {[info exists ::env(HANDOFF_LEF)] && $::env(HANDOFF_LEF) ne ""} {
+    set lef_file $::env(HANDOFF_LEF)
+  }
+
+  # The kit's technology LEF has no layer of type OVERLAP, on which the
+  # abstract gives the block's footprint, so the read-back defines one
   read_lef $tech_lef
-  read_view "LEF" {read_lef $handoff_dir/$design_name.lef}
+  if {[[ord::get_db_tech] findLayer OVERLAP] eq "NULL"} {
+    odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP
+  }
+  read_view "LEF" {read_lef $lef_file}
 
   set master [[ord::get_db] findMaster $design_name]
   if {$master eq "NULL"} {
@@ -113,19 +125,53 @@ if {$part eq "abstract"} {
     verdict [expr {$shapes > 0}] "LEF supply pin $net_name ($sig_type), $shapes shapes on met5"
   }
 
-  # PLL keep-out, closed on every keep-out layer
+  # PLL keep-out
+  # No obstruction on any layer and no footprint shape may enter the keep-out
+  # square, the footprint must be the die less the keep-out, and every
+  # keep-out layer must stay closed over the die less the keep-out: a box
+  # over the die south of the keep-out and one west of it.
   set keepout_dbu [expr {round($keepout_size * $dbu)}]
   set x0 [expr {$width - $keepout_dbu}]
   set y0 [expr {$height - $keepout_dbu}]
-  foreach layer_name $keepout_layers {
-    set covered 0
-    foreach box [$master getObstructions] {
-      if {[[$box getTechLayer] getName] eq $layer_name
-          && [$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-        set covered 1
+  set entering {}
+  set footprint_area 0
+  set footprint_outside 0
+  foreach box [$master getObstructions] {
+    set layer_name [[$box getTechLayer] getName]
+    if {[$box xMax] > $x0 && [$box yMax] > $y0} {
+      dict incr entering $layer_name
+    }
+    if {$layer_name eq "OVERLAP"} {
+      set footprint_area [expr {$footprint_area + double([$box getDX]) * [$box getDY]}]
+      if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
+        set footprint_outside 1
       }
     }
-    verdict $covered "LEF obstruction on $layer_name covers the $keepout_size um keep-out at the north-east corner"
+  }
+  set entering_text [join [lmap {layer_name count} $entering {string cat "$layer_name ($count)"}] ", "]
+  verdict [expr {[dict size $entering] == 0}] \
+    [expr {[dict size $entering] == 0
+           ? "LEF has no obstruction or footprint shape in the $keepout_size um keep-out at the north-east corner"
+           : "LEF obstruction or footprint shapes enter the $keepout_size um keep-out at the north-east corner on $entering_text"}]
+  set expected_area [expr {double($width) * $height - double($keepout_dbu) * $keepout_dbu}]
+  verdict [expr {$footprint_area > 0 && !$footprint_outside && abs($footprint_area - $expected_area) < 1.0}] \
+    [format "LEF footprint on OVERLAP covers %.0f um2, the die less the keep-out %.0f um2" \
+      [expr {$footprint_area / $dbu / $dbu}] [expr {$expected_area / $dbu / $dbu}]]
+  foreach layer_name $keepout_layers {
+    set south 0
+    set west  0
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $y0} {
+        set south 1
+      }
+      if {[$box xMin] <= 0 && [$box yMin] <= $y0 && [$box xMax] >= $x0 && [$box yMax] >= $height} {
+        set west 1
+      }
+    }
+    verdict [expr {$south && $west}] "LEF obstruction on $layer_name covers the die south and west of the keep-out"
   }
 
   # Timing models
