@@ -629,6 +629,19 @@ patch).
      - Revision C realignment sweep of report taken, run r20. Sweep
        realign_report, a listed miss at the base and revision B that passes
        at revision C.
+   * - H6
+     - Major
+     - With out_ready held low behind a REPORT reply, three runs aborted in
+       turn send two ERROR reports. The engine held one waiting ERROR
+       report as a flag beside its one report place, so a third merged into
+       the second, every later stop rewrote the waiting code, and a stopped
+       run ended at once, so the next START was taken.
+     - A stopped run stays in progress until its ERROR report has the
+       report place, with its code held until then, and START is rejected
+       meanwhile (specification, section 6.2, interface specification,
+       section 2.1). The RTL is mended at every level.
+     - Sweep report_queue at all four levels, run r25. It failed at the
+       base and revision C before the mend.
 
 2. Status
 =========
