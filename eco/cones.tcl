@@ -232,7 +232,7 @@ proc eco_port {name args} {
     set inverter [odb::dbInst_create $::block [$::db findMaster $::port_inverter] [$new getName]_inv]
     lappend ::added_cells $inverter
     [find_iterm $inverter A] connect $new
-    set new [odb::dbNet_create $::block [$new getName]_inv]
+    set new [odb::dbNet_create $::block [$new getName]_inverted]
     [find_iterm $inverter Y] connect $new
     mark_changed [[find_iterm $inverter A] getNet]
   }
