@@ -294,8 +294,23 @@ proc balance_leaves {tag} {
 # Placement and routing of the changes
 # =============================================================================
 
+# Signal nets with two pins or more and no wires. Repair can take the wires
+# off a net and then leave every cell as it was (GRT-1347 in a round that
+# changed no cell), and such a net must still be routed.
+proc unwired_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # Only new and resized cells move. The nets of every cell that changed lose
-# their wires and are routed again. Returns the number of cells changed.
+# their wires and are routed again, with any net left without wires.
+# Returns the number of cells changed and nets routed for want of wires.
 proc route_changes {before} {
   set after   [cell_masters]
   set changed {}
@@ -317,8 +332,12 @@ proc route_changes {before} {
     }
   }
   puts "ECO: $added cells added, $resized resized, $removed removed"
+  set unwired [llength [unwired_nets]]
+  if {$unwired > 0} {
+    puts "ECO: $unwired nets without wires after repair"
+  }
 
-  if {[llength $changed] + $removed == 0} {
+  if {[llength $changed] + $removed + $unwired == 0} {
     global_route -end_incremental
     puts "ECO: nothing left to change"
     return 0
@@ -356,7 +375,7 @@ proc route_changes {before} {
     -bottom_routing_layer $::bottom_layer \
     -top_routing_layer $::top_layer \
     -verbose 1
-  return [expr {[llength $changed] + $removed}]
+  return [expr {[llength $changed] + $removed + $unwired}]
 }
 
 # =============================================================================
@@ -458,6 +477,11 @@ while 1 {
     -top_routing_layer $top_layer \
     -verbose 1
   incr changes
+}
+
+set unwired [unwired_nets]
+if {[llength $unwired] > 0} {
+  error "ECO: [llength $unwired] nets left without wires, such as [[lindex $unwired 0] getName]"
 }
 
 filler_placement $filler_masters
