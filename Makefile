@@ -84,7 +84,7 @@ SHIFT_SDC       := constraints/psyllid_acq_100mhz.shift.sdc
 FLOW_SDC_FILE   := constraints/psyllid_acq_100mhz.flow.sdc
 CLOCK_PERIOD    := 10.000
 LEVEL_SETTINGS  := flow/settings_100mhz.tcl
-LEVEL_FLOW      := $(LEVEL_SETTINGS) flow/div_sync.tcl flow/div_sync_procs.tcl flow/div_sync_report.tcl flow/div_sync_cone.tcl flow/div_sync_taps.tcl flow/port_cone.tcl tools/layout_100mhz.tcl
+LEVEL_FLOW      := $(LEVEL_SETTINGS) flow/div_sync.tcl flow/div_sync_procs.tcl flow/div_sync_report.tcl flow/div_sync_cone.tcl flow/div_sync_taps.tcl flow/port_cone.tcl flow/pins_100mhz.tcl tools/layout_100mhz.tcl
 MEM_PERIOD      := 20.000
 DESIGN_FILE     := grade/design.json
 else

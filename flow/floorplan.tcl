@@ -274,11 +274,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -glob $scan_pins {scan_[io]*}] \
   -region bottom:*
 
-# Pins held at their released places
-foreach {name x} $fixed_pins {
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-}
-
 run_stage_scripts floorplan_pins
 
 place_pins \

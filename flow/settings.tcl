@@ -67,14 +67,6 @@ set port_logic_reach     200.0
 set clock_reach_limit    3800.0
 set clock_reach_margin   250.0
 
-# South-edge pins that the pin placer placed in the released layouts (runs
-# r16 to r24, x in um), held there so that every layout keeps their places
-set fixed_pins {
-  scan_clk   910.110
-  scan_en   1463.030
-  scan_mode 1727.070
-}
-
 # =============================================================================
 # Power grid
 # =============================================================================

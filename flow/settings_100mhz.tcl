@@ -4,6 +4,19 @@
 # =============================================================================
 
 # =============================================================================
+# Floorplan
+# =============================================================================
+
+# South-edge pins that the base leaves to the pin placer, at the base's
+# places in its routed DEF (run r21, x in um), so that the grade keeps the
+# base's pins
+set fixed_pins {
+  scan_clk   910.110
+  scan_en   1463.030
+  scan_mode 1727.070
+}
+
+# =============================================================================
 # Placement
 # =============================================================================
 
@@ -45,6 +58,7 @@ set eco_copy_at_sinks 1
 # =============================================================================
 
 set stage_scripts {
+  floorplan_pins      flow/pins_100mhz.tcl
   global_place        flow/port_cone.tcl
   detail_place        flow/div_sync.tcl
   detail_place        tools/layout_100mhz.tcl
