@@ -511,9 +511,9 @@ after its write, and stages follow each other without a drain.
 The macro has a typical-corner view only, which the constraints derate by 10%
 at every corner, and its tables reach input slews of 0.04 ns. Each non-clock
 macro input is driven by a buffer beside the pin, and the inputs still see
-about 0.1 to 0.2 ns at the slow corner. Every timing figure that rests on the
-macro, its read and write paths and its clock pins, is therefore an estimate
-from a typical-only view at extrapolated slews.
+up to 0.18 ns at the slow corner in run r25. Every timing figure that rests
+on the macro, its read and write paths and its clock pins, is therefore an
+estimate from a typical-only view at extrapolated slews.
 
 6. Units
 ========
@@ -647,27 +647,29 @@ area of standard cells, taps and macros over the core area less the PLL
 keep-out, measured by the floorplan check at the floorplan. It starts at 46%.
 The macros follow the data flow from west to east.
 
-The RTL is frozen, and the outline is fixed from the frozen netlist. Its
-areas at the floorplan are listed below. Later RTL changes need a reason from
-a report, a review or a failing test, and they leave the outline as it is.
-Three changes came after the freeze. The divider flops moved ahead of the
-core multiplexer (section 3.2), because the divided clocks missed their
-insertion limit, and the netlist grew from 32,491 to 32,670 cells. The clock
-multiplexers became NAND pairs (section 9), for the clock report of run
-r15, and the report formatter counts a report as taken once its header is
-taken (interface specification, section 6.1), for a failing testbench run.
-With both, synthesis gave 32,194 cells. The outline stayed as it was, and
-the floorplan check read 45.90% in run r16.
+The RTL is frozen, and the outline is fixed from the frozen netlist of
+32,491 cells. Later RTL changes need a reason from a report, a review or a
+failing test, and they leave the outline as it is. Four changes came after
+the freeze. The divider flops moved ahead of the core multiplexer (section
+3.2), because the divided clocks missed their insertion limit, and the
+netlist grew from 32,491 to 32,670 cells. The clock multiplexers became NAND
+pairs (section 9), for the clock report of run r15, and the report formatter
+counts a report as taken once its header is taken (interface specification,
+section 6.1), for a failing testbench run. With both, synthesis gave 32,194
+cells. The fourth, for design review row H6, keeps a stopped run in
+progress until its ERROR report has the report place (section 6.2). The
+areas at the floorplan of run r25 are listed below, and the cell count
+includes the nine macros.
 
 ==================================  =====================
 Quantity                            Value
 ==================================  =====================
-Cells after synthesis               32,491
-Standard cell area                  307,872 um2
+Cells after synthesis               31,881
+Standard cell area                  304,797 um2
 Macro area, nine SRAMs              2,560,846 um2
 Taps                                1.64% of the free rows
 Core less the keep-out              6,383,477 um2
-Utilization                         45.90%
+Utilization                         45.85%
 Die, width x height                 3,246.68 x 2,029.12 um
 Die area                            6.588 mm2
 Core, width x height                3,206.20 x 2,007.36 um
@@ -696,12 +698,12 @@ buffers takes it to the clock and reset unit at the die centre, from which the
 core, mem and io trees are built. Each tree starts at a clock multiplexer, a
 NAND pair of two nand2_4 and a nand2_8 with an inv_2 on the select. The
 divider flops take the clock at the end of the trunk, so the divided clocks
-skip the core multiplexer (0.39 ns rising at the slow corner on the latest
-clk_core path of run r16), which the clk_core tree passes. The divider flop
-and its buffer take longer (1.07 ns at the slow corner and 0.33 ns at the
-fast corner in run r16), and on the mean over their sinks the divided clocks
-lag clk_core at both corners. In run r16 clk_mem lags by 0.504 ns and clk_io
-by 0.271 ns at the slow corner, and by 0.092 ns and 0.048 ns at the fast
+skip the core multiplexer (0.40 ns rising at the slow corner on the latest
+clk_core path of run r25), which the clk_core tree passes. The divider flop
+and its buffer take longer (1.05 ns at the slow corner and 0.33 ns at the
+fast corner in run r25), and on the mean over their sinks the divided clocks
+lag clk_core at both corners. In run r25 clk_mem lags by 0.454 ns and clk_io
+by 0.326 ns at the slow corner, and by 0.077 ns and 0.070 ns at the fast
 corner. The clock check holds that lag at zero or more at the slow corner,
 and reports it at the fast corner without judging it. The same-edge paths
 between the divided clocks and clk_core are timed for hold at both corners
