@@ -834,8 +834,14 @@ patched twin. The out_data ports' cones are copied too. Their multiplexers
 go between ``out_data_q`` and the start's buffers ahead of each port, at the
 first of those buffers whose input also feeds the register's hold path or
 the next flop of its scan chain, so that those loads keep the register's
-value. No start cell is removed (design review, E7), so the frozen table of
-the ECO's sign-off has no exceptions.
+value. In run r25 the nets of out_data[5], out_data[8] and out_data[13]
+also feed other loads (the next flop of a scan chain), so these ports take
+the new cone through a buffer of their own, and the start's driver keeps
+those loads on a net of its own. The start's chain ahead of out_data[14]
+inverts after its branch point, so the new cone enters it through an
+inverter.
+No start cell is removed (design review, E7), so the frozen table of the
+ECO's sign-off has no exceptions.
 
 The new sinks, 130 in all, go on new leaves of at most 24 sinks (three
 quarters of a full leaf), so that the start's leaves keep their loads and
@@ -846,12 +852,16 @@ clock tree are strung into segments of at most 12 in nearest-neighbour
 order, and each segment goes in ahead of the flop of its own tree nearest
 to its ends whose predecessor is of that tree too, so that no lockup latch
 is needed. No chain takes more than 24 new flops, so the longest chain, and
-the shift time, grows by at most 24 flops (3%). The nearest such flops of
-clk_core lie up to 740 um from the port side's new flops, so a join longer
-than 150 um is driven through buffers, one beside its driver and one more
-for every 200 um beyond it. The scan enables of each segment hang on a
-buffer of their own, fed from the enable net of the nearest start flop, so
-that each start enable net takes at most one new load.
+the shift time, grows by at most 24 flops (3%). Such flops of clk_core can
+lie far from the port side's new flops, so a join longer than 150 um is
+driven through buffers, one beside its driver and one more for every 200 um
+beyond it. In run r25 the 98 flops form 9 segments, and the longest join is
+897 um. The scan enables of each segment hang on a buffer of their own, fed
+from the enable net of the nearest start flop, so that each start enable
+net takes at most one new load.
+
+In run r25 the base's ECO stage, run again on revision B's database, pads
+5 clk_core and 3 clk_mem leaves and adds 92 cells in its three rounds.
 
 11.4 Targets of the ECO
 -----------------------
@@ -1117,8 +1127,8 @@ so that cone has 5.0 - 1.2 = 3.8 ns, less whatever the path into the latch
 borrows past the opening edge. A path from a clk_io register into a port
 boundary latch, such as the candidate word select, reaches the opening edge
 in 5.0 - 0.3 = 4.7 ns and can borrow up to the closing edge, half a period
-later less the latch's setup. The timer gives that borrow limit as 4.781 ns
-at ss_100C_1v60 in the routed path groups of run r23, on sign-off's
+later less the latch's setup. The timer gives that borrow limit as 4.827 ns
+at ss_100C_1v60 in the routed path groups of run r25, on sign-off's
 parasitics.
 
 The memory boundary latches open at the same falling edge, half a period
@@ -1138,10 +1148,10 @@ ss_100C_1v60 in run r16. The path from the pin to the divider flops therefore
 has 10.0 - 5.0 - 0.3 - 2.167 = 2.53 ns, their setup included. In run r16
 div_sync took 2.97 ns of its 3.61 ns at 90 MHz (0.642 ns of slack), which
 misses the grade's window by about 0.44 ns, so the grade routes it by plan
-(section 13.4). In run r23 the divider flops take clk_core 2.192 ns ahead
+(section 13.4). In run r25 the divider flops take clk_core 2.132 ns ahead
 of the mean at ss_100C_1v60, the difference between sign-off's mean
-clk_core arrivals in mode func (2.938 ns) and in mode shift (0.746 ns),
-where clk_core reaches the divider flops alone. That leaves 2.51 ns.
+clk_core arrivals in mode func (2.901 ns) and in mode shift (0.769 ns),
+where clk_core reaches the divider flops alone. That leaves 2.57 ns.
 
 13.3 Synthesis
 --------------
@@ -1164,11 +1174,11 @@ Netlist                    Effort   div_sync delay   Estimate  Cells
 =========================  =======  ===============  ========  ======
 Run r22                    Default  5.0 ns           9.88 ns   33,275
 Run r22                    High     5.0 ns           8.94 ns   31,812
-Run r23, with the patch    High     8.167 ns         8.94 ns   31,858
+Run r25, with the patch    High     8.167 ns         8.94 ns   31,897
 =========================  =======  ===============  ========  ======
 
-The counts include the nine macros. Sign-off of run r23 counts 31,849
-cells without them, 7,062 of them registers.
+The counts include the nine macros. Sign-off of run r25 counts 31,888
+cells without them, 7,061 of them registers, and 41,997 placed cells.
 
 13.4 div_sync route
 -------------------
@@ -1205,8 +1215,8 @@ that sign-off met. Repair closes every end within reach, so a path that it
 cannot close does not stop the others.
 
 Moving the divider flops to a later clock is ruled out by the insertion
-limit through a divider. The clock check of run r23 reads clk_mem's latest
-sink at 3.799 ns at ss_100C_1v60, against 4.0 ns.
+limit through a divider. The clock check of run r25 reads clk_mem's latest
+sink at 3.757 ns at ss_100C_1v60, against 4.0 ns.
 
 Each placement stage reports the route in its log, as a line ``div_sync:
 pin to ...``. The figures are listed below, from the pin to the D input of
@@ -1216,27 +1226,26 @@ it.
 =======  ==========================  =====================  =====================  ============================
 Run      Stage                       mem_div_q              io_div_q               Wires
 =======  ==========================  =====================  =====================  ============================
-r23      Detail placement            2.616 ns, 1.840 ns     2.068 ns, 2.277 ns     Placement estimate
-r23      Clock tree                  2.807 ns, -0.742 ns    2.305 ns, -0.263 ns    Placement estimate
+r25      Detail placement            2.703 ns, 1.623 ns     1.954 ns, 2.385 ns     Placement estimate
+r25      Clock tree                  2.854 ns, -0.738 ns    2.302 ns, -0.227 ns    Placement estimate
 r22      Final                       3.05 ns, -0.82 ns      2.79 ns, -0.56 ns      Layout tool's extraction
-r23      Final                       Not in the report      1.84 ns, 0.35 ns       Layout tool's extraction
+r25      Final                       Not in the report      Not in the report      Layout tool's extraction
 =======  ==========================  =====================  =====================  ============================
 
 The final figures come from the final stage's timing report, which lists
-the ten worst clk_core paths. In run r23 the path to ``u_clocks.mem_div_q``
-is not among them (the tenth reads 0.36 ns). The five cells of the route
-take 1.02 ns from the pin to the last inverter on the path to
-``u_clocks.io_div_q``. The negative slack at the clock tree is read on
-placement estimates, which do not follow the route's layers.
+the ten worst clk_core paths. In run r25 neither divider flop is among
+them, because all ten end at port boundary latches that borrow (0.00 ns).
+The negative slack at the clock tree is read on placement estimates, which
+do not follow the route's layers.
 
-On sign-off's parasitics the routed path groups read 1.723 ns from the pin
-to D of ``u_clocks.mem_div_q`` in run r23, against 3.054 ns in run r22, and
-0.302 ns of setup slack at ss_100C_1v60. Sign-off of run r22 read -0.867 ns
-on that path, the worst setup of the block. In run r23 div_sync is no
-longer the worst path. Sign-off's worst setup at ss_100C_1v60 is 0.000 ns,
-at a port boundary latch whose input borrows 0.107 ns (section 13.2), and
-the worst path that ends at a register has 0.221 ns in the routed path
-groups, from a port boundary latch to a clk_io register.
+On sign-off's parasitics the routed path groups read 1.999 ns from the pin
+to D of ``u_clocks.mem_div_q`` in run r25, against 3.054 ns in run r22, and
+0.088 ns of setup slack at ss_100C_1v60. The five cells of the route take
+0.99 ns of it, from the pin to the output of the last inverter. Sign-off of
+run r22 read -0.867 ns on that path, the worst setup of the block. In run
+r25 it is the worst path that ends at a register, and sign-off reads the
+same 0.088 ns. Sign-off's worst setup at ss_100C_1v60 is 0.000 ns, at a
+port boundary latch whose input borrows 0.491 ns (section 13.2).
 
 13.5 Floorplan as built
 -----------------------
@@ -1244,22 +1253,25 @@ groups, from a port boundary latch to a clk_io register.
 The outline, the macro places, the keep-out, the power grid, the routing
 layers and the channels are the base's (section 8), since no placed report
 called for a move. The die is 3,246.68 x 2,029.12 um, 6,587,903 um2 against
-the limit of 6,587,904 um2 in sign-off of run r23. Every signal pin is at
-the base's place. The floorplan holds scan_clk, scan_en and scan_mode to
-the south edge only, and the pin placer would put them by the netlist's
-connections, which differ from the base's. In an earlier layout of run r23
-they had moved by up to 895 um. The grade therefore places these three at
-the base's x positions (910.110, 1,463.030 and 1,727.070 um) before the pin
-placer runs. They take the 140 x 490 nm shape of the pins that the
-floorplan places by name, 5 nm taller than the 140 x 485 nm of the pins
-that the pin placer puts, which these three have at the base.
+the limit of 6,587,904 um2 in sign-off of run r25. Every signal pin but
+three is at the base's place. The floorplan holds scan_clk, scan_en and
+scan_mode to the south edge only, and the pin placer puts them by the
+netlist's connections, which differ from one netlist to another. In an
+earlier layout of run r23 they had moved by up to 895 um. The grade
+therefore places these three at fixed x positions (910.110, 1,463.030 and
+1,727.070 um), the base's places up to run r24, before the pin placer runs.
+In run r25 the base's pin placer put them at 1,410.590, 914.710 and
+884.350 um, up to 843 um from the grade's. They take the 140 x 490 nm shape
+of the pins that the floorplan places by name, 5 nm taller than the 140 x
+485 nm of the pins that the pin placer puts, which these three have at the
+base.
 
 The port region is the base's band under the north edge, 578 um deep, from
 the core's west edge to the t0 bank. It holds the port unit's cells and, at
 the grade, the port boundary latches and every gate on a path between them
 and the port unit's registers in either direction, which the stage script
-finds by tracing the netlist before the first global placement. In run r23
-these were 155 latches and 654 gates. Without them the placer put the
+finds by tracing the netlist before the first global placement. In run r25
+these were 155 latches and 646 gates. Without them the placer put the
 middle of the read cone beside the engine, south of both its ends, and the
 read cone crossed the band twice within its half period.
 
@@ -1268,15 +1280,14 @@ south in the channel east of the t1 bank, at (2,480, 1,150) um against the
 base's (2,480, 1,364) um. The second inverter then drives a shorter wire to
 the divider flops and the core multiplexer. At the base's midpoint the
 divider flops' clock slew read 151.66 ps at tt_025C_1v80 in sign-off of run
-r22, over the limit of 150 ps. In run r23 sign-off's worst clock slew at
-tt_025C_1v80 is 123.98 ps, at a clk_io register of the port unit
-(``u_ports.u_formatter.sum_upper_q[4]``), and no clock pin is over the
-limit.
+r22, over the limit of 150 ps. In run r25 sign-off's worst clock slew at
+tt_025C_1v80 is 145.7 ps, at a port boundary latch
+(``u_port_boundary.data_out[125]``), and no clock pin is over the limit.
 
 The leaf copies of the ECO stage stand amid the registers they take over,
 not beside the leaf they copy, because a copy beside its leaf drove port
 boundary latches far from it over the clock slew limit at tt_025C_1v80. In
-run r23 the ECO stage shared no leaf with a copy.
+run r25 the ECO stage shared two leaves with a copy.
 
 13.6 RTL patch
 --------------
@@ -1299,30 +1310,31 @@ holds, so the decode equals ``slot_now == SLOT_HIGH`` and leaves out the
 compare. The function and the cycle counts are revision C's.
 
 The snapshot write data of run r22, before the patch, is listed below
-against run r23, at ss_100C_1v60.
+against run r25, at ss_100C_1v60.
 
 =============================  ==========  ====================================
-Report                         Run r22     Run r23
+Report                         Run r22     Run r25
 =============================  ==========  ====================================
-Global route                   -0.48 ns    0.26 ns at ``u_snapshot.din0_q[2]``
-                                           from the phase count
-                                           (``u_clocks.phase_q``), the ninth
-                                           of the ten worst clk_core paths
+Global route                   -0.48 ns    Not among the ten worst clk_core
+                                           paths (the tenth 0.00 ns)
 Final stage                    -0.39 ns    Not among the ten worst clk_core
-                                           paths (the tenth 0.36 ns)
-Path groups, sign-off's SPEF   -0.394 ns   0.854 ns on the worst clk_io to
-                                           clk_core path, which now ends at
-                                           ``u_snapshot.prefetch_first``
+                                           paths (the tenth 0.00 ns)
+Path groups, sign-off's SPEF   -0.394 ns   1.532 ns on the worst clk_io to
+                                           clk_core path, which ends at
+                                           ``u_snapshot.addr1_q[5]``
 =============================  ==========  ====================================
+
+Sign-off of run r25 reads 0.759 ns on the snapshot write data, at
+``u_snapshot.din0_q[2]`` from the phase count (``u_clocks.phase_q``).
 
 Sizing could not mend the path at global route, because its wires ran
 between the port band and the snapshot twice. ``make patch-equiv`` proves
 the patched module equal to revision C's, pairing its registers by name (298
 equivalences), and ``make test-patch-equiv`` sees the proof fail on a copy
 with the row select changed. Revision C's locked testbench runs unchanged on
-the grade and passes every run in sign-off of run r23. That sign-off proves
+the grade and passes every run in sign-off of run r25. That sign-off proves
 the routed netlist equal to the synthesized one, and its RTL check matches
-the patched RTL with 146 of 20,456 compare points resting on 20,000 random
+the patched RTL with 148 of 20,453 compare points resting on 20,000 random
 cycles alone.
 
 13.7 Cycle budgets
@@ -1330,7 +1342,7 @@ cycles alone.
 
 The cycle budgets of section 7 stand unchanged, at most 5,400 cycles a
 transform and 5.1 million cycles a satellite. At 10 ns a transform thus
-takes at most 54 us and a satellite at most 51 ms. In run r23 the
+takes at most 54 us and a satellite at most 51 ms. In run r25 the
 testbench measures 5,133 cycles a transform (51.3 us) and sign-off's goal
 counts 4,884,787 cycles a satellite (48.8 ms), the figures of revision C.
 
@@ -1340,28 +1352,26 @@ counts 4,884,787 cycles a satellite (48.8 ms), the figures of revision C.
 Sign-off computes power and static IR drop as at the base, in mode func at
 tt_025C_1v80 on its workload, with 6 mW assumed for each macro on top of
 what its view gives. Each supply net is fed as an ideal supply at every one
-of its met5 pins. The figures of run r23 are listed below.
+of its met5 pins. The figures of run r25 are listed below.
 
 =============================  ==========================  ===========================
-Figure                         Run r23                     Note
+Figure                         Run r25                     Note
 =============================  ==========================  ===========================
-Power                          123.0 mW                    No limit
+Power                          122.1 mW                    No limit
 Clock network                  14.6 mW
 Macros                         79.1 mW                     Nine macros, view and 6 mW
-Static IR drop, VPWR           7.30 mV, 0.406%             Limit 3%, at a clock tree
-                                                           cell of the transform
-                                                           memories' boundary latches
-Static IR drop, VGND           6.67 mV, 0.370%             Limit 3%, at the T0 macro
+Static IR drop, VPWR           6.81 mV, 0.378%             Limit 3%, at the T0 macro
+Static IR drop, VGND           6.64 mV, 0.369%             Limit 3%, at the T0 macro
 =============================  ==========================  ===========================
 
 The assumed 6 mW a macro understates the macros at 50 MHz by about 11%, as
 the grade's plan estimates. The drop with the macros at 6.66 mW is an
-estimate made here, not a sign-off figure. The IR analysis draws the
-cells' own power, 43.9 mW (the total less the macros), and 6 mW for each
-macro, 97.9 mW in all (run record r23, section 4). At a fixed supply the
-current follows the power, so the drop is scaled by the total. The nine
-macros add 5.9 mW, which gives 103.8 mW, a factor of 1.061, and a drop of
-about 7.74 mV (0.43%) on VPWR and 7.07 mV (0.39%) on VGND, well inside the
-limit of 3%. The added current flows at the macros, so the drop near a
+estimate made here, not a sign-off figure. In run r25 the IR analysis
+draws the cells' own power, 43.0 mW (the total less the macros), and 6 mW
+for each macro, 97.0 mW in all. At a fixed supply the current follows the
+power, so the drop is scaled by the total. The nine macros add 5.9 mW,
+which gives 102.9 mW, a factor of 1.061, and a drop of about 7.23 mV
+(0.40%) on VPWR and 7.05 mV (0.39%) on VGND, well inside the limit of
+3%. The added current flows at the macros, so the drop near a
 macro can rise more than the factor, and the figures rest on the assumed
 macro power and the typical-only view of section 5, as at the base.
