@@ -521,8 +521,8 @@ estimate from a typical-only view at extrapolated slews.
 6.1 Unit list
 -------------
 
-The units are listed below with their first estimates; section 10 gives the
-synthesized counts.
+The units are listed below. Sections 8, 11.3 and 13.3 give the synthesized
+cell counts.
 
 ======================================  ========  ===================================================
 Unit                                    Clock     Function
@@ -826,8 +826,9 @@ e4_scan      New scan flops stitched into the chains beside them
 11_final     The base's final stage
 ===========  ====================================================================
 
-Synthesis of the patched RTL rebuilds the logic of the whole block, but
-registers keep their names, so the new registers are found by name. No start
+Synthesis of the patched RTL rebuilds the logic of the whole block (33,485
+cells with the macros in run r25), but registers keep their names, so the
+new registers are found by name. No start
 register's cone changes, and sign-off's equivalence check of the final
 netlist against the patched netlist pairs every start register with its
 patched twin. The out_data ports' cones are copied too. Their multiplexers
@@ -867,11 +868,12 @@ In run r25 the base's ECO stage, run again on revision B's database, pads
 -----------------------
 
 The ECO's sign-off takes the base's limits and adds goals on the size of the
-change, derived from the patch. The patched netlist's cones hold 379 gates
-and 130 new registers, 509 cells in all. Their cells drive 511 new nets and
-read 85 nets of the start, 16 inputs of port buffers move onto the new
-cones, the new leaves and their parents take about 16 clock nets, and the 98
-new scan flops touch three nets each. The patch so changes about 920 nets.
+change, derived from the patch as it was first synthesized. Its cones held
+379 gates and 130 new registers, 509 cells in all. Their cells drove 511 new
+nets and read 85 nets of the start, 16 inputs of port buffers moved onto the
+new cones, the new leaves and their parents took about 16 clock nets, and
+the 98 new scan flops touched three nets each. The patch so changed about
+920 nets.
 
 ==============  =======================================================================
 Figure          Bound and reason
@@ -883,6 +885,10 @@ nets_rerouted   At most 2,760, three times the patch's nets: its own, and twice 
                 many for the nets of repair buffers and of neighbours that the router
                 routes again
 ==============  =======================================================================
+
+In run r25 the cones hold 405 gates and the 130 registers, and the cones
+stage adds 539 cells. Sign-off counts 837 cells added, none removed and
+2,273 nets rerouted, within every bound.
 
 12. Revision C
 ==============
@@ -924,7 +930,9 @@ Revision C is made as an ECO on the routed database of revision B, whose
 sources, constraints and flow stay as they are. Its RTL change is a patch
 applied on top of revision B's. Synthesis of the patched RTL gives the
 netlist from which the changed cone is copied and against which sign-off's
-equivalence check proves the result.
+equivalence check proves the result. Run r25 stopped before it laid out
+revision C, so the figures of revision C's own layout in this section are
+those of run r20, on revision B's route of that run.
 
 In revision B's routed netlist ``io_slot`` is not a net of its own, because
 synthesis folds ``core_phase == 0`` into the sequencer's gates. The ECO
@@ -936,49 +944,55 @@ new and2b cell, which gives the request AND NOT ``phase0_q``. The port
 side's own loads keep the request. Each request reaches a register only
 ANDed with ``io_slot``, so request & ~phase0_q & (core_phase == 0) equals
 request & io_slot of the patched RTL, and sign-off's equivalence check
-proves the gated netlist equal to the patched one. The eight engine loads
-sit on seven nets, so seven and2b cells are added.
+proves the gated netlist equal to the patched one. In run r20 the eight
+engine loads sat on seven nets, so seven and2b cells were added.
 
 The identifier's change replaces the cone of
 ``u_ports.u_formatter.late_word_q[0]``. Its cone in revision C's
-synthesized netlist has 29 gates, but most of them decode the address and
-the port's state as revision B's netlist already does. The ECO therefore
-evaluates both netlists over every value of the cones' 17 inputs
-(registers, latches and ports) and copies only the gates whose output
-equals no net of revision B's routed netlist, four of them. The D input of
-``phase0_q`` takes an existing net that is high in phase 0. The three cells
-of the old cone that nothing else loads are removed, and each one is listed
-as an exception of the frozen table. No other start cell is removed. The
-patch thus adds 12 cells: the flop, the four gates and the seven and2b
-cells.
+synthesized netlist had 29 gates in run r20, but most of them decode the
+address and the port's state as revision B's netlist already does. The ECO
+therefore evaluates both netlists over every value of the cones' inputs
+(registers, latches and ports, 17 in run r20) and copies only the gates
+whose output equals no net of revision B's routed netlist, four of them in
+run r20. The D input of ``phase0_q`` takes an existing net that is high in
+phase 0. The cells of the old cone that nothing else loads are removed, and
+each one is listed as an exception of the frozen table. On revision B's
+route of run r25 these are five cells of revision B's synthesis, an a22o,
+an a21oi, a nand2b, an inverter and an o21ai (three in run r20). No other
+start cell is removed. In run r20 the patch added 12 cells: the flop, the
+four gates and the seven and2b cells.
 
 ``phase0_q`` is a scan flop on an existing leaf of the ungated clk_core
 tree. The leaf must drive at most 24 sinks, three quarters of a full leaf,
 and no port boundary latch, since those latches launch half-cycle paths
 into clk_io. On the first layout the flop on such a leaf made the start's
-read path 0.10 ns slower. No such leaf has a sink within 200 um of the
-place that the ECO's placement gave the flop, so the flop moves beside the
-nearest sink of the nearest one, ``ct_ungated_eco1_2`` (24 sinks). Its data
-paths have more than 2 ns of setup slack at ss_100C_1v60 on placement
-estimates, which the longer wires at its pins can spare. It is then spliced
-into the chain that passes nearest to it among those shorter than the
-longest, ahead of a clk_core flop, so that no lockup latch is needed and
-neither the shift length nor the spread of chain lengths grows. Its scan
-enable comes from the enable net of the flop that it goes ahead of. The
-place found is on chain 4, between two flops of the surface sum, with
-joins of 16 and 7 um. The shortest chains, 5 to 7, do not pass the
-sequencer: with the flop at its first place beside the sequencer, the
-nearest place on them was 853 um away.
+read path 0.10 ns slower. Of the leaves that qualify, the one with a sink
+nearest to the flop takes it, and the flop moves beside that sink. In run
+r20 this was ``ct_ungated_eco1_2`` (24 sinks), with its nearest sink 106 um
+from the place that the ECO's placement gave the flop. The flop's data
+paths had more than 2 ns of setup slack at ss_100C_1v60 on placement
+estimates there, which the longer wires at its pins can spare. It is then
+spliced into the chain that passes nearest to it among those shorter than
+the longest, ahead of a clk_core flop, so that no lockup latch is needed
+and neither the shift length nor the spread of chain lengths grows. Its
+scan enable comes from the enable net of the flop that it goes ahead of. In
+run r20 the place found was on chain 4, between two flops of the surface
+sum, with joins of 16 and 7 um. The shortest chains of that run, 5 to 7,
+did not pass the sequencer. With the flop at its first place beside the
+sequencer, the nearest place on them was 853 um away.
 
-The chain lengths are listed below. The revision B figures are those of run
-r19, and the scan shift simulation of revision C holds the revision C ones.
+The chain lengths are listed below. Those of run r20 show the splice of
+revision C on revision B's chains of that run, and the scan shift
+simulation of run r20 held them. Revision B's chains of run r25 come from
+its scan stage.
 
-==========  =====  =====  =====  =====  =====  =====  =====  =====
-Level       0      1      2      3      4      5      6      7
-==========  =====  =====  =====  =====  =====  =====  =====  =====
-Revision B  812    814    812    812    799    790    790    790
-Revision C  812    814    812    812    800    790    790    790
-==========  =====  =====  =====  =====  =====  =====  =====  =====
+=====================  =====  =====  =====  =====  =====  =====  =====  =====
+Level                  0      1      2      3      4      5      6      7
+=====================  =====  =====  =====  =====  =====  =====  =====  =====
+Revision B, run r20    812    814    812    812    799    790    790    790
+Revision C, run r20    812    814    812    812    800    790    790    790
+Revision B, run r25    812    814    811    812    790    799    790    790
+=====================  =====  =====  =====  =====  =====  =====  =====  =====
 
 12.3 Targets of the ECO
 -----------------------
@@ -993,9 +1007,10 @@ The physical work adds hold buffers at ff_n40C_1v95 on the and2b outputs,
 whose loads sit on other clk_core leaves with up to 0.5 ns of spread (about
 8), repair buffers for slew and setup on the new nets (about 8), buffers of
 long scan joins (up to 2), and the clock pads that the base's ECO stage may
-add when the new sink moves a leaf (revision B's stage padded 12 leaves,
-about 17 more). That is about 75 cells. The cells removed are the three
-cells of the old cone.
+add when the new sink moves a leaf (revision B's stage padded 12 leaves in
+run r18, about 17 more). That is about 75 cells. The cells removed were
+taken as the three cells of the old cone on revision B's route of that
+time.
 
 The nets rerouted are the 40 nets that the patch's cells drive, the 13 start
 nets that the copied cone reads, the six request nets, the two phase nets,
@@ -1017,6 +1032,13 @@ cells_removed   At most 3, the old cone of ``late_word_q[0]``, every cell of whi
                 an exception of the frozen table
 nets_rerouted   At most 240, three times the estimate of about 80 nets
 ==============  =======================================================================
+
+In run r20 sign-off counted 21 cells added, 3 removed and 942 nets rerouted,
+so only the goal on rerouted nets was missed. On revision B's route of run
+r25 the old cone of ``late_word_q[0]`` holds five cells that nothing else
+loads (section 12.2). Revision C on that route removes all five, against
+the bound of three, so the goal on removed cells is missed. The bounds stay
+as they were set.
 
 12.4 Route with held wiring
 ---------------------------
@@ -1050,7 +1072,7 @@ that routed them with every wire free moved 570 start nets. In run r21H
 sign-off counted 1,181 rerouted nets, 36 cells added and 3 removed, and
 nine pins over the slew limit at ss_100C_1v60 (1.95 ns at worst). Revision
 C is therefore released with the free route of section 12.2, which moves
-fewer nets (942), and its goal on rerouted nets stays missed.
+fewer nets (942 in run r20), and its goal on rerouted nets stays missed.
 
 13. 100 MHz grade
 =================
@@ -1064,15 +1086,12 @@ function, packets, registers and cycle counts are those of revision C
 (section 12). One RTL patch of the grade changes a decode in the snapshot
 interface and leaves its function as it is (section 13.6). The dividers,
 clock multiplexers, modes and scan are those of sections 3.2, 3.6 and 9. Run
-r22 is the first placement and route of the grade, at commit 4f3a4cf, before
-the work of sections 13.4 to 13.6. Run r23 is the closed layout at commit
-52f30fa with a full sign-off, which passed every check that ran but the
-record check, because the grade had no row in the sign-off record yet. Run
-r24, the record of release 1.7 from a clean checkout of commit 3c65b33,
-rebuilt the same routed DEF and signed it off with SIGNOFF PASS, so the
-figures of run r23 are also those of the release. The grade's gate-level
-cases fail in run r24 (the run's record, section 5). A figure of this
-section names its run.
+r22 was the first placement and route of the grade, at commit 4f3a4cf,
+before the work of sections 13.4 to 13.6, and run r23 closed its layout at
+commit 52f30fa. The delivered layout is that of run r25, from a clean
+checkout of commit 582c754, which holds the sequencer change of section 8.
+It is signed off with SIGNOFF PASS, and its gate-level cases pass at both
+corners. A figure of this section names its run.
 
 The clocks of the grade are listed below. Every setup uncertainty is 3% of
 the period and every hold uncertainty is 50 ps.
