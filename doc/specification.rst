@@ -828,21 +828,19 @@ e4_scan      New scan flops stitched into the chains beside them
 
 Synthesis of the patched RTL rebuilds the logic of the whole block (33,485
 cells with the macros in run r25), but registers keep their names, so the
-new registers are found by name. No start
-register's cone changes, and sign-off's equivalence check of the final
-netlist against the patched netlist pairs every start register with its
-patched twin. The out_data ports' cones are copied too. Their multiplexers
-go between ``out_data_q`` and the start's buffers ahead of each port, at the
-first of those buffers whose input also feeds the register's hold path or
-the next flop of its scan chain, so that those loads keep the register's
-value. In run r25 the nets of out_data[5], out_data[8] and out_data[13]
-also feed other loads (the next flop of a scan chain), so these ports take
-the new cone through a buffer of their own, and the start's driver keeps
-those loads on a net of its own. The start's chain ahead of out_data[14]
-inverts after its branch point, so the new cone enters it through an
-inverter.
-No start cell is removed (design review, E7), so the frozen table of the
-ECO's sign-off has no exceptions.
+new registers are found by name. No start register's cone changes, and
+sign-off's equivalence check of the final netlist against the patched
+netlist pairs every start register with its patched twin. The out_data
+ports' cones are copied too. Their multiplexers go between ``out_data_q``
+and the start's buffers ahead of each port, at the first of those buffers
+whose input also feeds the register's hold path or the next flop of its scan
+chain, so that those loads keep the register's value. In run r25 the nets of
+out_data[5], out_data[8] and out_data[13] also feed other loads (the next
+flop of a scan chain), so these ports take the new cone through a buffer of
+their own, and the start's driver keeps those loads on a net of its own. The
+start's chain ahead of out_data[14] inverts after its branch point, so the
+new cone enters it through an inverter. No start cell is removed (design
+review, E7), so the frozen table of the ECO's sign-off has no exceptions.
 
 The new sinks, 130 in all, go on new leaves of at most 24 sinks (three
 quarters of a full leaf), so that the start's leaves keep their loads and
@@ -1262,7 +1260,7 @@ to D of ``u_clocks.mem_div_q`` in run r25, against 3.054 ns in run r22, and
 0.088 ns of setup slack at ss_100C_1v60. The five cells of the route take
 0.99 ns of it, from the pin to the output of the last inverter. Sign-off of
 run r22 read -0.867 ns on that path, the worst setup of the block. In run
-r25 it is the worst path that ends at a register, and sign-off reads the
+r25 that path is the worst that ends at a register, and sign-off reads the
 same 0.088 ns. Sign-off's worst setup at ss_100C_1v60 is 0.000 ns, at a
 port boundary latch whose input borrows 0.491 ns (section 13.2).
 
@@ -1385,12 +1383,12 @@ Static IR drop, VGND           6.64 mV, 0.369%             Limit 3%, at the T0 m
 
 The assumed 6 mW a macro understates the macros at 50 MHz by about 11%, as
 the grade's plan estimates. The drop with the macros at 6.66 mW is an
-estimate made here, not a sign-off figure. In run r25 the IR analysis
-draws the cells' own power, 43.0 mW (the total less the macros), and 6 mW
-for each macro, 97.0 mW in all. At a fixed supply the current follows the
-power, so the drop is scaled by the total. The nine macros add 5.9 mW,
-which gives 102.9 mW, a factor of 1.061, and a drop of about 7.23 mV
-(0.40%) on VPWR and 7.05 mV (0.39%) on VGND, well inside the limit of
-3%. The added current flows at the macros, so the drop near a
-macro can rise more than the factor, and the figures rest on the assumed
-macro power and the typical-only view of section 5, as at the base.
+estimate made here, not a sign-off figure. In run r25 the IR analysis draws
+the cells' own power, 43.0 mW (the total less the macros), and 6 mW for each
+macro, 97.0 mW in all. At a fixed supply the current follows the power, so
+the drop is scaled by the total. The nine macros add 5.9 mW, which gives
+102.9 mW, a factor of 1.061, and a drop of about 7.23 mV (0.40%) on VPWR and
+7.05 mV (0.39%) on VGND, well inside the limit of 3%. The added current
+flows at the macros, so the drop near a macro can rise more than the factor,
+and the figures rest on the assumed macro power and the typical-only view of
+section 5, as at the base.
