@@ -511,9 +511,9 @@ after its write, and stages follow each other without a drain.
 The macro has a typical-corner view only, which the constraints derate by 10%
 at every corner, and its tables reach input slews of 0.04 ns. Each non-clock
 macro input is driven by a buffer beside the pin, and the inputs still see
-about 0.1 to 0.2 ns at the slow corner. Every timing figure that rests on the
-macro, its read and write paths and its clock pins, is therefore an estimate
-from a typical-only view at extrapolated slews.
+up to 0.18 ns at the slow corner in run r25. Every timing figure that rests
+on the macro, its read and write paths and its clock pins, is therefore an
+estimate from a typical-only view at extrapolated slews.
 
 6. Units
 ========
@@ -521,8 +521,8 @@ from a typical-only view at extrapolated slews.
 6.1 Unit list
 -------------
 
-The units are listed below with their first estimates; section 10 gives the
-synthesized counts.
+The units are listed below. Sections 8, 11.3 and 13.3 give the synthesized
+cell counts.
 
 ======================================  ========  ===================================================
 Unit                                    Clock     Function
@@ -647,27 +647,29 @@ area of standard cells, taps and macros over the core area less the PLL
 keep-out, measured by the floorplan check at the floorplan. It starts at 46%.
 The macros follow the data flow from west to east.
 
-The RTL is frozen, and the outline is fixed from the frozen netlist. Its
-areas at the floorplan are listed below. Later RTL changes need a reason from
-a report, a review or a failing test, and they leave the outline as it is.
-Three changes came after the freeze. The divider flops moved ahead of the
-core multiplexer (section 3.2), because the divided clocks missed their
-insertion limit, and the netlist grew from 32,491 to 32,670 cells. The clock
-multiplexers became NAND pairs (section 9), for the clock report of run
-r15, and the report formatter counts a report as taken once its header is
-taken (interface specification, section 6.1), for a failing testbench run.
-With both, synthesis gave 32,194 cells. The outline stayed as it was, and
-the floorplan check read 45.90% in run r16.
+The RTL is frozen, and the outline is fixed from the frozen netlist of
+32,491 cells. Later RTL changes need a reason from a report, a review or a
+failing test, and they leave the outline as it is. Four changes came after
+the freeze. The divider flops moved ahead of the core multiplexer (section
+3.2), because the divided clocks missed their insertion limit, and the
+netlist grew from 32,491 to 32,670 cells. The clock multiplexers became NAND
+pairs (section 9), for the clock report of run r15, and the report formatter
+counts a report as taken once its header is taken (interface specification,
+section 6.1), for a failing testbench run. With both, synthesis gave 32,194
+cells. The fourth, for design review row H6, keeps a stopped run in
+progress until its ERROR report has the report place (section 6.2). The
+areas at the floorplan of run r25 are listed below, and the cell count
+includes the nine macros.
 
 ==================================  =====================
 Quantity                            Value
 ==================================  =====================
-Cells after synthesis               32,491
-Standard cell area                  307,872 um2
+Cells after synthesis               31,881
+Standard cell area                  304,797 um2
 Macro area, nine SRAMs              2,560,846 um2
 Taps                                1.64% of the free rows
 Core less the keep-out              6,383,477 um2
-Utilization                         45.90%
+Utilization                         45.85%
 Die, width x height                 3,246.68 x 2,029.12 um
 Die area                            6.588 mm2
 Core, width x height                3,206.20 x 2,007.36 um
@@ -696,12 +698,12 @@ buffers takes it to the clock and reset unit at the die centre, from which the
 core, mem and io trees are built. Each tree starts at a clock multiplexer, a
 NAND pair of two nand2_4 and a nand2_8 with an inv_2 on the select. The
 divider flops take the clock at the end of the trunk, so the divided clocks
-skip the core multiplexer (0.39 ns rising at the slow corner on the latest
-clk_core path of run r16), which the clk_core tree passes. The divider flop
-and its buffer take longer (1.07 ns at the slow corner and 0.33 ns at the
-fast corner in run r16), and on the mean over their sinks the divided clocks
-lag clk_core at both corners. In run r16 clk_mem lags by 0.504 ns and clk_io
-by 0.271 ns at the slow corner, and by 0.092 ns and 0.048 ns at the fast
+skip the core multiplexer (0.40 ns rising at the slow corner on the latest
+clk_core path of run r25), which the clk_core tree passes. The divider flop
+and its buffer take longer (1.05 ns at the slow corner and 0.33 ns at the
+fast corner in run r25), and on the mean over their sinks the divided clocks
+lag clk_core at both corners. In run r25 clk_mem lags by 0.454 ns and clk_io
+by 0.326 ns at the slow corner, and by 0.077 ns and 0.070 ns at the fast
 corner. The clock check holds that lag at zero or more at the slow corner,
 and reports it at the fast corner without judging it. The same-edge paths
 between the divided clocks and clk_core are timed for hold at both corners
@@ -824,16 +826,21 @@ e4_scan      New scan flops stitched into the chains beside them
 11_final     The base's final stage
 ===========  ====================================================================
 
-Synthesis of the patched RTL rebuilds the logic of the whole block, but
-registers keep their names, so the new registers are found by name. No start
-register's cone changes, and sign-off's equivalence check of the final
-netlist against the patched netlist pairs every start register with its
-patched twin. The out_data ports' cones are copied too. Their multiplexers
-go between ``out_data_q`` and the start's buffers ahead of each port, at the
-first of those buffers whose input also feeds the register's hold path or
-the next flop of its scan chain, so that those loads keep the register's
-value. No start cell is removed (design review, E7), so the frozen table of
-the ECO's sign-off has no exceptions.
+Synthesis of the patched RTL rebuilds the logic of the whole block (33,485
+cells with the macros in run r25), but registers keep their names, so the
+new registers are found by name. No start register's cone changes, and
+sign-off's equivalence check of the final netlist against the patched
+netlist pairs every start register with its patched twin. The out_data
+ports' cones are copied too. Their multiplexers go between ``out_data_q``
+and the start's buffers ahead of each port, at the first of those buffers
+whose input also feeds the register's hold path or the next flop of its scan
+chain, so that those loads keep the register's value. In run r25 the nets of
+out_data[5], out_data[8] and out_data[13] also feed other loads (the next
+flop of a scan chain), so these ports take the new cone through a buffer of
+their own, and the start's driver keeps those loads on a net of its own. The
+start's chain ahead of out_data[14] inverts after its branch point, so the
+new cone enters it through an inverter. No start cell is removed (design
+review, E7), so the frozen table of the ECO's sign-off has no exceptions.
 
 The new sinks, 130 in all, go on new leaves of at most 24 sinks (three
 quarters of a full leaf), so that the start's leaves keep their loads and
@@ -844,22 +851,27 @@ clock tree are strung into segments of at most 12 in nearest-neighbour
 order, and each segment goes in ahead of the flop of its own tree nearest
 to its ends whose predecessor is of that tree too, so that no lockup latch
 is needed. No chain takes more than 24 new flops, so the longest chain, and
-the shift time, grows by at most 24 flops (3%). The nearest such flops of
-clk_core lie up to 740 um from the port side's new flops, so a join longer
-than 150 um is driven through buffers, one beside its driver and one more
-for every 200 um beyond it. The scan enables of each segment hang on a
-buffer of their own, fed from the enable net of the nearest start flop, so
-that each start enable net takes at most one new load.
+the shift time, grows by at most 24 flops (3%). Such flops of clk_core can
+lie far from the port side's new flops, so a join longer than 150 um is
+driven through buffers, one beside its driver and one more for every 200 um
+beyond it. In run r25 the 98 flops form 9 segments, and the longest join is
+897 um. The scan enables of each segment hang on a buffer of their own, fed
+from the enable net of the nearest start flop, so that each start enable
+net takes at most one new load.
+
+In run r25 the base's ECO stage, run again on revision B's database, pads
+5 clk_core and 3 clk_mem leaves and adds 92 cells in its three rounds.
 
 11.4 Targets of the ECO
 -----------------------
 
 The ECO's sign-off takes the base's limits and adds goals on the size of the
-change, derived from the patch. The patched netlist's cones hold 379 gates
-and 130 new registers, 509 cells in all. Their cells drive 511 new nets and
-read 85 nets of the start, 16 inputs of port buffers move onto the new
-cones, the new leaves and their parents take about 16 clock nets, and the 98
-new scan flops touch three nets each. The patch so changes about 920 nets.
+change, derived from the patch as it was first synthesized. Its cones held
+379 gates and 130 new registers, 509 cells in all. Their cells drove 511 new
+nets and read 85 nets of the start, 16 inputs of port buffers moved onto the
+new cones, the new leaves and their parents took about 16 clock nets, and
+the 98 new scan flops touched three nets each. The patch so changed about
+920 nets.
 
 ==============  =======================================================================
 Figure          Bound and reason
@@ -871,6 +883,10 @@ nets_rerouted   At most 2,760, three times the patch's nets: its own, and twice 
                 many for the nets of repair buffers and of neighbours that the router
                 routes again
 ==============  =======================================================================
+
+In run r25 the cones hold 405 gates and the 130 registers, and the cones
+stage adds 539 cells. Sign-off counts 837 cells added, none removed and
+2,273 nets rerouted, within every bound.
 
 12. Revision C
 ==============
@@ -912,7 +928,9 @@ Revision C is made as an ECO on the routed database of revision B, whose
 sources, constraints and flow stay as they are. Its RTL change is a patch
 applied on top of revision B's. Synthesis of the patched RTL gives the
 netlist from which the changed cone is copied and against which sign-off's
-equivalence check proves the result.
+equivalence check proves the result. Run r25 stopped before it laid out
+revision C, so the figures of revision C's own layout in this section are
+those of run r20, on revision B's route of that run.
 
 In revision B's routed netlist ``io_slot`` is not a net of its own, because
 synthesis folds ``core_phase == 0`` into the sequencer's gates. The ECO
@@ -924,49 +942,55 @@ new and2b cell, which gives the request AND NOT ``phase0_q``. The port
 side's own loads keep the request. Each request reaches a register only
 ANDed with ``io_slot``, so request & ~phase0_q & (core_phase == 0) equals
 request & io_slot of the patched RTL, and sign-off's equivalence check
-proves the gated netlist equal to the patched one. The eight engine loads
-sit on seven nets, so seven and2b cells are added.
+proves the gated netlist equal to the patched one. In run r20 the eight
+engine loads sat on seven nets, so seven and2b cells were added.
 
 The identifier's change replaces the cone of
 ``u_ports.u_formatter.late_word_q[0]``. Its cone in revision C's
-synthesized netlist has 29 gates, but most of them decode the address and
-the port's state as revision B's netlist already does. The ECO therefore
-evaluates both netlists over every value of the cones' 17 inputs
-(registers, latches and ports) and copies only the gates whose output
-equals no net of revision B's routed netlist, four of them. The D input of
-``phase0_q`` takes an existing net that is high in phase 0. The three cells
-of the old cone that nothing else loads are removed, and each one is listed
-as an exception of the frozen table. No other start cell is removed. The
-patch thus adds 12 cells: the flop, the four gates and the seven and2b
-cells.
+synthesized netlist had 29 gates in run r20, but most of them decode the
+address and the port's state as revision B's netlist already does. The ECO
+therefore evaluates both netlists over every value of the cones' inputs
+(registers, latches and ports, 17 in run r20) and copies only the gates
+whose output equals no net of revision B's routed netlist, four of them in
+run r20. The D input of ``phase0_q`` takes an existing net that is high in
+phase 0. The cells of the old cone that nothing else loads are removed, and
+each one is listed as an exception of the frozen table. On revision B's
+route of run r25 these are five cells of revision B's synthesis, an a22o,
+an a21oi, a nand2b, an inverter and an o21ai (three in run r20). No other
+start cell is removed. In run r20 the patch added 12 cells: the flop, the
+four gates and the seven and2b cells.
 
 ``phase0_q`` is a scan flop on an existing leaf of the ungated clk_core
 tree. The leaf must drive at most 24 sinks, three quarters of a full leaf,
 and no port boundary latch, since those latches launch half-cycle paths
 into clk_io. On the first layout the flop on such a leaf made the start's
-read path 0.10 ns slower. No such leaf has a sink within 200 um of the
-place that the ECO's placement gave the flop, so the flop moves beside the
-nearest sink of the nearest one, ``ct_ungated_eco1_2`` (24 sinks). Its data
-paths have more than 2 ns of setup slack at ss_100C_1v60 on placement
-estimates, which the longer wires at its pins can spare. It is then spliced
-into the chain that passes nearest to it among those shorter than the
-longest, ahead of a clk_core flop, so that no lockup latch is needed and
-neither the shift length nor the spread of chain lengths grows. Its scan
-enable comes from the enable net of the flop that it goes ahead of. The
-place found is on chain 4, between two flops of the surface sum, with
-joins of 16 and 7 um. The shortest chains, 5 to 7, do not pass the
-sequencer: with the flop at its first place beside the sequencer, the
-nearest place on them was 853 um away.
+read path 0.10 ns slower. Of the leaves that qualify, the one with a sink
+nearest to the flop takes it, and the flop moves beside that sink. In run
+r20 this was ``ct_ungated_eco1_2`` (24 sinks), with its nearest sink 106 um
+from the place that the ECO's placement gave the flop. The flop's data
+paths had more than 2 ns of setup slack at ss_100C_1v60 on placement
+estimates there, which the longer wires at its pins can spare. It is then
+spliced into the chain that passes nearest to it among those shorter than
+the longest, ahead of a clk_core flop, so that no lockup latch is needed
+and neither the shift length nor the spread of chain lengths grows. Its
+scan enable comes from the enable net of the flop that it goes ahead of. In
+run r20 the place found was on chain 4, between two flops of the surface
+sum, with joins of 16 and 7 um. The shortest chains of that run, 5 to 7,
+did not pass the sequencer. With the flop at its first place beside the
+sequencer, the nearest place on them was 853 um away.
 
-The chain lengths are listed below. The revision B figures are those of run
-r19, and the scan shift simulation of revision C holds the revision C ones.
+The chain lengths are listed below. Those of run r20 show the splice of
+revision C on revision B's chains of that run, and the scan shift
+simulation of run r20 held them. Revision B's chains of run r25 come from
+its scan stage.
 
-==========  =====  =====  =====  =====  =====  =====  =====  =====
-Level       0      1      2      3      4      5      6      7
-==========  =====  =====  =====  =====  =====  =====  =====  =====
-Revision B  812    814    812    812    799    790    790    790
-Revision C  812    814    812    812    800    790    790    790
-==========  =====  =====  =====  =====  =====  =====  =====  =====
+=====================  =====  =====  =====  =====  =====  =====  =====  =====
+Level                  0      1      2      3      4      5      6      7
+=====================  =====  =====  =====  =====  =====  =====  =====  =====
+Revision B, run r20    812    814    812    812    799    790    790    790
+Revision C, run r20    812    814    812    812    800    790    790    790
+Revision B, run r25    812    814    811    812    790    799    790    790
+=====================  =====  =====  =====  =====  =====  =====  =====  =====
 
 12.3 Targets of the ECO
 -----------------------
@@ -981,9 +1005,10 @@ The physical work adds hold buffers at ff_n40C_1v95 on the and2b outputs,
 whose loads sit on other clk_core leaves with up to 0.5 ns of spread (about
 8), repair buffers for slew and setup on the new nets (about 8), buffers of
 long scan joins (up to 2), and the clock pads that the base's ECO stage may
-add when the new sink moves a leaf (revision B's stage padded 12 leaves,
-about 17 more). That is about 75 cells. The cells removed are the three
-cells of the old cone.
+add when the new sink moves a leaf (revision B's stage padded 12 leaves in
+run r18, about 17 more). That is about 75 cells. The cells removed were
+taken as the three cells of the old cone on revision B's route of that
+time.
 
 The nets rerouted are the 40 nets that the patch's cells drive, the 13 start
 nets that the copied cone reads, the six request nets, the two phase nets,
@@ -1005,6 +1030,13 @@ cells_removed   At most 3, the old cone of ``late_word_q[0]``, every cell of whi
                 an exception of the frozen table
 nets_rerouted   At most 240, three times the estimate of about 80 nets
 ==============  =======================================================================
+
+In run r20 sign-off counted 21 cells added, 3 removed and 942 nets rerouted,
+so only the goal on rerouted nets was missed. On revision B's route of run
+r25 the old cone of ``late_word_q[0]`` holds five cells that nothing else
+loads (section 12.2). Revision C on that route removes all five, against
+the bound of three, so the goal on removed cells is missed. The bounds stay
+as they were set.
 
 12.4 Route with held wiring
 ---------------------------
@@ -1038,7 +1070,7 @@ that routed them with every wire free moved 570 start nets. In run r21H
 sign-off counted 1,181 rerouted nets, 36 cells added and 3 removed, and
 nine pins over the slew limit at ss_100C_1v60 (1.95 ns at worst). Revision
 C is therefore released with the free route of section 12.2, which moves
-fewer nets (942), and its goal on rerouted nets stays missed.
+fewer nets (942 in run r20), and its goal on rerouted nets stays missed.
 
 13. 100 MHz grade
 =================
@@ -1052,15 +1084,12 @@ function, packets, registers and cycle counts are those of revision C
 (section 12). One RTL patch of the grade changes a decode in the snapshot
 interface and leaves its function as it is (section 13.6). The dividers,
 clock multiplexers, modes and scan are those of sections 3.2, 3.6 and 9. Run
-r22 is the first placement and route of the grade, at commit 4f3a4cf, before
-the work of sections 13.4 to 13.6. Run r23 is the closed layout at commit
-52f30fa with a full sign-off, which passed every check that ran but the
-record check, because the grade had no row in the sign-off record yet. Run
-r24, the record of release 1.7 from a clean checkout of commit 3c65b33,
-rebuilt the same routed DEF and signed it off with SIGNOFF PASS, so the
-figures of run r23 are also those of the release. The grade's gate-level
-cases fail in run r24 (the run's record, section 5). A figure of this
-section names its run.
+r22 was the first placement and route of the grade, at commit 4f3a4cf,
+before the work of sections 13.4 to 13.6, and run r23 closed its layout at
+commit 52f30fa. The delivered layout is that of run r25, from a clean
+checkout of commit 582c754, which holds the sequencer change of section 8.
+It is signed off with SIGNOFF PASS, and its gate-level cases pass at both
+corners. A figure of this section names its run.
 
 The clocks of the grade are listed below. Every setup uncertainty is 3% of
 the period and every hold uncertainty is 50 ps.
@@ -1115,8 +1144,8 @@ so that cone has 5.0 - 1.2 = 3.8 ns, less whatever the path into the latch
 borrows past the opening edge. A path from a clk_io register into a port
 boundary latch, such as the candidate word select, reaches the opening edge
 in 5.0 - 0.3 = 4.7 ns and can borrow up to the closing edge, half a period
-later less the latch's setup. The timer gives that borrow limit as 4.781 ns
-at ss_100C_1v60 in the routed path groups of run r23, on sign-off's
+later less the latch's setup. The timer gives that borrow limit as 4.827 ns
+at ss_100C_1v60 in the routed path groups of run r25, on sign-off's
 parasitics.
 
 The memory boundary latches open at the same falling edge, half a period
@@ -1136,10 +1165,10 @@ ss_100C_1v60 in run r16. The path from the pin to the divider flops therefore
 has 10.0 - 5.0 - 0.3 - 2.167 = 2.53 ns, their setup included. In run r16
 div_sync took 2.97 ns of its 3.61 ns at 90 MHz (0.642 ns of slack), which
 misses the grade's window by about 0.44 ns, so the grade routes it by plan
-(section 13.4). In run r23 the divider flops take clk_core 2.192 ns ahead
+(section 13.4). In run r25 the divider flops take clk_core 2.132 ns ahead
 of the mean at ss_100C_1v60, the difference between sign-off's mean
-clk_core arrivals in mode func (2.938 ns) and in mode shift (0.746 ns),
-where clk_core reaches the divider flops alone. That leaves 2.51 ns.
+clk_core arrivals in mode func (2.901 ns) and in mode shift (0.769 ns),
+where clk_core reaches the divider flops alone. That leaves 2.57 ns.
 
 13.3 Synthesis
 --------------
@@ -1162,11 +1191,11 @@ Netlist                    Effort   div_sync delay   Estimate  Cells
 =========================  =======  ===============  ========  ======
 Run r22                    Default  5.0 ns           9.88 ns   33,275
 Run r22                    High     5.0 ns           8.94 ns   31,812
-Run r23, with the patch    High     8.167 ns         8.94 ns   31,858
+Run r25, with the patch    High     8.167 ns         8.94 ns   31,897
 =========================  =======  ===============  ========  ======
 
-The counts include the nine macros. Sign-off of run r23 counts 31,849
-cells without them, 7,062 of them registers.
+The counts include the nine macros. Sign-off of run r25 counts 31,888
+cells without them, 7,061 of them registers, and 41,997 placed cells.
 
 13.4 div_sync route
 -------------------
@@ -1203,8 +1232,8 @@ that sign-off met. Repair closes every end within reach, so a path that it
 cannot close does not stop the others.
 
 Moving the divider flops to a later clock is ruled out by the insertion
-limit through a divider. The clock check of run r23 reads clk_mem's latest
-sink at 3.799 ns at ss_100C_1v60, against 4.0 ns.
+limit through a divider. The clock check of run r25 reads clk_mem's latest
+sink at 3.757 ns at ss_100C_1v60, against 4.0 ns.
 
 Each placement stage reports the route in its log, as a line ``div_sync:
 pin to ...``. The figures are listed below, from the pin to the D input of
@@ -1214,27 +1243,26 @@ it.
 =======  ==========================  =====================  =====================  ============================
 Run      Stage                       mem_div_q              io_div_q               Wires
 =======  ==========================  =====================  =====================  ============================
-r23      Detail placement            2.616 ns, 1.840 ns     2.068 ns, 2.277 ns     Placement estimate
-r23      Clock tree                  2.807 ns, -0.742 ns    2.305 ns, -0.263 ns    Placement estimate
+r25      Detail placement            2.703 ns, 1.623 ns     1.954 ns, 2.385 ns     Placement estimate
+r25      Clock tree                  2.854 ns, -0.738 ns    2.302 ns, -0.227 ns    Placement estimate
 r22      Final                       3.05 ns, -0.82 ns      2.79 ns, -0.56 ns      Layout tool's extraction
-r23      Final                       Not in the report      1.84 ns, 0.35 ns       Layout tool's extraction
+r25      Final                       Not in the report      Not in the report      Layout tool's extraction
 =======  ==========================  =====================  =====================  ============================
 
 The final figures come from the final stage's timing report, which lists
-the ten worst clk_core paths. In run r23 the path to ``u_clocks.mem_div_q``
-is not among them (the tenth reads 0.36 ns). The five cells of the route
-take 1.02 ns from the pin to the last inverter on the path to
-``u_clocks.io_div_q``. The negative slack at the clock tree is read on
-placement estimates, which do not follow the route's layers.
+the ten worst clk_core paths. In run r25 neither divider flop is among
+them, because all ten end at port boundary latches that borrow (0.00 ns).
+The negative slack at the clock tree is read on placement estimates, which
+do not follow the route's layers.
 
-On sign-off's parasitics the routed path groups read 1.723 ns from the pin
-to D of ``u_clocks.mem_div_q`` in run r23, against 3.054 ns in run r22, and
-0.302 ns of setup slack at ss_100C_1v60. Sign-off of run r22 read -0.867 ns
-on that path, the worst setup of the block. In run r23 div_sync is no
-longer the worst path. Sign-off's worst setup at ss_100C_1v60 is 0.000 ns,
-at a port boundary latch whose input borrows 0.107 ns (section 13.2), and
-the worst path that ends at a register has 0.221 ns in the routed path
-groups, from a port boundary latch to a clk_io register.
+On sign-off's parasitics the routed path groups read 1.999 ns from the pin
+to D of ``u_clocks.mem_div_q`` in run r25, against 3.054 ns in run r22, and
+0.088 ns of setup slack at ss_100C_1v60. The five cells of the route take
+0.99 ns of it, from the pin to the output of the last inverter. Sign-off of
+run r22 read -0.867 ns on that path, the worst setup of the block. In run
+r25 that path is the worst that ends at a register, and sign-off reads the
+same 0.088 ns. Sign-off's worst setup at ss_100C_1v60 is 0.000 ns, at a
+port boundary latch whose input borrows 0.491 ns (section 13.2).
 
 13.5 Floorplan as built
 -----------------------
@@ -1242,22 +1270,25 @@ groups, from a port boundary latch to a clk_io register.
 The outline, the macro places, the keep-out, the power grid, the routing
 layers and the channels are the base's (section 8), since no placed report
 called for a move. The die is 3,246.68 x 2,029.12 um, 6,587,903 um2 against
-the limit of 6,587,904 um2 in sign-off of run r23. Every signal pin is at
-the base's place. The floorplan holds scan_clk, scan_en and scan_mode to
-the south edge only, and the pin placer would put them by the netlist's
-connections, which differ from the base's. In an earlier layout of run r23
-they had moved by up to 895 um. The grade therefore places these three at
-the base's x positions (910.110, 1,463.030 and 1,727.070 um) before the pin
-placer runs. They take the 140 x 490 nm shape of the pins that the
-floorplan places by name, 5 nm taller than the 140 x 485 nm of the pins
-that the pin placer puts, which these three have at the base.
+the limit of 6,587,904 um2 in sign-off of run r25. Every signal pin but
+three is at the base's place. The floorplan holds scan_clk, scan_en and
+scan_mode to the south edge only, and the pin placer puts them by the
+netlist's connections, which differ from one netlist to another. In an
+earlier layout of run r23 they had moved by up to 895 um. The grade
+therefore places these three at fixed x positions (910.110, 1,463.030 and
+1,727.070 um), the base's places up to run r24, before the pin placer runs.
+In run r25 the base's pin placer put them at 1,410.590, 914.710 and
+884.350 um, up to 843 um from the grade's. They take the 140 x 490 nm shape
+of the pins that the floorplan places by name, 5 nm taller than the 140 x
+485 nm of the pins that the pin placer puts, which these three have at the
+base.
 
 The port region is the base's band under the north edge, 578 um deep, from
 the core's west edge to the t0 bank. It holds the port unit's cells and, at
 the grade, the port boundary latches and every gate on a path between them
 and the port unit's registers in either direction, which the stage script
-finds by tracing the netlist before the first global placement. In run r23
-these were 155 latches and 654 gates. Without them the placer put the
+finds by tracing the netlist before the first global placement. In run r25
+these were 155 latches and 646 gates. Without them the placer put the
 middle of the read cone beside the engine, south of both its ends, and the
 read cone crossed the band twice within its half period.
 
@@ -1266,15 +1297,14 @@ south in the channel east of the t1 bank, at (2,480, 1,150) um against the
 base's (2,480, 1,364) um. The second inverter then drives a shorter wire to
 the divider flops and the core multiplexer. At the base's midpoint the
 divider flops' clock slew read 151.66 ps at tt_025C_1v80 in sign-off of run
-r22, over the limit of 150 ps. In run r23 sign-off's worst clock slew at
-tt_025C_1v80 is 123.98 ps, at a clk_io register of the port unit
-(``u_ports.u_formatter.sum_upper_q[4]``), and no clock pin is over the
-limit.
+r22, over the limit of 150 ps. In run r25 sign-off's worst clock slew at
+tt_025C_1v80 is 145.7 ps, at a port boundary latch
+(``u_port_boundary.data_out[125]``), and no clock pin is over the limit.
 
 The leaf copies of the ECO stage stand amid the registers they take over,
 not beside the leaf they copy, because a copy beside its leaf drove port
 boundary latches far from it over the clock slew limit at tt_025C_1v80. In
-run r23 the ECO stage shared no leaf with a copy.
+run r25 the ECO stage shared two leaves with a copy.
 
 13.6 RTL patch
 --------------
@@ -1297,30 +1327,31 @@ holds, so the decode equals ``slot_now == SLOT_HIGH`` and leaves out the
 compare. The function and the cycle counts are revision C's.
 
 The snapshot write data of run r22, before the patch, is listed below
-against run r23, at ss_100C_1v60.
+against run r25, at ss_100C_1v60.
 
 =============================  ==========  ====================================
-Report                         Run r22     Run r23
+Report                         Run r22     Run r25
 =============================  ==========  ====================================
-Global route                   -0.48 ns    0.26 ns at ``u_snapshot.din0_q[2]``
-                                           from the phase count
-                                           (``u_clocks.phase_q``), the ninth
-                                           of the ten worst clk_core paths
+Global route                   -0.48 ns    Not among the ten worst clk_core
+                                           paths (the tenth 0.00 ns)
 Final stage                    -0.39 ns    Not among the ten worst clk_core
-                                           paths (the tenth 0.36 ns)
-Path groups, sign-off's SPEF   -0.394 ns   0.854 ns on the worst clk_io to
-                                           clk_core path, which now ends at
-                                           ``u_snapshot.prefetch_first``
+                                           paths (the tenth 0.00 ns)
+Path groups, sign-off's SPEF   -0.394 ns   1.532 ns on the worst clk_io to
+                                           clk_core path, which ends at
+                                           ``u_snapshot.addr1_q[5]``
 =============================  ==========  ====================================
+
+Sign-off of run r25 reads 0.759 ns on the snapshot write data, at
+``u_snapshot.din0_q[2]`` from the phase count (``u_clocks.phase_q``).
 
 Sizing could not mend the path at global route, because its wires ran
 between the port band and the snapshot twice. ``make patch-equiv`` proves
 the patched module equal to revision C's, pairing its registers by name (298
 equivalences), and ``make test-patch-equiv`` sees the proof fail on a copy
 with the row select changed. Revision C's locked testbench runs unchanged on
-the grade and passes every run in sign-off of run r23. That sign-off proves
+the grade and passes every run in sign-off of run r25. That sign-off proves
 the routed netlist equal to the synthesized one, and its RTL check matches
-the patched RTL with 146 of 20,456 compare points resting on 20,000 random
+the patched RTL with 148 of 20,453 compare points resting on 20,000 random
 cycles alone.
 
 13.7 Cycle budgets
@@ -1328,7 +1359,7 @@ cycles alone.
 
 The cycle budgets of section 7 stand unchanged, at most 5,400 cycles a
 transform and 5.1 million cycles a satellite. At 10 ns a transform thus
-takes at most 54 us and a satellite at most 51 ms. In run r23 the
+takes at most 54 us and a satellite at most 51 ms. In run r25 the
 testbench measures 5,133 cycles a transform (51.3 us) and sign-off's goal
 counts 4,884,787 cycles a satellite (48.8 ms), the figures of revision C.
 
@@ -1338,28 +1369,26 @@ counts 4,884,787 cycles a satellite (48.8 ms), the figures of revision C.
 Sign-off computes power and static IR drop as at the base, in mode func at
 tt_025C_1v80 on its workload, with 6 mW assumed for each macro on top of
 what its view gives. Each supply net is fed as an ideal supply at every one
-of its met5 pins. The figures of run r23 are listed below.
+of its met5 pins. The figures of run r25 are listed below.
 
 =============================  ==========================  ===========================
-Figure                         Run r23                     Note
+Figure                         Run r25                     Note
 =============================  ==========================  ===========================
-Power                          123.0 mW                    No limit
+Power                          122.1 mW                    No limit
 Clock network                  14.6 mW
 Macros                         79.1 mW                     Nine macros, view and 6 mW
-Static IR drop, VPWR           7.30 mV, 0.406%             Limit 3%, at a clock tree
-                                                           cell of the transform
-                                                           memories' boundary latches
-Static IR drop, VGND           6.67 mV, 0.370%             Limit 3%, at the T0 macro
+Static IR drop, VPWR           6.81 mV, 0.378%             Limit 3%, at the T0 macro
+Static IR drop, VGND           6.64 mV, 0.369%             Limit 3%, at the T0 macro
 =============================  ==========================  ===========================
 
 The assumed 6 mW a macro understates the macros at 50 MHz by about 11%, as
 the grade's plan estimates. The drop with the macros at 6.66 mW is an
-estimate made here, not a sign-off figure. The IR analysis draws the
-cells' own power, 43.9 mW (the total less the macros), and 6 mW for each
-macro, 97.9 mW in all (run record r23, section 4). At a fixed supply the
-current follows the power, so the drop is scaled by the total. The nine
-macros add 5.9 mW, which gives 103.8 mW, a factor of 1.061, and a drop of
-about 7.74 mV (0.43%) on VPWR and 7.07 mV (0.39%) on VGND, well inside the
-limit of 3%. The added current flows at the macros, so the drop near a
-macro can rise more than the factor, and the figures rest on the assumed
-macro power and the typical-only view of section 5, as at the base.
+estimate made here, not a sign-off figure. In run r25 the IR analysis draws
+the cells' own power, 43.0 mW (the total less the macros), and 6 mW for each
+macro, 97.0 mW in all. At a fixed supply the current follows the power, so
+the drop is scaled by the total. The nine macros add 5.9 mW, which gives
+102.9 mW, a factor of 1.061, and a drop of about 7.23 mV (0.40%) on VPWR and
+7.05 mV (0.39%) on VGND, well inside the limit of 3%. The added current
+flows at the macros, so the drop near a macro can rise more than the factor,
+and the figures rest on the assumed macro power and the typical-only view of
+section 5, as at the base.
