@@ -94,8 +94,12 @@ dict for {clock_name mean} [dict get $flat means] {
 # Wrapper
 # =============================================================================
 
-# The abstract and the model, as the chip reads them
+# The abstract and the model, as the chip reads them, with the layer OVERLAP
+# of the abstract's footprint, which the kit's technology LEF lacks
 read_lef $tech_lef
+if {[[ord::get_db_tech] findLayer OVERLAP] eq "NULL"} {
+  odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP
+}
 read_lef $cell_lef
 read_lef $handoff_dir/$design_name.lef
 read_liberty $kit_lib_dir/sky130_fd_sc_hd__$corner.lib
