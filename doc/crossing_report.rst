@@ -1,6 +1,6 @@
 .. =============================================================================
 .. crossing_report.rst
-.. Timing between the functional clocks, runs r16 and r24
+.. Timing between the functional clocks, run r28
 .. =============================================================================
 
 ==================================
@@ -15,10 +15,11 @@ from the port at 11.111 ns, and clk_mem and clk_io are divided from it by 2
 and by 4 on the block. The crossings between them are synchronous and fully
 timed (specification, section 3.3). This report gives the worst setup and
 hold path of each ordered pair of the three clocks on the routed layout of
-run r16 (commit 3534c9c), at ss_100C_1v60 and ff_n40C_1v95, and the
-exceptions that the constraint files hold among them. The figures are produced by
-``scripts/crossing_report.py``, which runs ``scripts/crossing_report.tcl``
-in the timer, and ``make crossing-report`` runs it after sign-off. Section 4 gives the same figures
+run r28 (``make signoff`` from a clean clone of commit ca00cea), at
+ss_100C_1v60 and ff_n40C_1v95, and the exceptions that the constraint files
+hold among them. The figures are produced by ``scripts/crossing_report.py``,
+which runs ``scripts/crossing_report.tcl`` in the timer, and ``make
+crossing-report`` runs it after sign-off. Section 4 gives the same figures
 for the 100 MHz grade.
 
 2. Method
@@ -27,7 +28,7 @@ for the 100 MHz grade.
 2.1 Timing data
 ---------------
 
-Every figure is taken on the files that sign-off timed in run r16. They are
+Every figure is taken on the files that sign-off timed in run r28. They are
 the database that sign-off built from the routed DEF, the SPEF that it
 extracted at each corner (maximum RC at ss_100C_1v60 and minimum RC at
 ff_n40C_1v95), the kit cells of the corner with the SRAM at its typical
@@ -58,8 +59,9 @@ set_multicycle_path, set_max_delay, set_min_delay and set_clock_groups. Note
 that the ``-unconstrained`` option of report_checks does not show a path
 that a false path removes, so it cannot tell a cut crossing from none. The script fails
 when the second session finds more endpoints for a pair than the first. With
-a false path added from clk_core to clk_mem, the first session finds no
-endpoint of that pair and the second finds 490.
+a false path added from clk_core to clk_mem on the base of run r28, the first
+session finds no endpoint of that pair at ss_100C_1v60 and the second finds
+489.
 
 2.3 Exceptions
 --------------
@@ -82,13 +84,13 @@ exception on pins or cells is not judged from its text. It fails
 through the endpoint counts of section 2.2 when it removes a crossing
 endpoint.
 
-3. Results of run r16
+3. Results of run r28
 =====================
 
 3.1 Exceptions
 --------------
 
-The constraint files of run r16 hold the exceptions below. None of them
+The constraint files of run r28 hold the exceptions below. None of them
 relates two functional clocks, and there is no set_multicycle_path.
 
 ====  =======================================================  ===========================================
@@ -116,17 +118,17 @@ in its output folder.
 ========  ========  ===============  ========  ==============  =========  =================================================  ================================================  ========
 Launch    Capture   Check            Slack ns  Borrowed ns     Endpoints  Startpoint                                         Endpoint                                          Source
 ========  ========  ===============  ========  ==============  =========  =================================================  ================================================  ========
-clk_core  clk_mem   setup            1.397                     490        ``u_mem_t0.u_boundary.data_out[21]$_DLATCH_N_``    ``u_mem_t0.u_sram.u_macro``                       sign-off
-clk_core  clk_mem   hold             5.230                     490        ``u_mem_c0.u_boundary.data_out[0]$_DLATCH_N_``     ``u_mem_c0.u_sram.u_macro``                       session
-clk_mem   clk_core  setup            6.392                     291        ``u_mem_t2.mem_rst_q$_DFF_P_``                     ``scan_out[4]``                                   session
-clk_mem   clk_core  setup, internal  6.667                     288        ``u_mem_t2.u_sram.u_macro``                        ``u_mem_t2.rdata1[17]$_DFFE_PP_``                 session
-clk_mem   clk_core  hold             0.770                     291        ``u_mem_s1.u_sram.u_macro``                        ``u_mem_s1.rdata1[16]$_DFFE_PP_``                 session
-clk_core  clk_io    setup            0.085                     99         ``u_port_boundary.data_out[40]$_DLATCH_N_``        ``u_ports.u_formatter.out_data_q[4]$_DFFE_PP_``   sign-off
-clk_core  clk_io    hold             6.356                     99         ``u_port_boundary.data_out[119]$_DLATCH_N_``       ``u_ports.u_formatter.report_list_q$_DFFE_PP_``   session
-clk_io    clk_core  setup            0.000     0.737 of 5.295  514        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``       ``u_port_boundary.data_out[4]$_DLATCH_N_``        sign-off
-clk_io    clk_core  hold             1.241                     514        ``u_ports.u_registers.freq_step_q[12]$_DFFE_PP_``  ``u_sequencer.freq_step[12]$_DFFE_PP_``           session
-clk_mem   clk_io    setup            7.996                     2          ``scan_lockup_2_569``                              ``u_ports.u_formatter.out_data_q[14]$_DFFE_PP_``  session
-clk_mem   clk_io    hold             11.762                    2          ``scan_lockup_0_748``                              ``u_ports.u_parser.sample_word_q[1]$_DFFE_PP_``   session
+clk_core  clk_mem   setup            1.341                     489        ``u_mem_t0.u_boundary.data_out[25]$_DLATCH_N_``    ``u_mem_t0.u_sram.u_macro``                       sign-off
+clk_core  clk_mem   hold             5.333                     489        ``u_mem_s0.u_boundary.data_out[47]$_DLATCH_N_``    ``u_mem_s0.u_sram.u_macro``                       session
+clk_mem   clk_core  setup            5.714                     290        ``u_mem_u1.mem_rst_q$_DFF_P_``                     ``scan_out[7]``                                   session
+clk_mem   clk_core  setup, internal  7.021                     288        ``u_mem_u1.u_sram.u_macro``                        ``u_mem_u1.rdata1[0]$_DFFE_PP_``                  session
+clk_mem   clk_core  hold             0.726                     290        ``u_mem_c0.u_sram.u_macro``                        ``u_mem_c0.rdata1[8]$_DFFE_PP_``                  session
+clk_core  clk_io    setup            0.053                     99         ``u_port_boundary.data_out[110]$_DLATCH_N_``       ``u_ports.u_formatter.out_data_q[10]$_DFFE_PP_``  sign-off
+clk_core  clk_io    hold             6.224                     99         ``u_port_boundary.data_out[122]$_DLATCH_N_``       ``u_ports.engine_ready_q$_DFF_P_``                session
+clk_io    clk_core  setup            0.000     0.368 of 5.304  514        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``       ``u_port_boundary.data_out[1]$_DLATCH_N_``        sign-off
+clk_io    clk_core  hold             1.289                     514        ``u_ports.u_registers.freq_step_q[42]$_DFFE_PP_``  ``u_sequencer.freq_step[42]$_DFFE_PP_``           session
+clk_mem   clk_io    setup            8.185                     2          ``scan_lockup_2_612``                              ``u_ports.u_formatter.out_data_q[4]$_DFFE_PP_``   session
+clk_mem   clk_io    hold             11.688                    2          ``scan_lockup_0_749``                              ``u_ports.u_parser.sample_index_q[1]$_DFFE_PP_``  session
 clk_io    clk_mem   setup            no path                   0          none                                               none                                              session
 clk_io    clk_mem   hold             no path                   0          none                                               none                                              session
 ========  ========  ===============  ========  ==============  =========  =================================================  ================================================  ========
@@ -140,17 +142,17 @@ form.
 ========  ========  ===============  ========  ===========  =========  =================================================  ================================================  ========
 Launch    Capture   Check            Slack ns  Borrowed ns  Endpoints  Startpoint                                         Endpoint                                          Source
 ========  ========  ===============  ========  ===========  =========  =================================================  ================================================  ========
-clk_core  clk_mem   setup            3.552                  490        ``u_mem_t0.u_boundary.data_out[21]$_DLATCH_N_``    ``u_mem_t0.u_sram.u_macro``                       sign-off
-clk_core  clk_mem   hold             5.524                  490        ``u_mem_c0.u_boundary.data_out[0]$_DLATCH_N_``     ``u_mem_c0.u_sram.u_macro``                       session
-clk_mem   clk_core  setup            8.069                  291        ``u_mem_t2.mem_rst_q$_DFF_P_``                     ``scan_out[4]``                                   session
-clk_mem   clk_core  setup, internal  9.245                  288        ``u_mem_t2.u_sram.u_macro``                        ``u_mem_t2.rdata1[17]$_DFFE_PP_``                 session
-clk_mem   clk_core  hold             0.361                  291        ``u_mem_s1.u_sram.u_macro``                        ``u_mem_s1.rdata1[16]$_DFFE_PP_``                 session
-clk_core  clk_io    setup            2.817                  99         ``u_port_boundary.data_out[40]$_DLATCH_N_``        ``u_ports.u_formatter.out_data_q[4]$_DFFE_PP_``   sign-off
-clk_core  clk_io    hold             5.835                  99         ``u_port_boundary.data_out[119]$_DLATCH_N_``       ``u_ports.u_formatter.report_list_q$_DFFE_PP_``   session
-clk_io    clk_core  setup            3.361                  514        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``       ``u_port_boundary.data_out[13]$_DLATCH_N_``       sign-off
-clk_io    clk_core  hold             0.245                  514        ``u_ports.u_registers.freq_step_q[12]$_DFFE_PP_``  ``u_sequencer.freq_step[12]$_DFFE_PP_``           session
-clk_mem   clk_io    setup            9.235                  2          ``scan_lockup_2_569``                              ``u_ports.u_formatter.out_data_q[14]$_DFFE_PP_``  session
-clk_mem   clk_io    hold             11.291                 2          ``scan_lockup_0_748``                              ``u_ports.u_parser.sample_word_q[1]$_DFFE_PP_``   session
+clk_core  clk_mem   setup            3.561                  489        ``u_mem_t0.u_boundary.data_out[25]$_DLATCH_N_``    ``u_mem_t0.u_sram.u_macro``                       sign-off
+clk_core  clk_mem   hold             5.553                  489        ``u_mem_s0.u_boundary.data_out[52]$_DLATCH_N_``    ``u_mem_s0.mem_rst_q$_DFF_P_``                    session
+clk_mem   clk_core  setup            7.839                  290        ``u_mem_u1.mem_rst_q$_DFF_P_``                     ``scan_out[7]``                                   session
+clk_mem   clk_core  setup, internal  9.268                  288        ``u_mem_u1.u_sram.u_macro``                        ``u_mem_u1.rdata1[0]$_DFFE_PP_``                  session
+clk_mem   clk_core  hold             0.329                  290        ``u_mem_c0.u_sram.u_macro``                        ``u_mem_c0.rdata1[8]$_DFFE_PP_``                  session
+clk_core  clk_io    setup            2.819                  99         ``u_port_boundary.data_out[110]$_DLATCH_N_``       ``u_ports.u_formatter.out_data_q[10]$_DFFE_PP_``  sign-off
+clk_core  clk_io    hold             5.786                  99         ``u_port_boundary.data_out[122]$_DLATCH_N_``       ``u_ports.engine_ready_q$_DFF_P_``                session
+clk_io    clk_core  setup            3.404                  514        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``       ``u_port_boundary.data_out[1]$_DLATCH_N_``        sign-off
+clk_io    clk_core  hold             0.239                  514        ``u_ports.u_registers.freq_step_q[42]$_DFFE_PP_``  ``u_sequencer.freq_step[42]$_DFFE_PP_``           session
+clk_mem   clk_io    setup            9.290                  2          ``scan_lockup_2_612``                              ``u_ports.u_formatter.out_data_q[4]$_DFFE_PP_``   session
+clk_mem   clk_io    hold             11.266                 2          ``scan_lockup_0_749``                              ``u_ports.u_parser.sample_index_q[1]$_DFFE_PP_``  session
 clk_io    clk_mem   setup            no path                0          none                                               none                                              session
 clk_io    clk_mem   hold             no path                0          none                                               none                                              session
 ========  ========  ===============  ========  ===========  =========  =================================================  ================================================  ========
@@ -160,27 +162,27 @@ clk_io    clk_mem   hold             no path                0          none     
 
 Every crossing is met at both corners. The worst setup crossing ends at a
 port boundary latch on clk_core, where a slack of zero means that the latch
-borrows time within its limit. The worst setup at a flip-flop is the
-half-cycle path from a port boundary latch to a clk_io register, 0.085 ns at
-ss_100C_1v60. clk_io to clk_mem has no path at either corner. The only paths
-from clk_mem to clk_io are two scan chain links, each through a lockup latch
-into the scan input of a clk_io register, which the timer checks in mode
-func too. The worst setup path from clk_mem to clk_core ends at
-scan_out[4], which is timed on clk_core with the loose budget of the scan
-ports, so the internal row gives the macro read path. The endpoint counts
-without exceptions equal those of the tables at both corners.
+borrows time within its limit, 0.368 ns of its 5.304 ns at ss_100C_1v60. The
+worst setup at a flip-flop is the half-cycle path from a port boundary latch
+to a clk_io register, 0.053 ns at ss_100C_1v60. clk_io to clk_mem has no
+path at either corner. The only paths from clk_mem to clk_io are two scan
+chain links, each through a lockup latch into the scan input of a clk_io
+register, which the timer checks in mode func too. The worst setup path from
+clk_mem to clk_core ends at scan_out[7], which is timed on clk_core with the
+loose budget of the scan ports, so the internal row gives the macro read
+path. The endpoint counts without exceptions equal those of the tables at
+both corners.
 
 Figures of paths that start or end at an SRAM macro rest on its typical-only
 view at input slews beyond its tables, and they are estimates (specification,
 section 5).
 
-4. The 100 MHz grade, run r24
+4. The 100 MHz grade, run r28
 =============================
 
 The grade ``psyllid_acq_100mhz`` runs clk_core at 10.000 ns, clk_mem at
 20.000 ns and clk_io at 40.000 ns (specification, section 13). Its figures
-come from run r24 (``make signoff`` from a clean checkout of commit
-3c65b33), on the files that sign-off timed at each corner with the
+come from run r28, on the files that sign-off timed at each corner with the
 grade's func constraints, by the method of section 2. Sign-off of the grade
 ended SIGNOFF PASS in that run.
 
@@ -198,56 +200,57 @@ clocks, and the session that ignores them finds the same endpoints.
 The worst paths of each pair at ss_100C_1v60 are listed below, in the form
 of section 3.2.
 
-========  ========  ===============  ========  ==============  =========  ==============================================  =================================================  ========
-Launch    Capture   Check            Slack ns  Borrowed ns     Endpoints  Startpoint                                      Endpoint                                           Source
-========  ========  ===============  ========  ==============  =========  ==============================================  =================================================  ========
-clk_core  clk_mem   setup            1.896                     490        ``u_mem_s0.u_boundary.data_out[8]$_DLATCH_N_``  ``u_mem_s0.u_sram.u_macro``                        sign-off
-clk_core  clk_mem   hold             4.756                     490        ``scan_lockup_5_800``                           ``u_mem_t0.mem_rst_q$_DFF_P_``                     session
-clk_mem   clk_core  setup            4.112                     291        ``u_mem_t1.mem_rst_q$_DFF_P_``                  ``scan_out[6]``                                    session
-clk_mem   clk_core  setup, internal  6.232                     288        ``u_mem_t3.u_sram.u_macro``                     ``u_mem_t3.rdata1[16]$_DFFE_PP_``                  session
-clk_mem   clk_core  hold             0.606                     291        ``u_mem_s1.u_sram.u_macro``                     ``u_mem_s1.rdata1[5]$_DFFE_PP_``                   session
-clk_core  clk_io    setup            0.221                     134        ``u_port_boundary.data_out[38]$_DLATCH_N_``     ``u_ports.u_formatter.out_data_q[2]$_DFFE_PP_``    sign-off
-clk_core  clk_io    hold             5.216                     134        ``u_port_boundary.data_out[143]$_DLATCH_N_``    ``u_ports.u_formatter.sum_upper_q[4]$_DFFE_PP_``   session
-clk_io    clk_core  setup            0.000     0.107 of 4.782  547        ``u_ports.u_formatter.entry_q[1]$_DFFE_PP_``    ``u_port_boundary.data_out[3]$_DLATCH_N_``         sign-off
-clk_io    clk_core  hold             1.278                     547        ``u_ports.u_registers.prn_q[3]$_DFFE_PP_``      ``u_sequencer.prn[3]$_DFFE_PP_``                   session
-clk_mem   clk_io    setup            7.058                     2          ``scan_lockup_1_798``                           ``u_ports.u_registers.accel_step_q[4]$_DFFE_PP_``  session
-clk_mem   clk_io    hold             10.673                    2          ``scan_lockup_2_747``                           ``u_ports.u_registers.accel_step_q[3]$_DFFE_PP_``  session
-clk_io    clk_mem   setup            no path                   0          none                                            none                                               session
-clk_io    clk_mem   hold             no path                   0          none                                            none                                               session
-========  ========  ===============  ========  ==============  =========  ==============================================  =================================================  ========
+========  ========  ===============  ========  ==============  =========  ================================================  ==================================================  ========
+Launch    Capture   Check            Slack ns  Borrowed ns     Endpoints  Startpoint                                        Endpoint                                            Source
+========  ========  ===============  ========  ==============  =========  ================================================  ==================================================  ========
+clk_core  clk_mem   setup            1.854                     489        ``u_mem_s0.u_boundary.data_out[2]$_DLATCH_N_``    ``u_mem_s0.u_sram.u_macro``                         sign-off
+clk_core  clk_mem   hold             4.700                     489        ``u_mem_s1.u_boundary.data_out[44]$_DLATCH_N_``   ``u_mem_s1.u_sram.u_macro``                         session
+clk_mem   clk_core  setup            5.276                     291        ``u_mem_t3.mem_rst_q$_DFF_P_``                    ``scan_out[5]``                                     session
+clk_mem   clk_core  setup, internal  5.696                     288        ``u_mem_s0.u_sram.u_macro``                       ``u_mem_s0.rdata1[24]$_DFFE_PP_``                   session
+clk_mem   clk_core  hold             0.644                     291        ``u_mem_c0.u_sram.u_macro``                       ``u_mem_c0.rdata1[2]$_DFFE_PP_``                    session
+clk_core  clk_io    setup            0.745                     134        ``u_port_boundary.data_out[38]$_DLATCH_N_``       ``u_ports.u_formatter.out_data_q[2]$_DFFE_PP_``     sign-off
+clk_core  clk_io    hold             5.165                     134        ``u_port_boundary.data_out[122]$_DLATCH_N_``      ``u_ports.engine_ready_q$_DFF_P_``                  session
+clk_io    clk_core  setup            0.000     0.491 of 4.827  547        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``      ``u_port_boundary.data_out[13]$_DLATCH_N_``         sign-off
+clk_io    clk_core  hold             1.308                     547        ``u_ports.u_registers.fwd_scale_q[7]$_DFFE_PP_``  ``u_sequencer.fwd_scale[7]$_DFFE_PP_``              session
+clk_mem   clk_io    setup            7.266                     1          ``scan_lockup_3_590``                             ``u_ports.u_registers.accel_step_q[14]$_DFFE_PP_``  session
+clk_mem   clk_io    hold             10.541                    1          ``scan_lockup_3_590``                             ``u_ports.u_registers.accel_step_q[14]$_DFFE_PP_``  session
+clk_io    clk_mem   setup            no path                   0          none                                              none                                                session
+clk_io    clk_mem   hold             no path                   0          none                                              none                                                session
+========  ========  ===============  ========  ==============  =========  ================================================  ==================================================  ========
 
 4.3 Fast corner
 ---------------
 
 The worst paths of each pair at ff_n40C_1v95 are listed below.
 
-========  ========  ===============  ========  ===========  =========  ===============================================  =================================================  ========
-Launch    Capture   Check            Slack ns  Borrowed ns  Endpoints  Startpoint                                       Endpoint                                           Source
-========  ========  ===============  ========  ===========  =========  ===============================================  =================================================  ========
-clk_core  clk_mem   setup            3.416                  490        ``u_mem_s1.u_boundary.data_out[20]$_DLATCH_N_``  ``u_mem_s1.u_sram.u_macro``                        sign-off
-clk_core  clk_mem   hold             4.972                  490        ``scan_lockup_5_800``                            ``u_mem_t0.mem_rst_q$_DFF_P_``                     session
-clk_mem   clk_core  setup            6.583                  291        ``u_mem_t1.mem_rst_q$_DFF_P_``                   ``scan_out[6]``                                    session
-clk_mem   clk_core  setup, internal  8.347                  288        ``u_mem_t3.u_sram.u_macro``                      ``u_mem_t3.rdata1[16]$_DFFE_PP_``                  session
-clk_mem   clk_core  hold             0.295                  291        ``u_mem_s1.u_sram.u_macro``                      ``u_mem_s1.rdata1[5]$_DFFE_PP_``                   session
-clk_core  clk_io    setup            2.630                  134        ``u_port_boundary.data_out[24]$_DLATCH_N_``      ``u_ports.u_formatter.report_busy_q$_DFF_P_``      sign-off
-clk_core  clk_io    hold             5.067                  134        ``u_port_boundary.data_out[143]$_DLATCH_N_``     ``u_ports.u_formatter.sum_upper_q[4]$_DFFE_PP_``   session
-clk_io    clk_core  setup            3.337                  547        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``     ``u_port_boundary.data_out[3]$_DLATCH_N_``         session
-clk_io    clk_core  hold             0.271                  547        ``u_ports.u_registers.prn_q[3]$_DFFE_PP_``       ``u_sequencer.prn[3]$_DFFE_PP_``                   session
-clk_mem   clk_io    setup            8.277                  2          ``scan_lockup_1_798``                            ``u_ports.u_registers.accel_step_q[4]$_DFFE_PP_``  session
-clk_mem   clk_io    hold             10.191                 2          ``scan_lockup_2_747``                            ``u_ports.u_registers.accel_step_q[3]$_DFFE_PP_``  session
-clk_io    clk_mem   setup            no path                0          none                                             none                                               session
-clk_io    clk_mem   hold             no path                0          none                                             none                                               session
-========  ========  ===============  ========  ===========  =========  ===============================================  =================================================  ========
+========  ========  ===============  ========  ===========  =========  ================================================  ==================================================  ========
+Launch    Capture   Check            Slack ns  Borrowed ns  Endpoints  Startpoint                                        Endpoint                                            Source
+========  ========  ===============  ========  ===========  =========  ================================================  ==================================================  ========
+clk_core  clk_mem   setup            3.441                  489        ``u_mem_s0.u_boundary.data_out[2]$_DLATCH_N_``    ``u_mem_s0.u_sram.u_macro``                         sign-off
+clk_core  clk_mem   hold             4.978                  489        ``u_mem_s1.u_boundary.data_out[44]$_DLATCH_N_``   ``u_mem_s1.u_sram.u_macro``                         session
+clk_mem   clk_core  setup            6.972                  291        ``u_mem_t3.mem_rst_q$_DFF_P_``                    ``scan_out[5]``                                     session
+clk_mem   clk_core  setup, internal  8.136                  288        ``u_mem_s0.u_sram.u_macro``                       ``u_mem_s0.rdata1[24]$_DFFE_PP_``                   session
+clk_mem   clk_core  hold             0.307                  291        ``u_mem_c0.u_sram.u_macro``                       ``u_mem_c0.rdata1[2]$_DFFE_PP_``                    session
+clk_core  clk_io    setup            2.779                  134        ``u_port_boundary.data_out[31]$_DLATCH_N_``       ``u_ports.u_formatter.report_busy_q$_DFF_P_``       sign-off
+clk_core  clk_io    hold             5.054                  134        ``u_port_boundary.data_out[122]$_DLATCH_N_``      ``u_ports.engine_ready_q$_DFF_P_``                  session
+clk_io    clk_core  setup            3.139                  547        ``u_ports.u_formatter.entry_q[2]$_DFFE_PP_``      ``u_port_boundary.data_out[13]$_DLATCH_N_``         session
+clk_io    clk_core  hold             0.296                  547        ``u_ports.u_registers.fwd_scale_q[7]$_DFFE_PP_``  ``u_sequencer.fwd_scale[7]$_DFFE_PP_``              session
+clk_mem   clk_io    setup            8.356                  1          ``scan_lockup_3_590``                             ``u_ports.u_registers.accel_step_q[14]$_DFFE_PP_``  session
+clk_mem   clk_io    hold             10.140                 1          ``scan_lockup_3_590``                             ``u_ports.u_registers.accel_step_q[14]$_DFFE_PP_``  session
+clk_io    clk_mem   setup            no path                0          none                                              none                                                session
+clk_io    clk_mem   hold             no path                0          none                                              none                                                session
+========  ========  ===============  ========  ===========  =========  ================================================  ==================================================  ========
 
 4.4 Notes
 ---------
 
 Every crossing is met at both corners. The worst setup crossing ends at a
-port boundary latch on clk_core, which borrows 0.107 ns of its 4.782 ns. The
-worst setup at a flip-flop is the half-cycle path from a port boundary latch
-to a clk_io register, 0.221 ns at ss_100C_1v60, against 0.085 ns at the
-base at 90 MHz. As at the base, clk_io to clk_mem has no path, and the only
-paths from clk_mem to clk_io are two scan chain links through lockup
-latches. The worst setup from clk_mem to clk_core ends at scan_out[6] on the
-loose budget of the scan ports, so the internal row gives the macro read
-path.
+port boundary latch on clk_core, which borrows 0.491 ns of its 4.827 ns at
+ss_100C_1v60. The worst crossing into a flip-flop is the half-cycle path
+from a port boundary latch to a clk_io register, 0.745 ns at ss_100C_1v60,
+against 0.053 ns at the base at 90 MHz. As at the base, clk_io to clk_mem
+has no path. The only path from clk_mem to clk_io is one scan chain link,
+through a lockup latch into the scan input of a clk_io register. The worst
+setup from clk_mem to clk_core ends at scan_out[5] on the loose budget of
+the scan ports, so the internal row gives the macro read path. The endpoint
+counts without exceptions equal those of the tables at both corners.
