@@ -511,7 +511,7 @@ after its write, and stages follow each other without a drain.
 The macro has a typical-corner view only, which the constraints derate by 10%
 at every corner, and its tables reach input slews of 0.04 ns. Each non-clock
 macro input is driven by a buffer beside the pin, and the inputs still see
-up to 0.18 ns at the slow corner in run r25. Every timing figure that rests
+up to 0.18 ns at the slow corner in run r28. Every timing figure that rests
 on the macro, its read and write paths and its clock pins, is therefore an
 estimate from a typical-only view at extrapolated slews.
 
@@ -658,7 +658,7 @@ counts a report as taken once its header is taken (interface specification,
 section 6.1), for a failing testbench run. With both, synthesis gave 32,194
 cells. The fourth, for design review row H6, keeps a stopped run in
 progress until its ERROR report has the report place (section 6.2). The
-areas at the floorplan of run r25 are listed below, and the cell count
+areas at the floorplan of run r28 are listed below, and the cell count
 includes the nine macros.
 
 ==================================  =====================
@@ -699,10 +699,10 @@ core, mem and io trees are built. Each tree starts at a clock multiplexer, a
 NAND pair of two nand2_4 and a nand2_8 with an inv_2 on the select. The
 divider flops take the clock at the end of the trunk, so the divided clocks
 skip the core multiplexer (0.40 ns rising at the slow corner on the latest
-clk_core path of run r25), which the clk_core tree passes. The divider flop
+clk_core path of run r28), which the clk_core tree passes. The divider flop
 and its buffer take longer (1.05 ns at the slow corner and 0.33 ns at the
-fast corner in run r25), and on the mean over their sinks the divided clocks
-lag clk_core at both corners. In run r25 clk_mem lags by 0.454 ns and clk_io
+fast corner in run r28), and on the mean over their sinks the divided clocks
+lag clk_core at both corners. In run r28 clk_mem lags by 0.454 ns and clk_io
 by 0.326 ns at the slow corner, and by 0.077 ns and 0.070 ns at the fast
 corner. The clock check holds that lag at zero or more at the slow corner,
 and reports it at the fast corner without judging it. The same-edge paths
@@ -827,14 +827,14 @@ e4_scan      New scan flops stitched into the chains beside them
 ===========  ====================================================================
 
 Synthesis of the patched RTL rebuilds the logic of the whole block (33,485
-cells with the macros in run r25), but registers keep their names, so the
+cells with the macros in run r28), but registers keep their names, so the
 new registers are found by name. No start register's cone changes, and
 sign-off's equivalence check of the final netlist against the patched
 netlist pairs every start register with its patched twin. The out_data
 ports' cones are copied too. Their multiplexers go between ``out_data_q``
 and the start's buffers ahead of each port, at the first of those buffers
 whose input also feeds the register's hold path or the next flop of its scan
-chain, so that those loads keep the register's value. In run r25 the nets of
+chain, so that those loads keep the register's value. In run r28 the nets of
 out_data[5], out_data[8] and out_data[13] also feed other loads (the next
 flop of a scan chain), so these ports take the new cone through a buffer of
 their own, and the start's driver keeps those loads on a net of its own. The
@@ -854,12 +854,12 @@ is needed. No chain takes more than 24 new flops, so the longest chain, and
 the shift time, grows by at most 24 flops (3%). Such flops of clk_core can
 lie far from the port side's new flops, so a join longer than 150 um is
 driven through buffers, one beside its driver and one more for every 200 um
-beyond it. In run r25 the 98 flops form 9 segments, and the longest join is
+beyond it. In run r28 the 98 flops form 9 segments, and the longest join is
 897 um. The scan enables of each segment hang on a buffer of their own, fed
 from the enable net of the nearest start flop, so that each start enable
 net takes at most one new load.
 
-In run r25 the base's ECO stage, run again on revision B's database, pads
+In run r28 the base's ECO stage, run again on revision B's database, pads
 5 clk_core and 3 clk_mem leaves and adds 92 cells in its three rounds.
 
 11.4 Targets of the ECO
@@ -1086,10 +1086,10 @@ interface and leaves its function as it is (section 13.6). The dividers,
 clock multiplexers, modes and scan are those of sections 3.2, 3.6 and 9. Run
 r22 was the first placement and route of the grade, at commit 4f3a4cf,
 before the work of sections 13.4 to 13.6, and run r23 closed its layout at
-commit 52f30fa. The delivered layout is that of run r25, from a clean
-checkout of commit 582c754, which holds the sequencer change of section 8.
-It is signed off with SIGNOFF PASS, and its gate-level cases pass at both
-corners. A figure of this section names its run.
+commit 52f30fa. The delivered layout is that of run r28, ``make signoff``
+from a clean clone of commit ca00cea, which holds the sequencer change of
+section 8. It is signed off with SIGNOFF PASS, and its gate-level cases pass
+at both corners. A figure of this section names its run.
 
 The clocks of the grade are listed below. Every setup uncertainty is 3% of
 the period and every hold uncertainty is 50 ps.
@@ -1145,7 +1145,7 @@ borrows past the opening edge. A path from a clk_io register into a port
 boundary latch, such as the candidate word select, reaches the opening edge
 in 5.0 - 0.3 = 4.7 ns and can borrow up to the closing edge, half a period
 later less the latch's setup. The timer gives that borrow limit as 4.827 ns
-at ss_100C_1v60 in the routed path groups of run r25, on sign-off's
+at ss_100C_1v60 in the routed path groups of run r28, on sign-off's
 parasitics.
 
 The memory boundary latches open at the same falling edge, half a period
@@ -1165,7 +1165,7 @@ ss_100C_1v60 in run r16. The path from the pin to the divider flops therefore
 has 10.0 - 5.0 - 0.3 - 2.167 = 2.53 ns, their setup included. In run r16
 div_sync took 2.97 ns of its 3.61 ns at 90 MHz (0.642 ns of slack), which
 misses the grade's window by about 0.44 ns, so the grade routes it by plan
-(section 13.4). In run r25 the divider flops take clk_core 2.132 ns ahead
+(section 13.4). In run r28 the divider flops take clk_core 2.132 ns ahead
 of the mean at ss_100C_1v60, the difference between sign-off's mean
 clk_core arrivals in mode func (2.901 ns) and in mode shift (0.769 ns),
 where clk_core reaches the divider flops alone. That leaves 2.57 ns.
@@ -1191,10 +1191,10 @@ Netlist                    Effort   div_sync delay   Estimate  Cells
 =========================  =======  ===============  ========  ======
 Run r22                    Default  5.0 ns           9.88 ns   33,275
 Run r22                    High     5.0 ns           8.94 ns   31,812
-Run r25, with the patch    High     8.167 ns         8.94 ns   31,897
+Run r28, with the patch    High     8.167 ns         8.94 ns   31,897
 =========================  =======  ===============  ========  ======
 
-The counts include the nine macros. Sign-off of run r25 counts 31,888
+The counts include the nine macros. Sign-off of run r28 counts 31,888
 cells without them, 7,061 of them registers, and 41,997 placed cells.
 
 13.4 div_sync route
@@ -1232,7 +1232,7 @@ that sign-off met. Repair closes every end within reach, so a path that it
 cannot close does not stop the others.
 
 Moving the divider flops to a later clock is ruled out by the insertion
-limit through a divider. The clock check of run r25 reads clk_mem's latest
+limit through a divider. The clock check of run r28 reads clk_mem's latest
 sink at 3.757 ns at ss_100C_1v60, against 4.0 ns.
 
 Each placement stage reports the route in its log, as a line ``div_sync:
@@ -1243,24 +1243,24 @@ it.
 =======  ==========================  =====================  =====================  ============================
 Run      Stage                       mem_div_q              io_div_q               Wires
 =======  ==========================  =====================  =====================  ============================
-r25      Detail placement            2.703 ns, 1.623 ns     1.954 ns, 2.385 ns     Placement estimate
-r25      Clock tree                  2.854 ns, -0.738 ns    2.302 ns, -0.227 ns    Placement estimate
+r28      Detail placement            2.703 ns, 1.623 ns     1.954 ns, 2.385 ns     Placement estimate
+r28      Clock tree                  2.854 ns, -0.738 ns    2.302 ns, -0.227 ns    Placement estimate
 r22      Final                       3.05 ns, -0.82 ns      2.79 ns, -0.56 ns      Layout tool's extraction
-r25      Final                       Not in the report      Not in the report      Layout tool's extraction
+r28      Final                       Not in the report      Not in the report      Layout tool's extraction
 =======  ==========================  =====================  =====================  ============================
 
 The final figures come from the final stage's timing report, which lists
-the ten worst clk_core paths. In run r25 neither divider flop is among
+the ten worst clk_core paths. In run r28 neither divider flop is among
 them, because all ten end at port boundary latches that borrow (0.00 ns).
 The negative slack at the clock tree is read on placement estimates, which
 do not follow the route's layers.
 
 On sign-off's parasitics the routed path groups read 1.999 ns from the pin
-to D of ``u_clocks.mem_div_q`` in run r25, against 3.054 ns in run r22, and
+to D of ``u_clocks.mem_div_q`` in run r28, against 3.054 ns in run r22, and
 0.088 ns of setup slack at ss_100C_1v60. The five cells of the route take
 0.99 ns of it, from the pin to the output of the last inverter. Sign-off of
 run r22 read -0.867 ns on that path, the worst setup of the block. In run
-r25 that path is the worst that ends at a register, and sign-off reads the
+r28 that path is the worst that ends at a register, and sign-off reads the
 same 0.088 ns. Sign-off's worst setup at ss_100C_1v60 is 0.000 ns, at a
 port boundary latch whose input borrows 0.491 ns (section 13.2).
 
@@ -1270,14 +1270,14 @@ port boundary latch whose input borrows 0.491 ns (section 13.2).
 The outline, the macro places, the keep-out, the power grid, the routing
 layers and the channels are the base's (section 8), since no placed report
 called for a move. The die is 3,246.68 x 2,029.12 um, 6,587,903 um2 against
-the limit of 6,587,904 um2 in sign-off of run r25. Every signal pin but
+the limit of 6,587,904 um2 in sign-off of run r28. Every signal pin but
 three is at the base's place. The floorplan holds scan_clk, scan_en and
 scan_mode to the south edge only, and the pin placer puts them by the
 netlist's connections, which differ from one netlist to another. In an
 earlier layout of run r23 they had moved by up to 895 um. The grade
 therefore places these three at fixed x positions (910.110, 1,463.030 and
 1,727.070 um), the base's places up to run r24, before the pin placer runs.
-In run r25 the base's pin placer put them at 1,410.590, 914.710 and
+In run r28 the base's pin placer put them at 1,410.590, 914.710 and
 884.350 um, up to 843 um from the grade's. They take the 140 x 490 nm shape
 of the pins that the floorplan places by name, 5 nm taller than the 140 x
 485 nm of the pins that the pin placer puts, which these three have at the
@@ -1287,7 +1287,7 @@ The port region is the base's band under the north edge, 578 um deep, from
 the core's west edge to the t0 bank. It holds the port unit's cells and, at
 the grade, the port boundary latches and every gate on a path between them
 and the port unit's registers in either direction, which the stage script
-finds by tracing the netlist before the first global placement. In run r25
+finds by tracing the netlist before the first global placement. In run r28
 these were 155 latches and 646 gates. Without them the placer put the
 middle of the read cone beside the engine, south of both its ends, and the
 read cone crossed the band twice within its half period.
@@ -1297,14 +1297,14 @@ south in the channel east of the t1 bank, at (2,480, 1,150) um against the
 base's (2,480, 1,364) um. The second inverter then drives a shorter wire to
 the divider flops and the core multiplexer. At the base's midpoint the
 divider flops' clock slew read 151.66 ps at tt_025C_1v80 in sign-off of run
-r22, over the limit of 150 ps. In run r25 sign-off's worst clock slew at
+r22, over the limit of 150 ps. In run r28 sign-off's worst clock slew at
 tt_025C_1v80 is 145.7 ps, at a port boundary latch
 (``u_port_boundary.data_out[125]``), and no clock pin is over the limit.
 
 The leaf copies of the ECO stage stand amid the registers they take over,
 not beside the leaf they copy, because a copy beside its leaf drove port
 boundary latches far from it over the clock slew limit at tt_025C_1v80. In
-run r25 the ECO stage shared two leaves with a copy.
+run r28 the ECO stage shared two leaves with a copy.
 
 13.6 RTL patch
 --------------
@@ -1327,10 +1327,10 @@ holds, so the decode equals ``slot_now == SLOT_HIGH`` and leaves out the
 compare. The function and the cycle counts are revision C's.
 
 The snapshot write data of run r22, before the patch, is listed below
-against run r25, at ss_100C_1v60.
+against run r28, at ss_100C_1v60.
 
 =============================  ==========  ====================================
-Report                         Run r22     Run r25
+Report                         Run r22     Run r28
 =============================  ==========  ====================================
 Global route                   -0.48 ns    Not among the ten worst clk_core
                                            paths (the tenth 0.00 ns)
@@ -1341,7 +1341,7 @@ Path groups, sign-off's SPEF   -0.394 ns   1.532 ns on the worst clk_io to
                                            ``u_snapshot.addr1_q[5]``
 =============================  ==========  ====================================
 
-Sign-off of run r25 reads 0.759 ns on the snapshot write data, at
+Sign-off of run r28 reads 0.759 ns on the snapshot write data, at
 ``u_snapshot.din0_q[2]`` from the phase count (``u_clocks.phase_q``).
 
 Sizing could not mend the path at global route, because its wires ran
@@ -1349,7 +1349,7 @@ between the port band and the snapshot twice. ``make patch-equiv`` proves
 the patched module equal to revision C's, pairing its registers by name (298
 equivalences), and ``make test-patch-equiv`` sees the proof fail on a copy
 with the row select changed. Revision C's locked testbench runs unchanged on
-the grade and passes every run in sign-off of run r25. That sign-off proves
+the grade and passes every run in sign-off of run r28. That sign-off proves
 the routed netlist equal to the synthesized one, and its RTL check matches
 the patched RTL with 148 of 20,453 compare points resting on 20,000 random
 cycles alone.
@@ -1359,7 +1359,7 @@ cycles alone.
 
 The cycle budgets of section 7 stand unchanged, at most 5,400 cycles a
 transform and 5.1 million cycles a satellite. At 10 ns a transform thus
-takes at most 54 us and a satellite at most 51 ms. In run r25 the
+takes at most 54 us and a satellite at most 51 ms. In run r28 the
 testbench measures 5,133 cycles a transform (51.3 us) and sign-off's goal
 counts 4,884,787 cycles a satellite (48.8 ms), the figures of revision C.
 
@@ -1369,10 +1369,10 @@ counts 4,884,787 cycles a satellite (48.8 ms), the figures of revision C.
 Sign-off computes power and static IR drop as at the base, in mode func at
 tt_025C_1v80 on its workload, with 6 mW assumed for each macro on top of
 what its view gives. Each supply net is fed as an ideal supply at every one
-of its met5 pins. The figures of run r25 are listed below.
+of its met5 pins. The figures of run r28 are listed below.
 
 =============================  ==========================  ===========================
-Figure                         Run r25                     Note
+Figure                         Run r28                     Note
 =============================  ==========================  ===========================
 Power                          122.1 mW                    No limit
 Clock network                  14.6 mW
@@ -1383,7 +1383,7 @@ Static IR drop, VGND           6.64 mV, 0.369%             Limit 3%, at the T0 m
 
 The assumed 6 mW a macro understates the macros at 50 MHz by about 11%, as
 the grade's plan estimates. The drop with the macros at 6.66 mW is an
-estimate made here, not a sign-off figure. In run r25 the IR analysis draws
+estimate made here, not a sign-off figure. In run r28 the IR analysis draws
 the cells' own power, 43.0 mW (the total less the macros), and 6 mW for each
 macro, 97.0 mW in all. At a fixed supply the current follows the power, so
 the drop is scaled by the total. The nine macros add 5.9 mW, which gives
