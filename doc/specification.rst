@@ -884,7 +884,7 @@ nets_rerouted   At most 2,760, three times the patch's nets: its own, and twice 
                 routes again
 ==============  =======================================================================
 
-In run r25 the cones hold 405 gates and the 130 registers, and the cones
+In run r28 the cones hold 405 gates and the 130 registers, and the cones
 stage adds 539 cells. Sign-off counts 837 cells added, none removed and
 2,273 nets rerouted, within every bound.
 
@@ -928,9 +928,9 @@ Revision C is made as an ECO on the routed database of revision B, whose
 sources, constraints and flow stay as they are. Its RTL change is a patch
 applied on top of revision B's. Synthesis of the patched RTL gives the
 netlist from which the changed cone is copied and against which sign-off's
-equivalence check proves the result. Run r25 stopped before it laid out
-revision C, so the figures of revision C's own layout in this section are
-those of run r20, on revision B's route of that run.
+equivalence check proves the result. The figures of revision C's own
+layout in this section are those of run r28, on revision B's route of that
+run.
 
 In revision B's routed netlist ``io_slot`` is not a net of its own, because
 synthesis folds ``core_phase == 0`` into the sequencer's gates. The ECO
@@ -942,54 +942,52 @@ new and2b cell, which gives the request AND NOT ``phase0_q``. The port
 side's own loads keep the request. Each request reaches a register only
 ANDed with ``io_slot``, so request & ~phase0_q & (core_phase == 0) equals
 request & io_slot of the patched RTL, and sign-off's equivalence check
-proves the gated netlist equal to the patched one. In run r20 the eight
+proves the gated netlist equal to the patched one. In run r28 the eight
 engine loads sat on seven nets, so seven and2b cells were added.
 
 The identifier's change replaces the cone of
 ``u_ports.u_formatter.late_word_q[0]``. Its cone in revision C's
-synthesized netlist had 29 gates in run r20, but most of them decode the
+synthesized netlist had 31 gates in run r28, but most of them decode the
 address and the port's state as revision B's netlist already does. The ECO
 therefore evaluates both netlists over every value of the cones' inputs
-(registers, latches and ports, 17 in run r20) and copies only the gates
+(registers, latches and ports, 17 in run r28) and copies only the gates
 whose output equals no net of revision B's routed netlist, four of them in
-run r20. The D input of ``phase0_q`` takes an existing net that is high in
+run r28. The D input of ``phase0_q`` takes an existing net that is high in
 phase 0. The cells of the old cone that nothing else loads are removed, and
 each one is listed as an exception of the frozen table. On revision B's
-route of run r25 these are five cells of revision B's synthesis, an a22o,
-an a21oi, a nand2b, an inverter and an o21ai (three in run r20). No other
-start cell is removed. In run r20 the patch added 12 cells: the flop, the
-four gates and the seven and2b cells.
+route of run r28 these are five cells of revision B's synthesis, an a22o,
+an a21oi, a nand2b, an inverter and an o21ai. No other start cell is
+removed. In run r28 the patch added 12 cells: the flop, the four gates and
+the seven and2b cells.
 
 ``phase0_q`` is a scan flop on an existing leaf of the ungated clk_core
 tree. The leaf must drive at most 24 sinks, three quarters of a full leaf,
-and no port boundary latch, since those latches launch half-cycle paths
-into clk_io. On the first layout the flop on such a leaf made the start's
-read path 0.10 ns slower. Of the leaves that qualify, the one with a sink
-nearest to the flop takes it, and the flop moves beside that sink. In run
-r20 this was ``ct_ungated_eco1_2`` (24 sinks), with its nearest sink 106 um
-from the place that the ECO's placement gave the flop. The flop's data
-paths had more than 2 ns of setup slack at ss_100C_1v60 on placement
-estimates there, which the longer wires at its pins can spare. It is then
-spliced into the chain that passes nearest to it among those shorter than
-the longest, ahead of a clk_core flop, so that no lockup latch is needed
-and neither the shift length nor the spread of chain lengths grows. Its
-scan enable comes from the enable net of the flop that it goes ahead of. In
-run r20 the place found was on chain 4, between two flops of the surface
-sum, with joins of 16 and 7 um. The shortest chains of that run, 5 to 7,
-did not pass the sequencer. With the flop at its first place beside the
-sequencer, the nearest place on them was 853 um away.
+and no port boundary latch, since those latches launch half-cycle paths into
+clk_io. On the first layout the flop on such a leaf made the start's read
+path 0.10 ns slower. Of the leaves that qualify, the one with a sink nearest
+to the flop takes it, and the flop moves beside that sink. In run r28 this
+was ``ct_ungated_eco1_2`` (24 sinks), with its nearest sink
+(``u_search.surface_sum[31]``) 115.8 um from the place that the ECO's
+placement gave the flop. The flop's data paths can spare the longer wires at
+its pins, and on sign-off's parasitics of run r28 they keep 1.71 ns of setup
+slack at ss_100C_1v60 at worst. It is then spliced into the chain that
+passes nearest to it among those shorter than the longest, ahead of a
+clk_core flop, so that no lockup latch is needed and neither the shift
+length nor the spread of chain lengths grows. Its scan enable comes from the
+enable net of the flop that it goes ahead of. In run r28 the place found was
+on chain 2, between two flops of the surface sum, with joins of 5.4 um and
+3.2 um. The shortest chains of that run, 4, 6 and 7, pass far from the
+sequencer. With the flop at its first place beside the sequencer, the
+nearest place on them, on chain 4, needed joins of 878 um and 875 um.
 
-The chain lengths are listed below. Those of run r20 show the splice of
-revision C on revision B's chains of that run, and the scan shift
-simulation of run r20 held them. Revision B's chains of run r25 come from
-its scan stage.
+The chain lengths of run r28 are listed below, as the ECO's scan stages
+give them and the scan shift simulation of each level holds them.
 
 =====================  =====  =====  =====  =====  =====  =====  =====  =====
 Level                  0      1      2      3      4      5      6      7
 =====================  =====  =====  =====  =====  =====  =====  =====  =====
-Revision B, run r20    812    814    812    812    799    790    790    790
-Revision C, run r20    812    814    812    812    800    790    790    790
-Revision B, run r25    812    814    811    812    790    799    790    790
+Revision B, run r28    812    814    811    812    790    799    790    790
+Revision C, run r28    812    814    812    812    790    799    790    790
 =====================  =====  =====  =====  =====  =====  =====  =====  =====
 
 12.3 Targets of the ECO
@@ -1031,12 +1029,12 @@ cells_removed   At most 3, the old cone of ``late_word_q[0]``, every cell of whi
 nets_rerouted   At most 240, three times the estimate of about 80 nets
 ==============  =======================================================================
 
-In run r20 sign-off counted 21 cells added, 3 removed and 942 nets rerouted,
-so only the goal on rerouted nets was missed. On revision B's route of run
-r25 the old cone of ``late_word_q[0]`` holds five cells that nothing else
-loads (section 12.2). Revision C on that route removes all five, against
-the bound of three, so the goal on removed cells is missed. The bounds stay
-as they were set.
+In run r28 sign-off counts 20 cells added, 5 removed and 744 nets
+rerouted, so the goals on removed cells and on rerouted nets are missed and
+revision C ends sign-off OPEN. The old cone of ``late_word_q[0]`` on
+revision B's route holds five cells that nothing else loads (section 12.2),
+and all five are removed against the bound of three. The bounds stay as
+they were set.
 
 12.4 Route with held wiring
 ---------------------------
@@ -1070,7 +1068,7 @@ that routed them with every wire free moved 570 start nets. In run r21H
 sign-off counted 1,181 rerouted nets, 36 cells added and 3 removed, and
 nine pins over the slew limit at ss_100C_1v60 (1.95 ns at worst). Revision
 C is therefore released with the free route of section 12.2, which moves
-fewer nets (942 in run r20), and its goal on rerouted nets stays missed.
+fewer nets (744 in run r28), and its goal on rerouted nets stays missed.
 
 13. 100 MHz grade
 =================
