@@ -56,6 +56,13 @@ r24    sign-off         0.00      0.00      0.11      6,042     0      3,064,557
 r24B   sign-off (ECO)   0.00      0.00      0.10      2,751     0      3,072,928     r24_release_1_7.rst
 r24C   sign-off (ECO)   0.00      0.00      0.10      0         0      3,073,049     r24_release_1_7.rst
 r24G   sign-off         0.00      0.00      0.12      3,243     0      3,066,296     r24_release_1_7.rst
+r25    sign-off         0.00      0.00      0.09      4,490     0      3,051,782     r28_report_queue.rst
+r25G   sign-off         0.00      0.00      0.05      3,164     0      3,060,627     r28_report_queue.rst
+r26B   sign-off (ECO)   0.00      0.00      0.10      n/a              n/a           r28_report_queue.rst
+r28    sign-off         0.00      0.00      0.09      4,490     0      3,051,782     r28_report_queue.rst
+r28B   sign-off (ECO)   0.00      0.00      0.07      3,055     0      3,059,806     r28_report_queue.rst
+r28C   sign-off (ECO)   0.00      0.00      0.07      7         0      3,059,926     r28_report_queue.rst
+r28G   sign-off         0.00      0.00      0.05      3,164     0      3,060,627     r28_report_queue.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
@@ -94,6 +101,15 @@ clock checks only: its DRC figure is the router's count left among the held
 wires, before the repair with every wire free that routed it clean, and it
 failed the slew limit and the goal on rerouted nets (1,181).
 
+r25 to r28 lay out the four levels on the mended sequencer (design review,
+row H6). r25 and r25G are the base and the grade of run r25, whose routed
+DEFs run r28 rebuilt byte for byte. r26B is a trial of revision B with the
+base's three scan pins held at their released places, judged by sign-off's
+frozen, goal, timing, electrical, clock and routing checks only: it missed
+its goals on added cells and rerouted nets. r28, r28B, r28C and r28G are
+the four levels of run r28; the ECO levels' overflow is that of their
+first incremental global route (806 nets at revision B, 10 at revision C).
+
 From r13 on every build runs the ECO stage on the routed database. Its own
 row of figures is given below, as the stage printed them.
 
@@ -107,6 +123,10 @@ r16    139, 17, 0 of 438       482, 27, 0; 75, 4, 0; 4, 1, 0       3.378
 r18B   9, 1, 2 of 444          72, 8, 0; 6, 0, 0; 2, 0, 0          3.375
 r20C   0, 0, 0 of 444          4, 0, 0; 1, 0, 0; 1, 0, 0           3.374
 r21H   0, 0 of 444             20, 0, 0; 0, 0, 0                   3.374
+r28    11, 0, 0 of 428          105, 8, 0; 13, 6, 0; 1, 4, 0        3.237
+r28B   4, 1, 0 of 434           72, 13, 0; 9, 2, 0; 11, 0, 0        3.281
+r28C   0, 0 of 434              4, 0, 0; 0, 0, 0                    3.281
+r28G   7, 9, 1 of 434           134, 10, 0; 41, 5, 0; 14, 2, 0      3.320
 =====  ======================  ==================================  ==============
 
 From r16 the stage reads the kit's cut resistances, pads clk_mem leaves too
