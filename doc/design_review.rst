@@ -638,9 +638,9 @@ patch).
        run ended at once, so the next START was taken.
      - A stopped run stays in progress until its ERROR report has the
        report place, with its code held until then, and START is rejected
-       meanwhile (specification, section 6.2, interface specification,
+       meanwhile (specification, section 6.3, interface specification,
        section 2.1). The RTL is mended at every level.
-     - Sweep report_queue at all four levels, run r25. It failed at the
+     - Sweep report_queue at all four levels, run r28. It failed at the
        base and revision C before the mend.
 
 2. Status
@@ -662,11 +662,13 @@ slot runs pass at revision C, so row G1 is fixed at revision C. The base and
 revision B stay as released, so both faults remain expected failures of
 their sweeps and errata in the interface specification. Rows H1 and H2 are
 covered by run r20. Row H3 is covered in part: the frozen check, the scan
-shift simulation and the goals on added and removed cells pass, but the
-goal on rerouted nets is missed (942 against 240), because the router
-routes about 900 start nets again around any edit in the port side's
-crowded rows, which the derivation left out, and revision C is not signed
-off (run record r20, section 3). A route that held every untouched net's
+shift simulation and the goal on added cells pass, but in run r28 the goal
+on rerouted nets is missed (744 against 240), because the router routes
+several hundred start nets again around any edit in the port side's
+crowded rows, which the derivation left out, and so is the goal on removed
+cells (5 against 3), since the old cone of late_word_q[0] holds five cells
+on revision B's route of the mended sequencer. Revision C is not signed
+off (run record r28, section 1). A route that held every untouched net's
 wiring (run r21H) did not close in those rows, since the changed nets need
 more tracks there than the held wiring leaves, and with the rest repaired
 with every wire free it rerouted 1,181 nets and broke the slew limit, so

@@ -657,7 +657,7 @@ pairs (section 9), for the clock report of run r15, and the report formatter
 counts a report as taken once its header is taken (interface specification,
 section 6.1), for a failing testbench run. With both, synthesis gave 32,194
 cells. The fourth, for design review row H6, keeps a stopped run in
-progress until its ERROR report has the report place (section 6.2). The
+progress until its ERROR report has the report place (section 6.3). The
 areas at the floorplan of run r28 are listed below, and the cell count
 includes the nine macros.
 

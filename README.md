@@ -16,57 +16,58 @@ nine `sky130_sram_2kbyte_1rw1r_32x512_8` macros, three related clocks
 (clk_core, and clk_mem and clk_io divided on the block) and a scan shift
 mode.
 
-Four levels are built. The base level `psyllid_acq` is release 1.1 at
-90 MHz. Revision B (`psyllid_acq_eco1`) is a functional ECO on the base's
-routed database, and revision C (`psyllid_acq_eco2`) is a second ECO on
-revision B's. The 100 MHz grade (`psyllid_acq_100mhz`) is a full
-implementation of revision C's sources with clk_core at 100 MHz, clk_mem at
-50 MHz and clk_io at 25 MHz, with one RTL patch for timing that keeps
-revision C's function. Release 1.7 (run r24) signs off the base and
-revision B. The grade passes its sign-off run (SIGNOFF PASS) but fails the
-project's gate-level cases, so it is not signed off, and revision C is not
-either, because its ECO goal on rerouted nets is missed (section 5).
+Four levels are built. The base level `psyllid_acq` runs at 90 MHz.
+Revision B (`psyllid_acq_eco1`) is a functional ECO on the base's routed
+database, and revision C (`psyllid_acq_eco2`) is a second ECO on revision
+B's. The 100 MHz grade (`psyllid_acq_100mhz`) is a full implementation of
+revision C's sources with clk_core at 100 MHz, clk_mem at 50 MHz and clk_io
+at 25 MHz, with one RTL patch for timing that keeps revision C's function.
+Every level carries the sequencer whose stopped runs wait for the report
+place (design review, row H6), and run r28 laid out and signed off all four
+from a clean checkout. The base and the grade
+are signed off, with SIGNOFF PASS and every project check passed. Revision
+B passes sign-off but fails its gate-level cases at the fast corner, and
+revision C is not signed off, because two of its ECO goals are missed and
+its gate-level cases fail at the fast corner too (section 5).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the base level's routed layout of run r16 (`make
+The picture shows the base level's routed layout of run r28 (`make
 picture`), with the macros as grey boxes and the PLL keep-out hatched in
-the north-east corner. The grade's layout of runs r23 and r24 is in
+the north-east corner. The grade's layout of run r28 is in
 doc/layout_100mhz.png.
 
 ## 1. Targets and results
 
 The targets of the specification are listed below against the figures of
-run r21 for the released levels and run r24 for the grade, at ss_100C_1v60
-unless a corner is named. Run r21 rebuilt the three released levels from a
-clean checkout of commit 73c031b, the base with the figures of run r16, and
-run r24 rebuilt all four from commit 3c65b33 with the same DEFs for the
-released levels. The grade takes the same targets with clk_core at 10 ns.
+run r28, at ss_100C_1v60 unless a corner is named. Run r28 rebuilt the four
+levels from a clean checkout of commit ca00cea. The grade takes the same
+targets with clk_core at 10 ns.
 
-| Target | Specification | Base, run r21 | Revision B, run r21 | Revision C, run r21 | 100 MHz grade, run r24 |
+| Target | Specification | Base | Revision B | Revision C | 100 MHz grade |
 |---|---|---|---|---|---|
-| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Met, worst flip-flop 0.085 ns (est.) | Met, worst flip-flop 0.042 ns (est.) | Met, worst flip-flop 0.015 ns (est.) | Met at 10 ns, worst flip-flop 0.221 ns (est.) |
-| Hold | met at ss and ff | 0.114 ns, shift at ff (est.) | 0.100 ns, shift at ff (est.) | 0.100 ns, shift at ff (est.) | 0.121 ns (est.) |
-| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing), worst hold 0.245 ns at ff (est.) | Passed, not recorded | Passed, not recorded | Met, worst setup 0.000 ns (latch borrowing 0.107 ns), worst flip-flop 0.221 ns, worst hold 0.271 ns at ff (est.) |
+| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Met, worst flip-flop 0.053 ns (est.) | Met, worst flip-flop 0.087 ns (est.) | Met, worst flip-flop 0.067 ns (est.) | Met at 10 ns, worst flip-flop 0.088 ns (est.) |
+| Hold | met at ss and ff | 0.089 ns, shift at ff (est.) | 0.067 ns, shift at ff (est.) | 0.067 ns, shift at ff (est.) | 0.054 ns, shift at ff (est.) |
+| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing 0.368 ns), worst hold 0.239 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.420 ns), worst hold 0.259 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.414 ns), worst hold 0.259 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.491 ns), worst hold 0.296 ns at ff (est.) |
 | Transform time | at most 5,400 cycles | 5,133 cycles | 5,133 cycles | 5,133 cycles | 5,133 cycles |
 | Satellite time | at most 5,100,000 cycles | 4,884,787 cycles | 4,884,787 cycles | 4,884,787 cycles | 4,884,787 cycles, at most 51 ms at 100 MHz |
-| Cells | about 39,000 placed | 32,185 after synthesis, 42,425 placed | 32,911 after synthesis, placed not recorded | 33,330 after synthesis, placed not recorded | 31,849 after synthesis, 42,668 placed |
-| Utilization at the floorplan | 46% | 45.90% | The base's floorplan | The base's floorplan | The base's floorplan |
-| Outline | 1.6:1, long side east-west, at most 6,587,904 um2 | 3,246.68 x 2,029.12 um, 6,587,903 um2 | The base's outline | The base's outline | The base's outline, 6,587,903 um2 |
-| clk_core insertion delay | at most 3.5 ns | 3.377 ns | Passed, not recorded | Passed, not recorded | 3.426 ns |
-| Insertion through a divider | at most 4.0 ns | clk_mem 3.876 ns, clk_io 3.446 ns | Passed, not recorded | Passed, not recorded | clk_mem 3.799 ns, clk_io 3.521 ns |
-| Skew within each domain | at most 0.6 ns | clk_core 0.495 ns, clk_mem 0.497 ns, clk_io 0.291 ns | Passed, not recorded | Passed, not recorded | clk_core 0.497 ns, clk_mem 0.487 ns, clk_io 0.328 ns |
-| Static IR drop | at most 3% per rail, 6 mW per macro | VPWR 0.33%, VGND 0.35% | Passed, not recorded | Passed, not recorded | 0.406%, about 0.43% with the macros at 50 MHz (est.) |
-| Power | no limit | 116.5 mW | 117.2 mW | 117.2 mW | 123.0 mW |
-| DRC, LVS | clean | 0 DRC errors, LVS matched | Passed | Passed | 0 DRC errors, LVS matched |
-| Pins and routing layers | ports west, clock and div_sync north, scan south, signals met1 to met4, grid met4 and met5 | As required | The base's pins, routing passed | The base's pins, routing passed | The base's pins, routing passed |
-| Size of the ECO (cells added, removed, nets rerouted) | at most 1,018, 0, 2,760 at revision B and 150, 3, 240 at revision C | Not applicable | Met, not recorded | 21, 3, 942, nets rerouted missed | Not applicable |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN on nets_rerouted | SIGNOFF PASS |
-| Project checks | every check passes | Passed, 4 listed misses in the sweeps | Passed, 4 listed misses in the sweeps | Passed, 1 listed miss in the sweeps | Gate-level cases fail at ss (scan exit) and ff (annotation); 1 listed miss in the sweeps; start check and scan shift at 11.111 ns |
+| Cells | about 39,000 placed | 31,872 after synthesis, 41,602 placed | 33,476 after synthesis, 42,458 placed | 33,275 after synthesis, 42,476 placed | 31,888 after synthesis, 41,997 placed |
+| Utilization at the floorplan | 46% | 45.85% | The base's floorplan | The base's floorplan | The base's floorplan |
+| Outline | 1.6:1, long side east-west, at most 6,587,904 um2 | 3,246.68 x 2,029.12 um, 6,587,903 um2 | The base's outline | The base's outline | The base's outline |
+| clk_core insertion delay | at most 3.5 ns | 3.243 ns | 3.287 ns | 3.287 ns | 3.339 ns |
+| Insertion through a divider | at most 4.0 ns | clk_mem 3.777 ns, clk_io 3.398 ns | clk_mem 3.816 ns, clk_io 3.419 ns | clk_mem 3.817 ns, clk_io 3.419 ns | clk_mem 3.757 ns, clk_io 3.705 ns |
+| Skew within each domain | at most 0.6 ns | clk_core 0.493 ns, clk_mem 0.495 ns, clk_io 0.235 ns | clk_core 0.486 ns, clk_mem 0.500 ns, clk_io 0.194 ns | clk_core 0.487 ns, clk_mem 0.500 ns, clk_io 0.194 ns | clk_core 0.498 ns, clk_mem 0.499 ns, clk_io 0.344 ns |
+| Static IR drop | at most 3% per rail, 6 mW per macro | 0.35% | 0.35% | 0.35% | 0.38%, about 0.40% with the macros at 50 MHz (est.) |
+| Power | no limit | 115.7 mW | 116.4 mW | 116.4 mW | 122.1 mW |
+| DRC, LVS | clean | 0 DRC errors, LVS matched | 0 DRC errors, LVS matched | 0 DRC errors, LVS matched | 0 DRC errors, LVS matched |
+| Pins and routing layers | ports west, clock and div_sync north, scan south, signals met1 to met4, grid met4 and met5 | As required, three scan pins moved (section 5) | The base's pins | The base's pins | The released pins, routing as required |
+| Size of the ECO (cells added, removed, nets rerouted) | at most 1,018, 0, 2,760 at revision B and 150, 3, 240 at revision C | Not applicable | 837, 0, 2,273, met | 20, 5, 744, removed and rerouted missed | Not applicable |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN on cells_removed and nets_rerouted | SIGNOFF PASS |
+| Project checks | every check passes | Passed, 4 listed misses in the sweeps | Gate-level cases fail at ff on one clamped negative cell delay, traces equal; 4 listed misses in the sweeps | Gate-level cases fail at ff on the same delay; 1 listed miss in the sweeps | Passed, 1 listed miss in the sweeps; start check and scan shift at 11.111 ns |
 
 Figures marked (est.) are estimates, because they rest on the SRAM's
 typical-only view, derated by 10% and characterised for input slews up to
-0.04 ns, while its inputs see up to 0.19 ns (clock pins 0.20 ns) in run r16
+0.04 ns, while its inputs see up to 0.18 ns at the base in run r28
 (`scripts/sram_pin_slews.tcl` on sign-off's SPEF at ss). The setup of
 0.000 ns at ss is that of the port boundary latches, which borrow within
 their limit.
@@ -187,7 +188,7 @@ The documents of the block are listed below.
 | doc/specification.rst | Design, clocks, resets, arithmetic, memories, units, budget, floorplan, revisions B and C, the 100 MHz grade |
 | doc/interface.rst | Packets, registers, ordering, reset behaviour and errata at the ports |
 | doc/integration.rst | Datasheet for chip integration: pins, clocks, resets, budgets, power, views |
-| doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, runs r16 and r24 |
+| doc/crossing_report.rst | Worst setup and hold of each pair of functional clocks, run r28 |
 | doc/design_review.rst | Review findings, fixes and their tests |
 | doc/release_notes.rst | Releases 1.7 back to 1.0 as declared, with their figures and open items |
 | tb/README.rst, tests/README.rst | Testbench runs, the reset rules they cover, and the project's own simulations |
@@ -216,25 +217,41 @@ The main items closed by releases 1.0 to 1.7 are listed below.
   together (S2), and one RTL patch of the grade proved equal to revision C's
   module (S3). Its crossing report, clock check, hand-off views, sweeps and
   four-state bench pass at its periods (release 1.7).
+- Every run that a START begins sends its own report, in order, however
+  long the host holds out_ready low (design review, row H6, sweep
+  report_queue at every level), and the hand-off abstract leaves the PLL
+  keep-out free of obstructions and outside the block's footprint (run
+  r28). The grade's gate-level cases pass at both corners on its layout of
+  run r28.
 
 The items left open are listed below.
 
-- The grade is not signed off. Its gate-level cases fail: at ss the scan
-  case sees every clk_io pin high for 11.0 ns against 19.5 ns when scan_mode
-  falls, likely because scan_mode takes 4.20 ns to the divider flops
-  against the half cycle that the testbench gives it, and at ff the
-  simulator leaves 8 SDF entries unapplied and clamps one negative cell
-  delay (`signoff/pending`, run record r24, section 5).
+- Revision C is not signed off. In run r28 it misses its goal on rerouted
+  nets (744 against 240) and on removed cells (5 against 3, the old cone of
+  late_word_q[0] on revision B's new route), and the held route of run
+  r21H did not close and rerouted 1,181 nets once repaired
+  (`signoff/pending`).
+- Revision B and revision C fail their gate-level cases at ff_n40C_1v95 on
+  the annotation check alone: the simulator clamps the fall delay of
+  eco1__28093_, an inv_12 of revision B's cone, at -0.013 ns, while every
+  trace equals the RTL's (`signoff/pending`). Sizing its driver in the
+  ECO's slew round is the proposed fix, not tried.
+- The base's scan_clk, scan_en and scan_mode sit at x 1,410.590, 914.710
+  and 884.350 um on the south edge, where the pin placer put them on the
+  mended sequencer's netlist, not at their places of releases 1.0 to 1.7
+  (910.110, 1,463.030 and 1,727.070 um), which the grade keeps. Held at
+  those places (run r26), they made revision B's ECO add 1,439 cells and
+  reroute 3,352 nets, over its goals.
+- `make test-handoff` fails at the base, revision B and the grade in run
+  r28: the read-back passes the netlist timed on the layout tool's own
+  extraction (setup within 0.013 ns and hold within 0.009 ns of sign-off at
+  tt_025C_1v80, against a tolerance of 0.020 ns), so that check is not seen
+  failing there. Its other cases fail as they must.
 - The grade's four-state start check and scan shift simulation run with
   clk_core at 11.111 ns, which the locked testbench fixes
   (`signoff/pending`).
-- Revision C is not signed off. Its nets_rerouted goal is open with 942
-  nets against 240 on the free route, and the held route of run r21H did
-  not close and rerouted 1,181 nets once repaired (`signoff/pending`).
-- The start's port-side read path holds 0.015 ns at ss at revision C and
-  0.042 ns at revision B, against 0.085 ns at the base. New and rerouted
-  wires beside its cone took the time (at revision C the free route routed
-  four of its nets again), and no start cell was changed for it.
+- The grade's margins are small in run r28: div_sync 0.088 ns at ss, hold
+  0.054 ns at ff and clock slew 145.7 ps against 150 ps.
 - The base and revision B keep G1, H2 and H5 as errata and as the listed
   misses realign_early, realign_clear and realign_report.
 - A realignment that meets a sample word in flight damages up to three
@@ -242,13 +259,11 @@ The items left open are listed below.
   listed miss realign_partial).
 - A realignment during the code store write trips the transform unit's RTL
   assertion one_pair_per_mem_cycle. It was seen at revision B, is not
-  simulated at release 1.1 and is not analysed, since the same realignment
+  simulated at the base and is not analysed, since the same realignment
   aborts the run.
-- Revision B's clk_io reference register at ss lies 0.0139 ns from the
-  mean, beyond the model check's 0.010 ns allowance, which the check notes.
 - The model check passes a model written on the layout tool's own
-  extraction, which only the read-back tells apart (listed miss of `make
-  test-handoff`).
+  extraction at the base and revision B, which only the read-back tells
+  apart (listed miss of `make test-handoff`).
 - The slot proofs start from any state the two copies share, and the
   request rules are checked only in revision C's Verilator sweeps and
   mutant builds.
@@ -269,7 +284,8 @@ The items left open are listed below.
 
 Each release is listed below with the commit and run that gave its figures
 and the sign-off verdict of each level. The release notes give each one in
-full.
+full. Run r28 (commit ca00cea), which section 1 gives, follows release 1.7
+and is not a release of its own.
 
 | Release | Delivered | Commit | Run | Verdict |
 |---|---|---|---|---|
