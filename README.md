@@ -23,12 +23,12 @@ B's. The 100 MHz grade (`psyllid_acq_100mhz`) is a full implementation of
 revision C's sources with clk_core at 100 MHz, clk_mem at 50 MHz and clk_io
 at 25 MHz, with one RTL patch for timing that keeps revision C's function.
 Every level carries the sequencer whose stopped runs wait for the report
-place (design review, row H6), and run r28 laid out and signed off all four
-from a clean checkout. The base and the grade
-are signed off, with SIGNOFF PASS and every project check passed. Revision
-B passes sign-off but fails its gate-level cases at the fast corner, and
-revision C is not signed off, because two of its ECO goals are missed and
-its gate-level cases fail at the fast corner too (section 5).
+place (design review, row H6). Run r28 laid out all four from a clean
+checkout and ran their sign-off and the project's checks. The base and the
+grade are signed off, with SIGNOFF PASS and every project check passed.
+Revision B passes sign-off but fails its gate-level cases at the fast
+corner, and revision C is not signed off, because two of its ECO goals are
+missed and its gate-level cases fail at the fast corner too (section 5).
 
 ![Routed layout](doc/layout.png)
 
