@@ -35,6 +35,8 @@ Type    Name       Header bits 11:0                                  Words after
 0x6     REPORT     Zero                                              None
 ======  =========  ===============================================  =======================================
 
+WRITE and READ addresses count modulo 256.
+
 Sample word k carries samples 8k to 8k + 7, sample 8k + q in bits 2q+1:2q
 with I in the lower bit. A sign bit of 0 is +1. The 2,048 sample words hold
 the whole 16,384-sample snapshot.
@@ -46,12 +48,16 @@ START begins a run with the configuration held at that moment. The run uses
 that copy to its end, so register writes during a run take effect at the next
 START. START is rejected, and ``start_rejected`` is set, while a run is in
 progress, while ``snapshot_valid`` is 0, and while the engine is not ready.
+A rejected START changes nothing but ``start_rejected``.
 
 ABORT stops a run within 16 clk_core cycles and sends the ERROR report
-``aborted``. ABORT with no run in progress has no effect. The engine holds
-one report at a time until the port has taken its header, so a stopped run
-stays in progress (``busy`` 1) until the report before it has been taken,
-and only then raises its own ERROR report and ends. A START meanwhile is
+``aborted``. With no report waiting, a STATUS fetched at the sixth clk_io
+edge after the edge that takes ABORT, or later, reads ``busy`` 0, and the
+ERROR header can be taken from the seventh edge. ABORT with no run in
+progress has no effect. The engine holds one report at a time until the
+port has taken its header, so a stopped run stays in progress (``busy`` 1)
+until the report before it has been taken, and only then raises its own
+ERROR report and ends. A START meanwhile is
 rejected like any START during a run. Every run that a START began thus
 sends exactly one report, in the order of the runs, with its own code.
 
@@ -99,7 +105,9 @@ tell it from the last candidate word even when it takes that word's place.
 
 A completed run sends its CANDIDATES packet unasked. Output packets never
 interleave. When a READ reply and a report both wait at a packet boundary, the
-READ reply goes first.
+READ reply goes first. The order of a REPORT reply and an engine report that
+wait together is free, so a REPORT reply can go out ahead of an ERROR report
+raised before the REPORT arrived. Engine reports keep their own order.
 
 4. Registers
 ============
@@ -154,15 +162,17 @@ Bit    Name               Access  Meaning
 11     malformed          W1C     A malformed packet was received
 =====  =================  ======  ==========================================================
 
-Bits 8 to 10 are engine flags and bit 11 is a port flag.
+Bits 8 to 10 are engine flags and bit 11 is a port flag. Bits that the
+tables do not list read as 0, and writes to them are ignored.
 
 The counters count clk_core cycles and saturate. run_cycles runs from the
 cycle in which the engine takes START to the cycle in which the candidate
 list is ready. TRANSFORM_CYCLES is the longest FORWARD or INVERSE pass of the
 run, from its start to its last write. HYPOTHESIS_CYCLES is the longest
 hypothesis, from its fold start to the next fold start or, for the last, to
-the end of the final search. The counters keep their values until the next
-START.
+the end of the final search. A START that the engine takes clears the
+counters, they count during the run, and they keep their values from its
+end until the next such START.
 
 4.1 Surface sum (revision B)
 ----------------------------
@@ -224,11 +234,19 @@ START with ``snapshot_valid`` 0                        Rejected, ``start_rejecte
 SAMPLES during a run (the fold reads the snapshot)     Words accepted and discarded to ``last``, ``samples_dropped`` set
 SAMPLES then START                                     Every word is written before the run starts
 ABORT with no run                                      No effect
+START up to three clk_io cycles after the edge that    Rejected, ``start_rejected`` set, since the run is still
+takes an ABORT that stops a run                        stopping; from four cycles on, with no report waiting
+                                                       (section 2.1), START begins the next run
 READ reply and report waiting together                 READ reply first, packets never interleave
-READ while an earlier reply waits for the port         in_ready low until the earlier reply starts
-out_ready low                                          Output word held. A stopped run stays in progress, and
-                                                       START is rejected, until the report before it has been
-                                                       taken (section 2.1)
+READ while an earlier reply waits for the port         Header taken, then in_ready low until the earlier reply
+                                                       starts
+out_ready low                                          Output word held. A run whose search is done holds before
+                                                       its candidate scan, still in progress, until no CANDIDATES
+                                                       packet is being sent and no earlier report or REPORT
+                                                       reply waits; run_cycles counts on, and ABORT or a
+                                                       realignment stops it. A stopped run stays in progress
+                                                       until the report before it has been taken (section 2.1).
+                                                       START is rejected during either hold
 Unknown type                                           Words discarded up to ``last``, ``malformed`` set
 WRITE or SAMPLES with a header only                    Nothing written, ``malformed`` set
 READ, START, ABORT or REPORT with extra words          Header acts, extra words discarded, ``malformed`` set
@@ -241,8 +259,10 @@ Clear of ``div_realigned``, then a realignment with    Flag set. Releases 1.0 to
 a hold of 2 in the same clk_io cycle
 =====================================================  =====================================================
 
-Sample words are accepted at up to one every two clk_io cycles, and other
-words at one a cycle.
+The header and the first two words of a sample burst are taken in
+consecutive clk_io cycles, and every later word two cycles after the one
+before it (2,048 words in 4,096 cycles). Other words are taken at one a
+cycle.
 
 5.1 Requests to the engine
 --------------------------
@@ -273,16 +293,17 @@ rst_io_n     in_ready and out_valid low; parser, formatter and       A run goes 
              registers return to their reset values; a packet in     its report is sent after the reset ends
              flight on either port is abandoned, and the sender
              restarts with a header
-rst_core_n   in_ready low; an input packet keeps its framing, the    A run stops and sends nothing more; snapshot_valid,
-             rest of a SAMPLES packet and a START or ABORT are       list_valid, engine flags, counters and, in revision
-             discarded; an open CANDIDATES packet is closed with     B, the surface sum clear; memory contents survive
-             the ERROR word ``engine_reset``; registers keep their
-             values
+rst_core_n   in_ready low; an input packet keeps its framing, the    A run stops and sends nothing more; a report word
+             rest of a SAMPLES packet and a START or ABORT are       already offered is held and sent, and reports not yet
+             discarded; an open CANDIDATES packet is closed with     offered are dropped; snapshot_valid, list_valid,
+             the ERROR word ``engine_reset``; registers keep their   engine flags, counters and, in revision B, the
+             values                                                  surface sum clear; memory contents survive
 ===========  ======================================================  ====================================================
 
 rst_io_n reaches the port registers through a two-stage synchronizer on
 clk_io, so out_valid and in_ready can keep their last values for up to three
-clk_io edges after the reset is asserted. The fabric takes no word and offers
+clk_io edges after the reset is asserted, and in_ready falls within three
+clk_io edges of rst_core_n as well. The fabric takes no word and offers
 none while it holds rst_io_n. After a scan session these outputs show the state
 that the chains left until the reset has reached them.
 
@@ -327,10 +348,11 @@ START                            START is passed to the engine at the clk_io edg
                                  busy nor start_rejected. Let the last sample word be taken
                                  at edge S. START offered right behind a one-word burst is
                                  taken at S + 1 and passed on at S + 4, so it is lost when
-                                 A is S + 1. Behind a longer burst START is taken at S + 2
-                                 and always reaches the engine, and so does a START taken
-                                 with no sample word pending, which is passed on at the
-                                 next edge.
+                                 A is S + 1. Behind a burst of two words START is taken at
+                                 S + 4, and behind a longer burst at S + 2. Either way it
+                                 always reaches the engine, and so does a START taken with
+                                 no sample word pending, which is passed on at the next
+                                 edge.
 Report (CANDIDATES or ERROR)     The engine counts a report as delivered once the fabric
                                  has taken its header word. A header still offered, or not
                                  yet offered, when the reset reaches the formatter is
@@ -346,7 +368,8 @@ REPORT command                   The request waits in the formatter, which the r
 
 The engine flags are set by the engine and are never cleared by the port
 reset. The engine reset clears them itself, so a clear that meets it has no
-effect of its own.
+effect of its own, and a realignment while the engine reset is in effect
+sets no flag.
 
 7. Errata
 =========

@@ -117,7 +117,8 @@ div_sync high.
   cycles, with e = (c' - 3) mod 4 and c' the count that edge n would give, so
   the phase is realigned and clk_mem and clk_io periods only lengthen. It sets
   the sticky status bit ``div_realigned``, aborts a run in progress and marks
-  the snapshot invalid (section 3.5).
+  the snapshot invalid (section 3.5). A realignment while the engine reset
+  is in effect sets no flag.
 
 Loading the count outside reset is not allowed, because skipping states of
 the divide-by-4 can shorten a clk_io period to 22.2 ns. The divider flops have no
@@ -195,7 +196,10 @@ A disagreeing div_sync pulse moves clk_mem edges against the engine's phase
 copy for up to three cycles, so macro reads and writes in flight can be lost.
 The engine therefore aborts a run in progress, sends the error report
 ``realigned`` in place of candidates, and clears ``snapshot_valid``. A sample
-burst in progress is also taken as damaged, and clears ``snapshot_valid``.
+burst is taken as damaged, and never sets ``snapshot_valid``, when the pulse
+meets one of its words in the engine or finds the burst open there. A pulse
+whose held cycles come before the engine receives the burst's first word
+damages nothing, and that burst sets ``snapshot_valid`` when it completes.
 The host must reload the whole snapshot, all 2,048 words, before the next
 run, because a realignment that meets a word in flight can also write
 wrong bytes into other words of the snapshot (see below).
