@@ -13,7 +13,9 @@ from the PLL keep-out. Run r28 is ``make -j2 signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit ca00cea, in an environment holding only
 ``PATH``, ``HOME``, ``PDK_ROOT``, ``PDK`` and ``FLOW_HOME``. It rebuilt the
 four levels from synthesis to GDS, signed each off with every mode and
-corner and ran the project's checks on each, in 128 min.
+corner and ran the project's checks on each, in 128 min. CI on a clean
+clone of commit 4cef62c, which adds this record and the documents, gave 33
+passed, 0 failed, in 1,012 s with nothing else running.
 
 1. Verdicts
 ===========
