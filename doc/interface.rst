@@ -259,10 +259,11 @@ Clear of ``div_realigned``, then a realignment with    Flag set. Releases 1.0 to
 a hold of 2 in the same clk_io cycle
 =====================================================  =====================================================
 
-The header and the first two words of a sample burst are taken in
-consecutive clk_io cycles, and every later word two cycles after the one
-before it (2,048 words in 4,096 cycles). Other words are taken at one a
-cycle.
+Outside a run, the header and the first two words of a sample burst are
+taken in consecutive clk_io cycles, the third word four cycles after the
+second, and every later word two cycles after the one before it (2,048 words
+in 4,096 cycles). Other words are taken at one a cycle, and sample words
+discarded during a run at up to one a cycle.
 
 5.1 Requests to the engine
 --------------------------
