@@ -522,7 +522,7 @@ endif
 
 # Last-violation repair on the routed database, in every build
 eco:
-	$(call run_stage,10_eco,flow/eco.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl flow/extract.tcl flow/metal_holes.py $(FLOW_SDC))
+	$(call run_stage,10_eco,flow/eco.tcl,$(RESULTS_DIR)/9_drt.sha256 flow/corners.tcl flow/extract.tcl flow/metal_holes.py flow/cell_delays.py $(FLOW_SDC))
 	@grep -E '^ECO: ' $(LOG_DIR)/10_eco.log
 
 final: eco
@@ -1565,6 +1565,12 @@ gls_sdf = $(GLS_DIR)/$(1).$(CORNER).sdf
 # $(call gls_same_sdf,SDF,SDF)
 gls_same_sdf = cmp -s $(1) $(2) || { echo "gls-sdf: $(1) and $(2) differ"; exit 1; }
 
+# $(call gls_no_negative,SDF,LIST)
+# A negative cell delay, which the simulator would clamp, stops the cases
+# ahead of the simulator, with the arcs named
+gls_no_negative = python3 flow/cell_delays.py --out $(2) $(1) \
+  || { echo "gls-sdf: negative cell delays in $(1), or no list of them:"; head -n 10 $(2) 2>/dev/null; exit 1; }
+
 # $(call gls_stamped,OUTPUT,INPUT FILES,SETTINGS,COMMAND)
 define gls_stamped
 	@mkdir -p $(dir $(1))
@@ -1607,6 +1613,7 @@ gls-sdf: gls-inputs
 	  GLS_DEF=$(FINAL_DEF) GLS_CORNER=$(CORNER) GLS_MODE=shift GLS_SPEF=$(GLS_SPEF) GLS_SDF=$(call gls_sdf,shift) \
 	  $(GLS_TIMER) scripts/write_sdf.tcl)
 	@$(call gls_same_sdf,$(call gls_sdf,func),$(call gls_sdf,shift))
+	@$(call gls_no_negative,$(call gls_sdf,func),$(GLS_DIR)/negative_delays.$(CORNER).txt)
 
 gls-clock-pins: gls-inputs
 	$(call gls_stamped,$(GLS_PINS),scripts/gls_clock_pins.tcl $(GLS_LAYOUT) $(KIT_SLOW_LIB) $(FUNC_SDC),pins,\
@@ -1644,6 +1651,10 @@ test-gls-inputs: gls-sdf
 	@( $(call gls_same_sdf,$(call gls_sdf,func),$(GLS_TEST_DIR)/renamed.sdf) ) > $(GLS_TEST_DIR)/sdf_differ.log 2>&1; \
 	echo $$? > $(GLS_TEST_DIR)/sdf_differ.status
 	$(call gls_input_fails,sdf_differ,differ$$,an SDF of the other mode that differs)
+	@awk '!done && sub(/\(IOPATH [^ ]+ [^ ]+ \(/, "&-") { done = 1 } { print }' $(call gls_sdf,func) > $(GLS_TEST_DIR)/negative.sdf
+	@( $(call gls_no_negative,$(GLS_TEST_DIR)/negative.sdf,$(GLS_TEST_DIR)/negative.txt) ) > $(GLS_TEST_DIR)/negative_delay.log 2>&1; \
+	echo $$? > $(GLS_TEST_DIR)/negative_delay.status
+	$(call gls_input_fails,negative_delay,^gls-sdf: negative cell delays in,a negative cell delay)
 	@{ cat $(FUNC_SDC); echo 'create_clock -name clk_mem -period $(MEM_PERIOD) [get_ports div_sync]'; } > $(GLS_TEST_DIR)/data_clock.sdc
 	@FUNC_SDC=$(GLS_TEST_DIR)/data_clock.sdc GLS_DEF=$(FINAL_DEF) GLS_PINS=$(GLS_TEST_DIR)/data_clock.svh \
 	  $(GLS_TIMER) scripts/gls_clock_pins.tcl > $(GLS_TEST_DIR)/data_clock.log 2>&1; \

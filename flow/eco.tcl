@@ -415,6 +415,230 @@ foreach tag [lrange {e f g h} 1 $eco_balance_rounds] {
 }
 
 # =============================================================================
+# Negative cell delays
+# =============================================================================
+
+# A strong cell with a light load behind a slow input can switch its output
+# before its input crosses the midpoint, so that its extracted delay is
+# negative (an inv_12 with 3 fF of load, behind a 0.04 ns wire from a buf_4,
+# read -0.013 ns at ff_n40C_1v95). The gate-level simulator clamps such a
+# delay, and its annotation check fails. The SDF of each corner is written
+# here as the gate-level check writes it, on wires extracted as sign-off
+# extracts them. A cell with a negative arc takes the largest smaller size of
+# its kind whose arcs all reach cell_delay_margin at both corners and whose
+# slacks stay above the repair margins; failing that, the driver of each
+# input with a negative arc takes the next size. The changes are routed and
+# the search runs again, for up to cell_delay_rounds rounds. A negative delay
+# left at the end of the stage stops it.
+set cell_delay_margin 0.005
+set cell_delay_rounds 2
+
+proc negative_delays {tag} {
+  set files {}
+  foreach corner [list $::slow_corner $::fast_corner] {
+    set sdf $::results_dir/eco_delays_${tag}_$corner.sdf
+    write_sdf -scene $corner -divider / -digits 3 -no_timestamp $sdf
+    lappend files $sdf
+  }
+  set list $::results_dir/eco_delays_$tag.txt
+  set status [catch {exec python3 flow/cell_delays.py --out $list {*}$files 2>@1} message options]
+  if {$status && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} {
+    set status [lindex [dict get $options -errorcode] 2]
+  }
+  if {$status ni {0 1} || ![file exists $list]} {
+    error "ECO: the search for negative cell delays did not run: $message"
+  }
+  foreach file $files {
+    file delete $file
+  }
+  set channel [open $list]
+  set found [lmap line [split [string trim [read $channel]] \n] {expr {$line eq "" ? [continue] : $line}}]
+  close $channel
+  return $found
+}
+
+# The lowest delay of a cell's arcs at both corners, rise and fall
+proc cell_delay_low {inst} {
+  set low {}
+  foreach edge [get_timing_edges -of_objects [get_cells [$inst getName]]] {
+    if {[get_property [get_property $edge to_pin] direction] ne "output"} continue
+    foreach property {delay_min_rise delay_min_fall} {
+      set delay [get_property $edge $property]
+      if {[string is double -strict $delay] && ($low eq "" || $delay < $low)} {
+        set low $delay
+      }
+    }
+  }
+  return $low
+}
+
+proc output_slacks {inst} {
+  set pin [get_pins [$inst getName]/[[[cell_output $inst] getMTerm] getName]]
+  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+
+proc resize_kept {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [$inst getName]] $master
+  $inst setDoNotTouch $kept
+}
+
+# Masters of the same kind and a smaller size, largest first
+proc smaller_sizes {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+    return {}
+  }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[string first $family $name] != 0} continue
+      set other_size [string range $name [string length $family] end]
+      if {![string is digit -strict $other_size] || $other_size >= $size} continue
+      if {$name in $::npc_padding_masters} continue
+      lappend found [list $name $other_size]
+    }
+  }
+  return [lmap entry [lsort -integer -decreasing -index 1 $found] {lindex $entry 0}]
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[string first $family $name] != 0} continue
+      set other_size [string range $name [string length $family] end]
+      if {![string is digit -strict $other_size] || $other_size <= $size} continue
+      if {$name in $::npc_padding_masters} continue
+      if {$best eq "" || $other_size < $best_size} {
+        set best $name
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+proc slacks_kept {before after} {
+  lassign $before setup_before hold_before
+  lassign $after  setup_after  hold_after
+  return [expr {$setup_after >= min($setup_before, $::setup_margin)
+                && $hold_after >= min($hold_before, $::hold_margin)}]
+}
+
+# One cell with a negative arc: returns the change made, or "" for none
+proc mend_negative_delay {inst} {
+  set master [[$inst getMaster] getName]
+  set slacks [output_slacks $inst]
+  foreach smaller [smaller_sizes $master] {
+    resize_kept $inst $smaller
+    if {[cell_delay_low $inst] >= $::cell_delay_margin && [slacks_kept $slacks [output_slacks $inst]]} {
+      return "$master made $smaller"
+    }
+  }
+  resize_kept $inst $master
+
+  # The drivers of the inputs whose arcs are negative
+  set changed {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set negative 0
+    foreach edge [get_timing_edges -from $pin] {
+      if {[get_property [get_property $edge to_pin] direction] ne "output"} continue
+      if {min([get_property $edge delay_min_rise], [get_property $edge delay_min_fall]) < 0} {
+        set negative 1
+      }
+    }
+    if {!$negative} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    set larger [next_size $driver_master]
+    if {$larger eq "" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set driver_slacks [output_slacks $driver_inst]
+    resize_kept $driver_inst $larger
+    if {[slacks_kept $driver_slacks [output_slacks $driver_inst]]} {
+      lappend changed [list $driver_inst $driver_master $larger]
+    } else {
+      resize_kept $driver_inst $driver_master
+    }
+  }
+  if {[llength $changed] && [cell_delay_low $inst] >= 0} {
+    foreach change $changed {
+      lassign $change driver_inst driver_master larger
+      if {[$driver_inst getPlacementStatus] eq "LOCKED"} {
+        $driver_inst setPlacementStatus PLACED
+      }
+    }
+    return [join [lmap change $changed {
+      lassign $change driver_inst driver_master larger
+      string cat "driver " [$driver_inst getName] " $driver_master made $larger"
+    }] ", "]
+  }
+  foreach change $changed {
+    lassign $change driver_inst driver_master larger
+    resize_kept $driver_inst $driver_master
+  }
+  return ""
+}
+
+set delay_round 0
+while 1 {
+  incr delay_round
+  extract_corners delays_$delay_round
+  set found [negative_delays $delay_round]
+  set cells {}
+  foreach line $found {
+    lassign $line name master from to value
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+  }
+  puts "ECO: [llength $found] negative cell delays in [llength $cells] cells in round $delay_round"
+  if {[llength $cells] == 0} break
+  if {$delay_round > $cell_delay_rounds} {
+    error "ECO: [llength $found] negative cell delays left after $cell_delay_rounds rounds, such as [lindex $found 0]"
+  }
+  set before [cell_masters]
+  global_route -start_incremental
+  foreach name $cells {
+    # SDF escapes every character of a name that is not a letter, digit or
+    # underscore; the database keeps only brackets escaped
+    set plain [string map {\\ {}} $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $plain]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $plain]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no cell $name, which has a negative delay"
+    }
+    set output [cell_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+      puts "ECO:   $name left as it is, a clock cell"
+      continue
+    }
+    set change [mend_negative_delay $inst]
+    if {$change eq ""} {
+      puts "ECO:   $name left as it is, no size mends it"
+    } else {
+      puts "ECO:   $name: $change"
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  incr changes [route_changes $before]
+}
+
+# =============================================================================
 # Holes under the minimum area
 # =============================================================================
 
@@ -492,6 +716,11 @@ check_antennas -report_file $reports_dir/eco_antenna.rpt
 if {$changes > 0} {
   extract_corners after
   report_stage after
+  set found [negative_delays after]
+  puts "ECO: [llength $found] negative cell delays at the end"
+  if {[llength $found] > 0} {
+    error "ECO: [llength $found] negative cell delays left, such as [lindex $found 0]"
+  }
 }
 
 # =============================================================================
