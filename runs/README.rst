@@ -63,6 +63,10 @@ r28    sign-off         0.00      0.00      0.09      4,490     0      3,051,782
 r28B   sign-off (ECO)   0.00      0.00      0.07      3,055     0      3,059,806     r28_report_queue.rst
 r28C   sign-off (ECO)   0.00      0.00      0.07      7         0      3,059,926     r28_report_queue.rst
 r28G   sign-off         0.00      0.00      0.05      3,164     0      3,060,627     r28_report_queue.rst
+r29    sign-off         0.00      0.00      0.09      4,490     0      3,051,782     r29_negative_delay.rst
+r29B   sign-off (ECO)   0.00      0.00      0.07      3,055     0      3,059,794     r29_negative_delay.rst
+r29C   sign-off (ECO)   0.00      0.00      0.07      9         0      3,059,930     r29_negative_delay.rst
+r29G   sign-off         0.00      0.00      0.05      3,164     0      3,060,627     r29_negative_delay.rst
 =====  ===============  ========  ========  ========  ========  =====  ============  ==========================================
 
 Overflow and DRC counts start with global and detailed routing. From r06 on,
@@ -109,6 +113,10 @@ frozen, goal, timing, electrical, clock and routing checks only: it missed
 its goals on added cells and rerouted nets. r28, r28B, r28C and r28G are
 the four levels of run r28; the ECO levels' overflow is that of their
 first incremental global route (806 nets at revision B, 10 at revision C).
+r29, r29B, r29C and r29G are the four levels of run r29, whose ECO stage
+gives a cell with a negative delay a smaller size: the base and the grade
+are routed byte for byte as in r28, revision B differs from r28B by one
+inverter, and revision C is routed again on that start.
 
 From r13 on every build runs the ECO stage on the routed database. Its own
 row of figures is given below, as the stage printed them.
@@ -127,6 +135,11 @@ r28    11, 0, 0 of 428          105, 8, 0; 13, 6, 0; 1, 4, 0        3.237
 r28B   4, 1, 0 of 434           72, 13, 0; 9, 2, 0; 11, 0, 0        3.281
 r28C   0, 0 of 434              4, 0, 0; 0, 0, 0                    3.281
 r28G   7, 9, 1 of 434           134, 10, 0; 41, 5, 0; 14, 2, 0      3.320
+r29    11, 0, 0 of 428          105, 8, 0; 13, 6, 0; 1, 4, 0        3.237
+r29B   4, 1, 0 of 434           72, 13, 0; 9, 2, 0; 11, 0, 0;       3.281
+                                0, 1, 0
+r29C   0, 0, 0 of 434           4, 0, 0; 3, 0, 0; 0, 0, 0           3.281
+r29G   7, 9, 1 of 434           134, 10, 0; 41, 5, 0; 14, 2, 0      3.320
 =====  ======================  ==================================  ==============
 
 From r16 the stage reads the kit's cut resistances, pads clk_mem leaves too
@@ -135,6 +148,8 @@ The latest leaf is that of its first extraction, in which r13 to r15 read
 the clock without via resistance. r18B is the same stage run again on
 revision B's database, and r20C on revision C's. r21H, on revision C's
 held route, also padded 2 of the 21 clk_mem leaves in its first round.
+From r29 a round on negative cell delays follows the padding rounds; it
+changed a cell only at r29B, whose fourth entry it is.
 
 ``runs/signoff.csv`` holds the main figures of the last complete sign-off.
 It is written by sign-off itself, through ``make signoff SIGNOFF_FLAGS=--record``,

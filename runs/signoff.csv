@@ -39,33 +39,33 @@ psyllid_acq_eco1,bench_hypothesis_cycles,38106
 psyllid_acq_eco1,bench_run_cycles,83431
 psyllid_acq_eco1,bench_run_hypotheses,2
 psyllid_acq_eco1,bench_transform_cycles,5133
-psyllid_acq_eco1,cell_area_um2,437782
+psyllid_acq_eco1,cell_area_um2,437770
 psyllid_acq_eco1,core_area_um2,6.436e+06
 psyllid_acq_eco1,die_area_um2,6.5879e+06
 psyllid_acq_eco1,excepted_endpoints,8
 psyllid_acq_eco1,exceptions,7
-psyllid_acq_eco1,hold_slack_ns,0.066771
+psyllid_acq_eco1,hold_slack_ns,0.066781
 psyllid_acq_eco1,max_delays_ns,11.111
 psyllid_acq_eco1,period_ns,11.111
-psyllid_acq_eco1,power_mw,116.395
+psyllid_acq_eco1,power_mw,116.39
 psyllid_acq_eco1,satellite_cycles,4.88479e+06
 psyllid_acq_eco1,setup_slack_ns,0
 psyllid_acq_eco1,synth_cells,33476
 psyllid_acq_eco1,timed_endpoints,27843
-psyllid_acq_eco1,wire_length_um,3.17339e+06
+psyllid_acq_eco1,wire_length_um,3.17338e+06
 psyllid_acq_eco2,bench_hypothesis_cycles,38106
 psyllid_acq_eco2,bench_run_cycles,83431
 psyllid_acq_eco2,bench_run_hypotheses,2
 psyllid_acq_eco2,bench_transform_cycles,5133
-psyllid_acq_eco2,cell_area_um2,437902
+psyllid_acq_eco2,cell_area_um2,437906
 psyllid_acq_eco2,core_area_um2,6.436e+06
 psyllid_acq_eco2,die_area_um2,6.5879e+06
 psyllid_acq_eco2,excepted_endpoints,8
 psyllid_acq_eco2,exceptions,7
-psyllid_acq_eco2,hold_slack_ns,0.066913
+psyllid_acq_eco2,hold_slack_ns,0.066047
 psyllid_acq_eco2,max_delays_ns,11.111
 psyllid_acq_eco2,period_ns,11.111
-psyllid_acq_eco2,power_mw,116.414
+psyllid_acq_eco2,power_mw,116.412
 psyllid_acq_eco2,satellite_cycles,4.88479e+06
 psyllid_acq_eco2,setup_slack_ns,0
 psyllid_acq_eco2,synth_cells,33275
