@@ -662,13 +662,13 @@ slot runs pass at revision C, so row G1 is fixed at revision C. The base and
 revision B stay as released, so both faults remain expected failures of
 their sweeps and errata in the interface specification. Rows H1 and H2 are
 covered by run r20. Row H3 is covered in part: the frozen check, the scan
-shift simulation and the goal on added cells pass, but in run r28 the goal
-on rerouted nets is missed (744 against 240), because the router routes
+shift simulation and the goal on added cells pass, but in run r29 the goal
+on rerouted nets is missed (815 against 240), because the router routes
 several hundred start nets again around any edit in the port side's
 crowded rows, which the derivation left out, and so is the goal on removed
 cells (5 against 3), since the old cone of late_word_q[0] holds five cells
 on revision B's route of the mended sequencer. Revision C is not signed
-off (run record r28, section 1). A route that held every untouched net's
+off (run record r29, section 1). A route that held every untouched net's
 wiring (run r21H) did not close in those rows, since the changed nets need
 more tracks there than the held wiring leaves, and with the rest repaired
 with every wire free it rerouted 1,181 nets and broke the slew limit, so

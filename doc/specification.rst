@@ -826,7 +826,8 @@ e4_scan      New scan flops stitched into the chains beside them
 9_drt        Incremental global and detailed route, antenna repair, start
              drivers over the slew limit sized up in place, new drivers within
              a tenth of it sized up, fill
-10_eco       The base's ECO stage: leaf split, leaf padding, timing repair
+10_eco       The base's ECO stage: leaf split, leaf padding, timing repair,
+             cells with a negative delay sized, metal holes routed again
 11_final     The base's final stage
 ===========  ====================================================================
 
@@ -863,8 +864,10 @@ beyond it. In run r28 the 98 flops form 9 segments, and the longest join is
 from the enable net of the nearest start flop, so that each start enable
 net takes at most one new load.
 
-In run r28 the base's ECO stage, run again on revision B's database, pads
-5 clk_core and 3 clk_mem leaves and adds 92 cells in its three rounds.
+In run r29 the base's ECO stage, run again on revision B's database, pads
+5 clk_core and 3 clk_mem leaves and adds 92 cells in its three rounds, and
+then makes one inverter of the cones an inv_2 in place of an inv_12, whose
+delay at ff_n40C_1v95 was negative behind a long wire (-0.013 ns).
 
 11.4 Targets of the ECO
 -----------------------
@@ -1033,7 +1036,7 @@ cells_removed   At most 3, the old cone of ``late_word_q[0]``, every cell of whi
 nets_rerouted   At most 240, three times the estimate of about 80 nets
 ==============  =======================================================================
 
-In run r28 sign-off counts 20 cells added, 5 removed and 744 nets
+In run r29 sign-off counts 23 cells added, 5 removed and 815 nets
 rerouted, so the goals on removed cells and on rerouted nets are missed and
 revision C ends sign-off OPEN. The old cone of ``late_word_q[0]`` on
 revision B's route holds five cells that nothing else loads (section 12.2),
@@ -1072,7 +1075,7 @@ that routed them with every wire free moved 570 start nets. In run r21H
 sign-off counted 1,181 rerouted nets, 36 cells added and 3 removed, and
 nine pins over the slew limit at ss_100C_1v60 (1.95 ns at worst). Revision
 C is therefore released with the free route of section 12.2, which moves
-fewer nets (744 in run r28), and its goal on rerouted nets stays missed.
+fewer nets (815 in run r29), and its goal on rerouted nets stays missed.
 
 13. 100 MHz grade
 =================

@@ -23,47 +23,46 @@ B's. The 100 MHz grade (`psyllid_acq_100mhz`) is a full implementation of
 revision C's sources with clk_core at 100 MHz, clk_mem at 50 MHz and clk_io
 at 25 MHz, with one RTL patch for timing that keeps revision C's function.
 Every level carries the sequencer whose stopped runs wait for the report
-place (design review, row H6). Run r28 laid out all four from a clean
-checkout and ran their sign-off and the project's checks. The base and the
-grade are signed off, with SIGNOFF PASS and every project check passed.
-Revision B passes sign-off but fails its gate-level cases at the fast
-corner, and revision C is not signed off, because two of its ECO goals are
-missed and its gate-level cases fail at the fast corner too (section 5).
+place (design review, row H6). Run r29 laid out all four from a clean
+checkout and ran their sign-off and the project's checks. The base,
+revision B and the grade are signed off, with SIGNOFF PASS and every
+project check passed. Revision C passes every project check but is not
+signed off, because two of its ECO goals are missed (section 5).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the base level's routed layout of run r28 (`make
+The picture shows the base level's routed layout of run r29 (`make
 picture`), with the macros as grey boxes and the PLL keep-out hatched in
-the north-east corner. The grade's layout of run r28 is in
+the north-east corner. The grade's layout of run r29 is in
 doc/layout_100mhz.png.
 
 ## 1. Targets and results
 
 The targets of the specification are listed below against the figures of
-run r28, at ss_100C_1v60 unless a corner is named. Run r28 rebuilt the four
-levels from a clean checkout of commit ca00cea. The grade takes the same
+run r29, at ss_100C_1v60 unless a corner is named. Run r29 rebuilt the four
+levels from a clean checkout of commit 6ee58f6. The grade takes the same
 targets with clk_core at 10 ns.
 
 | Target | Specification | Base | Revision B | Revision C | 100 MHz grade |
 |---|---|---|---|---|---|
-| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Met, worst flip-flop 0.053 ns (est.) | Met, worst flip-flop 0.087 ns (est.) | Met, worst flip-flop 0.067 ns (est.) | Met at 10 ns, worst flip-flop 0.088 ns (est.) |
-| Hold | met at ss and ff | 0.089 ns, shift at ff (est.) | 0.067 ns, shift at ff (est.) | 0.067 ns, shift at ff (est.) | 0.054 ns, shift at ff (est.) |
-| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing 0.368 ns), worst hold 0.239 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.420 ns), worst hold 0.259 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.414 ns), worst hold 0.259 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.491 ns), worst hold 0.296 ns at ff (est.) |
+| Clock | 90 MHz (11.111 ns) at ss, 1.60 V, 100 C, 5% OCV | Met, worst flip-flop 0.053 ns (est.) | Met, worst flip-flop 0.087 ns (est.) | Met, worst flip-flop 0.075 ns (est.) | Met at 10 ns, worst flip-flop 0.088 ns (est.) |
+| Hold | met at ss and ff | 0.089 ns, shift at ff (est.) | 0.067 ns, shift at ff (est.) | 0.066 ns, shift at ff (est.) | 0.054 ns, shift at ff (est.) |
+| Crossings between clk_core, clk_mem and clk_io | every ordered pair met at ss and ff, no false path, clock group or asynchronous relation | Met, worst setup 0.000 ns (latch borrowing 0.368 ns), worst hold 0.239 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.420 ns), worst hold 0.259 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.421 ns), worst hold 0.259 ns at ff (est.) | Met, worst setup 0.000 ns (latch borrowing 0.491 ns), worst hold 0.296 ns at ff (est.) |
 | Transform time | at most 5,400 cycles | 5,133 cycles | 5,133 cycles | 5,133 cycles | 5,133 cycles |
 | Satellite time | at most 5,100,000 cycles | 4,884,787 cycles | 4,884,787 cycles | 4,884,787 cycles | 4,884,787 cycles, at most 51 ms at 100 MHz |
-| Cells | about 39,000 placed | 31,872 after synthesis, 41,602 placed | 33,476 after synthesis, 42,458 placed | 33,275 after synthesis, 42,476 placed | 31,888 after synthesis, 41,997 placed |
+| Cells | about 39,000 placed | 31,872 after synthesis, 41,602 placed | 33,476 after synthesis, 42,458 placed | 33,275 after synthesis, 42,481 placed | 31,888 after synthesis, 41,997 placed |
 | Utilization at the floorplan | 46% | 45.85% | The base's floorplan | The base's floorplan | The base's floorplan |
 | Outline | 1.6:1, long side east-west, at most 6,587,904 um2 | 3,246.68 x 2,029.12 um, 6,587,903 um2 | The base's outline | The base's outline | The base's outline |
 | clk_core insertion delay | at most 3.5 ns | 3.243 ns | 3.287 ns | 3.287 ns | 3.339 ns |
-| Insertion through a divider | at most 4.0 ns | clk_mem 3.777 ns, clk_io 3.398 ns | clk_mem 3.816 ns, clk_io 3.419 ns | clk_mem 3.817 ns, clk_io 3.419 ns | clk_mem 3.757 ns, clk_io 3.705 ns |
-| Skew within each domain | at most 0.6 ns | clk_core 0.493 ns, clk_mem 0.495 ns, clk_io 0.235 ns | clk_core 0.486 ns, clk_mem 0.500 ns, clk_io 0.194 ns | clk_core 0.487 ns, clk_mem 0.500 ns, clk_io 0.194 ns | clk_core 0.498 ns, clk_mem 0.499 ns, clk_io 0.344 ns |
+| Insertion through a divider | at most 4.0 ns | clk_mem 3.777 ns, clk_io 3.398 ns | clk_mem 3.816 ns, clk_io 3.419 ns | clk_mem 3.817 ns, clk_io 3.418 ns | clk_mem 3.757 ns, clk_io 3.705 ns |
+| Skew within each domain | at most 0.6 ns | clk_core 0.493 ns, clk_mem 0.495 ns, clk_io 0.235 ns | clk_core 0.486 ns, clk_mem 0.500 ns, clk_io 0.194 ns | clk_core 0.487 ns, clk_mem 0.500 ns, clk_io 0.193 ns | clk_core 0.498 ns, clk_mem 0.499 ns, clk_io 0.344 ns |
 | Static IR drop | at most 3% per rail, 6 mW per macro | 0.35% | 0.35% | 0.35% | 0.38%, about 0.40% with the macros at 50 MHz (est.) |
 | Power | no limit | 115.7 mW | 116.4 mW | 116.4 mW | 122.1 mW |
 | DRC, LVS | clean | 0 DRC errors, LVS matched | 0 DRC errors, LVS matched | 0 DRC errors, LVS matched | 0 DRC errors, LVS matched |
 | Pins and routing layers | ports west, clock and div_sync north, scan south, signals met1 to met4, grid met4 and met5 | As required, three scan pins moved (section 5) | The base's pins | The base's pins | The released pins, routing as required |
-| Size of the ECO (cells added, removed, nets rerouted) | at most 1,018, 0, 2,760 at revision B and 150, 3, 240 at revision C | Not applicable | 837, 0, 2,273, met | 20, 5, 744, removed and rerouted missed | Not applicable |
+| Size of the ECO (cells added, removed, nets rerouted) | at most 1,018, 0, 2,760 at revision B and 150, 3, 240 at revision C | Not applicable | 837, 0, 2,273, met | 23, 5, 815, removed and rerouted missed | Not applicable |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN on cells_removed and nets_rerouted | SIGNOFF PASS |
-| Project checks | every check passes | Passed, 4 listed misses in the sweeps | Gate-level cases fail at ff on one clamped negative cell delay, traces equal; 4 listed misses in the sweeps | Gate-level cases fail at ff on the same delay; 1 listed miss in the sweeps | Passed, 1 listed miss in the sweeps; start check and scan shift at 11.111 ns |
+| Project checks | every check passes | Passed, 4 listed misses in the sweeps | Passed, 4 listed misses in the sweeps | Passed, 1 listed miss in the sweeps | Passed, 1 listed miss in the sweeps; start check and scan shift at 11.111 ns |
 
 Figures marked (est.) are estimates, because they rest on the SRAM's
 typical-only view, derated by 10% and characterised for input slews up to
@@ -102,10 +101,13 @@ the routed database. At an ECO level it first brings the route of the level
 it is built on up to date, patches and synthesizes the sources, and runs
 its ECO stages and then the base's repair, final and GDS stages on that
 database. The ECO stage also routes again the nets whose wires close a
-hole under the kit's minimum hole area. Revision C's held route
-(eco/rev_c/route.tcl, held_prepare.tcl, held_route.tcl, held_procs.tcl and
-wire_calls.tcl, specification, section 12.4) is not part of the build or
-CI; it ran at commit 73c031b (run r21H).
+hole under the kit's minimum hole area, and gives each cell whose extracted
+delay is negative at either corner a smaller size (or its input's driver a
+larger one), so that the SDF of the gate-level cases holds no negative cell
+delay, which the simulator would clamp; `make gls-sdf` fails on one.
+Revision C's held route (eco/rev_c/route.tcl, held_prepare.tcl,
+held_route.tcl, held_procs.tcl and wire_calls.tcl, specification, section
+12.4) is not part of the build or CI; it ran at commit 73c031b (run r21H).
 
 `make signoff` rebuilds the four levels from a clean checkout. Each level
 is routed, signed off as a whole (`signoff run signoff/LEVEL.toml`, every
@@ -223,19 +225,17 @@ The main items closed by releases 1.0 to 1.7 are listed below.
   keep-out free of obstructions and outside the block's footprint (run
   r28). The grade's gate-level cases pass at both corners on its layout of
   run r28.
+- The gate-level cases of revision B and revision C pass at both corners,
+  since the ECO stage leaves no negative cell delay in the SDF (section 2,
+  run r29).
 
 The items left open are listed below.
 
-- Revision C is not signed off. In run r28 it misses its goal on rerouted
-  nets (744 against 240) and on removed cells (5 against 3, the old cone of
-  late_word_q[0] on revision B's new route), and the held route of run
-  r21H did not close and rerouted 1,181 nets once repaired
+- Revision C is not signed off. In run r29 it misses its goal on rerouted
+  nets (815 against 240) and on removed cells (5 against 3,
+  the old cone of late_word_q[0] on revision B's new route), and the held
+  route of run r21H did not close and rerouted 1,181 nets once repaired
   (`signoff/pending`).
-- Revision B and revision C fail their gate-level cases at ff_n40C_1v95 on
-  the annotation check alone: the simulator clamps the fall delay of
-  eco1__28093_, an inv_12 of revision B's cone, at -0.013 ns, while every
-  trace equals the RTL's (`signoff/pending`). Sizing its driver in the
-  ECO's slew round is the proposed fix, not tried.
 - The base's scan_clk, scan_en and scan_mode sit at x 1,410.590, 914.710
   and 884.350 um on the south edge, where the pin placer put them on the
   mended sequencer's netlist, not at their places of releases 1.0 to 1.7
@@ -250,8 +250,10 @@ The items left open are listed below.
 - The grade's four-state start check and scan shift simulation run with
   clk_core at 11.111 ns, which the locked testbench fixes
   (`signoff/pending`).
-- The grade's margins are small in run r28: div_sync 0.088 ns at ss, hold
-  0.054 ns at ff and clock slew 145.7 ps against 150 ps.
+- The grade's margins are small in runs r28 and r29: div_sync 0.088 ns at
+  ss, hold 0.054 ns at ff, clock slew 145.7 ps against 150 ps, and the
+  delay of rebuffer53839 (an inv_6) 0.000 ns at ff, which the ECO stage
+  leaves since it is not negative.
 - The base and revision B keep G1, H2 and H5 as errata and as the listed
   misses realign_early, realign_clear and realign_report.
 - A realignment that meets a sample word in flight damages up to three
@@ -284,8 +286,8 @@ The items left open are listed below.
 
 Each release is listed below with the commit and run that gave its figures
 and the sign-off verdict of each level. The release notes give each one in
-full. Run r28 (commit ca00cea), which section 1 gives, follows release 1.7
-and is not a release of its own.
+full. Runs r28 (commit ca00cea) and r29 (commit 6ee58f6), of which section
+1 gives r29, follow release 1.7 and are not releases of their own.
 
 | Release | Delivered | Commit | Run | Verdict |
 |---|---|---|---|---|
