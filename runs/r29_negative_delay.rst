@@ -16,7 +16,9 @@ from the working shell, whose environment sets no flow variable beyond
 synthesis to GDS, signed each off with every mode and corner and ran the
 project's checks on each, in 157 min; for its first 20 minutes a
 development build of the same commit ran beside it (below). Later commits
-change documents and run records only.
+change documents, layout pictures and run records only. CI on a clean clone
+of commit d064d11, which adds this record and the documents, gave 33
+passed, 0 failed, in 1,264 s with nothing else running.
 
 1. Verdicts
 ===========
